@@ -1,0 +1,114 @@
+Design review
+=============
+
+The plan was reviewed before design work against the requirements alone, by working concrete cases through it. A second reading of the plan added rows R16 to R20. Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. Bench runs are named by their ``+test`` argument, and flow runs by their record under runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The update c += k conj(e) moves c away from its target when y = c^T x: one tap with c = j, P = 100 and lambda = 1 gives errors j, 1.99j, 2.98j on successive passes.
+     - serious
+     - c += conj(k) e; the P update is unchanged.
+     - bench ``calibration`` (error readback falls over passes); model test of convergence
+   * - R2
+     - P, the master coefficients and the tiles' active coefficients had no starting values, so the first beams used random coefficients and the first pass read a random P. A reset in mid-pass left rows half updated.
+     - serious
+     - Initialisation after every reset (P = delta I, identity band in the master SRAM and the tiles, commit); beats dropped and ``m_axis_tvalid`` low until the ready time of 300 cycles.
+     - bench ``reset`` (mid-pass reset, access at the ready time), four-state reset simulation
+   * - R3
+     - The engine's clock gate was closed through reset, so its synchronous reset never reached it and it could wake in a random state and commit random coefficients.
+     - serious
+     - Reset ORed into every clock gate's enable.
+     - four-state reset simulation; bench ``random_start``; gate-level simulation from random starts
+   * - R4
+     - The tile core was sized at 58% of the pre-layout area, but 58% is judged on the routed tile, which grows 8 to 24% after the scan netlist.
+     - serious
+     - Core sized from the scan-netlist area times 1.2 over 0.58.
+     - utilization script on the placed and routed tile
+   * - R5
+     - At 3:1 the 84 um snapshot SRAMs upright need a north region of about 88 um, and the top reaches only 45 to 47%.
+     - serious
+     - Superseded by R19: the snapshot SRAMs stand upright at the die's ends beside the tile row.
+     - first floorplan of the top; utilization script
+   * - R6
+     - A clock trunk with taps along the south strip spreads the lane port registers' arrivals by about 77 ps from their mean, over the 5% window.
+     - moderate
+     - Equal-length binary tree from the centre to the tiles and lane registers.
+     - sign-off clocks check at the top; skew script
+   * - R7
+     - The tone reference rotated once per received snapshot, so a 12-beat weight packet slipped it by 90 degrees and pulled every row to a rotated target.
+     - moderate
+     - The reference rotates every four cycles, whatever the stream carries (see R18).
+     - bench ``calibration`` (weight packets between snapshots), ``tone_phase``
+   * - R8
+     - A ``tvalid`` gap inside a snapshot, or a reset ending mid-snapshot, fed stale samples to the band and the halo or misaligned later snapshots.
+     - moderate
+     - A snapshot not on four consecutive cycles is discarded whole and counted; the packet structure is followed from the end of reset (see R20).
+     - bench ``gaps``, ``reset``; latency is checked in every run
+   * - R9
+     - With no input P grows as 1/lambda per pass and overflows; a saturated P can be indefinite and the denominator can reach zero.
+     - moderate
+     - Row skipped when x^H x is below a threshold; row skipped and P reset to delta I when the denominator falls below lambda; every word saturates.
+     - bench ``quiet``, ``full_scale``; model unit tests
+   * - R10
+     - The locked cell ceilings are twice the planned sizes, so the size check passes a tile of up to 78,000 cells.
+     - moderate
+     - No change. The planned sizes are held by the cell report of the first synthesis, which sets ``DIAGONALS``.
+     - cell report of the first synthesis (runs/)
+   * - R11
+     - ``rst_n`` is asynchronous at the pin but the locked limits hold no crossing for it.
+     - moderate
+     - Each level's configuration lists ``rst_n`` as a synchroniser crossing in ``func`` mode, with an entry for ``shift``.
+     - sign-off crossings check at both levels
+   * - R12
+     - The lane input registers are overwritten by the next snapshot before band stage 1 reads elements 4j and 4j+1.
+     - minor
+     - Snapshot hold register loaded when beat 3 arrives.
+     - bench ``workload`` (back-to-back snapshots against the model)
+   * - R13
+     - The stock fakeram models OR each write into the old word, which breaks in-place P updates and reused snapshot slots.
+     - minor
+     - The project's own plain-write models of the three macros, named for sign-off.
+     - bench ``calibration_long`` (more than 128 passes)
+   * - R14
+     - ``DIAGONALS`` set by a parameter override at the tile instances would fail the levels check, and two defaults could disagree.
+     - minor
+     - Defined once in an include file read by both levels, never overridden.
+     - sign-off levels check
+   * - R15
+     - ``cal_error`` was 20 bits, but d - y needs 11 bits each for I and Q.
+     - minor
+     - ``cal_error[21:0]``.
+     - bench ``full_scale``
+   * - R16
+     - 12-bit master coefficients round small RLS updates to zero. With lambda 0.99 and a tone of 64 on five elements the gain per element is about 3.1e-5 per sample LSB, so an update is lost unless the error exceeds about 15 LSB, and a 20% gain drift is never corrected.
+     - serious
+     - Master coefficients are 16-bit (14 fractional bits) in ``coefficient_ram``; the tiles get them rounded to 12 bits.
+     - model test of a small drift; bench ``calibration``
+   * - R17
+     - A clean tone excites one direction of P only. The other directions grow by 1/lambda each pass, a millionfold in about 1,400 passes at 0.99, after which one LSB of noise moves a coefficient by about 1.0.
+     - serious
+     - When a diagonal entry of P for a tap inside the array exceeds a programmed bound, the division by lambda is omitted for that row in that pass, and the row is counted.
+     - model test with a steady tone; bench ``quiet`` and ``calibration_long``
+   * - R18
+     - The tone reference had no defined starting phase: two chips leaving reset one slot apart, or a ``tvalid`` gap of four cycles, put it 90 degrees off and trained the rows to j times their values.
+     - moderate
+     - The phase restarts at 0 in the cycle after the set tone command and advances every four cycles whether or not beats are valid.
+     - bench ``tone_phase``
+   * - R19
+     - Snapshot SRAMs turned by 90 degrees cannot be built in a FinFET process, where fins and gates run one way across the die; the abstract and DRC cannot show it.
+     - serious
+     - No macro is turned. Tiles are about 60 x 100 um, and the snapshot SRAMs stand upright at both ends of the north region, reaching about 9 um down beside the tile row; the die stays about 568 x 185 um.
+     - floorplan check script (macro orientation); utilization script
+   * - R20
+     - The first packet after the ready time was dropped whole if the stream had been idle, since beats were dropped until the first ``tlast``. A weight packet sent first was lost without any sign, and the beams used stale weights.
+     - serious
+     - The packet structure is followed from the end of reset; at the ready time only a packet already in progress is dropped.
+     - bench ``first_packet``

@@ -1,0 +1,193 @@
+Cianjur-RXBF plan
+=================
+
+Cianjur-RXBF is the receive beamformer of a satcom terminal chip. It takes the 32 antenna elements of one subarray from the front end, removes the mutual coupling between neighbouring elements with a five-diagonal band of complex coefficients, and forms two receive beams. A recursive-least-squares (RLS) engine refines the band from an injected calibration tone while the beams run. The block is an ASAP7 hard macro on one clock, ``clk``, at 941 ps (1.0625 GHz), with eight copies of one hardened tile and a top level that holds the stream interfaces, the beam adder tree, snapshot capture, the RLS engine and five SRAMs.
+
+This document is the specification. The ports, packets and registers are specified in the interface document, and the RLS arithmetic in the calibration engine section at the end of this one.
+
+Data flow
+---------
+
+The ingress stream carries eight element samples a cycle, so each element runs at 265.6 MS/s and one snapshot of all 32 elements takes four cycles. Lane j of the stream feeds tile j alone. Tile j owns elements 4j to 4j+3 and handles one element sample a cycle:
+
+1. The lane input register takes beats 0 to 3 (elements 4j to 4j+3). The four samples are copied into a snapshot hold register when beat 3 arrives, because the next snapshot starts to overwrite the lane registers before the band has read elements 4j and 4j+1.
+2. Elements 4j and 4j+1 are sent west and 4j+2 and 4j+3 east on the halo ports as soon as they arrive. Tile 0's west and tile 7's east halo inputs are tied to zero, which gives the zero samples beyond the 32 elements.
+3. The band computes y(e) = sum over k of c(e,k) s(e+k), for k from -2 to 2, rounds it to 10 bits and saturates.
+4. Each band output is multiplied by two complex steering weights, and the four elements are summed into partial beam sums.
+5. The calibration error d - y(e) is formed against the tone reference d.
+
+The top adds the eight partial sums of each beam, rounds them to 16 bits and sends one beam transfer per snapshot.
+
+Number formats
+--------------
+
+All values are two's complement. "Q" gives the fractional bits. Rounding is always round half to even, written rne(v, n) for v divided by 2 to the n, and is followed by saturation to the stated width.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 12 63
+
+   * - quantity
+     - bits (I, Q)
+     - definition
+   * - sample s
+     - 8, 8
+     - integer, sample LSB
+   * - band coefficient in a tile
+     - 12, 12
+     - Q10, 1.0 = 1024, range -2 to 2
+   * - master coefficient
+     - 16, 16
+     - Q14, 1.0 = 16384; the tile value is rne(master, 4) saturated to 12 bits
+   * - band sum
+     - 24, 24
+     - exact: re = sum (cI sI - cQ sQ), im = sum (cI sQ + cQ sI)
+   * - band output y
+     - 10, 10
+     - rne(band sum, 9), saturated: half a sample LSB, range plus or minus 256 sample LSB
+   * - steering weight w
+     - 12, 12
+     - Q11
+   * - steering product
+     - 22, 22
+     - exact: re = yI wI - yQ wQ, im = yI wQ + yQ wI
+   * - partial beam sum (``psum_``)
+     - 25, 25
+     - exact sum of a tile's four products
+   * - beam sum
+     - 28, 28
+     - exact sum of the eight partial sums
+   * - beam output
+     - 16, 16
+     - rne(beam sum, 10), saturated: a quarter of a sample LSB
+   * - tone amplitude A
+     - 10, 10
+     - units of y, saturated to -511 to 511 when the command is decoded
+   * - reference d
+     - 10, 10
+     - A times j to the power p: (aI, aQ), (-aQ, aI), (-aI, -aQ), (aQ, -aI) for p = 0 to 3
+   * - calibration error
+     - 11, 11
+     - d - y, saturated to 11 bits
+
+The band output keeps one fractional bit and one bit of headroom over a full-scale sample. The beam output covers twice the coherent sum of 32 full-scale elements at unit weight.
+
+The band has ``DIAGONALS`` diagonals (5; 3 to 5 allowed), defined once in the include file that both levels read. Coefficients of taps beyond the array multiply zero samples.
+
+Pipeline and latency
+--------------------
+
+Latency counts from the cycle in which the first beat of a snapshot is at the pins to the cycle in which its beam transfer is at the pins, and is fixed at 20 cycles (22 allowed). In the table, a register "holds" a value in cycle n when it took the value at edge n-1, and beat 0 is at the pins at edge 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 68
+
+   * - cycle
+     - place
+     - register contents
+   * - 1
+     - top, south strip
+     - pin registers
+   * - 2
+     - top, south strip
+     - lane feeder registers and control broadcast; ``lane_`` ports and ``cal_reference`` at the tile
+   * - 3 to 6
+     - tile
+     - lane input registers, beats 0 to 3
+   * - 5 and 7
+     - tile
+     - west and east halo output registers
+   * - 6 and 8
+     - neighbour tile
+     - halo input registers
+   * - 7 to 10
+     - tile
+     - band stage 1 for elements 4j+2, 4j+3, 4j, 4j+1 in that order
+   * - 9 to 12
+     - tile
+     - band stage 3, rounded 10-bit sample
+   * - 10 to 13
+     - tile
+     - ``cal_`` output registers, same element order
+   * - 11 to 14
+     - tile
+     - steering product, stage 2
+   * - 15
+     - tile
+     - partial beam sums complete in the accumulator
+   * - 16
+     - tile
+     - ``psum_`` output register (``psum_valid`` high in this cycle only; data held until the next sum)
+   * - 17
+     - top
+     - adder tree, four pair sums
+   * - 18
+     - top
+     - adder tree, final sums
+   * - 19
+     - top
+     - rne to 16 bits and saturation
+   * - 20
+     - top
+     - ``m_axis_`` output register
+
+The band and the steering product get five stages between them. The two spare cycles of the 22-cycle limit are kept for wire stages that layout may ask for. The accumulator is the only recurrence in the real-time path, one adder wide.
+
+Packet handling
+---------------
+
+The top's pin stage follows the packet structure from the end of reset: a valid beat is the first of a packet when the previous valid beat had ``tlast`` or when no beat has come since reset. A packet is accepted only if its first beat arrives at or after the ready time. The beats of accepted packets are passed to the lanes with ``lane_valid``, ``lane_kind`` and ``lane_last``; every other beat is dropped at the pin stage. Each tile follows the same packet structure on its lane, so all tiles decide alike.
+
+A snapshot is complete when its four beats came on consecutive cycles, all of kind 0, with ``tlast`` on the fourth and on no earlier beat. Only complete snapshots produce partial sums, calibration outputs and beam transfers.
+
+Weight packets are written into shadow weight registers in each tile as they arrive. At the last beat of a well-formed weight packet, the shadow registers are marked for use, and they are copied into the active weights for the next snapshot that starts after that beat.
+
+Coefficient loading and commit
+------------------------------
+
+The RLS engine writes new band coefficients into every tile's shadow coefficient registers over the ``coef_`` bus, one coefficient a cycle, at ``coef_address`` = {tile[2:0], element[1:0], tap[2:0]} with tap = k + 2. It then asks for a commit. The control broadcast asserts ``lane_commit`` with the first beat of the next snapshot at the lane feeders (or alone during initialisation). A tile copies its shadow coefficients to the active ones so that the snapshot whose first beat carries ``lane_commit``, and every later one, uses the new band and no earlier snapshot does. A ``coef_`` word at the tile ports two or more cycles before the ``lane_commit`` is included in that commit. The beam transfer of the first complete snapshot that uses newly committed coefficients is marked in ``m_axis_tuser``.
+
+Calibration
+-----------
+
+Calibration runs one pass at a time. A pass starts at the first complete snapshot whose first beat carries the latest commit or comes later, provided that calibration is running, no pass is in progress and no readback response is pending when that first beat is at the pin stage. The capture unit writes that snapshot's raw samples into the snapshot SRAMs at slot p mod 128, where p counts passes since reset, and its 32 calibration errors into the error buffer. These are the a-priori errors of the pass. The engine then updates the 32 rows, loads each finished row into its tile, and asks for a commit, which starts the next pass.
+
+The pass length is fixed by the engine's schedule and does not depend on the data. With back-to-back snapshots a pass takes ``PASS_CYCLES`` cycles from the first beat of its snapshot to the first beat that carries its commit, within the limit of 3,000.
+
+The snapshot SRAMs hold slot p at addresses 2p and 2p+1: ``snapshot_ram0`` holds beats 0 and 1 and ``snapshot_ram1`` beats 2 and 3, each word exactly as the beat arrived on ``s_axis_tdata``.
+
+Reset and initialisation
+------------------------
+
+``rst_n`` is synchronised by two flip-flops at the centre of the south strip and distributed by one register stage to the top logic and to each tile's ``rst_n`` port, which each tile registers once more. A reset therefore reaches every flip-flop within four cycles, and a synchronous reset clears the control state of every pipeline in one cycle. The minimum reset length of 8 cycles covers the synchroniser, one cycle of uncertainty in its first stage, the distribution and the clearing cycle with margin. Only control state is reset: valid bits, counters, state machines and the packet tracker. Data registers, weights and the SRAMs keep their contents.
+
+After reset the engine initialises by itself: it writes P = delta I into both covariance SRAMs in parallel (240 words each), writes the identity band into ``coefficient_ram`` and, over the ``coef_`` bus, into every tile (160 words), and commits. The block is ready 300 cycles after ``rst_n`` is first sampled high, which leaves margin over the initialisation. Until then ingress beats are dropped and ``m_axis_tvalid`` stays low.
+
+Clocking, scan and clock gating
+-------------------------------
+
+``clk`` enters at the centre of the south edge. The top's tree is an equal-length binary tree from the centre of the south strip, with taps at the half, quarter and eighth points, to each tile's ``clk`` pin and to each lane's pin registers. Sign-off holds the port registers under all eight tiles within 5% of the period of their mean arrival, which a trunk along the strip with taps does not meet. One branch goes north through the channel between ``tile3`` and ``tile4`` to the RLS engine, the capture unit and the SRAMs, whose clock pins hang on the register tree. Each tile has its own tree, and the top's tree is balanced against the latency of the tile's timing view.
+
+Every flip-flop is a scan flip-flop. Each tile has two chains, and each of the sixteen top chains is one tile chain followed by a sixteenth of the top's own flip-flops. Clock gates are ICGx1 cells behind the ``clock_gate`` wrapper, with the test enable on ``scan_en``. They gate the coefficient and weight banks, the error buffer and the whole RLS engine while no calibration runs. The synchronous reset is ORed into every gate's enable, so gated logic sees its reset.
+
+Floorplan
+---------
+
+The die is near 3:1 with the long edge south. From south to north it holds a strip of top logic about 10 um tall, the row of eight tiles, a channel of about 8 um for the ``coef_`` and ``cal_`` buses, and a north region of about 67 um for the SRAMs and the RLS engine. Gaps between tiles are 6 um, within the 12 um limit.
+
+ASAP7 is a FinFET process in which fins and gates each run one way across the die, so no macro is turned by 90 degrees. The 84 um snapshot SRAMs stand upright at the west and east ends of the die, reaching from the north edge about 9 um down beside ``tile0`` and ``tile7``, and are mirrored so that their pins face the logic. The covariance and coefficient SRAMs stand upright beside the RLS engine at the centre of the north region.
+
+Pins on the south edge run, west to east: lanes 0 to 3 (each lane's 16 pins under its tile, I bits then Q bits, LSB first), the control, clock and reset group, the ``m_axis_`` group, then lanes 4 to 7. The scan pins are on the north edge. The south strip holds the pin registers and lane feeder under each tile, the control broadcast and reset synchroniser at the centre, and the beam adder tree with its root at the centre beside the ``m_axis_`` pins.
+
+Inside each tile a script places the band and steering pipeline registers in bit-sliced columns, one column per register bank and one bit per row slot, and the rest of the logic is placed around them. After routing no scripted register may lie more than 1 um from its slot.
+
+Sizes
+-----
+
+First estimate, before synthesis: a tile of 26,000 cells at about 0.11 um2 a cell is about 2,900 um2 of cells in the scan netlist. ASAP7 blocks of this size grow by about 20% from the scan netlist to routing, so the routed tile holds about 3,500 um2, and a core at 58% is about 6,000 um2 (60 x 100 um). Eight tiles and seven gaps make a row 522 um wide, and with the two snapshot SRAMs beside it the die is about 568 um wide. Tiles, SRAMs (4,565 um2) and the top's cells (about 2,100 um2 routed) then need a core of about 105,000 um2 at 52%, so the die is about 568 x 185 um. The core of each level is recomputed from its first scan netlist with the same growth factor.
+
+Power
+-----
+
+The tile's grid runs from the M1 rails to M5 straps, and its supply pins are on M5. The top's grid has M6 and M7 straps that reach the tile and SRAM pins, and an M8 and M9 mesh fed from bumps over the macro. Signals stay on M1 to M5 in the tiles and on M1 to M7 at the top. The 3% static IR budget is split into 1% inside the tile and 2% at the top, since the drops add. Each SRAM counts 3 mW when active.
