@@ -1,0 +1,2 @@
+// Band size
+localparam integer DIAGONALS = 5;
