@@ -1,0 +1,91 @@
+// Beam adder tree
+
+module top_beam_adder (
+    input  wire         clk,
+    input  wire [199:0] psum_beam0_i,
+    input  wire [199:0] psum_beam0_q,
+    input  wire [199:0] psum_beam1_i,
+    input  wire [199:0] psum_beam1_q,
+    output wire [63:0]  beam_word
+);
+
+    // Compress three words to carry and sum
+    function [55:0] carry_save;
+        input [27:0] first;
+        input [27:0] second;
+        input [27:0] third;
+        reg   [27:0] carry;
+        begin
+            carry      = (first & second) | (first & third) | (second & third);
+            carry_save = {carry[26:0], 1'b0, first ^ second ^ third};
+        end
+    endfunction
+
+    // Round half to even by 2^10 and saturate to 16 bits
+    function [15:0] round_beam;
+        input [27:0] sum;
+        reg   [18:0] rounded;
+        reg          round_up;
+        begin
+            round_up = sum[9] & ((|sum[8:0]) | sum[10]);
+            rounded  = {sum[27], sum[27:10]} + {18'd0, round_up};
+            if (!rounded[18] && rounded[17:15] != 3'b000) begin
+                round_beam = 16'h7fff;
+            end else if (rounded[18] && rounded[17:15] != 3'b111) begin
+                round_beam = 16'h8000;
+            end else begin
+                round_beam = rounded[15:0];
+            end
+        end
+    endfunction
+
+    genvar component;
+    genvar tile;
+    generate
+        for (component = 0; component < 4; component = component + 1) begin : beam_components
+            wire [199:0] partial = (component == 0) ? psum_beam0_i :
+                                   (component == 1) ? psum_beam0_q :
+                                   (component == 2) ? psum_beam1_i : psum_beam1_q;
+
+            // Sign-extend the partial sums
+            wire [223:0] extended;
+
+            for (tile = 0; tile < 8; tile = tile + 1) begin : extension
+                assign extended[28 * tile +: 28] = {{3{partial[25 * tile + 24]}}, partial[25 * tile +: 25]};
+            end
+
+            // Reduce to carry-save form in cycle 17
+            // A carry-save tree takes the place of four pair sums, so that
+            // cycle 18 holds only one carry-propagate adder.
+            wire [55:0] level1_west = carry_save(extended[27:0], extended[55:28], extended[83:56]);
+            wire [55:0] level1_east = carry_save(extended[111:84], extended[139:112], extended[167:140]);
+            wire [55:0] level2_west = carry_save(level1_west[27:0], level1_west[55:28], level1_east[27:0]);
+            wire [55:0] level2_east = carry_save(level1_east[55:28], extended[195:168], extended[223:196]);
+            wire [55:0] level3      = carry_save(level2_west[27:0], level2_west[55:28], level2_east[27:0]);
+            wire [55:0] level4      = carry_save(level3[27:0], level3[55:28], level2_east[55:28]);
+
+            reg [27:0] tree_sum;
+            reg [27:0] tree_carry;
+            reg [27:0] beam_sum;
+            reg [15:0] beam_out;
+
+            always @(posedge clk) begin
+                tree_sum   <= level4[27:0];
+                tree_carry <= level4[55:28];
+            end
+
+            // Add the final sums in cycle 18
+            always @(posedge clk) begin
+                beam_sum <= tree_sum + tree_carry;
+            end
+
+            // Round in cycle 19
+            always @(posedge clk) begin
+                beam_out <= round_beam(beam_sum);
+            end
+
+            assign beam_word[16 * component +: 16] = beam_out;
+        end
+    endgenerate
+
+endmodule
