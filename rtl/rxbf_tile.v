@@ -126,6 +126,7 @@ module rxbf_tile (
     tile_band band (
         .clk           (clk),
         .phase         (done_delay[2:0]),
+        .next_phase    ({done_delay[1:0], snapshot_done}),
         .lane_sample   (lane_data_q),
         .early_samples (early_samples),
         .held_samples  (held_samples),
@@ -162,7 +163,7 @@ module rxbf_tile (
     tile_steer steer (
         .clk          (clk),
         .reset        (reset),
-        .phase        (done_delay[5:3]),
+        .next_phase   (done_delay[4:2]),
         .first        (done_delay[4]),
         .finish       (done_delay[8]),
         .band_result  (band_result),

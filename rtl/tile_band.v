@@ -3,6 +3,7 @@
 module tile_band (
     input  wire         clk,
     input  wire [2:0]   phase,
+    input  wire [2:0]   next_phase,
     input  wire [15:0]  lane_sample,
     input  wire [47:0]  early_samples,
     input  wire [63:0]  held_samples,
@@ -29,10 +30,21 @@ module tile_band (
 
     always @(*) begin
         case (phase)
-            3'b001:  begin window = window_element3; band_coefficients = coefficients[3 * 120 +: 120]; end
-            3'b010:  begin window = window_element0; band_coefficients = coefficients[0 * 120 +: 120]; end
-            3'b100:  begin window = window_element1; band_coefficients = coefficients[1 * 120 +: 120]; end
-            default: begin window = window_element2; band_coefficients = coefficients[2 * 120 +: 120]; end
+            3'b001:  window = window_element3;
+            3'b010:  window = window_element0;
+            3'b100:  window = window_element1;
+            default: window = window_element2;
+        endcase
+    end
+
+    // Select the next element's coefficients a cycle ahead, so that the bank mux and its
+    // select fan-out stay out of the multiplier stage.
+    always @(posedge clk) begin
+        case (next_phase)
+            3'b001:  band_coefficients <= coefficients[3 * 120 +: 120];
+            3'b010:  band_coefficients <= coefficients[0 * 120 +: 120];
+            3'b100:  band_coefficients <= coefficients[1 * 120 +: 120];
+            default: band_coefficients <= coefficients[2 * 120 +: 120];
         endcase
     end
 

@@ -18,26 +18,22 @@ module tile_coefficients (
     localparam integer TAP_HIGH = TAP_LOW + DIAGONALS - 1;
 
     // Commit timing
-    // Copy three cycles after lane_commit is registered, on the edge before the committed
-    // snapshot's first band read, so that the snapshot ahead of it keeps the old band.
-    reg commit_delay1;
-    reg commit_delay2;
+    // Copy two cycles after lane_commit is registered, on the edge before the committed
+    // snapshot's first coefficient preselect, so that the snapshot ahead of it keeps the old band.
+    reg commit_delay;
 
     always @(posedge clk) begin
-        if (reset) begin
-            commit_delay1 <= 1'b0;
-            commit_delay2 <= 1'b0;
-        end else begin
-            commit_delay1 <= lane_commit;
-            commit_delay2 <= commit_delay1;
-        end
+        if (reset)
+            commit_delay <= 1'b0;
+        else
+            commit_delay <= lane_commit;
     end
 
     wire copy_clk;
 
     clock_gate active_gate (
         .clk         (clk),
-        .enable      (commit_delay2 | reset),
+        .enable      (commit_delay | reset),
         .test_enable (scan_en),
         .gated_clk   (copy_clk)
     );

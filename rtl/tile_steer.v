@@ -3,7 +3,7 @@
 module tile_steer (
     input  wire         clk,
     input  wire         reset,
-    input  wire [2:0]   phase,
+    input  wire [2:0]   next_phase,
     input  wire         first,
     input  wire         finish,
     input  wire [19:0]  band_result,
@@ -15,17 +15,19 @@ module tile_steer (
     output reg  [24:0]  psum_beam1_q
 );
 
-    // Weight select
-    reg [47:0] weight;
+    // Weight select, a cycle ahead of the products
+    reg [47:0] steer_weight;
 
-    always @(*) begin
-        case (phase)
-            3'b001:  weight = weights[3 * 48 +: 48];
-            3'b010:  weight = weights[0 * 48 +: 48];
-            3'b100:  weight = weights[1 * 48 +: 48];
-            default: weight = weights[2 * 48 +: 48];
+    always @(posedge clk) begin
+        case (next_phase)
+            3'b001:  steer_weight <= weights[3 * 48 +: 48];
+            3'b010:  steer_weight <= weights[0 * 48 +: 48];
+            3'b100:  steer_weight <= weights[1 * 48 +: 48];
+            default: steer_weight <= weights[2 * 48 +: 48];
         endcase
     end
+
+    wire [47:0] weight = steer_weight;
 
     // Stage 1, real products
     wire signed [9:0]  y_i       = band_result[9:0];
