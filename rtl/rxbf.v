@@ -162,6 +162,7 @@ module rxbf (
     wire        calibration_running;
     wire        engine_idle;
     wire        commit_request;
+    wire        pass_done;
     wire        engine_idle_sampled;
     wire        pass_active;
     wire        pass_start;
@@ -180,6 +181,7 @@ module rxbf (
         .calibration_running (calibration_running),
         .engine_idle         (engine_idle),
         .commit_request      (commit_request),
+        .pass_done           (pass_done),
         .engine_idle_sampled (engine_idle_sampled),
         .pass_active         (pass_active),
         .commit_pending      (commit_pending),
@@ -488,7 +490,6 @@ module rxbf (
     );
 
     // Count status events
-    wire        pass_done;
     wire        row_quiet_skip;
     wire        row_denominator_reset;
     wire        row_bound_hold;

@@ -10,6 +10,7 @@ module top_pass_control (
     input  wire        calibration_running,
     input  wire        engine_idle,
     input  wire        commit_request,
+    input  wire        pass_done,
     output reg         engine_idle_sampled,
     output reg         pass_active,
     output reg         commit_pending,
@@ -43,9 +44,9 @@ module top_pass_control (
     end
 
     // Delay the commit request
-    // The engine raises commit_request four edges before the first beat that
-    // may carry the commit, so the delay line ends the pass on that edge
-    // without a copy of the engine schedule.
+    // A pass ends on pass_done, when the engine has made its last write and is idle
+    // again, and the initialisation on commit_request. The delay line then ends the
+    // pass four edges later, on the first edge at which the commit may ride.
     reg [3:0] commit_delay;
 
     wire commit_arrival = commit_delay[3];
@@ -57,7 +58,7 @@ module top_pass_control (
             commit_pending <= 1'b0;
             lone_commit    <= 1'b0;
         end else begin
-            commit_delay <= {commit_delay[2:0], commit_request};
+            commit_delay <= {commit_delay[2:0], pass_active ? pass_done : commit_request};
             lone_commit  <= commit_arrival & ~pass_active;
             if (pass_begin) begin
                 pass_active <= 1'b1;
