@@ -1,8 +1,6 @@
 # Top-level control
 
 import copy
-import os
-import re
 
 import rls
 import tile
@@ -24,20 +22,8 @@ COVARIANCE_RESET_CYCLES = 240
 COVARIANCE_RESET_MARGIN = 400
 
 
-def read_engine_cycles():
-    value = getattr(rls, "PASS_ENGINE_CYCLES", None)
-    if value is not None:
-        return int(value)
-    path = os.path.join(tile.REPOSITORY, "doc", "calibration.rst")
-    if os.path.exists(path):
-        with open(path) as handle:
-            match = re.search(r"PASS_ENGINE_CYCLES\D{0,40}?(\d[\d,]*)", handle.read())
-        if match:
-            return int(match.group(1).replace(",", ""))
-    raise RuntimeError("PASS_ENGINE_CYCLES is given neither by rls.py nor by doc/calibration.rst")
-
-
-PASS_ENGINE_CYCLES = read_engine_cycles()
+# Engine timing: a pass ends on pass_done
+PASS_ENGINE_CYCLES = rls.PASS_DONE_CYCLES
 PASS_CYCLES_MIN = PASS_ENGINE_CYCLES + 24
 
 COUNTER_WIDTHS = {

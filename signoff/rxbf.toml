@@ -1,0 +1,63 @@
+include = "signoff/rxbf.limits.toml"
+design = "design.json"
+patience = 6
+
+[files]
+synth = "build/flow/rxbf/results/asap7/rxbf/base/1_2_yosys.v"
+odb = "build/flow/rxbf/results/asap7/rxbf/base/6_final.odb"
+gds = "build/flow/rxbf/results/asap7/rxbf/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rxbf.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rxbf.sdc"]
+
+# pin reset into the two-flop synchroniser
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n is asynchronous at the pin and enters the two-flop synchroniser at the centre of the south strip"
+
+# shift mode threads the synchroniser into a scan chain
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in scan shift the synchroniser flops are chain stages behind scan muxes; rst_n is held by the tester"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in and chained by the flow after global placement"
+
+[[macro]]
+name = "fakeram_256x128"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x128.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x128.lib" }
+model = ["sim/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib" }
+model = ["sim/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_256x32.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_256x32.lib" }
+model = ["sim/fakeram7_256x32.v"]
+
+[[macro]]
+name = "rxbf_tile"
+lef = "build/flow/rxbf_tile/results/asap7/rxbf_tile/base/rxbf_tile.lef"
+gds = "build/flow/rxbf_tile/results/asap7/rxbf_tile/base/6_final.gds"
+lib = { slow = "build/flow/rxbf_tile/views/rxbf_tile_slow.lib", fast = "build/flow/rxbf_tile/views/rxbf_tile_fast.lib" }
+
+[power]
+mode = "func"
