@@ -355,7 +355,21 @@ def run_full_scale():
     run.read(READ_ERRORS, padding=2)
     run.read(read_slot(6), padding=2)
 
-    run.snapshot(patterns[1])
+    # weights that turn the band output of a full-scale snapshot against itself, so that
+    # beam 0 overflows negative and beam 1 positive
+    samples = patterns[0]
+    outputs = tile.band_outputs(samples, run.model.band)
+    aligned = []
+    for y_i, y_q in outputs:
+        size = max(1.0, (y_i * y_i + y_q * y_q) ** 0.5)
+        w_i = max(-2048, min(2047, round(-2047 * y_i / size)))
+        w_q = max(-2048, min(2047, round(2047 * y_q / size)))
+        aligned.append(((w_i, w_q), (-w_i, -w_q)))
+    word = tile.beam_word(outputs, aligned)
+    if word & 0xFFFF != 0x8000 or (word >> 32) & 0xFFFF != 0x7FFF:
+        raise RuntimeError("full_scale: the aligned weights do not saturate the beams")
+    run.weights(aligned)
+    run.snapshot(samples)
     run.idle(24)
     return run
 
