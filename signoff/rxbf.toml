@@ -61,3 +61,42 @@ lib = { slow = "build/flow/rxbf_tile/views/rxbf_tile_slow.lib", fast = "build/fl
 
 [power]
 mode = "func"
+
+# the stream budgets hold in scan shift too, where the SDC keeps them
+[[timing.port]]
+name = "s_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 0.376]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "m_axis_*"
+modes = ["shift"]
+output_ns = [0.0, 0.424]
+load_ff = 4.0
+
+# scan ports: the ingress budget in func mode, 40% of the period in shift
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.376]
+output_ns = [0.0, 0.376]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# clock and reset pins
+[[timing.port]]
+name = "clk"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "rst_n"
+driver = "BUFx4_ASAP7_75t_R"

@@ -24,3 +24,28 @@ reason = "scan flip-flops are swapped in and chained by the flow after global pl
 
 [power]
 mode = "func"
+
+# scan port budgets: 40% of the period plus 200 ps, from the scan pins at the north edge
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.576]
+output_ns = [0.0, 0.576]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.2]
+output_ns = [0.0, 4.2]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# every other tile port is a register at both ends, across a channel of at most 12 um
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.150]
+output_ns = [-0.030, 0.110]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0

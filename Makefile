@@ -1,0 +1,178 @@
+# Cianjur-RXBF physical flow
+
+FLOW_HOME ?= /opt/orfs/flow
+ROOT      := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+BUILD     := $(ROOT)/build/flow
+NUM_CORES := 4
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+.PHONY: FORCE
+
+# The platform's list is replaced on the command line, where ORFS lets it stand.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
+
+TILE_RTL ?= $(sort $(ROOT)/rtl/rxbf_tile.v $(wildcard $(ROOT)/rtl/tile_*.v) $(ROOT)/rtl/clock_gate.v)
+TOP_RTL  ?= $(sort $(filter-out $(ROOT)/rtl/rxbf_tile.v $(ROOT)/rtl/tile_%.v,$(wildcard $(ROOT)/rtl/*.v)))
+
+LIB := $(ROOT)/flow/lib
+
+orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) \
+	RXBF_ROOT=$(ROOT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+	VERILOG_FILES='$(2)'
+
+ORFS_TILE = $(call orfs,rxbf_tile,$(TILE_RTL))
+ORFS_TOP  = $(call orfs,rxbf,$(TOP_RTL))
+
+# Content stamps
+#
+# A stage's .hash file holds a digest of its inputs, its settings and the previous stage's digest.
+# Arguments: level, stage, input files, previous stage, settings, stamps that must exist first.
+# The file is rewritten only when the digest changes, so a stage reruns on a change of content and
+# never on a date alone.
+define stage_hash
+$(BUILD)/$(1)/stamps/$(2).hash: FORCE $(if $(4),$(BUILD)/$(1)/stamps/$(4).hash) $(if $(6),| $(6))
+	@mkdir -p $$(@D)
+	@{ sha256sum $(3) /dev/null; echo '$(5)'; $(if $(4),cat $(BUILD)/$(1)/stamps/$(4).hash;) } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "[stamp] $(1) $(2): inputs changed"; fi
+endef
+
+SETTINGS = $(NUM_CORES) $(DONT_USE_CELLS) $(FLOW_HOME)
+
+# Tile stages
+TILE_DIR    := $(ROOT)/flow/rxbf_tile
+TILE_STAMPS := $(BUILD)/rxbf_tile/stamps
+
+$(eval $(call stage_hash,rxbf_tile,synth,$(TILE_RTL) $(ROOT)/rtl/rxbf_params.vh $(TILE_DIR)/synth.mk $(ROOT)/constraints/rxbf_tile.sdc,,$(SETTINGS) $(TILE_RTL)))
+$(eval $(call stage_hash,rxbf_tile,floorplan,$(TILE_DIR)/config.mk $(TILE_DIR)/floorplan.tcl $(LIB)/core_size.tcl $(LIB)/scan.tcl,synth,))
+$(eval $(call stage_hash,rxbf_tile,grid,$(TILE_DIR)/config.mk $(TILE_DIR)/columns.tcl $(TILE_DIR)/pdn.tcl $(TILE_DIR)/pins.tcl $(LIB)/pins.tcl,floorplan,))
+$(eval $(call stage_hash,rxbf_tile,global_place,$(TILE_DIR)/config.mk $(TILE_DIR)/scan.tcl $(LIB)/scan.tcl,grid,))
+$(eval $(call stage_hash,rxbf_tile,place,$(TILE_DIR)/config.mk $(LIB)/place_repair.tcl $(LIB)/timing_report.tcl,global_place,))
+$(eval $(call stage_hash,rxbf_tile,cts,$(TILE_DIR)/config.mk $(TILE_DIR)/clock.tcl $(TILE_DIR)/eco.tcl,place,))
+
+$(TILE_STAMPS)/synth.done: $(TILE_STAMPS)/synth.hash
+	@echo "[flow] rxbf_tile: synthesis"
+	$(ORFS_TILE) do-yosys-canonicalize do-yosys do-1_synth
+	touch $@
+
+$(TILE_STAMPS)/floorplan.done: $(TILE_STAMPS)/floorplan.hash $(TILE_STAMPS)/synth.done
+	@echo "[flow] rxbf_tile: core size, floorplan and scan swap"
+	$(ORFS_TILE) run RUN_SCRIPT=$(LIB)/core_size.tcl RUN_LOG_NAME_STEM=1_4_core_size
+	$(ORFS_TILE) do-2_1_floorplan do-2_floorplan.sdc
+	touch $@
+
+$(TILE_STAMPS)/grid.done: $(TILE_STAMPS)/grid.hash $(TILE_STAMPS)/floorplan.done
+	@echo "[flow] rxbf_tile: taps, register columns, power grid and pins"
+	$(ORFS_TILE) do-2_2_floorplan_macro do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan
+	touch $@
+
+$(TILE_STAMPS)/global_place.done: $(TILE_STAMPS)/global_place.hash $(TILE_STAMPS)/grid.done
+	@echo "[flow] rxbf_tile: global placement"
+	$(ORFS_TILE) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	touch $@
+
+$(TILE_STAMPS)/place.done: $(TILE_STAMPS)/place.hash $(TILE_STAMPS)/global_place.done
+	@echo "[flow] rxbf_tile: resizing and detailed placement"
+	$(ORFS_TILE) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(ORFS_TILE) run RUN_SCRIPT=$(LIB)/timing_report.tcl RUN_LOG_NAME_STEM=3_6_timing \
+		RXBF_STAGE_DB=3_place.odb
+	touch $@
+
+$(TILE_STAMPS)/cts.done: $(TILE_STAMPS)/cts.hash $(TILE_STAMPS)/place.done
+	@echo "[flow] rxbf_tile: clock tree and repair"
+	$(ORFS_TILE) do-cts
+	touch $@
+
+.PHONY: synth-tile floorplan-tile place-tile cts-tile
+synth-tile: $(TILE_STAMPS)/synth.done
+floorplan-tile: $(TILE_STAMPS)/grid.done
+place-tile: $(TILE_STAMPS)/place.done
+cts-tile: $(TILE_STAMPS)/cts.done
+
+# Tile views for the top, one corner per session
+TILE_RESULTS := $(BUILD)/rxbf_tile/results/asap7/rxbf_tile/base
+TILE_VIEW_DB ?= 3_place.odb
+
+$(eval $(call stage_hash,rxbf_tile,abstract,$(LIB)/abstract.tcl $(ROOT)/constraints/rxbf_tile.sdc,place,$(TILE_VIEW_DB)))
+
+$(TILE_STAMPS)/abstract.done: $(TILE_STAMPS)/abstract.hash $(TILE_STAMPS)/place.done
+	@echo "[flow] rxbf_tile: LEF and Liberty views from $(TILE_VIEW_DB)"
+	$(ORFS_TILE) run RUN_SCRIPT=$(LIB)/abstract.tcl RUN_LOG_NAME_STEM=7_abstract_slow \
+		RXBF_STAGE_DB=$(TILE_VIEW_DB) RXBF_VIEW_CORNER=slow
+	$(ORFS_TILE) run RUN_SCRIPT=$(LIB)/abstract.tcl RUN_LOG_NAME_STEM=7_abstract_fast \
+		RXBF_STAGE_DB=$(TILE_VIEW_DB) RXBF_VIEW_CORNER=fast
+	touch $@
+
+.PHONY: abstract-tile
+abstract-tile: $(TILE_STAMPS)/abstract.done
+
+# Top stages
+TOP_DIR    := $(ROOT)/flow/rxbf
+TOP_STAMPS := $(BUILD)/rxbf/stamps
+TILE_VIEWS := $(TILE_RESULTS)/rxbf_tile.lef $(TILE_RESULTS)/rxbf_tile_slow.lib $(TILE_RESULTS)/rxbf_tile_fast.lib
+
+$(eval $(call stage_hash,rxbf,synth,$(TOP_RTL) $(ROOT)/rtl/rxbf_params.vh $(TOP_DIR)/synth.mk $(ROOT)/constraints/rxbf.sdc,,$(SETTINGS) $(TOP_RTL)))
+$(eval $(call stage_hash,rxbf,floorplan,$(TOP_DIR)/synth.mk $(TOP_DIR)/config.mk $(TOP_DIR)/floorplan.tcl $(TOP_DIR)/size.tcl $(TILE_VIEWS) $(LIB)/core_size.tcl $(LIB)/scan.tcl,synth,,$(TILE_STAMPS)/abstract.done))
+$(eval $(call stage_hash,rxbf,grid,$(TOP_DIR)/config.mk $(TOP_DIR)/macros.tcl $(TOP_DIR)/pdn.tcl $(TOP_DIR)/pins.tcl $(LIB)/pins.tcl,floorplan,))
+$(eval $(call stage_hash,rxbf,global_place,$(TOP_DIR)/config.mk $(TOP_DIR)/scan.tcl $(LIB)/scan.tcl,grid,))
+$(eval $(call stage_hash,rxbf,place,$(TOP_DIR)/config.mk $(LIB)/place_repair.tcl $(LIB)/timing_report.tcl,global_place,))
+
+$(TOP_STAMPS)/synth.done: $(TOP_STAMPS)/synth.hash $(TILE_STAMPS)/abstract.done
+	@echo "[flow] rxbf: synthesis"
+	$(ORFS_TOP) do-yosys-canonicalize do-yosys do-1_synth
+	touch $@
+
+$(TOP_STAMPS)/floorplan.done: $(TOP_STAMPS)/floorplan.hash $(TOP_STAMPS)/synth.done
+	@echo "[flow] rxbf: core size, floorplan and scan swap"
+	$(ORFS_TOP) run RUN_SCRIPT=$(LIB)/core_size.tcl RUN_LOG_NAME_STEM=1_4_core_size
+	$(ORFS_TOP) do-2_1_floorplan do-2_floorplan.sdc
+	touch $@
+
+$(TOP_STAMPS)/grid.done: $(TOP_STAMPS)/grid.hash $(TOP_STAMPS)/floorplan.done
+	@echo "[flow] rxbf: macros, taps, power grid and pins"
+	$(ORFS_TOP) run RUN_SCRIPT=$(TOP_DIR)/macros.tcl RUN_LOG_NAME_STEM=2_2_floorplan_macro
+	$(ORFS_TOP) do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan
+	touch $@
+
+$(TOP_STAMPS)/global_place.done: $(TOP_STAMPS)/global_place.hash $(TOP_STAMPS)/grid.done
+	@echo "[flow] rxbf: global placement"
+	$(ORFS_TOP) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	touch $@
+
+$(TOP_STAMPS)/place.done: $(TOP_STAMPS)/place.hash $(TOP_STAMPS)/global_place.done
+	@echo "[flow] rxbf: resizing and detailed placement"
+	$(ORFS_TOP) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(ORFS_TOP) run RUN_SCRIPT=$(LIB)/timing_report.tcl RUN_LOG_NAME_STEM=3_6_timing \
+		RXBF_STAGE_DB=3_place.odb
+	touch $@
+
+.PHONY: synth-top floorplan-top place-top
+synth-top: $(TOP_STAMPS)/synth.done
+floorplan-top: $(TOP_STAMPS)/grid.done
+place-top: $(TOP_STAMPS)/place.done
+
+# Flow checks
+.PHONY: ci-flow floorplan-check
+ci-flow: $(TILE_STAMPS)/global_place.done
+	@echo "[flow] rxbf_tile: flow checks at global placement"
+	$(ORFS_TILE) run RUN_SCRIPT=$(ROOT)/scripts/flow_checks/ci_check.tcl RUN_LOG_NAME_STEM=ci_check_func \
+		RXBF_STAGE_DB=3_3_place_gp.odb SIGNOFF_MODE=func
+	$(ORFS_TILE) run RUN_SCRIPT=$(ROOT)/scripts/flow_checks/ci_check.tcl RUN_LOG_NAME_STEM=ci_check_shift \
+		RXBF_STAGE_DB=3_3_place_gp.odb SIGNOFF_MODE=shift
+	$(ORFS_TILE) run RUN_SCRIPT=$(ROOT)/scripts/flow_checks/floorplan_check.tcl RUN_LOG_NAME_STEM=floorplan_check \
+		RXBF_STAGE_DB=3_3_place_gp.odb
+
+floorplan-check: $(TILE_STAMPS)/place.done
+	$(ORFS_TILE) run RUN_SCRIPT=$(ROOT)/scripts/flow_checks/floorplan_check.tcl RUN_LOG_NAME_STEM=floorplan_check \
+		RXBF_STAGE_DB=3_place.odb
+	if [ -f $(TOP_STAMPS)/place.done ]; then \
+		$(ORFS_TOP) run RUN_SCRIPT=$(ROOT)/scripts/flow_checks/floorplan_check.tcl RUN_LOG_NAME_STEM=floorplan_check \
+			RXBF_STAGE_DB=3_place.odb; \
+	fi
+
+# Continuous integration: the README's test command
+.PHONY: ci
+ci:
+	bash scripts/ci.sh

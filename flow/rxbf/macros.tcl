@@ -1,0 +1,74 @@
+# Tiles and SRAMs
+
+# This step stands in for the stock macro placer, which refuses a layout where every macro is fixed
+# (MPL-0065).
+read_db $::env(RESULTS_DIR)/2_1_floorplan.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [$site getWidth]
+set row_height [$site getHeight]
+proc snap {value step} { return [expr {int(round(double($value) / $step)) * $step}] }
+proc microns {value} { return [expr {int(round($value * [[ord::get_db_block] getDbUnitsPerMicron]))}] }
+
+proc place_macro_at {inst x y orient} {
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    set box [$inst getBBox]
+    puts [format "macros: %-22s %-3s at %8.3f %8.3f" [$inst getName] $orient \
+        [expr {double([$box xMin]) / [[ord::get_db_block] getDbUnitsPerMicron]}] \
+        [expr {double([$box yMin]) / [[ord::get_db_block] getDbUnitsPerMicron]}]]
+}
+
+# Find the macros by name and master
+set tiles {}
+set srams {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master eq "rxbf_tile"} { dict set tiles [$inst getName] $inst }
+    if {[string match fakeram* $master]} { dict set srams [lindex [split [$inst getName] .] 0] $inst }
+}
+if {[dict size $tiles] != 8 || [dict size $srams] != 5} {
+    error "macros: found [dict size $tiles] tiles and [dict size $srams] SRAMs"
+}
+
+set gap [microns $::env(RXBF_TILE_GAP)]
+set snapshot [[dict get $srams snapshot_ram0] getMaster]
+set tile_master [[dict get $tiles tile0] getMaster]
+
+# Place the tiles in one row above the south strip, tile0 at the west
+set x [snap [expr {[$core xMin] + [$snapshot getWidth] + $gap}] $site_width]
+set y [snap [expr {[$core yMin] + [microns $::env(RXBF_STRIP)]}] $row_height]
+for {set index 0} {$index < 8} {incr index} {
+    place_macro_at [dict get $tiles tile$index] $x $y R0
+    set x [snap [expr {$x + [$tile_master getWidth] + $gap}] $site_width]
+}
+
+# Hang the snapshot SRAMs upright from the north edge at both ends, pins towards the logic
+set top [expr {[$core yMax] - [$snapshot getHeight]}]
+place_macro_at [dict get $srams snapshot_ram0] [$core xMin] $top MY
+place_macro_at [dict get $srams snapshot_ram1] [expr {[$core xMax] - [$snapshot getWidth]}] $top R0
+
+# Set the covariance SRAMs either side of the RLS engine at the centre of the north region and
+# the coefficient SRAM beyond the east one, all pins facing the engine
+set centre [snap [expr {([$core xMin] + [$core xMax]) / 2}] $site_width]
+set engine [microns 24.0]
+set covariance [[dict get $srams covariance_ram0] getMaster]
+set coefficient [[dict get $srams coefficient_ram] getMaster]
+set top [expr {[$core yMax] - [$covariance getHeight]}]
+place_macro_at [dict get $srams covariance_ram0] [expr {$centre - $engine - [$covariance getWidth]}] $top MY
+place_macro_at [dict get $srams covariance_ram1] [expr {$centre + $engine}] $top R0
+set top [expr {[$core yMax] - [$coefficient getHeight]}]
+place_macro_at [dict get $srams coefficient_ram] [expr {$centre + $engine + [$covariance getWidth] + $gap}] $top R0
+
+# Block placement around every macro
+set keepout [microns $::env(RXBF_MACRO_KEEPOUT)]
+foreach inst [concat [dict values $tiles] [dict values $srams]] {
+    set box [$inst getBBox]
+    odb::dbBlockage_create $block [expr {[$box xMin] - $keepout}] [expr {[$box yMin] - $keepout}] \
+        [expr {[$box xMax] + $keepout}] [expr {[$box yMax] + $keepout}]
+}
+
+write_db $::env(RESULTS_DIR)/2_2_floorplan_macro.odb
