@@ -125,7 +125,6 @@ module rxbf_tile (
 
     tile_band band (
         .clk           (clk),
-        .phase         (done_delay[2:0]),
         .next_phase    ({done_delay[1:0], snapshot_done}),
         .lane_sample   (lane_data_q),
         .early_samples (early_samples),

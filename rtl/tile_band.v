@@ -2,7 +2,6 @@
 
 module tile_band (
     input  wire         clk,
-    input  wire [2:0]   phase,
     input  wire [2:0]   next_phase,
     input  wire [15:0]  lane_sample,
     input  wire [47:0]  early_samples,
@@ -28,13 +27,24 @@ module tile_band (
     reg [79:0]  window;
     reg [119:0] band_coefficients;
 
+    // Decode the window select a cycle ahead, one one-hot copy per tap, so that each
+    // copy drives only its own tap's sixteen mux bits.
+    wire [3:0] next_select = (next_phase == 3'b001) ? 4'b1000 :
+                             (next_phase == 3'b010) ? 4'b0001 :
+                             (next_phase == 3'b100) ? 4'b0010 : 4'b0100;
+
+    (* keep *) reg [19:0] band_select;
+
+    always @(posedge clk)
+        band_select <= {5{next_select}};
+
+    integer slot;
     always @(*) begin
-        case (phase)
-            3'b001:  window = window_element3;
-            3'b010:  window = window_element0;
-            3'b100:  window = window_element1;
-            default: window = window_element2;
-        endcase
+        for (slot = 0; slot < 5; slot = slot + 1)
+            window[slot * 16 +: 16] = ({16{band_select[slot * 4 + 0]}} & window_element0[slot * 16 +: 16])
+                                    | ({16{band_select[slot * 4 + 1]}} & window_element1[slot * 16 +: 16])
+                                    | ({16{band_select[slot * 4 + 2]}} & window_element2[slot * 16 +: 16])
+                                    | ({16{band_select[slot * 4 + 3]}} & window_element3[slot * 16 +: 16]);
     end
 
     // Select the next element's coefficients a cycle ahead, so that the bank mux and its
