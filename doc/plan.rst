@@ -153,7 +153,26 @@ Calibration
 
 Calibration runs one pass at a time. A pass starts at the first complete snapshot whose first beat carries the latest commit or comes later, provided that calibration is running, no pass is in progress and no readback response is pending when that first beat is at the pin stage. The capture unit writes that snapshot's raw samples into the snapshot SRAMs at slot p mod 128, where p counts passes since reset, and its 32 calibration errors into the error buffer. These are the a-priori errors of the pass. The engine then updates the 32 rows, loads each finished row into its tile, and asks for a commit, which starts the next pass.
 
-The pass length is fixed by the engine's schedule and does not depend on the data. With back-to-back snapshots a pass takes ``PASS_CYCLES`` cycles from the first beat of its snapshot to the first beat that carries its commit, within the limit of 3,000.
+The pass length is fixed by the engine's schedule and does not depend on the data. The engine takes 2,724 cycles from ``pass_start``, which the top raises 20 cycles after the first beat of the pass snapshot, to ``pass_done``, when its last write is made. The commit rides on the first snapshot whose first beat comes 4 or more cycles later, so with back-to-back snapshots a pass takes 2,748 cycles from the first beat of its snapshot to the first beat that carries its commit, within the limit of 3,000.
+
+The exact cycle rules of the top's control are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - event
+     - rule (t_s is the edge of the pass snapshot's first beat)
+   * - command reaches the engine and counters
+     - edge T+4, for a command whose last beat is at edge T
+   * - pass snapshot
+     - the first complete snapshot whose first beat, at edge t_s, comes at or after the edge from which the latest commit may ride, while calibration is running, no pass is in progress, no readback request is pending or answered, and the engine is idle
+   * - ``pass_start`` at the engine
+     - edge t_s + 20
+   * - commit
+     - on the first snapshot first beat at edge t_s + 2,748 or later
+   * - readback start T_b
+     - the later of T_r + 4 (T_r is the request's last beat) and the end of a pass in progress; word 0 at the pins no earlier than T_b + 8, then one word in each following cycle without a beam transfer
 
 The snapshot SRAMs hold slot p at addresses 2p and 2p+1: ``snapshot_ram0`` holds beats 0 and 1 and ``snapshot_ram1`` beats 2 and 3, each word exactly as the beat arrived on ``s_axis_tdata``.
 
@@ -187,7 +206,11 @@ Sizes
 
 First estimate, before synthesis: a tile of 26,000 cells at about 0.11 um2 a cell is about 2,900 um2 of cells in the scan netlist. ASAP7 blocks of this size grow by about 20% from the scan netlist to routing, so the routed tile holds about 3,500 um2, and a core at 58% is about 6,000 um2 (60 x 100 um). Eight tiles and seven gaps make a row 522 um wide, and with the two snapshot SRAMs beside it the die is about 568 um wide. Tiles, SRAMs (4,565 um2) and the top's cells (about 2,100 um2 routed) then need a core of about 105,000 um2 at 52%, so the die is about 568 x 185 um. The core of each level is recomputed from its first scan netlist with the same growth factor.
 
+The first scan netlist of the tile has 27,735 cells and 3,805.6 um2, so its core is 60.0 x 131.8 um (7,873 um2), taller than the first estimate. The top's own logic is 39,863 cells and 5,722 um2, mostly the RLS engine. At 52% the top then needs a core of 576 x 256 um, since the tiles alone are 133 um tall. These sizes are recorded in runs/ and are not yet frozen.
+
 Power
 -----
 
 The tile's grid runs from the M1 rails to M5 straps, and its supply pins are on M5. The top's grid has M6 and M7 straps that reach the tile and SRAM pins, and an M8 and M9 mesh fed from bumps over the macro. Signals stay on M1 to M5 in the tiles and on M1 to M7 at the top. The 3% static IR budget is split into 1% inside the tile and 2% at the top, since the drops add. Each SRAM counts 3 mW when active.
+
+.. include:: calibration.rst
