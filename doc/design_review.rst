@@ -65,8 +65,8 @@ The plan was reviewed before design work against the requirements alone, by work
    * - R11
      - ``rst_n`` is asynchronous at the pin but the locked limits hold no crossing for it.
      - moderate
-     - Each level's configuration lists ``rst_n`` as a synchroniser crossing in ``func`` mode, with an entry for ``shift``.
-     - sign-off crossings check at both levels
+     - The top's configuration lists ``rst_n`` as a synchroniser crossing in ``func`` mode, with an entry for ``shift``. At the tile ``rst_n`` is a synchronous input, driven by a top register and given a port budget, so it is no crossing there.
+     - sign-off crossings check at the top
    * - R12
      - The lane input registers are overwritten by the next snapshot before band stage 1 reads elements 4j and 4j+1.
      - minor

@@ -56,3 +56,20 @@ def test_pass_spacing_with_back_to_back_snapshots():
     assert len(marks) == 4
     assert {later - earlier for earlier, later in zip(marks, marks[1:])} == {driver.pass_cycles()}
     assert driver.pass_cycles() >= top.PASS_CYCLES_MIN
+
+
+def test_small_error_still_moves_a_coefficient():
+    # A steady tone of 64 on the five taps of a row, with P where a gain of about
+    # 3e-5 per sample LSB puts a 13-LSB error at less than half an LSB of a 12-bit
+    # coefficient. The 16-bit master must still move.
+    params = dict(rls.PARAM_DEFAULTS)
+    p_value = round(0.008 * (1 << 24))
+    p_entries = [(p_value, 0) if i == j else (0, 0) for i, j in rls.ENTRY_PAIRS]
+    c_row = [(16384, 0) if tap == 2 else (0, 0) for tap in range(rls.TAPS)]
+    x = [(64, 0)] * rls.TAPS
+    err = (26, 0)
+    p_new, c_new, outcome = rls.row_update(p_entries, c_row, x, err, params, 10)
+    assert outcome == "updated"
+    steps = [c_new[tap][0] - c_row[tap][0] for tap in range(rls.TAPS)]
+    assert all(step >= 2 for step in steps)
+    assert all(abs(step) < 8 for step in steps)

@@ -1,0 +1,65 @@
+Runs
+====
+
+Each row is one flow run that decided something. Slack and total negative slack (TNS) are setup figures at the slow corner in ``func`` mode with 5% OCV and 28 ps of uncertainty, from the flow's own report after its last stage. Hold is the fast-corner figure before the clock tree. Area is the standard-cell area without fill and taps. Routing has not been run, so overflow and DRC counts do not exist yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - tile-place-1
+     - before 430a079 (first tile RTL)
+     - ``rxbf_tile``
+     - detailed placement
+     - -136 (-62.8 after repair)
+     - not kept
+     - not kept
+     - not routed
+     - not routed
+     - not kept
+     - tile_place.rst
+   * - tile-place-2
+     - 17df897
+     - ``rxbf_tile``
+     - detailed placement and capped repair
+     - -33.2
+     - -1,253
+     - -8.6
+     - not routed
+     - not routed
+     - not kept
+     - tile_place.rst
+   * - tile-place-3
+     - 3058eb5
+     - ``rxbf_tile``
+     - detailed placement and capped repair
+     - -2.3
+     - -6.4
+     - -8.2
+     - not routed
+     - not routed
+     - 4,164
+     - tile_place.rst
+   * - top-place-1
+     - before e5cc030 (stages run by hand)
+     - ``rxbf``
+     - detailed placement
+     - +4.4
+     - 0
+     - -7.9
+     - not routed
+     - not routed
+     - 5,722 (synthesis)
+     - top_place.rst
+
+The pictures rxbf_tile_place.png (tile-place-3) and rxbf_place.png (top-place-1) show standard-cell density in grey, SRAMs in orange, tiles in blue and signal pins in red.
