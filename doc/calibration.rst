@@ -246,7 +246,7 @@ A row needs 80 operations on the one complex multiplier, and they fall into two 
      - P, two per entry
      - P(i, j) x r, then g_i x conj(v_j) subtracted
 
-An operation issued in cycle c has its result written in cycle c + 9 and usable by an operation issued in cycle c + 10. The multiplier takes five stages, the last two of which only carry the product towards the accumulator, and the aligner, accumulator and two rounding stages take one each. Each dependence in the table spans at least 10 slots, and the divider starts in slot 61 and delivers its result for slot 80. Rows alternate between the covariance SRAMs, so the front row reads one SRAM while the back row reads and writes the other. The last covariance write of a period reaches its SRAM in slot 9 of the next period, one slot before the next row's first read of that SRAM. The two free slots exist for this reason. The scaled gain overwrites k in place, which is safe because the coefficient step has read k five cycles before.
+An operation issued in cycle c has its result written in cycle c + 9 and usable by an operation issued in cycle c + 10. The multiplier takes five stages, the last of which only carries the product towards the accumulator, and the aligner, accumulator and two rounding stages take one each. Each dependence in the table spans at least 10 slots, and the divider starts in slot 61 and delivers its result for slot 80. Rows alternate between the covariance SRAMs, so the front row reads one SRAM while the back row reads and writes the other. The last covariance write of a period reaches its SRAM in slot 9 of the next period, one slot before the next row's first read of that SRAM. The two free slots exist for this reason. The scaled gain overwrites k in place, which is safe because the coefficient step has read k five cycles before. The short u of an outer product is selected two slots before the forget step issues, together with the covariance read, and shifted one slot later.
 
 The guards act as predicates on the SRAM write enables and do not change the schedule, in the manner of section 4.9 of the same reference. A quiet row has no covariance write. A quiet or reset row has no coefficient write, and its coefficient operations have their products forced to zero so that the ``coef_`` bus carries the old value. The operations of period 0 (back half), period 32 (front half) and the free slots are disabled by their valid bits, as in section 4.10.
 
@@ -285,7 +285,7 @@ Implementation
    * - ``rls_schedule``
      - slot decoder of the table above, used once for issue and once two slots ahead for covariance reads
    * - ``rls_multiplier``
-     - complex 28 x 16 bit multiplier: 33 rows of partial products for each part, reduced to 7 rows in the first stage and to 2 in the second, one carry-propagate adder in the third and two register stages
+     - complex 28 x 16 bit multiplier: 33 rows of partial products for each part, reduced to 7 rows in the first stage and to 2 in the second, a carry-propagate adder split at bit 23 over the third and fourth stages and one register stage
    * - ``rls_carry_save``
      - one level of 3-to-2 carry-save adders over any number of rows
    * - ``rls_accumulator``
@@ -305,7 +305,7 @@ Verification
 Open items
 ----------
 
-``tests/unit/rls/cell_count.sh`` maps the engine alone to ASAP7 RVT at the SS corner with the flow's cell restrictions, as the tile's own cell count does, and times the netlist without wires. These figures are estimates, and they miss both targets:
+``tests/unit/rls/cell_count.sh`` maps the engine alone to the ASAP7 SS libraries of the flow (LVT, RVT and SLVT, or the list in ``THRESHOLDS``) with the flow's cell restrictions and times the netlist with an estimated 1 fF of wire on every net and a late derate of 5%. These figures are estimates. The timing target is met and the cell target is missed:
 
 .. list-table::
    :header-rows: 1
@@ -315,21 +315,21 @@ Open items
      - result
      - target
    * - cells
-     - 28,703
+     - 29,001
      - about 9,000
    * - flip-flops
-     - 3,472
+     - 3,574
      -
    * - cell area
-     - 3,611 um2
+     - 3,649 um2
      -
    * - worst setup slack at 941 ps, 28 ps uncertainty
-     - -134 ps
-     - 0
+     - +102 ps
+     - +30 ps
    * - total negative slack
-     - -9.1 ns
+     - 0
      - 0
 
-About 120 endpoints fail, by at most 14% of the period. They lie in the decode-time shift of the short u, the multiplier's final adder, the accumulator and its first rounding stage, and the divider's trial subtraction. The multiplier (11,143 cells), the accumulator and the divider each meet 941 ps with margin when mapped alone. In the flat mapping, ABC maps for area wherever it cannot meet its delay target, which lengthens these adders. The next steps are a register between the accumulator and the rounding position select, and the short u computed one period earlier into a second buffer. The schedule has no slack left for a longer issue-to-use latency, so a further stage in the multiplier or the accumulator needs a period of 84 cycles (a pass of about 2,750 cycles).
+The closest endpoints are the short u select, the divider's trial subtraction and the covariance read address. The multiplier's final adder is split at bit 23 over two stages, and the short u is selected one slot ahead of its shift, so neither path is close. Note that the result varies by about 100 ps between netlists that differ only in unrelated logic, because ABC maps for area wherever it cannot meet its delay target. With RVT cells only (``THRESHOLDS=RVT``) the engine does not close. If more margin is needed, a register between the accumulator and the rounding position select comes next, and the divider can keep its remainder in non-restoring form so that the sign no longer selects the remainder. The schedule has no slack left for a longer issue-to-use latency, so a further stage in the accumulator needs a period of 84 cycles (a pass of about 2,750 cycles).
 
-Reaching the cell budget needs a narrower datapath. The multiplier alone is 11,143 cells. Operands of 24 x 12 bits instead of 28 x 16 would take about 35% from it and less from the rest, but they change the arithmetic of this section and the model, and their effect on the steady-tone behaviour has to be shown first. Short of that, the engine needs a budget of about 29,000 cells, which does not fit the top's ceiling of 32,000 together with the rest of the top.
+Reaching the cell budget needs a narrower datapath, because the multiplier is the largest block. Operands of 24 x 12 bits instead of 28 x 16 would take about 35% from it and less from the rest, but they change the arithmetic of this section and the model, and their effect on the steady-tone behaviour has to be shown first. Short of that, the engine needs a budget of about 29,000 cells, which does not fit the top's ceiling of 32,000 together with the rest of the top.

@@ -407,7 +407,12 @@ module rls_engine (
         end
     end
 
-    // Schedule decode, one cycle ahead of issue
+    // Schedule decode, one cycle ahead of issue, and two cycles ahead for reads
+    wire       read_valid;
+    wire [2:0] read_kind;
+    wire [2:0] read_i;
+    wire [2:0] read_j;
+
     wire       decoded_valid;
     wire [2:0] decoded_kind;
     wire [2:0] decoded_i;
@@ -653,8 +658,9 @@ module rls_engine (
         end
     end
 
-    // Short u for the outer product: shifted as the forget step is decoded,
-    // rounded as it issues, ready for the outer product one cycle later
+    // Short u for the outer product: selected two slots ahead of issue with
+    // the covariance read, shifted as the forget step is decoded, rounded as
+    // it issues and ready for the outer product one cycle later
     function [17:0] shift_short;
         input [27:0] value;
         input [3:0]  shift;
@@ -671,10 +677,18 @@ module rls_engine (
         end
     endfunction
 
-    wire [27:0] u_decoded_re = back_row[0] ? u_odd_re[decoded_j] : u_even_re[decoded_j];
-    wire [27:0] u_decoded_im = back_row[0] ? u_odd_im[decoded_j] : u_even_im[decoded_j];
-    wire [17:0] short_fields_re = shift_short(u_decoded_re, outer_shift_back);
-    wire [17:0] short_fields_im = shift_short(u_decoded_im, outer_shift_back);
+    reg [27:0] u_outer_re;
+    reg [27:0] u_outer_im;
+
+    always @(posedge engine_clk) begin
+        if (read_kind == KIND_P_FORGET) begin
+            u_outer_re <= back_row[0] ? u_odd_re[read_j] : u_even_re[read_j];
+            u_outer_im <= back_row[0] ? u_odd_im[read_j] : u_even_im[read_j];
+        end
+    end
+
+    wire [17:0] short_fields_re = shift_short(u_outer_re, outer_shift_back);
+    wire [17:0] short_fields_im = shift_short(u_outer_im, outer_shift_back);
 
     reg [15:0] short_re;
     reg [15:0] short_im;
@@ -900,11 +914,6 @@ module rls_engine (
     end
 
     // Covariance SRAM reads, two cycles ahead of the operand
-    wire       read_valid;
-    wire [2:0] read_kind;
-    wire [2:0] read_i;
-    wire [2:0] read_j;
-
     rls_schedule read_schedule (
         .slot         (slot + 7'd2),
         .front_active (front_active),

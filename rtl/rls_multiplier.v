@@ -98,23 +98,39 @@ module rls_multiplier (
         imaginary_pair <= imaginary_level8;
     end
 
-    // Stage 3: carry-propagate adders
-    reg [WIDTH-1:0] real_sum;
-    reg [WIDTH-1:0] imaginary_sum;
+    // Stages 3 and 4: carry-propagate adders, split at bit 23 with the carry
+    // registered between the halves
+    localparam LOW = 23;
+    localparam HIGH = 45 - LOW;
+
+    reg [LOW-1:0]  real_low;
+    reg [LOW-1:0]  imaginary_low;
+    reg            real_carry;
+    reg            imaginary_carry;
+    reg [HIGH-1:0] real_high_first;
+    reg [HIGH-1:0] real_high_second;
+    reg [HIGH-1:0] imaginary_high_first;
+    reg [HIGH-1:0] imaginary_high_second;
 
     always @(posedge clk) begin
-        real_sum <= real_pair[WIDTH-1:0] + real_pair[2*WIDTH-1:WIDTH];
-        imaginary_sum <= imaginary_pair[WIDTH-1:0] + imaginary_pair[2*WIDTH-1:WIDTH];
+        {real_carry, real_low} <= {1'b0, real_pair[LOW-1:0]} + {1'b0, real_pair[WIDTH +: LOW]};
+        {imaginary_carry, imaginary_low} <= {1'b0, imaginary_pair[LOW-1:0]} + {1'b0, imaginary_pair[WIDTH +: LOW]};
+        real_high_first <= real_pair[LOW +: HIGH];
+        real_high_second <= real_pair[WIDTH + LOW +: HIGH];
+        imaginary_high_first <= imaginary_pair[LOW +: HIGH];
+        imaginary_high_second <= imaginary_pair[WIDTH + LOW +: HIGH];
     end
 
-    // Stages 4 and 5: registers that keep the engine's five-stage latency and
-    // leave room for the wires to the accumulator
     reg [44:0] delayed_re;
     reg [44:0] delayed_im;
 
     always @(posedge clk) begin
-        delayed_re <= real_sum[44:0];
-        delayed_im <= imaginary_sum[44:0];
+        delayed_re <= {real_high_first + real_high_second + {{(HIGH-1){1'b0}}, real_carry}, real_low};
+        delayed_im <= {imaginary_high_first + imaginary_high_second + {{(HIGH-1){1'b0}}, imaginary_carry}, imaginary_low};
+    end
+
+    // Stage 5: a register that leaves room for the wires to the accumulator
+    always @(posedge clk) begin
         product_re <= delayed_re;
         product_im <= delayed_im;
     end

@@ -41,10 +41,13 @@ signoff_verdict "$logs/signoff_function.out" run signoff/rxbf.toml \
     --only lock,design,bench,coverage,mutants --out build/signoff/ci_function > "$logs/signoff_function.log" 2>&1 &
 function_job=$!
 
-# Model and unit benches
+# Start the RLS unit bench beside the flow too
+bash tests/unit/rls/run.sh > "$logs/rls_unit.log" 2>&1 &
+rls_job=$!
+
+# Model and tile unit benches
 check model_tests python3 -m pytest -q model
 check tile_unit bash tests/unit/tile/run.sh 1
-check rls_unit bash tests/unit/rls/run.sh
 
 # Tile flow through global placement, with its own checks
 check tile_flow make ci-flow
@@ -55,6 +58,17 @@ check tile_early signoff_verdict "$logs/tile_early.out" run signoff/rxbf_tile.to
 check top_synth make synth-top
 check top_early signoff_verdict "$logs/top_early.out" run signoff/rxbf.toml \
     --early build/flow/rxbf/results/asap7/rxbf/base/1_2_yosys.v --out build/signoff/ci_top_early
+
+# Collect the RLS unit bench
+if wait "$rls_job"; then
+    passed=$((passed + 1))
+    echo "[ci] pass  rls_unit"
+else
+    failed=$((failed + 1))
+    failures+=("rls_unit")
+    echo "[ci] FAIL  rls_unit, last lines of $logs/rls_unit.log:"
+    tail -n 25 "$logs/rls_unit.log" | sed 's/^/    /'
+fi
 
 # Collect the function checks
 echo "[ci] waiting for the function checks"

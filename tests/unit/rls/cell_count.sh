@@ -80,7 +80,7 @@ set_input_delay 300 -clock clk [get_ports {param_* start_* stop_valid covariance
 set_output_delay 55 -clock clk [get_ports {covariance0_* covariance1_* coefficient_* snapshot_*}]
 set_output_delay 300 -clock clk [get_ports {coef_* commit_request pass_done row_* engine_idle calibration_running init_done error_index* readback_data*}]
 set_load 3.898 [all_outputs]
-set_load -wire_load 1.0 [get_nets *]
+set_load 1.0 [get_nets *]
 set_timing_derate -late 1.05
 report_checks -path_delay max -group_path_count 40 -endpoint_path_count 1 -format end
 report_checks -path_delay max -fields {fanout cap slew}
