@@ -61,5 +61,16 @@ Each row is one flow run that decided something. Slack and total negative slack 
      - not routed
      - 5,722 (synthesis)
      - top_place.rst
+   * - top-place-2
+     - 9bb33ea
+     - ``rxbf``
+     - detailed placement and capped repair
+     - -53.9
+     - -1,076
+     - -5.1
+     - not routed
+     - not routed
+     - 5,946
+     - top_place.rst
 
-The pictures rxbf_tile_place.png (tile-place-3) and rxbf_place.png (top-place-1) show standard-cell density in grey, SRAMs in orange, tiles in blue and signal pins in red.
+The pictures rxbf_tile_place.png (tile-place-3) and rxbf_place.png (top-place-2) show standard-cell density in grey, SRAMs in orange, tiles in blue and signal pins in red.

@@ -24,3 +24,38 @@ top-place-1 placed ``rxbf`` with its eight tiles as hardened macros and its five
 The floorplan check found one fault in this run: ``FAIL port scan_en is south, the plan says north``. The pin script had left ``scan_en`` out and the stock pin placer put it south. The script was fixed, and the next top run checks it.
 
 The die came out 257 um tall, not the plan's 185, because the routed tile needs 133 um of height and the 52% target then sets the rest. The picture (rxbf_place.png) shows the RLS engine's logic gathered at the centre of the north region between the covariance and coefficient SRAMs, and the snapshot SRAMs upright at both ends.
+
+top-place-2
+-----------
+
+top-place-2 ran every top stage through ``make place-top`` on the RTL of commit 9bb33ea, with tile views written from tile-place-3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-place-1
+     - top-place-2
+   * - WNS after resizing (ps)
+     - not kept
+     - -175.7
+   * - WNS after the capped repair (ps)
+     - +4.4
+     - -53.9
+   * - TNS (ps)
+     - 0
+     - -1,076
+   * - hold before the tree (ps)
+     - -7.9
+     - -5.1
+   * - utilization at placement
+     - 51.3%
+     - 51.3% (core 576.0 x 255.4 um)
+
+The views of top-place-1 came from a tile floorplan and left out most of the engine's real wire load. The worst path in top-place-2 runs inside the RLS engine from the slot counter through the schedule's decode and the 10:1 select into the short u register::
+
+   Startpoint: rls_engine.slot[3]$_SDFFE_PN0P_
+   Endpoint: rls_engine.short_re[5]$_DFFE_PP_
+   -53.9   slack (VIOLATED)
+
+The next engine revision (commit 6c199e8) selects u two slots ahead into its own register and splits the multiplier's final adder. The floorplan check passed every item: every port on its side and the south groups in order, 13 macros upright with clear keep-outs, and 6,235 scan flip-flops on 16 chains, each passing through its tile.

@@ -2,7 +2,7 @@
 
 Cianjur-RXBF is the receive beamformer of a satcom terminal chip, built as an ASAP7 hard macro. It takes the 32 antenna elements of a subarray from a 128-bit AXI4-Stream, removes the mutual coupling between neighbouring elements with a five-diagonal band of complex coefficients, and forms two beams on a 64-bit AXI4-Stream, 20 cycles after the samples arrive. A recursive-least-squares engine refines the band from an injected calibration tone while the beams run. The macro runs on one clock at 941 ps (1.0625 GHz) and holds eight copies of one hardened tile, a top level and five SRAMs.
 
-![Top level after placement (top-place-1): tiles in blue, SRAMs in orange, standard-cell density in grey](runs/rxbf_place.png)
+![Top level after placement (top-place-2): tiles in blue, SRAMs in orange, standard-cell density in grey](runs/rxbf_place.png)
 
 The design is **not signed off**. Both levels are placed; clock trees, routing, GDS and the sign-off runs are the next work (see Status).
 
@@ -10,19 +10,19 @@ The design is **not signed off**. Both levels are placed; clock trees, routing, 
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clock, slow corner, 5% OCV | 941 ps | tile: -2.3 ps worst slack after placement; top: +4.4 ps | tile-place-3 at 3058eb5; top-place-1 (hand-run stages) |
+| clock, slow corner, 5% OCV | 941 ps | tile: -2.3 ps worst slack after placement; top: -53.9 ps (goal at placement -47 ps, miss) | tile-place-3 at 3058eb5; top-place-2 at 9bb33ea |
 | latency, sample in to beam out | 22 cycles at most, fixed | 20 in every bench run | `signoff run --only bench` at 59f807c |
 | throughput | 8 element samples a cycle | 8.000 | bench run `workload` at 59f807c |
 | RLS pass over 32 rows | under 3,000 cycles | 2,748 | bench runs `calibration`, `calibration_long` at 59f807c |
 | tile size | 26,000 cells planned | 27,735 cells (DIAGONALS = 5) | runs/cell_report.rst |
 | top's own size | 16,000 cells planned | 39,863 cells (miss) | runs/cell_report.rst |
-| utilization | tile 58%, top 52%, routed | tile 52.7%, top 51.3%, at placement | tile-place-3, top-place-1 |
+| utilization | tile 58%, top 52%, routed | tile 52.7%, top 51.3%, at placement | tile-place-3, top-place-2 |
 | SLVT share | 25% of cells at most | tile 22.5%; top not measured | tile-place-2 |
-| channels | 12 um at most | 6 um between tiles (floorplan script) | top-place-1 |
+| channels | 12 um at most | 6 um between tiles (floorplan script) | top-place-2 |
 | static IR drop | 1% tile, 2% top | not run | |
 | layers | tile M1 to M5, top to M7, M8 and M9 for power | tile held to M5 at placement; top not routed | tile-place-3 |
 | coverage | 90% of lines and branches | passed | `signoff run --only coverage` at 59f807c |
-| mutants | 26 of 30, and 14 of 20 in control | 25 of 30 before the full_scale change, control passed | `signoff run --only mutants` at e5cc030 |
+| mutants | 26 of 30, and 14 of 20 in control | 26 of 30, and 18 of 20 in control | `signoff run --only mutants` at 0fdab0d |
 
 ## Status
 
@@ -31,12 +31,13 @@ Closed:
 - Bit-exact reference model of both levels (model/) with its own tests, and the bench vectors it generates (tests/cases/).
 - RTL of both levels at full size (rtl/), one module per file, with the three SRAM models that write whole words (sim/).
 - Top-level testbench (tb/): all eleven runs pass on the RTL against the model.
-- Constraints by mode (constraints/), the Tcl flow library over the stock flow (flow/), placement of the tile at -2.3 ps.
+- Constraints by mode (constraints/), the Tcl flow library over the stock flow (flow/), placement of the tile at -2.3 ps and of the top at -53.9 ps, with every floorplan and scan item of the project's floorplan check passing on both.
 
 Open:
 - The top's own logic is 39,863 cells against 16,000 planned (signoff/pending, row `top_cells`): the RLS engine takes 28,700.
-- The RLS engine's timing closure is in progress; its synthesis alone was -134 ps before it.
-- Mutant score: see signoff/pending.
+- The top placed at -53.9 ps (top-place-2), 7 ps beyond the placement goal of -47 ps. Its worst paths were in the RLS engine's u select, which commit 6c199e8 registers; the top has not been placed again on that revision.
+- Six mutants survive the bench and are answered by no test yet: the negative-field test of the RLS accumulator's rounding (rls_accumulator.v line 125), the round-up of the divider (rls_divider.v line 76), the carry of the 32-bit passes counter (reached only after 65,536 passes), the snapshot SRAM's enable while idle, the readback unit's stage-3 clock-gate enable, and the beat-2 test of a tile's packet tracker.
+- The RLS engine meets 941 ps in synthesis alone only with the LVT and SLVT cells that the flow also uses (+101.6 ps); with RVT cells alone it is -314 ps.
 - Clock trees, routing, GDS, hand-off views, power, IR drop and the full sign-off run of both levels have not been run. Scan chains are stitched but no scan shift simulation has been run. The project's own scripts for flat timing, four-state reset simulation, utilization, channel width, SLVT share, skew and requirement 9 on the routed tile are not written yet.
 - RTL is not frozen.
 
@@ -50,7 +51,7 @@ The test command is
 
     make ci
 
-which runs the model's tests, the tile and RLS unit benches, `signoff run --only lock,design,bench,coverage,mutants` on the top, the tile flow through global placement with its constraint and floorplan checks, the top's synthesis, and `signoff run --early` on both levels. It ends with a line `ci: N passed, N failed`.
+which runs the model's tests, the tile and RLS unit benches, `signoff run --only lock,design,bench,coverage,mutants` on the top, the tile flow through global placement with its constraint and floorplan checks, the top's synthesis, and `signoff run --early` on both levels. It ends with a line `ci: N passed, N failed`, and takes about 35 minutes on 15 cores, most of it the tile's placement and the top's synthesis.
 
 Flow targets: `make synth-tile`, `make place-tile`, `make abstract-tile`, `make synth-top`, `make place-top`, `make floorplan-check`. Each stage saves its database under build/flow and reruns only when the content of its inputs changes. `python3 model/gen_vectors.py` regenerates the bench vectors.
 
