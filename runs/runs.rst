@@ -74,3 +74,12 @@ Each row is one flow run that decided something. Slack and total negative slack 
      - top_place.rst
 
 The pictures rxbf_tile_place.png (tile-place-3) and rxbf_place.png (top-place-2) show standard-cell density in grey, SRAMs in orange, tiles in blue and signal pins in red.
+
+Checks seen to fail
+-------------------
+
+Each of the project's own flow checks was run once on a bad input, made by hand from a copy of a placed database or of an SDC outside the repository:
+
+- floorplan_check on a tile whose ``lane_valid`` pin had been moved north: ``FAIL port lane_valid is north, the plan says south``, exit 1. On top-place-1 it also found a real fault (``FAIL port scan_en is south, the plan says north``).
+- ci_check on an SDC that names a port that does not exist: ``FAIL matches nothing: get_ports lane_bogus``, exit 1.
+- ci_check at the first global placement found 17,212 cell supply pins on no supply net, added by timing-driven placement; the placement hooks now run ``global_connect``.
