@@ -83,3 +83,4 @@ Each of the project's own flow checks was run once on a bad input, made by hand 
 - floorplan_check on a tile whose ``lane_valid`` pin had been moved north: ``FAIL port lane_valid is north, the plan says south``, exit 1. On top-place-1 it also found a real fault (``FAIL port scan_en is south, the plan says north``).
 - ci_check on an SDC that names a port that does not exist: ``FAIL matches nothing: get_ports lane_bogus``, exit 1.
 - ci_check at the first global placement found 17,212 cell supply pins on no supply net, added by timing-driven placement; the placement hooks now run ``global_connect``.
+- tests/reset_x (four-state Icarus simulation, no control output unknown after a reset of the minimum 8 cycles) with ``rst_n`` never asserted: ``reset_x: FAIL, 316 cycles with an unknown control output``. It passes with 8 cycles, and with 3.

@@ -48,6 +48,7 @@ rls_job=$!
 # Model and tile unit benches
 check model_tests python3 -m pytest -q model
 check tile_unit bash tests/unit/tile/run.sh 1
+check reset_x bash tests/reset_x/run.sh 8
 
 # Tile flow through global placement, with its own checks
 check tile_flow make ci-flow
