@@ -30,7 +30,7 @@ Closed:
 - Specification (doc/plan.rst, doc/interface.rst, doc/calibration.rst) and the design review (doc/design_review.rst, rows R1 to R20).
 - Bit-exact reference model of both levels (model/) with its own tests, and the bench vectors it generates (tests/cases/).
 - RTL of both levels at full size (rtl/), one module per file, with the three SRAM models that write whole words (sim/).
-- Top-level testbench (tb/): all eleven runs pass on the RTL against the model.
+- Top-level testbench (tb/): all eleven runs pass on the RTL against the model. A four-state Icarus simulation (tests/reset_x) finds no control output unknown after a reset of the minimum length (R3).
 - Constraints by mode (constraints/), the Tcl flow library over the stock flow (flow/), placement of the tile at -2.3 ps and of the top at -53.9 ps, with every floorplan and scan item of the project's floorplan check passing on both.
 
 Open:
@@ -38,7 +38,7 @@ Open:
 - The top placed at -53.9 ps (top-place-2), 7 ps beyond the placement goal of -47 ps. Its worst paths were in the RLS engine's u select, which commit 6c199e8 registers; the top has not been placed again on that revision.
 - Six mutants survive the bench and are answered by no test yet: the negative-field test of the RLS accumulator's rounding (rls_accumulator.v line 125), the round-up of the divider (rls_divider.v line 76), the carry of the 32-bit passes counter (reached only after 65,536 passes), the snapshot SRAM's enable while idle, the readback unit's stage-3 clock-gate enable, and the beat-2 test of a tile's packet tracker.
 - The RLS engine meets 941 ps in synthesis alone only with the LVT and SLVT cells that the flow also uses (+101.6 ps); with RVT cells alone it is -314 ps.
-- Clock trees, routing, GDS, hand-off views, power, IR drop and the full sign-off run of both levels have not been run. Scan chains are stitched but no scan shift simulation has been run. The project's own scripts for flat timing, four-state reset simulation, utilization, channel width, SLVT share, skew and requirement 9 on the routed tile are not written yet.
+- Clock trees, routing, GDS, hand-off views, power, IR drop and the full sign-off run of both levels have not been run. Scan chains are stitched but no scan shift simulation has been run. The project's own scripts for flat timing, routed utilization, channel width, SLVT share, skew and requirement 9 on the routed tile are not written yet.
 - RTL is not frozen.
 
 ## Tools
@@ -51,7 +51,7 @@ The test command is
 
     make ci
 
-which runs the model's tests, the tile and RLS unit benches, `signoff run --only lock,design,bench,coverage,mutants` on the top, the tile flow through global placement with its constraint and floorplan checks, the top's synthesis, and `signoff run --early` on both levels. It ends with a line `ci: N passed, N failed`, and takes about 35 minutes on 15 cores, most of it the tile's placement and the top's synthesis.
+which runs the model's tests, the tile and RLS unit benches, the four-state reset simulation, `signoff run --only lock,design,bench,coverage,mutants` on the top, the tile flow through global placement with its constraint and floorplan checks, the top's synthesis, and `signoff run --early` on both levels. It ends with a line `ci: N passed, N failed`, and takes about 35 minutes on 15 cores, most of it the tile's placement and the top's synthesis.
 
 Flow targets: `make synth-tile`, `make place-tile`, `make abstract-tile`, `make synth-top`, `make place-top`, `make floorplan-check`. Each stage saves its database under build/flow and reruns only when the content of its inputs changes. `python3 model/gen_vectors.py` regenerates the bench vectors.
 
