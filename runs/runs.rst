@@ -72,8 +72,19 @@ Each row is one flow run that decided something. Slack and total negative slack 
      - not routed
      - 5,946
      - top_place.rst
+   * - top-place-3
+     - 6c199e8
+     - ``rxbf``
+     - detailed placement and capped repair
+     - +6.8
+     - 0
+     - -5.6
+     - not routed
+     - not routed
+     - 5,982
+     - top_place.rst
 
-The pictures rxbf_tile_place.png (tile-place-3) and rxbf_place.png (top-place-2) show standard-cell density in grey, SRAMs in orange, tiles in blue and signal pins in red.
+The pictures rxbf_tile_place.png (tile-place-3) and rxbf_place.png (top-place-3) show standard-cell density in grey, SRAMs in orange, tiles in blue and signal pins in red.
 
 Checks seen to fail
 -------------------

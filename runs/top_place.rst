@@ -59,3 +59,32 @@ The views of top-place-1 came from a tile floorplan and left out most of the eng
    -53.9   slack (VIOLATED)
 
 The next engine revision (commit 6c199e8) selects u two slots ahead into its own register and splits the multiplier's final adder. The floorplan check passed every item: every port on its side and the south groups in order, 13 macros upright with clear keep-outs, and 6,235 scan flip-flops on 16 chains, each passing through its tile.
+
+top-place-3
+-----------
+
+top-place-3 ran ``make place-top`` on commit 6c199e8, whose engine selects u two slots ahead and splits the multiplier's final adder. The tile views are those of tile-place-3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-place-2
+     - top-place-3
+   * - WNS after resizing (ps)
+     - -175.7
+     - -240.7
+   * - WNS after the capped repair (ps)
+     - -53.9
+     - +6.8
+   * - TNS (ps)
+     - -1,076
+     - 0
+   * - hold before the tree (ps)
+     - -5.1
+     - -5.6
+   * - cell area (um2)
+     - 5,946
+     - 5,982
+
+The resizer's figure is worse because the engine has more registers to fill before repair, but the capped repair now closes every path at the slow corner with ideal clocks. The floorplan check passed every item again, with 6,337 scan flip-flops on 16 chains. Not run: clock tree, routing, extraction and sign-off timing.
