@@ -26,6 +26,28 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 ORFS_TILE = $(call orfs,rxbf_tile,$(TILE_RTL))
 ORFS_TOP  = $(call orfs,rxbf,$(TOP_RTL))
 
+# From the clock tree on, each level reads its backend.mk (placement settings plus its own) and runs
+# on BACKEND_CORES threads. Results repeat at a fixed thread count, so the count is a stage input.
+BACKEND_CORES := 8
+backend = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(ROOT)/flow/$(1)/backend.mk WORK_HOME=$(BUILD)/$(1) \
+	RXBF_ROOT=$(ROOT) NUM_CORES=$(BACKEND_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+	VERILOG_FILES='$(2)'
+BACKEND_TILE = $(call backend,rxbf_tile,$(TILE_RTL))
+BACKEND_TOP  = $(call backend,rxbf,$(TOP_RTL))
+
+# Hand-off views: Liberty for each corner in a session of its own, LEF, GDS, netlist, SPEF and SDC.
+# Arguments: flow command, results folder, views folder, design name.
+define handoff
+	rm -rf $(3) && mkdir -p $(3)
+	$(1) run RUN_SCRIPT=$(LIB)/views.tcl RUN_LOG_NAME_STEM=7_views_slow RXBF_VIEW_CORNER=slow RXBF_VIEW_DIR=$(3)
+	$(1) run RUN_SCRIPT=$(LIB)/views.tcl RUN_LOG_NAME_STEM=7_views_fast RXBF_VIEW_CORNER=fast RXBF_VIEW_DIR=$(3)
+	cp $(2)/6_final.gds $(3)/$(4).gds
+	cp $(2)/6_final.v $(3)/$(4).v
+	cp $(2)/6_final.spef $(3)/$(4).spef
+	cp $(2)/6_final.sdc $(3)/$(4).sdc
+endef
+
 # Content stamps
 #
 # A stage's .hash file holds a digest of its inputs, its settings and the previous stage's digest.
@@ -50,7 +72,7 @@ $(eval $(call stage_hash,rxbf_tile,floorplan,$(TILE_DIR)/config.mk $(TILE_DIR)/f
 $(eval $(call stage_hash,rxbf_tile,grid,$(TILE_DIR)/config.mk $(TILE_DIR)/columns.tcl $(TILE_DIR)/pdn.tcl $(TILE_DIR)/pins.tcl $(LIB)/pins.tcl,floorplan,))
 $(eval $(call stage_hash,rxbf_tile,global_place,$(TILE_DIR)/config.mk $(TILE_DIR)/scan.tcl $(LIB)/scan.tcl,grid,))
 $(eval $(call stage_hash,rxbf_tile,place,$(TILE_DIR)/config.mk $(LIB)/place_repair.tcl $(LIB)/timing_report.tcl,global_place,))
-$(eval $(call stage_hash,rxbf_tile,cts,$(TILE_DIR)/config.mk $(TILE_DIR)/clock.tcl $(TILE_DIR)/eco.tcl,place,))
+$(eval $(call stage_hash,rxbf_tile,cts,$(TILE_DIR)/config.mk $(TILE_DIR)/backend.mk $(TILE_DIR)/clock.tcl $(TILE_DIR)/eco.tcl,place,$(BACKEND_CORES)))
 
 $(TILE_STAMPS)/synth.done: $(TILE_STAMPS)/synth.hash
 	@echo "[flow] rxbf_tile: synthesis"
@@ -80,16 +102,51 @@ $(TILE_STAMPS)/place.done: $(TILE_STAMPS)/place.hash $(TILE_STAMPS)/global_place
 		RXBF_STAGE_DB=3_place.odb
 	touch $@
 
+$(eval $(call stage_hash,rxbf_tile,grt,$(TILE_DIR)/backend.mk,cts,))
+$(eval $(call stage_hash,rxbf_tile,route,$(TILE_DIR)/backend.mk,grt,))
+$(eval $(call stage_hash,rxbf_tile,final,$(TILE_DIR)/backend.mk,route,))
+
 $(TILE_STAMPS)/cts.done: $(TILE_STAMPS)/cts.hash $(TILE_STAMPS)/place.done
 	@echo "[flow] rxbf_tile: clock tree and repair"
-	$(ORFS_TILE) do-cts
+	$(BACKEND_TILE) do-cts
 	touch $@
 
-.PHONY: synth-tile floorplan-tile place-tile cts-tile
+$(TILE_STAMPS)/grt.done: $(TILE_STAMPS)/grt.hash $(TILE_STAMPS)/cts.done
+	@echo "[flow] rxbf_tile: global routing and repair"
+	$(BACKEND_TILE) do-5_1_grt
+	$(BACKEND_TILE) run RUN_SCRIPT=$(LIB)/timing_report.tcl RUN_LOG_NAME_STEM=5_1_timing \
+		RXBF_STAGE_DB=5_1_grt.odb
+	touch $@
+
+$(TILE_STAMPS)/route.done: $(TILE_STAMPS)/route.hash $(TILE_STAMPS)/grt.done
+	@echo "[flow] rxbf_tile: detailed routing and fill cells"
+	$(BACKEND_TILE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+$(TILE_STAMPS)/final.done: $(TILE_STAMPS)/final.hash $(TILE_STAMPS)/route.done
+	@echo "[flow] rxbf_tile: final database, parasitics, report and GDS"
+	$(BACKEND_TILE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(BACKEND_TILE) do-gds
+	touch $@
+
+# Hand-off views of the routed tile, one corner per session
+TILE_VIEW_DIR := $(BUILD)/rxbf_tile/views
+$(eval $(call stage_hash,rxbf_tile,views,$(LIB)/views.tcl $(ROOT)/constraints/rxbf_tile.sdc,final,))
+
+$(TILE_STAMPS)/views.done: $(TILE_STAMPS)/views.hash $(TILE_STAMPS)/final.done
+	@echo "[flow] rxbf_tile: hand-off views"
+	$(call handoff,$(BACKEND_TILE),$(TILE_RESULTS),$(TILE_VIEW_DIR),rxbf_tile)
+	touch $@
+
+.PHONY: synth-tile floorplan-tile place-tile cts-tile grt-tile route-tile final-tile views-tile
 synth-tile: $(TILE_STAMPS)/synth.done
 floorplan-tile: $(TILE_STAMPS)/grid.done
 place-tile: $(TILE_STAMPS)/place.done
 cts-tile: $(TILE_STAMPS)/cts.done
+grt-tile: $(TILE_STAMPS)/grt.done
+route-tile: $(TILE_STAMPS)/route.done
+final-tile: $(TILE_STAMPS)/final.done
+views-tile: $(TILE_STAMPS)/views.done
 
 # Tile views for the top, one corner per session
 TILE_RESULTS := $(BUILD)/rxbf_tile/results/asap7/rxbf_tile/base
@@ -148,10 +205,53 @@ $(TOP_STAMPS)/place.done: $(TOP_STAMPS)/place.hash $(TOP_STAMPS)/global_place.do
 		RXBF_STAGE_DB=3_place.odb
 	touch $@
 
-.PHONY: synth-top floorplan-top place-top
+# Top stages from the clock tree on read the routed tile's views
+TOP_RESULTS   := $(BUILD)/rxbf/results/asap7/rxbf/base
+TOP_VIEW_DIR  := $(BUILD)/rxbf/views
+TILE_FINAL    := $(TILE_VIEW_DIR)/rxbf_tile_slow.lib $(TILE_VIEW_DIR)/rxbf_tile_fast.lib $(TILE_VIEW_DIR)/rxbf_tile.gds
+
+$(eval $(call stage_hash,rxbf,cts,$(TOP_DIR)/backend.mk $(TOP_DIR)/clock.tcl $(TOP_DIR)/eco.tcl $(TILE_FINAL),place,$(BACKEND_CORES),$(TILE_STAMPS)/views.done))
+$(eval $(call stage_hash,rxbf,grt,$(TOP_DIR)/backend.mk,cts,))
+$(eval $(call stage_hash,rxbf,route,$(TOP_DIR)/backend.mk,grt,))
+$(eval $(call stage_hash,rxbf,final,$(TOP_DIR)/backend.mk $(TOP_DIR)/final.tcl,route,))
+$(eval $(call stage_hash,rxbf,views,$(LIB)/views.tcl $(ROOT)/constraints/rxbf.sdc,final,))
+
+$(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/cts.hash $(TOP_STAMPS)/place.done $(TILE_STAMPS)/views.done
+	@echo "[flow] rxbf: clock tree and repair"
+	$(BACKEND_TOP) do-cts
+	touch $@
+
+$(TOP_STAMPS)/grt.done: $(TOP_STAMPS)/grt.hash $(TOP_STAMPS)/cts.done
+	@echo "[flow] rxbf: global routing and repair"
+	$(BACKEND_TOP) do-5_1_grt
+	touch $@
+
+$(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.hash $(TOP_STAMPS)/grt.done
+	@echo "[flow] rxbf: detailed routing and fill cells"
+	$(BACKEND_TOP) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+$(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.hash $(TOP_STAMPS)/route.done
+	@echo "[flow] rxbf: final database, parasitics, report and GDS"
+	$(BACKEND_TOP) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(BACKEND_TOP) do-gds
+	touch $@
+
+$(TOP_STAMPS)/views.done: $(TOP_STAMPS)/views.hash $(TOP_STAMPS)/final.done
+	@echo "[flow] rxbf: hand-off views"
+	$(call handoff,$(BACKEND_TOP),$(TOP_RESULTS),$(TOP_VIEW_DIR),rxbf)
+	touch $@
+
+.PHONY: synth-top floorplan-top place-top cts-top grt-top route-top final-top views-top views
 synth-top: $(TOP_STAMPS)/synth.done
 floorplan-top: $(TOP_STAMPS)/grid.done
 place-top: $(TOP_STAMPS)/place.done
+cts-top: $(TOP_STAMPS)/cts.done
+grt-top: $(TOP_STAMPS)/grt.done
+route-top: $(TOP_STAMPS)/route.done
+final-top: $(TOP_STAMPS)/final.done
+views-top: $(TOP_STAMPS)/views.done
+views: $(TILE_STAMPS)/views.done $(TOP_STAMPS)/views.done
 
 # Flow checks
 .PHONY: ci-flow floorplan-check
@@ -176,3 +276,8 @@ floorplan-check: $(TILE_STAMPS)/place.done
 .PHONY: ci
 ci:
 	bash scripts/ci.sh
+
+# Sign-off of both levels from a clean checkout, with the project's own checks
+.PHONY: signoff
+signoff:
+	bash scripts/signoff.sh

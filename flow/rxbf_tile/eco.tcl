@@ -3,6 +3,7 @@
 # Port budgets follow the built tree, so the constraints are read again before repair.
 set ::clock_tree_built 1
 read_sdc $::env(RXBF_SDC)
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

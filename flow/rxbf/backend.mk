@@ -1,0 +1,33 @@
+# rxbf: clock tree, routing and finishing
+#
+# The make stages from the clock tree on read this file, which adds to the placement settings
+# without changing them, so that a change here reruns only the stages after placement.
+
+include $(dir $(DESIGN_CONFIG))config.mk
+
+# The tile views from the routed tile replace the placement views from here on
+RXBF_TILE_VIEWS = $(RXBF_ROOT)/build/flow/rxbf_tile/views
+export ADDITIONAL_LIBS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(sram).lib) $(RXBF_TILE_VIEWS)/rxbf_tile_slow.lib
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(sram).lib) $(RXBF_TILE_VIEWS)/rxbf_tile_slow.lib
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(sram).lib) $(RXBF_TILE_VIEWS)/rxbf_tile_fast.lib
+export ADDITIONAL_GDS  = $(RXBF_TILE_VIEWS)/rxbf_tile.gds
+
+# Clock tree and repair
+export PRE_CTS_TCL            = $(RXBF_LEVEL_DIR)/clock.tcl
+export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(RXBF_LEVEL_DIR)/eco.tcl
+export HOLD_SLACK_MARGIN      = 15
+export SETUP_SLACK_MARGIN     = 0
+
+# Global routing
+export SKIP_INCREMENTAL_REPAIR = 0
+
+# Detailed routing
+export DETAILED_ROUTE_END_ITERATION = 64
+
+# ASAP7 has no antenna rules
+export SKIP_ANTENNA_REPAIR = 1
+
+# Final report: M8 and M9 carry only the supply mesh
+export PRE_FINAL_REPORT_TCL = $(RXBF_LEVEL_DIR)/final.tcl

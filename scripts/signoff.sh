@@ -1,0 +1,56 @@
+#!/usr/bin/env bash
+# Sign-off of both levels and the project's own checks
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+logs=build/signoff_logs
+mkdir -p "$logs"
+passed=0
+failed=0
+failures=()
+
+# Run one named check and record its outcome
+check() {
+    local name=$1
+    shift
+    echo "[signoff] start $name"
+    local started=$SECONDS
+    if "$@" > "$logs/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "[signoff] pass  $name ($((SECONDS - started)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "[signoff] FAIL  $name ($((SECONDS - started)) s), last lines of $logs/$name.log:"
+        tail -n 25 "$logs/$name.log" | sed 's/^/    /'
+    fi
+}
+
+# Require the sign-off verdict PASS; OPEN counts as a miss here
+verdict() {
+    signoff run "$@"
+    local status=$?
+    [ $status -eq 0 ] || return $status
+    grep -q '"verdict": *"PASS"' "build/signoff/$(basename "$1" .toml)/report.json"
+}
+
+tile=build/flow/rxbf_tile/results/asap7/rxbf_tile/base
+top=build/flow/rxbf/results/asap7/rxbf/base
+
+# Build both levels to GDS and hand-off views
+check flow make views
+
+# Sign-off runs, the tile first: the top takes the tile's power from it
+check signoff_tile verdict signoff/rxbf_tile.toml
+check signoff_top verdict signoff/rxbf.toml
+
+# Own checks
+check scan_shift_tile bash scripts/scan_shift/run.sh rxbf_tile $tile/6_final.v
+check scan_shift_top bash scripts/scan_shift/run.sh rxbf $top/6_final.v $tile/6_final.v
+check layout_tile bash scripts/layout_checks/run.sh rxbf_tile 6_final.odb
+check layout_top bash scripts/layout_checks/run.sh rxbf 6_final.odb
+check flat_timing bash scripts/flat_timing/run.sh
+check reset_x bash tests/reset_x/run.sh 8
+
+echo "signoff: $passed passed, $failed failed${failures:+ (${failures[*]})}"
+[ "$failed" -eq 0 ]
