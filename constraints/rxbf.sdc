@@ -36,7 +36,12 @@ if {$mode eq "func"} {
 }
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set data_inputs [lsearch -all -inline -not -exact [all_inputs] [get_ports clk]]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $data_inputs
+if {![info exists ::env(RXBF_VIEW_SDC)]} {
+    # Timing views are written without a clock driver, so that the model's arcs do not include it.
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
+}
 set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl
@@ -65,6 +70,11 @@ set_false_path -hold -from [get_ports rst_n]
 # them for no time after the edge (min 0), so that hold stays checked on both.
 set scan_budget [expr {round(0.4 * $clk_period)}]
 set_input_delay {*}$outside -max $scan_budget [get_ports {scan_en scan_in[*]}]
+if {$mode eq "flow"} {
+    # The flow times scan_en at the func period only to get it buffered and hold-repaired. Its real
+    # setup window is the shift period, ten times longer, so the flow gives it the whole cycle.
+    set_input_delay {*}$outside -max 0 [get_ports scan_en]
+}
 set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$outside -max $scan_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

@@ -112,3 +112,8 @@ The plan was reviewed before design work against the requirements alone, by work
      - serious
      - The packet structure is followed from the end of reset; at the ready time only a packet already in progress is dropped.
      - bench ``first_packet``
+   * - R21
+     - With 133 um tiles the snapshot SRAMs hang from the north edge above the tile row, not beside it, so the 22.7 um left for them at each end of the row becomes a channel between ``tile0`` or ``tile7`` and the core edge, over the 12 um limit.
+     - moderate
+     - The tile row spans the core from edge to edge with gaps of about 11.8 um; the die narrows by about 5 um.
+     - channel check of the top (make signoff)

@@ -193,9 +193,9 @@ Every flip-flop is a scan flip-flop. Each tile has two chains, and each of the s
 Floorplan
 ---------
 
-The die is near 3:1 with the long edge south. From south to north it holds a strip of top logic about 10 um tall, the row of eight tiles, a channel of about 8 um for the ``coef_`` and ``cal_`` buses, and a north region of about 67 um for the SRAMs and the RLS engine. Gaps between tiles are 6 um, within the 12 um limit.
+The die is near 3:1 with the long edge south. From south to north it holds a strip of top logic about 10 um tall, the row of eight tiles, a channel of about 8 um for the ``coef_`` and ``cal_`` buses, and a north region of about 67 um for the SRAMs and the RLS engine. The tile row spans the core from its west to its east edge, with gaps of about 11.8 um between tiles, so that no channel beside a tile is wider than 12 um.
 
-ASAP7 is a FinFET process in which fins and gates each run one way across the die, so no macro is turned by 90 degrees. The 84 um snapshot SRAMs stand upright at the west and east ends of the die, reaching from the north edge about 9 um down beside ``tile0`` and ``tile7``, and are mirrored so that their pins face the logic. The covariance and coefficient SRAMs stand upright beside the RLS engine at the centre of the north region.
+ASAP7 is a FinFET process in which fins and gates each run one way across the die, so no macro is turned by 90 degrees. The 84 um snapshot SRAMs stand upright at the west and east ends of the north region, above ``tile0`` and ``tile7``, and are mirrored so that their pins face the logic. The tiles grew to 133 um in height, so the SRAMs no longer reach down beside the tile row (R21). The covariance and coefficient SRAMs stand upright beside the RLS engine at the centre of the north region.
 
 Pins on the south edge run, west to east: lanes 0 to 3 (each lane's 16 pins under its tile, I bits then Q bits, LSB first), the control, clock and reset group, the ``m_axis_`` group, then lanes 4 to 7. The scan pins are on the north edge. The south strip holds the pin registers and lane feeder under each tile, the control broadcast and reset synchroniser at the centre, and the beam adder tree with its root at the centre beside the ``m_axis_`` pins.
 
@@ -212,5 +212,7 @@ Power
 -----
 
 The tile's grid runs from the M1 rails to M5 straps, and its supply pins are on M5. The top's grid has M6 and M7 straps that reach the tile and SRAM pins, and an M8 and M9 mesh fed from bumps over the macro. Signals stay on M1 to M5 in the tiles and on M1 to M7 at the top. The 3% static IR budget is split into 1% inside the tile and 2% at the top, since the drops add. Each SRAM counts 3 mW when active.
+
+The M8 and M9 mesh has a VDD and a VSS strap 1.6 um wide every 25 um in each direction. The bumps are 16 um pads on a 50 um grid for each supply, VDD pads on every second VDD strap of M9 and the VSS grid offset by 25 um in both directions, so that pads of the two supplies alternate about 35 um apart. This gives 60 VDD and 55 VSS pads over the 572 x 259 um die. Sign-off feeds each pad at five points along its strap (signoff/rxbf.bumps.toml, written by scripts/bumps.py from the floorplan database). The tile is fed through its M5 pins.
 
 .. include:: calibration.rst

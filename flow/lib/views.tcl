@@ -10,14 +10,7 @@ read_db $::env(RESULTS_DIR)/6_final.odb
 
 # Read the constraints without a driving cell on the clock, which the model would add to every arc
 set ::env(RXBF_VIEW_SDC) 1
-rename set_driving_cell sdc_set_driving_cell
-proc set_driving_cell {args} {
-    set ports [lsearch -all -inline -not -exact [lindex $args end] [get_ports clk]]
-    if {[llength $ports]} { sdc_set_driving_cell {*}[lrange $args 0 end-1] $ports }
-}
 read_sdc $::env(RXBF_SDC)
-rename set_driving_cell {}
-rename sdc_set_driving_cell set_driving_cell
 
 read_spef $::env(RESULTS_DIR)/6_final.spef
 set_propagated_clock [all_clocks]

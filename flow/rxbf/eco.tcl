@@ -1,46 +1,59 @@
 # Top repair after the clock tree
 
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
-# Collect leaf nets of the register tree
-set leaves {}
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set driver ""
-    set registers 0
-    foreach pin [$net getITerms] {
-        set master [[$pin getInst] getMaster]
-        if {[$pin isOutputSignal]} { set driver [$pin getInst] }
-        if {[[$pin getMTerm] getName] eq "CLK" && [string match {SDF*} [$master getName]]} { incr registers }
+# Find the nets of a built tree that clock registers, following its buffers from the root net
+proc register_leaves {root} {
+    set leaves {}
+    set queue [list $root]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        set registers 0
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} continue
+            set inst [$pin getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(BUF|HB)} $master]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+                }
+            } elseif {[[$pin getMTerm] getName] eq "CLK" && [string match SDF* $master]} {
+                incr registers
+            }
+        }
+        if {$registers} { lappend leaves $net }
     }
-    if {$driver ne "" && $registers > 0} {
-        set box [$driver getBBox]
-        lappend leaves [list $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-    }
+    return $leaves
 }
-if {![llength $leaves]} { error "eco: no leaf net of the register tree found" }
 
-# Hang each SRAM clock pin on the nearest leaf
+proc centre {box} {
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Hang each SRAM clock pin on the nearest register leaf of its own clock net's tree
 foreach item $::sram_clock_pins {
-    lassign $item name root
-    set inst [$block findInst $name]
-    set pin [$inst findITerm clk]
-    set box [$pin getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set best ""
-    set best_distance 0
-    foreach leaf $leaves {
-        lassign $leaf net leaf_x leaf_y
-        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $net
-            set best_distance $distance
+    lassign $item name root_name
+    set pin [[$block findInst $name] findITerm clk]
+    lassign [centre [$pin getBBox]] x y
+    set root [$block findNet $root_name]
+    set best $root
+    set best_distance -1
+    foreach net [register_leaves $root] {
+        foreach driver [$net getITerms] {
+            if {![$driver isOutputSignal]} continue
+            lassign [centre [[$driver getInst] getBBox]] leaf_x leaf_y
+            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+            if {$best_distance < 0 || $distance < $best_distance} {
+                set best $net
+                set best_distance $distance
+            }
         }
     }
     $pin connect $best
-    puts [format "eco: %s clk on %s, %.1f um from its driver" $name [$best getName] \
-        [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+    puts [format "eco: %s clk on %s (tree of %s), %.1f um from its driver" $name [$best getName] $root_name \
+        [expr {double($best_distance) / $dbu}]]
 }
 
 # Read the constraints again, so that port budgets follow the built tree

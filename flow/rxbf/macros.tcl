@@ -34,16 +34,18 @@ if {[dict size $tiles] != 8 || [dict size $srams] != 5} {
     error "macros: found [dict size $tiles] tiles and [dict size $srams] SRAMs"
 }
 
-set gap [microns $::env(RXBF_TILE_GAP)]
 set snapshot [[dict get $srams snapshot_ram0] getMaster]
 set tile_master [[dict get $tiles tile0] getMaster]
 
-# Place the tiles in one row above the south strip, tile0 at the west
-set x [snap [expr {[$core xMin] + [$snapshot getWidth] + $gap}] $site_width]
+# Place the tiles in one row above the south strip from the west to the east edge of the core
 set y [snap [expr {[$core yMin] + [microns $::env(RXBF_STRIP)]}] $row_height]
+set step [expr {([$core dx] - [$tile_master getWidth]) / 7.0}]
 for {set index 0} {$index < 8} {incr index} {
+    set x [expr {[$core xMin] + int($index * $step / $site_width) * $site_width}]
     place_macro_at [dict get $tiles tile$index] $x $y R0
-    set x [snap [expr {$x + [$tile_master getWidth] + $gap}] $site_width]
+}
+if {[[[dict get $tiles tile7] getBBox] xMax] > [$core xMax]} {
+    error "macros: tile7 ends beyond the core"
 }
 
 # Hang the snapshot SRAMs upright from the north edge at both ends, pins towards the logic
@@ -61,7 +63,7 @@ set top [expr {[$core yMax] - [$covariance getHeight]}]
 place_macro_at [dict get $srams covariance_ram0] [expr {$centre - $engine - [$covariance getWidth]}] $top MY
 place_macro_at [dict get $srams covariance_ram1] [expr {$centre + $engine}] $top R0
 set top [expr {[$core yMax] - [$coefficient getHeight]}]
-place_macro_at [dict get $srams coefficient_ram] [expr {$centre + $engine + [$covariance getWidth] + $gap}] $top R0
+place_macro_at [dict get $srams coefficient_ram] [expr {$centre + $engine + [$covariance getWidth] + [microns 6.0]}] $top R0
 
 # Block placement around every macro
 set keepout [microns $::env(RXBF_MACRO_KEEPOUT)]
