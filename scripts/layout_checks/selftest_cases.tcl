@@ -1,0 +1,69 @@
+# Bad databases for the self-test
+
+set source $::env(LAYOUT_SOURCE_DB)
+set target $::env(LAYOUT_CASE_DB)
+set defect $::env(LAYOUT_CASE)
+read_db $source
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Move an instance that may be held in place
+proc shift_east {inst distance} {
+    set status [$inst getPlacementStatus]
+    $inst setPlacementStatus PLACED
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x + $distance}] $y
+    $inst setPlacementStatus $status
+}
+
+# Pick the first scripted register by name
+proc first_held_register {block} {
+    set names {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} { lappend names [$inst getName] }
+    }
+    if {![llength $names]} { error "no register held FIRM in the database" }
+    return [$block findInst [lindex [lsort $names] 0]]
+}
+
+switch $defect {
+    register_moved {
+        # Move one scripted register 2 um east
+        set inst [first_held_register $block]
+        shift_east $inst [expr {2 * $dbu}]
+        puts "selftest_cases: moved [$inst getName] by 2 um"
+    }
+    register_missing {
+        # Remove one scripted register
+        set inst [first_held_register $block]
+        puts "selftest_cases: removed [$inst getName]"
+        odb::dbInst_destroy $inst
+    }
+    all_slvt {
+        # Swap every LVT and RVT cell to its SLVT twin
+        set swapped 0
+        foreach inst [$block getInsts] {
+            set name [[$inst getMaster] getName]
+            if {![regsub {_ASAP7_75t_[LR]$} $name {_ASAP7_75t_SL} twin_name]} continue
+            set twin [[ord::get_db] findMaster $twin_name]
+            if {$twin ne "NULL" && [$inst swapMaster $twin]} { incr swapped }
+        }
+        puts "selftest_cases: $swapped cells swapped to SLVT"
+    }
+    tiles_spread {
+        # Shift tile4 to tile7 east by 8 um, so the channel between tile3 and tile4 grows to 14 um
+        for {set index 4} {$index < 8} {incr index} {
+            shift_east [$block findInst tile$index] [expr {8 * $dbu}]
+        }
+        puts "selftest_cases: tile4 to tile7 moved 8 um east"
+    }
+    tiles_removed {
+        # Remove every tile
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] getName] eq "rxbf_tile"} { odb::dbInst_destroy $inst }
+        }
+        puts "selftest_cases: tiles removed"
+    }
+    default { error "unknown case $defect" }
+}
+write_db $target
