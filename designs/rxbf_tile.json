@@ -63,7 +63,17 @@
     "seconds": 40,
     "instance": "dut.tile3",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=calibration",
+      "+test=calibration_long",
+      "+test=readback",
+      "+test=reset",
+      "+test=random_start +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=gaps",
+      "+test=full_scale",
+      "+test=quiet",
+      "+test=tone_phase",
+      "+test=first_packet"
     ]
   },
   "spec": "doc/plan.rst",

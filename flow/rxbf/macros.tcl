@@ -10,6 +10,7 @@ set site [[lindex [$block getRows] 0] getSite]
 set site_width [$site getWidth]
 set row_height [$site getHeight]
 proc snap {value step} { return [expr {int(round(double($value) / $step)) * $step}] }
+proc gcd {a b} { while {$b} { lassign [list $b [expr {$a % $b}]] a b }; return $a }
 proc microns {value} { return [expr {int(round($value * [[ord::get_db_block] getDbUnitsPerMicron]))}] }
 
 proc place_macro_at {inst x y orient} {
@@ -38,11 +39,25 @@ set snapshot [[dict get $srams snapshot_ram0] getMaster]
 set tile_master [[dict get $tiles tile0] getMaster]
 
 # Place the tiles in one row above the south strip from the west to the east edge of the core
-set y [snap [expr {[$core yMin] + [microns $::env(RXBF_STRIP)]}] $row_height]
-set step [expr {([$core dx] - [$tile_master getWidth]) / 7.0}]
+#
+# The tile's pins lie on its own M4 and M5 tracks, which start at its origin. The router finds no
+# access to an edge pin that sits off the top's tracks (DRT-0073), so each tile's origin is put on
+# a multiple of the M4 and M5 pitch as well as on the site and row grid.
+set m4 [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+set m5 [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+set pitch_y [expr {[lindex [$m4 getGridY] 1] - [lindex [$m4 getGridY] 0]}]
+set pitch_x [expr {[lindex [$m5 getGridX] 1] - [lindex [$m5 getGridX] 0]}]
+proc aligned {start step pitch} {
+    set value $start
+    while {$value % $pitch} { incr value $step }
+    return $value
+}
+set y [aligned [snap [expr {[$core yMin] + [microns $::env(RXBF_STRIP)]}] $row_height] $row_height $pitch_y]
+set x0 [aligned [$core xMin] $site_width $pitch_x]
+set grid [expr {$site_width * $pitch_x / [gcd $site_width $pitch_x]}]
+set step [expr {int(([$core xMax] - $x0 - [$tile_master getWidth]) / 7.0 / $grid) * $grid}]
 for {set index 0} {$index < 8} {incr index} {
-    set x [expr {[$core xMin] + int($index * $step / $site_width) * $site_width}]
-    place_macro_at [dict get $tiles tile$index] $x $y R0
+    place_macro_at [dict get $tiles tile$index] [expr {$x0 + $index * $step}] $y R0
 }
 if {[[[dict get $tiles tile7] getBBox] xMax] > [$core xMax]} {
     error "macros: tile7 ends beyond the core"
