@@ -104,8 +104,7 @@ $(TILE_STAMPS)/place.done: $(TILE_STAMPS)/place.hash $(TILE_STAMPS)/global_place
 
 $(eval $(call stage_hash,rxbf_tile,grt,$(TILE_DIR)/backend.mk,cts,))
 $(eval $(call stage_hash,rxbf_tile,route,$(TILE_DIR)/backend.mk,grt,))
-$(eval $(call stage_hash,rxbf_tile,eco,$(TILE_DIR)/backend.mk $(LIB)/eco_route.tcl,route,))
-$(eval $(call stage_hash,rxbf_tile,final,$(TILE_DIR)/backend.mk,eco,))
+$(eval $(call stage_hash,rxbf_tile,final,$(TILE_DIR)/backend.mk,route,))
 
 $(TILE_STAMPS)/cts.done: $(TILE_STAMPS)/cts.hash $(TILE_STAMPS)/place.done
 	@echo "[flow] rxbf_tile: clock tree and repair"
@@ -124,12 +123,7 @@ $(TILE_STAMPS)/route.done: $(TILE_STAMPS)/route.hash $(TILE_STAMPS)/grt.done
 	$(BACKEND_TILE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
-$(TILE_STAMPS)/eco.done: $(TILE_STAMPS)/eco.hash $(TILE_STAMPS)/route.done
-	@echo "[flow] rxbf_tile: timing ECO on the routed database"
-	$(BACKEND_TILE) run RUN_SCRIPT=$(LIB)/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco
-	touch $@
-
-$(TILE_STAMPS)/final.done: $(TILE_STAMPS)/final.hash $(TILE_STAMPS)/eco.done
+$(TILE_STAMPS)/final.done: $(TILE_STAMPS)/final.hash $(TILE_STAMPS)/route.done
 	@echo "[flow] rxbf_tile: final database, parasitics, report and GDS"
 	$(BACKEND_TILE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(BACKEND_TILE) do-gds
@@ -219,8 +213,7 @@ TILE_FINAL    := $(TILE_VIEW_DIR)/rxbf_tile_slow.lib $(TILE_VIEW_DIR)/rxbf_tile_
 $(eval $(call stage_hash,rxbf,cts,$(TOP_DIR)/backend.mk $(TOP_DIR)/clock.tcl $(TOP_DIR)/eco.tcl $(TILE_FINAL),place,$(BACKEND_CORES),$(TILE_STAMPS)/views.done))
 $(eval $(call stage_hash,rxbf,grt,$(TOP_DIR)/backend.mk,cts,))
 $(eval $(call stage_hash,rxbf,route,$(TOP_DIR)/backend.mk,grt,))
-$(eval $(call stage_hash,rxbf,eco,$(TOP_DIR)/backend.mk $(LIB)/eco_route.tcl,route,))
-$(eval $(call stage_hash,rxbf,final,$(TOP_DIR)/backend.mk $(TOP_DIR)/final.tcl,eco,))
+$(eval $(call stage_hash,rxbf,final,$(TOP_DIR)/backend.mk $(TOP_DIR)/final.tcl,route,))
 $(eval $(call stage_hash,rxbf,views,$(LIB)/views.tcl $(ROOT)/constraints/rxbf.sdc,final,))
 
 $(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/cts.hash $(TOP_STAMPS)/place.done $(TILE_STAMPS)/views.done
@@ -238,12 +231,7 @@ $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.hash $(TOP_STAMPS)/grt.done
 	$(BACKEND_TOP) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
-$(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.hash $(TOP_STAMPS)/route.done
-	@echo "[flow] rxbf: timing ECO on the routed database"
-	$(BACKEND_TOP) run RUN_SCRIPT=$(LIB)/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco
-	touch $@
-
-$(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.hash $(TOP_STAMPS)/eco.done
+$(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.hash $(TOP_STAMPS)/route.done
 	@echo "[flow] rxbf: final database, parasitics, report and GDS"
 	$(BACKEND_TOP) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(BACKEND_TOP) do-gds
