@@ -206,7 +206,30 @@ Sizes
 
 First estimate, before synthesis: a tile of 26,000 cells at about 0.11 um2 a cell is about 2,900 um2 of cells in the scan netlist. ASAP7 blocks of this size grow by about 20% from the scan netlist to routing, so the routed tile holds about 3,500 um2, and a core at 58% is about 6,000 um2 (60 x 100 um). Eight tiles and seven gaps make a row 522 um wide, and with the two snapshot SRAMs beside it the die is about 568 um wide. Tiles, SRAMs (4,565 um2) and the top's cells (about 2,100 um2 routed) then need a core of about 105,000 um2 at 52%, so the die is about 568 x 185 um. The core of each level is recomputed from its first scan netlist with the same growth factor.
 
-The first scan netlist of the tile has 27,735 cells and 3,805.6 um2, so its core is 60.0 x 131.8 um (7,873 um2), taller than the first estimate. The top's own logic is 39,863 cells and 5,722 um2, mostly the RLS engine. At 52% the top then needs a core of 576 x 256 um, since the tiles alone are 133 um tall. These sizes are recorded in runs/ and are not yet frozen.
+The first scan netlist of the tile has 27,735 cells and 3,805.6 um2, so its core is 60.0 x 131.8 um (7,873 um2), taller than the first estimate. The top's own logic is 39,863 cells and 5,722 um2, mostly the RLS engine. At 52% the top then needs a core of 576 x 256 um, since the tiles alone are 133 um tall. These sizes are recorded in runs/.
+
+Final outlines
+--------------
+
+The RTL is frozen at the commit that adds this section. The outlines below are those of the routed databases, and later RTL changes need a reason from a report, a review or a failing test.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - die (um)
+     - core (um)
+     - utilization
+   * - ``rxbf_tile``
+     - 61.074 x 132.840
+     - 59.994 x 131.760
+     - 55.8% of standard cells over the core (target 58%)
+   * - ``rxbf``
+     - 572.292 x 258.660
+     - 571.212 x 257.580
+     - about 52% of standard cells, SRAMs and tile outlines over the core (target 52%)
+
+The tile's cells grew by 16% from the scan netlist to routing (3,805.6 to 4,411 um2), not the 20% that sized its core, so the routed tile stays 2.2 points under its target.
 
 Power
 -----

@@ -1,6 +1,6 @@
 include = "signoff/rxbf_tile.limits.toml"
 design = "designs/rxbf_tile.json"
-patience = 3
+patience = 6
 
 [files]
 synth = "build/flow/rxbf_tile/results/asap7/rxbf_tile/base/1_2_yosys.v"
