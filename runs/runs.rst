@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one flow run that decided something. Slack and total negative slack (TNS) are setup figures at the slow corner in ``func`` mode with 5% OCV and 28 ps of uncertainty, from the flow's own report after its last stage. Hold is the fast-corner figure before the clock tree. Area is the standard-cell area without fill and taps. Routing has not been run, so overflow and DRC counts do not exist yet.
+Each row is one flow run that decided something. Slack and total negative slack (TNS) are setup figures at the slow corner in ``func`` mode with 5% OCV and 28 ps of uncertainty, from the flow's own report after its last stage. Hold is the fast-corner figure before the clock tree. Area is the standard-cell area without fill and taps. Rows before tile-route-1 were not routed. From tile-route-1 on, the slack of a routed run is sign-off's, with extracted parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -84,7 +84,41 @@ Each row is one flow run that decided something. Slack and total negative slack 
      - 5,982
      - top_place.rst
 
-The pictures rxbf_tile_place.png (tile-place-3) and rxbf_place.png (top-place-3) show standard-cell density in grey, SRAMs in orange, tiles in blue and signal pins in red.
+   * - tile-route-1
+     - 9ffb8bf
+     - ``rxbf_tile``
+     - GDS and sign-off
+     - -11.3 (sign-off)
+     - -24.3
+     - +3.7 (FF, sign-off)
+     - 0
+     - 0 (router), 0 beyond stock classes (deck)
+     - 4,411
+     - tile_route.rst
+   * - top-place-4
+     - 9933871
+     - ``rxbf``
+     - detailed placement and capped repair
+     - +60.5
+     - 0
+     - -0.5
+     - not routed
+     - not routed
+     - not kept
+     - top_place.rst
+   * - top-cts-1
+     - 9933871
+     - ``rxbf``
+     - clock tree and repair
+     - -17.4
+     - not kept
+     - +9.4 (after 7,779 hold buffers)
+     - not routed
+     - not routed
+     - not kept
+     - top_place.rst
+
+The pictures rxbf_tile_place.png (tile-place-3), rxbf_tile_route.png (tile-route-1) and rxbf_place.png (top-place-4) show standard-cell density in grey, SRAMs in orange, tiles in blue and signal pins in red.
 
 Checks seen to fail
 -------------------

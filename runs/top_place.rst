@@ -88,3 +88,24 @@ top-place-3 ran ``make place-top`` on commit 6c199e8, whose engine selects u two
      - 5,982
 
 The resizer's figure is worse because the engine has more registers to fill before repair, but the capped repair now closes every path at the slow corner with ideal clocks. The floorplan check passed every item again, with 6,337 scan flip-flops on 16 chains. Not run: clock tree, routing, extraction and sign-off timing.
+
+top-place-4 and top-cts-1
+-------------------------
+
+The tile row was first spread over the core with 11.8 um gaps (R21). Global routing then stopped in pin access (``DRT-0073 No access point for tile4/halo_east_in[0]``) on every tile. The tiles' edge pins lie on the tile's own M4 and M5 tracks, and at y = 10.53 um the tile's M4 pins fell 6 nm off the top's M4 tracks. The macro script now puts each tile origin on a multiple of the M4 and M5 pitch (48 nm) as well as on the site and row grid, so the tiles stand at y = 10.80 um with gaps of 11.50 um, and a trial pin access on the moved tiles passed. top-place-4 is that floorplan: +60.5 ps setup and -0.5 ps hold at placement with the placement views of the tile.
+
+top-cts-1 builds the tree with the routed tile's views, whose clock pins carry 130 to 186 ps of insertion (SS). The SRAM clock pins are taken off the net before the tree is built and hung on the register tree after it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - snapshot SRAM clock
+     - worst setup after the tree (ps)
+   * - on the nearest register leaf, 265 um away, no repeater
+     - about -300 (repair diverging)
+   * - five repeaters after that leaf
+     - -175
+   * - five repeaters from five levels up the tree
+     - -73 before repair, -17.4 after
+
+7,779 hold buffers were inserted to reach +9.4 ps of hold.
