@@ -4,7 +4,7 @@ Cianjur-RXBF is the receive beamformer of a satcom terminal chip, built as an AS
 
 ![Top level after placement (top-place-4): tiles in blue, SRAMs in orange, standard-cell density in grey](runs/rxbf_place.png)
 
-The design is **not signed off**. The tile is routed to GDS and has had a full sign-off run (SIGNOFF FAIL: setup -11.3 ps on three endpoints, and its VDD drop analysis timed out). The top is placed and clock-tree synthesised on the routed tile's views; its routing, GDS and sign-off run are open (see Status). The RTL is frozen.
+The design is **not signed off**. The tile is routed to GDS and has had a full sign-off run (SIGNOFF FAIL: setup -11.3 ps on three endpoints, now a pending row, and a VDD drop analysis stopped by the time-out, which passed at 0.14% in a rerun with more patience). The top is placed and clock-tree synthesised on the routed tile's views; its routing, GDS and sign-off run are open (see Status). The RTL is frozen.
 
 ## Targets and measured results
 
@@ -23,7 +23,7 @@ Tile figures come from the routed tile at commit 9ffb8bf (run tile-route-1, `sig
 | channels | 12 um at most | 11.5 um between tiles, 1.8 um to the east core edge, row flush with the west edge | top-place-4 (floorplan script) |
 | requirement 9, scripted registers | within 1 um of their slots | all 1,052 at 0.000 um | layout checks on tile-route-1 |
 | clock skew | 100 ps at most at SS (own limit) | tile 32.9 ps, insertion 215 to 248 ps | layout checks on tile-route-1 |
-| static IR drop | 1% tile, 2% top | tile VSS 0.13%, VDD timed out (error); top not run | tile-route-1 sign-off |
+| static IR drop | 1% tile, 2% top | tile 0.14% (VDD), 0.13% (VSS), over its M5 pins; top not run | tile-route-1, `signoff run --only power,ir` with patience 6 |
 | power | from the workload | tile 12.2 mW | tile-route-1 sign-off |
 | layers | tile M1 to M5, top to M7, M8 and M9 for power | tile routed on M2 to M5 | tile-route-1 |
 | DRC and LVS | no class beyond a stock block's | tile: 0 markers beyond the stock classes, LVS traced clean | tile-route-1 sign-off |
@@ -38,14 +38,14 @@ Closed:
 - Bit-exact reference model of both levels (model/) with its own tests, and the bench vectors it generates (tests/cases/).
 - RTL of both levels at full size (rtl/), frozen. Later RTL changes need a reason from a report, a review or a failing test.
 - Top-level testbench (tb/): all eleven runs pass on the RTL against the model, and on the tile's synthesis and routed netlists (gatesim). A four-state Icarus simulation (tests/reset_x) finds no control output unknown after a reset of the minimum length (R3).
-- Tile: clock tree, routing, fill, GDS and hand-off views (LEF, SS and FF Liberty, each corner in a session of its own, netlist, SPEF, SDC) from `make views-tile`. Its sign-off run passed lock, placement, grid, size, structure, design, crossings, parasitics, electrical, equivalence, corners, LVS, RTL, routing, exceptions, clocks, constraints, SDC, DRC, bench, coverage, mutants, gatesim and power.
+- Tile: clock tree, routing, fill, GDS and hand-off views (LEF, SS and FF Liberty, each corner in a session of its own, netlist, SPEF, SDC) from `make views-tile`. Its sign-off run passed lock, placement, grid, size, structure, design, crossings, parasitics, electrical, equivalence, corners, LVS, RTL, routing, exceptions, clocks, constraints, SDC, DRC, bench, coverage, mutants, gatesim power and (in a rerun of power and ir) IR drop.
 - The project's own checks, each seen to fail on a bad input by its self-test: scan shift simulation (scripts/scan_shift), layout checks for utilization, channels, SLVT share, requirement 9 and clock skew (scripts/layout_checks), and flat timing of the top with the eight tile netlists (scripts/flat_timing). `make signoff` builds both levels and runs both sign-offs and these checks.
 - CI: `make ci` passed on a clean clone of commit 6c199e8; coverage is part of it (through `signoff run --only ...,coverage,mutants`).
 
 Open:
 - Tile setup: -11.3 ps on three endpoints into `band.band_product_qi[19]` (signoff/pending). A Vt-swap ECO on the routed database reached -8.3 ps but broke fast-corner hold by 7.1 ps, so it was left out (runs/tile_route.rst).
 - Tile utilization 55.8% against the 58% target: cells grew 16% from the scan netlist to routing, not the 20% that sized the core.
-- Tile IR drop on VDD: the drop analysis was stopped by sign-off's time-out on a loaded machine (VSS: 0.13%). A rerun with a longer time-out is pending.
+- Tile IR drop: the full run's VDD analysis was stopped by sign-off's time-out on a loaded machine; `--only power,ir` with patience 6 then passed (0.14%). A full tile run with patience 6 has not been made.
 - Top: global and detailed routing, GDS, hand-off views, the top's sign-off run, flat timing, the top's layout checks and its scan shift simulation have not been run on routed data. The tree builder's tree is used at the top, with the tiles on its macro tree balanced against the latency in their views; the equal-length tree of R6 is not built by hand, and the port registers' spread is measured only once the top is routed.
 - The top's own logic is 40,581 cells against 16,000 planned (signoff/pending, row `top_cells`): the RLS engine takes about 29,000.
 - The die is 572 x 259 um, about 2.2:1, not near 3:1: with tiles 133 um tall no row of eight fits a 3:1 outline at 52%.
