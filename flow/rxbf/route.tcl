@@ -4,9 +4,9 @@
 #
 # The SRAM grid's M5 straps start from the macro's origin, so on a mirrored SRAM the last pair lies
 # over the signal pins at its edge, and the router finds no path into them (DRT-0255). Cut the
-# straps and their vias where they cover a pin column; the SRAM keeps its other straps.
+# straps and their vias within 0.3 um of a pin column; the SRAM keeps its other straps.
 set block [ord::get_db_block]
-set margin [expr {[$block getDbUnitsPerMicron] / 20}]
+set margin [expr {[$block getDbUnitsPerMicron] * 3 / 10}]
 set removed 0
 foreach inst [$block getInsts] {
     if {![string match fakeram* [[$inst getMaster] getName]]} continue
