@@ -117,6 +117,17 @@ Each row is one flow run that decided something. Slack and total negative slack 
      - not routed
      - not kept
      - top_place.rst
+   * - top-grt-1
+     - 9933871
+     - ``rxbf``
+     - global route and repair; detailed routing stopped (DRT-0255)
+     - -11.8
+     - -11.8
+     - repaired to +15 margin (flow)
+     - 0
+     - not routed
+     - not kept
+     - top_place.rst
 
 The pictures rxbf_tile_place.png (tile-place-3), rxbf_tile_route.png (tile-route-1) and rxbf_place.png (top-place-4) show standard-cell density in grey, SRAMs in orange, tiles in blue and signal pins in red.
 

@@ -109,3 +109,15 @@ top-cts-1 builds the tree with the routed tile's views, whose clock pins carry 1
      - -73 before repair, -17.4 after
 
 7,779 hold buffers were inserted to reach +9.4 ps of hold.
+
+top-grt-1 and the first detailed routing
+----------------------------------------
+
+Global routing of top-cts-1 (``make grt-top`` at commit 9933871) had no overflow (M2 17%, M4 14%, M3 7%, M6 7%, M5 2%, M7 1% of the derated capacity) and its repair ended at -11.8 ps setup on one endpoint (``rls_engine.sample_re[4]``), with hold repaired to the 15 ps margin by 615 more buffers.
+
+Detailed routing then stopped in its first pass with ``DRT-0255 Maze Route cannot find path`` on eleven nets, all at the pins of ``snapshot_ram0``::
+
+   Failed to find a path between pin snapshot_ram0.sram/rd_out[88] and source aps:
+   [ERROR DRT-0255] Maze Route cannot find path of net readback.snapshot_data0\[88\] in worker of routeBox ( 15960 199500 ) ( 19950 203490 ).
+
+Cutting the SRAM grid's M5 straps near the pin column (flow/rxbf/route.tcl, within 50 nm and then within 0.3 um) did not change the failure. The SRAM pins are 24 nm squares on the macro's own 48 nm M4 grid, and every SRAM stood at y = 174.12 or 216.12 um, 24 nm off the top's M4 pitch. A trial pass of the detailed router on a copy of the global-routed database with the five SRAMs moved 24 nm down got past the point of failure with no DRT-0255. The macro script now hangs every SRAM from the last M4 pitch below the north edge (y = 174.096 and 216.096 um); the top has to be placed again from its floorplan with that script, and that run has not landed.

@@ -64,7 +64,16 @@ if {[[[dict get $tiles tile7] getBBox] xMax] > [$core xMax]} {
 }
 
 # Hang the snapshot SRAMs upright from the north edge at both ends, pins towards the logic
-set top [expr {[$core yMax] - [$snapshot getHeight]}]
+#
+# The SRAM pins are 24 nm squares on the macro's M4 grid. An SRAM origin off the top's M4 pitch
+# left the router no path into the pins of snapshot_ram0 (DRT-0255), so every SRAM hangs from the
+# last M4 pitch below the north edge.
+proc below_north {master} {
+    set top [expr {[[[ord::get_db_block] getCoreArea] yMax] - [$master getHeight]}]
+    return [expr {$top - $top % $::pitch_y}]
+}
+set ::pitch_y $pitch_y
+set top [below_north $snapshot]
 place_macro_at [dict get $srams snapshot_ram0] [$core xMin] $top MY
 place_macro_at [dict get $srams snapshot_ram1] [expr {[$core xMax] - [$snapshot getWidth]}] $top R0
 
@@ -74,10 +83,10 @@ set centre [snap [expr {([$core xMin] + [$core xMax]) / 2}] $site_width]
 set engine [microns 24.0]
 set covariance [[dict get $srams covariance_ram0] getMaster]
 set coefficient [[dict get $srams coefficient_ram] getMaster]
-set top [expr {[$core yMax] - [$covariance getHeight]}]
+set top [below_north $covariance]
 place_macro_at [dict get $srams covariance_ram0] [expr {$centre - $engine - [$covariance getWidth]}] $top MY
 place_macro_at [dict get $srams covariance_ram1] [expr {$centre + $engine}] $top R0
-set top [expr {[$core yMax] - [$coefficient getHeight]}]
+set top [below_north $coefficient]
 place_macro_at [dict get $srams coefficient_ram] [expr {$centre + $engine + [$covariance getWidth] + [microns 6.0]}] $top R0
 
 # Block placement around every macro

@@ -4,15 +4,15 @@ Cianjur-RXBF is the receive beamformer of a satcom terminal chip, built as an AS
 
 ![Top level after placement (top-place-4): tiles in blue, SRAMs in orange, standard-cell density in grey](runs/rxbf_place.png)
 
-The design is **not signed off**. The tile is routed to GDS and has had a full sign-off run (SIGNOFF FAIL: setup -11.3 ps on three endpoints, now a pending row, and a VDD drop analysis stopped by the time-out, which passed at 0.14% in a rerun with more patience). The top is placed and clock-tree synthesised on the routed tile's views; its routing, GDS and sign-off run are open (see Status). The RTL is frozen.
+The design is **not signed off**. The tile is routed to GDS and has had a full sign-off run (SIGNOFF FAIL: setup -11.3 ps on three endpoints, now a pending row, and a VDD drop analysis stopped by the time-out, which passed at 0.14% in a rerun with more patience). The top is placed, clock-tree synthesised on the routed tile's views and globally routed without overflow, but its detailed routing stopped at the pins of one SRAM (DRT-0255), so it has no GDS and no sign-off run. The cause was found and the macro script fixed at the last commit; the top must be built again from its floorplan (see Status). The RTL is frozen.
 
 ## Targets and measured results
 
-Tile figures come from the routed tile at commit 9ffb8bf (run tile-route-1, `signoff run signoff/rxbf_tile.toml` and `make signoff`'s own checks); top figures from top-place-4 and top-cts-1 at commit 9933871.
+Tile figures come from the routed tile at commit 9ffb8bf (run tile-route-1, `signoff run signoff/rxbf_tile.toml` and the project's own checks); top figures from top-place-4, top-cts-1 and top-grt-1 at commit 9933871. The last commit moves the SRAMs by 24 nm, so the top's figures are not yet rebuilt from it.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, slow corner, 5% OCV, extracted | 941 ps | tile -11.3 ps setup on 3 of 5,804 endpoints (miss), hold +3.7 ps at FF; top -17.4 ps after its clock tree (placement parasitics, not routed) | tile-route-1; top-cts-1 |
+| clock, slow corner, 5% OCV, extracted | 941 ps | tile -11.3 ps setup on 3 of 5,804 endpoints (miss), hold +3.7 ps at FF; top -11.8 ps on one endpoint at global route (flow's figure, not extracted) | tile-route-1; top-grt-1 |
 | latency, sample in to beam out | 22 cycles at most, fixed | 20 in every bench run | tile sign-off bench (all eleven runs) |
 | throughput | 8 element samples a cycle | 8.000 | bench run `workload` |
 | RLS pass over 32 rows | under 3,000 cycles | 2,748 | bench runs `calibration`, `calibration_long` |
@@ -46,7 +46,7 @@ Open:
 - Tile setup: -11.3 ps on three endpoints into `band.band_product_qi[19]` (signoff/pending). A Vt-swap ECO on the routed database reached -8.3 ps but broke fast-corner hold by 7.1 ps, so it was left out (runs/tile_route.rst).
 - Tile utilization 55.8% against the 58% target: cells grew 16% from the scan netlist to routing, not the 20% that sized the core.
 - Tile IR drop: the full run's VDD analysis was stopped by sign-off's time-out on a loaded machine; `--only power,ir` with patience 6 then passed (0.14%). A full tile run with patience 6 has not been made.
-- Top: global and detailed routing, GDS, hand-off views, the top's sign-off run, flat timing, the top's layout checks and its scan shift simulation have not been run on routed data. The tree builder's tree is used at the top, with the tiles on its macro tree balanced against the latency in their views; the equal-length tree of R6 is not built by hand, and the port registers' spread is measured only once the top is routed.
+- Top: detailed routing stopped in its first pass (DRT-0255, no path into eleven pins of `snapshot_ram0`). The SRAMs stood 24 nm off the top's M4 pitch; a trial pass with them moved got past the failure, and flow/rxbf/macros.tcl now puts every SRAM on the pitch (runs/top_place.rst). The top has to be rebuilt from its grid stage (`make views-top`, about two and a half hours on this machine). Until then the top has no GDS, no hand-off views and no sign-off run, and flat timing, the top's layout checks and its scan shift simulation have not been run on routed data. flow/rxbf/route.tcl, which cuts SRAM grid straps near the pin columns before detailed routing, was written against the first guess at the cause and is still in the flow; with the SRAMs on the pitch it may not be needed. The tree builder's tree is used at the top, with the tiles on its macro tree balanced against the latency in their views; the equal-length tree of R6 is not built by hand, and the port registers' spread is measured only once the top is routed.
 - The top's own logic is 40,581 cells against 16,000 planned (signoff/pending, row `top_cells`): the RLS engine takes about 29,000.
 - The die is 572 x 259 um, about 2.2:1, not near 3:1: with tiles 133 um tall no row of eight fits a 3:1 outline at 52%.
 - Six mutants of the top survive the bench and are answered by no test yet: the negative-field test of the RLS accumulator's rounding (rls_accumulator.v line 125), the round-up of the divider (rls_divider.v line 76), the carry of the 32-bit passes counter (reached only after 65,536 passes), the snapshot SRAM's enable while idle, the readback unit's stage-3 clock-gate enable, and the beat-2 test of a tile's packet tracker.
