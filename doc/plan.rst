@@ -188,6 +188,8 @@ Clocking, scan and clock gating
 
 ``clk`` enters at the centre of the south edge. The top's tree is an equal-length binary tree from the centre of the south strip, with taps at the half, quarter and eighth points, to each tile's ``clk`` pin and to each lane's pin registers. Sign-off holds the port registers under all eight tiles within 5% of the period of their mean arrival, which a trunk along the strip with taps does not meet. One branch goes north through the channel between ``tile3`` and ``tile4`` to the RLS engine, the capture unit and the SRAMs, whose clock pins hang on the register tree. Each tile has its own tree, and the top's tree is balanced against the latency of the tile's timing view.
 
+As built, the top's tree comes from OpenROAD's tree builder, not from a hand-placed equal-length tree. The registers form one tree, and the eight tile ``clk`` pins a macro tree that the builder balances against the 130 to 186 ps of insertion in the routed tile's view (SS). The SRAM clock pins are taken off the net while the tree is built and then hung on the nearest register leaf. The snapshot SRAMs lie about 265 um from any register, so they get a repeater every 50 um, started as many levels up the tree as there are repeaters. Whether the lane port registers stay within 5% of the period of their mean arrival (R6) is judged by sign-off on the routed top.
+
 Every flip-flop is a scan flip-flop. Each tile has two chains, and each of the sixteen top chains is one tile chain followed by a sixteenth of the top's own flip-flops. Clock gates are ICGx1 cells behind the ``clock_gate`` wrapper, with the test enable on ``scan_en``. They gate the coefficient and weight banks, the error buffer and the whole RLS engine while no calibration runs. The synchronous reset is ORed into every gate's enable, so gated logic sees its reset.
 
 Floorplan
