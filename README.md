@@ -40,7 +40,7 @@ Closed:
 - Top-level testbench (tb/): all eleven runs pass on the RTL against the model, and on the tile's synthesis and routed netlists (gatesim). A four-state Icarus simulation (tests/reset_x) finds no control output unknown after a reset of the minimum length (R3).
 - Tile: clock tree, routing, fill, GDS and hand-off views (LEF, SS and FF Liberty, each corner in a session of its own, netlist, SPEF, SDC) from `make views-tile`. Its sign-off run passed lock, placement, grid, size, structure, design, crossings, parasitics, electrical, equivalence, corners, LVS, RTL, routing, exceptions, clocks, constraints, SDC, DRC, bench, coverage, mutants, gatesim and power, and a rerun of power and IR drop passed too.
 - The project's own checks, each seen to fail on a bad input by its self-test: scan shift simulation (scripts/scan_shift), layout checks for utilization, channels, SLVT share, requirement 9 and clock skew (scripts/layout_checks), and flat timing of the top with the eight tile netlists (scripts/flat_timing). `make signoff` builds both levels and runs both sign-offs and these checks.
-- CI: `make ci` passed on a clean clone of commit 9933871 with an empty HOME (9 passed, 0 failed, about 24 minutes of checks on a loaded machine); coverage and mutants are part of it (through `signoff run --only lock,design,bench,coverage,mutants`).
+- CI: `make ci` passed on a clean clone of commit e0318ec with an empty HOME (9 passed, 0 failed, about 30 minutes on a loaded machine); coverage and mutants are part of it (through `signoff run --only lock,design,bench,coverage,mutants`).
 
 Open:
 - Tile setup: -11.3 ps on three endpoints into `band.band_product_qi[19]` (signoff/pending). A Vt-swap ECO on the routed database reached -8.3 ps but broke fast-corner hold by 7.1 ps, so it was left out (runs/tile_route.rst).
@@ -62,7 +62,7 @@ The test command is
 
     make ci
 
-which runs the model's tests, the tile and RLS unit benches, the four-state reset simulation, `signoff run --only lock,design,bench,coverage,mutants` on the top, the tile flow through global placement with its constraint and floorplan checks, the top's synthesis, and `signoff run --early` on both levels. It ends with a line `ci: N passed, N failed`, and takes about 25 minutes on 15 cores, most of it the tile's placement and the top's synthesis.
+which runs the model's tests, the tile and RLS unit benches, the four-state reset simulation, `signoff run --only lock,design,bench,coverage,mutants` on the top, the tile flow through global placement with its constraint and floorplan checks, the top's synthesis, and `signoff run --early` on both levels. It ends with a line `ci: N passed, N failed`, and takes 25 to 30 minutes on 15 cores, most of it the tile's placement and the top's synthesis.
 
 `make signoff` (not yet run from start to end; its steps have been run one at a time on the tile) builds both levels to GDS and hand-off views (`make views`, under build/flow/LEVEL/views), runs `signoff run` on the tile and then the top, and runs the scan shift simulation, the layout checks, flat timing and the four-state reset simulation. It ends with `signoff: N passed, N failed`; only a SIGNOFF PASS counts as a pass there.
 
