@@ -128,6 +128,17 @@ Each row is one flow run that decided something. Slack and total negative slack 
      - not routed
      - not kept
      - top_place.rst
+   * - top-place-5
+     - e0318ec
+     - ``rxbf``
+     - detailed placement and capped repair
+     - +43.8
+     - 0
+     - -6.3
+     - not routed
+     - not routed
+     - not kept
+     - top_place.rst
 
 The pictures rxbf_tile_place.png (tile-place-3), rxbf_tile_route.png (tile-route-1) and rxbf_place.png (top-place-4) show standard-cell density in grey, SRAMs in orange, tiles in blue and signal pins in red.
 

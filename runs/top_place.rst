@@ -120,4 +120,4 @@ Detailed routing then stopped in its first pass with ``DRT-0255 Maze Route canno
    Failed to find a path between pin snapshot_ram0.sram/rd_out[88] and source aps:
    [ERROR DRT-0255] Maze Route cannot find path of net readback.snapshot_data0\[88\] in worker of routeBox ( 15960 199500 ) ( 19950 203490 ).
 
-Cutting the SRAM grid's M5 straps near the pin column (flow/rxbf/route.tcl, within 50 nm and then within 0.3 um) did not change the failure. The SRAM pins are 24 nm squares on the macro's own 48 nm M4 grid, and every SRAM stood at y = 174.12 or 216.12 um, 24 nm off the top's M4 pitch. A trial pass of the detailed router on a copy of the global-routed database with the five SRAMs moved 24 nm down got past the point of failure with no DRT-0255. The macro script now hangs every SRAM from the last M4 pitch below the north edge (y = 174.096 and 216.096 um); the top has to be placed again from its floorplan with that script, and that run has not landed.
+Cutting the SRAM grid's M5 straps near the pin column (flow/rxbf/route.tcl, within 50 nm and then within 0.3 um) did not change the failure. The SRAM pins are 24 nm squares on the macro's own 48 nm M4 grid, and every SRAM stood at y = 174.12 or 216.12 um, 24 nm off the top's M4 pitch. A trial pass of the detailed router on a copy of the global-routed database with the five SRAMs moved 24 nm down got past the point of failure with no DRT-0255. The macro script now hangs every SRAM from the last M4 pitch below the north edge (y = 174.096 and 216.096 um); the top has to be placed again from its floorplan with that script. top-place-5 did so at commit e0318ec (+43.8 ps setup, -6.3 ps hold before the tree, with the placement views of the tile); its clock tree and routing have not been run.

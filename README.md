@@ -46,7 +46,7 @@ Open:
 - Tile setup: -11.3 ps on three endpoints into `band.band_product_qi[19]` (signoff/pending). A Vt-swap ECO on the routed database reached -8.3 ps but broke fast-corner hold by 7.1 ps, so it was left out (runs/tile_route.rst).
 - Tile utilization 55.8% against the 58% target: cells grew 16% from the scan netlist to routing, not the 20% that sized the core.
 - Tile IR drop: the full run's VDD analysis was stopped by sign-off's time-out on a loaded machine; `--only power,ir` with patience 6 then passed (0.14%). A full tile run with patience 6 has not been made.
-- Top: detailed routing stopped in its first pass (DRT-0255, no path into eleven pins of `snapshot_ram0`). The SRAMs stood 24 nm off the top's M4 pitch; a trial pass with them moved got past the failure, and flow/rxbf/macros.tcl now puts every SRAM on the pitch (runs/top_place.rst). The top has to be rebuilt from its grid stage (`make views-top`, about two and a half hours on this machine). Until then the top has no GDS, no hand-off views and no sign-off run, and flat timing, the top's layout checks and its scan shift simulation have not been run on routed data. flow/rxbf/route.tcl, which cuts SRAM grid straps near the pin columns before detailed routing, was written against the first guess at the cause and is still in the flow; with the SRAMs on the pitch it may not be needed. The tree builder's tree is used at the top, with the tiles on its macro tree balanced against the latency in their views; the equal-length tree of R6 is not built by hand, and the port registers' spread is measured only once the top is routed.
+- Top: detailed routing stopped in its first pass (DRT-0255, no path into eleven pins of `snapshot_ram0`). The SRAMs stood 24 nm off the top's M4 pitch; a trial pass with them moved got past the failure, and flow/rxbf/macros.tcl now puts every SRAM on the pitch (runs/top_place.rst). The top was placed again with the fix (top-place-5 at e0318ec: +43.8 ps setup, -6.3 ps hold before the tree); its clock tree, routing and views are next (`make views-top`, about two hours on this machine). Until then the top has no GDS, no hand-off views and no sign-off run, and flat timing, the top's layout checks and its scan shift simulation have not been run on routed data. flow/rxbf/route.tcl, which cuts SRAM grid straps near the pin columns before detailed routing, was written against the first guess at the cause and is still in the flow; with the SRAMs on the pitch it may not be needed. The tree builder's tree is used at the top, with the tiles on its macro tree balanced against the latency in their views; the equal-length tree of R6 is not built by hand, and the port registers' spread is measured only once the top is routed.
 - The top's own logic is 40,581 cells against 16,000 planned (signoff/pending, row `top_cells`): the RLS engine takes about 29,000.
 - The die is 572 x 259 um, about 2.2:1, not near 3:1: with tiles 133 um tall no row of eight fits a 3:1 outline at 52%.
 - Six mutants of the top survive the bench and are answered by no test yet: the negative-field test of the RLS accumulator's rounding (rls_accumulator.v line 125), the round-up of the divider (rls_divider.v line 76), the carry of the 32-bit passes counter (reached only after 65,536 passes), the snapshot SRAM's enable while idle, the readback unit's stage-3 clock-gate enable, and the beat-2 test of a tile's packet tracker.
