@@ -70,7 +70,8 @@
       "+test=full_scale",
       "+test=quiet",
       "+test=tone_phase",
-      "+test=first_packet"
+      "+test=first_packet",
+      "+test=covariance_limit"
     ]
   },
   "spec": "doc/plan.rst",

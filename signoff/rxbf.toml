@@ -55,7 +55,7 @@ model = ["sim/fakeram7_256x32.v"]
 
 [[macro]]
 name = "rxbf_tile"
-lef = "build/flow/rxbf_tile/results/asap7/rxbf_tile/base/rxbf_tile.lef"
+lef = "build/flow/rxbf_tile/views/rxbf_tile.lef"
 gds = "build/flow/rxbf_tile/views/rxbf_tile.gds"
 lib = { slow = "build/flow/rxbf_tile/views/rxbf_tile_slow.lib", fast = "build/flow/rxbf_tile/views/rxbf_tile_fast.lib" }
 
