@@ -37,11 +37,15 @@ BACKEND_TILE = $(call backend,rxbf_tile,$(TILE_RTL))
 BACKEND_TOP  = $(call backend,rxbf,$(TOP_RTL))
 
 # Hand-off views: Liberty for each corner in a session of its own, LEF, GDS, netlist, SPEF and SDC.
-# Arguments: flow command, results folder, views folder, design name.
+# Arguments: flow command, results folder, views folder, design name, typical-corner Liberty files.
+# The typical view serves sign-off's power and logic checks at the level above. Its cell list is
+# expanded inside the flow, where the platform defines TC_NLDM_LIB_FILES.
 define handoff
 	rm -rf $(3) && mkdir -p $(3)
 	$(1) run RUN_SCRIPT=$(LIB)/views.tcl RUN_LOG_NAME_STEM=7_views_slow RXBF_VIEW_CORNER=slow RXBF_VIEW_DIR=$(3)
 	$(1) run RUN_SCRIPT=$(LIB)/views.tcl RUN_LOG_NAME_STEM=7_views_fast RXBF_VIEW_CORNER=fast RXBF_VIEW_DIR=$(3)
+	$(1) run RUN_SCRIPT=$(LIB)/views.tcl RUN_LOG_NAME_STEM=7_views_typical RXBF_VIEW_CORNER=typical RXBF_VIEW_DIR=$(3) \
+		TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(5)'
 	cp $(2)/6_final.gds $(3)/$(4).gds
 	cp $(2)/6_final.v $(3)/$(4).v
 	cp $(2)/6_final.spef $(3)/$(4).spef
@@ -135,7 +139,7 @@ $(eval $(call stage_hash,rxbf_tile,views,$(LIB)/views.tcl $(ROOT)/constraints/rx
 
 $(TILE_STAMPS)/views.done: $(TILE_STAMPS)/views.hash $(TILE_STAMPS)/final.done
 	@echo "[flow] rxbf_tile: hand-off views"
-	$(call handoff,$(BACKEND_TILE),$(TILE_RESULTS),$(TILE_VIEW_DIR),rxbf_tile)
+	$(call handoff,$(BACKEND_TILE),$(TILE_RESULTS),$(TILE_VIEW_DIR),rxbf_tile,)
 	touch $@
 
 .PHONY: synth-tile floorplan-tile place-tile cts-tile grt-tile route-tile final-tile views-tile
@@ -208,6 +212,8 @@ $(TOP_STAMPS)/place.done: $(TOP_STAMPS)/place.hash $(TOP_STAMPS)/global_place.do
 # Top stages from the clock tree on read the routed tile's views
 TOP_RESULTS   := $(BUILD)/rxbf/results/asap7/rxbf/base
 TOP_VIEW_DIR  := $(BUILD)/rxbf/views
+TOP_TYPICAL_MACRO_LIBS := $(foreach sram,fakeram_256x128 fakeram_256x64 fakeram7_256x32,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(sram).lib) \
+	$(TILE_VIEW_DIR)/rxbf_tile_typical.lib
 TILE_FINAL    := $(TILE_VIEW_DIR)/rxbf_tile_slow.lib $(TILE_VIEW_DIR)/rxbf_tile_fast.lib $(TILE_VIEW_DIR)/rxbf_tile.gds
 
 $(eval $(call stage_hash,rxbf,cts,$(TOP_DIR)/backend.mk $(TOP_DIR)/clock.tcl $(TOP_DIR)/eco.tcl $(TILE_FINAL),place,$(BACKEND_CORES),$(TILE_STAMPS)/views.done))
@@ -239,7 +245,7 @@ $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.hash $(TOP_STAMPS)/route.done
 
 $(TOP_STAMPS)/views.done: $(TOP_STAMPS)/views.hash $(TOP_STAMPS)/final.done
 	@echo "[flow] rxbf: hand-off views"
-	$(call handoff,$(BACKEND_TOP),$(TOP_RESULTS),$(TOP_VIEW_DIR),rxbf)
+	$(call handoff,$(BACKEND_TOP),$(TOP_RESULTS),$(TOP_VIEW_DIR),rxbf,$(TOP_TYPICAL_MACRO_LIBS))
 	touch $@
 
 .PHONY: synth-top floorplan-top place-top cts-top grt-top route-top final-top views-top views

@@ -57,7 +57,7 @@ model = ["sim/fakeram7_256x32.v"]
 name = "rxbf_tile"
 lef = "build/flow/rxbf_tile/views/rxbf_tile.lef"
 gds = "build/flow/rxbf_tile/views/rxbf_tile.gds"
-lib = { slow = "build/flow/rxbf_tile/views/rxbf_tile_slow.lib", fast = "build/flow/rxbf_tile/views/rxbf_tile_fast.lib" }
+lib = { typical = "build/flow/rxbf_tile/views/rxbf_tile_typical.lib", slow = "build/flow/rxbf_tile/views/rxbf_tile_slow.lib", fast = "build/flow/rxbf_tile/views/rxbf_tile_fast.lib" }
 
 [power]
 mode = "func"
