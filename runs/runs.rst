@@ -139,8 +139,19 @@ Each row is one flow run that decided something. Slack and total negative slack 
      - not routed
      - not kept
      - top_place.rst
+   * - top-route-1
+     - cce0dea (views at 59aab9e)
+     - ``rxbf``
+     - GDS and sign-off
+     - -38.9 (sign-off)
+     - -86.9
+     - -19.0 (FF, sign-off)
+     - 0
+     - 0 (router), 0 beyond stock classes (deck)
+     - 6,838
+     - top_route.rst
 
-The pictures rxbf_tile_place.png (tile-place-3), rxbf_tile_route.png (tile-route-1) and rxbf_place.png (top-place-4) show standard-cell density in grey, SRAMs in orange, tiles in blue and signal pins in red.
+The pictures rxbf_tile_place.png (tile-place-3), rxbf_tile_route.png (tile-route-1), rxbf_place.png (top-place-4) and rxbf_route.png (top-route-1) show standard-cell density in grey, SRAMs in orange, tiles in blue and signal pins in red.
 
 Checks seen to fail
 -------------------

@@ -1,4 +1,21 @@
 name,figure,value
+rxbf,bench_cycles,3436
+rxbf,bench_element_samples_per_cycle,8
+rxbf,bench_latency_cycles,20
+rxbf,bench_rls_pass_cycles,2748
+rxbf,cell_area_um2,6838.41
+rxbf,core_area_um2,147133
+rxbf,die_area_um2,148029
+rxbf,excepted_endpoints,4
+rxbf,exceptions,4
+rxbf,hold_slack_ns,-0.019008
+rxbf,max_delays_ns,10.941
+rxbf,period_ns,0.941
+rxbf,power_mw,135.045
+rxbf,setup_slack_ns,-0.038925
+rxbf,synth_cells,40581
+rxbf,timed_endpoints,28606
+rxbf,wire_length_um,574964
 rxbf_tile,bench_cycles,3436
 rxbf_tile,bench_element_samples_per_cycle,8
 rxbf_tile,bench_latency_cycles,20

@@ -22,13 +22,6 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "rst_n is asynchronous at the pin and enters the two-flop synchroniser at the centre of the south strip"
 
-# shift mode threads the synchroniser into a scan chain
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "in scan shift the synchroniser flops are chain stages behind scan muxes; rst_n is held by the tester"
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
