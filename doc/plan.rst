@@ -229,9 +229,9 @@ The RTL is frozen at the commit that adds this section. The outlines below are t
    * - ``rxbf``
      - 572.292 x 258.660
      - 571.212 x 257.580
-     - about 52% of standard cells, SRAMs and tile outlines over the core (target 52%)
+     - 51.9% of standard cells, SRAMs and tile outlines over the core (target 52%)
 
-The tile's cells grew by 16% from the scan netlist to routing (3,805.6 to 4,411 um2), not the 20% that sized its core, so the routed tile stays 2.2 points under its target.
+The tile's cells grew by 16% from the scan netlist to routing (3,805.6 to 4,411 um2), not the 20% that sized its core, so the routed tile stays 2.2 points under its target. The routed top holds 6,838 um2 of its own cells, 4,565 um2 of SRAMs and 64,905 um2 of tiles (top-route-1).
 
 Power
 -----
