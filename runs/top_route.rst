@@ -64,7 +64,20 @@ Causes, as read from the reports:
 - Crossings: the second ``[[crossing]]`` entry, for ``rst_n`` in shift mode, matched nothing, because sign-off does not search shift mode. The entry was removed from signoff/rxbf.toml after the run.
 - Port skew (R6): the stock tree builder's tree spreads the lane port registers by 188.9 ps at SS, four times the 5% window. The equal-length tree of the plan is not built.
 - Clock slew: 14 ``output_stage`` registers hang on a BUFx8 of level 3 of the register tree, whose net spans 41 x 48 um.
-- IR drop: the VSS bump array is offset by 25 um from the VDD array, so its last column stands at x = 528.5 um and nothing feeds VSS over the last 44 um of the die, where ``tile7`` sits. VDD peaks at the coefficient SRAM on the north edge.
+- IR drop: VSS drops about twice as much as VDD over the whole tile row, not only at its east end, so the cause lies in how the top's grid reaches the tiles' VSS pins rather than in one bump. The worst drop on each supply in 50 x 65 um bins (mV, north row first, from sign-off's voltage files):
+
+  .. code-block:: text
+
+     VSS  13.7  6.6  4.1  5.1 11.7 15.3 19.9 13.0  5.4  6.4 12.9 17.2
+          10.6 10.0  9.3  8.1  9.9 11.5 11.0 10.6  9.7 11.6 12.8 15.5
+          28.3 22.5 26.9 27.3 27.6 22.5 27.9 27.4 22.2 28.4 31.7 29.8
+          19.5 19.7 19.4 20.4 19.8 21.4 20.9 20.5 21.2 22.1 22.3 26.5
+     VDD   5.0  2.2  0.9  2.9  8.9 11.7 17.0 10.2  2.8  1.4  3.9  5.7
+           2.6  1.2  2.0  1.9  2.5  3.6  3.4  2.3  1.4  2.2  2.7  3.0
+          12.6  9.7 13.2 13.4 13.7  9.9 13.1 13.3  9.5 13.3 13.4 11.9
+           2.3  5.9  6.5  3.8  6.0  6.9  3.5  5.4  6.5  5.7  5.7  6.5
+
+  The two south rows are the tiles. VDD peaks at the coefficient SRAM on the north edge (17 mV). The VSS bump array is also offset by 25 um from the VDD array, so its last column stands at x = 528.5 um. The grid between the top and the tiles has not been examined yet.
 
 Each of these is a row in signoff/pending with its figure.
 
