@@ -92,13 +92,14 @@ foreach port [$block getBTerms] {
 }
 legalise_changed $masters
 
-# Give the resizer global routes for the nets it changes
+# Route the design globally again, for the guides of the nets that the repair changes
 #
-# Untouched nets keep the extracted parasitics, read again over the estimate. Nets that the repair
-# changes are estimated from their new global routes.
+# Untouched nets keep the extracted parasitics, read again over the estimate. Changed nets are
+# estimated from placement: on a routed database the global router's trees of some nets reach only
+# part of their pins, and the resizer stops on those (RSZ-0074).
 log_cmd pin_access
 log_cmd global_route {*}$::env(GLOBAL_ROUTE_ARGS)
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 read_routed_parasitics $eco_dir/routed.spef
 report_eco "extracted parasitics over the global routes"
 global_route -start_incremental
