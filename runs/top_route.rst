@@ -101,3 +101,12 @@ The project's own checks on top-route-1
      - FAIL, skew 242.3 ps at SS against 100 ps, insertion 448 to 690 ps, port registers -67.8 to +174.3 ps from their mean
    * - flat timing (scripts/flat_timing, both netlists, nine SPEFs)
      - FAIL, setup -41.1 ps at SS in func (30 endpoints, TNS -303.7 ps), hold -19.0 ps at FF in func and shift (47 endpoints); shift setup passes
+
+Timing ECO on the routed top
+----------------------------
+
+A scripted ECO was tried on a copy of top-route-1's routed database (flow/rxbf/eco_route.tcl at commit 9ea3acb, four threads) and stopped. It extracted the routed wires (setup -38.9 ps, hold -19.0 ps, the same as sign-off), buffered the 14 ``scan_in`` ports, built global routes again, and ran ``repair_design``, ``repair_timing -setup`` and ``repair_timing -hold`` with margins of 10, 8 and 8 ps, the changed nets estimated from placement and the rest from the extraction. The repair reached +9.7 ps setup and +8.0 ps hold on those estimates with 20 resized cells, 6 slew buffers, 9 setup moves and 205 hold buffers, and legalised the 255 new and resized cells with every other cell locked. The wires of the 518 nets whose pins had changed or moved were removed.
+
+The detailed router then stood at 41,610 violations after 20% of its first pass and 603,243 after 30%, at 28.6 GB, so the run was stopped. The fresh global routes give every net a guide, so the router's first pass routes every net again over the wires still in place. Two steps failed on the way and are worked around in that script: ``insert_buffer`` with incremental global routing on stops with SIGFPE in the detailed placer (``pointOffMacro``), and ``repair_design`` on global routes built over a routed database stops with RSZ-0074 (a tree that reaches one of two pins).
+
+The next trial should remove every signal wire and keep the guides, which makes the router's pass a full detailed route (86 minutes for top-route-1), or route only the changed nets from guides written for them alone. The script is not in the flow, and the routed top stands as routed.

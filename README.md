@@ -47,7 +47,7 @@ Closed:
 Open:
 - Tile setup: -11.3 ps on three endpoints into `band.band_product_qi[19]` (signoff/pending). A Vt-swap ECO on the routed database reached -8.3 ps but broke fast-corner hold by 7.1 ps, so it was left out (runs/tile_route.rst).
 - Tile utilization 55.8% against the 58% target: cells grew 16% from the scan netlist to routing, not the 20% that sized the core.
-- Top timing (top-route-1): setup -38.9 ps on six endpoints from `tile1`'s beam 1 partial sums into the beam adder, and hold -19.0 ps at FF on 26 endpoints into `snapshot_ram0`, whose clock arrives over a slow last wire from its fifth repeater. Flat timing of both levels agrees (-41.1 ps setup, -19.0 ps hold). A scripted ECO on the routed top (flow/rxbf/eco_route.tcl) is being tried and is not part of the flow yet.
+- Top timing (top-route-1): setup -38.9 ps on six endpoints from `tile1`'s beam 1 partial sums into the beam adder, and hold -19.0 ps at FF on 26 endpoints into `snapshot_ram0`, whose clock arrives over a slow last wire from its fifth repeater. Flat timing of both levels agrees (-41.1 ps setup, -19.0 ps hold). A scripted ECO on the routed top repaired both on estimates, but its detailed routing pass routed every net again over the old wires (603,243 violations at 30%) and was stopped, so the routed top stands as routed (runs/top_route.rst).
 - Top electrical: 22 signal pins over the 320 ps slew limit on long placement-buffer nets, and 14 `scan_in` ports that reach their first flop with no buffer, because the chains are stitched after the port buffers are placed.
 - Top clock tree: the stock tree builder's tree is used, not the equal-length tree of R6. The lane port registers spread 188.9 ps from their mean at SS against 47 ps, the own skew check reads 242.3 ps against 100 ps, and 14 `output_stage` clock pins see 110 ps of slew at TT against 60 ps.
 - Top IR drop: 2.43% on VDD and 4.52% on VSS against 2%. Over the whole tile row VSS drops 20 to 32 mV where VDD drops 2 to 14 mV, so the way the top's grid reaches the tiles' VSS pins is the first suspect; it has not been examined yet (runs/top_route.rst).
