@@ -77,7 +77,7 @@ Causes, as read from the reports:
           12.6  9.7 13.2 13.4 13.7  9.9 13.1 13.3  9.5 13.3 13.4 11.9
            2.3  5.9  6.5  3.8  6.0  6.9  3.5  5.4  6.5  5.7  5.7  6.5
 
-  The two south rows are the tiles. VDD peaks at the coefficient SRAM on the north edge (17 mV). The VSS bump array is also offset by 25 um from the VDD array, so its last column stands at x = 528.5 um. The grid between the top and the tiles has not been examined yet.
+  The two south rows are the tiles. VDD peaks at the coefficient SRAM on the north edge (17 mV). The VSS bump array is also offset by 25 um from the VDD array, so its last column stands at x = 528.5 um. The vias between the top's grid and a tile are the same for both supplies (over ``tile3``: 500 from M5 to M6, 125 from M6 to M7, 25 from M7 to M8 on each), so they do not explain the difference; the cause is not yet found.
 
 Each of these is a row in signoff/pending with its figure.
 

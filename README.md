@@ -50,7 +50,7 @@ Open:
 - Top timing (top-route-1): setup -38.9 ps on six endpoints from `tile1`'s beam 1 partial sums into the beam adder, and hold -19.0 ps at FF on 26 endpoints into `snapshot_ram0`, whose clock arrives over a slow last wire from its fifth repeater. Flat timing of both levels agrees (-41.1 ps setup, -19.0 ps hold). A scripted ECO on the routed top repaired both on estimates, but its detailed routing pass routed every net again over the old wires (603,243 violations at 30%) and was stopped, so the routed top stands as routed (runs/top_route.rst).
 - Top electrical: 22 signal pins over the 320 ps slew limit on long placement-buffer nets, and 14 `scan_in` ports that reach their first flop with no buffer, because the chains are stitched after the port buffers are placed.
 - Top clock tree: the stock tree builder's tree is used, not the equal-length tree of R6. The lane port registers spread 188.9 ps from their mean at SS against 47 ps, the own skew check reads 242.3 ps against 100 ps, and 14 `output_stage` clock pins see 110 ps of slew at TT against 60 ps.
-- Top IR drop: 2.43% on VDD and 4.52% on VSS against 2%. Over the whole tile row VSS drops 20 to 32 mV where VDD drops 2 to 14 mV, so the way the top's grid reaches the tiles' VSS pins is the first suspect; it has not been examined yet (runs/top_route.rst).
+- Top IR drop: 2.43% on VDD and 4.52% on VSS against 2%. Over the whole tile row VSS drops 20 to 32 mV where VDD drops 2 to 14 mV, although the vias from the top's grid into the tiles are the same for both supplies; the cause is not yet found (runs/top_route.rst).
 - flow/rxbf/route.tcl, which cuts SRAM grid straps near the pin columns before detailed routing, was written against a wrong first guess at a routing failure and is still in the flow; it may not be needed.
 - The top's own logic is 40,581 cells against 16,000 planned (signoff/pending, row `top_cells`): the RLS engine takes about 29,000.
 - The die is 572 x 259 um, about 2.2:1, not near 3:1: with tiles 133 um tall no row of eight fits a 3:1 outline at 52%.
