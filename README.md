@@ -42,7 +42,7 @@ Closed:
 - Tile: clock tree, routing, fill, GDS and hand-off views (LEF, SS, FF and TT Liberty, each corner in a session of its own, netlist, SPEF, SDC) from `make views-tile`. Its full sign-off run (patience 6) is SIGNOFF OPEN: every check passed but slack, which has a pending row.
 - Top: clock tree, routing (no overflow, 0 router violations), fill, GDS and hand-off views from `make views-top` (top-route-1, runs/top_route.rst). Its full sign-off run passed 23 checks, DRC and LVS among them, and failed on the items listed under Open. The scan shift simulation passes on the routed netlists, and utilization, channels and the SLVT share pass the layout checks.
 - The project's own checks, each seen to fail on a bad input by its self-test: scan shift simulation (scripts/scan_shift), layout checks for utilization, channels, SLVT share, requirement 9 and clock skew (scripts/layout_checks), and flat timing of the top with the eight tile netlists and SPEFs (scripts/flat_timing). All have been run on the routed data of both levels. `make signoff` builds both levels and runs both sign-offs and these checks, but has not been run from start to end.
-- CI: `make ci` passed on a clean clone of commit cce0dea with an empty HOME (9 passed, 0 failed, about 30 minutes on a loaded machine); coverage and mutants are part of it (through `signoff run --only lock,design,bench,coverage,mutants`).
+- CI: `make ci` passed on a clean clone of commit 1c0db9b with an empty HOME (9 passed, 0 failed, about 30 minutes on a loaded machine); coverage and mutants are part of it (through `signoff run --only lock,design,bench,coverage,mutants`).
 
 Open:
 - Tile setup: -11.3 ps on three endpoints into `band.band_product_qi[19]` (signoff/pending). A Vt-swap ECO on the routed database reached -8.3 ps but broke fast-corner hold by 7.1 ps, so it was left out (runs/tile_route.rst).
