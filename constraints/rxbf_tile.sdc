@@ -74,6 +74,16 @@ set_input_delay {*}$outside -min 0 [get_ports $data_ports -filter "direction == 
 set_output_delay {*}$outside -max 110 [get_ports $data_ports -filter "direction == output"]
 set_output_delay {*}$outside -min -30 [get_ports $data_ports -filter "direction == output"]
 
+# Partial sums
+#
+# The partial sums are the exception to the short wires above: at the top they cross up to 300 um
+# of the south strip and four carry-save levels into the beam adder (top-route-1 missed setup there
+# with 417 ps from the tile's clk pin to psum_beam1_q[6] and a 134 ps slew). Give them the load of
+# that wire and keep clock to port within 150 ps of the port registers' clock.
+set psum_ports [get_ports {psum_valid psum_beam0_i[*] psum_beam0_q[*] psum_beam1_i[*] psum_beam1_q[*]}]
+set_load 20 $psum_ports
+set_output_delay {*}$outside -max [expr {$clk_period - 28 - 150}] $psum_ports
+
 set scan_budget [expr {round(0.4 * $clk_period) + 200}]
 set_input_delay {*}$outside -max $scan_budget [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]

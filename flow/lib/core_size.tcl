@@ -24,9 +24,13 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 
-# Derive the core from growth and target utilization
-set growth $::env(RXBF_GROWTH)
+# Derive the core from the routed cell area of an earlier run, or else from growth over synthesis
 set util $::env(RXBF_CORE_UTIL)
+if {[info exists ::env(RXBF_ROUTED_AREA)]} {
+    set growth [expr {$::env(RXBF_ROUTED_AREA) / $cell_area}]
+} else {
+    set growth $::env(RXBF_GROWTH)
+}
 set core_area [expr {($cell_area * $growth + $macro_area) / $util}]
 set site 0.054
 set row 0.27
