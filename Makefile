@@ -170,23 +170,27 @@ $(TILE_STAMPS)/abstract.done: $(TILE_STAMPS)/abstract.hash $(TILE_STAMPS)/place.
 abstract-tile: $(TILE_STAMPS)/abstract.done
 
 # Top stages
+#
+# The top's database takes the tile's outline from its LEF, so the floorplan stage reads the
+# synthesised netlist into a new database whenever the tile's views change.
 TOP_DIR    := $(ROOT)/flow/rxbf
 TOP_STAMPS := $(BUILD)/rxbf/stamps
 TILE_VIEWS := $(TILE_RESULTS)/rxbf_tile.lef $(TILE_RESULTS)/rxbf_tile_slow.lib $(TILE_RESULTS)/rxbf_tile_fast.lib
 
 $(eval $(call stage_hash,rxbf,synth,$(TOP_RTL) $(ROOT)/rtl/rxbf_params.vh $(TOP_DIR)/synth.mk $(ROOT)/constraints/rxbf.sdc,,$(SETTINGS) $(TOP_RTL)))
 $(eval $(call stage_hash,rxbf,floorplan,$(TOP_DIR)/synth.mk $(TOP_DIR)/config.mk $(TOP_DIR)/floorplan.tcl $(TOP_DIR)/size.tcl $(TILE_VIEWS) $(LIB)/core_size.tcl $(LIB)/scan.tcl,synth,,$(TILE_STAMPS)/abstract.done))
-$(eval $(call stage_hash,rxbf,grid,$(TOP_DIR)/config.mk $(TOP_DIR)/macros.tcl $(TOP_DIR)/pdn.tcl $(TOP_DIR)/pins.tcl $(LIB)/pins.tcl,floorplan,))
-$(eval $(call stage_hash,rxbf,global_place,$(TOP_DIR)/config.mk $(TOP_DIR)/scan.tcl $(LIB)/scan.tcl,grid,))
-$(eval $(call stage_hash,rxbf,place,$(TOP_DIR)/config.mk $(LIB)/place_repair.tcl $(LIB)/timing_report.tcl,global_place,))
+$(eval $(call stage_hash,rxbf,grid,$(TOP_DIR)/config.mk $(TOP_DIR)/macros.tcl $(TOP_DIR)/adder.tcl $(TOP_DIR)/pdn.tcl $(TOP_DIR)/pins.tcl $(TOP_DIR)/pin_order.txt $(LIB)/pins.tcl,floorplan,))
+$(eval $(call stage_hash,rxbf,global_place,$(TOP_DIR)/config.mk $(TOP_DIR)/scan.tcl $(TOP_DIR)/region.tcl $(LIB)/scan.tcl,grid,))
+$(eval $(call stage_hash,rxbf,place,$(TOP_DIR)/config.mk $(TOP_DIR)/region_join.tcl $(TOP_DIR)/place_repair.tcl $(LIB)/place_repair.tcl $(LIB)/timing_report.tcl,global_place,))
 
-$(TOP_STAMPS)/synth.done: $(TOP_STAMPS)/synth.hash $(TILE_STAMPS)/abstract.done
+$(TOP_STAMPS)/synth.done: $(TOP_STAMPS)/synth.hash | $(TILE_STAMPS)/abstract.done
 	@echo "[flow] rxbf: synthesis"
 	$(ORFS_TOP) do-yosys-canonicalize do-yosys do-1_synth
 	touch $@
 
 $(TOP_STAMPS)/floorplan.done: $(TOP_STAMPS)/floorplan.hash $(TOP_STAMPS)/synth.done
 	@echo "[flow] rxbf: core size, floorplan and scan swap"
+	$(ORFS_TOP) do-1_synth
 	$(ORFS_TOP) run RUN_SCRIPT=$(LIB)/core_size.tcl RUN_LOG_NAME_STEM=1_4_core_size
 	$(ORFS_TOP) do-2_1_floorplan do-2_floorplan.sdc
 	touch $@
@@ -260,8 +264,16 @@ views-top: $(TOP_STAMPS)/views.done
 views: $(TILE_STAMPS)/views.done $(TOP_STAMPS)/views.done
 
 # Flow checks
-.PHONY: ci-flow floorplan-check
-ci-flow: $(TILE_STAMPS)/global_place.done
+.PHONY: ci-flow ci-tile-stages ci-tile-checks floorplan-check floorplan-check-top
+ci-flow: ci-tile-stages
+	@$(MAKE) --no-print-directory ci-tile-checks
+
+ci-tile-stages: $(TILE_STAMPS)/global_place.done
+
+# ci-tile-checks names no stage, so CI can run it beside the make that places the tile. Two makes
+# must never rewrite the same stamps at once.
+ci-tile-checks:
+	@test -f $(TILE_STAMPS)/global_place.done || { echo "no global placement of rxbf_tile: run make ci-flow"; exit 1; }
 	@echo "[flow] rxbf_tile: flow checks at global placement"
 	$(ORFS_TILE) run RUN_SCRIPT=$(ROOT)/scripts/flow_checks/ci_check.tcl RUN_LOG_NAME_STEM=ci_check_func \
 		RXBF_STAGE_DB=3_3_place_gp.odb SIGNOFF_MODE=func
@@ -277,6 +289,11 @@ floorplan-check: $(TILE_STAMPS)/place.done
 		$(ORFS_TOP) run RUN_SCRIPT=$(ROOT)/scripts/flow_checks/floorplan_check.tcl RUN_LOG_NAME_STEM=floorplan_check \
 			RXBF_STAGE_DB=3_place.odb; \
 	fi
+
+# Check the top once its die is set, ahead of the grid and placement
+floorplan-check-top: $(TOP_STAMPS)/floorplan.done
+	$(ORFS_TOP) run RUN_SCRIPT=$(ROOT)/scripts/flow_checks/floorplan_check.tcl RUN_LOG_NAME_STEM=floorplan_check_2_1 \
+		RXBF_STAGE_DB=2_1_floorplan.odb
 
 # Continuous integration: the README's test command
 .PHONY: ci

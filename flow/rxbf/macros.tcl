@@ -63,31 +63,44 @@ if {[[[dict get $tiles tile7] getBBox] xMax] > [$core xMax]} {
     error "macros: tile7 ends beyond the core"
 }
 
-# Hang the snapshot SRAMs upright from the north edge at both ends, pins towards the logic
+# Group the SRAMs about the centre of the north region, each pin edge facing a logic area
 #
-# The SRAM pins are 24 nm squares on the macro's M4 grid. An SRAM origin off the top's M4 pitch
-# left the router no path into the pins of snapshot_ram0 (DRT-0255), so every SRAM hangs from the
-# last M4 pitch below the north edge.
-proc below_north {master} {
-    set top [expr {[[[ord::get_db_block] getCoreArea] yMax] - [$master getHeight]}]
-    return [expr {$top - $top % $::pitch_y}]
-}
+# West to east: snapshot_ram0 (pins east), a logic gap, covariance_ram0 over coefficient_ram
+# (pins west), covariance_ram1 back to back with them (pins east), a logic gap, snapshot_ram1
+# (pins west). The SRAM pins are 24 nm squares on the macro's M4 grid; an SRAM origin off the
+# top's M4 pitch left the router no path into its pins (DRT-0255), so every SRAM hangs from an
+# M4 pitch.
+proc on_pitch {y} { return [expr {$y - $y % $::pitch_y}] }
 set ::pitch_y $pitch_y
-set top [below_north $snapshot]
-place_macro_at [dict get $srams snapshot_ram0] [$core xMin] $top MY
-place_macro_at [dict get $srams snapshot_ram1] [expr {[$core xMax] - [$snapshot getWidth]}] $top R0
-
-# Set the covariance SRAMs either side of the RLS engine at the centre of the north region and
-# the coefficient SRAM beyond the east one, all pins facing the engine
 set centre [snap [expr {([$core xMin] + [$core xMax]) / 2}] $site_width]
-set engine [microns 24.0]
+set gap [snap [microns $::env(RXBF_LOGIC_GAP)] $site_width]
+set back [snap [microns 2.0] $site_width]
+set snapshot [[dict get $srams snapshot_ram0] getMaster]
 set covariance [[dict get $srams covariance_ram0] getMaster]
 set coefficient [[dict get $srams coefficient_ram] getMaster]
-set top [below_north $covariance]
-place_macro_at [dict get $srams covariance_ram0] [expr {$centre - $engine - [$covariance getWidth]}] $top MY
-place_macro_at [dict get $srams covariance_ram1] [expr {$centre + $engine}] $top R0
-set top [below_north $coefficient]
-place_macro_at [dict get $srams coefficient_ram] [expr {$centre + $engine + [$covariance getWidth] + [microns 6.0]}] $top R0
+
+set top [on_pitch [expr {[$core yMax] - [$covariance getHeight]}]]
+set west_back [expr {$centre - $back / 2}]
+set east_back [expr {$centre + $back / 2}]
+place_macro_at [dict get $srams covariance_ram0] [snap [expr {$west_back - [$covariance getWidth]}] $site_width] $top R0
+place_macro_at [dict get $srams covariance_ram1] [snap $east_back $site_width] $top MY
+set below [on_pitch [expr {$top - [$coefficient getHeight]}]]
+place_macro_at [dict get $srams coefficient_ram] [snap [expr {$west_back - [$covariance getWidth]}] $site_width] $below R0
+
+set top [on_pitch [expr {[$core yMax] - [$snapshot getHeight]}]]
+set west_edge [expr {[[[dict get $srams covariance_ram0] getBBox] xMin] - $gap - [$snapshot getWidth]}]
+set east_edge [expr {[[[dict get $srams covariance_ram1] getBBox] xMax] + $gap}]
+place_macro_at [dict get $srams snapshot_ram0] [snap $west_edge $site_width] $top MY
+place_macro_at [dict get $srams snapshot_ram1] [snap $east_edge $site_width] $top R0
+
+# Require every SRAM above the channel over the tiles
+set tile_top [[[dict get $tiles tile0] getBBox] yMax]
+foreach name [dict keys $srams] {
+    set box [[dict get $srams $name] getBBox]
+    if {[$box yMin] < $tile_top + [microns $::env(RXBF_CHANNEL)]} {
+        error "macros: $name reaches into the channel over the tiles"
+    }
+}
 
 # Block placement around every macro
 set keepout [microns $::env(RXBF_MACRO_KEEPOUT)]

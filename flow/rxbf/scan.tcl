@@ -32,5 +32,26 @@ for {set chain 0} {$chain < 16} {incr chain} {
     scan_connect_chain "scan_chain$chain" "scan_in\[$chain\]" "scan_out\[$chain\]" $elements
 }
 
+# Buffer each scan_in port, since the port buffers were placed before the chains were stitched
+set buffer_master [[ord::get_db] findMaster $::env(RXBF_SCAN_BUFFER)]
+for {set chain 0} {$chain < 16} {incr chain} {
+    set bterm [$block findBTerm "scan_in\[$chain\]"]
+    set port_net [$bterm getNet]
+    set net [odb::dbNet_create $block "scan_chain${chain}_in"]
+    foreach iterm [$port_net getITerms] {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    set buffer [odb::dbInst_create $block $buffer_master "scan_chain${chain}_in_buffer"]
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $net
+    set box [$bterm getBBox]
+    $buffer setLocation [$box xMin] [expr {[$box yMin] - 2 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+    $buffer setPlacementStatus PLACED
+}
+puts "scan: 16 scan_in ports buffered"
+
 # Connect the supply pins of cells added since the grid
 global_connect
+
+source $::env(RXBF_LEVEL_DIR)/region.tcl
