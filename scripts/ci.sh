@@ -5,9 +5,9 @@ cd "$(dirname "$0")/.."
 
 logs=build/ci
 mkdir -p "$logs"
-passed=0
-failed=0
-failures=()
+rm -f "$logs"/*.status
+checks=(model_tests tile_unit reset_x aspect_case rls_unit signoff_function
+        tile_flow tile_checks tile_early top_synth top_early top_floorplan)
 
 # Run one named check and record its outcome
 check() {
@@ -16,14 +16,19 @@ check() {
     echo "[ci] start $name"
     local started=$SECONDS
     if "$@" > "$logs/$name.log" 2>&1; then
-        passed=$((passed + 1))
+        echo pass > "$logs/$name.status"
         echo "[ci] pass  $name ($((SECONDS - started)) s)"
     else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "[ci] FAIL  $name ($((SECONDS - started)) s), last lines of $logs/$name.log:"
-        tail -n 25 "$logs/$name.log" | sed 's/^/    /'
+        echo fail > "$logs/$name.status"
+        echo "[ci] FAIL  $name ($((SECONDS - started)) s)"
+        return 1
     fi
+}
+
+# Fail a check that cannot run without an earlier one
+not_run() {
+    echo fail > "$logs/$1.status"
+    echo "[ci] FAIL  $1, not run because $2 failed"
 }
 
 # Require a sign-off verdict line that is not a failure
@@ -36,55 +41,65 @@ signoff_verdict() {
     grep -qE '^SIGNOFF (PASS|OPEN|PARTIAL)' "$log" && [ $status -eq 0 ]
 }
 
-# Start the function checks beside the flow
-signoff_verdict "$logs/signoff_function.out" run signoff/rxbf.toml \
-    --only lock,design,bench,coverage,mutants --out build/signoff/ci_function > "$logs/signoff_function.log" 2>&1 &
-function_job=$!
+# Run the lanes side by side within 14 threads. The function checks run up to five simulations at
+# once, and each flow step of the front end takes four threads.
 
-# Start the RLS unit bench beside the flow too
-bash tests/unit/rls/run.sh > "$logs/rls_unit.log" 2>&1 &
-rls_job=$!
+# Start the function checks and the unit benches
+check signoff_function signoff_verdict "$logs/signoff_function.out" run signoff/rxbf.toml \
+    --only lock,design,bench,coverage,mutants --out build/signoff/ci_function &
+check rls_unit bash tests/unit/rls/run.sh &
+{
+    check model_tests python3 -m pytest -q model
+    check tile_unit bash tests/unit/tile/run.sh 1
+    check reset_x bash tests/reset_x/run.sh 8
+    check aspect_case bash scripts/flow_checks/aspect_case.sh
+} &
 
-# Model and tile unit benches
-check model_tests python3 -m pytest -q model
-check tile_unit bash tests/unit/tile/run.sh 1
-check reset_x bash tests/reset_x/run.sh 8
+# Build the tile through global placement
+if check tile_flow make ci-tile-stages; then
 
-# Tile flow through global placement, with its own checks
-check tile_flow make ci-flow
-check tile_early signoff_verdict "$logs/tile_early.out" run signoff/rxbf_tile.toml \
-    --early build/flow/rxbf_tile/results/asap7/rxbf_tile/base/3_3_place_gp.odb --out build/signoff/ci_tile_early
+    # Check the tile at global placement while it is placed and the top is synthesized
+    {
+        check tile_checks make ci-tile-checks
+        check tile_early signoff_verdict "$logs/tile_early.out" run signoff/rxbf_tile.toml \
+            --early build/flow/rxbf_tile/results/asap7/rxbf_tile/base/3_3_place_gp.odb --out build/signoff/ci_tile_early
+    } &
 
-# Top synthesis and its early sign-off
-check top_synth make synth-top
-check top_early signoff_verdict "$logs/top_early.out" run signoff/rxbf.toml \
-    --early build/flow/rxbf/results/asap7/rxbf/base/1_2_yosys.v --out build/signoff/ci_top_early
-
-# Collect the RLS unit bench
-if wait "$rls_job"; then
-    passed=$((passed + 1))
-    echo "[ci] pass  rls_unit"
+    # Synthesize the top, then check its constraints and its floorplan
+    if check top_synth make synth-top; then
+        check top_early signoff_verdict "$logs/top_early.out" run signoff/rxbf.toml \
+            --early build/flow/rxbf/results/asap7/rxbf/base/1_2_yosys.v --out build/signoff/ci_top_early &
+        check top_floorplan make floorplan-check-top
+    else
+        not_run top_early top_synth
+        not_run top_floorplan top_synth
+    fi
 else
-    failed=$((failed + 1))
-    failures+=("rls_unit")
-    echo "[ci] FAIL  rls_unit, last lines of $logs/rls_unit.log:"
-    tail -n 25 "$logs/rls_unit.log" | sed 's/^/    /'
+    for name in tile_checks tile_early top_synth top_early top_floorplan; do
+        not_run "$name" tile_flow
+    done
 fi
 
-# Collect the function checks
-echo "[ci] waiting for the function checks"
-if wait "$function_job"; then
-    passed=$((passed + 1))
-    echo "[ci] pass  signoff_function"
-else
-    failed=$((failed + 1))
-    failures+=("signoff_function")
-    echo "[ci] FAIL  signoff_function"
-fi
+echo "[ci] waiting for the other lanes"
+wait
 cat "$logs/signoff_function.out" 2>/dev/null
 
-if [ "$failed" -gt 0 ]; then
+# Count the outcomes; a check without one has failed
+passed=0
+failures=()
+for name in "${checks[@]}"; do
+    if [ "$(cat "$logs/$name.status" 2>/dev/null)" = pass ]; then
+        passed=$((passed + 1))
+    else
+        failures+=("$name")
+        echo "[ci] last lines of $logs/$name.log:"
+        tail -n 25 "$logs/$name.log" 2>/dev/null | sed 's/^/    /'
+    fi
+done
+
+echo "[ci] finished in $SECONDS s"
+if [ ${#failures[@]} -gt 0 ]; then
     echo "[ci] failed: ${failures[*]}"
 fi
-echo "ci: $passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+echo "ci: $passed passed, ${#failures[@]} failed"
+[ ${#failures[@]} -eq 0 ]
