@@ -58,8 +58,8 @@ run_level() {
     local logs=${LAYOUT_LOG_DIR:-$build/$level/$stem}
     local checks
     case $level in
-        rxbf_tile) checks=(utilization slvt slots "clock_tree slow" "clock_tree fast") ;;
-        rxbf) checks=(utilization channels slvt "clock_tree slow" "clock_tree fast") ;;
+        rxbf_tile) checks=(utilization aspect slvt slots "clock_tree slow" "clock_tree fast") ;;
+        rxbf) checks=(utilization aspect channels slvt "clock_tree slow" "clock_tree fast") ;;
         *) usage ;;
     esac
     echo "layout_checks: $level, $database"
@@ -131,7 +131,7 @@ selftest() {
     for defect in register_moved register_missing all_slvt; do
         make_case $defect "$tile" || selftest_failed=$((selftest_failed + 1))
     done
-    for defect in tiles_spread tiles_removed; do
+    for defect in tiles_spread tiles_removed die_squeezed; do
         make_case $defect "$top" || selftest_failed=$((selftest_failed + 1))
     done
 
@@ -141,6 +141,7 @@ selftest() {
     # Run each check on its bad cases
     expect_failure utilization_no_tiles rxbf "$cases/tiles_removed.odb" utilization "failure: .* is below"
     expect_failure utilization_truncated rxbf_tile "$cases/truncated.odb" utilization "does not read|no result"
+    expect_failure aspect_squeezed rxbf "$cases/die_squeezed.odb" aspect "failure: width over height 2\.20 is outside"
     expect_failure channels_wide_gap rxbf "$cases/tiles_spread.odb" channels "failure: tile3 to tile4 is 1[34]\.[0-9]+ um wide"
     expect_failure channels_no_tiles rxbf "$cases/tiles_removed.odb" channels "tile0 \(master rxbf_tile\) not found"
     expect_failure slvt_all_swapped rxbf_tile "$cases/all_slvt.odb" slvt "failure: SLVT share"
@@ -160,7 +161,7 @@ selftest() {
             > "$cases/logs/missing_database.log" 2>&1; then
         echo "selftest: FAIL  missing_database: run.sh passed"
         selftest_failed=$((selftest_failed + 1))
-    elif grep -q "layout_checks: 0 passed, 5 failed" "$cases/logs/missing_database.log"; then
+    elif grep -q "layout_checks: 0 passed, 6 failed" "$cases/logs/missing_database.log"; then
         echo "selftest: pass  missing_database: every check failed"
         selftest_passed=$((selftest_passed + 1))
     else

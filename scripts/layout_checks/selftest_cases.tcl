@@ -64,6 +64,13 @@ switch $defect {
         }
         puts "selftest_cases: tiles removed"
     }
+    die_squeezed {
+        # Narrow the die to 2.2 times its height, as the first floorplan was
+        set die [$block getDieArea]
+        set width [expr {int(2.2 * [$die dy])}]
+        $block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [expr {[$die xMin] + $width}] [$die yMax]]
+        puts "selftest_cases: die narrowed to [expr {double($width) / $dbu}] um"
+    }
     default { error "unknown case $defect" }
 }
 write_db $target

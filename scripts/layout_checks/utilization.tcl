@@ -26,10 +26,7 @@ if {$core_area <= 0} { give_up "core area is empty" }
 say [format "core %.2f x %.2f um, %.1f um2" [microns [$core dx]] [microns [$core dy]] $core_area]
 say [format "standard cells %.1f um2, SRAMs %.1f um2, tiles %.1f um2" $cell_area $sram_area $tile_area]
 
-# Compare with the level's density goal
-#
-# The target is a density goal, not a floor: the figure passes from 2 points below the target up
-# to 70%, above which the routed block has no room left for repair and fill.
+# Compare with the level's target, within 2 points either way
 if {$level eq "rxbf_tile"} {
     set used $cell_area
     set default_target 58
@@ -39,7 +36,7 @@ if {$level eq "rxbf_tile"} {
 }
 set target [setting LAYOUT_UTILIZATION_TARGET $default_target]
 set lowest [expr {$target - 2.0}]
-set highest 70.0
+set highest [expr {$target + 2.0}]
 set utilization [expr {100.0 * $used / $core_area}]
 figure [format "%.1f%% of core, target %g%% (%.0f%% to %.0f%%)" $utilization $target $lowest $highest]
 figure [format "standard cells %.1f um2" $cell_area]

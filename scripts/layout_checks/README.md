@@ -1,6 +1,6 @@
 # Layout checks
 
-These checks measure the layout figures that `signoff` does not: routed utilization, the channels beside the tiles, the SLVT share, the slots of the scripted tile registers and the clock skew. Each check runs in its own OpenROAD session on four threads and ends with one line `CHECK: PASS` or `CHECK: FAIL`, followed by its figures. A missing database, file or figure is a failure.
+These checks measure the layout figures that `signoff` does not: routed utilization, the die's aspect ratio, the channels beside the tiles, the SLVT share, the slots of the scripted tile registers and the clock skew. Each check runs in its own OpenROAD session on four threads and ends with one line `CHECK: PASS` or `CHECK: FAIL`, followed by its figures. A missing database, file or figure is a failure.
 
 ## Use
 
@@ -21,7 +21,8 @@ It writes damaged copies of the `3_place.odb` databases to build/layout_checks/s
 
 | check | level | figure | passes when |
 |---|---|---|---|
-| utilization | both | tile: standard cells over core; top: standard cells, SRAMs and tile footprints over core | from 2 points below the target (tile 58%, top 52%) to 70% |
+| utilization | both | tile: standard cells over core; top: standard cells, SRAMs and tile footprints over core | within 2 points of the target (tile 58%, top 52%) |
+| aspect | both | die width over height | top: from 2.8 to 3.2; tile: reported only |
 | channels | top | gap from each tile side to the tile or SRAM that faces it, else to the core edge | every gap at most 12 um |
 | slvt | both | SLVT cells (`_SL`) as a share of the standard cells, with LVT and RVT counts | at most 25% |
 | slots | tile | distance of each register placed by flow/rxbf_tile/columns.tcl from its place in 2_3_floorplan_tapcell.odb | every register present and within 1 um |
@@ -39,6 +40,7 @@ These variables change a limit or an input. They exist for the self-test.
 | variable | default |
 |---|---|
 | `LAYOUT_UTILIZATION_TARGET` | 58 (tile), 52 (top), in percent |
+| `LAYOUT_ASPECT_MIN`, `LAYOUT_ASPECT_MAX` | 2.8 and 3.2 (top) |
 | `LAYOUT_CHANNEL_LIMIT` | 12 um |
 | `LAYOUT_SLVT_LIMIT` | 25 percent |
 | `LAYOUT_SLOT_LIMIT` | 1 um |
