@@ -12,7 +12,6 @@ export RXBF_TILE_GAP      = 11.8
 export RXBF_CHANNEL       = 8.0
 export RXBF_NORTH         = 90.0
 export RXBF_LOGIC_GAP     = 28.0
-export RXBF_NORTH_REGION  = 170.0
 export RXBF_MACRO_KEEPOUT = 1.0
 export RXBF_ASPECT_MIN    = 2.8
 export RXBF_ASPECT_MAX    = 3.2
@@ -20,7 +19,6 @@ export RXBF_PIN_ORDER     = $(RXBF_LEVEL_DIR)/pin_order.txt
 export POST_FLOORPLAN_TCL  = $(RXBF_LEVEL_DIR)/floorplan.tcl
 export MACRO_ROWS_HALO_X   = 1.0
 export MACRO_ROWS_HALO_Y   = 1.0
-export POST_TAPCELL_TCL    = $(RXBF_LEVEL_DIR)/adder.tcl
 export PDN_TCL             = $(RXBF_LEVEL_DIR)/pdn.tcl
 export POST_PDN_TCL        = $(RXBF_LEVEL_DIR)/pins.tcl
 export MIN_ROUTING_LAYER   = M2
@@ -37,8 +35,7 @@ export CAP_MARGIN             = 20
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(RXBF_LEVEL_DIR)/scan.tcl
-export PRE_DETAIL_PLACE_TCL   = $(RXBF_LEVEL_DIR)/region_join.tcl
-export POST_DETAIL_PLACE_TCL  = $(RXBF_LEVEL_DIR)/place_repair.tcl
+export POST_DETAIL_PLACE_TCL  = $(RXBF_ROOT)/flow/lib/place_repair.tcl
 export RXBF_SCAN_BUFFER       = BUFx2_ASAP7_75t_L
 
 # Plan figures held by scripts/flow_checks

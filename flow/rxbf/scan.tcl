@@ -53,5 +53,3 @@ puts "scan: 16 scan_in ports buffered"
 
 # Connect the supply pins of cells added since the grid
 global_connect
-
-source $::env(RXBF_LEVEL_DIR)/region.tcl
