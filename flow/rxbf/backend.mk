@@ -14,7 +14,16 @@ export ADDITIONAL_GDS  = $(RXBF_TILE_VIEWS)/rxbf_tile.gds
 
 # Clock tree and repair
 export PRE_CTS_TCL            = $(RXBF_LEVEL_DIR)/clock.tcl
+export RXBF_TILE_VIEW_SLOW    = $(RXBF_TILE_VIEWS)/rxbf_tile_slow.lib
+export RXBF_CLOCK_TRUNK       = BUFx24_ASAP7_75t_L
+export RXBF_CLOCK_REPEAT      = 170
+export RXBF_CLOCK_PAD         = BUFx4_ASAP7_75t_L
+export RXBF_CLOCK_PAD_DELAY   = 38
+export RXBF_CLOCK_CLUSTER     = 180
+export RXBF_SRAM_EARLY        = 50
 export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export CTS_CLUSTER_SIZE       = 16
+export CTS_CLUSTER_DIAMETER   = 25
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(RXBF_LEVEL_DIR)/eco.tcl
 export HOLD_SLACK_MARGIN      = 15
