@@ -117,3 +117,53 @@ The plan was reviewed before design work against the requirements alone, by work
      - moderate
      - The tile row spans the core from edge to edge with gaps of about 11.8 um; the die narrows by about 5 um.
      - channel check of the top (make signoff)
+   * - R22
+     - The power change only matched VSS to VDD. That leaves VDD at 2.43% at the coefficient SRAM, and grouping all five SRAMs at the centre raises the SRAM load there from 9 to 15 mW. The SRAMs' supply stripes run east to west on M4, so the horizontal M6 straps never cross them, and only the few M7 straps that cross an 8.36 um SRAM can feed it.
+     - serious
+     - Each rail within 2% at the top; the VSS cause found from the drop map first; vertical M5 straps over each SRAM tied to its M4 stripes and to M6; IR checked on the regrouped floorplan before routing.
+     - sign-off IR at the top on the routed database; the IR estimate of the regrouped floorplan before routing (runs/top_ir.rst)
+   * - R23
+     - Only the leaves under the tiles were matched. The 71 port registers at the centre (the ``s_axis_`` control bits and the ``m_axis_`` outputs) would hang near the root, at least 130 ps earlier than the lane registers, outside the 47 ps window. The north branch had no target either.
+     - serious
+     - The centre port registers get a leaf of the same depth as the lane leaves, and the north branch is padded level with the tiles' registers. The port budgets are counted from the port registers' mean arrival, so the insertion delay does not eat the ``m_axis_`` output budget.
+     - sign-off ``port_skew`` at the top; the own skew and insertion script; hold-buffer count in runs/
+   * - R24
+     - The plan treated the tile as having one insertion delay, while the tile's view and its own tree differ by up to about 60 ps between registers. A tile tap set for the mean leaves some tile port registers tens of ps off the top's leaf, on the ``psum_`` path that already missed setup and on the lane paths that need hold.
+     - moderate
+     - The top's balancing step takes the tile's largest insertion from its view, so the tile's port registers are never later than the top's leaves; the ``psum_`` ports keep clock to port within 150 ps and drive 20 fF (tile constraints). Holding the tile's port registers as one group in the tile's own tree is not built.
+     - own skew script on both levels; flat timing of both levels at SS and FF
+   * - R25
+     - Moving the SRAMs next to their drivers shortens the data wires, so hold at the SRAM inputs gets worse: the typical-only views ask 50 ps of hold, and a register a few tens of microns away gives about 30 to 40 ps at FF, on up to 882 inputs.
+     - moderate
+     - The SRAM clock pins are taken from above the north leaf and clock about 40 ps early at FF; the write setup and read paths keep ample margin.
+     - sign-off hold at FF at the top; hold-buffer count in runs/
+   * - R26
+     - The plan said no partial sum travels more than a quarter of the die in one cycle, but the carry-save levels are not registered, so the outer partial sums cross about 290 um and the carry-save tree to the root in one cycle, the kind of path that missed by 38.9 ps.
+     - moderate
+     - The claim is corrected. The root registers are placed under the ``m_axis_`` pins and the tile's ``psum_`` outputs are driven for the long wire. If the routed top still misses there, the carry-save levels take a register stage (latency 21 of 22), with the specification, model and bench changed to match.
+     - sign-off setup at the top on the adder paths; bench ``FIGURE latency_cycles``
+   * - R27
+     - The plan corrected the top's size to 40,581 cells but did not set the counts beside the locked ceilings; the top's ceiling of 32,000 is below its count.
+     - moderate
+     - The plan lists both: the tile's 27,745 against 52,000, and the top's 40,581 against 32,000, which the size check allows up to 48,000. The engine is not cut.
+     - sign-off size check at both levels
+   * - R28
+     - The stated outlines (71 x 110 um and 653 x 219 um) lay just over area goals of 7,800 and 143,000 um2 and off the row and site grid.
+     - minor
+     - The goals are 7,850 and 144,000 um2. The outlines are on the grid: the tile's core is 1,294 sites by 404 rows.
+     - sign-off goals at both levels
+   * - R29
+     - Two rules sized the tile core: the routed area over 0.58 and the scan netlist times 1.2.
+     - minor
+     - The routed rule stands, and the flow derives both cores from the routed area of the first full pass.
+     - utilization script on the routed tile
+   * - R30
+     - The memory table still gave 24 bits used in ``coefficient_ram`` where the text gives 16-bit I and Q, and the text cited review rows that the plan did not carry.
+     - minor
+     - The table says 16-bit I and Q, and the reasons are stated in words.
+     - model and bench runs of calibration with small errors
+   * - R31
+     - The 60 ps clock slew limit is stated at the typical corner, where standard cells are not signed off.
+     - none
+     - No change: the sign-off command measures clock slew at registers' clock pins at the typical corner, so the limit stands there.
+     - sign-off clocks check at the top

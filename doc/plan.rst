@@ -186,29 +186,57 @@ After reset the engine initialises by itself: it writes P = delta I into both co
 Clocking, scan and clock gating
 -------------------------------
 
-``clk`` enters at the centre of the south edge. The top's tree is an equal-length binary tree from the centre of the south strip, with taps at the half, quarter and eighth points, to each tile's ``clk`` pin and to each lane's pin registers. Sign-off holds the port registers under all eight tiles within 5% of the period of their mean arrival, which a trunk along the strip with taps does not meet. One branch goes north through the channel between ``tile3`` and ``tile4`` to the RLS engine, the capture unit and the SRAMs, whose clock pins hang on the register tree. Each tile has its own tree, and the top's tree is balanced against the latency of the tile's timing view.
+``clk`` enters at the centre of the south edge. The top's tree is built by a script (flow/rxbf/clock.tcl) before the stock tree builder runs, and the builder only adds clusters under the script's leaves and under each clock gate.
 
-As built, the top's tree comes from OpenROAD's tree builder, not from a hand-placed equal-length tree. The registers form one tree, and the eight tile ``clk`` pins a macro tree that the builder balances against the 130 to 186 ps of insertion in the routed tile's view (SS). The SRAM clock pins are taken off the net while the tree is built and then hung on the nearest register leaf. The snapshot SRAMs lie about 265 um from any register, so they get a repeater every 50 um, started as many levels up the tree as there are repeaters. Whether the lane port registers stay within 5% of the period of their mean arrival (R6) is judged by sign-off on the routed top.
+The trunk runs along the south strip as an equal-length binary tree: a root at the centre, buffers at the half and quarter points, and a point under the middle of each tile, with a repeater at least every 60 um so that every path from the root to a tile has the same wire and the same number of stages. Each tile's ``clk`` pin is taken from the point under it. The tile's own tree then adds its insertion delay, which the script reads from the tile's slow timing view (``max_clock_tree_path``). The lane pin registers and lane feeder under each tile hang on a leaf buffer behind a chain of pad buffers that stands for that insertion, so that the top's registers under a tile and the tile's own registers are clocked together. The port registers at the centre (the ``s_axis_`` control bits, the ``m_axis_`` output registers and the beam adder's root) get a leaf of the same depth from the quarter point west of the centre.
+
+One branch goes north from the root through the channel between ``tile3`` and ``tile4`` to the middle of the north region. There it feeds the clock gates of the capture unit and the RLS engine, the five SRAM clock pins, and a padded leaf for the other north registers. The SRAMs hang above that leaf, so they clock one buffer and one cluster (about 50 ps at SS, 40 ps at FF) before the registers that drive them. This meets the 50 ps of hold that the SRAMs' typical-only views ask, which a short data wire does not give, and their write setup and read paths keep ample margin with the early clock.
+
+After the builder has made the clusters, a balancing step (flow/rxbf/eco.tcl) measures the mean arrival at SS of every branch: the registers under each leaf and each clock gate, each tile's ``clk`` pin plus the tile's insertion, and each SRAM. It adds pad buffers in front of every branch that arrives early, up to the latest branch, with the SRAMs kept early by their margin. Sign-off holds the port registers within 5% of the period of their mean arrival (47 ps at SS). The port budgets are counted from that mean, so the insertion delay does not eat them.
 
 Every flip-flop is a scan flip-flop. Each tile has two chains, and each of the sixteen top chains is one tile chain followed by a sixteenth of the top's own flip-flops. Clock gates are ICGx1 cells behind the ``clock_gate`` wrapper, with the test enable on ``scan_en``. They gate the coefficient and weight banks, the error buffer and the whole RLS engine while no calibration runs. The synchronous reset is ORed into every gate's enable, so gated logic sees its reset.
 
 Floorplan
 ---------
 
-The die is near 3:1 with the long edge south. From south to north it holds a strip of top logic about 10 um tall, the row of eight tiles, a channel of about 8 um for the ``coef_`` and ``cal_`` buses, and a north region of about 67 um for the SRAMs and the RLS engine. The tile row spans the core from its west to its east edge, with gaps of about 11.8 um between tiles, so that no channel beside a tile is wider than 12 um.
+The die is near 3:1 with the long edge south, and the project's own floorplan check holds its width over its height between 2.8 and 3.2. From south to north it holds a strip of top logic 10 um tall, the row of eight tiles, a channel of 8 um for the ``coef_`` and ``cal_`` buses, and a north region of about 90 um for the SRAMs, the capture unit and the RLS engine. The tile row spans the core from its west to its east edge, with gaps of about 11.6 um between tiles, so that no channel beside a tile is wider than 12 um.
 
-ASAP7 is a FinFET process in which fins and gates each run one way across the die, so no macro is turned by 90 degrees. The 84 um snapshot SRAMs stand upright at the west and east ends of the north region, above ``tile0`` and ``tile7``, and are mirrored so that their pins face the logic. The tiles grew to 133 um in height, so the SRAMs no longer reach down beside the tile row (R21). The covariance and coefficient SRAMs stand upright beside the RLS engine at the centre of the north region.
+ASAP7 is a FinFET process in which fins and gates each run one way across the die, so no macro is turned by 90 degrees. The five SRAMs stand upright in a group at the centre of the north region (flow/rxbf/macros.tcl). West to east they are ``snapshot_ram0`` with its pins east, a logic gap of 28 um, ``covariance_ram0`` above ``coefficient_ram`` with their pins west, ``covariance_ram1`` back to back with them and its pins east, a second logic gap, and ``snapshot_ram1`` with its pins west. Every pin edge faces a logic gap and none faces the back of another macro. The capture unit, the snapshot arbiter and the RLS engine are placed about the SRAMs by timing-driven global placement, without a placement region. A region was tried and taken out, because the tools could not serve it: given to global placement among the fixed tiles, it made the placer diverge (GPL-0305, the region's free area counted negative against every fixed macro of the die), and applied for legalisation only, it tripled the wirelength of the placement (205% more HPWL). Global placement alone kept the engine within about 110 um of the die's centre on either side, over the north region (runs/top_place.rst).
 
-Pins on the south edge run, west to east: lanes 0 to 3 (each lane's 16 pins under its tile, I bits then Q bits, LSB first), the control, clock and reset group, the ``m_axis_`` group, then lanes 4 to 7. The scan pins are on the north edge. The south strip holds the pin registers and lane feeder under each tile, the control broadcast and reset synchroniser at the centre, and the beam adder tree with its root at the centre beside the ``m_axis_`` pins.
+Pins on the south edge run, west to east: lanes 0 to 3 (each lane's 16 pins under its tile, I bits then Q bits, LSB first), the control, clock and reset group, the ``m_axis_`` group, then lanes 4 to 7. The scan pins are on the north edge, each chain's pair above its tile. The order is kept in flow/rxbf/pin_order.txt, which the pin script reads. The south strip holds the pin registers and lane feeder under each tile, the control broadcast and reset synchroniser at the centre, and the beam adder. The adder's carry-save levels are not registered, so the placer puts them along the strip between the tiles and the root. The root's sum and carry registers are placed by script in eight bit-sliced columns under the ``m_axis_`` pins (flow/rxbf/adder.tcl).
 
-Inside each tile a script places the band and steering pipeline registers in bit-sliced columns, one column per register bank and one bit per row slot, and the rest of the logic is placed around them. After routing no scripted register may lie more than 1 um from its slot.
+Inside each tile a script places the band and steering pipeline registers in bit-sliced columns, one column per register bank and one bit per row slot, and the rest of the logic is placed around them (flow/rxbf_tile/columns.tcl). The tiers sit at fixed fractions of the core height, so the script follows the tile's outline. After routing no scripted register may lie more than 1 um from its slot. The tile's halo pins on its west and east edges are at matching heights, so that each halo wire runs straight across its gap.
 
 Sizes
 -----
 
-First estimate, before synthesis: a tile of 26,000 cells at about 0.11 um2 a cell is about 2,900 um2 of cells in the scan netlist. ASAP7 blocks of this size grow by about 20% from the scan netlist to routing, so the routed tile holds about 3,500 um2, and a core at 58% is about 6,000 um2 (60 x 100 um). Eight tiles and seven gaps make a row 522 um wide, and with the two snapshot SRAMs beside it the die is about 568 um wide. Tiles, SRAMs (4,565 um2) and the top's cells (about 2,100 um2 routed) then need a core of about 105,000 um2 at 52%, so the die is about 568 x 185 um. The core of each level is recomputed from its first scan netlist with the same growth factor.
+The first estimate before synthesis was a tile of 26,000 cells and a top of 16,000 own cells, about 224,000 cells in all. The locked cell ceilings were set at twice those estimates. The first full pass (tile-route-1 and top-route-1) gave the sizes that revision 2 of the floorplan is built from.
 
-The first scan netlist of the tile has 27,735 cells and 3,805.6 um2, so its core is 60.0 x 131.8 um (7,873 um2), taller than the first estimate. The top's own logic is 39,863 cells and 5,722 um2, mostly the RLS engine. At 52% the top then needs a core of 576 x 256 um, since the tiles alone are 133 um tall. These sizes are recorded in runs/.
+The tile synthesises to 27,745 cells and routes to 4,411 um2 of standard cells, so its core at 58% is 7,605 um2. At 1,294 sites (69.876 um) by 404 rows (109.080 um) plus the margins, the die is 70.956 x 110.160 um (7,816 um2), within the goal of 7,850 um2. The flow derives the core from the routed area of the earlier run (``RXBF_ROUTED_AREA``), not from a growth factor over synthesis.
+
+The top's own logic synthesises to 40,581 cells, not the 16,000 first estimated. The RLS engine takes about 28,700 of them. Its master coefficients are kept at 16 bits for I and Q, because a 12-bit master rounds the small late updates to zero. The P entries need a 28 x 16-bit complex multiplier, and two rows are in flight, without which a pass would not fit in 3,000 cycles (a single row in flight takes about 110 cycles a row). That is the corrected planned size, and the engine is neither padded nor cut.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - planned cells (synthesis)
+     - locked ceiling
+     - note
+   * - ``rxbf_tile``
+     - 27,745
+     - 52,000
+     - under the ceiling
+   * - ``rxbf`` own logic
+     - 40,581
+     - 32,000
+     - over the ceiling, which the size check allows up to 1.5 times (48,000)
+   * - whole macro
+     - 262,541 (8 x 27,745 + 40,581)
+     - 448,000 (8 x 52,000 + 32,000)
+     - 224,000 first estimated
+
+The top's core holds the tiles (8 x 7,816 um2), the SRAMs (4,565 um2) and the top's own cells (6,838 um2 routed in top-route-1), 73,935 um2 in all, which at 52% is a core of 142,182 um2. The core is as wide as the tile row (650.268 um) and 810 rows (218.700 um) tall, so the die is 651.348 x 219.780 um (143,153 um2, 2.96:1), within the goal of 144,000 um2. The north region is then about 90 um tall, which holds the 84 um snapshot SRAMs upright.
 
 Final outlines
 --------------
