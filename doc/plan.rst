@@ -203,7 +203,7 @@ The die is near 3:1 with the long edge south, and the project's own floorplan ch
 
 ASAP7 is a FinFET process in which fins and gates each run one way across the die, so no macro is turned by 90 degrees. The five SRAMs stand upright in a group at the centre of the north region (flow/rxbf/macros.tcl). West to east they are ``snapshot_ram0`` with its pins east, a logic gap of 28 um, ``covariance_ram0`` above ``coefficient_ram`` with their pins west, ``covariance_ram1`` back to back with them and its pins east, a second logic gap, and ``snapshot_ram1`` with its pins west. Every pin edge faces a logic gap and none faces the back of another macro. The capture unit, the snapshot arbiter and the RLS engine are placed about the SRAMs by timing-driven global placement, without a placement region. A region was tried and taken out, because the tools could not serve it: given to global placement among the fixed tiles, it made the placer diverge (GPL-0305, the region's free area counted negative against every fixed macro of the die), and applied for legalisation only, it tripled the wirelength of the placement (205% more HPWL). Global placement alone kept the engine within about 110 um of the die's centre on either side, over the north region (runs/top_place.rst).
 
-Pins on the south edge run, west to east: lanes 0 to 3 (each lane's 16 pins under its tile, I bits then Q bits, LSB first), the control, clock and reset group, the ``m_axis_`` group, then lanes 4 to 7. The scan pins are on the north edge, each chain's pair above its tile. The order is kept in flow/rxbf/pin_order.txt, which the pin script reads. The south strip holds the pin registers and lane feeder under each tile, the control broadcast and reset synchroniser at the centre, and the beam adder. The adder's carry-save levels are not registered, so the placer puts them along the strip between the tiles and the root. The root's sum and carry registers are placed by script in eight bit-sliced columns under the ``m_axis_`` pins (flow/rxbf/adder.tcl).
+Pins on the south edge run, west to east: lanes 0 to 3 (each lane's 16 pins under its tile, I bits then Q bits, LSB first), the control, clock and reset group, the ``m_axis_`` group, then lanes 4 to 7. The scan pins are on the north edge, each chain's pair above its tile. The order is kept in flow/rxbf/pin_order.txt, which the pin script reads. The south strip holds the pin registers and lane feeder under each tile, the control broadcast and reset synchroniser at the centre, and the beam adder. The adder's carry-save levels are not registered, so the placer puts them along the strip between the tiles and the root, and it places the root's sum and carry registers too. Holding the root registers in eight columns under the ``m_axis_`` pins made the centre of the strip overflow in global routing, where every partial sum converges (runs/top_place.rst).
 
 Inside each tile a script places the band and steering pipeline registers in bit-sliced columns, one column per register bank and one bit per row slot, and the rest of the logic is placed around them (flow/rxbf_tile/columns.tcl). The tiers sit at fixed fractions of the core height, so the script follows the tile's outline. After routing no scripted register may lie more than 1 um from its slot. The tile's halo pins on its west and east edges are at matching heights, so that each halo wire runs straight across its gap.
 
