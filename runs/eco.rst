@@ -92,3 +92,34 @@ Not checked
 -----------
 
 The stage has not been run through make, and ``do-gds`` and a sign-off run (``--only slack,routing``) of the result were not run. ``make eco-top`` has not been run on the routed top, whose 86-minute route suggests about two hours for the repair session there. The SLVT share after the ECO was not counted. The 32 Vt moves of the repair may add SLVT cells to the tile's 23.0%, against a limit of 25%.
+
+On tile-route-2
+---------------
+
+The same stage on the routed tile of tile-route-2 (sign-off setup -3.4 ps on 5 endpoints, hold +3.8 ps at FF), in a scratch work area on four threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - setup WNS at SS (ps)
+     - hold at FF (ps)
+     - cells changed
+   * - routed database, extracted
+     - -3.4
+     - +3.8
+     -
+   * - footprint swaps
+     - 0.0
+     - +3.8
+     - 11 Vt swaps
+   * - repair, changed nets estimated from placement
+     - +1.9
+     - +6.4
+     - 5 new or changed cells
+   * - after detailed route, extracted
+     - +2.3
+     - +3.8
+     - 16 nets routed again, 0 violations after five passes
+
+The final stage's report on the result gave +2.29 ps setup (TNS 0) and +3.23 ps hold. The session took 59 minutes. The stage now runs between detailed routing and the final stage of both levels (Makefile), so the next build of the tile carries it. Sign-off has not yet read an ECO'd tile, and the top of this session was built on tile-route-2's views from before the ECO.
