@@ -150,8 +150,52 @@ Each row is one flow run that decided something. Slack and total negative slack 
      - 0 (router), 0 beyond stock classes (deck)
      - 6,838
      - top_route.rst
+   * - tile-route-2
+     - 2f7d264
+     - ``rxbf_tile``
+     - views and sign-off
+     - -3.4 (sign-off)
+     - -9.6
+     - +3.8 (FF, sign-off)
+     - 0
+     - 0 (router), 0 beyond stock classes (deck)
+     - 4,500
+     - tile_route.rst
+   * - tile-eco-2 (scratch)
+     - ada5765
+     - ``rxbf_tile``
+     - ECO on tile-route-2, final report
+     - +2.3
+     - 0
+     - +3.2 (FF)
+     - 0
+     - 0 (router)
+     - not kept
+     - eco.rst
+   * - top-place-6a to 6c
+     - 52a1cd7 to 7284d74
+     - ``rxbf``
+     - global placement, legalisation, global route
+     - stopped
+     -
+     -
+     - 553 after 20 iterations (6c)
+     - not routed
+     - not kept
+     - top_place.rst
+   * - top-grt-3
+     - a9c295a (clock), 7284d74 (placement)
+     - ``rxbf``
+     - global route and repair
+     - +0.7
+     - 0
+     - +15.0 (margin)
+     - 0
+     - not routed
+     - 6,619
+     - top_place.rst, top_clock.rst
 
-The pictures rxbf_tile_place.png (tile-place-3), rxbf_tile_route.png (tile-route-1), rxbf_place.png (top-place-4) and rxbf_route.png (top-route-1) show standard-cell density in grey, SRAMs in orange, tiles in blue and signal pins in red.
+The pictures rxbf_tile_place.png (tile-place-3), rxbf_tile_route.png (tile-route-2), rxbf_place.png (top-place-6), rxbf_grt.png (top-grt-3) and rxbf_route.png (top-route-1, the first floorplan) show standard-cell density in grey, SRAMs in orange, tiles in blue and signal pins in red.
 
 Checks seen to fail
 -------------------

@@ -23,7 +23,7 @@ top-place-1 placed ``rxbf`` with its eight tiles as hardened macros and its five
 
 The floorplan check found one fault in this run: ``FAIL port scan_en is south, the plan says north``. The pin script had left ``scan_en`` out and the stock pin placer put it south. The script was fixed, and the next top run checks it.
 
-The die came out 257 um tall, not the plan's 185, because the routed tile needs 133 um of height and the 52% target then sets the rest. The picture (rxbf_place.png) shows the RLS engine's logic gathered at the centre of the north region between the covariance and coefficient SRAMs, and the snapshot SRAMs upright at both ends.
+The die came out 257 um tall, not the plan's 185, because the routed tile needs 133 um of height and the 52% target then sets the rest. The picture of that run (rxbf_place.png at commit 2ac0af7) showed the RLS engine's logic gathered at the centre of the north region between the covariance and coefficient SRAMs, and the snapshot SRAMs upright at both ends.
 
 top-place-2
 -----------
@@ -121,3 +121,60 @@ Detailed routing then stopped in its first pass with ``DRT-0255 Maze Route canno
    [ERROR DRT-0255] Maze Route cannot find path of net readback.snapshot_data0\[88\] in worker of routeBox ( 15960 199500 ) ( 19950 203490 ).
 
 Cutting the SRAM grid's M5 straps near the pin column (flow/rxbf/route.tcl, within 50 nm and then within 0.3 um) did not change the failure. The SRAM pins are 24 nm squares on the macro's own 48 nm M4 grid, and every SRAM stood at y = 174.12 or 216.12 um, 24 nm off the top's M4 pitch. A trial pass of the detailed router on a copy of the global-routed database with the five SRAMs moved 24 nm down got past the point of failure with no DRT-0255. The macro script now hangs every SRAM from the last M4 pitch below the north edge (y = 174.096 and 216.096 um); the top has to be placed again from its floorplan with that script. top-place-5 did so at commit e0318ec (+43.8 ps setup, -6.3 ps hold before the tree, with the placement views of the tile); its clock tree and routing have not been run.
+
+Revision 2 of the floorplan
+---------------------------
+
+The floorplan of revision 2 reshapes the die to 651.348 x 219.780 um (143,153 um2 against the goal of 144,000, 2.96:1), with the core at 52% of the routed areas of the first pass (core_size, ``RXBF_ROUTED_AREA``). The eight 70.956 x 110.160 um tiles of tile-route-2 stand in a row 10.8 um above the core's south edge, 82.512 um apart (gaps 11.556 um). The five SRAMs stand in one group about the centre of the north region (snapshot_ram0 at x 263.2 um to snapshot_ram1 ending at 388.2 um), every pin edge facing a 28 um logic gap. Pins come from flow/rxbf/pin_order.txt, and each ``scan_in`` port now has a buffer after the chains are stitched.
+
+Four placements were tried, each through the flow's stages from the point named:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - result
+   * - top-place-6a
+     - north region (170 x 90 um, EXCLUSIVE) around the engine, capture unit and snapshot arbiter, given to global placement
+     - global placement diverged: ``[ERROR GPL-0305] RePlAce diverged during gradient descent calculation``. The placer counted 70,777 um2 of fixed macros against the region's 15,347 um2 (``Utilization: -8.114 %``), so its free area came out negative.
+   * - top-place-6b
+     - the region created after global placement, for legalisation only
+     - 4,553 of its 29,224 members lay outside it, up to 60 um away; with the displacement limit raised the legaliser placed them, but the wirelength went from 442,862 to 1,348,965 um (``delta HPWL 205 %``) and the capped repair stood at -602 ps. Stopped; the region was taken out.
+   * - top-place-6c
+     - no region; the beam adder's 224 root registers held in eight columns under the ``m_axis_`` pins
+     - placement +36.7 ps (ideal clocks). Global routing did not converge: 1,198, 758, 304 and 553 overflows after 5, 10, 15 and 20 of 30 iterations, all in the south strip between x 300 and 375 um, where every partial sum converges on the root. Stopped; the columns were taken out.
+   * - top-place-6
+     - no region, no columns
+     - placement +39.0 ps setup, -10.0 ps hold (ideal clocks, before the tree), legalisation 1% more wirelength. Global routing converged with no overflow (top-grt-3).
+
+Without a region, timing-driven global placement kept the engine and the capture unit within about 110 um of the centre, around and between the SRAMs (runs/rxbf_place.png, top-place-6 after detailed placement).
+
+The floorplan, grid and global placement stages of top-place-6 were not run again after the region was taken out: the region was created after global placement, so the region's removal was applied to the saved 3_3_place_gp.odb by a one-off script and the stage stamps were renewed. A clean build runs them in full.
+
+Global route of revision 2 (top-grt-3)
+--------------------------------------
+
+The top with the scripted clock tree (runs/top_clock.rst, trial 4) was taken through global routing and repair with ``make grt-top`` on eight threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS (ps)
+     - hold (ps)
+     - other
+   * - clock tree, balancing and repair (placement parasitics)
+     - +0.3
+     - -21.5, repair stopped (RSZ-0064)
+     - 116 pad buffers, 924 hold buffers
+   * - global route and repair (route parasitics)
+     - +0.7
+     - +15.0 (margin reached)
+     - no overflow, 691 hold buffers, 599 mm of global route, 30 minutes
+
+Global routing used 12.8% of M2, 10.2% of M4, 9.9% of M6, 6.9% of M3, 2.8% of M5 and 0.8% of M7. The worst setup endpoint after repair is ``beam_adder.beam_components[1].tree_sum[22]``, the same family of paths that lost 39 ps from global route to extraction in top-route-1.
+
+The project's layout checks on 5_1_grt.odb: utilization 51.8% (target 52%), aspect 2.96:1, widest channel 11.56 um, SLVT 5.7%, and clock skew 100.4 ps at SS against its limit of 100 ps (runs/top_clock.rst).
+
+The detailed route, the extracted timing, the IR drop on the routed grid and sign-off of revision 2 have not been run.
