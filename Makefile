@@ -108,7 +108,7 @@ $(TILE_STAMPS)/place.done: $(TILE_STAMPS)/place.hash $(TILE_STAMPS)/global_place
 
 $(eval $(call stage_hash,rxbf_tile,grt,$(TILE_DIR)/backend.mk,cts,))
 $(eval $(call stage_hash,rxbf_tile,route,$(TILE_DIR)/backend.mk,grt,))
-$(eval $(call stage_hash,rxbf_tile,final,$(TILE_DIR)/backend.mk,eco,))
+$(eval $(call stage_hash,rxbf_tile,final,$(TILE_DIR)/backend.mk,route,))
 
 $(TILE_STAMPS)/cts.done: $(TILE_STAMPS)/cts.hash $(TILE_STAMPS)/place.done
 	@echo "[flow] rxbf_tile: clock tree and repair"
@@ -127,7 +127,7 @@ $(TILE_STAMPS)/route.done: $(TILE_STAMPS)/route.hash $(TILE_STAMPS)/grt.done
 	$(BACKEND_TILE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
-$(TILE_STAMPS)/final.done: $(TILE_STAMPS)/final.hash $(TILE_STAMPS)/eco.done
+$(TILE_STAMPS)/final.done: $(TILE_STAMPS)/final.hash $(TILE_STAMPS)/route.done
 	@echo "[flow] rxbf_tile: final database, parasitics, report and GDS"
 	$(BACKEND_TILE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(BACKEND_TILE) do-gds
@@ -223,7 +223,7 @@ TILE_FINAL    := $(TILE_VIEW_DIR)/rxbf_tile_slow.lib $(TILE_VIEW_DIR)/rxbf_tile_
 $(eval $(call stage_hash,rxbf,cts,$(TOP_DIR)/backend.mk $(TOP_DIR)/clock.tcl $(TOP_DIR)/eco.tcl $(TILE_FINAL),place,$(BACKEND_CORES),$(TILE_STAMPS)/views.done))
 $(eval $(call stage_hash,rxbf,grt,$(TOP_DIR)/backend.mk,cts,))
 $(eval $(call stage_hash,rxbf,route,$(TOP_DIR)/backend.mk $(TOP_DIR)/route.tcl,grt,))
-$(eval $(call stage_hash,rxbf,final,$(TOP_DIR)/backend.mk $(TOP_DIR)/final.tcl,eco,))
+$(eval $(call stage_hash,rxbf,final,$(TOP_DIR)/backend.mk $(TOP_DIR)/final.tcl,route,))
 $(eval $(call stage_hash,rxbf,views,$(LIB)/views.tcl $(ROOT)/constraints/rxbf.sdc,final,))
 
 $(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/cts.hash $(TOP_STAMPS)/place.done $(TILE_STAMPS)/views.done
@@ -241,7 +241,7 @@ $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.hash $(TOP_STAMPS)/grt.done
 	$(BACKEND_TOP) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc PRE_DETAIL_ROUTE_TCL=$(TOP_DIR)/route.tcl
 	touch $@
 
-$(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.hash $(TOP_STAMPS)/eco.done
+$(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.hash $(TOP_STAMPS)/route.done
 	@echo "[flow] rxbf: final database, parasitics, report and GDS"
 	$(BACKEND_TOP) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(BACKEND_TOP) do-gds
@@ -262,9 +262,6 @@ route-top: $(TOP_STAMPS)/route.done
 final-top: $(TOP_STAMPS)/final.done
 views-top: $(TOP_STAMPS)/views.done
 views: $(TILE_STAMPS)/views.done $(TOP_STAMPS)/views.done
-
-# Timing ECO after detailed routing
-include $(ROOT)/flow/eco.mk
 
 # Flow checks
 .PHONY: ci-flow ci-tile-stages ci-tile-checks floorplan-check floorplan-check-top

@@ -123,3 +123,18 @@ The same stage on the routed tile of tile-route-2 (sign-off setup -3.4 ps on 5 e
      - 16 nets routed again, 0 violations after five passes
 
 The final stage's report on the result gave +2.29 ps setup (TNS 0) and +3.23 ps hold. The session took 59 minutes. The stage now runs between detailed routing and the final stage of both levels (Makefile), so the next build of the tile carries it. Sign-off has not yet read an ECO'd tile, and the top of this session was built on tile-route-2's views from before the ECO.
+
+Sign-off of the ECO'd tile
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stage was then chained before the final stage and run by make on the live tile (``make views-tile``, eight threads, 35 minutes for the stage), with the same result (+2.3 ps setup, +3.8 ps hold, 0 violations reported by the detailed router). ``signoff run signoff/rxbf_tile.toml -j 8 --record`` on it gave SIGNOFF FAIL: setup passed (so the tile's pending row no longer matched anything), but routing, DRC and LVS failed where tile-route-2 without the ECO had passed them:
+
+.. code-block:: text
+
+   FAIL  routing  rules/Corner_Spacing/M2: 262, M3: 1883, M4: 393; Lef58EolKeepOut/M3: 9
+   FAIL  drc      gds/wires: 1 wires, vias or pins of the database are missing from the GDS:
+                  on M2 at 56.994 52.263 um
+                  rule/M2.S.6: 106, M3.S.6: 741, V1.M2.EN.2: 12887; stock blocks have none
+   FAIL  lvs      gds/wires: the same shape (net13745, in the database from x 56.991 um)
+
+The violations lie all over the band tiers, not only on the 16 rerouted nets, so the detailed router's "0 violations" holds only for what it checked in the ECO session. The cause is not yet found; the footprint swaps (no routing) are the first suspect to separate from the reroute. The stage is therefore taken out of the chain and out of the Makefile (flow/eco.mk is kept for the next trial), the live tile was put back to tile-route-2's routed database, and the tile's setup row is back in signoff/pending.
