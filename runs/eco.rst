@@ -122,7 +122,7 @@ The same stage on the routed tile of tile-route-2 (sign-off setup -3.4 ps on 5 e
      - +3.8
      - 16 nets routed again, 0 violations after five passes
 
-The final stage's report on the result gave +2.29 ps setup (TNS 0) and +3.23 ps hold. The session took 59 minutes. The stage now runs between detailed routing and the final stage of both levels (Makefile), so the next build of the tile carries it. Sign-off has not yet read an ECO'd tile, and the top of this session was built on tile-route-2's views from before the ECO.
+The final stage's report on the result gave +2.29 ps setup (TNS 0) and +3.23 ps hold. The session took 59 minutes. The top's revision 2 was built on tile-route-2's views from before the ECO.
 
 Sign-off of the ECO'd tile
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
