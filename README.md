@@ -46,7 +46,7 @@ Closed:
 Open:
 - Tile setup -3.4 ps on 5 endpoints (signoff/pending). The ECO stage for routed databases (flow/lib/eco_route.tcl, flow/eco.mk, not included in the Makefile) closed it to +2.3 ps with 11 footprint swaps and 5 changed cells, rerouting only 16 nets, but sign-off of the result failed routing (2,538 corner-spacing markers), DRC (12,887 V1 enclosures) and LVS (one M2 shape missing from the GDS), which the tile without it passed. The cause is not found, so the stage is not in the flow (runs/eco.rst).
 - Top, revision 2: detailed routing, extraction, the hand-off views and sign-off have not been run; every top row of signoff/pending still carries the first floorplan's figure. The own clock check reads 100.4 ps of skew at SS against 100 ps on estimated wires.
-- Top IR drop: the cause of VSS dropping about twice VDD's in the first floorplan is not yet settled, and the SRAMs' vertical M5 straps tied to M4 and M6 (R22) and a pre-route IR estimate of the regrouped floorplan are not yet in the flow.
+- Top IR drop: the cause of VSS dropping twice VDD's in the first floorplan is found (the VSS bumps sat over VDD's M8 straps, so VSS current ran along the thin M9 strap to its own vias), and the bump map, the centred M8 and M9 mesh and the SRAMs' own M5 straps are fixed in scripts/bumps.py and flow/rxbf/pdn.tcl (runs/top_ir.rst). This grid is not yet through the flow: top-grt-3 has the old one. The pre-route estimate (flow/rxbf/ir_estimate.tcl, not sign-off) reads 1.92% VDD and 2.11% VSS on the regrouped floorplan, so VSS is still just over 2%.
 - A placement region for the engine and the capture unit: the tools could not serve one (GPL-0305 in global placement, and 205% more wirelength when applied at legalisation), so the engine is placed by timing-driven placement alone (runs/top_place.rst).
 - The beam adder is not placed by level: its carry-save levels are not registered, and holding the root registers in columns under the `m_axis_` pins overflowed global routing. The register stage on the carry-save levels (R26) waits for the extracted timing of revision 2.
 - The tile's port registers are not held as one group in the tile's own tree (R24); the top balances against the tile's largest insertion instead.
