@@ -41,7 +41,7 @@ Closed:
 - Tile, revision 2 (tile-route-2): 70.956 x 110.160 um, routed to GDS and hand-off views; sign-off is SIGNOFF OPEN with every check passed but slack (-3.4 ps, a pending row), against -11.3 ps before.
 - Top, revision 2, through global routing: floorplan from scripts that find objects by query (flow/rxbf/macros.tcl), pin order file (flow/rxbf/pin_order.txt), scripted clock tree with a balancing step (flow/rxbf/clock.tcl, eco.tcl; runs/top_clock.rst), every `scan_in` buffered, no overflow at global route.
 - The project's own checks, each seen to fail on a bad input: the floorplan check (now with the aspect ratio, failing on a 2.2:1 outline in CI), the layout checks (utilization within 2 points, aspect, channels, SLVT, slots, clock skew), scan shift simulation and flat timing.
-- CI runs its parts side by side (about 22 minutes on a loaded machine).
+- CI runs its parts side by side: `make ci` passed on a clean clone of commit f8e2841 with an empty HOME (12 passed, 0 failed, 1,909 s on a loaded machine).
 
 Open:
 - Tile setup -3.4 ps on 5 endpoints (signoff/pending). The ECO stage for routed databases (flow/lib/eco_route.tcl, flow/eco.mk, not included in the Makefile) closed it to +2.3 ps with 11 footprint swaps and 5 changed cells, rerouting only 16 nets, but sign-off of the result failed routing (2,538 corner-spacing markers), DRC (12,887 V1 enclosures) and LVS (one M2 shape missing from the GDS), which the tile without it passed. The cause is not found, so the stage is not in the flow (runs/eco.rst).
