@@ -27,14 +27,17 @@ ORFS_TILE = $(call orfs,rxbf_tile,$(TILE_RTL))
 ORFS_TOP  = $(call orfs,rxbf,$(TOP_RTL))
 
 # From the clock tree on, each level reads its backend.mk (placement settings plus its own) and runs
-# on BACKEND_CORES threads. Results repeat at a fixed thread count, so the count is a stage input.
+# on BACKEND_CORES threads (the top on TOP_BACKEND_CORES). Results repeat at a fixed thread count,
+# so the count is a stage input.
 BACKEND_CORES := 8
 backend = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(ROOT)/flow/$(1)/backend.mk WORK_HOME=$(BUILD)/$(1) \
-	RXBF_ROOT=$(ROOT) NUM_CORES=$(BACKEND_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+	RXBF_ROOT=$(ROOT) NUM_CORES=$(or $(3),$(BACKEND_CORES)) DONT_USE_CELLS='$(DONT_USE_CELLS)' \
 	VERILOG_FILES='$(2)'
+# The top's detailed route is the longest stage of the flow, so the top runs on more threads.
+TOP_BACKEND_CORES := 12
 BACKEND_TILE = $(call backend,rxbf_tile,$(TILE_RTL))
-BACKEND_TOP  = $(call backend,rxbf,$(TOP_RTL))
+BACKEND_TOP  = $(call backend,rxbf,$(TOP_RTL),$(TOP_BACKEND_CORES))
 
 # Hand-off views: Liberty for each corner in a session of its own, LEF, GDS, netlist, SPEF and SDC.
 # Arguments: flow command, results folder, views folder, design name, typical-corner Liberty files.
@@ -220,7 +223,7 @@ TOP_TYPICAL_MACRO_LIBS := $(foreach sram,fakeram_256x128 fakeram_256x64 fakeram7
 	$(TILE_VIEW_DIR)/rxbf_tile_typical.lib
 TILE_FINAL    := $(TILE_VIEW_DIR)/rxbf_tile_slow.lib $(TILE_VIEW_DIR)/rxbf_tile_fast.lib $(TILE_VIEW_DIR)/rxbf_tile.gds
 
-$(eval $(call stage_hash,rxbf,cts,$(TOP_DIR)/backend.mk $(TOP_DIR)/clock.tcl $(TOP_DIR)/eco.tcl $(TILE_FINAL),place,$(BACKEND_CORES),$(TILE_STAMPS)/views.done))
+$(eval $(call stage_hash,rxbf,cts,$(TOP_DIR)/backend.mk $(TOP_DIR)/clock.tcl $(TOP_DIR)/eco.tcl $(TILE_FINAL),place,$(TOP_BACKEND_CORES),$(TILE_STAMPS)/views.done))
 $(eval $(call stage_hash,rxbf,grt,$(TOP_DIR)/backend.mk,cts,))
 $(eval $(call stage_hash,rxbf,route,$(TOP_DIR)/backend.mk $(TOP_DIR)/route.tcl,grt,))
 $(eval $(call stage_hash,rxbf,final,$(TOP_DIR)/backend.mk $(TOP_DIR)/final.tcl,route,))
