@@ -84,7 +84,9 @@ set west_back [expr {$centre - $back / 2}]
 set east_back [expr {$centre + $back / 2}]
 place_macro_at [dict get $srams covariance_ram0] [snap [expr {$west_back - [$covariance getWidth]}] $site_width] $top R0
 place_macro_at [dict get $srams covariance_ram1] [snap $east_back $site_width] $top MY
-set below [on_pitch [expr {$top - [$coefficient getHeight]}]]
+# Keep a 2 um gap under covariance_ram0: its lowest pin (rd_out[0]) lies 48 nm above its bottom edge,
+# within M4 spacing of the SRAM obstruction below when the two abut.
+set below [on_pitch [expr {$top - [microns 2.0] - [$coefficient getHeight]}]]
 place_macro_at [dict get $srams coefficient_ram] [snap [expr {$west_back - [$covariance getWidth]}] $site_width] $below R0
 
 set top [on_pitch [expr {[$core yMax] - [$snapshot getHeight]}]]
