@@ -1,7 +1,7 @@
 # rxbf: clock tree, routing and finishing
 #
-# The make stages from the clock tree on read this file, which adds to the placement settings
-# without changing them, so that a change here reruns only the stages after placement.
+# The make stages from the clock tree on read this file, which adds to the placement settings and
+# changes only the slew margin, so that a change here reruns only the stages after placement.
 
 include $(dir $(DESIGN_CONFIG))config.mk
 
@@ -16,7 +16,7 @@ export ADDITIONAL_GDS  = $(RXBF_TILE_VIEWS)/rxbf_tile.gds
 export PRE_CTS_TCL            = $(RXBF_LEVEL_DIR)/clock.tcl
 export RXBF_TILE_VIEW_SLOW    = $(RXBF_TILE_VIEWS)/rxbf_tile_slow.lib
 export RXBF_CLOCK_TRUNK       = BUFx24_ASAP7_75t_L
-export RXBF_CLOCK_REPEAT      = 170
+export RXBF_CLOCK_REPEAT      = 100
 export RXBF_CLOCK_PAD         = BUFx4_ASAP7_75t_L
 export RXBF_CLOCK_PAD_DELAY   = 38
 export RXBF_CLOCK_CLUSTER     = 180
@@ -30,7 +30,11 @@ export HOLD_SLACK_MARGIN      = 15
 export SETUP_SLACK_MARGIN     = 0
 
 # Global routing
+#
+# Slews read at most 240 ps on the estimates came out at up to 350 ps after extraction on the scan
+# enable tree (top-route-2a), so the repair from the tree on keeps 40% below the limit.
 export SKIP_INCREMENTAL_REPAIR = 0
+export SLEW_MARGIN             = 40
 
 # Detailed routing
 export DETAILED_ROUTE_END_ITERATION = 64

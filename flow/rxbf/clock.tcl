@@ -96,9 +96,19 @@ set root_x [expr {([lindex $half_x 0] + [lindex $half_x 1]) / 2}]
 
 set sinks [$clock getITerms]
 set root_net [clock_wire clktrunk_root $port_x $port_y $root_x $strip_y $clock]
+
+# Split the root into one buffer for each branch
+#
+# One root net across both halves and the north branch was a long wire, which the tree builder's
+# wire repair buffered on one side only, so tile0's trunk ran 91 ps behind tile4's after extraction
+# (top-route-2a). With a buffer of its own at the root, each branch is a one-sided wire.
+set branch_nets {}
+foreach branch {west east north} {
+    dict set branch_nets $branch [clock_buffer clktrunk_split_$branch $::trunk_master $root_x $strip_y $root_net]
+}
 set half_nets {}
-foreach index {0 1} x $half_x {
-    lappend half_nets [clock_wire clktrunk_half$index $root_x $strip_y $x $strip_y $root_net]
+foreach index {0 1} x $half_x branch {west east} {
+    lappend half_nets [clock_wire clktrunk_half$index $root_x $strip_y $x $strip_y [dict get $branch_nets $branch]]
 }
 set quarter_nets {}
 foreach index {0 1 2 3} x $quarter_x {
@@ -137,7 +147,7 @@ set centre_leaf [clock_buffer clkleaf_centre $::trunk_master $centre_x $strip_y 
 
 # Run the north branch from the root up the channel between tile3 and tile4
 set north_y [expr {($tile_top + [$core yMax]) / 2}]
-set north_net [clock_wire clktrunk_north $root_x $strip_y $centre_x $north_y $root_net]
+set north_net [clock_wire clktrunk_north $root_x $strip_y $centre_x $north_y [dict get $branch_nets north]]
 set north_pads [expr {max(0, $pads + $tile_stages - [wire_stages $root_x $strip_y $centre_x $north_y])}]
 set north_padded [clock_pads clkleaf_north $north_pads $centre_x $north_y $north_net]
 set north_local [clock_buffer clknorth_local $::trunk_master $centre_x $north_y $north_padded]
