@@ -1,53 +1,84 @@
 Cianjur-RXBF interface
 ======================
 
-Cianjur-RXBF has one clock, ``clk`` (941 ps), one reset, ``rst_n``, a 128-bit ingress stream and a 64-bit beam stream, both AXI4-Stream without ``tready``. Every control function is reached in-band: you send steering weights, calibration commands and readback requests as packets on the ingress stream, and readback data comes back on the beam stream between beam transfers.
+Cianjur-RXBF has one clock, ``clk`` (941 ps), one reset, ``rst_n``, a 128-bit ingress stream and a 64-bit beam stream, both AXI4-Stream without ``tready``. Every control function is reached in-band. You send steering weights, calibration commands and readback requests as packets on the ingress stream, and readback data comes back on the beam stream between beam transfers. The block has no other register port.
 
 In this document a cycle is a rising edge of ``clk``. A value "at the pins at cycle t" is the value that the block samples, or that you sample, at edge t.
 
-Top-level ports
----------------
+Ports
+-----
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 8 70
+   :widths: 20 8 8 14 50
 
    * - port
-     - dir
-     - function
+     - direction
+     - width
+     - clock
+     - meaning
    * - ``clk``
      - in
-     - clock, 941 ps
+     - 1
+     - none
+     - clock, 941 ps in functional use
    * - ``rst_n``
      - in
-     - reset, active low, asynchronous at the pin (synchronised inside)
-   * - ``s_axis_tdata[127:0]``
+     - 1
+     - asynchronous
+     - reset, active low, synchronised inside (see `Reset and ready time`_)
+   * - ``s_axis_tdata``
      - in
-     - eight 16-bit lanes; lane j is bits 16j+15 to 16j
+     - 128
+     - ``clk``
+     - eight 16-bit lanes, lane j in bits 16j+15 to 16j
    * - ``s_axis_tvalid``
      - in
-     - beat valid; there is no ``tready``, so every valid beat is taken or dropped
+     - 1
+     - ``clk``
+     - beat valid. There is no ``tready``, so every valid beat is either taken or dropped.
    * - ``s_axis_tlast``
      - in
+     - 1
+     - ``clk``
      - last beat of a packet
-   * - ``s_axis_tuser[1:0]``
+   * - ``s_axis_tuser``
      - in
+     - 2
+     - ``clk``
      - packet kind, held for every beat of a packet (see `Packet kinds`_)
-   * - ``m_axis_tdata[63:0]``
+   * - ``m_axis_tdata``
      - out
-     - beam transfer or readback word
+     - 64
+     - ``clk``
+     - beam transfer or readback word, undefined while ``m_axis_tvalid`` is low
    * - ``m_axis_tvalid``
      - out
+     - 1
+     - ``clk``
      - transfer valid
-   * - ``m_axis_tuser[1:0]``
+   * - ``m_axis_tuser``
      - out
+     - 2
+     - ``clk``
      - transfer kind (see `Output transfers`_)
    * - ``scan_en``
      - in
-     - scan shift enable; hold it at 0 in functional use
-   * - ``scan_in[15:0]``, ``scan_out[15:0]``
-     - in, out
-     - sixteen scan chains
+     - 1
+     - ``clk``
+     - scan shift enable, held at 0 in functional use
+   * - ``scan_in``
+     - in
+     - 16
+     - ``clk``
+     - scan chain inputs, bit i for chain i
+   * - ``scan_out``
+     - out
+     - 16
+     - ``clk``
+     - scan chain outputs, bit i for chain i
+
+The scan chains are stitched by the flow, so ``scan_out`` is 0 in the RTL and carries the chains only in the netlist.
 
 Ingress stream
 --------------
@@ -80,9 +111,9 @@ Packet kinds
      - 4
      - one request word
 
-A packet ends with ``tlast`` on its last beat. A packet that has the wrong number of beats, or whose ``tuser`` changes before its ``tlast``, is malformed. A malformed snapshot is discarded and counted in ``discarded_snapshots``. Any other malformed packet has no effect and is counted in ``malformed_packets``. Control packets may have idle cycles (``tvalid`` low) between their beats. A snapshot must not: a snapshot whose four beats are not on consecutive cycles is discarded as a whole.
+A packet ends with ``tlast`` on its last beat. A packet that has the wrong number of beats, or whose ``tuser`` changes before its ``tlast``, is malformed. A malformed snapshot is discarded and counted in ``discarded_snapshots``. Any other malformed packet has no effect and is counted in ``malformed_packets``. Control packets may have idle cycles (``tvalid`` low) between their beats. A snapshot must not, and a snapshot whose four beats are not on consecutive cycles is discarded as a whole.
 
-The link carries eight element samples a cycle, so every control packet takes the place of one or more snapshots. The beamformer keeps no gap of its own, and a snapshot may start on any cycle after the previous packet.
+The link carries eight element samples a cycle, so every control packet takes the place of one or more snapshots. The beamformer needs no gap of its own, and a snapshot may start on any cycle after the previous packet.
 
 Snapshot
 ~~~~~~~~
@@ -111,40 +142,77 @@ Lane j carries the weights of elements 4j to 4j+3. Each element has a 48-bit wei
    * - 47:36
      - beam 1 weight, Q
 
-Each weight is 12-bit two's complement with 11 fractional bits (range -1 to 2047/2048). New weights apply to every snapshot whose first beat comes after the last beat of the weight packet, and to no earlier one. A malformed weight packet cancels a weight packet that is waiting to apply. The weights are not reset, so you must send a weight packet after every reset before you use the beams.
+Each weight is 12-bit two's complement with 11 fractional bits (range -1 to 2047/2048). New weights apply to every complete snapshot whose first beat comes after the last beat of the weight packet, and to no earlier one. A malformed weight packet cancels a weight packet that is waiting to apply. The weights are not reset, so you must send a weight packet after every reset before you use the beams.
 
 Command and request words
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A calibration command or readback request is a 64-bit word W sent 16 bits a beat, low half-word first, in lane 3. The other lanes are ignored; sending the same word in every lane is customary.
+A calibration command or readback request is a 64-bit word W sent 16 bits a beat, low half-word first, in lane 3. The other lanes are ignored, and sending the same word in every lane is customary. W[63:48] is ignored.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 22 68
+   :widths: 10 18 72
 
    * - opcode W[7:0]
      - command
-     - operands
+     - operands and effect
    * - 0x01
      - set tone
-     - W[31:16] tone amplitude I, W[47:32] tone amplitude Q, each a sign-extended 10-bit value in the units of the band output (half a sample LSB), saturated to -511 to 511. The reference phase restarts (see `Tone reference`_).
+     - W[31:16] tone amplitude I and W[47:32] tone amplitude Q, each 16-bit two's complement in the units of the band output (half a sample LSB) and saturated to -511 to 511. The reference phase restarts (see `Tone reference`_).
    * - 0x02
      - set parameter
-     - W[15:8] parameter index, W[47:16] 32-bit value (see `Calibration parameters`_). Takes effect at the next pass.
+     - W[15:8] parameter index and W[47:16] value (see `Calibration parameters`_). The value is used from the next pass or covariance reset that starts.
    * - 0x03
      - start calibration
-     - W[31:16] number of passes, 0 for passes until a stop command
+     - W[31:16] number of passes, or 0 for passes until a stop command. A start during a pass replaces the count, and the pass in progress counts as the first of the new passes.
    * - 0x04
      - stop calibration
-     - none; the pass in progress finishes and commits
+     - none. A pass in progress finishes and commits, and no further pass starts.
    * - 0x05
      - clear status
-     - none; all status counters go to 0
+     - none. Every status counter goes to 0.
    * - 0x06
      - reset covariance
-     - none; every row's P is set to delta times the identity once no pass is running. Coefficients are kept.
+     - none. Every row's P is set to delta times the identity once the engine is idle, which takes 240 cycles. The coefficients are kept.
 
-An unknown opcode is counted as a malformed packet.
+An unknown opcode (0x00 or 0x07 and above) is counted as a malformed packet.
+
+Calibration parameters
+~~~~~~~~~~~~~~~~~~~~~~
+
+The engine keeps the value bits given below and ignores the rest of W[47:16]. An index of 5 or more is ignored and is not counted. The formats, reset values and ranges are given in the Parameters table of the calibration engine section of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 20 40
+
+   * - index W[15:8]
+     - parameter
+     - value bits
+     - format
+   * - 0
+     - lambda
+     - W[40:16]
+     - Q24, clamped to 0.5 to 1.0 when a pass starts
+   * - 1
+     - inverse of lambda
+     - W[30:16]
+     - Q14
+   * - 2
+     - delta
+     - W[42:16]
+     - Q24
+   * - 3
+     - quiet threshold
+     - W[33:16]
+     - sample LSB squared, 0 turns the guard off
+   * - 4
+     - P diagonal bound
+     - W[42:16]
+     - Q24
+
+Readback targets
+~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -171,10 +239,13 @@ An unknown opcode is counted as a malformed packet.
      - 4
      - none
 
-An unknown target is counted as a malformed packet and gets no response.
+An unknown target (0x04 and above) is counted as a malformed packet and gets no response.
+
+Beam stream
+-----------
 
 Output transfers
-----------------
+~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -203,15 +274,15 @@ Readback words
    * - response
      - word i
    * - coefficient row r
-     - tap i (offset i-2 from element r): bits 15:0 I, bits 31:16 Q of the 16-bit master coefficient (two's complement, 14 fractional bits, 1.0 = 16384), bits 63:32 zero
+     - tap i (offset i-2 from element r). Bits 15:0 hold I and bits 31:16 Q of the 16-bit master coefficient (two's complement, 14 fractional bits, 1.0 = 16384), and bits 63:32 are zero.
    * - snapshot slot p
      - bits 64(i mod 2)+63 to 64(i mod 2) of beat i/2 of the snapshot captured in slot p, as it arrived on ``s_axis_tdata``
    * - calibration errors
-     - elements 2i (bits 21:0) and 2i+1 (bits 53:32) of the error buffer, each {Q[10:0], I[10:0]}; other bits zero
+     - elements 2i (bits 21:0) and 2i+1 (bits 53:32) of the error buffer, each {Q[10:0], I[10:0]}, with the other bits zero
    * - status
      - see `Status words`_
 
-One request is served at a time. A request that arrives before the last word of the previous response has left the pins is ignored and counted as malformed. A request is served as soon as no calibration pass is running. A request that arrives during a pass waits until the pass has ended, so a coefficient row read during its update returns the values after the update. The next pass does not start until the last word of the response has left the pins.
+One request is served at a time. A request whose last beat is at the pins at or before the cycle of the last word of the previous response is ignored and counted as malformed. A request is served once no calibration pass or covariance reset is running. A request that arrives during a pass therefore waits until the pass has ended, and a coefficient row read during its update returns the values after the update. The next pass does not start until the last word of the response has left the pins. The exact start and word timing is given in the Calibration section of the plan.
 
 Status words
 ~~~~~~~~~~~~
@@ -246,28 +317,23 @@ Status words
      - ``held_rows``, rows updated without the division by lambda, saturates
    * - 2
      - 16
-     - calibration running
+     - calibration running. It is set by a start command and cleared by a stop command (at the end of a pass in progress) or at the end of the last pass of a count.
    * - 2
      - 63:17
      - zero
    * - 3
      - 15:0
-     - ``last_pass_cycles``, cycles from the first beat of the last pass's snapshot to the first beat that carried its commit
+     - ``last_pass_cycles``, cycles from the first beat of the last pass's snapshot to the first beat that carried its commit, saturates
    * - 3
      - 63:16
      - zero
 
-Counters are read in the cycle in which the response starts. Reset and the clear status command set every counter to 0.
+Counters are copied in the cycle in which the response starts. Reset and the clear status command set every counter to 0.
 
 Tone reference
 --------------
 
 The calibration tone is injected at a quarter of the element sample rate, so its reference is the programmed complex amplitude A rotated by j every four cycles. Phase 0 starts in the cycle after the last beat of the set tone command is at the pins and lasts four cycles. The phase then advances every four cycles whether or not beats are valid. A snapshot takes the phase that holds when its first beat is at the pins. In phase p the reference is A times j to the power p. After reset A is 0 and the phase counts from the end of reset.
-
-Calibration parameters
-----------------------
-
-The parameter formats and reset values are given in the calibration engine section of the plan. The indices are: 0 lambda, 1 inverse of lambda, 2 delta, 3 quiet threshold, 4 P diagonal bound.
 
 Reset and ready time
 --------------------
@@ -279,21 +345,55 @@ After ``rst_n`` is first sampled high at cycle E, the block initialises its cali
 Where requests meet
 -------------------
 
+The table gives the outcome wherever two requests meet on one resource, and the bench run that shows it. A run named "none" means that no bench run has the case, and the outcome is taken from the RTL.
+
 .. list-table::
    :header-rows: 1
-   :widths: 35 65
+   :widths: 26 56 18
 
    * - case
      - outcome
-   * - beam transfer and readback word due in the same cycle
-     - the beam transfer goes first; the readback word waits for the next cycle without a beam transfer
-   * - weight packet and coefficient commit on the same snapshot
-     - both apply to that snapshot
-   * - calibration command during a pass
-     - set parameter takes effect at the next pass; stop lets the pass finish and commit; reset covariance waits for the end of the pass; set tone takes effect at once, so the pass in progress keeps the errors it captured
-   * - readback during a pass
-     - served after the pass, with the updated values
-   * - readback during a response
-     - ignored, counted as malformed
+     - bench run
+   * - beam transfer and readback word due in the same cycle on the beam stream
+     - The beam transfer goes first and keeps its latency of 20 cycles. The readback unit sees every beam four cycles ahead and issues a word only into a cycle without a beam, so the word waits for the next free cycle and no word is lost.
+     - ``readback``, ``calibration``
+   * - weight packet ending just before the snapshot that carries a commit
+     - The order is free. Weights and band are separate registers in each tile, so that snapshot uses both the new weights and the new band, and its beam transfer is marked (``m_axis_tuser`` = 2). A commit never rides on a weight packet, so a weight packet that takes the cycle in which a commit could ride moves the commit to the next snapshot.
+     - ``full_scale``
+   * - stop calibration during a pass
+     - The pass finishes, commits and is counted, and no further pass starts.
+     - ``calibration_long``
+   * - start calibration during a pass
+     - The count is replaced, and the pass in progress counts as the first of the new passes.
+     - none
+   * - set parameter during a pass
+     - The value is used from the next pass, except in the window given below.
+     - none
+   * - reset covariance during a pass
+     - The reset waits for the end of the pass and then runs for 240 cycles. The next pass and any readback wait for it.
+     - none
+   * - set tone during a pass
+     - The new amplitude and phase apply at once to later snapshots. The pass in progress keeps the errors it captured.
+     - none
+   * - clear status during a pass
+     - The counters go to 0 at once. The pass is counted when it ends.
+     - none
+   * - coefficient row readback during the update of that row
+     - The request waits for the end of the pass and returns the row after the update. Because the commit rides on the next snapshot, the response can leave the pins before the marked beam transfer.
+     - ``calibration``
+   * - readback request during a response
+     - ignored and counted as malformed
+     - ``readback``, ``gaps``
+   * - clear status and a counted event in the same cycle
+     - The clear wins and the event is not counted.
+     - none
    * - reset during a pass or a response
-     - the pass and the response are abandoned; the block initialises again
+     - The pass and the response are abandoned, and the block initialises again.
+     - ``reset``
+
+Commands near the start of a pass
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A pass is decided at the first beat of its snapshot, but the engine accepts it only 20 cycles later. A stop calibration or reset covariance command that reaches the engine in between makes the engine ignore the pass, while the top waits for that pass to end. The block then never serves another readback request and never starts another pass until it is reset. While calibration runs, no snapshot may therefore have its first beat from 15 cycles before to 4 cycles after the last beat of a stop calibration or reset covariance command. You meet this rule if you leave 9 cycles without snapshot beats before the command and 4 after it. To end a run of passes without a stop command, you can give the number of passes in the start command instead.
+
+A set parameter command in the same window is not held back. If its last beat is at most 15 cycles after the first beat of a pass snapshot, the new value is already used by that pass.

@@ -266,6 +266,6 @@ Power
 
 The tile's grid runs from the M1 rails to M5 straps, and its supply pins are on M5. The top's grid has M6 and M7 straps that reach the tile and SRAM pins, and an M8 and M9 mesh fed from bumps over the macro. Signals stay on M1 to M5 in the tiles and on M1 to M7 at the top. The 3% static IR budget is split into 1% inside the tile and 2% at the top, since the drops add. Each SRAM counts 3 mW when active.
 
-The M8 and M9 mesh has a VSS and a VDD strap 1.6 um wide every 25 um in each direction, centred on the die so that a 16 um pad on the outermost pairs ends 4 um inside it. Each bump is centred on a crossing of its own supply's M8 and M9 straps, and the two supplies alternate in a checkerboard, 52 pads each on the revision-2 die. Sign-off feeds each pad at five points along its strap (signoff/rxbf.bumps.toml, written by scripts/bumps.py from the floorplan database). In the first floorplan the VSS pads sat over VDD's M8 straps, so VSS current ran along the thin M9 strap to its own vias, and VSS dropped twice as much as VDD (runs/top_ir.rst). Each SRAM gets M5 pairs every 2 um over its body, tied to its M4 stripes and up to M6 and kept 1 um clear of its pin column, since the M6 straps run along its M4 stripes and never cross them. The tile is fed through its M5 pins. flow/rxbf/ir_estimate.tcl estimates the drop of a placed top before routing; it is a flow estimate, not sign-off.
+The M8 and M9 mesh has a VSS and a VDD strap 1.6 um wide every 25 um in each direction, centred on the die so that a 16 um pad on the outermost pairs ends 4 um inside it. Each bump is centred on a crossing of its own supply's M8 and M9 straps, and the two supplies alternate in a checkerboard over every crossing of a pair row and a pair column, 104 pads each on the revision-2 die. Sign-off feeds each pad at five points along its strap (signoff/rxbf.bumps.toml, written by scripts/bumps.py from the floorplan database). In the first floorplan the VSS pads sat over VDD's M8 straps, so VSS current ran along the thin M9 strap to its own vias, and VSS dropped twice as much as VDD (runs/top_ir.rst). Each SRAM gets M5 pairs every 2 um over its body, tied to its M4 stripes and up to M6 and kept 1 um clear of its pin column, since the M6 straps run along its M4 stripes and never cross them. The tile is fed through its M5 pins. flow/rxbf/ir_estimate.tcl estimates the drop of a placed top before routing; it is a flow estimate, not sign-off.
 
 .. include:: calibration.rst

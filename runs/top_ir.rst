@@ -140,10 +140,38 @@ On the routed top the estimate is within 0.1 point of sign-off on VSS and reads 
 
 On the new floorplan the fix takes VSS from 26.8 to 14.8 mV and brings the two supplies within 1.3 mV of each other over the tile row. The grouped SRAMs (columns 300 to 400 um of the second and first rows) drop 13.5 mV on VSS and 10.8 mV on VDD, against 23.9 and 13.2 mV with the old grid.
 
+Checkerboard bumps
+------------------
+
+With pads on every other pair row of each supply, no placement of the two lattices gives the tile row (y = 10.8 to 121 um) as many VSS rows as VDD rows, and the estimate stayed at 2.11% on VSS. scripts/bumps.py now uses every crossing of a pair column and a pair row: the pad at column i and row j is VDD where i + j is even and VSS where it is odd, each centred on its own supply's M8 and M9 crossing as before. Each supply then has pads in all 8 pair rows and all 26 pair columns, 104 pads and 520 feed points each, 50 um apart along a row or column. Pads of the two supplies stand at least 23.1 um apart (centre to centre) and pads of one supply 35.4 um. The grid itself is unchanged.
+
+signoff/rxbf.bumps.toml was written from 2_floorplan.odb of the clean rebuild (top-route-2a; the die and mesh of top-route-2c are the same) with ``openroad -python -exit scripts/bumps.py``. The estimates on that rebuild (the placed one with each tile at tile-route-2's 12.5 mW):
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - bumps
+     - VDD
+     - VSS
+   * - 2_floorplan.odb, cells spread in row order
+     - alternate rows (52 pads a supply)
+     - 1.95% (13.6 mV)
+     - 2.12% (14.8 mV)
+   * - 2_floorplan.odb, cells spread in row order
+     - checkerboard (104 pads a supply)
+     - 1.64% (11.5 mV)
+     - 1.75% (12.3 mV)
+   * - 3_place.odb
+     - checkerboard
+     - 1.54% (10.8 mV)
+     - 1.50% (10.5 mV)
+
+The worst bins now lie on the tile row (about 10 mV on both supplies, of which the tile's own grid and pins take part) and over the SRAM group (11 mV). Sign-off's figure for the routed top is in runs/top_route.rst.
+
 Open
 ----
 
-- The estimate still reads VSS at 2.11%, over the 2% of the top. Over the tile row (y = 10.8 to 121 um) VDD has pad rows at 22, 72 and 122 um and VSS at 47 and 97 um, so the tiles see one VSS row less. No arrangement of two 50 um lattices 25 um apart gives both supplies the same rows over the tiles. Moving the mesh so that the tile row's centre lies midway between a VDD and a VSS row, or pads on every pair row for both supplies, has not been tried.
 - Sign-off has not been run on the new grid. The estimate reads 0.46 point low on VDD at the SRAMs, because OpenSTA gives each SRAM half of sign-off's power, and it leaves out the clock gates' 1.06 mW before the tree.
 - The new floorplan's tiles (71 x 110 um) are counted at the 12.17 mW of tile-route-1, since the new tile has no run of its own yet.
 - The SRAM grid's M5 straps are not on the M5 routing tracks, and the new grid has been through neither routing nor DRC. flow/rxbf/route.tcl, which cuts SRAM straps near the pin columns, should find none within 0.3 um now.
