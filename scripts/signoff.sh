@@ -49,6 +49,8 @@ check scan_shift_tile bash scripts/scan_shift/run.sh rxbf_tile $tile/6_final.v
 check scan_shift_top bash scripts/scan_shift/run.sh rxbf $top/6_final.v $tile/6_final.v
 check layout_tile bash scripts/layout_checks/run.sh rxbf_tile 6_final.odb
 check layout_top bash scripts/layout_checks/run.sh rxbf 6_final.odb
+check views_tile bash scripts/view_check/run.sh rxbf_tile
+check views_top bash scripts/view_check/run.sh rxbf
 check flat_timing bash scripts/flat_timing/run.sh
 check reset_x bash tests/reset_x/run.sh 8
 

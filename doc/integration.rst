@@ -1,0 +1,662 @@
+Cianjur-RXBF integration
+========================
+
+Cianjur-RXBF is delivered as one ASAP7 hard macro, ``rxbf``, with one clock (``clk``, 941 ps), one reset (``rst_n``), a 128-bit ingress stream and a 64-bit beam stream. Inside it are eight copies of the hardened tile ``rxbf_tile``, the top level's own logic and five SRAMs. You place it as a block with pins on its south and north edges, feed it from bumps over its M9 straps and time it with its Liberty views. The ports and their protocol are specified in the Cianjur-RXBF interface document.
+
+The macro is not signed off. The current rebuild of the top, top-route-2a, is routed in detail and has its hand-off views, but it has not been through sign-off. Its tile equals tile-route-2, which is signed off but for 3.4 ps of setup. Where only the first floorplan (top-route-1) has been signed off, its figure is given under that run name. Every figure names the run that gave it, and the runs are listed in the Runs document. Figures that the next sign-off of the top will change are kept in tables with a run column.
+
+Outline and layers
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - die (um)
+     - core (um)
+     - run
+   * - ``rxbf``
+     - 651.348 x 219.780 (143,153 um2, 2.96:1)
+     - 650.268 x 218.700, from (0.54, 0.54)
+     - top-route-2a
+   * - ``rxbf_tile``
+     - 70.956 x 110.160 (7,816.5 um2)
+     - 69.876 x 109.080, from (0.54, 0.54)
+     - tile-route-2
+
+The origin is the south-west corner of the die. Fins and gates run one way across an ASAP7 die, so the macro must never be turned by 90 degrees. The eight tiles stand in one row 10.8 um above the south edge of the die, 82.512 um apart, and the SRAMs stand in the north region about the centre (see `SRAM views`_).
+
+Signals may use M1 to M7 at the top and M1 to M5 inside the tile. M8 and M9 carry only the supply mesh. The router is held to M2 to M7 at the top and M2 to M5 in the tile, and the routed wire lies on these layers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - top, signal wire (um)
+     - tile, signal wire (um)
+   * - M2
+     - 135,814
+     - 36,110
+   * - M3
+     - 107,110
+     - 68,950
+   * - M4
+     - 132,060
+     - 29,945
+   * - M5
+     - 28,383
+     - 10,399
+   * - M6
+     - 99,247
+     - 0
+   * - M7
+     - 9,912
+     - 0
+   * - M8, M9
+     - 0
+     - 0
+   * - run
+     - top-route-2a (detailed route)
+     - tile-route-2 (sign-off)
+
+The grid of the top has M1 and M2 rails, M5 straps 0.12 um wide every 5.4 um, M6 straps 0.288 um wide every 5.4 um, M7 straps 0.544 um wide every 10.8 um, and the M8 and M9 mesh described under `Supply mesh and bumps`_. The tile's grid runs from its M1 rails to M5 straps, and the top joins the tiles' M5 supply pins to its M6 straps.
+
+The abstract (``rxbf.lef``) obstructs every layer from M1 to M9 over the whole macro (x 0.097 to 650.808 um, the full height), so none of your wires may cross it. Your supply reaches the macro only through the M9 pins.
+
+Pins
+----
+
+The pin order is kept in flow/rxbf/pin_order.txt. Each line places a group of pins evenly between two fractions of an anchor's span on an edge, where the anchor is a tile's width (``tile0`` to ``tile7``) or the die's width (``die``), and a bus written ``name[first:last]`` runs west to east from its first bit. flow/rxbf/pins.tcl reads the file after the power grid is built and stops the flow if the file does not place every signal port (top-route-2a placed 234 of 234). flow/lib/pins.tcl then puts each pin on the nearest free M5 track, kept one spacing and one width clear of the M5 supply straps, so the spacing within a group is not exactly uniform.
+
+Every signal pin is an M5 rectangle 0.024 um wide and 0.240 um long on the die edge (y 0 to 0.24 um on the south edge, 219.54 to 219.78 um on the north edge). The table gives the x coordinate of the pin centres, read from the routed database of top-route-2a. Pitch is the mean spacing of the group, with the smallest and largest step in parentheses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 8 7 11 11 27
+
+   * - group, west to east
+     - edge
+     - layer
+     - first (um)
+     - last (um)
+     - pitch (um)
+   * - ``s_axis_tdata[0:15]``, lane 0 under ``tile0``
+     - south
+     - M5
+     - 23.052
+     - 49.788
+     - 1.782 (1.728 to 1.920)
+   * - ``s_axis_tdata[16:31]``, lane 1 under ``tile1``
+     - south
+     - M5
+     - 105.564
+     - 132.156
+     - 1.773 (1.536 to 2.016)
+   * - ``s_axis_tdata[32:47]``, lane 2 under ``tile2``
+     - south
+     - M5
+     - 188.076
+     - 214.668
+     - 1.773 (1.632 to 1.920)
+   * - ``s_axis_tdata[48:63]``, lane 3 under ``tile3``
+     - south
+     - M5
+     - 270.492
+     - 297.180
+     - 1.779 (1.728 to 1.872)
+   * - ``s_axis_tvalid``, ``s_axis_tlast``, ``s_axis_tuser[0:1]``, ``clk``, ``rst_n``
+     - south
+     - M5
+     - 322.140
+     - 325.932
+     - 0.758 (0.672 to 0.864)
+   * - ``m_axis_tdata[0:63]``, ``m_axis_tvalid``, ``m_axis_tuser[0:1]``
+     - south
+     - M5
+     - 327.180
+     - 350.892
+     - 0.359 (0.048 to 0.624)
+   * - ``s_axis_tdata[64:79]``, lane 4 under ``tile4``
+     - south
+     - M5
+     - 353.100
+     - 379.692
+     - 1.773 (1.536 to 1.968)
+   * - ``s_axis_tdata[80:95]``, lane 5 under ``tile5``
+     - south
+     - M5
+     - 435.612
+     - 462.204
+     - 1.773 (1.728 to 1.776)
+   * - ``s_axis_tdata[96:111]``, lane 6 under ``tile6``
+     - south
+     - M5
+     - 518.124
+     - 544.716
+     - 1.773 (1.728 to 1.776)
+   * - ``s_axis_tdata[112:127]``, lane 7 under ``tile7``
+     - south
+     - M5
+     - 600.636
+     - 627.084
+     - 1.763 (1.584 to 1.968)
+   * - ``scan_in[0]``, ``scan_out[0]``, ``scan_in[1]``, ``scan_out[1]`` over ``tile0``
+     - north
+     - M5
+     - 13.260
+     - 59.388
+     - pairs, see below
+   * - the same for chains 2 and 3 over ``tile1``
+     - north
+     - M5
+     - 95.772
+     - 141.900
+     - pairs
+   * - chains 4 and 5 over ``tile2``
+     - north
+     - M5
+     - 178.284
+     - 224.412
+     - pairs
+   * - chains 6 and 7 over ``tile3``
+     - north
+     - M5
+     - 260.796
+     - 306.924
+     - pairs
+   * - ``scan_en``
+     - north
+     - M5
+     - 325.692
+     - 325.692
+     -
+   * - chains 8 and 9 over ``tile4``
+     - north
+     - M5
+     - 343.308
+     - 389.436
+     - pairs
+   * - chains 10 and 11 over ``tile5``
+     - north
+     - M5
+     - 425.820
+     - 471.948
+     - pairs
+   * - chains 12 and 13 over ``tile6``
+     - north
+     - M5
+     - 508.284
+     - 554.460
+     - pairs
+   * - chains 14 and 15 over ``tile7``
+     - north
+     - M5
+     - 590.844
+     - 636.972
+     - pairs
+
+Each lane runs I bits then Q bits of its 16-bit field, LSB first, so the westmost pin of lane j is ``s_axis_tdata[16j]``. In every scan pair ``scan_in[k]`` lies west of ``scan_out[k]``, 10.27 to 10.70 um from it, and the two pairs over a tile are 24.86 to 25.20 um apart. Chain 2j sits over 10 to 40% of tile j's width and chain 2j+1 over 60 to 90%. No pin is on the west or east edge.
+
+Supply mesh and bumps
+---------------------
+
+The macro is fed from bumps placed directly over it. Each supply has 26 vertical M9 straps and 8 horizontal M8 straps, 1.6 um wide and 25 um apart. The straps come in pairs (VSS, then VDD 2 um further on), and the mesh is centred on the die by flow/rxbf/pdn.tcl so that a 16 um pad on an outer pair ends at least 4 um inside the die. The M9 straps are the macro's supply pins (``VDD`` and ``VSS`` in the abstract, each 26 rectangles from y 0.531 to 219.249 um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - supply
+     - M9 strap centres, x (um)
+     - M8 strap centres, y (um)
+     - pads
+     - feed points
+   * - VDD
+     - 14.174 + 25i, i = 0 to 25
+     - 23.390 + 25j, j = 0 to 7
+     - 104
+     - 520
+   * - VSS
+     - 12.174 + 25i, i = 0 to 25
+     - 21.390 + 25j, j = 0 to 7
+     - 104
+     - 520
+
+The bumps form a checkerboard on the crossings of pair column i and pair row j. The pad at (i, j) is VDD where i + j is even, centred on the crossing of that pair's VDD straps, and VSS where i + j is odd, centred on the crossing of its VSS straps. The south-west pad (i = j = 0) is therefore VDD at (14.174, 23.390) um. Pads of one supply stand 50 um apart along a row or a column and at least 35.4 um apart on the diagonal, and pads of the two supplies at least 23.1 um apart, centre to centre. The outer pads end 4.17 um inside the west and east edges and 13.39 um inside the south and north edges.
+
+signoff/rxbf.bumps.toml holds these bumps as the feed points of sign-off, five to a pad, 3.2 um apart along the pad's M9 strap. It is written by scripts/bumps.py from the floorplan database of the top, and it must be written again whenever the die changes:
+
+.. code-block:: text
+
+   openroad -python -exit scripts/bumps.py build/flow/rxbf/results/asap7/rxbf/base/2_floorplan.odb signoff/rxbf.bumps.toml
+
+On the routed database of top-route-2a every feed point lies on its own supply's M9 strap and every pad centre on its own supply's M8 strap. Your bump map must put each pad on the same crossing as this file, because the drop figures below assume exactly these feed points.
+
+Clock
+-----
+
+``clk`` enters on the south edge in M5 at x = 325.164 um (the rectangle from 325.152 to 325.176 um), between ``s_axis_tuser[1]`` and ``rst_n`` and 0.51 um west of the centre of the die. The pin drives the root buffer of the macro's own tree (``clktrunk_root``, BUFx24), from which an equal-length trunk runs along the south strip to the tiles and a branch runs north to the SRAMs and the RLS engine. The tree is described in the Cianjur-RXBF plan, section Clocking, scan and clock gating.
+
+The flow and sign-off drive ``clk`` from a BUFx4_ASAP7_75t_R, and with that driver the pin sees a 21.2 ps slew at SS in the flow's final report of top-route-2a. The timing views leave that driver out, so in your own timing the clock arrives at the pin from your tree with your slew. The pin's capacitance in the views is 2.98 fF at SS, 3.16 fF at TT and 3.44 fF at FF.
+
+The insertion delay counts from the ``clk`` pin. The layout checks (scripts/layout_checks, ``clock_tree``) run at SS and FF on the globally routed database with wires estimated from placement, and count each tile with its own insertion from the tile's view (213.2 ps at SS, 131.1 ps at FF). The views give the earliest and latest insertion (``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk``, rising edge) from the routed and extracted top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 22 28
+
+   * - corner
+     - figure
+     - insertion (ps)
+     - run
+   * - SS
+     - top registers, layout check, wires estimated
+     - 303 to 396
+     - top-grt-3
+   * - SS
+     - SRAM clock pins, layout check, wires estimated
+     - 300 to 351
+     - top-grt-3
+   * - SS
+     - all clock pins with the tiles' own insertion, layout check, wires estimated
+     - 300.4 to 400.5 (mean 352.1)
+     - top-route-2a at global route
+   * - SS
+     - slow view, extracted
+     - 303.6 to 468.3
+     - top-route-2a
+   * - TT
+     - typical view, extracted
+     - 229.4 to 365.7
+     - top-route-2a
+   * - FF
+     - all clock pins with the tiles' own insertion, layout check, wires estimated
+     - 154.5 to 230.0 (mean 177.7)
+     - top-route-2a at global route
+   * - FF
+     - fast view, extracted
+     - 186.6 to 308.5
+     - top-route-2a
+   * - SS
+     - register tree of the stock clock tree in the first floorplan, extracted
+     - 448 to 690
+     - top-route-1
+
+The layout checks do not run at TT, so the typical view is the only TT figure. The limits on the tree are measured as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 20 26
+
+   * - figure
+     - limit
+     - value
+     - run
+   * - skew at SS, tiles counted with their insertion, wires estimated
+     - 100 ps
+     - 100.4 ps (fails by 0.4 ps)
+     - top-grt-3
+   * - the same
+     - 100 ps
+     - 100.2 ps (fails by 0.2 ps)
+     - top-route-2a at global route
+   * - top registers on tile ports about their mean at SS, wires estimated
+     - not judged
+     - -48.7 to +44.1 ps
+     - top-grt-3
+   * - the same at FF
+     - not judged
+     - -20.2 to +26.9 ps
+     - top-grt-3
+   * - port registers about their mean at SS, sign-off ``port_skew``
+     - 47.05 ps
+     - 188.9 ps (first floorplan)
+     - top-route-1
+   * - clock slew at TT, sign-off
+     - 60 ps
+     - 110.1 ps (first floorplan)
+     - top-route-1
+
+The ``port_skew`` and clock slew checks of sign-off have not been run on the scripted tree of revision 2.
+
+Port budgets
+------------
+
+The stream ports are specified by their budgets outside the macro, counted from the clock at the port registers' mean arrival (constraints/rxbf.sdc, through ``at_mean_arrival``). The macro's insertion delay therefore does not eat into them. The ingress stream must reach the pins within 376 ps of that edge. The beam stream leaves the pins early enough to leave you 424 ps before the next edge, your setup included. The minimum delay of both is 0 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 16 16 30
+
+   * - ports
+     - max (ps)
+     - min (ps)
+     - meaning
+   * - ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast``, ``s_axis_tuser``
+     - 376
+     - 0
+     - input delay, func and shift modes
+   * - ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tuser``
+     - 424
+     - 0
+     - output delay, func and shift modes
+   * - ``scan_en``, ``scan_in``
+     - 376 (func), 4,000 (shift)
+     - 0
+     - input delay, 40% of the period
+   * - ``scan_out``
+     - 376 (func), 4,000 (shift)
+     - 0
+     - output delay, 40% of the period
+   * - ``rst_n``
+     - 941 (func), 10,000 (shift)
+     - none
+     - largest delay from the pin, one period, no hold requirement
+
+The other terms of the constraints are a period of 941 ps in ``func`` mode and 10,000 ps in ``shift`` mode, 28 ps of setup and 8 ps of hold uncertainty, and a derate of 0.95 and 1.05 on cells and nets (0.90 and 1.10 on the SRAMs). Every input is driven by a BUFx4_ASAP7_75t_R and every output loads 4 fF. ``rst_n`` is asynchronous at the pin and goes only to the two-flop synchroniser at the centre of the south strip. Its bound of one period keeps the wire to the first stage short enough that a release is seen within the synchroniser's latency.
+
+The present timing of the top is that of a routed but not signed-off rebuild. The final report of the flow reads the constraints in the flow's own mode, not in the modes of sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 32 28
+
+   * - figure
+     - value
+     - run
+   * - setup at SS, sign-off, extracted
+     - -38.9 ps on 6 of 14,212 endpoints (first floorplan)
+     - top-route-1
+   * - hold at FF, sign-off, extracted
+     - -19.0 ps on 26 endpoints (first floorplan)
+     - top-route-1
+   * - setup at SS after repair at global route, wires estimated
+     - +0.7 ps
+     - top-grt-3
+   * - setup at SS, flow's final report, extracted
+     - -49.7 ps on 41 endpoints (TNS -863.7 ps)
+     - top-route-2a
+   * - hold at FF, flow's final report, extracted
+     - -7.7 ps on 7 endpoints
+     - top-route-2a
+   * - signal slew over 320 ps, flow's final report
+     - 39 pins
+     - top-route-2a
+   * - tile setup at SS and hold at FF, sign-off
+     - -3.4 ps on 5 of 5,804 endpoints, +3.8 ps
+     - tile-route-2
+
+The worst setup path of top-route-2a runs from the partial sums of ``tile0`` into ``beam_adder.beam_components[2]``, the family of paths that missed in top-route-1. If the signed-off top still misses there, the carry-save levels of the beam adder take a register stage, and the latency from sample to beam becomes 21 cycles instead of 20 (the design review, row R26). Until then the interface document's 20 cycles stand.
+
+Timing views
+------------
+
+``make views-top`` writes the hand-off views of the routed top into build/flow/rxbf/views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``rxbf_slow.lib``
+     - timing model at SS, 0.63 V, 100 C
+   * - ``rxbf_typical.lib``
+     - timing model at TT, 0.70 V, 25 C
+   * - ``rxbf_fast.lib``
+     - timing model at FF, 0.77 V, 0 C
+   * - ``rxbf.lef``
+     - abstract, with pins and obstructions
+   * - ``rxbf.gds``
+     - layout of the routed top
+   * - ``rxbf.v``
+     - netlist of the top, which instantiates ``rxbf_tile`` (the tile's netlist is build/flow/rxbf_tile/views/rxbf_tile.v)
+   * - ``rxbf.spef``
+     - parasitics of the routed top
+   * - ``rxbf.sdc``
+     - constraints as the flow wrote them for the routed top
+
+Each Liberty view is written in an OpenROAD session of its own (flow/lib/views.tcl), which loads only that corner's libraries, because with several corners loaded every view gets the slow clock-to-output delays. The session reads the routed database and its SPEF, reads constraints/rxbf.sdc without the driving cell on ``clk``, propagates the clock with a source latency of 0 and writes the model. The typical session is given the typical cell libraries together with the SRAMs' and the tile's typical views. The abstract is written in the slow session only.
+
+A view leaves out the following:
+
+- The driver of ``clk``. The model's arcs start at the pin, and you add your own clock driver and wire.
+- Any clock latency ahead of the pin. The arcs count from ``clk`` and include the macro's own insertion.
+- Paths from register to register inside the macro. The model holds only the arcs at the ports and the clock tree paths on ``clk``, and sign-off of the macro judges the inside.
+- The dependence of setup and hold on slew. The checks at the inputs are single values, taken with the BUFx4 driver of the constraints and the clock slew at the pin without a driver.
+- Power and supply pins. Power is given under `Power and IR drop`_.
+- The shift mode. The views are written with the constraints as the flow reads them, which gives the ``func`` period with ``scan_en`` left free.
+- Separate RC corners. All three views read the same extracted SPEF.
+
+``rxbf.sdc`` references an internal register clock pin (``-reference_pin``) for its port delays, so you can read it only with the netlist, not with the Liberty views.
+
+Reset
+-----
+
+Hold ``rst_n`` low for at least 8 cycles. The block is ready 300 cycles after ``rst_n`` is first sampled high (cycle E), and a packet is accepted only if its first beat is at the pins at cycle E+300 or later. A reset clears only control state (valid bits, counters, state machines and the packet tracker). Data registers, the steering weights and the SRAMs keep their contents, and the weights are undefined until the first weight packet, so you must send one after every reset before you use the beams. The rules are given in the interface document, section Reset and ready time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - port
+     - while reset acts
+     - from E to E+299
+     - from E+300
+   * - ``s_axis_*``
+     - beats dropped
+     - beats dropped
+     - a packet whose first beat comes at E+300 or later is accepted, and one in progress at E+300 is dropped to its end
+   * - ``m_axis_tvalid``
+     - low from the fourth cycle after ``rst_n`` is first sampled low
+     - low
+     - beam transfers and readback words
+   * - ``m_axis_tdata``
+     - undefined while ``m_axis_tvalid`` is low
+     - undefined
+     - valid with ``m_axis_tvalid``
+
+A reset during a calibration pass or a readback response abandons it, and the block initialises again. tests/reset_x checks the minimum reset in a four-state simulation of the RTL with the gate models of the sequential cells: after 8 cycles of ``rst_n`` low from an unknown state, no control output of the top, of a tile or of the RLS engine may be unknown from 4 to 320 cycles after the release.
+
+Scan
+----
+
+Every flip-flop is a scan flip-flop, on one of 16 chains. Chain k runs from ``scan_in[k]`` through chain k mod 2 of the tile numbered k/2 rounded down, and then through a sixteenth of the top's own 6,337 flip-flops to ``scan_out[k]``. Chain 6 holds both stages of the reset synchroniser, in order. Each ``scan_in`` port is buffered beside its pin, and each ``scan_out`` port is driven through a buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - tile part (flops)
+     - top part (flops)
+     - length (flops)
+     - run
+   * - 0, 2, 4, 8, 10, 12, 14
+     - 1,442
+     - 396
+     - 1,838
+     - top-route-2a (chain stitching), tile-route-2
+   * - 1, 3, 5, 7, 9, 11, 13, 15
+     - 1,443
+     - 396
+     - 1,839
+     - top-route-2a, tile-route-2
+   * - 6
+     - 1,442
+     - 397
+     - 1,839
+     - top-route-2a, tile-route-2
+
+To shift, hold ``scan_en`` at 1 and ``rst_n`` high as the shift simulation does, and clock at 100 MHz (the period of 10,000 ps in ``shift`` mode). Drive ``scan_in`` and strobe ``scan_out`` within the 4,000 ps of the port budgets. ``scan_en`` is also the test enable of every clock gate, so the gated registers shift with the rest. In functional use hold ``scan_en`` at 0.
+
+The scan shift simulation (scripts/scan_shift) traces each chain in the netlists and shifts a random pattern through all of them at the 10 ns period. It passed on the routed netlists of the first floorplan, 16 chains of 1,838 to 1,840 flops (top-route-1). The records hold no shift simulation of top-route-2a.
+
+Power and IR drop
+-----------------
+
+Power is measured by sign-off on the sustained workload, the bench run ``workload`` with back-to-back snapshots at 8 element samples a cycle, in ``func`` mode at TT.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - level
+     - power
+     - run
+   * - ``rxbf_tile``
+     - 12.55 mW (7.47 internal, 4.94 switching and 0.14 leakage, with 1.81 in the clock)
+     - tile-route-2
+   * - ``rxbf``, tiles included
+     - 135.0 mW, of which 37.7 mW in the top's own cells and SRAMs and 12.17 mW in each tile (first floorplan)
+     - top-route-1
+
+The static IR budget of 3% of the 0.7 V supply is split into 1% inside the tile and 2% at the top, since the drops add. Sign-off measures the tile over its own M5 pins with ideal supplies, and the top from the feed points of signoff/rxbf.bumps.toml. The estimate of flow/rxbf/ir_estimate.tcl is a flow estimate at a flat activity of 0.1, not sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 16 16 42
+
+   * - level
+     - share
+     - VDD
+     - VSS
+     - run
+   * - ``rxbf_tile``
+     - 1%
+     - 0.20% (1.40 mV)
+     - 0.17% (1.21 mV)
+     - tile-route-2, sign-off
+   * - ``rxbf``
+     - 2%
+     - 2.43% (17.0 mV)
+     - 4.52% (31.7 mV)
+     - top-route-1, sign-off, first floorplan with its old bump map
+   * - ``rxbf``
+     - 2%
+     - 1.54% (10.8 mV)
+     - 1.50% (10.5 mV)
+     - top-route-2a, estimate on the placed database with the checkerboard bumps
+
+The cause of the VSS drop in the first floorplan and the change to the checkerboard are described in the run record "Top IR drop: VSS bumps beside their straps". Sign-off has not yet measured the drop on the routed grid of revision 2.
+
+SRAM views
+----------
+
+The five SRAMs are the fakeram macros of the platform. Their simulation models in sim/ are written for the project and overwrite a word on every write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - master
+     - size (um)
+     - place (um), orientation
+   * - ``snapshot_ram0.sram``
+     - fakeram_256x128
+     - 16.72 x 84.0
+     - (263.196, 135.216), MY
+   * - ``coefficient_ram.sram``
+     - fakeram7_256x32
+     - 8.36 x 42.0
+     - (307.962, 135.216), R0
+   * - ``covariance_ram0.sram``
+     - fakeram_256x64
+     - 16.72 x 42.0
+     - (307.962, 177.216), R0
+   * - ``covariance_ram1.sram``
+     - fakeram_256x64
+     - 16.72 x 42.0
+     - (326.700, 177.216), MY
+   * - ``snapshot_ram1.sram``
+     - fakeram_256x128
+     - 16.72 x 84.0
+     - (371.466, 135.216), R0
+
+The places are those of top-route-2a. The macro script now leaves 2 um between ``coefficient_ram`` and ``covariance_ram0``, so ``coefficient_ram`` moves about 2 um south in the next run of the top (see `DRC and LVS`_).
+
+The fakeram views exist at the typical corner only (0.7 V, 25 C). The flow loads the same typical view into its slow and fast corners, and the constraints derate the SRAMs by 10% instead of 5%. These figures are therefore estimates:
+
+- every setup and hold figure on a path into or out of an SRAM at SS and FF, among them top-route-1's hold of -19.0 ps into ``snapshot_ram0``
+- the 50 ps of hold at the SRAM inputs, which the SRAMs' clock is held early to meet
+- the SRAMs' part of the power, where sign-off gave each SRAM 6.0 mW and OpenSTA's flat-activity estimate 3.0 mW (top-route-1)
+- the 3 mW per active SRAM that the top's sign-off configuration counts for the IR drop, and so the drop over the SRAM group
+
+Every input port of the macro ends at a register and every output starts at one, so no port arc of the views passes through an SRAM.
+
+DRC and LVS
+-----------
+
+ASAP7 has no sign-off decks. Sign-off runs the KLayout DRC deck of the flow and fails on every rule that stock blocks do not break. Markers in the rules that stock blocks break as well are counted and not judged. ASAP7 has no antenna rules. For LVS, sign-off holds each cell's layout to its library's and traces the GDS's metal and vias to every pin, supplies included. No device is extracted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - run
+     - DRC
+     - LVS
+   * - tile-route-2
+     - 0 router violations. The deck ran 258 rules on 36 of the 96 windows of the die, with 0 markers beyond the stock classes and 14,162 markers in 12 stock rules.
+     - pass, with 0 opens of 35,054 nets, 0 shorts, 0 of 354 ports without their label and 0 n-wells without a tap
+   * - tile-route-1
+     - 0 markers beyond the stock classes, and 14,245 markers in 11 stock rules
+     - pass
+   * - top-route-1
+     - 0 router violations. The deck ran on 302 of 1,508 windows, with no marker beyond the 20 rules that stock blocks break (first floorplan).
+     - pass, traced
+   * - top-route-2a
+     - 1 router violation after 64 passes, a metal spacing on M4 at ``rd_out[0]`` of ``covariance_ram0`` from (307.962, 177.216) to (307.986, 177.264) um, where ``coefficient_ram`` abuts it. The deck has not been run.
+     - not run
+
+The violation in top-route-2a comes from the two SRAMs abutting. The lowest pin of ``covariance_ram0`` lies 48 nm above its bottom edge, within M4 spacing of the obstruction of ``coefficient_ram`` below, and the macro script now keeps 2 um between them.
+
+The stock classes of the tile, with the markers of tile-route-2:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - rule
+     - markers
+     - rule text of the deck
+   * - V4.M5.AUX.2
+     - 7,106
+     - V4 exactly as wide as M5 across the M5 length
+   * - V2.M3.AUX.2
+     - 3,553
+     - V2 exactly as wide as M3 across the M3 length
+   * - M1.S.2
+     - 1,378
+     - M1 spacing of 25 nm when one edge is over 36 nm
+   * - LIG.S.4-5
+     - 1,248
+     - LIG spacing of 31 nm between edges of 24 nm or less
+   * - M4.S.5
+     - 506
+     - parallel run of 44 nm for two M4 on adjacent tracks
+   * - V1.S.4
+     - 252
+     - V1 corner-to-corner spacing of 27 nm, one with and one without a 5 nm M2 end cap
+   * - M4.S.3
+     - 32
+     - M4 tip-to-tip spacing of 40 nm on adjacent tracks
+   * - M1.S.6
+     - 31
+     - M1 corner-to-corner spacing of 20 nm
+   * - V0.S.1
+     - 21
+     - V0 spacing of 18 nm (aligned) or 27 nm (not aligned)
+   * - M4.S.4
+     - 18
+     - M4 tip-to-tip spacing of 40 nm on adjacent tracks, notch form
+   * - GATE.ACTIVE.S.4
+     - 16
+     - ACTIVE to GATE spacing of 9 nm
+   * - M1.S.4-5
+     - 1
+     - M1 spacing of 31 nm between edges of 24 nm or less
+
+The records of top-route-1 give the number of stock rules at the top (20) but not their names.
+
+View checks
+-----------
+
+The views are checked against the routed design by scripts/view_check, whose table follows.

@@ -1,0 +1,93 @@
+# View check
+
+Each hardened level (`rxbf_tile` and `rxbf`) hands its routed layout to the level above as a set of views in build/flow/LEVEL/views: a LEF abstract, a Liberty timing model for each corner (`slow`, `fast` and `typical`), the GDS, the netlist, the SPEF and the SDC. The `handoff` recipe writes the LEF and the Liberty views from `6_final.odb` with flow/lib/views.tcl, one corner per session. This check reads the views back and compares them with the routed database they stand for. It catches a view that is stale, was written from another database or corner, or has lost a pin, a shape or an arc.
+
+Every step runs in its own session on one thread and ends with a line `NAME: PASS` or `NAME: FAIL`, followed by its figures. A missing file, a line of the LEF or Liberty that the reader does not understand, a crash or a time-out is a failure.
+
+## Use
+
+Run the check of one level once its views are complete:
+
+    bash scripts/view_check/run.sh rxbf_tile
+    bash scripts/view_check/run.sh rxbf
+
+A level whose stamp build/flow/LEVEL/stamps/views.done is missing fails, because its views are then still being written. The other steps still run. You can name the parts to run after the level (`lef`, `slow`, `fast`, `typical`). By default all four run. The script prints each step's lines as it runs, then a table of results and a line `view_check: N passed, N failed`, and exits non-zero if any step failed. Logs, the routed figures (`routed_CORNER.tsv`) and the full comparison table of each corner (`table_CORNER.txt`) are kept in build/view_check/LEVEL/.
+
+The tile takes about 70 s for all four parts and the top about 2 min. A top session peaks at about 1.2 GB.
+
+## Checks
+
+| check | compares | passes when |
+|---|---|---|
+| `lef` | outline | `SIZE` equals the die of the database |
+| | pins | every port of the database is a LEF pin and every LEF pin a port, with the same direction and use, on the same layers with exactly the same rectangles as the port's boxes |
+| | obstructions | every metal and implant layer that the layout uses has obstructions that cover the layout's bounding box on that layer |
+| `liberty CORNER` | port list | the view's pins are exactly the design's ports, with the same directions |
+| | setup and hold of inputs, clock to output, clock insertion | each arc of the sample is within 1 ps of the routed figure, or is absent from both |
+
+The layout's extent on a layer is taken from the routed wires' path points, the special wires and fill, and the outline of every cell and macro on each layer of its master. Pin shapes are left out, because the LEF's pins stand for them. Cut layers are not checked, because write_abstract_lef obstructs only the metal and implant layers.
+
+An arc absent from both the view and the design passes. At the top, `rst_n` has no hold arc, because the SDC makes its hold a false path.
+
+The sample holds every scalar port and the lowest, middle and highest bit of each bus, both inputs and outputs. Set `VIEW_PORTS=all` to compare every port (about 50 s for the tile and 80 s for the top at one corner).
+
+## Routed figures
+
+The routed figures are taken as the view writer takes them. Each corner runs in a session of its own with the libraries of that corner only.
+
+| corner | cell libraries | macros |
+|---|---|---|
+| `slow` | ASAP7 SS, LVT, RVT and SLVT | SRAM views, tile `rxbf_tile_slow.lib` |
+| `fast` | ASAP7 FF, LVT, RVT and SLVT | SRAM views, tile `rxbf_tile_fast.lib` |
+| `typical` | ASAP7 TT, LVT, RVT and SLVT | SRAM views, tile `rxbf_tile_typical.lib` |
+
+The SRAM views are typical only and serve every corner. The tile's views are read from build/flow/rxbf_tile/views. The session reads `6_final.odb`, then `constraints/LEVEL.sdc` in flow mode with `RXBF_VIEW_SDC` set, so that the clock port has no driving cell, and then `6_final.spef`. The clock is propagated with no source latency, and the SDC's derates are removed, because write_timing_model removes them too. With the derates in place, the setup and hold figures of five tile inputs tried at SS move by 8 to 21 ps.
+
+| arc | view | routed figure |
+|---|---|---|
+| setup rise, fall | `setup_rising` of the input, `rise_constraint` and `fall_constraint` | the input is launched at 0 ps, and the largest over every endpoint of data arrival less capture clock arrival plus the setup time is taken |
+| hold rise, fall | `hold_rising` of the input | the largest over every endpoint of capture clock arrival less data arrival plus the hold time, at the early arrivals |
+| clk to out rise, fall | `rising_edge` of the output, `cell_rise` and `cell_fall` | the latest arrival at the output from the rising clock edge, with the input delays removed and the SDC's load on the port |
+| insertion min, max | `min_clock_tree_path` and `max_clock_tree_path` of clk | the earliest and latest clock arrival at any clock pin, macros counted with their own insertion delay (`report_clock_latency -include_internal_latency`) |
+
+Note that the clock insertion is already inside the other arcs. Setup, hold and clock to output are measured from the clk pin through the level's own clock tree, so the level above must not add the `clock_tree_path` values to them. Those two arcs state the tree on its own, for balancing the clock and for skew.
+
+The clock-to-output tables are indexed by the capacitance on the level's output driver. The check reads the table at the output net's own capacitance, which is its wire and any internal pins (the pin's `capacitance` in the view). There the table gives the routed delay with the SDC's load on the port.
+
+## Tolerance
+
+The limit is 1 ps on every arc (`VIEW_TOLERANCE`). The check repeats the writer's own computation on the same database with the same engine, so the only expected differences are the rounding of the view's values (five decimals in ps) and of the table look-up, both below 0.001 ps. Every cause worth finding moves the figures by far more. Leaving the derates in moves them by 8 ps or more, and the tile's placement-stage view in its results folder differs from the routed timing at SS by 35 to 1214 ps.
+
+## Caveats
+
+The views carry no on-chip variation derate. The check confirms that they agree with the routed timing without derates, and does not judge how the level above derates them.
+
+The clock-to-output tables already contain the SDC's load on each output (4 fF, and 20 fF on the partial sums of the tile). At the level above, OpenSTA reads the table at the capacitance of the net outside plus the pin's own, so the SDC's load is counted twice. For the rising `cal_valid` of the tile at SS, the view gives 318.9 ps with 4 fF outside against 307.8 ps routed with the same 4 fF, and `psum_valid` gives 319.5 ps with 20 fF outside against 313.7 ps. The top's output `tile0/cal_valid` drives no load, and OpenSTA times it at 307.8 ps.
+
+Each view is compared with constraints/LEVEL.sdc, which the writer reads, and not with the copy of `6_final.sdc` in the views folder.
+
+## Bad input
+
+To see the check fail, run
+
+    bash scripts/view_check/bad_case.sh
+
+It loads tests/cases/view_check_bad/block.def, a small routed block with two buffers and six pins, into a database under /tmp. It then runs the LEF part on a copy of the block's abstract (tests/cases/view_check_bad/block.lef) in which pin `z` is moved 0.048 um east, and on the abstract as written. The case passes only if the moved pin fails the check with exactly its two shape failures, and the abstract as written passes. It needs no flow results, so it can run in CI.
+
+## Settings
+
+| variable | default |
+|---|---|
+| `VIEW_PORTS` | `sample`, or `all` for every port |
+| `VIEW_TOLERANCE` | 1 ps |
+| `VIEW_CHECK_DIR` | build/view_check |
+| `VIEW_CHECK_TIME_LIMIT` | 1800 s for each session |
+| `VIEW_DB` | build/flow/LEVEL/results/asap7/LEVEL/base/6_final.odb |
+| `VIEW_SPEF` | the SPEF beside the database |
+| `VIEW_DIR` | build/flow/LEVEL/views |
+| `VIEW_LEF` | LEVEL.lef in the views folder |
+| `VIEW_SDC` | constraints/LEVEL.sdc |
+| `VIEW_TILE_DIR` | build/flow/rxbf_tile/views |
+| `VIEW_PYTHON` | python3 |
+
+Setting `VIEW_DB`, `VIEW_DIR` or `VIEW_LEF` skips the stamp test, and with `VIEW_DB` set the level may be any block name.
