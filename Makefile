@@ -111,7 +111,7 @@ $(TILE_STAMPS)/place.done: $(TILE_STAMPS)/place.hash $(TILE_STAMPS)/global_place
 
 $(eval $(call stage_hash,rxbf_tile,grt,$(TILE_DIR)/backend.mk,cts,))
 $(eval $(call stage_hash,rxbf_tile,route,$(TILE_DIR)/backend.mk,grt,))
-$(eval $(call stage_hash,rxbf_tile,final,$(TILE_DIR)/backend.mk,route,))
+$(eval $(call stage_hash,rxbf_tile,final,$(TILE_DIR)/backend.mk,eco,))
 
 $(TILE_STAMPS)/cts.done: $(TILE_STAMPS)/cts.hash $(TILE_STAMPS)/place.done
 	@echo "[flow] rxbf_tile: clock tree and repair"
@@ -130,7 +130,7 @@ $(TILE_STAMPS)/route.done: $(TILE_STAMPS)/route.hash $(TILE_STAMPS)/grt.done
 	$(BACKEND_TILE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
-$(TILE_STAMPS)/final.done: $(TILE_STAMPS)/final.hash $(TILE_STAMPS)/route.done
+$(TILE_STAMPS)/final.done: $(TILE_STAMPS)/final.hash $(TILE_STAMPS)/eco.done
 	@echo "[flow] rxbf_tile: final database, parasitics, report and GDS"
 	$(BACKEND_TILE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(BACKEND_TILE) do-gds
@@ -265,6 +265,9 @@ route-top: $(TOP_STAMPS)/route.done
 final-top: $(TOP_STAMPS)/final.done
 views-top: $(TOP_STAMPS)/views.done
 views: $(TILE_STAMPS)/views.done $(TOP_STAMPS)/views.done
+
+# Timing ECO after detailed routing (the tile's final stage starts from it)
+include $(ROOT)/flow/eco.mk
 
 # Flow checks
 .PHONY: ci-flow ci-tile-stages ci-tile-checks floorplan-check floorplan-check-top

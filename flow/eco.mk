@@ -2,29 +2,34 @@
 #
 # Each level's ECO reads the router's own result (5_3_fillcell.odb with 5_1_grt.sdc) and writes
 # 5_route.odb and 5_route.sdc, the files that the final stage starts from. A rerun therefore always
-# starts from the routed database, never from an earlier ECO's output. The final stages must chain
-# their stamps on eco and depend on eco.done, which the Makefile sets next to its include line.
+# starts from the routed database, never from an earlier ECO's output. The tile's final stage chains
+# its stamp on eco; the top's ECO stage can be run by hand (make eco-top) but is not in its chain.
+
+# The ECO's router runs on two threads, the count of the run that closed the tile (tile-eco-3).
+ECO_CORES := 2
+ECO_TILE = $(call backend,rxbf_tile,$(TILE_RTL),$(ECO_CORES))
+ECO_TOP  = $(call backend,rxbf,$(TOP_RTL),$(ECO_CORES))
 
 # Margins in ps, setup at the slow corner and hold at the fast one
 ECO_TILE_MARGINS := RXBF_ECO_SETUP_MARGIN=2 RXBF_ECO_HOLD_MARGIN=5
 ECO_TOP_MARGINS  := RXBF_ECO_SETUP_MARGIN=2 RXBF_ECO_HOLD_MARGIN=5
 
 # Tile
-$(eval $(call stage_hash,rxbf_tile,eco,$(TILE_DIR)/backend.mk $(LIB)/eco_route.tcl,route,$(ECO_TILE_MARGINS)))
+$(eval $(call stage_hash,rxbf_tile,eco,$(TILE_DIR)/backend.mk $(LIB)/eco_route.tcl,route,$(ECO_TILE_MARGINS) $(ECO_CORES)))
 
 $(TILE_STAMPS)/eco.done: $(TILE_STAMPS)/eco.hash $(TILE_STAMPS)/route.done
 	@echo "[flow] rxbf_tile: timing ECO on the routed database"
-	$(BACKEND_TILE) run RUN_SCRIPT=$(LIB)/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_extract RXBF_ECO_STEP=extract
-	$(BACKEND_TILE) run RUN_SCRIPT=$(LIB)/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco RXBF_ECO_STEP=repair $(ECO_TILE_MARGINS)
+	$(ECO_TILE) run RUN_SCRIPT=$(LIB)/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_extract RXBF_ECO_STEP=extract
+	$(ECO_TILE) run RUN_SCRIPT=$(LIB)/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco RXBF_ECO_STEP=repair $(ECO_TILE_MARGINS)
 	touch $@
 
 # Top
-$(eval $(call stage_hash,rxbf,eco,$(TOP_DIR)/backend.mk $(TOP_DIR)/final.tcl $(LIB)/eco_route.tcl,route,$(ECO_TOP_MARGINS)))
+$(eval $(call stage_hash,rxbf,eco,$(TOP_DIR)/backend.mk $(TOP_DIR)/final.tcl $(LIB)/eco_route.tcl,route,$(ECO_TOP_MARGINS) $(ECO_CORES)))
 
 $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.hash $(TOP_STAMPS)/route.done
 	@echo "[flow] rxbf: timing ECO on the routed database"
-	$(BACKEND_TOP) run RUN_SCRIPT=$(LIB)/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_extract RXBF_ECO_STEP=extract
-	$(BACKEND_TOP) run RUN_SCRIPT=$(LIB)/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco RXBF_ECO_STEP=repair $(ECO_TOP_MARGINS)
+	$(ECO_TOP) run RUN_SCRIPT=$(LIB)/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_extract RXBF_ECO_STEP=extract
+	$(ECO_TOP) run RUN_SCRIPT=$(LIB)/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco RXBF_ECO_STEP=repair $(ECO_TOP_MARGINS)
 	touch $@
 
 .PHONY: eco-tile eco-top

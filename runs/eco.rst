@@ -138,3 +138,51 @@ The stage was then chained before the final stage and run by make on the live ti
    FAIL  lvs      gds/wires: the same shape (net13745, in the database from x 56.991 um)
 
 The violations lie all over the band tiers, not only on the 16 rerouted nets, so the detailed router's "0 violations" holds only for what it checked in the ECO session. The cause is not yet found; the footprint swaps (no routing) are the first suspect to separate from the reroute. The stage is therefore taken out of the chain and out of the Makefile (flow/eco.mk is kept for the next trial), the live tile was put back to tile-route-2's routed database, and the tile's setup row is back in signoff/pending.
+
+Cause and fix: tile-eco-3
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stage extracted the rerouted database for its closing report and only then wrote 5_route.odb. ``extract_parasitics`` rewrites the wires of every net and drops the router's patch shapes (52,148 on the tile, 40,061 of them on M2, down to none), so the final stage streamed a GDS without them. Nearly every marker lies on a dropped patch (87 to 100% per rule, against 0 to 2% for the same markers shifted by 0.3 um). The missing M2 shape is a 3 nm segment that the reordered wire of ``net13745`` ends in, which the GDS reader joins into the path. Each run below went through the final stage and ``signoff run --only routing,drc,lvs`` in a scratch work area (tile-eco-3, from the rebuilt tile-route-2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - 5_route.odb
+     - routing markers
+     - DRC markers
+     - LVS
+     - setup at SS (ps)
+   * - routed database, unchanged
+     - 0
+     - 0
+     - pass
+     - -3.39
+   * - routed database extracted, then written (no ECO)
+     - 9,770
+     - 13,740 and 1 missing shape
+     - fail
+     - -3.39
+   * - footprint swaps only
+     - 0
+     - 0
+     - pass
+     - +0.02
+   * - whole ECO, extracted and then written
+     - 9,767
+     - 13,736 and 1 missing shape
+     - fail
+     - +2.29
+   * - whole ECO, written before the extraction
+     - 0
+     - 0
+     - pass
+     - +2.29
+
+Extraction alone on the untouched tile reproduces the old failure within seven markers. flow/lib/eco_route.tcl now writes 5_route.odb and 5_route.sdc right after fill and ``global_connect`` and extracts for its report afterwards. Via definitions, special nets and fillers of the fixed result match the routed tile except around the 5 changed cells, and the 162 nets that the router touched (the 16 rerouted nets and neighbours it moved) are clean in sign-off. The ECO's log:
+
+.. code-block:: text
+
+   eco: after the ECO: setup 2.3 ps (TNS 0.0) at slow, hold 3.8 ps at fast, 7.3 ps at slow
+   eco: 11 swaps, 16 nets routed again, 3751 s
+
+The stage is chained again before the tile's final stage, on two threads (``ECO_CORES`` in flow/eco.mk), the count of this run; its router needed seven passes (218, 141, 141, 3, 2, 2 and 0 violations) and 50 of the stage's 63 minutes. The top's ECO stage is not in the top's chain and has not been run on the top.

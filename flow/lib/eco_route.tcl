@@ -30,7 +30,8 @@ proc read_corner_parasitics {spef} {
 #
 # Extraction rewrites the wires in the database, and the detailed router then reads the old wires
 # of every net as broken (853,585 violations after its first pass, then checkConnectivity and a
-# crash), so the session that routes only reads the SPEF.
+# crash), so the session that routes reads the SPEF and extracts again only after writing its
+# database.
 if {$::env(RXBF_ECO_STEP) eq "extract"} {
     extract $eco_dir/routed.spef
     exit
@@ -314,8 +315,18 @@ if {$setup_open || $hold_open} {
     filler_placement $::env(FILL_CELLS)
     global_connect
     check_placement
+}
 
-    # Time the result on its own extraction
+# Hand the final stage its inputs
+#
+# Write the database before the closing extraction. Extraction reorders the wires of every net and
+# drops the router's patch shapes, and a database written after it gives a GDS that fails corner
+# spacing, V1 enclosure and LVS.
+write_db $::env(RESULTS_DIR)/5_route.odb
+file copy -force $::env(RESULTS_DIR)/5_1_grt.sdc $::env(RESULTS_DIR)/5_route.sdc
+
+# Time the rerouted result on its own extraction
+if {$setup_open || $hold_open} {
     extract $eco_dir/eco.spef
     read_corner_parasitics $eco_dir/eco.spef
 }
@@ -323,7 +334,3 @@ if {$setup_open || $hold_open} {
 report_eco "after the ECO"
 puts [format "eco: %d swaps, %d nets routed again, %d s" [llength $swapped] $rerouted \
     [expr {[clock seconds] - $started}]]
-
-# Hand the final stage its inputs
-write_db $::env(RESULTS_DIR)/5_route.odb
-file copy -force $::env(RESULTS_DIR)/5_1_grt.sdc $::env(RESULTS_DIR)/5_route.sdc
