@@ -194,8 +194,52 @@ Each row is one flow run that decided something. Slack and total negative slack 
      - not routed
      - 6,619
      - top_place.rst, top_clock.rst
+   * - top-route-2a
+     - f618372
+     - ``rxbf``
+     - clean rebuild to views, sign-off stopped before DRC and mutants finished
+     - -49.7 (clock nets unextracted)
+     - -864
+     - -9.9 (FF, clock nets unextracted)
+     - 0
+     - 1 (M4 spacing at abutting SRAMs)
+     - not kept
+     - top_route.rst
+   * - top-route-2b
+     - 4a87535
+     - ``rxbf``
+     - stopped in global route (clock fault found in top-route-2a)
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - not routed
+     - not kept
+     - top_route.rst
+   * - tile-eco-3 (scratch)
+     - 6209513
+     - ``rxbf_tile``
+     - ECO on the rebuilt tile-route-2, final stage and GDS
+     - +2.3
+     - 0
+     - +3.8 (FF)
+     - 0
+     - 0
+     - not kept
+     - eco.rst
+   * - top-route-2c
+     - 0a420fb (clock), 82855c4 (final)
+     - ``rxbf``
+     - routed to views, sign-off
+     - -15.1
+     - -41.2
+     - -13.9 (FF, sign-off)
+     - 0
+     - 0 (router), sign-off routing passed
+     - 6,678 (layout checks)
+     - top_route.rst
 
-The pictures rxbf_tile_place.png (tile-place-3), rxbf_tile_route.png (tile-route-2), rxbf_place.png (top-place-6), rxbf_grt.png (top-grt-3) and rxbf_route.png (top-route-1, the first floorplan) show standard-cell density in grey, SRAMs in orange, tiles in blue and signal pins in red.
+The pictures rxbf_tile_place.png (tile-place-3), rxbf_tile_route.png (tile-route-2), rxbf_place.png (top-place-6), rxbf_grt.png (top-grt-3) and rxbf_route.png (top-route-2c) show standard-cell density in grey, SRAMs in orange, tiles in blue and signal pins in red.
 
 Checks seen to fail
 -------------------

@@ -110,3 +110,121 @@ A scripted ECO was tried on a copy of top-route-1's routed database (flow/rxbf/e
 The detailed router then stood at 41,610 violations after 20% of its first pass and 603,243 after 30%, at 28.6 GB, so the run was stopped. The fresh global routes give every net a guide, so the router's first pass routes every net again over the wires still in place. Two steps failed on the way and are worked around in that script: ``insert_buffer`` with incremental global routing on stops with SIGFPE in the detailed placer (``pointOffMacro``), and ``repair_design`` on global routes built over a routed database stops with RSZ-0074 (a tree that reaches one of two pins).
 
 The next trial should remove every signal wire and keep the guides, which makes the router's pass a full detailed route (86 minutes for top-route-1), or route only the changed nets from guides written for them alone. The script is not in the flow, and the routed top stands as routed.
+
+Revision 2: top-route-2a
+------------------------
+
+Run top-route-2a took revision 2 of the floorplan from a clean checkout (commit f618372, the top's backend on 12 threads) through synthesis, placement, the scripted clock tree, routing, fill, the GDS and the hand-off views with ``make views-top``, on the tile views of the rebuilt tile (identical to tile-route-2: -3.391 ps setup in sign-off, as before). Global routing had no overflow and ended at +0.4 ps setup with hold at its 15 ps margin (5,327 hold buffers after the tree and 415 after global routing). The detailed router took 38 minutes on 12 threads and left one violation through all 64 passes:
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+     srcs: inst:coefficient_ram.sram net:covariance0_read_data\[0\]
+     bbox = (307.9620, 177.2160) - (307.9860, 177.2640) on Layer M4
+
+``coefficient_ram`` abutted ``covariance_ram0``, and the lowest pin of the upper SRAM (``rd_out[0]``, 48 nm above its bottom edge) lies within M4 spacing of the lower SRAM's obstruction. flow/rxbf/macros.tcl now leaves 2 um between them (commit 4a87535).
+
+Sign-off (``signoff run signoff/rxbf.toml -j 3 --record``) passed the grid, LVS, macros, exceptions, constraints, coverage and bench checks, and failed these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - top-route-2a
+     - top-route-1
+   * - parasitics
+     - 159 clock nets without parasitics at every corner
+     - passed
+   * - gate-level simulation
+     - the final netlist does not build (a cell and a wire share a name)
+     - passed
+   * - setup at SS
+     - -49.7 ps on 41 endpoints (tile psum ports into ``beam_adder``), with the clock nets above unextracted
+     - -38.9 ps on 6 endpoints
+   * - hold at FF
+     - -9.9 ps on 7 endpoints, with the clock nets above unextracted
+     - -19.0 ps on 26 endpoints
+   * - signal slew at SS
+     - 39 pins, worst 350 ps (scan enable pins of the capture unit) against 320 ps
+     - 22 pins, worst 394.5 ps
+   * - port buffers
+     - passed (every ``scan_in`` buffered)
+     - 14 ports unbuffered
+   * - ``port_skew`` (R6)
+     - 51.6 ps against 47.05 ps, 1 of 215 port registers (``rls_engine.delta_setting[22]``)
+     - 188.9 ps
+   * - clock slew at TT
+     - 91.0 ps against 60 ps, 1 of 6,337 pins (``capture.staged_valid``)
+     - 110.1 ps on 14 pins
+   * - routing
+     - the one M4 spacing marker above
+     - passed
+
+The parasitics and the netlist failures have one cause. flow/rxbf/clock.tcl and the balancing step name each clock buffer's output net after the buffer (``clkleaf2_pad1`` is both an instance and a net). The SPEF reader takes the net's internal nodes (``clkleaf2_pad1:28``) for pins of the instance and drops the net (``STA-1652 pin clkleaf2_pad1:28 not found``), and Yosys refuses the netlist. The final stage now renames each such net with a ``_net`` suffix before the database, netlist and SPEF are written (flow/rxbf/final.tcl, 162 nets on this database, commit 82855c4). Every timing figure of this run is therefore read with the trunk, pads and leaves of the scripted tree unextracted. The trunk's root net, which fed both halves and the north branch as one long wire, was also buffered by the tree builder's wire repair on one side only (three buffers towards ``tile0``, one towards ``tile4``); flow/rxbf/clock.tcl now gives each branch a buffer of its own at the root and repeats every 100 um (commit 0a420fb). The scan enable slews grew from at most 240 ps on the estimates to 350 ps after extraction, so the margin from the tree on is 40% (flow/rxbf/backend.mk).
+
+Revision 2: top-route-2c
+------------------------
+
+Run top-route-2b placed the top again with the 2 um SRAM gap (commit 4a87535) and was stopped in global routing once top-route-2a's extraction pointed at the clock trunk. Run top-route-2c took its placement through the clock tree with one root buffer per trunk branch and 100 um repeats, the 40% slew margin from the tree on (commit 0a420fb) and the final stage's net renaming (commit 82855c4), to GDS and views, with the clock tree and routing on 12 threads. The detailed router ended with 0 violations; the final stage renamed 142 nets.
+
+Sign-off (``signoff run`` with the top's configuration pointed at this run's database, ``-j 3 --record``) against top-route-2a and top-route-1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - top-route-2c
+     - top-route-2a
+     - top-route-1
+   * - parasitics, equivalence, crossings, LVS, grid, power
+     - passed
+     - parasitics failed (159 clock nets), equivalence, crossings and power could not run
+     - passed
+   * - setup at SS
+     - -15.1 ps on 4 endpoints (``rls_engine.error_index[1]`` to ``rls_engine.error_value[3]``)
+     - -49.7 ps on 41 endpoints
+     - -38.9 ps on 6 endpoints
+   * - hold at FF
+     - -13.9 ps on 14 endpoints (``readback.stage3_local[53]`` to ``output_stage.m_axis_tdata[53]``)
+     - -9.9 ps on 7 endpoints
+     - -19.0 ps on 26 endpoints
+   * - signal slew at SS
+     - 1 pin, 326.2 ps (``place7120/Y``)
+     - 39 pins, 350 ps
+     - 22 pins, 394.5 ps
+   * - port buffers
+     - passed
+     - passed
+     - 14 ports unbuffered
+   * - ``port_skew`` at SS (R6)
+     - 75.5 ps, 71 of 215 port registers over 47.05 ps
+     - 51.6 ps (clock nets unextracted)
+     - 188.9 ps
+   * - clock slew at TT
+     - 111.1 ps on 12 of 6,337 pins (``capture.staged_error[43]``)
+     - 91.0 ps on 1 pin (clock nets unextracted)
+     - 110.1 ps on 14 pins
+   * - IR drop, VDD and VSS
+     - 1.55% (10.8 mV) and 1.50% (10.5 mV)
+     - not run
+     - 2.43% and 4.52%
+   * - routing
+     - passed
+     - 1 M4 spacing marker
+     - passed
+
+The beam adder's paths from the tiles' partial sums, which missed by 38.9 ps in top-route-1, now meet timing, so the register stage of R26 is not needed. Sign-off's IR drop agrees with the placed estimate (1.54% and 1.50%, runs/top_ir.rst) within 0.01 point.
+
+The clock tree is the open class. The project's layout checks on the routed database read, at SS with the extracted wires:
+
+.. code-block:: text
+
+   clock_tree slow: registers   6337   min   423.4  mean   468.5  max   545.0 ps
+   clock_tree slow: SRAM clk      5   min   401.2  mean   415.5  max   428.7 ps
+   clock_tree slow: tile clk      8   min   262.4  mean   297.6  max   345.5 ps
+   clock_tree slow: tile port registers 707, mean 498.3 ps, spread -53.0 to +46.4 ps
+   clock_tree slow: failure: skew 157.5 ps is over 100 ps
+
+The balancing step measures branch means on placement-estimated wires and pads each branch in whole buffers of about 22 to 38 ps, and its third round left ``tile6`` and ``tile7`` one pad late (512 ps against a target of 491 ps). After extraction the eight tiles' clock pins spread over 83 ps and the registers over 122 ps. The port-register spread and the clock-slew misses come from the same tree. Balancing on global-route or extracted parasitics, with pads sized finer than one BUFx4, is the next change.
+
+The view check (scripts/view_check) passes the top's LEF and every sampled input and output arc of its views, but fails the clock's largest insertion delay: the views give 316.8 ps at SS (219.5 ps at FF, 256.0 ps at TT), where the routed design reaches 530.0 ps (350.6 and 415.1 ps). The smallest insertion matches. The cause is not yet found; a level above that reads the views' largest insertion would balance to the wrong figure.
