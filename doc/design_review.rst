@@ -121,12 +121,12 @@ The plan was reviewed before design work against the requirements alone, by work
      - The power change only matched VSS to VDD. That leaves VDD at 2.43% at the coefficient SRAM, and grouping all five SRAMs at the centre raises the SRAM load there from 9 to 15 mW. The SRAMs' supply stripes run east to west on M4, so the horizontal M6 straps never cross them, and only the few M7 straps that cross an 8.36 um SRAM can feed it.
      - serious
      - Each rail within 2% at the top; the VSS cause found from the drop map first; vertical M5 straps over each SRAM tied to its M4 stripes and to M6; IR checked on the regrouped floorplan before routing.
-     - sign-off IR at the top on the routed database; the IR estimate of the regrouped floorplan before routing (runs/top_ir.rst)
+     - sign-off IR at the top on the routed database (top-route-2c: 1.55% VDD, 1.50% VSS, passed); the IR estimate of the regrouped floorplan before routing (runs/top_ir.rst)
    * - R23
      - Only the leaves under the tiles were matched. The 71 port registers at the centre (the ``s_axis_`` control bits and the ``m_axis_`` outputs) would hang near the root, at least 130 ps earlier than the lane registers, outside the 47 ps window. The north branch had no target either.
      - serious
      - The centre port registers get a leaf of the same depth as the lane leaves, and the north branch is padded level with the tiles' registers. The port budgets are counted from the port registers' mean arrival, so the insertion delay does not eat the ``m_axis_`` output budget.
-     - sign-off ``port_skew`` at the top; the own skew and insertion script; hold-buffer count in runs/
+     - sign-off ``port_skew`` at the top (top-route-2c: 75.5 ps against 47 ps, open); the own skew and insertion script; hold-buffer count in runs/
    * - R24
      - The plan treated the tile as having one insertion delay, while the tile's view and its own tree differ by up to about 60 ps between registers. A tile tap set for the mean leaves some tile port registers tens of ps off the top's leaf, on the ``psum_`` path that already missed setup and on the lane paths that need hold.
      - moderate
@@ -141,7 +141,7 @@ The plan was reviewed before design work against the requirements alone, by work
      - The plan said no partial sum travels more than a quarter of the die in one cycle, but the carry-save levels are not registered, so the outer partial sums cross about 290 um and the carry-save tree to the root in one cycle, the kind of path that missed by 38.9 ps.
      - moderate
      - The claim is corrected. The tile's ``psum_`` outputs are driven for the long wire, and the root sits at the centre beside the ``m_axis_`` pins by placement (holding its registers in columns there overflowed global routing). If the routed top still misses there, the carry-save levels take a register stage (latency 21 of 22), with the specification, model and bench changed to match.
-     - sign-off setup at the top on the adder paths; bench ``FIGURE latency_cycles``
+     - sign-off setup at the top on the adder paths (top-route-2c: met, so no register stage is added); bench ``FIGURE latency_cycles``
    * - R27
      - The plan corrected the top's size to 40,581 cells but did not set the counts beside the locked ceilings; the top's ceiling of 32,000 is below its count.
      - moderate
