@@ -186,3 +186,11 @@ Extraction alone on the untouched tile reproduces the old failure within seven m
    eco: 11 swaps, 16 nets routed again, 3751 s
 
 The stage is chained again before the tile's final stage, on two threads (``ECO_CORES`` in flow/eco.mk), the count of this run; its router needed seven passes (218, 141, 141, 3, 2, 2 and 0 violations) and 50 of the stage's 63 minutes. The top's ECO stage is not in the top's chain and has not been run on the top.
+
+Sign-off of tile-eco-3 (``signoff run`` with the tile's configuration pointed at the scratch database, ``-j 2 --record``, 69 minutes) gave SIGNOFF PASS: 27 checks passed, DRC, LVS, routing, gate-level simulation, coverage and mutants among them, with +2.294 ps setup at SS and +3.819 ps hold at FF.
+
+.. code-block:: text
+
+   SIGNOFF PASS rxbf_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+The scratch database was made from the rebuilt tile-route-2 by the stage's script as committed (flow/lib/eco_route.tcl of commit 6209513) and the flow's final stage, on two threads. A clean ``make views-tile`` runs the same stage at the same thread count; that rebuild has not been run yet.

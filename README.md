@@ -4,7 +4,7 @@ Cianjur-RXBF is the receive beamformer of a satcom terminal chip, built as an AS
 
 ![Routed top of floorplan revision 2 (top-route-2c): tiles in blue, SRAMs in orange, standard-cell density in grey](runs/rxbf_route.png)
 
-The design is **not signed off**. Both levels of revision 2 are routed to GDS and hand-off views from a clean checkout. The tile, with its timing ECO (tile-eco-3), passes every sign-off check that has finished (the final sign-off run is listed under runs/). The top (top-route-2c) routes with no violation and passes IR drop, LVS, equivalence, parasitics and power, and misses setup by 15.1 ps on 4 endpoints, hold by 13.9 ps on 14, one signal slew, the port register spread (R6) and clock slew at TT. The RTL is frozen. Review row R32 records a lock-up window in the RTL found this session, which the interface document works around and which is not fixed.
+The design is **not signed off**. Both levels of revision 2 are routed to GDS and hand-off views from a clean checkout. The tile, with its timing ECO (tile-eco-3), is signed off: SIGNOFF PASS with 27 checks passed. The top (top-route-2c) routes with no violation and passes IR drop, LVS, equivalence, parasitics and power, and misses setup by 15.1 ps on 4 endpoints, hold by 13.9 ps on 14, one signal slew, the port register spread (R6) and clock slew at TT. The RTL is frozen. Review row R32 records a lock-up window in the RTL found this session, which the interface document works around and which is not fixed.
 
 ## Targets and measured results
 
@@ -39,7 +39,7 @@ Tile figures come from tile-route-2, rebuilt bit for bit from a clean checkout (
 Closed:
 - Specification (doc/plan.rst, doc/interface.rst, doc/calibration.rst), integration notes (doc/integration.rst) and the design review (doc/design_review.rst, rows R1 to R32).
 - Bit-exact reference model (model/), RTL of both levels (rtl/, frozen), top-level testbench (tb/) with all twelve runs passing on the RTL and on the netlists, four-state reset simulation.
-- Tile, revision 2: 70.956 x 110.160 um, routed to GDS and hand-off views. The timing ECO stage (flow/eco.mk, flow/lib/eco_route.tcl) is fixed and chained: it had extracted its database before writing it, which dropped every router patch and broke routing, DRC and LVS (runs/eco.rst). With it the tile meets setup (+2.3 ps) and its pending row is gone.
+- Tile, revision 2: 70.956 x 110.160 um, routed to GDS and hand-off views, SIGNOFF PASS after its timing ECO (tile-eco-3, runs/eco.rst). The timing ECO stage (flow/eco.mk, flow/lib/eco_route.tcl) is fixed and chained: it had extracted its database before writing it, which dropped every router patch and broke routing, DRC and LVS (runs/eco.rst). With it the tile meets setup (+2.3 ps) and its pending row is gone.
 - Top, revision 2, routed: floorplan from scripts that find objects by query (flow/rxbf/macros.tcl, with 2 um between the stacked SRAMs), pin order file, scripted clock tree with one root buffer per branch and a balancing step, checkerboard bumps on the M8 and M9 mesh (runs/top_ir.rst), detailed route with 0 violations.
 - Sign-off IR drop of the top within 2% on both supplies (VSS was 4.52% in the first floorplan), every `scan_in` buffered, the beam adder's paths from the tiles met.
 - The project's own checks, each seen to fail on a bad input: the floorplan check (with the aspect ratio), the layout checks, scan shift simulation, flat timing and the view check (scripts/view_check, a moved pin fails in CI).
