@@ -3,7 +3,7 @@ Cianjur-RXBF integration
 
 Cianjur-RXBF is delivered as one ASAP7 hard macro, ``rxbf``, with one clock (``clk``, 941 ps), one reset (``rst_n``), a 128-bit ingress stream and a 64-bit beam stream. Inside it are eight copies of the hardened tile ``rxbf_tile``, the top level's own logic and five SRAMs. You place it as a block with pins on its south and north edges, feed it from bumps over its M9 straps and time it with its Liberty views. The ports and their protocol are specified in the Cianjur-RXBF interface document.
 
-The macro is not signed off. The current rebuild of the top, top-route-2a, is routed in detail and has its hand-off views, but it has not been through sign-off. Its tile equals tile-route-2, which is signed off but for 3.4 ps of setup. Where only the first floorplan (top-route-1) has been signed off, its figure is given under that run name. Every figure names the run that gave it, and the runs are listed in the Runs document. Figures that the next sign-off of the top will change are kept in tables with a run column.
+The macro is not signed off. The current top, top-route-2c, is routed in detail with no violation and has its hand-off views. Its sign-off misses setup, hold, one signal slew and the clock checks, and its views fail the view check on the clock's largest insertion delay (see `View checks`_). The tiles in it are tile-route-2, which is signed off but for 3.4 ps of setup. The timing ECO of the tile (tile-eco-3) came after the top was built and is not in it. Where top-route-2c has no figure of its own, the figure of the first floorplan (top-route-1) is given under that run name and marked as such. Every figure names the run that gave it, and the runs are listed in the Runs document. Figures that the next sign-off of the top will change are kept in tables with a run column.
 
 Outline and layers
 ------------------
@@ -18,7 +18,7 @@ Outline and layers
    * - ``rxbf``
      - 651.348 x 219.780 (143,153 um2, 2.96:1)
      - 650.268 x 218.700, from (0.54, 0.54)
-     - top-route-2a
+     - top-route-2c
    * - ``rxbf_tile``
      - 70.956 x 110.160 (7,816.5 um2)
      - 69.876 x 109.080, from (0.54, 0.54)
@@ -35,40 +35,40 @@ Signals may use M1 to M7 at the top and M1 to M5 inside the tile. M8 and M9 carr
      - top, signal wire (um)
      - tile, signal wire (um)
    * - M2
-     - 135,814
+     - 138,725
      - 36,110
    * - M3
-     - 107,110
+     - 106,858
      - 68,950
    * - M4
-     - 132,060
+     - 130,456
      - 29,945
    * - M5
-     - 28,383
+     - 28,866
      - 10,399
    * - M6
-     - 99,247
+     - 101,857
      - 0
    * - M7
-     - 9,912
+     - 10,385
      - 0
    * - M8, M9
      - 0
      - 0
    * - run
-     - top-route-2a (detailed route)
+     - top-route-2c (detailed route)
      - tile-route-2 (sign-off)
 
 The grid of the top has M1 and M2 rails, M5 straps 0.12 um wide every 5.4 um, M6 straps 0.288 um wide every 5.4 um, M7 straps 0.544 um wide every 10.8 um, and the M8 and M9 mesh described under `Supply mesh and bumps`_. The tile's grid runs from its M1 rails to M5 straps, and the top joins the tiles' M5 supply pins to its M6 straps.
 
-The abstract (``rxbf.lef``) obstructs every layer from M1 to M9 over the whole macro (x 0.097 to 650.808 um, the full height), so none of your wires may cross it. Your supply reaches the macro only through the M9 pins.
+The abstract (``rxbf.lef``) obstructs every layer from M1 to M9 over the whole macro (x 0.061 to 650.808 um, the full height, in top-route-2c), so none of your wires may cross it. Your supply reaches the macro only through the M9 pins.
 
 Pins
 ----
 
-The pin order is kept in flow/rxbf/pin_order.txt. Each line places a group of pins evenly between two fractions of an anchor's span on an edge, where the anchor is a tile's width (``tile0`` to ``tile7``) or the die's width (``die``), and a bus written ``name[first:last]`` runs west to east from its first bit. flow/rxbf/pins.tcl reads the file after the power grid is built and stops the flow if the file does not place every signal port (top-route-2a placed 234 of 234). flow/lib/pins.tcl then puts each pin on the nearest free M5 track, kept one spacing and one width clear of the M5 supply straps, so the spacing within a group is not exactly uniform.
+The pin order is kept in flow/rxbf/pin_order.txt. Each line places a group of pins evenly between two fractions of an anchor's span on an edge, where the anchor is a tile's width (``tile0`` to ``tile7``) or the die's width (``die``), and a bus written ``name[first:last]`` runs west to east from its first bit. flow/rxbf/pins.tcl reads the file after the power grid is built and stops the flow if the file does not place every signal port (top-route-2c placed 234 of 234). flow/lib/pins.tcl then puts each pin on the nearest free M5 track, kept one spacing and one width clear of the M5 supply straps, so the spacing within a group is not exactly uniform.
 
-Every signal pin is an M5 rectangle 0.024 um wide and 0.240 um long on the die edge (y 0 to 0.24 um on the south edge, 219.54 to 219.78 um on the north edge). The table gives the x coordinate of the pin centres, read from the routed database of top-route-2a. Pitch is the mean spacing of the group, with the smallest and largest step in parentheses.
+Every signal pin is an M5 rectangle 0.024 um wide and 0.240 um long on the die edge (y 0 to 0.24 um on the south edge, 219.54 to 219.78 um on the north edge). The table gives the x coordinate of the pin centres, read from the routed database of top-route-2c. Pitch is the mean spacing of the group, with the smallest and largest step in parentheses.
 
 .. list-table::
    :header-rows: 1
@@ -229,59 +229,58 @@ signoff/rxbf.bumps.toml holds these bumps as the feed points of sign-off, five t
 
    openroad -python -exit scripts/bumps.py build/flow/rxbf/results/asap7/rxbf/base/2_floorplan.odb signoff/rxbf.bumps.toml
 
-On the routed database of top-route-2a every feed point lies on its own supply's M9 strap and every pad centre on its own supply's M8 strap. Your bump map must put each pad on the same crossing as this file, because the drop figures below assume exactly these feed points.
+On the routed database of top-route-2c every feed point lies on its own supply's M9 strap and every pad centre on its own supply's M8 strap. Your bump map must put each pad on the same crossing as this file, because the drop figures below assume exactly these feed points.
 
 Clock
 -----
 
-``clk`` enters on the south edge in M5 at x = 325.164 um (the rectangle from 325.152 to 325.176 um), between ``s_axis_tuser[1]`` and ``rst_n`` and 0.51 um west of the centre of the die. The pin drives the root buffer of the macro's own tree (``clktrunk_root``, BUFx24), from which an equal-length trunk runs along the south strip to the tiles and a branch runs north to the SRAMs and the RLS engine. The tree is described in the Cianjur-RXBF plan, section Clocking, scan and clock gating.
+``clk`` enters on the south edge in M5 at x = 325.164 um (the rectangle from 325.152 to 325.176 um), between ``s_axis_tuser[1]`` and ``rst_n`` and 0.51 um west of the centre of the die. The pin drives the root buffer of the macro's own tree (``clktrunk_root``, BUFx24), and the root drives one BUFx24 for each branch. ``clktrunk_split_west`` and ``clktrunk_split_east`` start the two halves of the equal-length trunk along the south strip, to ``tile0`` to ``tile3`` and ``tile4`` to ``tile7``. ``clktrunk_split_north`` starts the branch north to the five SRAMs, the eight clock gates and 5,598 of the top's 6,337 flip-flops. The tree is described in the Cianjur-RXBF plan, section Clocking, scan and clock gating.
 
-The flow and sign-off drive ``clk`` from a BUFx4_ASAP7_75t_R, and with that driver the pin sees a 21.2 ps slew at SS in the flow's final report of top-route-2a. The timing views leave that driver out, so in your own timing the clock arrives at the pin from your tree with your slew. The pin's capacitance in the views is 2.98 fF at SS, 3.16 fF at TT and 3.44 fF at FF.
+The flow and sign-off drive ``clk`` from a BUFx4_ASAP7_75t_R, and with that driver the pin sees a 21.6 ps slew at SS in the flow's final report of top-route-2c. The timing views leave that driver out, so in your own timing the clock arrives at the pin from your tree with your slew. The pin's capacitance in the views is 3.07 fF at SS, 3.25 fF at TT and 3.53 fF at FF.
 
-The insertion delay counts from the ``clk`` pin. The layout checks (scripts/layout_checks, ``clock_tree``) run at SS and FF on the globally routed database with wires estimated from placement, and count each tile with its own insertion from the tile's view (213.2 ps at SS, 131.1 ps at FF). The views give the earliest and latest insertion (``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk``, rising edge) from the routed and extracted top.
+The insertion delay counts from the ``clk`` pin. The layout checks (scripts/layout_checks, ``clock_tree``) run at SS and FF on the routed database with its extracted parasitics, and count each tile with its own insertion from the tile's view (213.2 ps at SS, 131.1 ps at FF). The view check times the same database as the view writer does and gives the earliest and latest arrival at any clock pin, the tiles' insertion included. The views should give the same two figures as ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk``. Rising edges are given throughout.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 42 22 28
+   :widths: 40 17 13 17 13
 
-   * - corner
-     - figure
-     - insertion (ps)
+   * - figure
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
      - run
-   * - SS
-     - top registers, layout check, wires estimated
-     - 303 to 396
-     - top-grt-3
-   * - SS
-     - SRAM clock pins, layout check, wires estimated
-     - 300 to 351
-     - top-grt-3
-   * - SS
-     - all clock pins with the tiles' own insertion, layout check, wires estimated
-     - 300.4 to 400.5 (mean 352.1)
-     - top-route-2a at global route
-   * - SS
-     - slow view, extracted
-     - 303.6 to 468.3
-     - top-route-2a
-   * - TT
-     - typical view, extracted
-     - 229.4 to 365.7
-     - top-route-2a
-   * - FF
-     - all clock pins with the tiles' own insertion, layout check, wires estimated
-     - 154.5 to 230.0 (mean 177.7)
-     - top-route-2a at global route
-   * - FF
-     - fast view, extracted
-     - 186.6 to 308.5
-     - top-route-2a
-   * - SS
-     - register tree of the stock clock tree in the first floorplan, extracted
-     - 448 to 690
-     - top-route-1
+   * - top registers, layout check
+     - 423.4 to 545.0
+     - not run
+     - 218.8 to 314.3
+     - top-route-2c
+   * - SRAM clock pins, layout check
+     - 401.2 to 428.7
+     - not run
+     - 226.7 to 237.4
+     - top-route-2c
+   * - tile clock pins, layout check, without the tiles' own insertion
+     - 262.4 to 345.5
+     - not run
+     - 156.6 to 207.9
+     - top-route-2c
+   * - every clock pin with the tiles' own insertion, layout check (mean)
+     - 401.2 to 558.7 (468.5)
+     - not run
+     - 218.8 to 339.0 (250.7)
+     - top-route-2c
+   * - routed, view check
+     - 359.1 to 530.0
+     - 279.1 to 415.1
+     - 225.5 to 350.6
+     - top-route-2c
+   * - ``min_clock_tree_path`` and ``max_clock_tree_path`` of the views
+     - 359.1 and 316.8
+     - 279.1 and 256.0
+     - 225.5 and 219.5
+     - top-route-2c
 
-The layout checks do not run at TT, so the typical view is the only TT figure. The limits on the tree are measured as follows:
+The largest insertion in the views is wrong at every corner, and it is even smaller than the views' own smallest insertion. Take the latest arrival from the routed rows (see `View checks`_). The limits on the tree are measured as follows:
 
 .. list-table::
    :header-rows: 1
@@ -291,32 +290,32 @@ The layout checks do not run at TT, so the typical view is the only TT figure. T
      - limit
      - value
      - run
-   * - skew at SS, tiles counted with their insertion, wires estimated
+   * - skew at SS, tiles counted with their insertion, layout check
      - 100 ps
-     - 100.4 ps (fails by 0.4 ps)
-     - top-grt-3
-   * - the same
-     - 100 ps
-     - 100.2 ps (fails by 0.2 ps)
-     - top-route-2a at global route
-   * - top registers on tile ports about their mean at SS, wires estimated
-     - not judged
-     - -48.7 to +44.1 ps
-     - top-grt-3
+     - 157.5 ps (fails)
+     - top-route-2c
    * - the same at FF
      - not judged
-     - -20.2 to +26.9 ps
-     - top-grt-3
-   * - port registers about their mean at SS, sign-off ``port_skew``
+     - 120.2 ps
+     - top-route-2c
+   * - the top's 707 registers on tile ports about their mean at SS, layout check
+     - not judged
+     - -53.0 to +46.4 ps
+     - top-route-2c
+   * - the same at FF
+     - not judged
+     - -45.0 to +34.0 ps
+     - top-route-2c
+   * - port registers about their mean, sign-off ``port_skew``
      - 47.05 ps
-     - 188.9 ps (first floorplan)
-     - top-route-1
+     - 75.5 ps at SS, 71 of 215 registers over (70.0 ps at TT and 64.3 ps at FF, 64 over at each)
+     - top-route-2c
    * - clock slew at TT, sign-off
      - 60 ps
-     - 110.1 ps (first floorplan)
-     - top-route-1
+     - 111.1 ps on 12 of 6,337 clock pins, worst ``capture.staged_error[43]``
+     - top-route-2c
 
-The ``port_skew`` and clock slew checks of sign-off have not been run on the scripted tree of revision 2.
+The balancing step of the tree pads each branch in whole buffers, measured on wires estimated from placement. After extraction the tiles' clock pins spread over 83 ps and the top registers over 122 ps, so the skew check fails, and the port-register and clock-slew misses come from the same tree. The run record "Top clock tree and routing" describes the tree of top-route-2c.
 
 Port budgets
 ------------
@@ -354,7 +353,7 @@ The stream ports are specified by their budgets outside the macro, counted from 
 
 The other terms of the constraints are a period of 941 ps in ``func`` mode and 10,000 ps in ``shift`` mode, 28 ps of setup and 8 ps of hold uncertainty, and a derate of 0.95 and 1.05 on cells and nets (0.90 and 1.10 on the SRAMs). Every input is driven by a BUFx4_ASAP7_75t_R and every output loads 4 fF. ``rst_n`` is asynchronous at the pin and goes only to the two-flop synchroniser at the centre of the south strip. Its bound of one period keeps the wire to the first stage short enough that a release is seen within the synchroniser's latency.
 
-The present timing of the top is that of a routed but not signed-off rebuild. The final report of the flow reads the constraints in the flow's own mode, not in the modes of sign-off.
+The timing of the top is that of top-route-2c in sign-off, which reads constraints/rxbf.sdc in the ``func`` and ``shift`` modes with extracted parasitics. The final report of the flow reads the same constraints in the flow's own mode. Its setup figure equals sign-off's, and its hold figure differs.
 
 .. list-table::
    :header-rows: 1
@@ -363,29 +362,26 @@ The present timing of the top is that of a routed but not signed-off rebuild. Th
    * - figure
      - value
      - run
-   * - setup at SS, sign-off, extracted
-     - -38.9 ps on 6 of 14,212 endpoints (first floorplan)
-     - top-route-1
-   * - hold at FF, sign-off, extracted
-     - -19.0 ps on 26 endpoints (first floorplan)
-     - top-route-1
-   * - setup at SS after repair at global route, wires estimated
-     - +0.7 ps
-     - top-grt-3
-   * - setup at SS, flow's final report, extracted
-     - -49.7 ps on 41 endpoints (TNS -863.7 ps)
-     - top-route-2a
-   * - hold at FF, flow's final report, extracted
-     - -7.7 ps on 7 endpoints
-     - top-route-2a
-   * - signal slew over 320 ps, flow's final report
-     - 39 pins
-     - top-route-2a
+   * - setup at SS, sign-off
+     - -15.1 ps on 4 of 14,212 endpoints (-41.2 ps in all)
+     - top-route-2c
+   * - hold at FF, sign-off
+     - -13.9 ps on 14 of 14,211 endpoints, worst ``readback.stage3_local[53]`` to ``output_stage.m_axis_tdata[53]``
+     - top-route-2c
+   * - hold at FF, flow's final report
+     - -29.4 ps on 138 endpoints, worst ``scan_in[11]`` into ``tile5``
+     - top-route-2c
+   * - signal slew over 320 ps, sign-off
+     - 1 pin, ``place7120/Y`` at 326.2 ps
+     - top-route-2c
    * - tile setup at SS and hold at FF, sign-off
      - -3.4 ps on 5 of 5,804 endpoints, +3.8 ps
      - tile-route-2
+   * - the same after the tile's timing ECO, not yet in the top
+     - +2.3 ps, +3.8 ps
+     - tile-eco-3
 
-The worst setup path of top-route-2a runs from the partial sums of ``tile0`` into ``beam_adder.beam_components[2]``, the family of paths that missed in top-route-1. If the signed-off top still misses there, the carry-save levels of the beam adder take a register stage, and the latency from sample to beam becomes 21 cycles instead of 20 (the design review, row R26). Until then the interface document's 20 cycles stand.
+The worst setup path of top-route-2c runs inside the RLS engine, from ``rls_engine.error_index[1]`` to ``rls_engine.error_value[3]`` (-15.1 ps), and a second endpoint of that engine misses by 3.2 ps. The other two failing endpoints are ``beam_adder.beam_components[2].tree_sum[19]`` and ``tree_sum[18]``, fed from the partial sums of ``tile0``, which miss by 13.5 and 9.4 ps. That is the family of paths that missed in top-route-1. If the signed-off top still misses there, the carry-save levels of the beam adder take a register stage, and the latency from sample to beam becomes 21 cycles instead of 20 (the design review, row R26). Until then the interface document's 20 cycles stand.
 
 Timing views
 ------------
@@ -473,21 +469,21 @@ Every flip-flop is a scan flip-flop, on one of 16 chains. Chain k runs from ``sc
      - 1,442
      - 396
      - 1,838
-     - top-route-2a (chain stitching), tile-route-2
+     - top-route-2c (chain stitching), tile-route-2
    * - 1, 3, 5, 7, 9, 11, 13, 15
      - 1,443
      - 396
      - 1,839
-     - top-route-2a, tile-route-2
+     - top-route-2c, tile-route-2
    * - 6
      - 1,442
      - 397
      - 1,839
-     - top-route-2a, tile-route-2
+     - top-route-2c, tile-route-2
 
 To shift, hold ``scan_en`` at 1 and ``rst_n`` high as the shift simulation does, and clock at 100 MHz (the period of 10,000 ps in ``shift`` mode). Drive ``scan_in`` and strobe ``scan_out`` within the 4,000 ps of the port budgets. ``scan_en`` is also the test enable of every clock gate, so the gated registers shift with the rest. In functional use hold ``scan_en`` at 0.
 
-The scan shift simulation (scripts/scan_shift) traces each chain in the netlists and shifts a random pattern through all of them at the 10 ns period. It passed on the routed netlists of the first floorplan, 16 chains of 1,838 to 1,840 flops (top-route-1). The records hold no shift simulation of top-route-2a.
+The scan shift simulation (scripts/scan_shift) traces each chain in the netlists and shifts a random pattern through all of them at the 10 ns period. It passed on the routed netlists of the first floorplan, 16 chains of 1,838 to 1,840 flops (top-route-1). No shift simulation of top-route-2c has been run, so this is the only result.
 
 Power and IR drop
 -----------------
@@ -508,7 +504,7 @@ Power is measured by sign-off on the sustained workload, the bench run ``workloa
      - 135.0 mW, of which 37.7 mW in the top's own cells and SRAMs and 12.17 mW in each tile (first floorplan)
      - top-route-1
 
-The static IR budget of 3% of the 0.7 V supply is split into 1% inside the tile and 2% at the top, since the drops add. Sign-off measures the tile over its own M5 pins with ideal supplies, and the top from the feed points of signoff/rxbf.bumps.toml. The estimate of flow/rxbf/ir_estimate.tcl is a flow estimate at a flat activity of 0.1, not sign-off.
+The static IR budget of 3% of the 0.7 V supply is split into 1% inside the tile and 2% at the top, since the drops add. Sign-off measures the tile over its own M5 pins with ideal supplies, and the top from the 520 feed points of each supply in signoff/rxbf.bumps.toml.
 
 .. list-table::
    :header-rows: 1
@@ -526,16 +522,11 @@ The static IR budget of 3% of the 0.7 V supply is split into 1% inside the tile 
      - tile-route-2, sign-off
    * - ``rxbf``
      - 2%
-     - 2.43% (17.0 mV)
-     - 4.52% (31.7 mV)
-     - top-route-1, sign-off, first floorplan with its old bump map
-   * - ``rxbf``
-     - 2%
-     - 1.54% (10.8 mV)
+     - 1.55% (10.8 mV)
      - 1.50% (10.5 mV)
-     - top-route-2a, estimate on the placed database with the checkerboard bumps
+     - top-route-2c, sign-off
 
-The cause of the VSS drop in the first floorplan and the change to the checkerboard are described in the run record "Top IR drop: VSS bumps beside their straps". Sign-off has not yet measured the drop on the routed grid of revision 2.
+The drops of the tile and the top add to at most 1.75% for VDD and 1.67% for VSS, within the 3%. The first floorplan failed here on VSS with its old bump map, and the cause and the change to the checkerboard are described in the run record "Top IR drop: VSS bumps beside their straps".
 
 SRAM views
 ----------
@@ -556,7 +547,7 @@ The five SRAMs are the fakeram macros of the platform. Their simulation models i
    * - ``coefficient_ram.sram``
      - fakeram7_256x32
      - 8.36 x 42.0
-     - (307.962, 135.216), R0
+     - (307.962, 133.200), R0
    * - ``covariance_ram0.sram``
      - fakeram_256x64
      - 16.72 x 42.0
@@ -570,11 +561,11 @@ The five SRAMs are the fakeram macros of the platform. Their simulation models i
      - 16.72 x 84.0
      - (371.466, 135.216), R0
 
-The places are those of top-route-2a. The macro script now leaves 2 um between ``coefficient_ram`` and ``covariance_ram0``, so ``coefficient_ram`` moves about 2 um south in the next run of the top (see `DRC and LVS`_).
+The places are those of top-route-2c. ``coefficient_ram`` stands below ``covariance_ram0`` with 2.016 um between them (y 175.200 to 177.216 um). The lowest pin of ``covariance_ram0`` (``rd_out[0]`` on M4) lies 48 nm above its bottom edge. When the two SRAMs abutted, the router left one M4 spacing violation between that pin and the obstruction of ``coefficient_ram``, so the macro script keeps the gap.
 
 The fakeram views exist at the typical corner only (0.7 V, 25 C). The flow loads the same typical view into its slow and fast corners, and the constraints derate the SRAMs by 10% instead of 5%. These figures are therefore estimates:
 
-- every setup and hold figure on a path into or out of an SRAM at SS and FF, among them top-route-1's hold of -19.0 ps into ``snapshot_ram0``
+- every setup and hold figure on a path into or out of an SRAM at SS and FF
 - the 50 ps of hold at the SRAM inputs, which the SRAMs' clock is held early to meet
 - the SRAMs' part of the power, where sign-off gave each SRAM 6.0 mW and OpenSTA's flat-activity estimate 3.0 mW (top-route-1)
 - the 3 mW per active SRAM that the top's sign-off configuration counts for the IR drop, and so the drop over the SRAM group
@@ -602,11 +593,11 @@ ASAP7 has no sign-off decks. Sign-off runs the KLayout DRC deck of the flow and 
    * - top-route-1
      - 0 router violations. The deck ran on 302 of 1,508 windows, with no marker beyond the 20 rules that stock blocks break (first floorplan).
      - pass, traced
-   * - top-route-2a
-     - 1 router violation after 64 passes, a metal spacing on M4 at ``rd_out[0]`` of ``covariance_ram0`` from (307.962, 177.216) to (307.986, 177.264) um, where ``coefficient_ram`` abuts it. The deck has not been run.
-     - not run
+   * - top-route-2c
+     - 0 router violations after 7 passes, and sign-off's routing check passed (6 of 6 items). DRC_PLACEHOLDER
+     - pass, traced (7 of 7 items), with the SRAMs taken as their LEF pins and each tile traced to its pins but not checked inside
 
-The violation in top-route-2a comes from the two SRAMs abutting. The lowest pin of ``covariance_ram0`` lies 48 nm above its bottom edge, within M4 spacing of the obstruction of ``coefficient_ram`` below, and the macro script now keeps 2 um between them.
+DRC_NOTE_PLACEHOLDER
 
 The stock classes of the tile, with the markers of tile-route-2:
 
@@ -659,4 +650,71 @@ The records of top-route-1 give the number of stock rules at the top (20) but no
 View checks
 -----------
 
-The views are checked against the routed design by scripts/view_check, whose table follows.
+The views are checked against the routed design by scripts/view_check. It compares the LEF with the database, and each Liberty view with the routed timing of its corner on a sample of ports (every scalar port and the lowest, middle and highest bit of each bus), with a tolerance of 1 ps. The LEF passes at both levels. The tile's 354 pins and 398 pin shapes agree with its database and its 11 used layers are obstructed, and so are the top's 236 pins, 286 pin shapes and 15 used layers.
+
+For each corner the table gives the largest setup, hold and clock-to-output arc of the sample, the insertion of the view against the routed design (earliest to latest rising arrival) and the largest difference of any arc. Where the difference is 0.000 ps, the view and the routed timing give the same value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 6 14 14 16 12 12 16
+
+   * - level
+     - corner
+     - setup (ps)
+     - hold (ps)
+     - clock to output (ps)
+     - insertion, view (ps)
+     - insertion, routed (ps)
+     - largest difference (ps)
+   * - ``rxbf_tile``
+     - SS
+     - 281.88 (``tile_id[0]``)
+     - 138.42 (``scan_en``)
+     - 430.57 (``halo_east_out[15]``)
+     - 171.44 to 213.21
+     - 171.44 to 213.21
+     - 0.000
+   * - ``rxbf_tile``
+     - TT
+     - 176.63 (``tile_id[0]``)
+     - 100.78 (``scan_en``)
+     - 308.26 (``halo_east_out[15]``)
+     - 128.18 to 159.03
+     - 128.18 to 159.03
+     - 0.000
+   * - ``rxbf_tile``
+     - FF
+     - 115.63 (``tile_id[0]``)
+     - 81.12 (``scan_en``)
+     - 240.86 (``halo_east_out[15]``)
+     - 103.60 to 131.13
+     - 103.60 to 131.13
+     - 0.000
+   * - ``rxbf``
+     - SS
+     - 376.42 (``scan_en``)
+     - 292.48 (``scan_in[0]``)
+     - 742.00 (``scan_out[15]``)
+     - 359.12 to 316.77
+     - 359.12 to 529.98
+     - -213.21, largest insertion (fails)
+   * - ``rxbf``
+     - TT
+     - 291.19 (``scan_en``)
+     - 243.97 (``scan_in[0]``)
+     - 560.18 (``scan_out[15]``)
+     - 279.10 to 256.03
+     - 279.10 to 415.06
+     - -159.03, largest insertion (fails)
+   * - ``rxbf``
+     - FF
+     - 265.54 (``scan_en``)
+     - 214.69 (``scan_in[15]``)
+     - 454.95 (``scan_out[15]``)
+     - 225.50 to 219.47
+     - 225.50 to 350.60
+     - -131.13, largest insertion (fails)
+
+The tile's rows come from the views of tile-route-2, which top-route-2c holds, and the top's rows from the views of top-route-2c. Each corner compares 184 arcs of the tile and 68 of the top, where the two hold arcs of ``rst_n`` are absent from both the view and the design.
+
+The largest clock insertion of the top's views is an open fault. ``max_clock_tree_path`` on ``clk`` gives 316.77 ps at SS, 256.03 ps at TT and 219.47 ps at FF, where the routed design reaches 529.98, 415.06 and 350.60 ps, and the view's figure is even smaller than its own ``min_clock_tree_path``. The falling arcs fail in the same way (-220.51, -164.69 and -135.19 ps). Every other arc of the sample agrees to 0.000 ps, the smallest insertion included. The cause has not been found. Until the views are written again and pass the check, you must not take the macro's latest clock arrival from its views. Use the routed figures of this table when you balance your clock to the macro.

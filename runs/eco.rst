@@ -187,7 +187,7 @@ Extraction alone on the untouched tile reproduces the old failure within seven m
 
 The stage is chained again before the tile's final stage, on two threads (``ECO_CORES`` in flow/eco.mk), the count of this run; its router needed seven passes (218, 141, 141, 3, 2, 2 and 0 violations) and 50 of the stage's 63 minutes. The top's ECO stage is not in the top's chain and has not been run on the top.
 
-Sign-off of tile-eco-3 (``signoff run`` with the tile's configuration pointed at the scratch database, ``-j 2 --record``, 69 minutes) gave SIGNOFF PASS: 27 checks passed, DRC, LVS, routing, gate-level simulation, coverage and mutants among them, with +2.294 ps setup at SS and +3.819 ps hold at FF.
+Sign-off of tile-eco-3 (``signoff run`` with the tile's configuration pointed at the scratch database, ``-j 2 --record``, 41 minutes) gave SIGNOFF PASS: 27 checks passed, DRC, LVS, routing, gate-level simulation, coverage and mutants among them, with +2.294 ps setup at SS and +3.819 ps hold at FF.
 
 .. code-block:: text
 
