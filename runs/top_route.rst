@@ -167,7 +167,7 @@ Revision 2: top-route-2c
 
 Run top-route-2b placed the top again with the 2 um SRAM gap (commit 4a87535) and was stopped in global routing once top-route-2a's extraction pointed at the clock trunk. Run top-route-2c took its placement through the clock tree with one root buffer per trunk branch and 100 um repeats, the 40% slew margin from the tree on (commit 0a420fb) and the final stage's net renaming (commit 82855c4), to GDS and views, with the clock tree and routing on 12 threads. The detailed router ended with 0 violations; the final stage renamed 142 nets.
 
-Sign-off (``signoff run`` with the top's configuration pointed at this run's database, ``-j 3 --record``) against top-route-2a and top-route-1:
+Sign-off (``signoff run`` with the top's configuration pointed at this run's database, ``-j 3 --record``) ran every check but DRC to its end and was then stopped by mistake, together with the ECO trial below, while DRC ran, so it wrote no verdict and no record to runs/signoff.csv. DRC was then run alone (``--only drc``). The figures, against top-route-2a and top-route-1:
 
 .. list-table::
    :header-rows: 1
@@ -228,3 +228,8 @@ The clock tree is the open class. The project's layout checks on the routed data
 The balancing step measures branch means on placement-estimated wires and pads each branch in whole buffers of about 22 to 38 ps, and its third round left ``tile6`` and ``tile7`` one pad late (512 ps against a target of 491 ps). After extraction the eight tiles' clock pins spread over 83 ps and the registers over 122 ps. The port-register spread and the clock-slew misses come from the same tree. Balancing on global-route or extracted parasitics, with pads sized finer than one BUFx4, is the next change.
 
 The view check (scripts/view_check) passes the top's LEF and every sampled input and output arc of its views, but fails the clock's largest insertion delay: the views give 316.8 ps at SS (219.5 ps at FF, 256.0 ps at TT), where the routed design reaches 530.0 ps (350.6 and 415.1 ps). The smallest insertion matches. The cause is not yet found; a level above that reads the views' largest insertion would balance to the wrong figure.
+
+ECO trial on top-route-2c
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO stage (flow/lib/eco_route.tcl of commit 6209513) was run by hand on the routed top on 12 threads. On its own extraction it read -15.1 ps setup and -25.4 ps hold at FF. Footprint swaps (83) took setup to +5.8 ps and hold to -22.5 ps, and ``repair_timing -hold`` added 37 buffers to reach +5.0 ps on estimates, leaving 153 new or changed cells to place and 306 nets to route again. The detailed router then took 28 minutes over its first pass (202 violations), 15 minutes over its second (139) and more than 25 minutes over its third without ending it, so the run was stopped after about 100 minutes. The tile's ECO routed 16 nets in five to seven passes; on the top the first pass alone is as long as a whole detailed route, so the changed nets need guides of their own, or fewer of them (swaps alone, then hold buffers only where swaps fail). No result of it is used.

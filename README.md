@@ -8,7 +8,7 @@ The design is **not signed off**. Both levels of revision 2 are routed to GDS an
 
 ## Targets and measured results
 
-Tile figures come from tile-route-2, rebuilt bit for bit from a clean checkout (commit f618372), and from tile-eco-3, its timing ECO (flow of commit 6209513, sign-off of its database in a scratch area). Top figures come from top-route-2c (floorplan of commit 4a87535, clock tree and margins of commit 0a420fb, views and `signoff run` on the final stage of commit 82855c4, recorded in runs/signoff.csv) unless marked top-route-1 (the first floorplan). Each figure names its run; the records are under runs/.
+Tile figures come from tile-route-2, rebuilt bit for bit from a clean checkout (commit f618372), and from tile-eco-3, its timing ECO (flow of commit 6209513, sign-off of its database in a scratch area). Top figures come from top-route-2c (floorplan of commit 4a87535, clock tree and margins of commit 0a420fb, views and `signoff run` on the final stage of commit 82855c4; that run was stopped during DRC, so its figures are taken from its log and DRC from a run of its own, and runs/signoff.csv holds no top figures of it) unless marked top-route-1 (the first floorplan). Each figure names its run; the records are under runs/.
 
 | target | specification | estimate (plan) | measured | run |
 |---|---|---|---|---|
@@ -28,7 +28,7 @@ Tile figures come from tile-route-2, rebuilt bit for bit from a clean checkout (
 | port registers (R6) | within 5% of the period (47 ps) of their mean | within | 75.5 ps at SS, 71 of 215 registers over (miss) | sign-off `port_skew` on top-route-2c |
 | clock slew | 60 ps at TT | | top 111.1 ps on 12 of 6,337 clock pins (miss); tile passes | sign-off on top-route-2c and tile-eco-3 |
 | static IR drop | 1% tile, 2% top | | tile passes; top 1.55% VDD (10.8 mV) and 1.50% VSS (10.5 mV) | tile-eco-3; top-route-2c |
-| power | from the workload | | tile 12.55 mW; top with its tiles in runs/top_route.rst | tile-route-2; top-route-2c |
+| power | from the workload | | tile 12.55 mW; top 135.0 mW with its tiles in the first floorplan; sign-off's power check passed on top-route-2c, whose figure was not recorded | tile-eco-3; top-route-1; top-route-2c |
 | layers | tile M1 to M5, top to M7, M8 and M9 for power | | tile routed on M2 to M5; top routed on M2 to M7 | tile-route-2; top-route-2c |
 | DRC and LVS | no class beyond a stock block's | | LVS clean at both levels; router 0 violations at both; sign-off DRC of revision 2 in runs/top_route.rst | tile-eco-3; top-route-2c |
 | hand-off views | LEF and Liberty match the routed layout | | both levels pass the view check (every sampled arc within 0.000 ps) | tile-route-2; top-route-2a |
@@ -45,7 +45,7 @@ Closed:
 - The project's own checks, each seen to fail on a bad input: the floorplan check (with the aspect ratio), the layout checks, scan shift simulation, flat timing and the view check (scripts/view_check, a moved pin fails in CI).
 
 Open:
-- Top setup -15.1 ps (4 endpoints in the RLS engine) and hold -13.9 ps (14 endpoints into `output_stage`), one signal pin at 326 ps against 320, each in signoff/pending. The ECO stage is not chained for the top. A run of it on top-route-2c (by hand, 12 threads: 83 footprint swaps and 37 hold buffers, setup +5.8 ps and hold +5.0 ps on its estimates, 306 nets to route again) was still in detailed routing when these figures were written, so none of them comes from it.
+- Top setup -15.1 ps (4 endpoints in the RLS engine) and hold -13.9 ps (14 endpoints into `output_stage`), one signal pin at 326 ps against 320, each in signoff/pending. The ECO stage is not chained for the top. A run of it on top-route-2c (by hand, 12 threads: 83 footprint swaps and 37 hold buffers, setup +5.8 ps and hold +5.0 ps on its estimates, 306 nets to route again) was stopped after 100 minutes in detailed routing with 139 violations left (runs/top_route.rst).
 - Top clock: the balancing step pads branches on placement-estimated wires, and after extraction the tiles' clock pins spread over 83 ps and the registers over 122 ps, so the own skew check reads 157.5 ps against 100, `port_skew` 75.5 ps against 47 ps and 12 clock pins exceed 60 ps of slew at TT. Balancing on global-route or extracted parasitics is the next step.
 - R32: a stop-calibration or reset-covariance command in a 20-cycle window around the start of a pass locks the block until reset. The interface document states the rule that avoids it; the RTL and model are not changed and no bench run covers it.
 - A placement region for the engine and the capture unit (tool limits, runs/top_place.rst); the beam adder is not placed by level, and with the adder's paths now met the register stage of R26 is not needed; R24 (the tile's port registers as one group in its own tree) is not built.
