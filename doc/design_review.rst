@@ -141,7 +141,7 @@ The plan was reviewed before design work against the requirements alone, by work
      - The plan said no partial sum travels more than a quarter of the die in one cycle, but the carry-save levels are not registered, so the outer partial sums cross about 290 um and the carry-save tree to the root in one cycle, the kind of path that missed by 38.9 ps.
      - moderate
      - The claim is corrected. The tile's ``psum_`` outputs are driven for the long wire, and the root sits at the centre beside the ``m_axis_`` pins by placement (holding its registers in columns there overflowed global routing). If the routed top still misses there, the carry-save levels take a register stage (latency 21 of 22), with the specification, model and bench changed to match.
-     - sign-off setup at the top on the adder paths (top-route-2c: met, so no register stage is added); bench ``FIGURE latency_cycles``
+     - sign-off setup at the top on the adder paths (top-route-2c: two endpoints from ``tile0`` miss by 13.5 and 9.4 ps, against 38.9 ps in top-route-1; open); bench ``FIGURE latency_cycles``
    * - R27
      - The plan corrected the top's size to 40,581 cells but did not set the counts beside the locked ceilings; the top's ceiling of 32,000 is below its count.
      - moderate

@@ -381,7 +381,7 @@ The timing of the top is that of top-route-2c in sign-off, which reads constrain
      - +2.3 ps, +3.8 ps
      - tile-eco-3
 
-The worst setup path of top-route-2c runs inside the RLS engine, from ``rls_engine.error_index[1]`` to ``rls_engine.error_value[3]`` (-15.1 ps), and a second endpoint of that engine misses by 3.2 ps. The other two failing endpoints are ``beam_adder.beam_components[2].tree_sum[19]`` and ``tree_sum[18]``, fed from the partial sums of ``tile0``, which miss by 13.5 and 9.4 ps. That is the family of paths that missed in top-route-1. If the signed-off top still misses there, the carry-save levels of the beam adder take a register stage, and the latency from sample to beam becomes 21 cycles instead of 20 (the design review, row R26). Until then the interface document's 20 cycles stand.
+The worst setup path of top-route-2c runs inside the RLS engine, from ``rls_engine.error_index[1]`` to ``rls_engine.error_value[3]`` (-15.1 ps), and a second endpoint of that engine misses by 3.2 ps. The other two failing endpoints are ``beam_adder.beam_components[2].tree_sum[19]`` and ``tree_sum[18]``, fed from the partial sums of ``tile0``, which miss by 13.5 and 9.4 ps. That is the family of paths that missed in top-route-1. If these paths still miss when the top is signed off, the carry-save levels of the beam adder take a register stage, and the latency from sample to beam becomes 21 cycles instead of 20 (the design review, row R26). Until then the interface document's 20 cycles stand.
 
 Timing views
 ------------
@@ -483,7 +483,7 @@ Every flip-flop is a scan flip-flop, on one of 16 chains. Chain k runs from ``sc
 
 To shift, hold ``scan_en`` at 1 and ``rst_n`` high as the shift simulation does, and clock at 100 MHz (the period of 10,000 ps in ``shift`` mode). Drive ``scan_in`` and strobe ``scan_out`` within the 4,000 ps of the port budgets. ``scan_en`` is also the test enable of every clock gate, so the gated registers shift with the rest. In functional use hold ``scan_en`` at 0.
 
-The scan shift simulation (scripts/scan_shift) traces each chain in the netlists and shifts a random pattern through all of them at the 10 ns period. It passed on the routed netlists of the first floorplan, 16 chains of 1,838 to 1,840 flops (top-route-1). No shift simulation of top-route-2c has been run, so this is the only result.
+The scan shift simulation (scripts/scan_shift) traces each chain in the netlists and shifts a random pattern through all of them at the 10 ns period. It passed on the routed netlists of the first floorplan, 16 chains of 1,838 to 1,840 flops (top-route-1). The records hold no shift simulation of top-route-2c.
 
 Power and IR drop
 -----------------
@@ -503,6 +503,8 @@ Power is measured by sign-off on the sustained workload, the bench run ``workloa
    * - ``rxbf``, tiles included
      - 135.0 mW, of which 37.7 mW in the top's own cells and SRAMs and 12.17 mW in each tile (first floorplan)
      - top-route-1
+
+The sign-off of top-route-2c passed its power check, but the run was stopped before it wrote its figures, so the first floorplan's figure stands.
 
 The static IR budget of 3% of the 0.7 V supply is split into 1% inside the tile and 2% at the top, since the drops add. Sign-off measures the tile over its own M5 pins with ideal supplies, and the top from the 520 feed points of each supply in signoff/rxbf.bumps.toml.
 
@@ -594,10 +596,10 @@ ASAP7 has no sign-off decks. Sign-off runs the KLayout DRC deck of the flow and 
      - 0 router violations. The deck ran on 302 of 1,508 windows, with no marker beyond the 20 rules that stock blocks break (first floorplan).
      - pass, traced
    * - top-route-2c
-     - 0 router violations after 7 passes, and sign-off's routing check passed (6 of 6 items). DRC_PLACEHOLDER
+     - 0 router violations after 7 passes, and sign-off's routing check passed (6 of 6 items). The sign-off run of top-route-2c was stopped while its DRC ran, and DRC is being run again on its own (``signoff run --only drc``). Its markers have not yet been read.
      - pass, traced (7 of 7 items), with the SRAMs taken as their LEF pins and each tile traced to its pins but not checked inside
 
-DRC_NOTE_PLACEHOLDER
+Until the deck of top-route-2c has been read, the only deck result at the top is that of the first floorplan (top-route-1).
 
 The stock classes of the tile, with the markers of tile-route-2:
 

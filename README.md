@@ -4,7 +4,7 @@ Cianjur-RXBF is the receive beamformer of a satcom terminal chip, built as an AS
 
 ![Routed top of floorplan revision 2 (top-route-2c): tiles in blue, SRAMs in orange, standard-cell density in grey](runs/rxbf_route.png)
 
-The design is **not signed off**. Both levels of revision 2 are routed to GDS and hand-off views from a clean checkout. The tile, with its timing ECO (tile-eco-3), is signed off: SIGNOFF PASS with 27 checks passed. The top (top-route-2c) routes with no violation and passes IR drop, LVS, equivalence, parasitics and power, and misses setup by 15.1 ps on 4 endpoints, hold by 13.9 ps on 14, one signal slew, the port register spread (R6) and clock slew at TT. The RTL is frozen. Review row R32 records a lock-up window in the RTL found this session, which the interface document works around and which is not fixed.
+The design is **not signed off**. Both levels of revision 2 are routed to GDS and hand-off views from a clean checkout. The tile, with its timing ECO (tile-eco-3), is signed off: SIGNOFF PASS with 27 checks passed. The top (top-route-2c) routes with no violation and passes IR drop, LVS, equivalence, parasitics and power, and misses setup by 15.1 ps on 4 endpoints (two of them on the adder paths from `tile0`), hold by 13.9 ps on 14, one signal slew, the port register spread (R6) and clock slew at TT. The RTL is frozen. Review row R32 records a lock-up window in the RTL found this session, which the interface document works around and which is not fixed.
 
 ## Targets and measured results
 
@@ -12,7 +12,7 @@ Tile figures come from tile-route-2, rebuilt bit for bit from a clean checkout (
 
 | target | specification | estimate (plan) | measured | run |
 |---|---|---|---|---|
-| clock, slow corner, 5% OCV | 941 ps | met | tile +2.3 ps setup and +3.8 ps hold at FF (-3.4 ps setup before the ECO); top -15.1 ps setup on 4 of 14,212 endpoints inside the RLS engine and -13.9 ps hold at FF on 14 endpoints into `output_stage` (miss) | tile-eco-3; top-route-2c |
+| clock, slow corner, 5% OCV | 941 ps | met | tile +2.3 ps setup and +3.8 ps hold at FF (-3.4 ps setup before the ECO); top -15.1 ps setup on 4 of 14,212 endpoints (two in the RLS engine, two from `tile0` into the beam adder, -13.5 ps) and -13.9 ps hold at FF on 14 endpoints into `output_stage` (miss) | tile-eco-3; top-route-2c |
 | latency, sample in to beam out | 22 cycles at most, fixed | 20 | 20 in every bench run | tile and top sign-off bench |
 | throughput | 8 element samples a cycle | 8 | 8.000 | bench run `workload` |
 | RLS pass over 32 rows | under 3,000 cycles | 2,748 | 2,748 | bench runs `calibration`, `calibration_long` |
@@ -41,14 +41,14 @@ Closed:
 - Bit-exact reference model (model/), RTL of both levels (rtl/, frozen), top-level testbench (tb/) with all twelve runs passing on the RTL and on the netlists, four-state reset simulation.
 - Tile, revision 2: 70.956 x 110.160 um, routed to GDS and hand-off views, SIGNOFF PASS after its timing ECO (tile-eco-3, runs/eco.rst). The timing ECO stage (flow/eco.mk, flow/lib/eco_route.tcl) is fixed and chained: it had extracted its database before writing it, which dropped every router patch and broke routing, DRC and LVS (runs/eco.rst). With it the tile meets setup (+2.3 ps) and its pending row is gone.
 - Top, revision 2, routed: floorplan from scripts that find objects by query (flow/rxbf/macros.tcl, with 2 um between the stacked SRAMs), pin order file, scripted clock tree with one root buffer per branch and a balancing step, checkerboard bumps on the M8 and M9 mesh (runs/top_ir.rst), detailed route with 0 violations.
-- Sign-off IR drop of the top within 2% on both supplies (VSS was 4.52% in the first floorplan), every `scan_in` buffered, the beam adder's paths from the tiles met.
+- Sign-off IR drop of the top within 2% on both supplies (VSS was 4.52% in the first floorplan), every `scan_in` buffered.
 - The project's own checks, each seen to fail on a bad input: the floorplan check (with the aspect ratio), the layout checks, scan shift simulation, flat timing and the view check (scripts/view_check, a moved pin fails in CI).
 
 Open:
-- Top setup -15.1 ps (4 endpoints in the RLS engine) and hold -13.9 ps (14 endpoints into `output_stage`), one signal pin at 326 ps against 320, each in signoff/pending. The ECO stage is not chained for the top. A run of it on top-route-2c (by hand, 12 threads: 83 footprint swaps and 37 hold buffers, setup +5.8 ps and hold +5.0 ps on its estimates, 306 nets to route again) was stopped after 100 minutes in detailed routing with 139 violations left (runs/top_route.rst).
+- Top setup -15.1 ps (4 endpoints: two in the RLS engine, two from `tile0`'s partial sums into the beam adder at -13.5 and -9.4 ps) and hold -13.9 ps (14 endpoints into `output_stage`), one signal pin at 326 ps against 320, each in signoff/pending. The ECO stage is not chained for the top. A run of it on top-route-2c (by hand, 12 threads: 83 footprint swaps and 37 hold buffers, setup +5.8 ps and hold +5.0 ps on its estimates, 306 nets to route again) was stopped after 100 minutes in detailed routing with 139 violations left (runs/top_route.rst).
 - Top clock: the balancing step pads branches on placement-estimated wires, and after extraction the tiles' clock pins spread over 83 ps and the registers over 122 ps, so the own skew check reads 157.5 ps against 100, `port_skew` 75.5 ps against 47 ps and 12 clock pins exceed 60 ps of slew at TT. Balancing on global-route or extracted parasitics is the next step.
 - R32: a stop-calibration or reset-covariance command in a 20-cycle window around the start of a pass locks the block until reset. The interface document states the rule that avoids it; the RTL and model are not changed and no bench run covers it.
-- A placement region for the engine and the capture unit (tool limits, runs/top_place.rst); the beam adder is not placed by level, and with the adder's paths now met the register stage of R26 is not needed; R24 (the tile's port registers as one group in its own tree) is not built.
+- A placement region for the engine and the capture unit (tool limits, runs/top_place.rst); the beam adder is not placed by level, and the register stage of R26 waits on whether a balanced clock tree closes the two adder endpoints; R24 (the tile's port registers as one group in its own tree) is not built.
 - flow/rxbf/route.tcl cut no supply shape in top-route-2a; it is still in the flow.
 - The top's Liberty views give the clock's largest insertion delay as 316.8 ps at SS, where the routed top reaches 530.0 ps; the view check fails on it and the cause is not found (runs/top_route.rst).
 - `make signoff` has not been run from a clean checkout in one go; every stage of it has been run from a clean checkout this session, one at a time. With the tile's ECO chained, the next clean build puts the top on tile-eco-3's views, not on tile-route-2's as in top-route-2c.
