@@ -213,7 +213,7 @@ Sign-off (``signoff run`` with the top's configuration pointed at this run's dat
      - 1 M4 spacing marker
      - passed
 
-The beam adder's paths from the tiles' partial sums missed by 38.9 ps in top-route-1 and now miss by 13.5 ps, on two endpoints from ``tile0``, the tile at the far end of the west trunk, whose clock pin is among the latest of the spread below. Whether a balanced tree closes them or the register stage of R26 is needed is still open. Sign-off's IR drop agrees with the placed estimate (1.54% and 1.50%, runs/top_ir.rst) within 0.01 point.
+The beam adder's paths from the tiles' partial sums missed by 38.9 ps in top-route-1 and now miss by 13.5 ps, on two endpoints from ``tile0``, the tile at the far end of the west trunk. Whether a balanced tree closes them or the register stage of R26 is needed is still open. Sign-off's IR drop agrees with the placed estimate (1.54% and 1.50%, runs/top_ir.rst) within 0.01 point.
 
 The clock tree is the open class. The project's layout checks on the routed database read, at SS with the extracted wires:
 
