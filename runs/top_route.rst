@@ -212,6 +212,10 @@ Sign-off (``signoff run`` with the top's configuration pointed at this run's dat
      - passed
      - 1 M4 spacing marker
      - passed
+   * - DRC (``--only drc``, 26 minutes on 10 jobs)
+     - passed: 156,256 markers in the 21 rules that stock blocks break, on 304 of the die's 1,518 windows, none beyond
+     - not finished
+     - passed
 
 The beam adder's paths from the tiles' partial sums missed by 38.9 ps in top-route-1 and now miss by 13.5 ps, on two endpoints from ``tile0``, the tile at the far end of the west trunk. Whether a balanced tree closes them or the register stage of R26 is needed is still open. Sign-off's IR drop agrees with the placed estimate (1.54% and 1.50%, runs/top_ir.rst) within 0.01 point.
 

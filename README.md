@@ -4,7 +4,7 @@ Cianjur-RXBF is the receive beamformer of a satcom terminal chip, built as an AS
 
 ![Routed top of floorplan revision 2 (top-route-2c): tiles in blue, SRAMs in orange, standard-cell density in grey](runs/rxbf_route.png)
 
-The design is **not signed off**. Both levels of revision 2 are routed to GDS and hand-off views from a clean checkout. The tile, with its timing ECO (tile-eco-3), is signed off: SIGNOFF PASS with 27 checks passed. The top (top-route-2c) routes with no violation and passes IR drop, LVS, equivalence, parasitics and power, and misses setup by 15.1 ps on 4 endpoints (two of them on the adder paths from `tile0`), hold by 13.9 ps on 14, one signal slew, the port register spread (R6) and clock slew at TT. The RTL is frozen. Review row R32 records a lock-up window in the RTL found this session, which the interface document works around and which is not fixed.
+The design is **not signed off**. Both levels of revision 2 are routed to GDS and hand-off views from a clean checkout. The tile, with its timing ECO (tile-eco-3), is signed off: SIGNOFF PASS with 27 checks passed. The top (top-route-2c) routes with no violation and passes DRC, IR drop, LVS, equivalence, parasitics, gate-level simulation and power, and misses setup by 15.1 ps on 4 endpoints (two of them on the adder paths from `tile0`), hold by 13.9 ps on 14, one signal slew, the port register spread (R6) and clock slew at TT. The RTL is frozen. Review row R32 records a lock-up window in the RTL found this session, which the interface document works around and which is not fixed.
 
 ## Targets and measured results
 
@@ -30,7 +30,7 @@ Tile figures come from tile-route-2, rebuilt bit for bit from a clean checkout (
 | static IR drop | 1% tile, 2% top | | tile passes; top 1.55% VDD (10.8 mV) and 1.50% VSS (10.5 mV) | tile-eco-3; top-route-2c |
 | power | from the workload | | tile 12.55 mW; top 135.0 mW with its tiles in the first floorplan; sign-off's power check passed on top-route-2c, whose figure was not recorded | tile-eco-3; top-route-1; top-route-2c |
 | layers | tile M1 to M5, top to M7, M8 and M9 for power | | tile routed on M2 to M5; top routed on M2 to M7 | tile-route-2; top-route-2c |
-| DRC and LVS | no class beyond a stock block's | | LVS clean at both levels; router 0 violations at both; sign-off DRC of revision 2 in runs/top_route.rst | tile-eco-3; top-route-2c |
+| DRC and LVS | no class beyond a stock block's | | passed at both levels (top: 156,256 markers in the 21 rules that stock blocks break, on 304 of 1,518 windows, none beyond); LVS clean; router 0 violations | tile-eco-3; top-route-2c (`--only drc`) |
 | hand-off views | LEF and Liberty match the routed layout | | both levels pass the view check (every sampled arc within 0.000 ps) | tile-route-2; top-route-2a |
 | coverage, mutants | 90% of lines and branches; 85% of all, 70% of control | | passed at both levels | tile-route-2 sign-off; `make ci` |
 
