@@ -51,7 +51,7 @@ Open:
 - A placement region for the engine and the capture unit (tool limits, runs/top_place.rst); the beam adder is not placed by level, and the register stage of R26 waits on whether a balanced clock tree closes the two adder endpoints; R24 (the tile's port registers as one group in its own tree) is not built.
 - flow/rxbf/route.tcl cut no supply shape in top-route-2a; it is still in the flow.
 - The top's Liberty views give the clock's largest insertion delay as 316.8 ps at SS, where the routed top reaches 530.0 ps; the view check fails on it and the cause is not found (runs/top_route.rst).
-- `make signoff` has not been run from a clean checkout in one go; every stage of it has been run from a clean checkout this session, one at a time. With the tile's ECO chained, the next clean build puts the top on tile-eco-3's views, not on tile-route-2's as in top-route-2c.
+- `make signoff` has not been run from a clean checkout in one go. This session ran the flow of both levels from a clean checkout, sign-off of the tile (with its ECO) and of the top, the layout checks and the view check on the routed top; the scan shift simulation, flat timing and the four-state reset simulation were not run on top-route-2c. With the tile's ECO chained, the next clean build puts the top on tile-eco-3's views, not on tile-route-2's as in top-route-2c.
 - Five of the thirty drawn mutants of the top survive the bench (27 of 30 and 18 of 20 in control logic are caught, within the bars). Each was analysed by reasoning and a probe simulation, not by proof: the divider's round-up (rls_divider.v line 76) needs an exact zero remainder with the guard bit set, which no normalised divisor gives; the carry of the 32-bit passes counter needs 65,536 passes (180 million cycles), and the counter can only be cleared; the snapshot SRAM's read enable stuck on while idle only adds reads that no consumer samples; the readback unit's stage-3 clock-gate enable stuck on shows only on `m_axis_tdata` while `m_axis_tvalid` is low, which the interface document leaves undefined; and the beat-2 test of a tile's packet tracker changes nothing, because every complete snapshot rewrites the same word at its own beat 2.
 - Latency and RLS pass time are measured by the bench and judged by `signoff` (goals `bench_max_latency_cycles`, `bench_max_rls_pass_cycles`), so the project has no script of its own for them.
 
