@@ -223,9 +223,9 @@ TOP_TYPICAL_MACRO_LIBS := $(foreach sram,fakeram_256x128 fakeram_256x64 fakeram7
 	$(TILE_VIEW_DIR)/rxbf_tile_typical.lib
 TILE_FINAL    := $(TILE_VIEW_DIR)/rxbf_tile_slow.lib $(TILE_VIEW_DIR)/rxbf_tile_fast.lib $(TILE_VIEW_DIR)/rxbf_tile.gds
 
-$(eval $(call stage_hash,rxbf,cts,$(TOP_DIR)/backend.mk $(TOP_DIR)/clock.tcl $(TOP_DIR)/eco.tcl $(TILE_FINAL),place,$(TOP_BACKEND_CORES),$(TILE_STAMPS)/views.done))
-$(eval $(call stage_hash,rxbf,grt,$(TOP_DIR)/backend.mk,cts,))
-$(eval $(call stage_hash,rxbf,route,$(TOP_DIR)/backend.mk $(TOP_DIR)/route.tcl,grt,))
+$(eval $(call stage_hash,rxbf,cts,$(TOP_DIR)/backend.mk $(TOP_DIR)/clock.tcl $(TOP_DIR)/eco.tcl $(TOP_DIR)/balance.tcl $(TILE_FINAL),place,$(TOP_BACKEND_CORES),$(TILE_STAMPS)/views.done))
+$(eval $(call stage_hash,rxbf,grt,$(TOP_DIR)/backend.mk $(TOP_DIR)/grt_balance.tcl $(TOP_DIR)/balance.tcl,cts,))
+$(eval $(call stage_hash,rxbf,route,$(TOP_DIR)/backend.mk,grt,))
 $(eval $(call stage_hash,rxbf,final,$(TOP_DIR)/backend.mk $(TOP_DIR)/final.tcl,route,))
 $(eval $(call stage_hash,rxbf,views,$(LIB)/views.tcl $(ROOT)/constraints/rxbf.sdc,final,))
 
@@ -241,7 +241,7 @@ $(TOP_STAMPS)/grt.done: $(TOP_STAMPS)/grt.hash $(TOP_STAMPS)/cts.done
 
 $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.hash $(TOP_STAMPS)/grt.done
 	@echo "[flow] rxbf: detailed routing and fill cells"
-	$(BACKEND_TOP) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc PRE_DETAIL_ROUTE_TCL=$(TOP_DIR)/route.tcl
+	$(BACKEND_TOP) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.hash $(TOP_STAMPS)/route.done

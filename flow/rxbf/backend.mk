@@ -27,9 +27,17 @@ export CTS_CLUSTER_DIAMETER   = 25
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(RXBF_LEVEL_DIR)/eco.tcl
 export HOLD_SLACK_MARGIN      = 15
-export SETUP_SLACK_MARGIN     = 0
+export SETUP_SLACK_MARGIN     = 10
 
 # Global routing
+#
+# The clock is balanced again on global routes before the stage routes and after its repair
+# (grt_balance.tcl), and clock pins over RXBF_CLOCK_SLEW_FIX ps at the slow corner are split off
+# onto a buffer of their own.
+export PRE_GLOBAL_ROUTE_TCL    = $(RXBF_LEVEL_DIR)/grt_balance.tcl
+export POST_GLOBAL_ROUTE_TCL   = $(RXBF_LEVEL_DIR)/grt_balance.tcl
+export RXBF_CLOCK_SLEW_FIX     = 55
+export RXBF_CLOCK_SPLIT        = BUFx12f_ASAP7_75t_L
 #
 # Slews read at most 240 ps on the estimates came out at up to 350 ps after extraction on the scan
 # enable tree (top-route-2a), so the repair from the tree on keeps 40% below the limit.

@@ -1,0 +1,214 @@
+# Top clock balance on global routes: sourced before the global-routing stage routes (PRE) and
+# again after its repair (POST)
+#
+# The balance after the tree reads placement estimates with every clock wire on M5. After routing,
+# the trunk's east half ran on M4 and reached tile4 and tile5 38.6 ps later than estimated, while
+# the west half ran on M6 within 2 ps of it, and the north branch came 20 to 40 ps early
+# (top-route-2c). Port registers then spread 75.5 ps from the mean of all registers, against 47 ps.
+# The global routes showed the same shift (tile4 +44.9 ps over the estimate, tile0 0.0 ps). Before
+# the stage's own routing, this step routes the design globally, times the clock on those routes,
+# splits off clock pins of high slew and pads or unpads each branch to a common arrival, so that the
+# stage's repair sees the balanced tree. The stage then routes from the start, so after its repair
+# the balance is checked again on the routes that the detailed router will follow, and corrected
+# and repaired where a branch has moved by more than a pad.
+
+source [file join [file dirname [info script]] balance.tcl]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set ::slew_limit [expr {$::env(RXBF_CLOCK_SLEW_FIX) * 1e-12}]
+set ::split_master [[ord::get_db] findMaster $::env(RXBF_CLOCK_SPLIT)]
+if {$::split_master eq "NULL"} { error "grt_balance: no master $::env(RXBF_CLOCK_SPLIT)" }
+
+# Clock pin slew in the slow corner, in seconds
+proc clock_pin_slew {iterm} {
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    return [[lindex [$pin vertices] 0] slew rise max]
+}
+
+# Split off the clock pins of high slew
+#
+# Such pins sit at the far end of a long leaf wire (top-route-2c: 111 ps at TT behind a repair
+# buffer on a leaf of the capture unit's gate). Where only some pins of a net are slow, a buffer at
+# their centre, driven from the net, takes them. Where all are, the net is cut in two halves along
+# its longer side, each half on a buffer at its centre. Either way the moved pins come one buffer
+# later than before, which the branch balance that follows evens out.
+proc new_split_buffer {net x y} {
+    set block [ord::get_db_block]
+    incr ::split_count
+    set name "clksplit_${::grt_balance_step}_$::split_count"
+    set buffer [odb::dbInst_create $block $::split_master $name]
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set output [odb::dbNet_create $block $name]
+    $output setSigType CLOCK
+    [$buffer findITerm Y] connect $output
+    return $output
+}
+
+proc pin_centre {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc move_pins {net iterms} {
+    set x 0.0
+    set y 0.0
+    foreach iterm $iterms {
+        lassign [pin_centre $iterm] px py
+        set x [expr {$x + $px}]
+        set y [expr {$y + $py}]
+    }
+    set output [new_split_buffer $net [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $output
+    }
+}
+
+proc split_slow_pins {} {
+    set block [ord::get_db_block]
+    set slow [dict create]
+    set sinks [dict create]
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || ![sequential_clock $iterm]} continue
+            dict lappend sinks [$net getName] $iterm
+            set slew [clock_pin_slew $iterm]
+            if {[string is double -strict $slew] && $slew > $::slew_limit} {
+                dict lappend slow [$net getName] $iterm
+            }
+        }
+    }
+    set ::split_count 0
+    dict for {name iterms} $slow {
+        set net [$block findNet $name]
+        set all [dict get $sinks $name]
+        if {[llength $iterms] < [llength $all] || [llength $all] < 2} {
+            move_pins $net $iterms
+            set how "moved to one buffer"
+        } else {
+            # Cut along the longer side of the pins' box
+            set xs [lmap iterm $all {lindex [pin_centre $iterm] 0}]
+            set ys [lmap iterm $all {lindex [pin_centre $iterm] 1}]
+            set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+                [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+            set half [expr {[llength $all] / 2}]
+            set ordered [lmap item [lsort -real -index 1 [lmap iterm $all {list $iterm [lindex [pin_centre $iterm] $axis]}]] {lindex $item 0}]
+            move_pins $net [lrange $ordered 0 [expr {$half - 1}]]
+            move_pins $net [lrange $ordered $half end]
+            set how "cut in two halves"
+        }
+        puts [format "grt_balance: %d of %d clock pins of %s over %.0f ps, %s" [llength $iterms] [llength $all] \
+            $name [expr {$::slew_limit * 1e12}] $how]
+    }
+    return $::split_count
+}
+
+# Pad or unpad each branch to a common arrival, in rounds that route the changes incrementally
+#
+# The target is the latest arrival that the branches can all reach, each branch counting the pads
+# that it could give back; SRAMs stay early by their offset. A branch within the tolerance of its
+# goal is left alone. Returns the number of pads added or taken off.
+proc balance_branches {tolerance} {
+    set pad_delay $::env(RXBF_CLOCK_PAD_DELAY)
+    set target ""
+    set changed {}
+    set total 0
+    for {set round 1} {$round <= 3} {incr round} {
+        set arrivals [branch_arrivals]
+
+        # Measure what one pad changed in the round before
+        set gains {}
+        foreach item $arrivals {
+            lassign $item kind name pin effective
+            if {[dict exists $changed $name]} {
+                lassign [dict get $changed $name] before count
+                lappend gains [expr {($effective - $before) / $count}]
+            }
+        }
+        if {[llength $gains]} {
+            set pad_delay [expr {max(5.0, [tcl::mathop::+ {*}$gains] / [llength $gains])}]
+            puts [format "grt_balance: round %d, one pad changes %.1f ps" $round $pad_delay]
+        }
+        if {$target eq ""} {
+            set target 0.0
+            foreach item $arrivals {
+                lassign $item kind name pin effective offset
+                if {$kind eq "sram"} continue
+                set earliest [expr {$effective - [llength [removable_pads $pin]] * $pad_delay}]
+                if {$earliest > $target} { set target $earliest }
+            }
+        }
+
+        set changed {}
+        set moves 0
+        global_route -start_incremental
+        foreach item $arrivals {
+            lassign $item kind name pin effective offset
+            set goal [expr {$target - $offset}]
+            set count 0
+            if {abs($goal - $effective) > $tolerance * $pad_delay} {
+                set count [expr {int(round(($goal - $effective) / $pad_delay))}]
+            }
+            if {$count < 0} {
+                set count [expr {-min(-$count, [llength [removable_pads $pin]])}]
+            }
+            puts [format "grt_balance: round %d %-8s %-40s at %6.1f ps, goal %6.1f ps, %+d pads" $round $kind $name \
+                $effective $goal $count]
+            if {$count > 0} {
+                pad_pin $pin $count "g${::grt_balance_step}[branch_tag $round $name]"
+            } elseif {$count < 0} {
+                for {set pad 0} {$pad < -$count} {incr pad} { unpad_pin $pin }
+            }
+            if {$count != 0} {
+                dict set changed $name [list $effective $count]
+                incr moves [expr {abs($count)}]
+            }
+        }
+        detailed_placement
+        global_route -end_incremental
+        estimate_parasitics -global_routing
+        puts [format "grt_balance: round %d, target %.1f ps, %d pads added or taken off" $round $target $moves]
+        incr total $moves
+        if {!$moves} break
+    }
+    return $total
+}
+
+if {![info exists ::grt_balance_step]} {
+    # Before the stage's own routing: route, split slow pins, balance
+    set ::grt_balance_step 1
+    global_route -congestion_iterations 30
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+    set split [split_slow_pins]
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    puts "grt_balance: before routing, $split split buffers"
+    balance_branches 0.5
+} else {
+    # After the stage's routing and repair: check the balance on the routes that the detailed router
+    # will follow, and where a branch has moved by more than a pad, balance and repair again
+    set ::grt_balance_step 2
+    global_route -start_incremental
+    set split [split_slow_pins]
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    set moves [balance_branches 0.7]
+    puts "grt_balance: after routing, $split split buffers, $moves pads added or taken off"
+    if {$split || $moves} {
+        # As the stage does it: repair on the global routes, then legalise and route what moved
+        repair_timing_helper
+        global_route -start_incremental
+        detailed_placement
+        global_route -end_incremental
+        estimate_parasitics -global_routing
+    }
+}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
