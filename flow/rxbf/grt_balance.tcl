@@ -26,6 +26,17 @@ proc clock_pin_slew {iterm} {
     return [[lindex [$pin vertices] 0] slew rise max]
 }
 
+# Time again on the global routes after an edit of the netlist
+#
+# After cells and nets are added or removed by odb, the estimator's global-route state no longer
+# matches the design, and the next repair stops with EST-0104 (inconsistent parasitics state),
+# whether the edit was routed incrementally or by a full global route. An estimate from placement
+# first sets every net's parasitics afresh.
+proc retime {} {
+    estimate_parasitics -placement
+    estimate_parasitics -global_routing
+}
+
 # Split off the clock pins of high slew
 #
 # Such pins sit at the far end of a long leaf wire (top-route-2c: 111 ps at TT behind a repair
@@ -170,7 +181,7 @@ proc balance_branches {tolerance} {
         }
         detailed_placement
         global_route -end_incremental
-        estimate_parasitics -global_routing
+        retime
         puts [format "grt_balance: round %d, target %.1f ps, %d pads added or taken off" $round $target $moves]
         incr total $moves
         if {!$moves} break
@@ -187,7 +198,7 @@ if {![info exists ::grt_balance_step]} {
     set split [split_slow_pins]
     detailed_placement
     global_route -end_incremental
-    estimate_parasitics -global_routing
+    retime
     puts "grt_balance: before routing, $split split buffers"
     balance_branches 0.5
 } else {
@@ -198,7 +209,7 @@ if {![info exists ::grt_balance_step]} {
     set split [split_slow_pins]
     detailed_placement
     global_route -end_incremental
-    estimate_parasitics -global_routing
+    retime
     set moves [balance_branches 0.7]
     puts "grt_balance: after routing, $split split buffers, $moves pads added or taken off"
     if {$split || $moves} {
@@ -207,7 +218,7 @@ if {![info exists ::grt_balance_step]} {
         global_route -start_incremental
         detailed_placement
         global_route -end_incremental
-        estimate_parasitics -global_routing
+        retime
     }
 }
 report_worst_slack -max -digits 1
