@@ -38,6 +38,7 @@ export PRE_GLOBAL_ROUTE_TCL    = $(RXBF_LEVEL_DIR)/grt_balance.tcl
 export POST_GLOBAL_ROUTE_TCL   = $(RXBF_LEVEL_DIR)/grt_balance.tcl
 export RXBF_CLOCK_SLEW_FIX     = 55
 export RXBF_CLOCK_SPLIT        = BUFx12f_ASAP7_75t_L
+export RXBF_NORTH_LATE         = 15
 #
 # Slews read at most 240 ps on the estimates came out at up to 350 ps after extraction on the scan
 # enable tree (top-route-2a), so the repair from the tree on keeps 40% below the limit.

@@ -120,9 +120,14 @@ proc split_slow_pins {} {
 
 # Pad or unpad each branch to a common arrival, in rounds that route the changes incrementally
 #
-# The target is the latest arrival that the branches can all reach, each branch counting the pads
-# that it could give back; SRAMs stay early by their offset. A branch within the tolerance of its
-# goal is left alone. Returns the number of pads added or taken off.
+# The target is the latest arrival that the strip, the centre and the tiles can all reach, each
+# branch counting the pads that it could give back; SRAMs stay early by their offset. The north
+# region's branches (the clock gates' trees, the north leaf and the SRAMs) aim RXBF_NORTH_LATE ps
+# later: from global routes to extraction their trees came 28 to 43 ps earlier, the shallow leaves
+# of the strip and the centre 9 to 21 ps (top-route-2c). That moved the port registers, which are
+# all in the strip and the centre, 15 to 28 ps up against the mean of all registers, which sign-off
+# holds them to. A branch within the tolerance of its goal is left alone. Returns the number of
+# pads added or taken off.
 proc balance_branches {tolerance} {
     set pad_delay $::env(RXBF_CLOCK_PAD_DELAY)
     set target ""
@@ -148,7 +153,7 @@ proc balance_branches {tolerance} {
             set target 0.0
             foreach item $arrivals {
                 lassign $item kind name pin effective offset
-                if {$kind eq "sram"} continue
+                if {$kind eq "sram" || $kind eq "gate" || $name eq "clkleaf_north"} continue
                 set earliest [expr {$effective - [llength [removable_pads $pin]] * $pad_delay}]
                 if {$earliest > $target} { set target $earliest }
             }
@@ -159,6 +164,9 @@ proc balance_branches {tolerance} {
         global_route -start_incremental
         foreach item $arrivals {
             lassign $item kind name pin effective offset
+            if {$kind in {gate sram} || $name eq "clkleaf_north"} {
+                set offset [expr {$offset - $::env(RXBF_NORTH_LATE)}]
+            }
             set goal [expr {$target - $offset}]
             set count 0
             if {abs($goal - $effective) > $tolerance * $pad_delay} {
