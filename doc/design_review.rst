@@ -168,7 +168,7 @@ The plan was reviewed before design work against the requirements alone, by work
      - No change: the sign-off command measures clock slew at registers' clock pins at the typical corner, so the limit stands there.
      - sign-off clocks check at the top
    * - R32
-     - A stop-calibration or reset-covariance command whose last beat lands from 4 cycles before to 15 cycles after the first beat of the snapshot that starts a pass locks the block: the top's pass control has committed to the pass, while the engine accepts a pass only 20 cycles later and only while calibration runs and it is idle. The top then waits for a pass end that never comes, answers no readback and starts no pass until a reset. The reference model flags the reset-covariance case but not the stop. Found by reading the RTL against the interface document and confirmed by probe simulations outside the bench, not by a bench run.
+     - A stop-calibration or reset-covariance command whose last beat lands from 4 cycles before to 15 cycles after the first beat of the snapshot that starts a pass locks the block: the top's pass control has committed to the pass, while the engine accepts a pass only 20 cycles later and only while calibration runs and it is idle. The top then waits for a pass end that never comes, answers no readback and starts no pass until a reset. Found by reading the RTL against the interface document.
      - serious
-     - Not fixed: the RTL is frozen and the layout is built from it. The interface document states the rule that avoids the window (no snapshot from 15 cycles before to 4 cycles after the last beat of either command while calibration runs). A fix in the pass control (decide the pass where the engine accepts it, or drop a pending pass on either command) needs an RTL change, a model check and a bench run in the window.
-     - none yet: no bench run places either command in the window
+     - Not fixed: the RTL is frozen and the layout is built from it. The interface document states the rule that avoids the window (no snapshot from 15 cycles before to 4 cycles after the last beat of either command while calibration runs). The reference model flags both commands in the window. A fix in the pass control (decide the pass where the engine accepts it, or drop a pending pass on either command) needs an RTL change.
+     - pass-start window bench (tests/unit/top/pass_window.sh, in ``make ci``): both commands lock the RTL at every placeable offset from -4 to 15 and leave it serving at -8 to -5 and 16 to 20 (offsets 0 to 6 cannot be placed); model test ``test_command_near_pass_start_is_flagged``

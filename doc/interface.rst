@@ -394,6 +394,6 @@ The table gives the outcome wherever two requests meet on one resource, and the 
 Commands near the start of a pass
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A pass is decided at the first beat of its snapshot, but the engine accepts it only 20 cycles later. A stop calibration or reset covariance command that reaches the engine in between makes the engine ignore the pass, while the top waits for that pass to end. The block then never serves another readback request and never starts another pass until it is reset. While calibration runs, no snapshot may therefore have its first beat from 15 cycles before to 4 cycles after the last beat of a stop calibration or reset covariance command. You meet this rule if you leave 9 cycles without snapshot beats before the command and 4 after it. To end a run of passes without a stop command, you can give the number of passes in the start command instead.
+A pass is decided at the first beat of its snapshot, but the engine accepts it only 20 cycles later. A stop calibration or reset covariance command that reaches the engine in between makes the engine ignore the pass, while the top waits for that pass to end. The block then never serves another readback request and never starts another pass until it is reset. While calibration runs, no snapshot may therefore have its first beat from 15 cycles before to 4 cycles after the last beat of a stop calibration or reset covariance command. You meet this rule if you leave 9 cycles without snapshot beats before the command and 4 after it. Because a command cannot overlap the four beats of a snapshot, only a command whose last beat is 1 to 4 cycles before the snapshot's first beat, or 7 to 15 cycles after it, can meet a pass in this way. The pass-start window bench (tests/unit/top/pass_window.sh) places each command at every offset from 8 cycles before to 20 after and finds the block locked at exactly those offsets. To end a run of passes without a stop command, you can give the number of passes in the start command instead.
 
 A set parameter command in the same window is not held back. If its last beat is at most 15 cycles after the first beat of a pass snapshot, the new value is already used by that pass.

@@ -131,6 +131,7 @@ class Top:
         self.engine_pass = None
         self.covariance_window = None
         self.covariance_queued = False
+        self.window_commands = []
         self.readback = None
         self.readback_free = edge
         self.output_cutoff = None
@@ -375,6 +376,7 @@ class Top:
 
     def stop(self, edge):
         self.running = False
+        self.window_commands.append((edge, "stop calibration"))
 
     def clear_status(self, edge):
         self.counter_reads.append(edge)
@@ -382,9 +384,7 @@ class Top:
             self.counters[name] = 0
 
     def covariance_reset(self, edge):
-        current = self.pass_current
-        if current is not None and current.start <= edge <= current.start + LATENCY:
-            self.hazard(edge, "covariance reset between pass snapshot and pass start")
+        self.window_commands.append((edge, "covariance reset"))
         if self.engine_pass is not None:
             self.covariance_queued = True
             return
@@ -397,6 +397,14 @@ class Top:
     # engine pass
 
     def pass_start(self, edge, current):
+        # Flag stop and covariance reset commands since the pass snapshot
+        # A command that reaches the engine at this edge runs after this event and is
+        # not flagged, because the engine also takes the pass before the command.
+        for arrival, name in self.window_commands:
+            if current.start <= arrival:
+                self.hazard(arrival, f"{name} between pass snapshot and pass start")
+        self.window_commands = []
+
         window = self.covariance_window
         if window is not None and window[0] - LATENCY <= edge < window[0] + COVARIANCE_RESET_MARGIN:
             self.hazard(edge, "pass start beside a covariance reset")

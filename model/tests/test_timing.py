@@ -1,5 +1,7 @@
 # Cycle rules of the top-level control
 
+import pytest
+
 import driver
 import top
 from bench import UNIT_WEIGHTS, expected_beam, fresh, samples
@@ -136,3 +138,32 @@ def test_pass_slots_wrap_and_restart_after_reset():
         stimulus.snapshot(samples(9))
     assert model.passes[-1].slot == 0
     assert model.band == model.tile_band(__import__("rls").initial_state()["c"])
+
+
+def place_near_pass(word, offset):
+    # Place a command at an offset from the first beat of the pass snapshot
+    stimulus = fresh()
+    start_passes(stimulus)
+    stimulus.idle(20)
+    if offset < 0:
+        last = stimulus.command(word)
+        stimulus.idle(-offset - 1)
+        first = stimulus.snapshot(samples(1))
+    else:
+        first = stimulus.snapshot(samples(1))
+        stimulus.idle(offset - 7)
+        last = stimulus.command(word)
+    stimulus.idle(40)
+    assert last - first == offset
+    return stimulus.model, first, last
+
+
+@pytest.mark.parametrize("word, name", [(driver.STOP_CALIBRATION, "stop calibration"),
+                                        (driver.RESET_COVARIANCE, "covariance reset")], ids=["stop", "covariance"])
+@pytest.mark.parametrize("offset, flagged", [(-5, False), (-4, True), (-1, True), (7, True), (15, True), (16, False)])
+def test_command_near_pass_start_is_flagged(word, name, offset, flagged):
+    model, first, last = place_near_pass(word, offset)
+    window = [text for text in model.hazards if "between pass snapshot and pass start" in text]
+    expected = [f"edge {last + top.COMMAND_DELAY}: {name} between pass snapshot and pass start"]
+    assert window == (expected if flagged else [])
+    assert [current.start for current in model.passes] == ([first] if offset >= -4 else [])
