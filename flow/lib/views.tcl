@@ -19,7 +19,41 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 file mkdir $view_dir
-write_timing_model -scene $view_corner $view_dir/$::env(DESIGN_NAME)_$view_corner.lib
+set view_file $view_dir/$::env(DESIGN_NAME)_$view_corner.lib
+write_timing_model -scene $view_corner $view_file
+
+# Correct the latest clock insertion
+#
+# The writer's max_clock_tree_path leaves out a hardened block's own insertion: the top's views
+# read exactly the tile's max_clock_tree_path low at each corner (213.21 ps at SS, top-route-2c).
+# The latest arrival with macros' own insertion, without the derates as the writer times, replaces
+# it where the two differ.
+unset_timing_derate
+sta::with_output_to_variable text { report_clock_latency -include_internal_latency -clock clk -digits 5 }
+set latest {}
+set edge ""
+foreach line [split $text "\n"] {
+    if {[regexp {^(rise|fall) -> (rise|fall)$} [string trim $line] -> from to]} {
+        set edge [expr {$from eq $to ? $from : ""}]
+    } elseif {$edge ne "" && [regexp {^\s*[-0-9.]+\s+([-0-9.]+) latency$} $line -> high]} {
+        dict set latest $edge $high
+        set edge ""
+    }
+}
+if {[dict size $latest] != 2} { error "views: report_clock_latency gives no rise and fall latency" }
+set channel [open $view_file]
+set library [read $channel]
+close $channel
+set pattern {(timing_type\s*:\s*max_clock_tree_path\s*;\s*cell_rise\s*\(\s*scalar\s*\)\s*\{\s*values\s*\(\s*")([-0-9.eE+]+)("\s*\);\s*\}\s*cell_fall\s*\(\s*scalar\s*\)\s*\{\s*values\s*\(\s*")([-0-9.eE+]+)(")}
+if {![regexp $pattern $library -> head rise middle fall tail]} { error "views: no max_clock_tree_path on clk in $view_file" }
+if {abs($rise - [dict get $latest rise]) > 0.01 || abs($fall - [dict get $latest fall]) > 0.01} {
+    puts [format "views: max_clock_tree_path %.2f and %.2f ps replaced by %.2f and %.2f ps" \
+        $rise $fall [dict get $latest rise] [dict get $latest fall]]
+    regsub $pattern $library "\\1[dict get $latest rise]\\3[dict get $latest fall]\\5" library
+    set channel [open $view_file w]
+    puts -nonewline $channel $library
+    close $channel
+}
 if {$view_corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $view_dir/$::env(DESIGN_NAME).lef
 }
