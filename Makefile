@@ -221,12 +221,13 @@ TOP_RESULTS   := $(BUILD)/rxbf/results/asap7/rxbf/base
 TOP_VIEW_DIR  := $(BUILD)/rxbf/views
 TOP_TYPICAL_MACRO_LIBS := $(foreach sram,fakeram_256x128 fakeram_256x64 fakeram7_256x32,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(sram).lib) \
 	$(TILE_VIEW_DIR)/rxbf_tile_typical.lib
-TILE_FINAL    := $(TILE_VIEW_DIR)/rxbf_tile_slow.lib $(TILE_VIEW_DIR)/rxbf_tile_fast.lib $(TILE_VIEW_DIR)/rxbf_tile.gds
+# The tile's GDS carries its write date, so it is an input of the final stage only, where it is merged
+TILE_FINAL    := $(TILE_VIEW_DIR)/rxbf_tile_slow.lib $(TILE_VIEW_DIR)/rxbf_tile_fast.lib
 
 $(eval $(call stage_hash,rxbf,cts,$(TOP_DIR)/backend.mk $(TOP_DIR)/clock.tcl $(TOP_DIR)/eco.tcl $(TOP_DIR)/balance.tcl $(TILE_FINAL),place,$(TOP_BACKEND_CORES),$(TILE_STAMPS)/views.done))
 $(eval $(call stage_hash,rxbf,grt,$(TOP_DIR)/backend.mk $(TOP_DIR)/grt_balance.tcl $(TOP_DIR)/balance.tcl,cts,))
-$(eval $(call stage_hash,rxbf,route,$(TOP_DIR)/backend.mk,grt,))
-$(eval $(call stage_hash,rxbf,final,$(TOP_DIR)/backend.mk $(TOP_DIR)/final.tcl,route,))
+$(eval $(call stage_hash,rxbf,route,$(TOP_DIR)/backend.mk $(TOP_DIR)/eco_clock.tcl $(TOP_DIR)/balance.tcl,grt,))
+$(eval $(call stage_hash,rxbf,final,$(TOP_DIR)/backend.mk $(TOP_DIR)/final.tcl $(TILE_VIEW_DIR)/rxbf_tile.gds,eco,))
 $(eval $(call stage_hash,rxbf,views,$(LIB)/views.tcl $(ROOT)/constraints/rxbf.sdc,final,))
 
 $(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/cts.hash $(TOP_STAMPS)/place.done $(TILE_STAMPS)/views.done
@@ -240,11 +241,14 @@ $(TOP_STAMPS)/grt.done: $(TOP_STAMPS)/grt.hash $(TOP_STAMPS)/cts.done
 	touch $@
 
 $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.hash $(TOP_STAMPS)/grt.done
-	@echo "[flow] rxbf: detailed routing and fill cells"
-	$(BACKEND_TOP) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	@echo "[flow] rxbf: detailed routing, fill cells and clock balance on the routed wires"
+	$(BACKEND_TOP) do-5_2_route do-5_3_fillcell
+	$(BACKEND_TOP) run RUN_SCRIPT=$(TOP_DIR)/eco_clock.tcl RUN_LOG_NAME_STEM=5_3_clock_extract RXBF_ECO_STEP=extract
+	$(BACKEND_TOP) run RUN_SCRIPT=$(TOP_DIR)/eco_clock.tcl RUN_LOG_NAME_STEM=5_3_clock RXBF_ECO_STEP=balance
+	$(BACKEND_TOP) do-5_route do-5_route.sdc
 	touch $@
 
-$(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.hash $(TOP_STAMPS)/route.done
+$(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.hash $(TOP_STAMPS)/eco.done
 	@echo "[flow] rxbf: final database, parasitics, report and GDS"
 	$(BACKEND_TOP) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(BACKEND_TOP) do-gds

@@ -1,14 +1,16 @@
 # Timing ECO stages on the routed databases
 #
-# Each level's ECO reads the router's own result (5_3_fillcell.odb with 5_1_grt.sdc) and writes
-# 5_route.odb and 5_route.sdc, the files that the final stage starts from. A rerun therefore always
-# starts from the routed database, never from an earlier ECO's output. The tile's final stage chains
-# its stamp on eco; the top's ECO stage can be run by hand (make eco-top) but is not in its chain.
+# Each level's ECO reads the route stage's result (5_3_fillcell.odb, at the top after its clock
+# balance, with 5_1_grt.sdc) and writes 5_route.odb and 5_route.sdc, the files that the final stage
+# starts from. A rerun therefore always starts from the routed database, never from an earlier
+# ECO's output. The final stage of each level chains its stamp on eco.
 
-# The ECO's router runs on two threads, the count of the run that closed the tile (tile-eco-3).
+# The tile's ECO router runs on two threads, the count of the run that closed the tile
+# (tile-eco-3). The top's runs on the top's count, since each of its passes covers the whole top.
 ECO_CORES := 2
+ECO_TOP_CORES := $(TOP_BACKEND_CORES)
 ECO_TILE = $(call backend,rxbf_tile,$(TILE_RTL),$(ECO_CORES))
-ECO_TOP  = $(call backend,rxbf,$(TOP_RTL),$(ECO_CORES))
+ECO_TOP  = $(call backend,rxbf,$(TOP_RTL),$(ECO_TOP_CORES))
 
 # Margins in ps, setup at the slow corner and hold at the fast one
 ECO_TILE_MARGINS := RXBF_ECO_SETUP_MARGIN=2 RXBF_ECO_HOLD_MARGIN=5
@@ -24,7 +26,7 @@ $(TILE_STAMPS)/eco.done: $(TILE_STAMPS)/eco.hash $(TILE_STAMPS)/route.done
 	touch $@
 
 # Top
-$(eval $(call stage_hash,rxbf,eco,$(TOP_DIR)/backend.mk $(TOP_DIR)/final.tcl $(LIB)/eco_route.tcl,route,$(ECO_TOP_MARGINS) $(ECO_CORES)))
+$(eval $(call stage_hash,rxbf,eco,$(TOP_DIR)/backend.mk $(TOP_DIR)/final.tcl $(LIB)/eco_route.tcl,route,$(ECO_TOP_MARGINS) $(ECO_TOP_CORES)))
 
 $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.hash $(TOP_STAMPS)/route.done
 	@echo "[flow] rxbf: timing ECO on the routed database"

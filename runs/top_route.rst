@@ -237,3 +237,41 @@ ECO trial on top-route-2c
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The ECO stage (flow/lib/eco_route.tcl of commit 6209513) was run by hand on the routed top on 12 threads. On its own extraction it read -15.1 ps setup and -25.4 ps hold at FF. Footprint swaps (83) took setup to +5.8 ps and hold to -22.5 ps, and ``repair_timing -hold`` added 37 buffers to reach +5.0 ps on estimates, leaving 153 new or changed cells to place and 306 nets to route again. The detailed router then took 28 minutes over its first pass (202 violations), 15 minutes over its second (139) and more than 25 minutes over its third without ending it, so the run was stopped after about 100 minutes. The tile's ECO routed 16 nets in five to seven passes; on the top the first pass alone is as long as a whole detailed route, so the changed nets need guides of their own, or fewer of them (swaps alone, then hold buffers only where swaps fail). No result of it is used.
+
+Revision 2: top-route-3a, balance on global routes
+--------------------------------------------------
+
+Run top-route-3a took top-route-2c's placement (the placement of this session's rebuild, top-route-3b, came out bit for bit the same) through the clock tree, global routing with the balance on global routes (flow/rxbf/grt_balance.tcl of commit 3688cf6, without the north offset of 8e9af0d; clock tree of commit 401d211), detailed routing and the final stage, on 12 threads. It was run by hand with the Makefile's recipes while the tile's ECO was still running, so it read a copy of tile-route-2's views, not tile-eco-3's. It decided the next change and is not signed off.
+
+The first global-routing stage stopped in ``repair_design`` with EST-0104 (inconsistent parasitics state): the balance edits the netlist by odb while the estimator reads global routes. A trial on the tile gave the same error after both incremental and full rerouting, and none when an estimate from placement came before the global-route estimate, which grt_balance.tcl now does after every edit.
+
+On global routes the balance worked: 11 buffers split off slow clock pins, 62 pads in three rounds before the stage's routing and 26 after it, and the project's port-register figure (the sign-off definition, measured on the global routes) read -12.4 to +22.9 ps about the mean of all registers, against -12.7 to +47.7 ps for top-route-2c's global routes. Setup was +10.0 ps and hold +14.9 ps on the global routes. The detailed route ended with 0 violations, but the final report read -51.4 ps setup (TNS -1,236.9 ps), on 55 endpoints, 49 of them from ``tile0``'s partial sums into ``beam_adder.beam_components[2]`` and ``[3]``, and 61 hold misses at FF, the worst -24.9 ps from ``scan_in[0]`` into ``tile0``.
+
+Clock arrivals at SS, mean of early and late, on the global routes and on the final SPEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - global routes (ps)
+     - SPEF (ps)
+   * - ``tile0`` to ``tile3`` ``clk``
+     - 342.0 to 362.1
+     - 340.7 to 359.0
+   * - ``tile4`` to ``tile7`` ``clk``
+     - 340.0 to 354.6
+     - 304.7 to 321.9
+   * - leaves under ``tile0`` to ``tile3``
+     - 543.7 to 551.3
+     - 536.9 to 547.4
+   * - leaves under ``tile4`` to ``tile7``
+     - 544.7 to 564.3
+     - 500.0 to 524.5
+   * - RLS engine's gate
+     - 544.5
+     - 499.8
+   * - SRAM ``clk``
+     - 496.4 to 519.6
+     - 444.9 to 467.2
+
+The west half came out of detailed routing within 10 ps of its global routes, and the east half 35 to 45 ps earlier: the router took the east trunk onto other layers than the global routes had, the reverse of top-route-2c. ``tile0`` then clocked its partial sums 63 ps after the east leaves that capture them, and the tiles of the west half late against the scan inputs' hold. Global routes therefore do not fix the trunk's wires, and the branches are balanced once more on the extracted routed wires (flow/rxbf/eco_clock.tcl, in the route stage after fill).
