@@ -22,38 +22,44 @@ file mkdir $view_dir
 set view_file $view_dir/$::env(DESIGN_NAME)_$view_corner.lib
 write_timing_model -scene $view_corner $view_file
 
-# Correct the latest clock insertion
+# Correct the clock insertion for hardened blocks
 #
-# The writer's max_clock_tree_path leaves out a hardened block's own insertion: the top's views
-# read exactly the tile's max_clock_tree_path low at each corner (213.21 ps at SS, top-route-2c).
-# The latest arrival with macros' own insertion, without the derates as the writer times, replaces
-# it where the two differ.
+# The writer's clock_tree_path figures leave out a hardened block's own insertion where a block's
+# clock pin is the earliest or latest sink: the top's views read exactly the tile's
+# max_clock_tree_path low at each corner (213.21 ps at SS, top-route-2c) and its min fall at SS
+# (174.61 ps, top-route-3b), the maximum even below the minimum. The arrivals with macros' own
+# insertion, without the derates as the writer times, replace them where the two differ.
 unset_timing_derate
 sta::with_output_to_variable text { report_clock_latency -include_internal_latency -clock clk -digits 5 }
-set latest {}
+set measured {}
 set edge ""
 foreach line [split $text "\n"] {
     if {[regexp {^(rise|fall) -> (rise|fall)$} [string trim $line] -> from to]} {
         set edge [expr {$from eq $to ? $from : ""}]
-    } elseif {$edge ne "" && [regexp {^\s*[-0-9.]+\s+([-0-9.]+) latency$} $line -> high]} {
-        dict set latest $edge $high
+    } elseif {$edge ne "" && [regexp {^\s*([-0-9.]+)\s+([-0-9.]+) latency$} $line -> low high]} {
+        dict set measured min $edge $low
+        dict set measured max $edge $high
         set edge ""
     }
 }
-if {[dict size $latest] != 2} { error "views: report_clock_latency gives no rise and fall latency" }
+if {[dict size [dict get $measured min]] != 2} { error "views: report_clock_latency gives no rise and fall latency" }
 set channel [open $view_file]
 set library [read $channel]
 close $channel
-set pattern {(timing_type\s*:\s*max_clock_tree_path\s*;\s*cell_rise\s*\(\s*scalar\s*\)\s*\{\s*values\s*\(\s*")([-0-9.eE+]+)("\s*\);\s*\}\s*cell_fall\s*\(\s*scalar\s*\)\s*\{\s*values\s*\(\s*")([-0-9.eE+]+)(")}
-if {![regexp $pattern $library -> head rise middle fall tail]} { error "views: no max_clock_tree_path on clk in $view_file" }
-if {abs($rise - [dict get $latest rise]) > 0.01 || abs($fall - [dict get $latest fall]) > 0.01} {
-    puts [format "views: max_clock_tree_path %.2f and %.2f ps replaced by %.2f and %.2f ps" \
-        $rise $fall [dict get $latest rise] [dict get $latest fall]]
-    regsub $pattern $library "\\1[dict get $latest rise]\\3[dict get $latest fall]\\5" library
-    set channel [open $view_file w]
-    puts -nonewline $channel $library
-    close $channel
+set template {(timing_type\s*:\s*SIDE_clock_tree_path\s*;\s*cell_rise\s*\(\s*scalar\s*\)\s*\{\s*values\s*\(\s*")([-0-9.eE+]+)("\s*\);\s*\}\s*cell_fall\s*\(\s*scalar\s*\)\s*\{\s*values\s*\(\s*")([-0-9.eE+]+)(")}
+foreach side {min max} {
+    set pattern [string map [list SIDE $side] $template]
+    if {![regexp $pattern $library -> head rise middle fall tail]} { error "views: no ${side}_clock_tree_path on clk in $view_file" }
+    set new_rise [dict get $measured $side rise]
+    set new_fall [dict get $measured $side fall]
+    if {abs($rise - $new_rise) > 0.01 || abs($fall - $new_fall) > 0.01} {
+        puts [format "views: %s_clock_tree_path %.2f and %.2f ps replaced by %.2f and %.2f ps" $side $rise $fall $new_rise $new_fall]
+        regsub $pattern $library "\\1${new_rise}\\3${new_fall}\\5" library
+    }
 }
+set channel [open $view_file w]
+puts -nonewline $channel $library
+close $channel
 if {$view_corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $view_dir/$::env(DESIGN_NAME).lef
 }

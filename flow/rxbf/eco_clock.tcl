@@ -131,6 +131,12 @@ foreach net [$block getNets] {
 }
 puts "eco_clock: $rerouted nets to route"
 global_route -end_incremental
+
+# Find pin access again for every cell
+#
+# Without it the router kept the access points found before the edits and stopped on an untouched
+# neighbour's pin (DRT-1231 on readback.stage3_snapshot1[97]/SI, top-route-3b).
+pin_access
 set drc_report $::env(REPORTS_DIR)/5_3_clock_drc.rpt
 detailed_route -output_drc $drc_report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 if {![design_is_routed]} {
