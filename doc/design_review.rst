@@ -41,7 +41,7 @@ The plan was reviewed before design work against the requirements alone, by work
      - A clock trunk with taps along the south strip spreads the lane port registers' arrivals by about 77 ps from their mean, over the 5% window.
      - moderate
      - Equal-length binary tree from the centre to the tiles and lane registers.
-     - sign-off clocks check at the top; skew script
+     - sign-off clocks check at the top (top-route-3b: 45.9 ps at worst, passed); skew script
    * - R7
      - The tone reference rotated once per received snapshot, so a 12-beat weight packet slipped it by 90 degrees and pulled every row to a rotated target.
      - moderate
@@ -126,7 +126,7 @@ The plan was reviewed before design work against the requirements alone, by work
      - Only the leaves under the tiles were matched. The 71 port registers at the centre (the ``s_axis_`` control bits and the ``m_axis_`` outputs) would hang near the root, at least 130 ps earlier than the lane registers, outside the 47 ps window. The north branch had no target either.
      - serious
      - The centre port registers get a leaf of the same depth as the lane leaves, and the north branch is padded level with the tiles' registers. The port budgets are counted from the port registers' mean arrival, so the insertion delay does not eat the ``m_axis_`` output budget.
-     - sign-off ``port_skew`` at the top (top-route-2c: 75.5 ps against 47 ps, open); the own skew and insertion script; hold-buffer count in runs/
+     - sign-off ``port_skew`` at the top: 75.5 ps with 71 of 215 over in top-route-2c, 51.2 ps with 1 of 215 over in top-route-3b (the last register of scan chain 5, open); the own skew and insertion script; hold-buffer count in runs/top_clock.rst
    * - R24
      - The plan treated the tile as having one insertion delay, while the tile's view and its own tree differ by up to about 60 ps between registers. A tile tap set for the mean leaves some tile port registers tens of ps off the top's leaf, on the ``psum_`` path that already missed setup and on the lane paths that need hold.
      - moderate
@@ -136,12 +136,12 @@ The plan was reviewed before design work against the requirements alone, by work
      - Moving the SRAMs next to their drivers shortens the data wires, so hold at the SRAM inputs gets worse: the typical-only views ask 50 ps of hold, and a register a few tens of microns away gives about 30 to 40 ps at FF, on up to 882 inputs.
      - moderate
      - The SRAM clock pins are taken from above the north leaf and clock about 40 ps early at FF; the write setup and read paths keep ample margin.
-     - sign-off hold at FF at the top; hold-buffer count in runs/
+     - sign-off hold at FF at the top (top-route-3b: no SRAM input misses; 4 other endpoints miss by up to 5.8 ps); hold-buffer count in runs/top_clock.rst
    * - R26
      - The plan said no partial sum travels more than a quarter of the die in one cycle, but the carry-save levels are not registered, so the outer partial sums cross about 290 um and the carry-save tree to the root in one cycle, the kind of path that missed by 38.9 ps.
      - moderate
      - The claim is corrected. The tile's ``psum_`` outputs are driven for the long wire, and the root sits at the centre beside the ``m_axis_`` pins by placement (holding its registers in columns there overflowed global routing). If the routed top still misses there, the carry-save levels take a register stage (latency 21 of 22), with the specification, model and bench changed to match.
-     - sign-off setup at the top on the adder paths (top-route-2c: two endpoints from ``tile0`` miss by 13.5 and 9.4 ps, against 38.9 ps in top-route-1; open); bench ``FIGURE latency_cycles``
+     - sign-off setup at the top on the adder paths: -38.9 ps in top-route-1, -13.5 ps in top-route-2c (where ``tile0`` clocked about 43 ps before the leaves that capture its partial sums) and -59.1 ps on 24 endpoints in top-route-3b, whose tree is balanced (open: the register stage is not built); bench ``FIGURE latency_cycles``
    * - R27
      - The plan corrected the top's size to 40,581 cells but did not set the counts beside the locked ceilings; the top's ceiling of 32,000 is below its count.
      - moderate
@@ -166,7 +166,7 @@ The plan was reviewed before design work against the requirements alone, by work
      - The 60 ps clock slew limit is stated at the typical corner, where standard cells are not signed off.
      - none
      - No change: the sign-off command measures clock slew at registers' clock pins at the typical corner, so the limit stands there.
-     - sign-off clocks check at the top
+     - sign-off clocks check at the top (top-route-3b: 45.9 ps at worst, passed)
    * - R32
      - A stop-calibration or reset-covariance command whose last beat lands from 4 cycles before to 15 cycles after the first beat of the snapshot that starts a pass locks the block: the top's pass control has committed to the pass, while the engine accepts a pass only 20 cycles later and only while calibration runs and it is idle. The top then waits for a pass end that never comes, answers no readback and starts no pass until a reset. Found by reading the RTL against the interface document.
      - serious

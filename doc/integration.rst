@@ -3,7 +3,7 @@ Cianjur-RXBF integration
 
 Cianjur-RXBF is delivered as one ASAP7 hard macro, ``rxbf``, with one clock (``clk``, 941 ps), one reset (``rst_n``), a 128-bit ingress stream and a 64-bit beam stream. Inside it are eight copies of the hardened tile ``rxbf_tile``, the top level's own logic and five SRAMs. You place it as a block with pins on its south and north edges, feed it from bumps over its M9 straps and time it with its Liberty views. The ports and their protocol are specified in the Cianjur-RXBF interface document.
 
-The macro is not signed off. The current top, top-route-2c, is routed in detail with no violation and has its hand-off views. Its sign-off misses setup, hold, one signal slew and the clock checks, and its views fail the view check on the clock's largest insertion delay (see `View checks`_). The tiles in it are tile-route-2, which is signed off but for 3.4 ps of setup. The timing ECO of the tile (tile-eco-3) came after the top was built and is not in it. Where top-route-2c has no figure of its own, the figure of the first floorplan (top-route-1) is given under that run name and marked as such. Every figure names the run that gave it, and the runs are listed in the Runs document. Figures that the next sign-off of the top will change are kept in tables with a run column.
+The macro is not signed off. The current top, top-route-3b, is routed in detail with no violation and has its hand-off views, built on the signed-off tile (tile-eco-3). Its sign-off misses setup on the beam adder's paths from the western tiles, hold by up to 5.8 ps on four endpoints, one register of 215 in the port-register window and the slew of the scan enable's net to one lane, and its tables below still come from top-route-2c where they have not been measured again (each table names its run). The figures of top-route-3b are in the Runs document and in the README's targets table. Where top-route-2c has no figure of its own, the figure of the first floorplan (top-route-1) is given under that run name and marked as such. Every figure names the run that gave it.
 
 Outline and layers
 ------------------
@@ -280,7 +280,7 @@ The insertion delay counts from the ``clk`` pin. The layout checks (scripts/layo
      - 225.5 and 219.5
      - top-route-2c
 
-The largest insertion in the views is wrong at every corner, and it is even smaller than the views' own smallest insertion. Take the latest arrival from the routed rows (see `View checks`_). The limits on the tree are measured as follows:
+The views give the earliest and latest insertion with the tiles' own insertion (see `View checks`_). The limits on the tree are measured as follows:
 
 .. list-table::
    :header-rows: 1
@@ -670,53 +670,53 @@ For each corner the table gives the largest setup, hold and clock-to-output arc 
      - largest difference (ps)
    * - ``rxbf_tile``
      - SS
-     - 281.88 (``tile_id[0]``)
-     - 138.42 (``scan_en``)
-     - 430.57 (``halo_east_out[15]``)
-     - 171.44 to 213.21
-     - 171.44 to 213.21
+     - 281.69 (``tile_id[0]``)
+     - 138.50 (``scan_en``)
+     - 430.64 (``halo_east_out[15]``)
+     - 171.56 to 213.42
+     - 171.56 to 213.42
      - 0.000
    * - ``rxbf_tile``
      - TT
-     - 176.63 (``tile_id[0]``)
-     - 100.78 (``scan_en``)
-     - 308.26 (``halo_east_out[15]``)
-     - 128.18 to 159.03
-     - 128.18 to 159.03
+     - 176.60 (``tile_id[0]``)
+     - 100.85 (``scan_en``)
+     - 308.32 (``halo_east_out[15]``)
+     - 128.27 to 159.11
+     - 128.27 to 159.11
      - 0.000
    * - ``rxbf_tile``
      - FF
-     - 115.63 (``tile_id[0]``)
-     - 81.12 (``scan_en``)
-     - 240.86 (``halo_east_out[15]``)
-     - 103.60 to 131.13
-     - 103.60 to 131.13
+     - 115.59 (``tile_id[0]``)
+     - 81.18 (``scan_en``)
+     - 240.92 (``halo_east_out[15]``)
+     - 103.67 to 131.19
+     - 103.67 to 131.19
      - 0.000
    * - ``rxbf``
      - SS
-     - 376.42 (``scan_en``)
-     - 292.48 (``scan_in[0]``)
-     - 742.00 (``scan_out[15]``)
-     - 359.12 to 316.77
-     - 359.12 to 529.98
-     - -213.21, largest insertion (fails)
+     - 287.88 (``scan_en``)
+     - 364.23 (``s_axis_tvalid``)
+     - 830.29 (``scan_out[15]``)
+     - 434.61 to 569.50
+     - 434.61 to 569.50
+     - 0.000
    * - ``rxbf``
      - TT
-     - 291.19 (``scan_en``)
-     - 243.97 (``scan_in[0]``)
-     - 560.18 (``scan_out[15]``)
-     - 279.10 to 256.03
-     - 279.10 to 415.06
-     - -159.03, largest insertion (fails)
+     - 260.53 (``scan_en``)
+     - 293.13 (``scan_in[0]``)
+     - 627.29 (``scan_out[15]``)
+     - 334.74 to 441.90
+     - 334.74 to 441.90
+     - 0.000
    * - ``rxbf``
      - FF
-     - 265.54 (``scan_en``)
-     - 214.69 (``scan_in[15]``)
-     - 454.95 (``scan_out[15]``)
-     - 225.50 to 219.47
-     - 225.50 to 350.60
-     - -131.13, largest insertion (fails)
+     - 246.03 (``scan_en``)
+     - 253.23 (``scan_in[15]``)
+     - 509.06 (``scan_out[15]``)
+     - 275.28 to 376.28
+     - 275.28 to 376.28
+     - 0.000
 
-The tile's rows come from the views of tile-route-2, which top-route-2c holds, and the top's rows from the views of top-route-2c. Each corner compares 184 arcs of the tile and 68 of the top, where the two hold arcs of ``rst_n`` are absent from both the view and the design.
+The tile's rows come from the views of tile-eco-3 and the top's rows from the views of top-route-3b, which holds those tiles. Each corner compares 184 arcs of the tile and 68 of the top. Both levels pass at every corner.
 
-The largest clock insertion of the top's views is an open fault. ``max_clock_tree_path`` on ``clk`` gives 316.77 ps at SS, 256.03 ps at TT and 219.47 ps at FF, where the routed design reaches 529.98, 415.06 and 350.60 ps, and the view's figure is even smaller than its own ``min_clock_tree_path``. The falling arcs fail in the same way (-220.51, -164.69 and -135.19 ps). Every other arc of the sample agrees to 0.000 ps, the smallest insertion included. The cause has not been found. Until the views are written again and pass the check, you must not take the macro's latest clock arrival from its views. Use the routed figures of this table when you balance your clock to the macro.
+The view writer (``write_timing_model``) leaves a hardened block's own insertion out of ``min_clock_tree_path`` and ``max_clock_tree_path`` where the block's clock pin is the earliest or latest sink. The top's views of top-route-2c gave 316.77 ps as the largest insertion at SS, where the routed design reaches 529.98 ps (exactly the tile's own 213.21 ps less), and those of top-route-3b gave 307.97 ps as the smallest falling insertion at SS against 482.58 ps (the tile's 174.61 ps less). The views step (flow/lib/views.tcl) now measures the earliest and latest arrival with the macros' own insertion, without derates as the writer times, and writes those figures where the writer's differ. Because the check measures the insertion in the same way, its insertion rows confirm that the correction is in the views, not that the writer is right. The other arcs are the writer's own.

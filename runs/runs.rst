@@ -238,8 +238,41 @@ Each row is one flow run that decided something. Slack and total negative slack 
      - 0 (router), sign-off routing passed
      - 6,678 (layout checks)
      - top_route.rst
+   * - tile-eco-3 (rebuilt by make)
+     - 5d161cc
+     - ``rxbf_tile``
+     - ECO, final, views, sign-off (SIGNOFF PASS)
+     - +2.3
+     - 0
+     - +3.8 (FF)
+     - 0
+     - 0
+     - not kept
+     - eco.rst
+   * - top-route-3a
+     - 3688cf6 (by hand, tile-route-2's views)
+     - ``rxbf``
+     - routed to GDS
+     - -51.4 (flow report)
+     - -1,236.9
+     - -24.9 (FF, flow report)
+     - 0
+     - 0 (router)
+     - not kept
+     - top_route.rst
+   * - top-route-3b
+     - 8e9af0d (to detailed route), final and views by hand at 4786a61
+     - ``rxbf``
+     - routed to views, sign-off in three parts (setup -59.1, hold -5.8 ps)
+     - -59.1 (flow report)
+     - -417.3
+     - -22.1 (FF, flow report)
+     - 0
+     - 0 (router)
+     - not kept
+     - top_route.rst
 
-The pictures rxbf_tile_place.png (tile-place-3), rxbf_tile_route.png (tile-route-2), rxbf_place.png (top-place-6), rxbf_grt.png (top-grt-3) and rxbf_route.png (top-route-2c) show standard-cell density in grey, SRAMs in orange, tiles in blue and signal pins in red.
+The pictures rxbf_tile_place.png (tile-place-3), rxbf_tile_route.png (tile-route-2), rxbf_place.png (top-place-6), rxbf_grt.png (top-grt-3) and rxbf_route.png (top-route-3b) show standard-cell density in grey, SRAMs in orange, tiles in blue and signal pins in red.
 
 Checks seen to fail
 -------------------

@@ -118,3 +118,38 @@ Along the trunk the stage delays show where the shift comes from: the west half 
 Sign-off's ``port_skew`` measures the port registers (128 ``lanes[k].feeder.pin_data`` inputs, 64 ``output_stage.m_axis_tdata`` outputs and the stream's control registers, 215 in all) against the mean of all 6,337 registers, not of the port registers: 435.7 ps, pulled down by the engine's 3,461 registers at 420.7 ps. The port registers sit at 438.6 to 511.2 ps. The 12 clock pins over 60 ps at TT (as much at SS and FF, so the slew is the wire's) hang on four leaf nets of the capture unit's staging gate, one of them behind a repair buffer (``wire8027``) that drives two registers at 111 ps, and on one leaf each of the centre leaf and the north leaf.
 
 The global-route estimate shows the same east-west shift as the SPEF (tile4's trunk buffer 44.9 ps late against 38.6 ps) and errs by 10 to 17 ps on the strip leaves and 20 to 43 ps on the north region's trees, always late. The next run therefore balances on global routes (flow/rxbf/grt_balance.tcl): before the stage's own routing it routes globally, splits off clock pins over 55 ps at SS (where only some of a net's pins are slow, onto a buffer at their centre; where all are, the net in two halves), and pads or unpads each branch to the latest arrival that every branch can reach; after the stage's routing and repair it checks the routes that the detailed router will follow and, where a branch moved by more than 0.7 of a pad, balances and repairs again. A trial of the first pass on top-route-2c's 4_cts.odb converged in three rounds (45, then 12 pads) with branches at 557 to 582 ps (late arrivals with the 5% derate) against a target of 569.8 ps; after the stage's full global route the same branches read 562 to 594 ps (an SRAM clock pin moved by 49 ps), so the routes themselves move by up to 30 ps from one global route to the next, which the second pass is for.
+
+Measured on top-route-3b
+------------------------
+
+top-route-3b was balanced after the tree (placement estimates), twice on global routes (before and after the stage's repair, the north region 15 ps late) and not on the routed wires (runs/top_route.rst). Against top-route-2c, at SS with the extracted wires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-route-2c
+     - top-route-3b
+   * - sign-off ``port_skew`` (limit 47.05 ps)
+     - 75.5 ps, 71 of 215 over
+     - 51.2 ps at SS, 1 of 215 over (``rls_engine.delta_setting[18]``, the end of scan chain 5); within at TT and FF
+   * - port registers about the mean of all registers, the project's reading of the final SPEF
+     - +2.8 to +75.5 ps
+     - -19.7 to +27.3 ps
+   * - clock slew at TT, sign-off (limit 60 ps)
+     - 111.1 ps on 12 pins
+     - 45.9 ps at worst (``readback.stage3_coefficient[10]``), passed
+   * - clock-pin slew at SS, flow's final SPEF
+     - 113.9 ps
+     - 53.5 ps
+   * - skew, layout check (SRAMs and tiles counted, limit 100 ps)
+     - 157.5 ps
+     - 129.7 ps
+   * - insertion at SS, layout check
+     - 401.2 to 558.7 ps
+     - 481.1 to 610.9 ps
+   * - hold buffers after the tree, at global route
+     - not kept
+     - 5,091; 493 and 106
+
+The balance on global routes closes the port registers and the clock slew, at the price of about 50 ps more insertion, because every branch is padded to the latest one that cannot come earlier (``tile4``'s, behind the east trunk). The layout check's skew still fails because it counts the SRAMs, which clock about 50 ps before the registers by design (R25), and the tiles with their own insertion.

@@ -275,3 +275,66 @@ Clock arrivals at SS, mean of early and late, on the global routes and on the fi
      - 444.9 to 467.2
 
 The west half came out of detailed routing within 10 ps of its global routes, and the east half 35 to 45 ps earlier: the router took the east trunk onto other layers than the global routes had, the reverse of top-route-2c. ``tile0`` then clocked its partial sums 63 ps after the east leaves that capture them, and the tiles of the west half late against the scan inputs' hold. Global routes therefore do not fix the trunk's wires, and the branches are balanced once more on the extracted routed wires (flow/rxbf/eco_clock.tcl, in the route stage after fill).
+
+Revision 2: top-route-3b
+------------------------
+
+Run top-route-3b is the rebuild of this session by ``make``: ``make place-top`` reran the floorplan and placement (their stamps had gone stale) and gave top-route-2c's 2_floorplan.odb and 3_place.odb bit for bit, and ``make views-top`` at commit 8e9af0d took it through the clock tree, global routing (balance on global routes with the north region 15 ps late) and detailed routing, on 12 threads, with the views of tile-eco-3. The route stage's clock balance on the routed wires (flow/rxbf/eco_clock.tcl, commit 5f483b1) came after that run had started, so it was tried by hand on the routed database, twice, and neither trial finished:
+
+- The first padded or unpadded six branches (one pad measured at 29.1 ps on the extraction, 6 nets to route) and its detailed route stopped in the second pass with ``[ERROR DRT-1231] Pin readback.stage3_snapshot1\[97\]$_DFF_P_/SI does not have access point``, a pin of a cell that the edit did not touch. The script now runs ``pin_access`` before the router.
+- The second, in a work area of its own, was ended by the machine's memory in its router's second pass (``Out of memory: Killed process ... openroad.bin ... anon-rss:26631164kB``), with sign-off of this run beside it.
+
+The final stage, GDS and views were therefore run by hand on the route stage's own result with the Makefile's commands, and so was the views step of commit afc97c7 and its fix of the smallest insertion. The top's timing ECO stage, now chained before the final stage, was not run.
+
+The balance after the tree added 91 pads in three rounds to a target of 490.8 ps (placement estimates) and the repair after it 5,091 hold buffers. On global routes the balance split 12 sets of slow clock pins, moved 64 pads before the stage's routing and 7 after it, and the repair added 493 and 106 hold buffers. The detailed route took 40 minutes and ended with 0 violations. Measured on the extraction of the routed database, late arrivals at SS with the derate, the branches spread over 524.5 to 568.5 ps (tiles counted with their own 213.42 ps), and the project's port-register figure, from the final SPEF, read -19.7 to +27.3 ps about the mean of all registers (limit 47.05 ps).
+
+Sign-off of top-route-3b ran in three parts, all on the same database: a full run (``-j 5 --record``) that was stopped during DRC once its windows showed that DRC alone would take about two hours at five jobs, after every other group but ``clocks``, ``exceptions``, ``constrained``, ``rtl`` and ``mutants`` had reported; those five groups with ``--only`` (``clocks`` again once its miss was listed as pending); and DRC with ``--only`` on ten jobs. There is therefore no verdict of one run and no top figures in runs/signoff.csv. The figures, against top-route-2c:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - top-route-3b
+     - top-route-2c
+   * - setup at SS
+     - -59.1 ps on 24 of 14,212 endpoints: 23 from ``tile0`` and ``tile1`` into the beam adder (-59.1 to -0.3 ps, six worse than -30 ps), and ``rls_engine.error_index[0]`` to ``error_value[4]`` (-14.7 ps)
+     - -15.1 ps on 4 endpoints
+   * - hold at FF
+     - -5.8 ps on four endpoints: ``readback.stage3_local[20]`` into ``output_stage.m_axis_tdata[20]`` (-5.8 ps), ``scan_in[4]`` into ``tile2`` (-5.5 ps) and two scan-in pins of the top's chains (under 0.1 ps)
+     - -13.9 ps on 14 endpoints
+   * - signal slew
+     - 22 pins at SS (338.8 ps), 15 at TT, 17 at FF, all on the scan enable's net to ``lanes[7].feeder``
+     - 1 pin, 326.2 ps
+   * - ``port_skew`` at SS, TT, FF (limit 47.05 ps)
+     - 51.2 ps at SS on 1 of 215 (``rls_engine.delta_setting[18]``, before ``scan_out[5]``); TT and FF pass
+     - 75.5 ps, 71 of 215 over
+   * - clock slew at TT (limit 60 ps)
+     - passed, 45.9 ps at worst
+     - 111.1 ps on 12 pins
+   * - IR drop, VDD and VSS
+     - 1.55% (10.8 mV) and 1.50% (10.5 mV), passed
+     - the same
+   * - parasitics, equivalence, crossings, LVS, grid, power, routing, gatesim, bench, coverage, macros, exceptions, constrained, sdc, rtl
+     - passed
+     - passed
+   * - mutants
+     - passed
+     - passed
+   * - DRC (``--only drc``, ten jobs)
+     - passed, 156,843 stock markers on 304 of 1,518 windows, none beyond (34 minutes)
+     - passed, 156,256 stock markers on 304 windows
+
+The own checks on top-route-3b: the view check passes both levels at SS, TT and FF with the views step's insertion fix; the scan shift simulation passes all 16 chains (1,838 and 1,839 flip-flops each); the four-state reset simulation passes; flat timing fails (func: setup -81.5 ps on 29 endpoints from ``tile0`` into the beam adder, hold -5.8 ps on 3; shift: setup passes, hold -5.8 ps); the layout checks pass utilization (51.9%), aspect (2.96), channels (11.56 um) and SLVT (5.7%), and the clock check fails at SS (skew 129.7 ps against the own limit of 100 ps, with the SRAMs clocked early by design; insertion 481.1 to 610.9 ps) and passes at FF (79.2 ps).
+
+Sign-off's lines for the misses and for DRC:
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed, 476 s
+           fail slew/func/SS: 22 pins over; worst lanes[7].feeder.pin_data[13]$_DFF_P_/SE 0.3388 ns (at most 0.32), lanes[7].feeder.lane_data[13]$_DFF_P_/SE 0.3388 ns (at most 0.32)
+   OPEN  slack        33 of 36 items passed, 480 s
+           fail setup/func/SS: -0.059102 ns (at least 0), tile0/psum_beam1_i[15] to beam_adder.beam_components[2].tree_sum[17]$_DFF_P_/D; 24 of 14212 endpoints miss, by 0.4173 ns in all
+           fail hold/func/FF: -0.005764 ns (at least 0), readback.stage3_local[20]$_DFF_P_/QN to output_stage.m_axis_tdata[20]$_DFF_P_/D; 4 of 14211 endpoints miss, by 0.01131 ns in all
+   OPEN  clocks       9 of 10 items passed, 384 s
+           fail port_skew/func/SS/clk: 0.051197 ns (at most 0.04705), rls_engine.delta_setting[18]$_SDFFE_PN0P_/CLK at 0.5591, mean 0.5079; 1 of 215 port registers over
+   PASS  drc          3 of 3 items passed, 2047 s
