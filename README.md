@@ -43,14 +43,14 @@ Closed:
 - Specification (doc/plan.rst, doc/interface.rst, doc/calibration.rst), integration notes (doc/integration.rst) and the design review (doc/design_review.rst, rows R1 to R32).
 - Bit-exact reference model (model/), RTL of both levels (rtl/, frozen), top-level testbench (tb/) with all twelve runs passing on the RTL and on the netlists, four-state reset simulation, and the pass-start window bench of R32 (tests/unit/top/pass_window.sh, in `make ci`).
 - Tile, revision 2: 70.956 x 110.160 um, SIGNOFF PASS from its make chain, timing ECO stage included (runs/eco.rst).
-- Top, revision 2, routed: floorplan from scripts that find objects by query, pin order file, scripted clock tree balanced three times (after the tree on placement estimates, on global routes before and after the repair, flow/rxbf/grt_balance.tcl, and once more on the extracted routed wires, flow/rxbf/eco_clock.tcl), checkerboard bumps, detailed route with 0 violations.
-- The clock of the top: top-route-2c's extraction showed the trunk's east half 38.6 ps late where the router had put it on M4, and top-route-3a's showed it 35 to 45 ps early after detailed routing against its global routes (runs/top_clock.rst, runs/top_route.rst). The branches are now balanced on the routes themselves.
-- The top's views give the clock's latest insertion with the tile's own insertion (flow/lib/views.tcl); the writer had left it out (316.77 against 529.98 ps at SS on top-route-2c).
+- Top, revision 2, routed: floorplan from scripts that find objects by query, pin order file, scripted clock tree balanced three times (after the tree on placement estimates, on global routes before and after the repair, flow/rxbf/grt_balance.tcl, and, in the route stage, on the extracted routed wires, flow/rxbf/eco_clock.tcl, which has not yet completed on the top, see Open), checkerboard bumps, detailed route with 0 violations.
+- The clock of the top: top-route-2c's extraction showed the trunk's east half 38.6 ps late where the router had put it on M4, and top-route-3a's showed it 35 to 45 ps early after detailed routing against its global routes (runs/top_clock.rst, runs/top_route.rst). The flow now balances the branches on the global routes and, in the route stage, on the routed wires.
+- The top's views give the clock's earliest and latest insertion with the tile's own insertion (flow/lib/views.tcl); the writer had left it out (316.77 against 529.98 ps latest at SS on top-route-2c, 307.97 against 482.58 ps earliest falling on top-route-3b).
 - flow/rxbf/route.tcl is taken out (it cut no supply shape).
 - The project's own checks, each seen to fail on a bad input: the floorplan check (with the aspect ratio), the layout checks, scan shift simulation, flat timing, the view check and the pass-start window bench.
 
 Open:
-- Top setup: the beam adder's paths from `tile0` and `tile1` (R26), -59.1 ps on 24 endpoints in sign-off of top-route-3b. They were -13.5 ps in top-route-2c only because `tile0` clocked about 43 ps before the east leaves that capture its partial sums. Three attempts have missed them: placement by level along the strip (revision 2), a balanced tree (top-route-3a and 3b), and the skew of top-route-2c. The register stage of R26 is the fix. Seventeen of the 23 miss by less than 30 ps, so useful skew (`tile0` and `tile1` clocked one or two pads, 29 to 58 ps, early) together with the timing ECO's swaps might close them without it; that costs hold on those tiles' outputs to the capture unit (18.3 ps left on `tile1` in the flow's pessimistic hold figure) and has not been tried.
+- Top setup: the beam adder's paths from `tile0` and `tile1` (R26), -59.1 ps on 24 endpoints in sign-off of top-route-3b. They were -13.5 ps in top-route-2c only because `tile0` clocked about 43 ps before the east leaves that capture its partial sums. Two different attempts have missed them: placement by level along the strip (revision 2) and a balanced tree (top-route-3a at -51.4 ps, top-route-3b at -59.1 ps). The register stage of R26 is the fix. Seventeen of the 23 miss by less than 30 ps, so useful skew (`tile0` and `tile1` clocked one or two pads, 29 to 58 ps, early) together with the timing ECO's swaps might close them without it; that costs hold on those tiles' outputs to the capture unit (18.3 ps left on `tile1` in the flow's pessimistic hold figure) and has not been tried.
 - Top hold: -5.8 ps at FF on four endpoints: `readback.stage3_local[20]` into `output_stage.m_axis_tdata[20]` (-5.8 ps), `scan_in[4]` into `tile2` (-5.5 ps) and two scan-in pins of the top's chains (under 0.1 ps), in sign-off of top-route-3b. The timing ECO stage for the top is chained in the Makefile but was not run on top-route-3b.
 - Top signal slew: the scan enable's net to `lanes[7].feeder` reaches 338.8 ps at SS against 320 ps (22 pins, and 15 to 17 at TT and FF).
 - Top port registers: `rls_engine.delta_setting[18]`, the last register of scan chain 5 before `scan_out[5]`, clocks 51.2 ps after the mean of all registers at SS (limit 47.05 ps); the other 214 pass, and all 215 pass at TT and FF. The balance does not treat a chain's last register as a port register.
