@@ -121,10 +121,10 @@ Latency counts from the cycle in which the first beat of a snapshot is at the pi
      - ``psum_`` output register (``psum_valid`` high in this cycle only; data held until the next sum)
    * - 17
      - top
-     - adder tree, four pair sums
+     - adder tree: each quad of tiles reduced to a registered sum and carry between its four tiles
    * - 18
      - top
-     - adder tree, final sums
+     - adder tree: the two quads joined and the final sums added at the root
    * - 19
      - top
      - rne to 16 bits and saturation
@@ -203,7 +203,7 @@ The die is near 3:1 with the long edge south, and the project's own floorplan ch
 
 ASAP7 is a FinFET process in which fins and gates each run one way across the die, so no macro is turned by 90 degrees. The five SRAMs stand upright in a group at the centre of the north region (flow/rxbf/macros.tcl). West to east they are ``snapshot_ram0`` with its pins east, a logic gap of 28 um, ``covariance_ram0`` above ``coefficient_ram`` with their pins west, ``covariance_ram1`` back to back with them and its pins east, a second logic gap, and ``snapshot_ram1`` with its pins west. Every pin edge faces a logic gap and none faces the back of another macro. The capture unit, the snapshot arbiter and the RLS engine are placed about the SRAMs by timing-driven global placement, without a placement region. A region was tried and taken out, because the tools could not serve it: given to global placement among the fixed tiles, it made the placer diverge (GPL-0305, the region's free area counted negative against every fixed macro of the die), and applied for legalisation only, it tripled the wirelength of the placement (205% more HPWL). Global placement alone kept the engine within about 110 um of the die's centre on either side, over the north region (runs/top_place.rst).
 
-Pins on the south edge run, west to east: lanes 0 to 3 (each lane's 16 pins under its tile, I bits then Q bits, LSB first), the control, clock and reset group, the ``m_axis_`` group, then lanes 4 to 7. The scan pins are on the north edge, each chain's pair above its tile. The order is kept in flow/rxbf/pin_order.txt, which the pin script reads. The south strip holds the pin registers and lane feeder under each tile, the control broadcast and reset synchroniser at the centre, and the beam adder. The adder's carry-save levels are not registered, so the placer puts them along the strip between the tiles and the root, and it places the root's sum and carry registers too. Holding the root registers in eight columns under the ``m_axis_`` pins made the centre of the strip overflow in global routing, where every partial sum converges (runs/top_place.rst).
+Pins on the south edge run, west to east: lanes 0 to 3 (each lane's 16 pins under its tile, I bits then Q bits, LSB first), the control, clock and reset group, the ``m_axis_`` group, then lanes 4 to 7. The scan pins are on the north edge, each chain's pair above its tile. The order is kept in flow/rxbf/pin_order.txt, which the pin script reads. The south strip holds the pin registers and lane feeder under each tile, the control broadcast and reset synchroniser at the centre, and the beam adder. Each quad of tiles (tile0 to tile3, tile4 to tile7) is reduced in cycle 17 to a sum and a carry, which are registered between its four tiles, and the root joins the two quads and adds the final sums in cycle 18 (review row R26). The placer puts the carry-save levels and the quad and root registers along the strip; no script holds them. Holding the root registers in eight columns under the ``m_axis_`` pins made the centre of the strip overflow in global routing, where every partial sum converges (runs/top_place.rst).
 
 Inside each tile a script places the band and steering pipeline registers in bit-sliced columns, one column per register bank and one bit per row slot, and the rest of the logic is placed around them (flow/rxbf_tile/columns.tcl). The tiers sit at fixed fractions of the core height, so the script follows the tile's outline. After routing no scripted register may lie more than 1 um from its slot. The tile's halo pins on its west and east edges are at matching heights, so that each halo wire runs straight across its gap.
 
@@ -242,6 +242,8 @@ Final outlines
 --------------
 
 The RTL is frozen at the commit that adds this section. The outlines below are those of the routed databases, and later RTL changes need a reason from a report, a review or a failing test.
+
+One change has been made since. The beam adder's paths from the partial sums of ``tile0`` and ``tile1`` missed setup by up to 59.1 ps on 24 endpoints in the sign-off of top-route-3b, whose clock tree is balanced, after placement by level and a balanced tree had both missed (review row R26). The adder now registers each quad of tiles in carry-save form between its four tiles in cycle 17, and the root joins the two quads and adds the final sums in cycle 18. The register stage moves from the root's carry-save output to the quads, so the latency from sample to beam stays 20 cycles, and the specification, the model and the bench stand unchanged; the beam adder's unit test and the top's bench run on the new RTL.
 
 .. list-table::
    :header-rows: 1

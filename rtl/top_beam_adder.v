@@ -54,29 +54,35 @@ module top_beam_adder (
                 assign extended[28 * tile +: 28] = {{3{partial[25 * tile + 24]}}, partial[25 * tile +: 25]};
             end
 
-            // Reduce to carry-save form in cycle 17
-            // A carry-save tree takes the place of four pair sums, so that
-            // cycle 18 holds only one carry-propagate adder.
-            wire [55:0] level1_west = carry_save(extended[27:0], extended[55:28], extended[83:56]);
-            wire [55:0] level1_east = carry_save(extended[111:84], extended[139:112], extended[167:140]);
-            wire [55:0] level2_west = carry_save(level1_west[27:0], level1_west[55:28], level1_east[27:0]);
-            wire [55:0] level2_east = carry_save(level1_east[55:28], extended[195:168], extended[223:196]);
-            wire [55:0] level3      = carry_save(level2_west[27:0], level2_west[55:28], level2_east[27:0]);
-            wire [55:0] level4      = carry_save(level3[27:0], level3[55:28], level2_east[55:28]);
+            // Reduce each quad of tiles to carry-save form in cycle 17
+            // Each quad's sum and carry are registered between its four
+            // tiles, so that no partial sum crosses more than a quarter of
+            // the die in one cycle (design review, row R26).
+            wire [55:0] west_level1 = carry_save(extended[27:0], extended[55:28], extended[83:56]);
+            wire [55:0] west_level2 = carry_save(west_level1[27:0], west_level1[55:28], extended[111:84]);
+            wire [55:0] east_level1 = carry_save(extended[139:112], extended[167:140], extended[195:168]);
+            wire [55:0] east_level2 = carry_save(east_level1[27:0], east_level1[55:28], extended[223:196]);
 
-            reg [27:0] tree_sum;
-            reg [27:0] tree_carry;
+            reg [27:0] quad_west_sum;
+            reg [27:0] quad_west_carry;
+            reg [27:0] quad_east_sum;
+            reg [27:0] quad_east_carry;
             reg [27:0] beam_sum;
             reg [15:0] beam_out;
 
             always @(posedge clk) begin
-                tree_sum   <= level4[27:0];
-                tree_carry <= level4[55:28];
+                quad_west_sum   <= west_level2[27:0];
+                quad_west_carry <= west_level2[55:28];
+                quad_east_sum   <= east_level2[27:0];
+                quad_east_carry <= east_level2[55:28];
             end
 
-            // Add the final sums in cycle 18
+            // Join the two quads and add the final sums in cycle 18
+            wire [55:0] root_level1 = carry_save(quad_west_sum, quad_west_carry, quad_east_sum);
+            wire [55:0] root_level2 = carry_save(root_level1[27:0], root_level1[55:28], quad_east_carry);
+
             always @(posedge clk) begin
-                beam_sum <= tree_sum + tree_carry;
+                beam_sum <= root_level2[27:0] + root_level2[55:28];
             end
 
             // Round in cycle 19

@@ -28,7 +28,7 @@ check() {
 
 # Require the sign-off verdict PASS; OPEN counts as a miss here
 verdict() {
-    signoff run "$@"
+    signoff run -j "${SIGNOFF_JOBS:-10}" "$@"
     local status=$?
     [ $status -eq 0 ] || return $status
     grep -q '"verdict": *"PASS"' "build/signoff/$(basename "$1" .toml)/report.json"

@@ -28,6 +28,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(RXBF_LEVEL_DIR)/eco.tcl
 export HOLD_SLACK_MARGIN      = 15
 export SETUP_SLACK_MARGIN     = 10
+# Setup repair at global routing took out a buffer of the scan enable's tree under lanes[7].feeder
+# (RSZ-0059, "Removed 1 buffers"): its 24 loads joined the net above, 85 um long, whose slew was
+# 334 ps on the global routes and 338.8 ps at sign-off, against 320 ps, and no later step repairs
+# slew (top-route-3b). Timing repair here keeps the buffers that the design repair placed.
+export SKIP_BUFFER_REMOVAL    = 1
 
 # Global routing
 #

@@ -170,3 +170,112 @@ proc branch_arrivals {} {
 proc branch_tag {round name} {
     return "${round}_[string map {. _ [ _ ] _ \\ {}} $name]"
 }
+
+# Registers that drive a scan_out port, through buffers
+#
+# Sign-off's port_skew counts every register on a path to or from a port, and in the functional
+# mode a chain's last register drives its scan_out port. Those registers lie wherever the chains
+# end, mostly in the north region, and the branch balance does not see them one by one: in
+# top-route-3b rls_engine.delta_setting[18], the end of chain 5, clocked 51.2 ps after the mean of
+# all registers, against the limit of 47.05 ps.
+proc chain_end_registers {} {
+    set block [ord::get_db_block]
+    set found {}
+    foreach bterm [$block getBTerms] {
+        if {![string match scan_out* [$bterm getName]]} continue
+        set net [$bterm getNet]
+        set register ""
+        while {$net ne "NULL" && $register eq ""} {
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} { set driver $iterm }
+            }
+            if {$driver eq ""} break
+            set inst [$driver getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match SDF* $master]} {
+                set register $inst
+            } elseif {[string match BUF* $master]} {
+                set net [[$inst findITerm A] getNet]
+            } else {
+                break
+            }
+        }
+        if {$register eq ""} {
+            puts "balance: [$bterm getName] is not driven by a register through buffers"
+            continue
+        }
+        lappend found [$register findITerm CLK]
+    }
+    return $found
+}
+
+# Mean clock arrival of every register of the top, in ps
+proc register_mean_arrival {} {
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match SDF* [[$inst getMaster] getName]]} { lappend pins "[$inst getName]/CLK" }
+    }
+    return [mean_arrival $pins]
+}
+
+# Bring each chain-end register within a tolerance of the mean of all registers
+#
+# A late register moves to the input net of the buffer that clocks it, one stage earlier; an early
+# one gets pads. bias is added to the goal of registers in the north region, as for its branches.
+# Returns the number of registers moved.
+proc balance_chain_ends {tolerance bias tag} {
+    set block [ord::get_db_block]
+    set tile_top 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "rxbf_tile"} {
+            set tile_top [expr {max($tile_top, [[$inst getBBox] yMax])}]
+        }
+    }
+    set total 0
+    for {set round 1} {$round <= 2} {incr round} {
+        sta::find_timing 1
+        set mean [register_mean_arrival]
+        set moves 0
+        global_route -start_incremental
+        foreach iterm [chain_end_registers] {
+            set inst [$iterm getInst]
+            set name [$inst getName]
+            set arrival [clock_arrival "$name/CLK"]
+            if {$arrival eq ""} { error "balance: no clock arrival at $name/CLK" }
+            set goal $mean
+            if {[[$inst getBBox] yMin] > $tile_top} { set goal [expr {$mean + $bias}] }
+            set deviation [expr {$arrival - $goal}]
+            set action "left"
+            if {$deviation > $tolerance} {
+                set driver ""
+                foreach other [[$iterm getNet] getITerms] {
+                    if {[$other isOutputSignal]} { set driver [$other getInst] }
+                }
+                if {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+                    set input [[$driver findITerm A] getNet]
+                    $iterm disconnect
+                    $iterm connect $input
+                    set action "moved ahead of [$driver getName]"
+                    incr moves
+                } else {
+                    set action "left (its clock is not driven by a buffer)"
+                }
+            } elseif {$deviation < -$tolerance} {
+                set count [expr {max(1, int(round(-$deviation / $::env(RXBF_CLOCK_PAD_DELAY))))}]
+                pad_pin $iterm $count "${tag}_chain_${round}_[string map {. _ [ _ ] _ \\ {}} $name]"
+                set action "padded by $count"
+                incr moves
+            }
+            puts [format "balance: round %d chain end %-40s at %6.1f ps, goal %6.1f ps (mean %6.1f ps), %s" \
+                $round $name $arrival $goal $mean $action]
+        }
+        detailed_placement
+        global_route -end_incremental
+        estimate_parasitics -placement
+        estimate_parasitics -global_routing
+        incr total $moves
+        if {!$moves} break
+    }
+    return $total
+}

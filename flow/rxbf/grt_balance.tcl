@@ -219,8 +219,9 @@ if {![info exists ::grt_balance_step]} {
     global_route -end_incremental
     retime
     set moves [balance_branches 0.7]
-    puts "grt_balance: after routing, $split split buffers, $moves pads added or taken off"
-    if {$split || $moves} {
+    set ends [balance_chain_ends 15.0 $::env(RXBF_NORTH_LATE) g2]
+    puts "grt_balance: after routing, $split split buffers, $moves pads added or taken off, $ends chain ends moved"
+    if {$split || $moves || $ends} {
         # As the stage does it: repair on the global routes, then legalise and route what moved
         repair_timing_helper
         global_route -start_incremental
