@@ -263,7 +263,7 @@ proc balance_chain_ends {tolerance bias tag} {
                 }
             } elseif {$deviation < -$tolerance} {
                 set count [expr {max(1, int(round(-$deviation / $::env(RXBF_CLOCK_PAD_DELAY))))}]
-                pad_pin $iterm $count "${tag}_chain_${round}_[string map {. _ [ _ ] _ \\ {}} $name]"
+                pad_pin $iterm $count "${tag}_chain_${round}_[string map {. _ [ _ ] _ \\ {} $ {}} $name]"
                 set action "padded by $count"
                 incr moves
             }

@@ -139,7 +139,11 @@ if {$unclocked} { failure "$unclocked register clock pins see no clock" }
 lassign [statistics [dict values $registers]] low mean high
 say [format "registers %6d   min %7.1f  mean %7.1f  max %7.1f ps" [dict size $registers] $low $mean $high]
 
-foreach {group names offset} [list "SRAM clk" $srams 0.0 "tile clk" $tiles $tile_latency] {
+# The plan clocks each SRAM early by a set offset (the design review, row R25), so the skew counts
+# its clk arrival plus that offset, as it counts a tile's arrival plus the tile's own insertion
+set sram_early [setting LAYOUT_SRAM_EARLY 0]
+if {![string is double -strict $sram_early]} { give_up "LAYOUT_SRAM_EARLY '$sram_early' is not a number" }
+foreach {group names offset} [list "SRAM clk" $srams $sram_early "tile clk" $tiles $tile_latency] {
     if {![llength $names]} continue
     set values {}
     foreach name $names {
@@ -157,6 +161,9 @@ foreach {group names offset} [list "SRAM clk" $srams 0.0 "tile clk" $tiles $tile
 }
 if {[llength $tiles]} {
     say [format "skew counts each tile clk arrival plus the tile's own %.1f ps" $tile_latency]
+}
+if {[llength $srams]} {
+    say [format "skew counts each SRAM clk arrival plus the planned early offset of %.1f ps" $sram_early]
 }
 
 # Measure the spread of the top registers on tile ports

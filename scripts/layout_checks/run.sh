@@ -43,6 +43,13 @@ run_check() {
     echo "layout_checks: $name $result ($elapsed s)"
 }
 
+# The early offset of the SRAM clocks, as the level's flow sets it (0 where the flow sets none)
+sram_early() {
+    local value
+    value=$(sed -n 's/^export RXBF_SRAM_EARLY *= *\([0-9.]*\) *$/\1/p' "$root/flow/$1/backend.mk" 2>/dev/null)
+    echo "${value:-0}"
+}
+
 # Run every check of one level on one stage database
 run_level() {
     local level=$1 stage=${2:-6_final.odb}
@@ -70,7 +77,7 @@ run_level() {
         local script=${check%% *}.tcl corner=${check#* }
         [ "$corner" = "$check" ] && corner=
         run_check "$logs" "$check" "$script" LAYOUT_LEVEL="$level" LAYOUT_DB="$database" \
-            LAYOUT_RESULTS="$results" LAYOUT_CORNER="$corner"
+            LAYOUT_RESULTS="$results" LAYOUT_CORNER="$corner" LAYOUT_SRAM_EARLY="$(sram_early "$level")"
         rows+=("$(printf '%-17s %-6s %5s  %s' "$check" "$result" "${elapsed}s" "$summary")")
         if [ "$result" = PASS ]; then passed=$((passed + 1)); else failed=$((failed + 1)); fi
     done

@@ -31,7 +31,7 @@ It writes damaged copies of the `3_place.odb` databases to build/layout_checks/s
 
 Fill, decap, tap and endcap cells are counted by none of the checks. A tile side faces another block only where their heights overlap.
 
-The clock check reads the constraints of the level in func mode and propagates the clock. It uses late arrivals at SS and early arrivals at FF. Parasitics come from the SPEF beside the database (for example `6_final.spef`), and otherwise are estimated from placement, which the result line then states. At the top, each tile clk arrival is counted together with the tile's own insertion delay, which is taken from the tile's Liberty view (`max_clock_tree_path` on clk). The view is read from build/flow/rxbf_tile/views/ and, until that folder exists, from the tile's results folder.
+The clock check reads the constraints of the level in func mode and propagates the clock. It uses late arrivals at SS and early arrivals at FF. Parasitics come from the SPEF beside the database (for example `6_final.spef`), and otherwise are estimated from placement, which the result line then states. At the top, each tile clk arrival is counted together with the tile's own insertion delay, which is taken from the tile's Liberty view (`max_clock_tree_path` on clk). The view is read from build/flow/rxbf_tile/views/ and, until that folder exists, from the tile's results folder. Each SRAM clk arrival is counted together with the offset by which the plan clocks the SRAMs early (the design review, row R25), which run.sh reads from `RXBF_SRAM_EARLY` in the level's flow/LEVEL/backend.mk (50 ps at the top; 0 where it is not set). Before this offset was counted, the check read 129.7 ps on top-route-3b, whose SRAMs were early by design; with it, 109.7 ps, the spread of the registers themselves (501.2 to 610.9 ps).
 
 ## Settings
 
@@ -45,6 +45,7 @@ These variables change a limit or an input. They exist for the self-test.
 | `LAYOUT_SLVT_LIMIT` | 25 percent |
 | `LAYOUT_SLOT_LIMIT` | 1 um |
 | `LAYOUT_SKEW_LIMIT` | 100 ps |
+| `LAYOUT_SRAM_EARLY` | `RXBF_SRAM_EARLY` of the level's backend.mk, else 0 ps |
 | `LAYOUT_SDC` | constraints/LEVEL.sdc |
 | `LAYOUT_TILE_VIEW` | the tile's Liberty view for the corner |
 | `LAYOUT_SLOT_DB` | 2_3_floorplan_tapcell.odb, else 2_floorplan.odb |
