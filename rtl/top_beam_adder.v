@@ -80,9 +80,22 @@ module top_beam_adder (
             // Join the two quads and add the final sums in cycle 18
             wire [55:0] root_level1 = carry_save(quad_west_sum, quad_west_carry, quad_east_sum);
             wire [55:0] root_level2 = carry_save(root_level1[27:0], root_level1[55:28], quad_east_carry);
+            wire [27:0] root_sum    = root_level2[27:0];
+            wire [27:0] root_carry  = root_level2[55:28];
+
+            // Select the upper half of the final sum by the lower half's carry
+            // Both upper sums are formed at once, the second with a carry in
+            // from a low bit set in both operands, so that the carry chain is
+            // half as long as in one 28-bit adder. The select is written as
+            // AND-OR terms, since synthesis merges two adders whose results
+            // meet only in a multiplexer into one adder behind it.
+            wire [14:0] low_half    = {1'b0, root_sum[13:0]} + {1'b0, root_carry[13:0]};
+            wire [13:0] high_plain  = root_sum[27:14] + root_carry[27:14];
+            wire [14:0] high_raised = {root_sum[27:14], 1'b1} + {root_carry[27:14], 1'b1};
+            wire [13:0] high_half   = ({14{low_half[14]}} & high_raised[14:1]) | ({14{~low_half[14]}} & high_plain);
 
             always @(posedge clk) begin
-                beam_sum <= root_level2[27:0] + root_level2[55:28];
+                beam_sum <= {high_half, low_half[13:0]};
             end
 
             // Round in cycle 19

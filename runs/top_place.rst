@@ -178,3 +178,31 @@ Global routing used 12.8% of M2, 10.2% of M4, 9.9% of M6, 6.9% of M3, 2.8% of M5
 The project's layout checks on 5_1_grt.odb: utilization 51.8% (target 52%), aspect 2.96:1, widest channel 11.56 um, SLVT 5.7%, and clock skew 100.4 ps at SS against its limit of 100 ps (runs/top_clock.rst).
 
 The detailed route, the extracted timing, the IR drop on the routed grid and sign-off of revision 2 have not been run.
+
+Register stage on the quads (top-place-4 and synthesis trials)
+--------------------------------------------------------------
+
+Sign-off of top-route-3b missed setup by up to 59.1 ps on 23 paths from the partial sums of ``tile0`` and ``tile1`` into the root's carry-save registers (runs/top_route.rst). The beam adder now registers each quad of tiles (``tile0`` to ``tile3``, ``tile4`` to ``tile7``) in carry-save form in cycle 17, and the root joins the two quads with two carry-save levels and adds the final sums in cycle 18 (review row R26, commit 36fb2e7). The latency stays 20 cycles.
+
+top-place-4 ran ``make place-top`` on commit a2ffcc5, whose root added its 28 bits in one adder. Placement with its repair left -6.0 ps (ideal clocks) from ``beam_adder.beam_components[3].quad_east_sum[5]`` to ``beam_sum[27]``, through 30 cells, 25 of them in the adder's carry chain. The run was stopped before the clock tree. The final adder was then written in three ways and each was synthesised and timed on the synthesised netlist without wires (slow corner, ideal clocks; the worst ``beam_sum`` endpoint):
+
+.. list-table::
+   :header-rows: 1
+
+   * - final adder of the root
+     - slack at ``beam_sum`` (ps)
+     - what synthesis made of it
+   * - one 28-bit sum (top-place-4)
+     - -115.5
+     - a carry chain through about 25 cells
+   * - carry select, the upper half chosen by a multiplexer
+     - -105.6
+     - the two upper sums merged into one adder behind a multiplexer, so the chain was as long as before
+   * - Kogge-Stone carry tree written as gates
+     - -40.7
+     - restructured by ABC into 30 cells
+   * - carry select, the upper half chosen by AND-OR terms
+     - +84.2
+     - two 14-bit chains side by side; the root's path has 25 cells
+
+The last is in the RTL. Lowering ABC's delay target from 941 to 830 ps (``ABC_CLOCK_PERIOD_IN_PS``) gave a netlist identical to the cell, since the flow's speed script for ABC does not read the target; the setting was not kept.
