@@ -345,7 +345,7 @@ After ``rst_n`` is first sampled high at cycle E, the block initialises its cali
 Where requests meet
 -------------------
 
-The table gives the outcome wherever two requests meet on one resource, and the bench run that shows it. A run named "none" means that no bench run has the case, and the outcome is taken from the RTL.
+The table gives the outcome wherever two requests meet on one resource, and the bench run that shows it. Runs in ``request_meet`` are cases of the directed bench tests/unit/top/request_meet.sh, which judges each outcome from the readback words at the ports; the others are runs of the top-level testbench.
 
 .. list-table::
    :header-rows: 1
@@ -365,19 +365,19 @@ The table gives the outcome wherever two requests meet on one resource, and the 
      - ``calibration_long``
    * - start calibration during a pass
      - The count is replaced, and the pass in progress counts as the first of the new passes.
-     - none
+     - ``request_meet`` ``start``
    * - set parameter during a pass
      - The value is used from the next pass, except in the window given below.
-     - none
+     - ``request_meet`` ``parameter``
    * - reset covariance during a pass
-     - The reset waits for the end of the pass and then runs for 240 cycles. The next pass and any readback wait for it.
-     - none
+     - The reset starts when the engine has made the last write of the pass and runs for 240 cycles. The next pass and any readback wait for it, so a readback starts 237 cycles later than after a pass without the reset, which already waits 3 cycles for the commit.
+     - ``request_meet`` ``covariance``
    * - set tone during a pass
-     - The new amplitude and phase apply at once to later snapshots. The pass in progress keeps the errors it captured.
-     - none
+     - The new amplitude and phase apply at once to later snapshots, so the next pass snapshot takes its phase from the command. The pass in progress keeps the errors it captured.
+     - ``request_meet`` ``tone``
    * - clear status during a pass
-     - The counters go to 0 at once. The pass is counted when it ends.
-     - none
+     - The counters go to 0 at once, including the rows that the pass has counted so far. The pass is counted when it ends.
+     - ``request_meet`` ``clear``
    * - coefficient row readback during the update of that row
      - The request waits for the end of the pass and returns the row after the update. Because the commit rides on the next snapshot, the response can leave the pins before the marked beam transfer.
      - ``calibration``
@@ -385,8 +385,8 @@ The table gives the outcome wherever two requests meet on one resource, and the 
      - ignored and counted as malformed
      - ``readback``, ``gaps``
    * - clear status and a counted event in the same cycle
-     - The clear wins and the event is not counted.
-     - none
+     - The clear wins and the event is not counted. This happens to a malformed packet whose last beat is 2 cycles after the last beat of the clear status command, and to a pass whose snapshot's first beat is 2,741 cycles before that last beat.
+     - ``request_meet`` ``clear_event``
    * - reset during a pass or a response
      - The pass and the response are abandoned, and the block initialises again.
      - ``reset``

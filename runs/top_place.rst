@@ -205,4 +205,4 @@ top-place-4 ran ``make place-top`` on commit a2ffcc5, whose root added its 28 bi
      - +84.2
      - two 14-bit chains side by side; the root's path has 25 cells
 
-The last is in the RTL. Lowering ABC's delay target from 941 to 830 ps (``ABC_CLOCK_PERIOD_IN_PS``) gave a netlist identical to the cell, since the flow's speed script for ABC does not read the target; the setting was not kept.
+The last is in the RTL. Lowering ABC's delay target from 941 to 830 ps (``ABC_CLOCK_PERIOD_IN_PS``) gave the same netlist to the square micron, since the flow's speed script for ABC does not read the target; the setting was not kept.

@@ -6,7 +6,7 @@ cd "$(dirname "$0")/.."
 logs=build/ci
 mkdir -p "$logs"
 rm -f "$logs"/*.status
-checks=(model_tests tile_unit reset_x aspect_case view_case pass_window rls_unit signoff_function
+checks=(model_tests tile_unit reset_x aspect_case view_case pass_window request_meet rls_unit signoff_function
         tile_flow tile_checks tile_early top_synth top_early top_floorplan)
 
 # Run one named check and record its outcome
@@ -55,6 +55,7 @@ check rls_unit bash tests/unit/rls/run.sh &
     check aspect_case bash scripts/flow_checks/aspect_case.sh
     check view_case bash scripts/view_check/bad_case.sh
     check pass_window bash tests/unit/top/pass_window.sh
+    check request_meet bash tests/unit/top/request_meet.sh
 } &
 
 # Build the tile through global placement
