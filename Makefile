@@ -226,7 +226,8 @@ TILE_FINAL    := $(TILE_VIEW_DIR)/rxbf_tile_slow.lib $(TILE_VIEW_DIR)/rxbf_tile_
 
 $(eval $(call stage_hash,rxbf,cts,$(TOP_DIR)/backend.mk $(TOP_DIR)/clock.tcl $(TOP_DIR)/eco.tcl $(TOP_DIR)/balance.tcl $(TILE_FINAL),place,$(TOP_BACKEND_CORES),$(TILE_STAMPS)/views.done))
 $(eval $(call stage_hash,rxbf,grt,$(TOP_DIR)/backend.mk $(TOP_DIR)/grt_balance.tcl $(TOP_DIR)/balance.tcl,cts,))
-$(eval $(call stage_hash,rxbf,route,$(TOP_DIR)/backend.mk $(TOP_DIR)/eco_clock.tcl $(TOP_DIR)/balance.tcl,grt,))
+$(eval $(call stage_hash,rxbf,route,$(TOP_DIR)/backend.mk,grt,))
+$(eval $(call stage_hash,rxbf,clock,$(TOP_DIR)/backend.mk $(TOP_DIR)/eco_clock.tcl $(TOP_DIR)/balance.tcl $(TOP_DIR)/neighbours.tcl,route,))
 $(eval $(call stage_hash,rxbf,final,$(TOP_DIR)/backend.mk $(TOP_DIR)/final.tcl $(TILE_VIEW_DIR)/rxbf_tile.gds,eco,))
 $(eval $(call stage_hash,rxbf,views,$(LIB)/views.tcl $(ROOT)/constraints/rxbf.sdc,final,))
 
@@ -241,8 +242,15 @@ $(TOP_STAMPS)/grt.done: $(TOP_STAMPS)/grt.hash $(TOP_STAMPS)/cts.done
 	touch $@
 
 $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.hash $(TOP_STAMPS)/grt.done
-	@echo "[flow] rxbf: detailed routing, fill cells and clock balance on the routed wires"
+	@echo "[flow] rxbf: detailed routing and fill cells"
 	$(BACKEND_TOP) do-5_2_route do-5_3_fillcell
+	cp $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_3_routed.odb
+	touch $@
+
+# The balance writes its result over 5_3_fillcell.odb, so it starts from the router's copy
+$(TOP_STAMPS)/clock.done: $(TOP_STAMPS)/clock.hash $(TOP_STAMPS)/route.done
+	@echo "[flow] rxbf: clock balance on the routed wires"
+	cp $(TOP_RESULTS)/5_3_routed.odb $(TOP_RESULTS)/5_3_fillcell.odb
 	$(BACKEND_TOP) run RUN_SCRIPT=$(TOP_DIR)/eco_clock.tcl RUN_LOG_NAME_STEM=5_3_clock_extract RXBF_ECO_STEP=extract
 	$(BACKEND_TOP) run RUN_SCRIPT=$(TOP_DIR)/eco_clock.tcl RUN_LOG_NAME_STEM=5_3_clock RXBF_ECO_STEP=balance
 	$(BACKEND_TOP) do-5_route do-5_route.sdc
@@ -259,13 +267,14 @@ $(TOP_STAMPS)/views.done: $(TOP_STAMPS)/views.hash $(TOP_STAMPS)/final.done
 	$(call handoff,$(BACKEND_TOP),$(TOP_RESULTS),$(TOP_VIEW_DIR),rxbf,$(TOP_TYPICAL_MACRO_LIBS))
 	touch $@
 
-.PHONY: synth-top floorplan-top place-top cts-top grt-top route-top final-top views-top views
+.PHONY: synth-top floorplan-top place-top cts-top grt-top route-top clock-top final-top views-top views
 synth-top: $(TOP_STAMPS)/synth.done
 floorplan-top: $(TOP_STAMPS)/grid.done
 place-top: $(TOP_STAMPS)/place.done
 cts-top: $(TOP_STAMPS)/cts.done
 grt-top: $(TOP_STAMPS)/grt.done
 route-top: $(TOP_STAMPS)/route.done
+clock-top: $(TOP_STAMPS)/clock.done
 final-top: $(TOP_STAMPS)/final.done
 views-top: $(TOP_STAMPS)/views.done
 views: $(TILE_STAMPS)/views.done $(TOP_STAMPS)/views.done

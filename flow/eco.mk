@@ -26,9 +26,9 @@ $(TILE_STAMPS)/eco.done: $(TILE_STAMPS)/eco.hash $(TILE_STAMPS)/route.done
 	touch $@
 
 # Top
-$(eval $(call stage_hash,rxbf,eco,$(TOP_DIR)/backend.mk $(TOP_DIR)/final.tcl $(TOP_DIR)/eco_top.tcl $(LIB)/eco_route.tcl,route,$(ECO_TOP_MARGINS) $(ECO_TOP_CORES)))
+$(eval $(call stage_hash,rxbf,eco,$(TOP_DIR)/backend.mk $(TOP_DIR)/final.tcl $(TOP_DIR)/eco_top.tcl $(TOP_DIR)/neighbours.tcl $(LIB)/eco_route.tcl,clock,$(ECO_TOP_MARGINS) $(ECO_TOP_CORES)))
 
-$(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.hash $(TOP_STAMPS)/route.done
+$(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.hash $(TOP_STAMPS)/clock.done
 	@echo "[flow] rxbf: timing ECO on the routed database"
 	$(ECO_TOP) run RUN_SCRIPT=$(LIB)/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_extract RXBF_ECO_STEP=extract
 	$(ECO_TOP) run RUN_SCRIPT=$(TOP_DIR)/eco_top.tcl RUN_LOG_NAME_STEM=5_4_eco RXBF_ECO_STEP=repair $(ECO_TOP_MARGINS)

@@ -130,6 +130,16 @@ foreach net [$block getNets] {
     incr rerouted
 }
 puts "eco_clock: $rerouted nets to route"
+
+# Route the nets beside the new pads afresh
+source [file join [file dirname [info script]] neighbours.tcl]
+set new_cells {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells $name] || [dict get $cells $name] ne [cell_signature $inst]} { lappend new_cells $inst }
+}
+set cleared [clear_neighbour_wires $new_cells 1.0 0.3]
+puts "eco_clock: wires of $cleared nets beside [llength $new_cells] new or moved cells taken off"
 global_route -end_incremental
 
 # Find pin access again for every cell

@@ -1,12 +1,20 @@
 # Top timing ECO: the shared ECO script, with pin access found again before its detailed route
+# and the nets beside new cells routed afresh
 #
 # On the top, the ECO's detailed route stopped with DRT-1231 on a pin that no edit had touched
 # (readback.stage3_snapshot1[118]/SI, top-route-2c), since the router kept the access points found
-# before the edits. The clock balance on routed wires met the same stop and passes it with
-# pin_access (flow/rxbf/eco_clock.tcl). The tile's ECO has not met it, so the shared script stands
-# unchanged and the top wraps its detailed route.
+# before the edits. The clock balance on routed wires met the same stop. The tile's ECO has not
+# met it, so the shared script stands unchanged and the top wraps its detailed route.
+source [file join [file dirname [info script]] neighbours.tcl]
 rename detailed_route rxbf_stock_detailed_route
 proc detailed_route {args} {
+    set changed {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![dict exists $::cells $name] || [dict get $::cells $name] ne [cell_signature $inst]} { lappend changed $inst }
+    }
+    set cleared [clear_neighbour_wires $changed 1.0 0.3]
+    puts "eco: wires of $cleared nets beside [llength $changed] new or moved cells taken off"
     pin_access
     rxbf_stock_detailed_route {*}$args
 }
