@@ -112,7 +112,8 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus LOCKED
     }
 }
-detailed_placement
+source [file join [file dirname [info script]] neighbours.tcl]
+legalise_apart [lmap inst [$block getInsts] {expr {[$inst getPlacementStatus] eq "PLACED" ? $inst : [continue]}}]
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
@@ -132,7 +133,6 @@ foreach net [$block getNets] {
 puts "eco_clock: $rerouted nets to route"
 
 # Route the nets beside the new pads afresh
-source [file join [file dirname [info script]] neighbours.tcl]
 set new_cells {}
 foreach inst [$block getInsts] {
     set name [$inst getName]

@@ -1,11 +1,19 @@
 # Top timing ECO: the shared ECO script, with pin access found again before its detailed route
-# and the nets beside new cells routed afresh
+# and the new cells kept one site clear of their neighbours, whose nets are routed afresh
 #
 # On the top, the ECO's detailed route stopped with DRT-1231 on a pin that no edit had touched
 # (readback.stage3_snapshot1[118]/SI, top-route-2c), since the router kept the access points found
 # before the edits. The clock balance on routed wires met the same stop. The tile's ECO has not
 # met it, so the shared script stands unchanged and the top wraps its detailed route.
 source [file join [file dirname [info script]] neighbours.tcl]
+rename detailed_placement rxbf_stock_detailed_placement
+proc detailed_placement {args} {
+    set placed [lmap inst [[ord::get_db_block] getInsts] {expr {[$inst getPlacementStatus] eq "PLACED" ? $inst : [continue]}}]
+    set names [lmap inst $placed {$inst getName}]
+    if {[llength $names]} { set_placement_padding -instances [get_cells $names] -left 1 -right 1 }
+    rxbf_stock_detailed_placement {*}$args
+    if {[llength $names]} { set_placement_padding -instances [get_cells $names] -left 0 -right 0 }
+}
 rename detailed_route rxbf_stock_detailed_route
 proc detailed_route {args} {
     set changed {}

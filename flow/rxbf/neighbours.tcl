@@ -1,4 +1,4 @@
-# Wires of the cells beside an ECO's new or moved cells
+# Room and wires beside an ECO's new or moved cells
 #
 # The detailed router stopped with DRT-1231 (a pin without an access point) on a pin that no
 # edit had touched, beside a new cell: readback.stage3_snapshot1[97]/SI (top-route-3b) and
@@ -56,4 +56,20 @@ proc clear_neighbour_wires {insts margin_x margin_y} {
         }
     }
     return $cleared
+}
+
+# Legalise new cells one site clear of their neighbours
+#
+# Routing the neighbours afresh did not help (top-route-4): the pad abutting
+# rls_engine.inverse_lambda_setting[1] left its SE pin without any access point. The cells to
+# place are the PLACED ones; every other cell is LOCKED by the caller.
+proc legalise_apart {insts} {
+    set names [lmap inst $insts {$inst getName}]
+    if {[llength $names]} {
+        set_placement_padding -instances [get_cells $names] -left 1 -right 1
+    }
+    detailed_placement
+    if {[llength $names]} {
+        set_placement_padding -instances [get_cells $names] -left 0 -right 0
+    }
 }
