@@ -247,12 +247,27 @@ $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.hash $(TOP_STAMPS)/grt.done
 	cp $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_3_routed.odb
 	touch $@
 
+# Run a step that routes an edited database, and where the router stops on a pin without access
+# (DRT-1231), record the pin and run the step again with its net routed afresh, up to three times.
+# Arguments: the step's command, its log stem.
+define access_retry
+	for attempt in 1 2 3 4; do \
+		if $(1); then break; fi; \
+		pin=$$(sed -n 's/.*ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(TOP_LOGS)/$(2).log | tail -1); \
+		if [ -z "$$pin" ] || [ $$attempt -eq 4 ]; then exit 1; fi; \
+		echo "[flow] rxbf: $(2) stopped on $$pin without access, attempt $$((attempt + 1))"; \
+		echo "$$pin" >> $(TOP_RESULTS)/eco/access_pins.txt; \
+	done
+endef
+TOP_LOGS := $(BUILD)/rxbf/logs/asap7/rxbf/base
+
 # The balance writes its result over 5_3_fillcell.odb, so it starts from the router's copy
 $(TOP_STAMPS)/clock.done: $(TOP_STAMPS)/clock.hash $(TOP_STAMPS)/route.done
 	@echo "[flow] rxbf: clock balance on the routed wires"
 	cp $(TOP_RESULTS)/5_3_routed.odb $(TOP_RESULTS)/5_3_fillcell.odb
+	rm -f $(TOP_RESULTS)/eco/access_pins.txt
 	$(BACKEND_TOP) run RUN_SCRIPT=$(TOP_DIR)/eco_clock.tcl RUN_LOG_NAME_STEM=5_3_clock_extract RXBF_ECO_STEP=extract
-	$(BACKEND_TOP) run RUN_SCRIPT=$(TOP_DIR)/eco_clock.tcl RUN_LOG_NAME_STEM=5_3_clock RXBF_ECO_STEP=balance
+	$(call access_retry,$(BACKEND_TOP) run RUN_SCRIPT=$(TOP_DIR)/eco_clock.tcl RUN_LOG_NAME_STEM=5_3_clock RXBF_ECO_STEP=balance,5_3_clock)
 	$(BACKEND_TOP) do-5_route do-5_route.sdc
 	touch $@
 

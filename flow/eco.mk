@@ -31,7 +31,8 @@ $(eval $(call stage_hash,rxbf,eco,$(TOP_DIR)/backend.mk $(TOP_DIR)/final.tcl $(T
 $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.hash $(TOP_STAMPS)/clock.done
 	@echo "[flow] rxbf: timing ECO on the routed database"
 	$(ECO_TOP) run RUN_SCRIPT=$(LIB)/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_extract RXBF_ECO_STEP=extract
-	$(ECO_TOP) run RUN_SCRIPT=$(TOP_DIR)/eco_top.tcl RUN_LOG_NAME_STEM=5_4_eco RXBF_ECO_STEP=repair $(ECO_TOP_MARGINS)
+	rm -f $(TOP_RESULTS)/eco/access_pins.txt
+	$(call access_retry,$(ECO_TOP) run RUN_SCRIPT=$(TOP_DIR)/eco_top.tcl RUN_LOG_NAME_STEM=5_4_eco RXBF_ECO_STEP=repair $(ECO_TOP_MARGINS),5_4_eco)
 	touch $@
 
 .PHONY: eco-tile eco-top

@@ -140,6 +140,7 @@ foreach inst [$block getInsts] {
 }
 set cleared [clear_neighbour_wires $new_cells 1.0 0.3]
 puts "eco_clock: wires of $cleared nets beside [llength $new_cells] new or moved cells taken off"
+clear_listed_pin_wires $eco_dir/access_pins.txt
 global_route -end_incremental
 
 # Find pin access again for every cell

@@ -23,6 +23,7 @@ proc detailed_route {args} {
     }
     set cleared [clear_neighbour_wires $changed 1.0 0.3]
     puts "eco: wires of $cleared nets beside [llength $changed] new or moved cells taken off"
+    clear_listed_pin_wires $::eco_dir/access_pins.txt
     pin_access
     rxbf_stock_detailed_route {*}$args
 }

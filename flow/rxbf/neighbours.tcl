@@ -73,3 +73,34 @@ proc legalise_apart {insts} {
         set_placement_padding -instances [get_cells $names] -left 0 -right 0
     }
 }
+
+# Take the wires off the nets of pins that a router run before found without access
+#
+# The balance's detailed route on top-route-4 stopped with DRT-1231 on
+# rls_engine.inverse_lambda_setting[1]/SE, far from any new cell and with padding around the new
+# cells. The stage then records the pin and runs again with that pin's net routed afresh. The file
+# holds one instance/pin a line, as the router printed it.
+proc clear_listed_pin_wires {path} {
+    if {![file exists $path]} { return 0 }
+    set block [ord::get_db_block]
+    set channel [open $path]
+    set lines [split [string trim [read $channel]] "\n"]
+    close $channel
+    set cleared 0
+    foreach line $lines {
+        set line [string trim $line]
+        if {$line eq ""} continue
+        set slash [string last / $line]
+        set inst [$block findInst [string range $line 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} { error "no instance for the listed pin $line" }
+        set iterm [$inst findITerm [string range $line [expr {$slash + 1}] end]]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "no net on the listed pin $line" }
+        set net [$iterm getNet]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr cleared
+        }
+        puts "neighbours: [$net getName] on $line routed afresh"
+    }
+    return $cleared
+}
