@@ -141,7 +141,7 @@ The plan was reviewed before design work against the requirements alone, by work
      - The plan said no partial sum travels more than a quarter of the die in one cycle, but the carry-save levels are not registered, so the outer partial sums cross about 290 um and the carry-save tree to the root in one cycle, the kind of path that missed by 38.9 ps.
      - moderate
      - The claim is corrected. The tile's ``psum_`` outputs are driven for the long wire, and the root sits at the centre beside the ``m_axis_`` pins by placement (holding its registers in columns there overflowed global routing). The routed top still missed there (top-route-3b), so each quad of tiles is reduced to carry-save form and registered between its four tiles in cycle 17, and the root joins the quads and adds the final sums in cycle 18 with a carry select of two 14-bit halves. The register stage moves from the root to the quads, so the latency stays 20 cycles and the specification, model and bench are unchanged.
-     - sign-off setup at the top on the adder paths: -38.9 ps in top-route-1, -13.5 ps in top-route-2c (where ``tile0`` clocked about 43 ps before the leaves that capture its partial sums) and -59.1 ps on 24 endpoints in top-route-3b, whose tree is balanced; the quad registers are in the RTL from top-route-4 on (sign-off of top-route-4 pending); beam adder unit test and bench ``FIGURE latency_cycles`` (20) on the new RTL
+     - sign-off setup at the top on the adder paths: -38.9 ps in top-route-1, -13.5 ps in top-route-2c (where ``tile0`` clocked about 43 ps before the leaves that capture its partial sums) and -59.1 ps on 24 endpoints in top-route-3b, whose tree is balanced; sign-off setup +4.95 ps in top-route-4, the first top with the quad registers; beam adder unit test and bench ``FIGURE latency_cycles`` (20) on the new RTL
    * - R27
      - The plan corrected the top's size to 40,581 cells but did not set the counts beside the locked ceilings; the top's ceiling of 32,000 is below its count.
      - moderate

@@ -271,6 +271,28 @@ Each row is one flow run that decided something. Slack and total negative slack 
      - 0 (router)
      - not kept
      - top_route.rst
+   * - top-place-4
+     - a2ffcc5
+     - ``rxbf``
+     - detailed placement, stopped (root adder -6.0 ps)
+     - -6.0
+     - not kept
+     - -11.2
+     - not routed
+     - not routed
+     - not kept
+     - top_place.rst
+   * - top-route-4
+     - 21e8de6 to 4ed648d (stamps of route and clock stages by hand)
+     - ``rxbf``
+     - routed to views, sign-off in one run (setup +4.95, hold -4.2 ps)
+     - +4.95 (sign-off)
+     - 0
+     - -4.2 (FF, sign-off)
+     - 0
+     - passes (sign-off)
+     - 6,737
+     - top_route.rst
 
 The pictures rxbf_tile_place.png (tile-place-3), rxbf_tile_route.png (tile-route-2), rxbf_place.png (top-place-6), rxbf_grt.png (top-grt-3) and rxbf_route.png (top-route-3b) show standard-cell density in grey, SRAMs in orange, tiles in blue and signal pins in red.
 

@@ -338,3 +338,64 @@ Sign-off's lines for the misses and for DRC:
    OPEN  clocks       9 of 10 items passed, 384 s
            fail port_skew/func/SS/clk: 0.051197 ns (at most 0.04705), rls_engine.delta_setting[18]$_SDFFE_PN0P_/CLK at 0.5591, mean 0.5079; 1 of 215 port registers over
    PASS  drc          3 of 3 items passed, 2047 s
+
+top-route-4: the register stage on the quads
+--------------------------------------------
+
+top-route-4 is the first top with the beam adder's quad registers (review row R26, runs/top_place.rst) and the carry-select root. It was run by ``make views-top`` from synthesis on commits 21e8de6 (synthesis to detailed routing) to 4ed648d (clock balance on the routed wires, timing ECO, final stage and views), with three more changes in the flow since top-route-3b:
+
+- Setup repair at global routing keeps the buffers that the design repair placed (``SKIP_BUFFER_REMOVAL = 1``). In top-route-3b its one removed buffer (RSZ-0059) had joined 24 scan-enable loads under ``lanes[7].feeder`` to the net above, 85 um long, whose slew read 334 ps on the global routes and 338.8 ps at sign-off.
+- After the branch balance on global routes, each register that drives a ``scan_out`` port is brought within 15 ps of the mean of all registers (north registers 15 ps later, as their branches), by moving it ahead of its clock buffer or giving it pads. Nine of the sixteen chain ends were padded by one.
+- The clock balance on the routed wires is a stage of its own, which starts from the router's saved database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - setup WNS (ps)
+     - hold WNS (ps)
+     - other
+   * - placement (ideal clocks)
+     - -0.7 (``readback``), root of the adder +5.8
+     - -9.4
+     - 21 minutes on four threads
+   * - clock tree, balance and repair (placement parasitics)
+     - +10.5
+     - +10.9
+     - 5,391 hold buffers, 3.3 minutes
+   * - global routing, balances and repair (route parasitics)
+     - +10.3
+     - +14.7
+     - no overflow, 6 and 3 split buffers, 14 pads, 9 chain ends padded, 1,016 and 42 hold buffers, 20 minutes
+   * - detailed routing, extracted (flow's timer)
+     - +1.4
+     - -21.7
+     - 0 violations, 29.5 minutes, 25.7 GB
+   * - clock balance on the routed wires, extracted
+     - +1.6
+     - -11.6
+     - 21 pads (one pad 30.1 ps on the extracted wires), 40 nets and 352 neighbouring nets routed again, 0 violations
+
+The balance on the routed wires stopped three times in its detailed route with DRT-1231 on ``rls_engine.inverse_lambda_setting[1]/SE``, a pin that no edit touched: first with pin access found again, then with the wires of 359 nets beside the 21 new pads taken off, then with the new pads kept one site clear of their neighbours. In a session without edits, the pin kept its one access point after ``pin_access``. The stage now records such a pin and runs the step again with the pin's net taken off (the flow guide's advice), and that routed with 0 violations after three optimization passes (351, 225, 186, 0 violations). In this run the second attempt was started by hand with the recorded pin, as the recipe does; the stage's stamp was then written from its inputs.
+
+The timing ECO (commit 4ed648d, 33 minutes) read +1.6 ps setup and -11.6 ps hold on the extracted wires, made 5 footprint swaps, inserted 12 hold buffers, routed 34 changed nets and 216 neighbouring nets again with 0 violations, and read +5.0 ps setup and -4.2 ps hold afterwards. It ran one round.
+
+Sign-off of top-route-4 (`signoff run signoff/rxbf.toml -j10 --record`, one run of 35 minutes, DRC included) gives SIGNOFF FAIL with 26 groups passed. Setup passes at +4.95 ps (-59.1 ps in top-route-3b), and every port register lies within 47.05 ps of the mean, so both pending rows for them now fail as stale and are removed. Hold misses by 4.2 ps on one endpoint and slew by 2.3 ps on one pin; both stay pending.
+
+.. code-block:: text
+
+   OPEN  electrical   11 of 13 items passed, 139 s
+           fail slew/func/SS: 1 pins over; worst place7656/Y 0.3223 ns (at most 0.32) [open: scan_en's net to lanes[7].feeder reaches 338.8 ps at SS, 329.8 ps at TT and 336.7 ps at FF against 320 ps on 15 to 22 pins (top-route-3b); 1
+           fail slew/shift/SS: 1 pins over; worst place7656/Y 0.3223 ns (at most 0.32) [open: scan_en's net to lanes[7].feeder reaches 338.8 ps at SS, 329.8 ps at TT and 336.7 ps at FF against 320 ps on 15 to 22 pins (top-route-3b); 
+   FAIL  slack        34 of 37 items passed, 141 s
+           fail pending/setup/func/SS: nothing fails under the pending row rxbf:slack:setup/func/SS: remove the row
+           fail hold/func/FF: -0.004174 ns (at least 0), capture.error_banks[0].entries[97]$_DFF_P_/QN to beam_adder.beam_components[0].quad_east_carry[9]$_DFF_P_/SI; 1 of 14611 endpoints miss, by 0.004174 ns in all [open: -5.8 ps on
+           fail hold/shift/FF: -0.004174 ns (at least 0), capture.error_banks[0].entries[97]$_DFF_P_/QN to beam_adder.beam_components[0].quad_east_carry[9]$_DFF_P_/SI; 1 of 14627 endpoints miss, by 0.004174 ns in all [open: -5.8 ps o
+   FAIL  clocks       10 of 11 items passed, 337 s
+           fail pending/port_skew/func/SS/clk: nothing fails under the pending row rxbf:clocks:port_skew/func/SS/clk: remove the row
+   PASS  equiv        6 of 6 items passed, 114 s
+   PASS  power        3 of 3 items passed, 440 s
+   PASS  lvs          7 of 7 items passed, 769 s
+   PASS  ir           2 of 2 items passed, 819 s
+   PASS  drc          3 of 3 items passed, 2094 s
+   figures: bench_cycles=3436 bench_latency_cycles=20 bench_element_samples_per_cycle=8 bench_rls_pass_cycles=2748 synth_cells=39617 die_area_um2=1.4315e+05 core_area_um2=1.4221e+05 cell_area_um2=6737.1 wire_length_um=4.9926e+05 power_mw=138.96 period_ns=0.941 setup_slack_ns=0.004951 hold_slack_ns=-0.004174 timed_endpoints=29406 exceptions=4 excepted_endpoints=4 max_delays_ns=10.941

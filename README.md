@@ -2,17 +2,17 @@
 
 Cianjur-RXBF is the receive beamformer of a satcom terminal chip, built as an ASAP7 hard macro. It takes the 32 antenna elements of a subarray from a 128-bit AXI4-Stream, removes the mutual coupling between neighbouring elements with a five-diagonal band of complex coefficients, and forms two beams on a 64-bit AXI4-Stream, 20 cycles after the samples arrive. A recursive-least-squares engine refines the band from an injected calibration tone while the beams run. The macro runs on one clock at 941 ps (1.0625 GHz) and holds eight copies of one hardened tile, a top level and five SRAMs.
 
-![Routed top of floorplan revision 2 (top-route-3b): tiles in blue, SRAMs in orange, standard-cell density in grey](runs/rxbf_route.png)
+![Routed top of floorplan revision 2 (top-route-3b, before the quad registers): tiles in blue, SRAMs in orange, standard-cell density in grey](runs/rxbf_route.png)
 
-The design is **not signed off**. The tile is signed off: its make chain (synthesis to timing ECO and views) rebuilt tile-eco-3's database bit for bit and gave SIGNOFF PASS with 27 checks. The top, top-route-3b, is routed with no violation and its clock tree is now balanced: clock slew at TT passes (45.9 ps, against 111.1 ps before), 214 of 215 port registers lie within 47.05 ps of the mean (the last, at the end of a scan chain, at 51.2 ps) and hold misses by up to 5.8 ps on four endpoints, but the beam adder's paths from the partial sums of `tile0` and `tile1` miss setup by up to 59.1 ps once the tree no longer clocks those tiles early by chance. Closing them needs the register stage on the carry-save levels of review row R26 (latency 21 of 22 cycles), which is an RTL change that has not been made. The RTL is frozen. Review row R32 records a lock-up window in the RTL, now confirmed on the RTL by a directed bench, which the interface document works around and which is not fixed.
+The design is **not signed off**. The tile is signed off: its make chain gives SIGNOFF PASS (28 checks, also with `--release`, at commit a640668, whose tile inputs are those of this commit), and its whole chain from synthesis to views, run in a fresh clone, gave the same netlist, DEF, LEF and Liberty views. The top, top-route-4, is the first with the beam adder's quad registers (review row R26; the latency stays 20 cycles). Its sign-off (one run, DRC included, commit 4ed648d) passes setup at +4.95 ps (-59.1 ps in top-route-3b), port registers, clock slew, IR, DRC and LVS, and misses on two items by a few ps: hold by 4.2 ps on one scan path, and slew by 2.3 ps on one pin (both in signoff/pending). The layout picture below is still that of top-route-3b. Review row R32 records a lock-up window in the RTL, confirmed by a directed bench, which the interface document works around and which is not fixed.
 
 ## Targets and measured results
 
-Tile figures come from tile-eco-3 as rebuilt by `make views-tile` and signed off with `signoff run --record` (flow of commit 5d161cc, identical database). Top figures come from top-route-3b: placement by `make` (bit for bit the placement of top-route-2c), clock tree, global routing with the balance on global routes and detailed routing by `make views-top` at commit 8e9af0d, and the final stage, GDS and views run by hand with the Makefile's commands, judged by `signoff` at commit 4786a61 in three parts (every group but DRC in one run, five groups and DRC with `--only`; runs/top_route.rst), so the top has no verdict of one run. Marked rows come from earlier runs. Each figure names its run; the records are under runs/.
+Tile figures come from tile-eco-3 as rebuilt by `make views-tile` and signed off with `signoff run --record`. Rows marked top-route-4 come from `make views-top` at commits 21e8de6 to 4ed648d and its sign-off (`signoff run signoff/rxbf.toml -j10 --record`, runs/top_route.rst); the route and clock stages' stamps were written by hand after a recipe change, as recorded there. Other top figures come from top-route-3b and say so. Each figure names its run; the records are under runs/.
 
 | target | specification | estimate (plan) | measured | run |
 |---|---|---|---|---|
-| clock, slow corner, 5% OCV | 941 ps | met | tile +2.3 ps setup and +3.8 ps hold at FF; top -59.1 ps setup on 24 of 14,212 endpoints, 23 of them from the partial sums of `tile0` and `tile1` into the beam adder (R26; -59.1 to -0.3 ps, six worse than -30 ps) and one in the RLS engine (-14.7 ps) (miss), and -5.8 ps hold at FF on four endpoints: `readback.stage3_local[20]` into `output_stage.m_axis_tdata[20]` (-5.8 ps), `scan_in[4]` into `tile2` (-5.5 ps) and two scan-in pins of the top's chains (under 0.1 ps) (miss) | tile-eco-3; top-route-3b |
+| clock, slow corner, 5% OCV | 941 ps | met | tile +2.3 ps setup and +3.8 ps hold at FF; top +4.95 ps setup (14,611 endpoints), -4.2 ps hold at FF on 1 endpoint, `capture.error_banks[0].entries[97]` into the scan input of `beam_adder.beam_components[0].quad_east_carry[9]` (miss) | tile-eco-3; top-route-4 |
 | latency, sample in to beam out | 22 cycles at most, fixed | 20 | 20 in every bench run | tile and top sign-off bench |
 | throughput | 8 element samples a cycle | 8 | 8.000 | bench run `workload` |
 | RLS pass over 32 rows | under 3,000 cycles | 2,748 | 2,748 | bench runs `calibration`, `calibration_long` |
@@ -25,13 +25,13 @@ Tile figures come from tile-eco-3 as rebuilt by `make views-tile` and signed off
 | channels | 12 um at most | 11.6 um | 11.56 um between tiles | layout checks on top-route-3b |
 | requirement 9, scripted registers | within 1 um of their slots | 0 | all 1,052 at 0.000 um | layout checks on tile-eco-3 |
 | clock skew | 100 ps at most at SS (own limit, SRAMs and tiles counted) | | tile 27.4 ps; top 129.7 ps (miss), insertion 481.1 to 610.9 ps | layout checks on tile-eco-3 and top-route-3b |
-| port registers (R6) | within 5% of the period (47.05 ps) of the mean of all registers | within | 51.2 ps at SS, 1 of 215 over: `rls_engine.delta_setting[18]`, the last register of scan chain 5, before its `scan_out` port (miss); within at TT and FF; 75.5 ps with 71 over in top-route-2c | sign-off `port_skew` on top-route-3b |
-| clock slew | 60 ps at TT | | top 45.9 ps on the worst of 6,337 clock pins (111.1 ps in top-route-2c); tile passes | sign-off on tile-eco-3 and top-route-3b |
-| signal slew | 320 ps | | top: 22 pins of the scan enable's net to `lanes[7].feeder` at 338.8 ps at SS (miss); tile passes | sign-off on tile-eco-3 and top-route-3b |
+| port registers (R6) | within 5% of the period (47.05 ps) of the mean of all registers | within | passes at SS, TT and FF (51.2 ps on 1 of 215 in top-route-3b) | sign-off `port_skew` on top-route-4 |
+| clock slew | 60 ps at TT | | top passes (45.9 ps in top-route-3b); tile passes | sign-off on tile-eco-3 and top-route-4 |
+| signal slew | 320 ps | | top: 1 pin, `place7656/Y`, at 322.3 ps at SS (miss); tile passes | sign-off on tile-eco-3 and top-route-4 |
 | static IR drop | 1% tile, 2% top | | tile 0.20%; top 1.55% VDD (10.8 mV) and 1.50% VSS (10.5 mV) | tile-eco-3; top-route-3b |
-| power | from the workload | | tile 12.55 mW; top's power check passed, its figure not recorded (135.0 mW in top-route-1) | tile-eco-3; top-route-3b |
+| power | from the workload | | tile 12.55 mW; top 138.96 mW | tile-eco-3; top-route-4 |
 | layers | tile M1 to M5, top to M7, M8 and M9 for power | | tile routed on M2 to M5; top routed on M2 to M7 | tile-eco-3; top-route-3b |
-| DRC and LVS | no class beyond a stock block's | | tile passes; top LVS clean, DRC passes (156,843 markers in the 21 rules that stock blocks break, on 304 of 1,518 windows, none beyond); router 0 violations at both levels | tile-eco-3; top-route-3b |
+| DRC and LVS | no class beyond a stock block's | | tile passes; top passes both (stock classes only); router 0 violations at both levels | tile-eco-3; top-route-4 |
 | hand-off views | LEF and Liberty match the routed layout | | both levels pass the view check at SS, TT and FF (every sampled arc within 0.000 ps) | tile-eco-3; top-route-3b |
 | coverage, mutants | 90% of lines and branches; 85% of all, 70% of control | | tile passes; top coverage passes, mutants pass | tile-eco-3 sign-off; top-route-3b |
 | flat timing (own) | setup at SS, hold at FF, both modes | | func: setup -81.5 ps (29 endpoints, `tile0` into the beam adder), hold -5.8 ps (3); shift: setup passes, hold -5.8 ps (miss) | scripts/flat_timing on top-route-3b |
@@ -41,7 +41,7 @@ Tile figures come from tile-eco-3 as rebuilt by `make views-tile` and signed off
 
 Closed:
 - Specification (doc/plan.rst, doc/interface.rst, doc/calibration.rst), integration notes (doc/integration.rst) and the design review (doc/design_review.rst, rows R1 to R32).
-- Bit-exact reference model (model/), RTL of both levels (rtl/, frozen), top-level testbench (tb/) with all twelve runs passing on the RTL and on the netlists, four-state reset simulation, and the pass-start window bench of R32 (tests/unit/top/pass_window.sh, in `make ci`).
+- Bit-exact reference model (model/), RTL of both levels (rtl/, frozen, with one change since for R26), top-level testbench (tb/) with all twelve runs passing on the RTL and on the netlists, four-state reset simulation, and the pass-start window bench of R32 (tests/unit/top/pass_window.sh, in `make ci`).
 - Tile, revision 2: 70.956 x 110.160 um, SIGNOFF PASS from its make chain, timing ECO stage included (runs/eco.rst).
 - Top, revision 2, routed: floorplan from scripts that find objects by query, pin order file, scripted clock tree balanced three times (after the tree on placement estimates, on global routes before and after the repair, flow/rxbf/grt_balance.tcl, and, in the route stage, on the extracted routed wires, flow/rxbf/eco_clock.tcl, which has not yet completed on the top, see Open), checkerboard bumps, detailed route with 0 violations.
 - The clock of the top: top-route-2c's extraction showed the trunk's east half 38.6 ps late where the router had put it on M4, and top-route-3a's showed it 35 to 45 ps early after detailed routing against its global routes (runs/top_clock.rst, runs/top_route.rst). The flow now balances the branches on the global routes and, in the route stage, on the routed wires.
@@ -50,15 +50,13 @@ Closed:
 - The project's own checks, each seen to fail on a bad input: the floorplan check (with the aspect ratio), the layout checks, scan shift simulation, flat timing, the view check and the pass-start window bench.
 
 Open:
-- Top setup: the beam adder's paths from `tile0` and `tile1` (R26), -59.1 ps on 24 endpoints in sign-off of top-route-3b. They were -13.5 ps in top-route-2c only because `tile0` clocked about 43 ps before the east leaves that capture its partial sums. Two different attempts have missed them: placement by level along the strip (revision 2) and a balanced tree (top-route-3a at -51.4 ps, top-route-3b at -59.1 ps). The register stage of R26 is the fix. Seventeen of the 23 miss by less than 30 ps, so useful skew (`tile0` and `tile1` clocked one or two pads, 29 to 58 ps, early) together with the timing ECO's swaps might close them without it; that costs hold on those tiles' outputs to the capture unit (18.3 ps left on `tile1` in the flow's pessimistic hold figure) and has not been tried.
-- Top hold: -5.8 ps at FF on four endpoints: `readback.stage3_local[20]` into `output_stage.m_axis_tdata[20]` (-5.8 ps), `scan_in[4]` into `tile2` (-5.5 ps) and two scan-in pins of the top's chains (under 0.1 ps), in sign-off of top-route-3b. The timing ECO stage for the top is chained in the Makefile but was not run on top-route-3b.
-- Top signal slew: the scan enable's net to `lanes[7].feeder` reaches 338.8 ps at SS against 320 ps (22 pins, and 15 to 17 at TT and FF).
-- Top port registers: `rls_engine.delta_setting[18]`, the last register of scan chain 5 before `scan_out[5]`, clocks 51.2 ps after the mean of all registers at SS (limit 47.05 ps); the other 214 pass, and all 215 pass at TT and FF. The balance does not treat a chain's last register as a port register.
-- The clock balance on the routed wires (flow/rxbf/eco_clock.tcl) has not completed on the top: its first trial stopped with DRT-1231 on an untouched neighbour's pin, and the second, with pin access found again before routing, was ended by the machine's memory (27 GB for its router beside sign-off's 16 GB). top-route-3b is therefore the route stage's result without it; its routed tree spread 524 to 568 ps over its branches (late arrivals at SS).
-- The project's own clock check (limit 100 ps, SRAMs and tiles counted) reads 129.7 ps on top-route-3b (insertion 481.1 to 610.9 ps at SS), where the SRAMs clock about 50 ps early by design; the tile passes (27.4 ps).
+- Top hold: -4.2 ps at FF on one endpoint, `capture.error_banks[0].entries[97]` into the scan input of `beam_adder.beam_components[0].quad_east_carry[9]`, in sign-off of top-route-4. The timing ECO ran one round (12 hold buffers); a second round was not run.
+- Top signal slew: one pin, `place7656/Y`, at 322.3 ps at SS against 320 ps (top-route-4).
+- The top's own checks (scan shift, layout checks, view check, flat timing) were not run on top-route-4; their figures in the table are of top-route-3b. The own clock check now counts the SRAMs' planned early offset; on top-route-3b it reads 109.7 ps (the registers' own spread), over its 100 ps limit.
+- The clock stage's retry after DRT-1231 ran by hand in top-route-4 (the recipe's second attempt), and the route and clock stamps were written from their inputs, so `make` has not yet run the top's route, clock, ECO and final stages in one go.
 - R32: a stop-calibration or reset-covariance command in a 20-cycle window around the start of a pass locks the block until reset. The interface document states the rule that avoids it; the model flags both commands and the directed bench shows the window on the RTL, but the RTL is not changed.
 - A placement region for the engine and the capture unit (tool limits, runs/top_place.rst); R24 (the tile's port registers as one group in its own tree) is not built.
-- `make signoff` has not been run from a clean checkout in one go, and the release 1.0 (`signoff run --release`) is not made. With this session's Makefile a clean build runs the clock balance on the routed wires and the top's timing ECO, which top-route-3b did not.
+- `make signoff` has not been run from a clean checkout in one go (the tile's chain has, in a fresh clone), and release 1.0 is not made: `signoff run --release` passed for the tile and has not been run for the top, which does not yet pass.
 - Five of the thirty drawn mutants of the top survive the bench (27 of 30 and 18 of 20 in control logic are caught, within the bars). Each was analysed by reasoning and a probe simulation, not by proof: the divider's round-up (rls_divider.v line 76) needs an exact zero remainder with the guard bit set, which no normalised divisor gives; the carry of the 32-bit passes counter needs 65,536 passes (180 million cycles), and the counter can only be cleared; the snapshot SRAM's read enable stuck on while idle only adds reads that no consumer samples; the readback unit's stage-3 clock-gate enable stuck on shows only on `m_axis_tdata` while `m_axis_tvalid` is low, which the interface document leaves undefined; and the beat-2 test of a tile's packet tracker changes nothing, because every complete snapshot rewrites the same word at its own beat 2.
 - Latency and RLS pass time are measured by the bench and judged by `signoff` (goals `bench_max_latency_cycles`, `bench_max_rls_pass_cycles`), so the project has no script of its own for them.
 
@@ -76,7 +74,7 @@ The test command is
 
     make ci
 
-which runs the model's tests, the tile and RLS unit benches, the four-state reset simulation, the view check on a LEF with a moved pin, the pass-start window bench (R32), `signoff run --only lock,design,bench,coverage,mutants` on the top, the tile flow through global placement with its constraint and floorplan checks, the top's synthesis, and `signoff run --early` on both levels. It ends with a line `ci: N passed, N failed`, and takes about 16 minutes on 15 cores (979 s with 14 checks passed from a clean clone at commit 62c48ee). The tile's checks run beside its placement and the top's synthesis, and the top's early sign-off beside the floorplan check of the top (aspect ratio included).
+which runs the model's tests, the tile and RLS unit benches, the four-state reset simulation, the view check on a LEF with a moved pin, the pass-start window bench (R32), the request meeting bench (tests/unit/top/request_meet.sh), `signoff run --only lock,design,bench,coverage,mutants` on the top, the tile flow through global placement with its constraint and floorplan checks, the top's synthesis, and `signoff run --early` on both levels. It ends with a line `ci: N passed, N failed`, and takes about 16 minutes on 15 cores (979 s with 14 checks passed from a clean clone at commit 62c48ee). The tile's checks run beside its placement and the top's synthesis, and the top's early sign-off beside the floorplan check of the top (aspect ratio included).
 
 `make signoff` (not yet run from start to end in one go) builds both levels to GDS and hand-off views (`make views`, under build/flow/LEVEL/views), runs `signoff run` on the tile and then the top, and runs the scan shift simulation, the layout checks, the view check of both levels, flat timing and the four-state reset simulation. It ends with `signoff: N passed, N failed`; only a SIGNOFF PASS counts as a pass there.
 
