@@ -228,7 +228,7 @@ $(eval $(call stage_hash,rxbf,cts,$(TOP_DIR)/backend.mk $(TOP_DIR)/clock.tcl $(T
 $(eval $(call stage_hash,rxbf,grt,$(TOP_DIR)/backend.mk $(TOP_DIR)/grt_balance.tcl $(TOP_DIR)/balance.tcl,cts,))
 $(eval $(call stage_hash,rxbf,route,$(TOP_DIR)/backend.mk,grt,))
 $(eval $(call stage_hash,rxbf,clock,$(TOP_DIR)/backend.mk $(TOP_DIR)/eco_clock.tcl $(TOP_DIR)/balance.tcl $(TOP_DIR)/neighbours.tcl,route,))
-$(eval $(call stage_hash,rxbf,final,$(TOP_DIR)/backend.mk $(TOP_DIR)/final.tcl $(TILE_VIEW_DIR)/rxbf_tile.gds,eco,))
+$(eval $(call stage_hash,rxbf,final,$(TOP_DIR)/backend.mk $(TOP_DIR)/final.tcl $(TILE_VIEW_DIR)/rxbf_tile.gds,eco2,))
 $(eval $(call stage_hash,rxbf,views,$(LIB)/views.tcl $(ROOT)/constraints/rxbf.sdc,final,))
 
 $(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/cts.hash $(TOP_STAMPS)/place.done $(TILE_STAMPS)/views.done
@@ -249,14 +249,15 @@ $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.hash $(TOP_STAMPS)/grt.done
 
 # Run a step that routes an edited database, and where the router stops on a pin without access
 # (DRT-1231), record the pin and run the step again with its net routed afresh, up to three times.
-# Arguments: the step's command, its log stem.
+# Arguments: the step's command, its log stem, and the step's results folder where it is not the
+# level's own.
 define access_retry
 	for attempt in 1 2 3 4; do \
 		if $(1); then break; fi; \
 		pin=$$(sed -n 's/.*ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(TOP_LOGS)/$(2).log | tail -1); \
 		if [ -z "$$pin" ] || [ $$attempt -eq 4 ]; then exit 1; fi; \
 		echo "[flow] rxbf: $(2) stopped on $$pin without access, attempt $$((attempt + 1))"; \
-		echo "$$pin" >> $(TOP_RESULTS)/eco/access_pins.txt; \
+		echo "$$pin" >> $(or $(3),$(TOP_RESULTS))/eco/access_pins.txt; \
 	done
 endef
 TOP_LOGS := $(BUILD)/rxbf/logs/asap7/rxbf/base
@@ -271,7 +272,7 @@ $(TOP_STAMPS)/clock.done: $(TOP_STAMPS)/clock.hash $(TOP_STAMPS)/route.done
 	$(BACKEND_TOP) do-5_route do-5_route.sdc
 	touch $@
 
-$(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.hash $(TOP_STAMPS)/eco.done
+$(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.hash $(TOP_STAMPS)/eco2.done
 	@echo "[flow] rxbf: final database, parasitics, report and GDS"
 	$(BACKEND_TOP) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(BACKEND_TOP) do-gds
