@@ -293,8 +293,19 @@ Each row is one flow run that decided something. Slack and total negative slack 
      - passes (sign-off)
      - 6,737
      - top_route.rst
+   * - top-route-4b
+     - 49d9469 and 22ab211 (second ECO round on top-route-4; its inputs copied by hand with the recipe's commands)
+     - ``rxbf``
+     - routed to views, sign-off with ``--release``: SIGNOFF PASS
+     - +4.97 (sign-off)
+     - 0
+     - +4.9 (FF, sign-off)
+     - 0
+     - passes (sign-off)
+     - 6,737
+     - top_route.rst
 
-The pictures rxbf_tile_place.png (tile-place-3), rxbf_tile_route.png (tile-route-2), rxbf_place.png (top-place-6), rxbf_grt.png (top-grt-3) and rxbf_route.png (top-route-3b) show standard-cell density in grey, SRAMs in orange, tiles in blue and signal pins in red.
+The pictures rxbf_tile_place.png (tile-place-3), rxbf_tile_route.png (tile-route-2), rxbf_place.png (top-place-6), rxbf_grt.png (top-grt-3) and rxbf_route.png (top-route-4b) show standard-cell density in grey, SRAMs in orange, tiles in blue and signal pins in red.
 
 Checks seen to fail
 -------------------

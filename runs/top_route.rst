@@ -399,3 +399,78 @@ Sign-off of top-route-4 (`signoff run signoff/rxbf.toml -j10 --record`, one run 
    PASS  ir           2 of 2 items passed, 819 s
    PASS  drc          3 of 3 items passed, 2094 s
    figures: bench_cycles=3436 bench_latency_cycles=20 bench_element_samples_per_cycle=8 bench_rls_pass_cycles=2748 synth_cells=39617 die_area_um2=1.4315e+05 core_area_um2=1.4221e+05 cell_area_um2=6737.1 wire_length_um=4.9926e+05 power_mw=138.96 period_ns=0.941 setup_slack_ns=0.004951 hold_slack_ns=-0.004174 timed_endpoints=29406 exceptions=4 excepted_endpoints=4 max_delays_ns=10.941
+
+top-route-4b: a second ECO round on the extracted wires
+--------------------------------------------------------
+
+The first ECO round of top-route-4 read +5.0 ps of hold after its repair and -4.2 ps once the changed nets were routed and extracted, on ``capture.error_banks[0].entries[97]`` into the scan input of ``beam_adder.beam_components[0].quad_east_carry[9]``. Timed on the database before that round with its extraction, the same path read -4.5 ps, and none of its nets or cells had changed after the round (the launching register's output net kept 11.17 fF in both extractions). The resizer's hold repair had timed its moves on wires that it estimates from placement for every net, where the stage reads the extraction before it: the endpoint never reached its list. Debug sessions on copies of the results, outside make, showed this (runs of ``report_checks`` on the two databases with their extractions).
+
+The second round (``flow/rxbf/eco_second.tcl``, stage ``eco2`` after ``eco``, commit 49d9469) reads the first round's routed result and its extraction in a results folder of its own, which only the first round writes. It keeps the shared ECO script and replaces its resizer hold repair with two edits judged on the extraction:
+
+- every standard cell that drives a pin within 10 ps of the 320 ps slew limit at SS gets the next larger drive of its own function and threshold voltage: ``place7656`` (which drives ``cal_reference[10]`` into ``tile0`` to ``tile3``), BUFx3 to BUFx4;
+- every data pin below the 5 ps hold margin at FF gets buffers (BUFx2, RVT) in front of it, as many as the delay of one buffer in the pass before asks, while its setup slack at SS, counting each buffer at three times its fast delay, stays above the 2 ps setup margin. Two pins got one buffer each; ``rls_engine.error_value[7]/D`` (+5.0 ps hold, 26.6 ps setup) was left.
+
+The inputs of the round's folder were copied by hand in the build of top-route-4 with the commands that the first round's recipe now ends with (its stamp stood); make then ran ``eco2``, the final stage and the views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - setup WNS (ps)
+     - hold WNS (ps)
+     - other
+   * - first round's result, extracted
+     - +5.0
+     - -4.2
+     - 
+   * - second round, edits timed on the extraction (new nets without wires)
+     - +5.0
+     - +5.0
+     - 1 driver upsized, 2 hold buffers
+   * - second round, routed and extracted (flow's timer)
+     - +5.0
+     - +4.9
+     - 6 changed nets and 60 neighbouring nets routed again, 0 violations, 32.5 minutes (26.9 GB)
+
+The project's own checks on top-route-4b (the final database and views):
+
+.. code-block:: text
+
+   flat_timing: slow func check=setup wns=2.3 tns=0.0 failing=0 max_slew=146 max_cap=0 problems=0 -> PASS
+   flat_timing: slow shift check=setup wns=5097.8 tns=0.0 failing=0 max_slew=146 max_cap=0 problems=0 -> PASS
+   flat_timing: fast func check=hold wns=4.8 tns=0.0 failing=0 max_slew=93 max_cap=0 problems=0 -> PASS
+   flat_timing: fast shift check=hold wns=4.8 tns=0.0 failing=0 max_slew=93 max_cap=0 problems=0 -> PASS
+   scan_shift rxbf: PASS (16 chains, lengths 1851 1852 1851 1852 1851 1852 1852 1852 1851 1852 1851 1852 1851 1852 1851 1844)
+   view_check: lef PASS; liberty slow, fast, typical PASS (68 arcs, worst difference 0.000 ps)
+   utilization       PASS      7s  51.9% of core, target 52% (50% to 54%), standard cells 6737.3 um2
+   aspect            PASS      2s  2.96:1 (651.3 x 219.8 um), 2.8 to 3.2
+   channels          PASS      3s  widest 11.56 um (tile0 to tile1), limit 12 um
+   slvt              PASS      4s  SLVT 5.1% of 48750 cells, limit 25% (LVT 10876, RVT 35366, SLVT 2508)
+   clock_tree slow   FAIL     29s  skew 119.5 ps, limit 100 ps, insertion 481.6/511.3/601.1 ps, port registers -29.8/+89.8 ps
+   clock_tree fast   PASS     29s  skew 80.6 ps (not judged at FF), insertion 251.9/275.6/332.5 ps, port registers -27.9/+46.9 ps
+
+The own skew limit (100 ps at SS over every register, SRAM and tile clock pin) is missed by 19.5 ps. The branch heads that the balance scripts level lie within 38.5 ps of each other at SS on the final extraction (492.8 ps at ``clkleaf6`` to 531.3 ps at ``tile6``, tiles counted with their own 213.4 ps, SRAMs with their planned 50 ps early offset, from ``branch_arrivals`` of flow/rxbf/balance.tcl in a session outside make); the registers themselves arrive from 481.6 to 601.1 ps, so most of the spread lies below or beside the branch heads, in trees that the scripts do not level. Which registers form the late tail was not found in this session. Sign-off's own clock checks (port registers within 47.05 ps of the mean, clock slew) are judged by sign-off.
+
+Sign-off of top-route-4b (``signoff run signoff/rxbf.toml --release -j10`` at commit 22ab211, with an empty pending list, 36 minutes) gives SIGNOFF PASS with 30 checks passed. A first run of it was ended by the kernel's out-of-memory killer (a 7.5 GB sign-off process) while a detailed route of 26.6 GB ran beside it, and was started again alone. The release run cannot also record its figures, so runs/signoff.csv keeps the row of top-route-4, within 2% of these figures as the record check found.
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 122 s
+   PASS  slack        36 of 36 items passed, 127 s
+   PASS  clocks       10 of 10 items passed, 312 s
+   PASS  power        3 of 3 items passed, 406 s
+   PASS  lvs          7 of 7 items passed, 701 s
+   PASS  ir           2 of 2 items passed, 859 s
+   PASS  routing      6 of 6 items passed, 934 s
+   PASS  drc          3 of 3 items passed, 2183 s
+           note: the deck ran on 304 of the die's 1518 windows; --seed draws others
+           note: 153480 markers lie in 21 rules that stock blocks break too, and are not judged
+   PASS  record       19 of 19 items passed, 0 s
+   figures: ... synth_cells=39617 die_area_um2=1.4315e+05 cell_area_um2=6737.3 wire_length_um=4.9926e+05 power_mw=138.96 period_ns=0.941 setup_slack_ns=0.004973 hold_slack_ns=0.004912 timed_endpoints=29406
+   SIGNOFF PASS rxbf: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Among its items: slew at SS worst 292.8 ps (``place7663/Y``), port registers within 25.8 ps of their mean at SS (0 of 215 over 47.05 ps), clock slew 40.6 ps at TT, IR drop 1.55% on VDD (10.8 mV at ``tile7``) and 1.50% on VSS (10.5 mV at ``covariance_ram1``).
+
+Not judged by sign-off: the tiles' input pins carry no slew limit in the tile's views, and the top's configuration nets reach them with up to 361.6 ps at SS in the top's own timing (``tile1/lane_last``, ``tile1/coef_address[3]``, ``tile2/cal_reference[11]``). Flat timing, which joins the top's and the tiles' extractions, finds the cells behind those pins over the 320 ps limit: 146 pins at SS and 93 at FF, worst 711.8 ps at ``tile7/hold14168/A`` (a hold buffer at a tile input). The flat timing script reports these and does not judge them, and sign-off times the tiles by their views ("timed by the project's Liberty views as given, not flat: rxbf_tile"), so neither fails. This is an open miss. Its cause is the views' missing input limit, so the top's repair never sized the drivers of these nets for the tiles' inside; a limit on the tile inputs in the top's constraints, below 320 ps by the tile's own wire, would let the flow repair them.
+
+The shared ECO script (flow/lib/eco_route.tcl) compares a pin's slack in ps with a margin in seconds where it stops swapping cells on a path, so it stops once the slack is positive instead of at the margin. Resizing and buffer insertion after the swaps use the margins as given. The tile's ECO ran with it as it is.
