@@ -3,7 +3,11 @@ Cianjur-RXBF integration
 
 Cianjur-RXBF is delivered as one ASAP7 hard macro, ``rxbf``, with one clock (``clk``, 941 ps), one reset (``rst_n``), a 128-bit ingress stream and a 64-bit beam stream. Inside it are eight copies of the hardened tile ``rxbf_tile``, the top level's own logic and five SRAMs. You place it as a block with pins on its south and north edges, feed it from bumps over its M9 straps and time it with its Liberty views. The ports and their protocol are specified in the Cianjur-RXBF interface document.
 
-The macro is not signed off. The current top, top-route-3b, is routed in detail with no violation and has its hand-off views, built on the signed-off tile (tile-eco-3). Its sign-off misses setup on the beam adder's paths from the western tiles, hold by up to 5.8 ps on four endpoints, one register of 215 in the port-register window and the slew of the scan enable's net to one lane, and its tables below still come from top-route-2c where they have not been measured again (each table names its run). The figures of top-route-3b are in the Runs document and in the README's targets table. Where top-route-2c has no figure of its own, the figure of the first floorplan (top-route-1) is given under that run name and marked as such. Every figure names the run that gave it.
+The macro is signed off at both levels. ``signoff run --release`` gives SIGNOFF PASS for the tile, tile-eco-3 (28 checks, commit a640668), and for the top, top-route-4b (30 checks, commit 22ab211). The top is top-route-4 with a second round of the timing ECO, built on the views of tile-eco-3, and its sign-off gives +4.97 ps of setup at SS and +4.91 ps of hold at FF.
+
+Some items are still open. The project's own clock check misses its 100 ps skew limit at SS with 119.5 ps, on insertion delays of 481.6 to 601.1 ps (mean 511.3 ps) at SS and 251.9 to 332.5 ps (mean 275.6 ps) at FF (see `Clock`_). Flat timing finds pins over the 320 ps slew limit behind the tiles' inputs, which sign-off does not see (see `Port budgets`_). A stop-calibration or reset-covariance command close to the start of a pass locks the block until reset (the design review, row R32), and the interface document gives the rule that avoids it. ``make signoff`` has not yet completed in one go from a clean checkout, and release 1.0 has not been made.
+
+Every figure below names the run that gave it. Where top-route-4b has no measurement of its own, the figure of an older run is kept under that run's name.
 
 Outline and layers
 ------------------
@@ -18,7 +22,7 @@ Outline and layers
    * - ``rxbf``
      - 651.348 x 219.780 (143,153 um2, 2.96:1)
      - 650.268 x 218.700, from (0.54, 0.54)
-     - top-route-2c
+     - top-route-4b
    * - ``rxbf_tile``
      - 70.956 x 110.160 (7,816.5 um2)
      - 69.876 x 109.080, from (0.54, 0.54)
@@ -35,40 +39,40 @@ Signals may use M1 to M7 at the top and M1 to M5 inside the tile. M8 and M9 carr
      - top, signal wire (um)
      - tile, signal wire (um)
    * - M2
-     - 138,725
+     - 126,831
      - 36,110
    * - M3
-     - 106,858
+     - 106,056
      - 68,950
    * - M4
-     - 130,456
+     - 126,288
      - 29,945
    * - M5
-     - 28,866
+     - 27,865
      - 10,399
    * - M6
-     - 101,857
+     - 103,379
      - 0
    * - M7
-     - 10,385
+     - 8,841
      - 0
    * - M8, M9
      - 0
      - 0
    * - run
-     - top-route-2c (detailed route)
+     - top-route-4b (sign-off, 499,262 um in all)
      - tile-route-2 (sign-off)
 
 The grid of the top has M1 and M2 rails, M5 straps 0.12 um wide every 5.4 um, M6 straps 0.288 um wide every 5.4 um, M7 straps 0.544 um wide every 10.8 um, and the M8 and M9 mesh described under `Supply mesh and bumps`_. The tile's grid runs from its M1 rails to M5 straps, and the top joins the tiles' M5 supply pins to its M6 straps.
 
-The abstract (``rxbf.lef``) obstructs every layer from M1 to M9 over the whole macro (x 0.061 to 650.808 um, the full height, in top-route-2c), so none of your wires may cross it. Your supply reaches the macro only through the M9 pins.
+The abstract (``rxbf.lef``) obstructs every layer from M1 to M9 over the whole macro (x 0.097 to 650.808 um, the full height, in top-route-4b), so none of your wires may cross it. Your supply reaches the macro only through the M9 pins.
 
 Pins
 ----
 
-The pin order is kept in flow/rxbf/pin_order.txt. Each line places a group of pins evenly between two fractions of an anchor's span on an edge, where the anchor is a tile's width (``tile0`` to ``tile7``) or the die's width (``die``), and a bus written ``name[first:last]`` runs west to east from its first bit. flow/rxbf/pins.tcl reads the file after the power grid is built and stops the flow if the file does not place every signal port (top-route-2c placed 234 of 234). flow/lib/pins.tcl then puts each pin on the nearest free M5 track, kept one spacing and one width clear of the M5 supply straps, so the spacing within a group is not exactly uniform.
+The pin order is kept in flow/rxbf/pin_order.txt. Each line places a group of pins evenly between two fractions of an anchor's span on an edge, where the anchor is a tile's width (``tile0`` to ``tile7``) or the die's width (``die``), and a bus written ``name[first:last]`` runs west to east from its first bit. flow/rxbf/pins.tcl reads the file after the power grid is built and stops the flow if the file does not place every signal port (top-route-4b placed 234 of 234). flow/lib/pins.tcl then puts each pin on the nearest free M5 track, kept one spacing and one width clear of the M5 supply straps, so the spacing within a group is not exactly uniform.
 
-Every signal pin is an M5 rectangle 0.024 um wide and 0.240 um long on the die edge (y 0 to 0.24 um on the south edge, 219.54 to 219.78 um on the north edge). The table gives the x coordinate of the pin centres, read from the routed database of top-route-2c. Pitch is the mean spacing of the group, with the smallest and largest step in parentheses.
+Every signal pin is an M5 rectangle 0.024 um wide and 0.240 um long on the die edge (y 0 to 0.24 um on the south edge, 219.54 to 219.78 um on the north edge). The table gives the x coordinate of the pin centres, read from the abstract of top-route-4b, whose 236 pins the view check finds equal to those of the routed database. Pitch is the mean spacing of the group, with the smallest and largest step in parentheses.
 
 .. list-table::
    :header-rows: 1
@@ -229,16 +233,16 @@ signoff/rxbf.bumps.toml holds these bumps as the feed points of sign-off, five t
 
    openroad -python -exit scripts/bumps.py build/flow/rxbf/results/asap7/rxbf/base/2_floorplan.odb signoff/rxbf.bumps.toml
 
-On the routed database of top-route-2c every feed point lies on its own supply's M9 strap and every pad centre on its own supply's M8 strap. Your bump map must put each pad on the same crossing as this file, because the drop figures below assume exactly these feed points.
+On the routed database of top-route-4b every feed point lies on its own supply's M9 strap and every pad centre on its own supply's M8 strap. Your bump map must put each pad on the same crossing as this file, because the drop figures below assume exactly these feed points.
 
 Clock
 -----
 
-``clk`` enters on the south edge in M5 at x = 325.164 um (the rectangle from 325.152 to 325.176 um), between ``s_axis_tuser[1]`` and ``rst_n`` and 0.51 um west of the centre of the die. The pin drives the root buffer of the macro's own tree (``clktrunk_root``, BUFx24), and the root drives one BUFx24 for each branch. ``clktrunk_split_west`` and ``clktrunk_split_east`` start the two halves of the equal-length trunk along the south strip, to ``tile0`` to ``tile3`` and ``tile4`` to ``tile7``. ``clktrunk_split_north`` starts the branch north to the five SRAMs, the eight clock gates and 5,598 of the top's 6,337 flip-flops. The tree is described in the Cianjur-RXBF plan, section Clocking, scan and clock gating.
+``clk`` enters on the south edge in M5 at x = 325.164 um (the rectangle from 325.152 to 325.176 um), between ``s_axis_tuser[1]`` and ``rst_n`` and 0.51 um west of the centre of the die. The pin drives the root buffer of the macro's own tree (``clktrunk_root``, BUFx24), and the root drives one BUFx24 for each branch. ``clktrunk_split_west`` and ``clktrunk_split_east`` start the two halves of the equal-length trunk along the south strip, to ``tile0`` to ``tile3`` and ``tile4`` to ``tile7``. ``clktrunk_split_north`` starts the branch north to the five SRAMs, seven of the eight clock gates and 5,190 of the top's 6,537 flip-flops. The west half clocks the eighth clock gate and 955 flip-flops, and the east half 392 flip-flops (netlist of top-route-4b). The tree is described in the Cianjur-RXBF plan, section Clocking, scan and clock gating.
 
-The flow and sign-off drive ``clk`` from a BUFx4_ASAP7_75t_R, and with that driver the pin sees a 21.6 ps slew at SS in the flow's final report of top-route-2c. The timing views leave that driver out, so in your own timing the clock arrives at the pin from your tree with your slew. The pin's capacitance in the views is 3.07 fF at SS, 3.25 fF at TT and 3.53 fF at FF.
+The flow and sign-off drive ``clk`` from a BUFx4_ASAP7_75t_R, and with that driver the pin sees a 21.1 ps slew at SS in the sign-off timing of top-route-4b. The timing views leave that driver out, so in your own timing the clock arrives at the pin from your tree with your slew. The pin's capacitance in the views of top-route-4b is 2.95 fF at SS, 3.13 fF at TT and 3.41 fF at FF.
 
-The insertion delay counts from the ``clk`` pin. The layout checks (scripts/layout_checks, ``clock_tree``) run at SS and FF on the routed database with its extracted parasitics, and count each tile with its own insertion from the tile's view (213.2 ps at SS, 131.1 ps at FF). The view check times the same database as the view writer does and gives the earliest and latest arrival at any clock pin, the tiles' insertion included. The views should give the same two figures as ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk``. Rising edges are given throughout.
+The insertion delay counts from the ``clk`` pin. The layout checks (scripts/layout_checks, ``clock_tree``) run at SS and FF on the routed database with its extracted parasitics. They count each tile with its own insertion from the tile's view (213.4 ps at SS and 131.2 ps at FF in tile-eco-3) and add the planned early offset of 50 ps to the arrival at each SRAM. The view check times the same database as the view writer does and gives the earliest and latest arrival at any clock pin, the tiles' insertion included. The views should give the same two figures as ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk``. Rising edges are given throughout.
 
 .. list-table::
    :header-rows: 1
@@ -249,36 +253,36 @@ The insertion delay counts from the ``clk`` pin. The layout checks (scripts/layo
      - TT (ps)
      - FF (ps)
      - run
-   * - top registers, layout check
-     - 423.4 to 545.0
+   * - top registers, layout check (mean)
+     - 481.6 to 601.1 (511.3)
      - not run
-     - 218.8 to 314.3
-     - top-route-2c
-   * - SRAM clock pins, layout check
-     - 401.2 to 428.7
+     - 251.9 to 332.5 (275.6)
+     - top-route-4b
+   * - SRAM clock pins, layout check, without the offset
+     - 445.5 to 453.1
      - not run
-     - 226.7 to 237.4
-     - top-route-2c
+     - 247.3 to 255.5
+     - top-route-4b
    * - tile clock pins, layout check, without the tiles' own insertion
-     - 262.4 to 345.5
+     - 290.0 to 317.9
      - not run
-     - 156.6 to 207.9
-     - top-route-2c
-   * - every clock pin with the tiles' own insertion, layout check (mean)
-     - 401.2 to 558.7 (468.5)
+     - 168.1 to 188.4
+     - top-route-4b
+   * - every clock pin with the tiles' own insertion and the SRAMs' offset, layout check
+     - 481.6 to 601.1
      - not run
-     - 218.8 to 339.0 (250.7)
-     - top-route-2c
+     - 251.9 to 332.5
+     - top-route-4b
    * - routed, view check
-     - 359.1 to 530.0
-     - 279.1 to 415.1
-     - 225.5 to 350.6
-     - top-route-2c
+     - 401.5 to 560.5
+     - 310.5 to 430.7
+     - 255.6 to 356.8
+     - top-route-4b
    * - ``min_clock_tree_path`` and ``max_clock_tree_path`` of the views
-     - 359.1 and 316.8
-     - 279.1 and 256.0
-     - 225.5 and 219.5
-     - top-route-2c
+     - 401.5 and 560.5
+     - 310.5 and 430.7
+     - 255.6 and 356.8
+     - top-route-4b
 
 The views give the earliest and latest insertion with the tiles' own insertion (see `View checks`_). The limits on the tree are measured as follows:
 
@@ -290,32 +294,32 @@ The views give the earliest and latest insertion with the tiles' own insertion (
      - limit
      - value
      - run
-   * - skew at SS, tiles counted with their insertion, layout check
+   * - skew at SS over all 6,550 clock pins, tiles and SRAMs counted as above, layout check
      - 100 ps
-     - 157.5 ps (fails)
-     - top-route-2c
+     - 119.5 ps (fails)
+     - top-route-4b
    * - the same at FF
      - not judged
-     - 120.2 ps
-     - top-route-2c
-   * - the top's 707 registers on tile ports about their mean at SS, layout check
+     - 80.6 ps
+     - top-route-4b
+   * - the top's 907 registers on tile ports about their mean at SS, layout check
      - not judged
-     - -53.0 to +46.4 ps
-     - top-route-2c
+     - -29.8 to +89.8 ps
+     - top-route-4b
    * - the same at FF
      - not judged
-     - -45.0 to +34.0 ps
-     - top-route-2c
-   * - port registers about their mean, sign-off ``port_skew``
+     - -27.9 to +46.9 ps
+     - top-route-4b
+   * - port registers about the mean of all registers, sign-off ``port_skew``
      - 47.05 ps
-     - 75.5 ps at SS, 71 of 215 registers over (70.0 ps at TT and 64.3 ps at FF, 64 over at each)
-     - top-route-2c
+     - 25.8 ps at SS, 21.3 ps at TT and 23.5 ps at FF, 0 of 215 registers over
+     - top-route-4b
    * - clock slew at TT, sign-off
      - 60 ps
-     - 111.1 ps on 12 of 6,337 clock pins, worst ``capture.staged_error[43]``
-     - top-route-2c
+     - 40.6 ps, 0 of 6,537 clock pins over, worst ``capture.staged_error[51]``
+     - top-route-4b
 
-The balancing step of the tree pads each branch in whole buffers, measured on wires estimated from placement. After extraction the tiles' clock pins spread over 83 ps and the top registers over 122 ps, so the skew check fails, and the port-register and clock-slew misses come from the same tree. The run record "Top clock tree and routing" describes the tree of top-route-2c.
+The balance scripts level the heads of the branches. On the final extraction of top-route-4b these heads lie within 38.5 ps of each other at SS (492.8 ps at ``clkleaf6`` to 531.3 ps at ``tile6``, with the tiles' own insertion and the SRAMs' offset counted). The registers arrive from 481.6 to 601.1 ps, so most of the spread lies below or beside the branch heads, in local trees that the scripts do not level, and the own skew check misses by 19.5 ps. The registers that form the late tail have not been identified. Sign-off's clock checks (the port-register window and the clock slew) pass. The run record "Top clock tree and routing", section "top-route-4b: a second ECO round on the extracted wires", describes the tree.
 
 Port budgets
 ------------
@@ -353,7 +357,7 @@ The stream ports are specified by their budgets outside the macro, counted from 
 
 The other terms of the constraints are a period of 941 ps in ``func`` mode and 10,000 ps in ``shift`` mode, 28 ps of setup and 8 ps of hold uncertainty, and a derate of 0.95 and 1.05 on cells and nets (0.90 and 1.10 on the SRAMs). Every input is driven by a BUFx4_ASAP7_75t_R and every output loads 4 fF. ``rst_n`` is asynchronous at the pin and goes only to the two-flop synchroniser at the centre of the south strip. Its bound of one period keeps the wire to the first stage short enough that a release is seen within the synchroniser's latency.
 
-The timing of the top is that of top-route-2c in sign-off, which reads constraints/rxbf.sdc in the ``func`` and ``shift`` modes with extracted parasitics. The final report of the flow reads the same constraints in the flow's own mode. Its setup figure equals sign-off's, and its hold figure differs.
+The timing of the top is that of top-route-4b in sign-off, which reads constraints/rxbf.sdc in the ``func`` and ``shift`` modes with extracted parasitics and times 29,406 endpoints. The final report of the flow reads the same constraints in the flow's own mode. Its setup figure equals sign-off's, and its hold figure differs. The flat timing (scripts/flat_timing) times the tiles through their own netlists and parasitics instead of their views.
 
 .. list-table::
    :header-rows: 1
@@ -363,25 +367,27 @@ The timing of the top is that of top-route-2c in sign-off, which reads constrain
      - value
      - run
    * - setup at SS, sign-off
-     - -15.1 ps on 4 of 14,212 endpoints (-41.2 ps in all)
-     - top-route-2c
+     - +4.97 ps, worst ``readback.readback_address[0]`` to ``readback.stage2_local[38]``, no endpoint misses
+     - top-route-4b
    * - hold at FF, sign-off
-     - -13.9 ps on 14 of 14,211 endpoints, worst ``readback.stage3_local[53]`` to ``output_stage.m_axis_tdata[53]``
-     - top-route-2c
+     - +4.91 ps, worst ``capture.error_banks[2].entries[161]`` to ``rls_engine.error_value[7]``, no endpoint misses
+     - top-route-4b
    * - hold at FF, flow's final report
-     - -29.4 ps on 138 endpoints, worst ``scan_in[11]`` into ``tile5``
-     - top-route-2c
-   * - signal slew over 320 ps, sign-off
-     - 1 pin, ``place7120/Y`` at 326.2 ps
-     - top-route-2c
+     - +0.7 ps, no endpoint misses
+     - top-route-4b
+   * - signal slew, sign-off (limit 320 ps)
+     - no pin over, worst ``place7663/Y`` at 292.8 ps at SS
+     - top-route-4b
+   * - setup at SS and hold at FF, flat timing, ``func`` mode
+     - +2.3 ps, +4.8 ps (``shift`` mode passes both)
+     - top-route-4b
    * - tile setup at SS and hold at FF, sign-off
-     - -3.4 ps on 5 of 5,804 endpoints, +3.8 ps
-     - tile-route-2
-   * - the same after the tile's timing ECO, not yet in the top
      - +2.3 ps, +3.8 ps
      - tile-eco-3
 
-The worst setup path of top-route-2c runs inside the RLS engine, from ``rls_engine.error_index[1]`` to ``rls_engine.error_value[3]`` (-15.1 ps), and a second endpoint of that engine misses by 3.2 ps. The other two failing endpoints are ``beam_adder.beam_components[2].tree_sum[19]`` and ``tree_sum[18]``, fed from the partial sums of ``tile0``, which miss by 13.5 and 9.4 ps. That is the family of paths that missed in top-route-1. If these paths still miss when the top is signed off, the carry-save levels of the beam adder take a register stage, and the latency from sample to beam becomes 21 cycles instead of 20 (the design review, row R26). Until then the interface document's 20 cycles stand.
+The worst setup path of top-route-4b lies in the readback unit, from ``readback.readback_address[0]`` to ``readback.stage2_local[38]``. The beam adder's paths from the tiles' partial sums limited every earlier top. The adder now registers each quad of tiles in carry-save form (the design review, row R26), and the latency from sample to beam stays 20 cycles, as given in the interface document. Sign-off's bench measures 20 cycles in every run.
+
+The worst flat setup path lies inside ``tile1`` and matches the tile's own +2.3 ps. The flat timing also lists the pins over the 320 ps slew limit, without judging them. On top-route-4b it lists 146 pins at SS and 93 at FF. At SS, 140 of them lie inside the tiles, the worst ``tile7/hold14168/A`` at 711.8 ps, and 6 in the top's own cells, the worst ``place7940/A`` at 343.2 ps. Sign-off, which times each tile through its view, finds no pin over the limit. The tile's views carry no slew limit on their inputs, so the top's repair never sized these nets for the tile's inside. If your own flat analysis judges slew, expect these pins, behind tile inputs that the top drives over long nets (in the top's own timing, ``coef_address``, ``coef_data``, ``cal_reference``, ``lane_last`` and ``rst_n`` of several tiles reach 320 to 361.6 ps at SS).
 
 Timing views
 ------------
@@ -455,7 +461,7 @@ A reset during a calibration pass or a readback response abandons it, and the bl
 Scan
 ----
 
-Every flip-flop is a scan flip-flop, on one of 16 chains. Chain k runs from ``scan_in[k]`` through chain k mod 2 of the tile numbered k/2 rounded down, and then through a sixteenth of the top's own 6,337 flip-flops to ``scan_out[k]``. Chain 6 holds both stages of the reset synchroniser, in order. Each ``scan_in`` port is buffered beside its pin, and each ``scan_out`` port is driven through a buffer.
+Every flip-flop is a scan flip-flop, on one of 16 chains. Chain k runs from ``scan_in[k]`` through chain k mod 2 of the tile numbered k/2 rounded down, and then through about a sixteenth of the top's own 6,537 flip-flops to ``scan_out[k]``. Chain 6 holds both stages of the reset synchroniser, in order. Each ``scan_in`` port is buffered beside its pin, and each ``scan_out`` port is driven through a buffer.
 
 .. list-table::
    :header-rows: 1
@@ -467,23 +473,28 @@ Every flip-flop is a scan flip-flop, on one of 16 chains. Chain k runs from ``sc
      - run
    * - 0, 2, 4, 8, 10, 12, 14
      - 1,442
-     - 396
-     - 1,838
-     - top-route-2c (chain stitching), tile-route-2
-   * - 1, 3, 5, 7, 9, 11, 13, 15
+     - 409
+     - 1,851
+     - top-route-4b (scan shift simulation)
+   * - 1, 3, 5, 7, 9, 11, 13
      - 1,443
-     - 396
-     - 1,839
-     - top-route-2c, tile-route-2
+     - 409
+     - 1,852
+     - top-route-4b
    * - 6
      - 1,442
-     - 397
-     - 1,839
-     - top-route-2c, tile-route-2
+     - 410
+     - 1,852
+     - top-route-4b
+   * - 15
+     - 1,443
+     - 401
+     - 1,844
+     - top-route-4b
 
 To shift, hold ``scan_en`` at 1 and ``rst_n`` high as the shift simulation does, and clock at 100 MHz (the period of 10,000 ps in ``shift`` mode). Drive ``scan_in`` and strobe ``scan_out`` within the 4,000 ps of the port budgets. ``scan_en`` is also the test enable of every clock gate, so the gated registers shift with the rest. In functional use hold ``scan_en`` at 0.
 
-The scan shift simulation (scripts/scan_shift) traces each chain in the netlists and shifts a random pattern through all of them at the 10 ns period. It passed on the routed netlists of the first floorplan, 16 chains of 1,838 to 1,840 flops (top-route-1). The records hold no shift simulation of top-route-2c.
+The scan shift simulation (scripts/scan_shift) traces each chain in the netlists and shifts a random pattern through all of them at the 10 ns period. It passes on the routed netlists of top-route-4b, with all 6,537 of the top's flip-flops on the 16 chains.
 
 Power and IR drop
 -----------------
@@ -501,10 +512,10 @@ Power is measured by sign-off on the sustained workload, the bench run ``workloa
      - 12.55 mW (7.47 internal, 4.94 switching and 0.14 leakage, with 1.81 in the clock)
      - tile-route-2
    * - ``rxbf``, tiles included
-     - 135.0 mW, of which 37.7 mW in the top's own cells and SRAMs and 12.17 mW in each tile (first floorplan)
-     - top-route-1
+     - 138.96 mW, of which 8.62 mW in the top's own cells (3.46 in the clock, 3.03 sequential and 2.13 combinational), 29.94 mW in the five SRAMs and 12.55 mW in each tile
+     - top-route-4b
 
-The sign-off of top-route-2c passed its power check, but the run was stopped before it wrote its figures, so the first floorplan's figure stands.
+Sign-off counts each tile at the 12.55 mW of the tile's own run. The activity comes from a simulation without cell delays, so glitch power is left out.
 
 The static IR budget of 3% of the 0.7 V supply is split into 1% inside the tile and 2% at the top, since the drops add. Sign-off measures the tile over its own M5 pins with ideal supplies, and the top from the 520 feed points of each supply in signoff/rxbf.bumps.toml.
 
@@ -526,9 +537,9 @@ The static IR budget of 3% of the 0.7 V supply is split into 1% inside the tile 
      - 2%
      - 1.55% (10.8 mV)
      - 1.50% (10.5 mV)
-     - top-route-2c, sign-off
+     - top-route-4b, sign-off
 
-The drops of the tile and the top add to at most 1.75% for VDD and 1.67% for VSS, within the 3%. The first floorplan failed here on VSS with its old bump map, and the cause and the change to the checkerboard are described in the run record "Top IR drop: VSS bumps beside their straps".
+In top-route-4b the worst VDD drop of the top lies at ``tile7`` (613.416, 65.88) um and the worst VSS drop at ``covariance_ram1`` (335.06, 198) um. The drops of the tile and the top add to at most 1.75% for VDD and 1.67% for VSS, within the 3%. The first floorplan failed here on VSS with its old bump map, and the cause and the change to the checkerboard are described in the run record "Top IR drop: VSS bumps beside their straps".
 
 SRAM views
 ----------
@@ -563,13 +574,13 @@ The five SRAMs are the fakeram macros of the platform. Their simulation models i
      - 16.72 x 84.0
      - (371.466, 135.216), R0
 
-The places are those of top-route-2c. ``coefficient_ram`` stands below ``covariance_ram0`` with 2.016 um between them (y 175.200 to 177.216 um). The lowest pin of ``covariance_ram0`` (``rd_out[0]`` on M4) lies 48 nm above its bottom edge. When the two SRAMs abutted, the router left one M4 spacing violation between that pin and the obstruction of ``coefficient_ram``, so the macro script keeps the gap.
+The places are those of top-route-4b. ``coefficient_ram`` stands below ``covariance_ram0`` with 2.016 um between them (y 175.200 to 177.216 um). The lowest pin of ``covariance_ram0`` (``rd_out[0]`` on M4) lies 48 nm above its bottom edge. When the two SRAMs abutted, the router left one M4 spacing violation between that pin and the obstruction of ``coefficient_ram``, so the macro script keeps the gap.
 
 The fakeram views exist at the typical corner only (0.7 V, 25 C). The flow loads the same typical view into its slow and fast corners, and the constraints derate the SRAMs by 10% instead of 5%. These figures are therefore estimates:
 
 - every setup and hold figure on a path into or out of an SRAM at SS and FF
 - the 50 ps of hold at the SRAM inputs, which the SRAMs' clock is held early to meet
-- the SRAMs' part of the power, where sign-off gave each SRAM 6.0 mW and OpenSTA's flat-activity estimate 3.0 mW (top-route-1)
+- the SRAMs' part of the power, where sign-off counts about 6.0 mW for each SRAM, of which 2.99 mW comes from its Liberty view at the workload's activity (top-route-4b)
 - the 3 mW per active SRAM that the top's sign-off configuration counts for the IR drop, and so the drop over the SRAM group
 
 Every input port of the macro ends at a register and every output starts at one, so no port arc of the views passes through an SRAM.
@@ -592,14 +603,11 @@ ASAP7 has no sign-off decks. Sign-off runs the KLayout DRC deck of the flow and 
    * - tile-route-1
      - 0 markers beyond the stock classes, and 14,245 markers in 11 stock rules
      - pass
-   * - top-route-1
-     - 0 router violations. The deck ran on 302 of 1,508 windows, with no marker beyond the 20 rules that stock blocks break (first floorplan).
-     - pass, traced
-   * - top-route-2c
-     - 0 router violations after 7 passes, and sign-off's routing check passed (6 of 6 items). DRC, run on its own (``signoff run --only drc``) after the full run was stopped, passed: 156,256 markers in the 21 rules that stock blocks break, on 304 of the die's 1,518 windows, and none in any other rule.
-     - pass, traced (7 of 7 items), with the SRAMs taken as their LEF pins and each tile traced to its pins but not checked inside
+   * - top-route-4b
+     - 0 router violations, and sign-off's routing check passes (6 of 6 items, 0 opens of 50,703 signal nets). The GDS holds every wire, via and cell of the database. The deck ran 258 rules on 304 of the die's 1,518 windows, with 0 markers beyond the stock classes and 153,480 markers in 21 stock rules.
+     - pass, traced (7 of 7 items), with 0 opens of 50,705 nets, 0 shorts, 0 of 236 ports without their label and 0 n-wells without a tap. The SRAMs are taken as their LEF pins, and each tile is traced to its pins but not checked inside.
 
-Until the deck of top-route-2c has been read, the only deck result at the top is that of the first floorplan (top-route-1).
+The deck runs on a sample of windows, so the marker counts cover only the windows it ran on.
 
 The stock classes of the tile, with the markers of tile-route-2:
 
@@ -647,7 +655,60 @@ The stock classes of the tile, with the markers of tile-route-2:
      - 1
      - M1 spacing of 31 nm between edges of 24 nm or less
 
-The records of top-route-1 give the number of stock rules at the top (20) but not their names.
+The top breaks the twelve stock rules of the tile and nine more, the AUX.2 rules of V3, V5, V6 and V7, M5.S.5, M8.S.8, M9.S.8, LIG.LISD.S.7 and GATE.S.1. The markers of top-route-4b:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 30 20
+
+   * - rule
+     - markers
+     - rule
+     - markers
+   * - V4.M5.AUX.2
+     - 46,259
+     - M5.S.5
+     - 200
+   * - V6.M7.AUX.2
+     - 27,734
+     - M4.S.3
+     - 76
+   * - V7.M8.AUX.2
+     - 26,872
+     - V0.S.1
+     - 41
+   * - V2.M3.AUX.2
+     - 20,603
+     - V3.M4.AUX.2
+     - 36
+   * - V5.M6.AUX.2
+     - 10,499
+     - GATE.ACTIVE.S.4
+     - 33
+   * - M1.S.2
+     - 8,950
+     - M4.S.4
+     - 32
+   * - LIG.S.4-5
+     - 8,048
+     - M9.S.8
+     - 25
+   * - M4.S.5
+     - 2,212
+     - LIG.LISD.S.7
+     - 24
+   * - V1.S.4
+     - 1,576
+     - GATE.S.1
+     - 11
+   * - M1.S.6
+     - 238
+     - M8.S.8
+     - 8
+   * -
+     -
+     - M1.S.4-5
+     - 3
 
 View checks
 -----------
@@ -694,29 +755,29 @@ For each corner the table gives the largest setup, hold and clock-to-output arc 
      - 0.000
    * - ``rxbf``
      - SS
-     - 287.88 (``scan_en``)
-     - 364.23 (``s_axis_tvalid``)
-     - 830.29 (``scan_out[15]``)
-     - 434.61 to 569.50
-     - 434.61 to 569.50
+     - 320.36 (``scan_en``)
+     - 354.88 (``scan_en``)
+     - 780.02 (``scan_out[15]``)
+     - 401.50 to 560.48
+     - 401.50 to 560.48
      - 0.000
    * - ``rxbf``
      - TT
-     - 260.53 (``scan_en``)
-     - 293.13 (``scan_in[0]``)
-     - 627.29 (``scan_out[15]``)
-     - 334.74 to 441.90
-     - 334.74 to 441.90
+     - 262.58 (``scan_en``)
+     - 270.17 (``scan_en``)
+     - 594.24 (``scan_out[15]``)
+     - 310.46 to 430.66
+     - 310.46 to 430.66
      - 0.000
    * - ``rxbf``
      - FF
-     - 246.03 (``scan_en``)
-     - 253.23 (``scan_in[15]``)
-     - 509.06 (``scan_out[15]``)
-     - 275.28 to 376.28
-     - 275.28 to 376.28
+     - 232.76 (``scan_en``)
+     - 224.36 (``scan_in[15]``)
+     - 486.29 (``scan_out[15]``)
+     - 255.59 to 356.85
+     - 255.59 to 356.85
      - 0.000
 
-The tile's rows come from the views of tile-eco-3 and the top's rows from the views of top-route-3b, which holds those tiles. Each corner compares 184 arcs of the tile and 68 of the top. Both levels pass at every corner.
+The tile's rows come from the views of tile-eco-3 and the top's rows from the views of top-route-4b, which holds those tiles. Each corner compares 184 arcs of the tile and 68 of the top. Both levels pass at every corner.
 
 The view writer (``write_timing_model``) leaves a hardened block's own insertion out of ``min_clock_tree_path`` and ``max_clock_tree_path`` where the block's clock pin is the earliest or latest sink. The top's views of top-route-2c gave 316.77 ps as the largest insertion at SS, where the routed design reaches 529.98 ps (exactly the tile's own 213.21 ps less), and those of top-route-3b gave 307.97 ps as the smallest falling insertion at SS against 482.58 ps (the tile's 174.61 ps less). The views step (flow/lib/views.tcl) now measures the earliest and latest arrival with the macros' own insertion, without derates as the writer times, and writes those figures where the writer's differ. Because the check measures the insertion in the same way, its insertion rows confirm that the correction is in the views, not that the writer is right. The other arcs are the writer's own.
