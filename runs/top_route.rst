@@ -449,7 +449,7 @@ The project's own checks on top-route-4b (the final database and views):
    clock_tree slow   FAIL     29s  skew 119.5 ps, limit 100 ps, insertion 481.6/511.3/601.1 ps, port registers -29.8/+89.8 ps
    clock_tree fast   PASS     29s  skew 80.6 ps (not judged at FF), insertion 251.9/275.6/332.5 ps, port registers -27.9/+46.9 ps
 
-The own skew limit (100 ps at SS over every register, SRAM and tile clock pin) is missed by 19.5 ps. The branch heads that the balance scripts level lie within 38.5 ps of each other at SS on the final extraction (492.8 ps at ``clkleaf6`` to 531.3 ps at ``tile6``, tiles counted with their own 213.4 ps, SRAMs with their planned 50 ps early offset, from ``branch_arrivals`` of flow/rxbf/balance.tcl in a session outside make); the registers themselves arrive from 481.6 to 601.1 ps, so most of the spread lies below or beside the branch heads, in trees that the scripts do not level. Which registers form the late tail was not found in this session. Sign-off's own clock checks (port registers within 47.05 ps of the mean, clock slew) are judged by sign-off.
+The own skew limit (100 ps at SS over every register, SRAM and tile clock pin) is missed by 19.5 ps. The branch heads that the balance scripts level lie within 38.5 ps of each other at SS on the final extraction (492.8 ps at ``clkleaf6`` to 531.3 ps at ``tile6``, tiles counted with their own 213.4 ps, SRAMs with their planned 50 ps early offset, from ``branch_arrivals`` of flow/rxbf/balance.tcl in a session outside make); the registers themselves arrive from 481.6 to 601.1 ps. The late tail is the capture unit's staging registers (``capture.staged_error[*]`` and ``capture.staged_sample[*]``, 550.8 to 601.1 ps), each on one of the clock split buffers ``clksplit_2_1`` to ``clksplit_2_5`` that the global-route step adds where a clock pin's slew is over 55 ps at SS (flow/rxbf/grt_balance.tcl). A split puts its pins one buffer and a wire later than the rest of their leaf, and the branch balance that follows levels the branch heads, not the pins inside a branch, so the split pins stay 40 to 90 ps late. The early end is the centre leaf of the port registers and the engine's accumulator leaves (below 490 ps). A timing session on the final database outside make listed the arrivals (``arrival_max_rise`` of every register clock pin). A fix is to time the split pins against their leaf and pad the rest of the leaf, or to split before the leaf buffer, and was not built in this session. Sign-off's own clock checks (port registers within 47.05 ps of the mean, clock slew) are judged by sign-off.
 
 Sign-off of top-route-4b (``signoff run signoff/rxbf.toml --release -j10`` at commit 22ab211, with an empty pending list, 36 minutes) gives SIGNOFF PASS with 30 checks passed. A first run of it was ended by the kernel's out-of-memory killer (a 7.5 GB sign-off process) while a detailed route of 26.6 GB ran beside it, and was started again alone. The release run cannot also record its figures, so runs/signoff.csv keeps the row of top-route-4, within 2% of these figures as the record check found.
 

@@ -52,7 +52,7 @@ Closed:
 - The project's own checks, each seen to fail on a bad input: the floorplan check (with the aspect ratio), the layout checks, scan shift simulation, flat timing, the view check and the pass-start window bench.
 
 Open:
-- The own clock skew check at the top misses: 119.5 ps at SS over every register, SRAM and tile clock pin against its own 100 ps (top-route-4b; 109.7 ps in top-route-3b). The branch heads that the balance scripts level lie within 38.5 ps; the registers arrive from 481.6 to 601.1 ps, in trees below or beside them that the scripts do not level. Which registers form the late tail was not found.
+- The own clock skew check at the top misses: 119.5 ps at SS over every register, SRAM and tile clock pin against its own 100 ps (top-route-4b; 109.7 ps in top-route-3b). The branch heads that the balance scripts level lie within 38.5 ps. The late tail (550.8 to 601.1 ps) is the capture unit's staging registers on the clock split buffers that the global-route step adds for clock slew, which put their pins one buffer later than the rest of their leaf, where the branch balance does not look (runs/top_route.rst, top-route-4b). Not fixed.
 - Flat timing of top-route-4b reports 146 standard-cell pins inside the tiles over the 320 ps slew limit at SS (93 at FF), worst 711.8 ps at `tile7/hold14168/A`, behind tile inputs driven from the top's configuration nets. The tile's views carry no slew limit on their inputs, so sign-off, which times the tiles by their views, passes them, and the flow never repaired these nets for the tiles' inside. The script reports slew without judging it.
 - In top-route-4b, the route and clock stamps were written from their inputs and the clock stage's second attempt after DRT-1231 was started by hand (top-route-4), and the second ECO round's inputs were copied by hand with the commands that the first round's recipe now ends with. `make` has not run the top's stages from synthesis to views in one go; a run from a clean clone was started and is recorded in runs/top_route.rst when it ends.
 - R32: a stop-calibration or reset-covariance command in a 20-cycle window around the start of a pass locks the block until reset. The interface document states the rule that avoids it; the model flags both commands and the directed bench shows the window on the RTL, but the RTL is not changed.
