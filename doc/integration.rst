@@ -427,6 +427,7 @@ A view leaves out the following:
 - Power and supply pins. Power is given under `Power and IR drop`_.
 - The shift mode. The views are written with the constraints as the flow reads them, which gives the ``func`` period with ``scan_en`` left free.
 - Separate RC corners. All three views read the same extracted SPEF.
+- The outline. The views give ``rxbf`` an area of 47,218.152 um2, the sum of its instances' areas (the tile's own view gives 4,500.322 um2), not the die's 143,153 um2. Take the outline from the LEF.
 
 ``rxbf.sdc`` references an internal register clock pin (``-reference_pin``) for its port delays, so you can read it only with the netlist, not with the Liberty views.
 
