@@ -17,6 +17,8 @@ The margins are 2 ps of setup at SS and 5 ps of hold at FF (the flat timing of t
 
 The stage fails if the router leaves a violation or an unrouted net.
 
+In the second step, ``repair_timing`` times its moves on wires that it estimates from placement for every net, not on the extraction that the session reads. At the top this left an endpoint at -4.2 ps that the step's own report gave as +5.0 ps (top-route-4, runs/top_route.rst). The top therefore runs a second round (flow/rxbf/eco_second.tcl, stage ``eco2``) on the first round's routed result and its extraction, in which hold buffers and larger drivers for slew are chosen on the extracted wires. The tile's stage has one round.
+
 Test on tile-route-1
 --------------------
 
