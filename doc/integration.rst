@@ -5,7 +5,7 @@ Cianjur-RXBF is delivered as one ASAP7 hard macro, ``rxbf``, with one clock (``c
 
 The macro is signed off at both levels. ``signoff run --release`` gives SIGNOFF PASS for the tile, tile-eco-3 (28 checks, commit a640668), and for the top, top-route-4b (30 checks, commit 22ab211). The top is top-route-4 with a second round of the timing ECO, built on the views of tile-eco-3, and its sign-off gives +4.97 ps of setup at SS and +4.91 ps of hold at FF.
 
-Some items are still open. The project's own clock check misses its 100 ps skew limit at SS with 119.5 ps, on insertion delays of 481.6 to 601.1 ps (mean 511.3 ps) at SS and 251.9 to 332.5 ps (mean 275.6 ps) at FF (see `Clock`_). Flat timing finds pins over the 320 ps slew limit behind the tiles' inputs, which sign-off does not see (see `Port budgets`_). A stop-calibration or reset-covariance command close to the start of a pass locks the block until reset (the design review, row R32), and the interface document gives the rule that avoids it. ``make signoff`` has not yet completed in one go from a clean checkout, and release 1.0 has not been made.
+Some items are still open. The project's own clock check misses its 100 ps skew limit at SS with 119.5 ps, on insertion delays of 481.6 to 601.1 ps (mean 511.3 ps) at SS and 251.9 to 332.5 ps (mean 275.6 ps) at FF (see `Clock`_). Flat timing finds pins over the 320 ps slew limit behind the tiles' inputs, which sign-off does not see (see `Port budgets`_). A stop-calibration or reset-covariance command close to the start of a pass locks the block until reset (the design review, row R32), and the interface document gives the rule that avoids it. ``make signoff`` in a fresh clone rebuilt the same top and fails only on that skew check, and release 1.0 has not been made.
 
 Every figure below names the run that gave it. Where top-route-4b has no measurement of its own, the figure of an older run is kept under that run's name.
 

@@ -304,6 +304,17 @@ Each row is one flow run that decided something. Slack and total negative slack 
      - passes (sign-off)
      - 6,737
      - top_route.rst
+   * - clean-1
+     - 49d9469 to 6029c93 (no flow input changed between them)
+     - ``rxbf``
+     - ``make signoff`` in a fresh clone: top rebuilt from synthesis, identical to top-route-4b; both sign-offs pass; 10 passed, 1 failed (top's own skew check)
+     - +4.97 (sign-off)
+     - 0
+     - +4.9 (FF, sign-off)
+     - 0
+     - passes (sign-off)
+     - 6,737
+     - top_route.rst
 
 The pictures rxbf_tile_place.png (tile-place-3), rxbf_tile_route.png (tile-route-2), rxbf_place.png (top-place-6), rxbf_grt.png (top-grt-3) and rxbf_route.png (top-route-4b) show standard-cell density in grey, SRAMs in orange, tiles in blue and signal pins in red.
 

@@ -474,3 +474,34 @@ Among its items: slew at SS worst 292.8 ps (``place7663/Y``), port registers wit
 Not judged by sign-off: the tiles' input pins carry no slew limit in the tile's views, and the top's configuration nets reach them with up to 361.6 ps at SS in the top's own timing (``tile1/lane_last``, ``tile1/coef_address[3]``, ``tile2/cal_reference[11]``). Flat timing, which joins the top's and the tiles' extractions, finds the cells behind those pins over the 320 ps limit: 146 pins at SS and 93 at FF, worst 711.8 ps at ``tile7/hold14168/A`` (a hold buffer at a tile input). The flat timing script reports these and does not judge them, and sign-off times the tiles by their views ("timed by the project's Liberty views as given, not flat: rxbf_tile"), so neither fails. This is an open miss. Its cause is the views' missing input limit, so the top's repair never sized the drivers of these nets for the tiles' inside; a limit on the tile inputs in the top's constraints, below 320 ps by the tile's own wire, would let the flow repair them.
 
 The shared ECO script (flow/lib/eco_route.tcl) compares a pin's slack in ps with a margin in seconds where it stops swapping cells on a path, so it stops once the slack is positive instead of at the margin. Resizing and buffer insertion after the swaps use the margins as given. The tile's ECO ran with it as it is.
+
+make signoff from a clean clone (clean-1)
+-----------------------------------------
+
+A fresh clone of the repository ran ``make signoff`` (scripts/signoff.sh), started at commit 49d9469. Its working tree was brought to 6029c93 while the top routed, before any stage that a later commit touches: those commits change documents, the pending list and .ci/run, and no stage input. In that clone the tile's chain had been built by make from synthesis to views at commit a2ffcc5, and no tile input has changed since, so make left every tile stage standing and built only the tile's placed abstract. The top was built from synthesis to views in one make run, with no step by hand. The clock stage and the first ECO round each stopped once on DRT-1231 at ``rls_engine.inverse_lambda_setting[1]/SE``, as in top-route-4, and each succeeded on the recipe's second attempt. The run was held (SIGSTOP) for 33 minutes while the sign-off of top-route-4b ran, so that two 26 GB sessions would not meet.
+
+The top it built equals top-route-4b. With the two build folders' paths replaced by one name, the final netlist, DEF and SPEF are the same, and so are the LEF and the three Liberty views. The SDC holds the same lines, with two ``set_timing_derate`` lines in another order. The GDS has the same 14,395,029 records, and only the dates in its BGNLIB and BGNSTR records differ. The ECO rounds printed the same figures (after the first round +5.0 ps setup and -4.2 ps hold, after the second round +5.0 ps and +4.9 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - step of scripts/signoff.sh
+     - result
+     - time
+   * - ``make views`` (top from synthesis, tile standing)
+     - pass
+     - 15,263 s, of which 33 minutes held
+   * - sign-off of ``rxbf_tile``
+     - SIGNOFF PASS
+     - 548 s
+   * - sign-off of ``rxbf``
+     - SIGNOFF PASS (29 checks; ``lock`` not applicable, since the clone has no locked copy beside it)
+     - 2,203 s
+   * - own checks: scan shift of both levels, layout checks of the tile, view checks of both levels, flat timing, four-state reset
+     - pass
+     - 35, 129, 48, 83, 131, 255 and 1 s
+   * - layout checks of the top
+     - FAIL: ``clock_tree slow``, skew 119.5 ps against its own 100 ps (the other five pass)
+     - 73 s
+
+The run ended ``signoff: 10 passed, 1 failed (layout_top)``. The tile's sign-off in the clone passed 27 checks (28 in the main tree, where the lock check applies).

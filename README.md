@@ -4,7 +4,7 @@ Cianjur-RXBF is the receive beamformer of a satcom terminal chip, built as an AS
 
 ![Routed top of floorplan revision 2 (top-route-4b): tiles in blue, SRAMs in orange, standard-cell density in grey](runs/rxbf_route.png)
 
-Both levels give SIGNOFF PASS, each with `signoff run --release`. The tile (tile-eco-3) passes 28 checks at commit a640668, whose tile inputs are those of this commit, and its whole chain from synthesis to views, run in a fresh clone, gave the same netlist, DEF, LEF and Liberty views. The top (top-route-4b, commit 22ab211) passes 30 checks, with setup +4.97 ps at SS and hold +4.91 ps at FF. It is top-route-4, the first top with the beam adder's quad registers (review row R26, latency still 20 cycles), with a second timing ECO round judged on the extracted wires. The design is not yet closed: the project's own clock skew check misses at the top (119.5 ps at SS against its own 100 ps), flat timing finds 146 pins inside the tiles over the slew limit on inputs driven from the top, which sign-off does not see, `make signoff` has not yet completed from a clean checkout, and release 1.0 is not made. Review row R32 records a lock-up window in the RTL, confirmed by a directed bench, which the interface document works around and which is not fixed.
+Both levels give SIGNOFF PASS, each with `signoff run --release`. The tile (tile-eco-3) passes 28 checks at commit a640668, whose tile inputs are those of this commit, and its whole chain from synthesis to views, run in a fresh clone, gave the same netlist, DEF, LEF and Liberty views. The top (top-route-4b, commit 22ab211) passes 30 checks, with setup +4.97 ps at SS and hold +4.91 ps at FF. It is top-route-4, the first top with the beam adder's quad registers (review row R26, latency still 20 cycles), with a second timing ECO round judged on the extracted wires. The design is not yet closed: the project's own clock skew check misses at the top (119.5 ps at SS against its own 100 ps), flat timing finds 146 pins inside the tiles over the slew limit on inputs driven from the top, which sign-off does not see, `make signoff` from a fresh clone ends `signoff: 10 passed, 1 failed (layout_top)` on that skew check, and release 1.0 is not made. Review row R32 records a lock-up window in the RTL, confirmed by a directed bench, which the interface document works around and which is not fixed.
 
 ## Targets and measured results
 
@@ -54,16 +54,16 @@ Closed:
 Open:
 - The own clock skew check at the top misses: 119.5 ps at SS over every register, SRAM and tile clock pin against its own 100 ps (top-route-4b; 109.7 ps in top-route-3b). The branch heads that the balance scripts level lie within 38.5 ps. The late tail (550.8 to 601.1 ps) is the capture unit's staging registers on the clock split buffers that the global-route step adds for clock slew, which put their pins one buffer later than the rest of their leaf, where the branch balance does not look (runs/top_route.rst, top-route-4b). Not fixed.
 - Flat timing of top-route-4b reports 146 standard-cell pins inside the tiles over the 320 ps slew limit at SS (93 at FF), worst 711.8 ps at `tile7/hold14168/A`, behind tile inputs driven from the top's configuration nets. The tile's views carry no slew limit on their inputs, so sign-off, which times the tiles by their views, passes them, and the flow never repaired these nets for the tiles' inside. The script reports slew without judging it.
-- In top-route-4b, the route and clock stamps were written from their inputs and the clock stage's second attempt after DRT-1231 was started by hand (top-route-4), and the second ECO round's inputs were copied by hand with the commands that the first round's recipe now ends with. `make` has not run the top's stages from synthesis to views in one go; a run from a clean clone was started and is recorded in runs/top_route.rst when it ends.
+- In top-route-4b, the route and clock stamps were written from their inputs, the clock stage's second attempt after DRT-1231 was started by hand (top-route-4), and the second ECO round's inputs were copied by hand. A fresh clone then ran `make signoff` with no step by hand (clean-1, runs/top_route.rst). Its top equals top-route-4b: netlist, DEF, SPEF, LEF, Liberty and GDS records are identical, and only dates and the order of two SDC lines differ. Both sign-offs passed there, and so did every own check except the top's skew check. The clone's tile stages had been built by make at commit a2ffcc5 and were left standing, since no tile input has changed.
 - R32: a stop-calibration or reset-covariance command in a 20-cycle window around the start of a pass locks the block until reset. The interface document states the rule that avoids it; the model flags both commands and the directed bench shows the window on the RTL, but the RTL is not changed.
 - A placement region for the engine and the capture unit (tool limits, runs/top_place.rst); R24 (the tile's port registers as one group in its own tree) is not built.
-- `make signoff` has not completed from a clean checkout in one go (the tile's chain has, in a fresh clone), and release 1.0 is not made, although `signoff run --release` passes at both levels.
+- `make signoff` does not pass: in a fresh clone (clean-1) it ends with 10 passed and 1 failed, the top's own skew check. Release 1.0 is not made, although `signoff run --release` passes at both levels.
 - Five of the thirty drawn mutants of the top survive the bench (27 of 30 and 18 of 20 in control logic are caught, within the bars). Each was analysed by reasoning and a probe simulation, not by proof: the divider's round-up (rls_divider.v line 76) needs an exact zero remainder with the guard bit set, which no normalised divisor gives; the carry of the 32-bit passes counter needs 65,536 passes (180 million cycles), and the counter can only be cleared; the snapshot SRAM's read enable stuck on while idle only adds reads that no consumer samples; the readback unit's stage-3 clock-gate enable stuck on shows only on `m_axis_tdata` while `m_axis_tvalid` is low, which the interface document leaves undefined; and the beat-2 test of a tile's packet tracker changes nothing, because every complete snapshot rewrites the same word at its own beat 2.
 - Latency and RLS pass time are measured by the bench and judged by `signoff` (goals `bench_max_latency_cycles`, `bench_max_rls_pass_cycles`), so the project has no script of its own for them.
 
 ## Hand-off views
 
-`make views` writes the views of each level under build/flow/LEVEL/views: GDS (`LEVEL.gds`), abstract (`LEVEL.lef`), Liberty at SS, TT and FF (`LEVEL_slow.lib`, `LEVEL_typical.lib`, `LEVEL_fast.lib`, each written in an OpenROAD session of its own), netlist (`LEVEL.v`), SPEF and SDC. scripts/view_check compares each LEF and Liberty view with the routed database; on tile-eco-3 and top-route-4b both levels pass at every corner. doc/integration.rst is the guide for the chip team. No release has been made: `signoff run --release` passes at both levels, and release 1.0 waits for `make signoff` from a clean checkout.
+`make views` writes the views of each level under build/flow/LEVEL/views: GDS (`LEVEL.gds`), abstract (`LEVEL.lef`), Liberty at SS, TT and FF (`LEVEL_slow.lib`, `LEVEL_typical.lib`, `LEVEL_fast.lib`, each written in an OpenROAD session of its own), netlist (`LEVEL.v`), SPEF and SDC. scripts/view_check compares each LEF and Liberty view with the routed database; on tile-eco-3 and top-route-4b both levels pass at every corner. doc/integration.rst is the guide for the chip team. No release has been made: `signoff run --release` passes at both levels, and release 1.0 waits for `make signoff` to pass in a clean clone, where only the top's own skew check fails (clean-1).
 
 ## Tools
 
@@ -77,7 +77,7 @@ The test command is
 
 which runs the model's tests, the tile and RLS unit benches, the four-state reset simulation, the view check on a LEF with a moved pin, the pass-start window bench (R32), the request meeting bench (tests/unit/top/request_meet.sh), `signoff run --only lock,design,bench,coverage,mutants` on the top, the tile flow through global placement with its constraint and floorplan checks, the top's synthesis, and `signoff run --early` on both levels. It ends with a line `ci: N passed, N failed`, and takes about 16 minutes on 15 cores (1,009 s with 15 checks passed from a clean clone at commit 6029c93). The tile's checks run beside its placement and the top's synthesis, and the top's early sign-off beside the floorplan check of the top (aspect ratio included).
 
-`make signoff` (not yet run from start to end in one go) builds both levels to GDS and hand-off views (`make views`, under build/flow/LEVEL/views), runs `signoff run` on the tile and then the top, and runs the scan shift simulation, the layout checks, the view check of both levels, flat timing and the four-state reset simulation. It ends with `signoff: N passed, N failed`; only a SIGNOFF PASS counts as a pass there.
+`make signoff` (clean-1 in runs/top_route.rst: about 5.2 hours on 15 cores with the tile standing, 33 minutes of them held, and 4.2 hours of them building the top) builds both levels to GDS and hand-off views (`make views`, under build/flow/LEVEL/views), runs `signoff run` on the tile and then the top, and runs the scan shift simulation, the layout checks, the view check of both levels, flat timing and the four-state reset simulation. It ends with `signoff: N passed, N failed`; only a SIGNOFF PASS counts as a pass there.
 
 Flow targets, per level: `synth-`, `floorplan-`, `place-`, `cts-`, `grt-`, `route-`, `eco-`, `final-` and `views-` with the suffix `tile` or `top`, and `make floorplan-check`. Each stage saves its database under build/flow and reruns only when the content of its inputs changes. At the top, the clock stage balances the tree on the extracted wires after the route stage, and the final stage starts from the second round of the timing ECO (`eco-top` runs both rounds), all on 12 threads; top-route-3b's clock tree took 3.5 minutes, global routing 31 and detailed routing 40. `python3 model/gen_vectors.py` regenerates the bench vectors.
 
