@@ -44,6 +44,16 @@ if {![info exists ::env(RXBF_VIEW_SDC)]} {
 }
 set_load 4 [all_outputs]
 
+# Transition limit on every pin, the tiles' and SRAMs' included
+#
+# The cells' Liberty views limit each input to 320 ps, but the tile's timing view carries no limit
+# on its pins, so neither repair nor sign-off looked at the nets into the tiles: in top-route-4b,
+# 140 tile input pins were over 320 ps at SS, up to 711.7 ps on tile7's cal_reference[3], a 280 um
+# net of 50 fF on one BUFx3 over four tiles. Behind each such pin is the tile's own first cell
+# (a BUFx2 within 2 um of the pin there), which sees the same slew. The design-wide limit gives
+# those pins the cells' own 320 ps.
+set_max_transition 320 [current_design]
+
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
