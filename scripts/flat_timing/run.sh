@@ -4,7 +4,7 @@ set -uo pipefail
 cd "$(dirname "$0")/../.."
 
 usage() {
-    echo "usage: $0 [--place] [--no-spef] [--selftest] [slow|fast|all] [func|shift|all]" >&2
+    echo "usage: $0 [--place] [--no-spef] [--selftest|--selftest-slew] [slow|fast|all] [func|shift|all]" >&2
     exit 2
 }
 
@@ -18,6 +18,7 @@ while [ $# -gt 0 ]; do
         --place) place=1 ;;
         --no-spef) no_spef=1 ;;
         --selftest) selftest=1 ;;
+        --selftest-slew) selftest=2 ;;
         slow | fast) corners=("$1") ;;
         func | shift) modes=("$1") ;;
         all) ;;
@@ -26,7 +27,7 @@ while [ $# -gt 0 ]; do
     shift
 done
 
-unset FLAT_SQUEEZE
+unset FLAT_SQUEEZE FLAT_SLEW_LIMIT
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 out=${FLAT_OUT:-build/flat_timing}
 timeout=${FLAT_TIMEOUT:-1200}
@@ -115,6 +116,15 @@ if [ $selftest -eq 1 ]; then
     out=$out/selftest
     mkdir -p "$out"
 fi
+# The slew self-test limits every pin to 20 ps, under the slew of most clock and data pins, so the
+# session must count pins over their limit and fail.
+if [ $selftest -eq 2 ]; then
+    corners=(slow)
+    modes=(func)
+    export FLAT_SLEW_LIMIT=20
+    out=$out/selftest_slew
+    mkdir -p "$out"
+fi
 
 echo "flat_timing: top   $FLAT_TOP_NETLIST"
 echo "flat_timing: tile  $FLAT_TILE_NETLIST"
@@ -177,10 +187,23 @@ for corner in "${corners[@]}"; do
         if [ $selftest -eq 1 ] && [[ "$result" =~ wns=-[0-9] ]]; then
             selftest_seen=1
         fi
+        if [ $selftest -eq 2 ] && [[ "$result" =~ max_slew=[1-9] ]] && grep -q "problem: .* over their transition limit" "$log"; then
+            selftest_seen=1
+        fi
     done
 done
 echo "flat_timing: $((SECONDS - started)) s"
 
+if [ $selftest -eq 2 ]; then
+    if [ "$verdict" = FAIL ] && [ $selftest_seen -eq 1 ]; then
+        echo "flat_timing: FAIL on the 20 ps transition limit, as the self-test requires"
+        echo "flat_timing: selftest PASS"
+        exit 0
+    fi
+    echo "flat_timing: the 20 ps transition limit was not caught"
+    echo "flat_timing: selftest FAIL"
+    exit 1
+fi
 if [ $selftest -eq 1 ]; then
     if [ "$verdict" = FAIL ] && [ $selftest_seen -eq 1 ]; then
         echo "flat_timing: FAIL on the squeezed clock, as the self-test requires"

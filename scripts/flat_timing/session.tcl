@@ -137,6 +137,12 @@ if {[info exists ::env(FLAT_SQUEEZE)] && $::env(FLAT_SQUEEZE) ne ""} {
     if {$::env(FLAT_CLOCKS) eq "propagated"} { set_propagated_clock [get_clocks clk] }
 }
 
+# Tighten the transition limit for the self-test
+if {[info exists ::env(FLAT_SLEW_LIMIT)] && $::env(FLAT_SLEW_LIMIT) ne ""} {
+    say "self-test: transition limit of $::env(FLAT_SLEW_LIMIT) ps on every pin"
+    set_max_transition $::env(FLAT_SLEW_LIMIT) [current_design]
+}
+
 # Check the constraints
 if {[llength [all_clocks]] != 1} {
     problem "expected one clock, found [llength [all_clocks]]"
@@ -203,6 +209,8 @@ close $report
 report_check_types -violators -max_slew -max_capacitance
 set slew_violations [sta::max_slew_violation_count]
 set cap_violations [sta::max_capacitance_violation_count]
+if {$slew_violations > 0} { problem "$slew_violations pins over their transition limit" }
+if {$cap_violations > 0} { problem "$cap_violations pins over their capacitance limit" }
 foreach reference [array names ::clock_arrival::chosen] {
     say "port budgets count from [lindex [split $reference ,] 1]"
 }

@@ -19,10 +19,10 @@ Each session prints one line, and the run ends with `flat_timing: PASS` or `flat
 | `check` | setup at the slow corner, hold at the fast corner |
 | `wns`, `tns` | worst and total negative slack in ps |
 | `failing` | endpoints with negative slack |
-| `max_slew`, `max_cap` | Liberty slew and capacitance violations, reported only |
+| `max_slew`, `max_cap` | pins over their transition or capacitance limit (the cells' Liberty limits and the SDC's 320 ps on every pin); any fails the session |
 | `problems` | reasons for failure found in the session, listed below the line |
 
-The run passes when every session has non-negative slack and no problem. You will find the full log of each session and its worst paths in `build/flat_timing/` (`CORNER_MODE.log`, `CORNER_MODE.paths`).
+The run passes when every session has non-negative slack, no pin over its limit and no problem. You will find the full log of each session and its worst paths in `build/flat_timing/` (`CORNER_MODE.log`, `CORNER_MODE.paths`).
 
 ## Inputs
 
@@ -49,6 +49,7 @@ The top SPEF is read first and the tile SPEF is then read once into each tile wi
 - a driver without parasitics whose net reaches a load (drivers of unloaded nets, such as unused SRAM read bits, are counted and left out)
 - any finding of `check_setup`, which covers unclocked registers, unconstrained endpoints, ports without delays and loops
 - negative setup slack at the slow corner or negative hold slack at the fast corner
+- any pin over its transition or capacitance limit. Until the SDC set its 320 ps on every pin, the tile views' input pins had no limit, and the top-level nets into them were never repaired: top-route-4b fails here with 146 pins at SS and 93 at FF, the worst `tile7/hold14168/A` at 711.8 ps
 
 ## Development runs
 
@@ -63,6 +64,10 @@ Before the routed files exist, you can run the flow end to end on the placement 
     bash scripts/flat_timing/run.sh --place --no-spef --selftest
 
 The self-test runs the slow `func` session with the clock period shortened by 376 ps (40% of 941 ps). The session must report negative setup slack and `FAIL`, and the self-test then ends with `flat_timing: selftest PASS`. Leave out `--place --no-spef` once the routed files exist.
+
+    bash scripts/flat_timing/run.sh --selftest-slew
+
+The slew self-test runs the slow `func` session with a limit of 20 ps on every pin, under the slew of most pins. The session must count pins over their limit and fail, and the self-test then ends with `flat_timing: selftest PASS`. On top-route-4b it counted 698,112 pins (205 s).
 
 ## Limits
 
