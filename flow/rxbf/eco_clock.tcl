@@ -49,75 +49,6 @@ foreach inst [$block getInsts] {
 if {![llength $gains]} { error "eco_clock: no pad to measure" }
 set pad_delay [expr {[tcl::mathop::+ {*}$gains] / [llength $gains]}]
 puts [format "eco_clock: one pad adds %.1f ps (mean of %d pads)" $pad_delay [llength $gains]]
-# Level the leaves inside each branch
-#
-# The branch balance levels each branch's mean arrival. Inside a branch the builder's tree under a
-# clock gate can spread widely: in clean-2 the capture unit's staging registers lie in one row about
-# 440 um long, and the leaves of their gate's tree arrived from 475 to 573 ps on the routed wires,
-# the far ones at the end of a 240 um net, so the own skew check read 119.5 ps before this stage.
-# A leaf is a buffer that drives registers and no buffer or gate. Every leaf that arrives more than leaf_window before
-# the latest leaf of its branch gets pads in front of its input, so that the branch spans about the
-# window; the branch balance below then counts the branch's mean with those pads.
-set leaf_window 50.0
-set leaf_plan {}
-set leaf_pads 0
-set sinks_of [dict create]
-foreach branch [branches] {
-    lassign $branch kind name pin sinks offset
-    dict set sinks_of $name $sinks
-}
-set levelled {}
-foreach item $arrivals {
-    lassign $item kind name pin effective offset
-    if {$kind ni {register gate}} {
-        lappend levelled $item
-        continue
-    }
-    set head [$pin getInst]
-    set leaves [dict create]
-    set total 0.0
-    set count 0
-    foreach sink [dict get $sinks_of $name] {
-        set arrival [clock_arrival $sink]
-        if {$arrival eq ""} continue
-        set driver [[[sta::sta_to_db_pin [get_pins $sink]] getNet] getFirstDriverInst]
-        set key [expr {$driver eq "NULL" ? "" : [$driver getName]}]
-        dict lappend leaves $key $arrival
-        set total [expr {$total + $arrival}]
-        incr count
-    }
-    set late ""
-    dict for {key values} $leaves {
-        set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-        if {$late eq "" || $mean > $late} { set late $mean }
-    }
-    set added 0.0
-    dict for {key values} $leaves {
-        set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-        if {$mean >= $late - $leaf_window} continue
-        if {$key eq "" || $key eq [$head getName]} continue
-        set leaf [$block findInst $key]
-        if {![string match BUF* [[$leaf getMaster] getName]]} continue
-        # A buffer that also drives buffers or gates is a node of the tree, not a leaf
-        set node 0
-        foreach load [[[$leaf findITerm Y] getNet] getITerms] {
-            if {![$load isInputSignal]} continue
-            set master [[[$load getInst] getMaster] getName]
-            if {[string match BUF* $master] || [string match ICG* $master]} { set node 1 }
-        }
-        if {$node} continue
-        set pads [expr {max(1, int(round(($late - $leaf_window / 2 - $mean) / $pad_delay)))}]
-        lappend leaf_plan [list $leaf $pads]
-        incr leaf_pads $pads
-        set added [expr {$added + $pads * $pad_delay * [llength $values]}]
-        puts [format "eco_clock: leaf %-44s of %-36s at %6.1f ps, latest leaf %6.1f ps, +%d pads" $key $name $mean $late $pads]
-    }
-    if {$count} { set effective [expr {$effective + $added / $count}] }
-    lappend levelled [list $kind $name $pin $effective $offset]
-}
-set arrivals $levelled
-puts [format "eco_clock: %d leaf pads on %d leaves, window %.0f ps" $leaf_pads [llength $leaf_plan] $leaf_window]
-
 set target 0.0
 foreach item $arrivals {
     lassign $item kind name pin effective offset
@@ -169,12 +100,7 @@ foreach item $arrivals {
     }
     incr moves [expr {abs($count)}]
 }
-foreach item $leaf_plan {
-    lassign $item leaf pads
-    pad_pin [$leaf findITerm A] $pads "leaf_[string map {. _ [ _ ] _ \\ {}} [$leaf getName]]"
-}
-incr moves $leaf_pads
-puts [format "eco_clock: target %.1f ps, %d pads added or taken off, %d of them on leaves" $target $moves $leaf_pads]
+puts [format "eco_clock: target %.1f ps, %d pads added or taken off" $target $moves]
 
 # Legalise the new pads with every other cell locked
 set locked {}

@@ -40,39 +40,18 @@ proc retime {} {
 # Split off the clock pins of high slew
 #
 # Such pins sit at the far end of a long leaf wire (top-route-2c: 111 ps at TT behind a repair
-# buffer on a leaf of the capture unit's gate). The capture unit's staging registers lie in one row
-# some 400 um long, so their leaves span up to 100 um. Where only some pins of a net are slow, a
-# buffer at their centre takes them. Where all are, the net is cut in two halves along its longer
-# side: the half nearer the driver stays on it, and the driver moves to that half's centre (unless
-# it is one of the scripted tree's buffers), and the other half goes on a new buffer at its centre.
-#
-# The new buffer is driven from the net that feeds the leaf's own buffer, so that the moved pins
-# keep the depth of the rest of their leaf. Driven from the leaf net itself, as in top-route-4b,
-# they came one buffer later, and a second split behind a first one two buffers later: the staging
-# registers on such buffers arrived at 550.8 to 601.1 ps against 481.6 to 531 ps for the rest, and
-# the branch balance, which levels the branch heads, did not see them. Where the driver is not a
-# buffer (a clock gate), the new buffer is driven from the net itself, one buffer later.
-proc split_source {net} {
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} continue
-        set inst [$iterm getInst]
-        if {[string match BUF* [[$inst getMaster] getName]]} {
-            set input [[$inst findITerm A] getNet]
-            if {$input ne "NULL"} { return [list $input $inst] }
-        }
-        return [list $net ""]
-    }
-    return [list $net ""]
-}
-
-proc new_split_buffer {source x y} {
+# buffer on a leaf of the capture unit's gate). Where only some pins of a net are slow, a buffer at
+# their centre, driven from the net, takes them. Where all are, the net is cut in two halves along
+# its longer side, each half on a buffer at its centre. Either way the moved pins come one buffer
+# later than before, which the branch balance that follows evens out.
+proc new_split_buffer {net x y} {
     set block [ord::get_db_block]
     incr ::split_count
     set name "clksplit_${::grt_balance_step}_$::split_count"
     set buffer [odb::dbInst_create $block $::split_master $name]
     $buffer setLocation [expr {int($x)}] [expr {int($y)}]
     $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $source
+    [$buffer findITerm A] connect $net
     set output [odb::dbNet_create $block $name]
     $output setSigType CLOCK
     [$buffer findITerm Y] connect $output
@@ -84,7 +63,7 @@ proc pin_centre {iterm} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-proc pins_centre {iterms} {
+proc move_pins {net iterms} {
     set x 0.0
     set y 0.0
     foreach iterm $iterms {
@@ -92,12 +71,7 @@ proc pins_centre {iterms} {
         set x [expr {$x + $px}]
         set y [expr {$y + $py}]
     }
-    return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
-}
-
-proc move_pins {source iterms} {
-    lassign [pins_centre $iterms] x y
-    set output [new_split_buffer $source $x $y]
+    set output [new_split_buffer $net [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
     foreach iterm $iterms {
         $iterm disconnect
         $iterm connect $output
@@ -123,11 +97,9 @@ proc split_slow_pins {} {
     dict for {name iterms} $slow {
         set net [$block findNet $name]
         set all [dict get $sinks $name]
-        lassign [split_source $net] source driver
-        set depth [expr {$driver eq "" ? "one buffer later" : "beside [$driver getName]"}]
         if {[llength $iterms] < [llength $all] || [llength $all] < 2} {
-            move_pins $source $iterms
-            set how "moved to one buffer $depth"
+            move_pins $net $iterms
+            set how "moved to one buffer"
         } else {
             # Cut along the longer side of the pins' box
             set xs [lmap iterm $all {lindex [pin_centre $iterm] 0}]
@@ -136,32 +108,9 @@ proc split_slow_pins {} {
                 [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
             set half [expr {[llength $all] / 2}]
             set ordered [lmap item [lsort -real -index 1 [lmap iterm $all {list $iterm [lindex [pin_centre $iterm] $axis]}]] {lindex $item 0}]
-            set first [lrange $ordered 0 [expr {$half - 1}]]
-            set second [lrange $ordered $half end]
-            if {$driver eq ""} {
-                move_pins $source $first
-                move_pins $source $second
-            } else {
-                # Keep the half nearer the driver, and move the driver to its centre unless it is
-                # one of the scripted tree's own buffers or fixed
-                lassign [pin_centre [$driver findITerm Y]] dx dy
-                set near {}
-                foreach part [list $first $second] {
-                    lassign [pins_centre $part] cx cy
-                    lappend near [expr {abs($cx - $dx) + abs($cy - $dy)}]
-                }
-                if {[lindex $near 0] > [lindex $near 1]} {
-                    lassign [list $second $first] first second
-                }
-                set movable [expr {[string match clkbuf_* [$driver getName]] || [string match clksplit_* [$driver getName]]}]
-                if {$movable && ![$driver isFixed]} {
-                    lassign [pins_centre $first] cx cy
-                    $driver setLocation [expr {int($cx)}] [expr {int($cy)}]
-                    $driver setPlacementStatus PLACED
-                }
-                move_pins $source $second
-            }
-            set how "cut in two halves $depth"
+            move_pins $net [lrange $ordered 0 [expr {$half - 1}]]
+            move_pins $net [lrange $ordered $half end]
+            set how "cut in two halves"
         }
         puts [format "grt_balance: %d of %d clock pins of %s over %.0f ps, %s" [llength $iterms] [llength $all] \
             $name [expr {$::slew_limit * 1e12}] $how]
