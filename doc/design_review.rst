@@ -126,12 +126,12 @@ The plan was reviewed before design work against the requirements alone, by work
      - Only the leaves under the tiles were matched. The 71 port registers at the centre (the ``s_axis_`` control bits and the ``m_axis_`` outputs) would hang near the root, at least 130 ps earlier than the lane registers, outside the 47 ps window. The north branch had no target either.
      - serious
      - The centre port registers get a leaf of the same depth as the lane leaves, and the north branch is padded level with the tiles' registers. The port budgets are counted from the port registers' mean arrival, so the insertion delay does not eat the ``m_axis_`` output budget.
-     - sign-off ``port_skew`` at the top: 75.5 ps with 71 of 215 over in top-route-2c, 51.2 ps with 1 of 215 over in top-route-3b (the last register of scan chain 5), 25.8 ps with none over at SS in top-route-4b (passed); the own skew and insertion script (top-route-4b: 119.5 ps over every clock pin at SS against its own 100 ps limit, missed); hold-buffer count in runs/top_clock.rst
+     - sign-off ``port_skew`` at the top: 75.5 ps with 71 of 215 over in top-route-2c, 51.2 ps with 1 of 215 over in top-route-3b (the last register of scan chain 5), 25.8 ps with none over at SS in top-route-4b (passed); the own skew and insertion script (top-route-4b: 119.5 ps over every clock pin at SS against its own 100 ps limit, missed; clean-2: 147.2 ps, missed, runs/top_route.rst); hold-buffer count in runs/top_clock.rst
    * - R24
      - The plan treated the tile as having one insertion delay, while the tile's view and its own tree differ by up to about 60 ps between registers. A tile tap set for the mean leaves some tile port registers tens of ps off the top's leaf, on the ``psum_`` path that already missed setup and on the lane paths that need hold.
      - moderate
      - The top's balancing step takes the tile's largest insertion from its view, so the tile's port registers are never later than the top's leaves; the ``psum_`` ports keep clock to port within 150 ps and drive 20 fF (tile constraints). Holding the tile's port registers as one group in the tile's own tree is not built.
-     - own skew script on both levels (tile-eco-3: 27.4 ps, passed; top-route-4b: 119.5 ps, missed); flat timing of both levels at SS and FF (top-route-4b: setup +2.3 ps, hold +4.8 ps, passed)
+     - own skew script on both levels (tile-eco-3: 27.4 ps, passed; top-route-4b: 119.5 ps, missed; clean-2: 147.2 ps, missed); flat timing of both levels at SS and FF (top-route-4b: setup +2.3 ps, hold +4.8 ps, and 146 tile pins over the slew limit, failed since the script judges slew; clean-2: hold -11.9 ps inside the capture unit and 7 clock pins over the slew limit, failed)
    * - R25
      - Moving the SRAMs next to their drivers shortens the data wires, so hold at the SRAM inputs gets worse: the typical-only views ask 50 ps of hold, and a register a few tens of microns away gives about 30 to 40 ps at FF, on up to 882 inputs.
      - moderate

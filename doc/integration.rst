@@ -7,6 +7,8 @@ The macro is signed off at both levels. ``signoff run --release`` gives SIGNOFF 
 
 Some items are still open. The project's own clock check misses its 100 ps skew limit at SS with 119.5 ps, on insertion delays of 481.6 to 601.1 ps (mean 511.3 ps) at SS and 251.9 to 332.5 ps (mean 275.6 ps) at FF (see `Clock`_). Flat timing finds pins over the 320 ps slew limit behind the tiles' inputs, which sign-off does not see (see `Port budgets`_). A stop-calibration or reset-covariance command close to the start of a pass locks the block until reset (the design review, row R32), and the interface document gives the rule that avoids it. ``make signoff`` in a fresh clone rebuilt the same top and fails only on that skew check, and release 1.0 has not been made.
 
+The views and figures in this guide are those of top-route-4b. Since then the top's constraints set the cells' 320 ps transition limit on every pin, the tiles' input pins included, so that the top's nets into the tiles are repaired; the run that built a top with it (clean-2, runs/top_route.rst) cleared every tile input but failed sign-off on a clock net of the capture unit and on hold, from clock changes that are taken back. Until a top built with the new limit is signed off, read the tile inputs of top-route-4b as up to 711.7 ps at SS (see `Port budgets`_).
+
 Every figure below names the run that gave it. Where top-route-4b has no measurement of its own, the figure of an older run is kept under that run's name.
 
 Outline and layers
@@ -387,7 +389,7 @@ The timing of the top is that of top-route-4b in sign-off, which reads constrain
 
 The worst setup path of top-route-4b lies in the readback unit, from ``readback.readback_address[0]`` to ``readback.stage2_local[38]``. The beam adder's paths from the tiles' partial sums limited every earlier top. The adder now registers each quad of tiles in carry-save form (the design review, row R26), and the latency from sample to beam stays 20 cycles, as given in the interface document. Sign-off's bench measures 20 cycles in every run.
 
-The worst flat setup path lies inside ``tile1`` and matches the tile's own +2.3 ps. The flat timing also lists the pins over the 320 ps slew limit, without judging them. On top-route-4b it lists 146 pins at SS and 93 at FF. At SS, 140 of them lie inside the tiles, the worst ``tile7/hold14168/A`` at 711.8 ps, and 6 in the top's own cells, the worst ``place7940/A`` at 343.2 ps. Sign-off, which times each tile through its view, finds no pin over the limit. The tile's views carry no slew limit on their inputs, so the top's repair never sized these nets for the tile's inside. If your own flat analysis judges slew, expect these pins, behind tile inputs that the top drives over long nets (in the top's own timing, ``coef_address``, ``coef_data``, ``cal_reference``, ``lane_last`` and ``rst_n`` of several tiles reach 320 to 361.6 ps at SS).
+The worst flat setup path lies inside ``tile1`` and matches the tile's own +2.3 ps. The flat timing also lists the pins over the 320 ps slew limit, and now fails on any of them, so it fails on top-route-4b: 146 pins at SS and 93 at FF. At SS, 140 of them lie inside the tiles, the worst ``tile7/hold14168/A`` at 711.8 ps, and 6 in the top's own cells, the worst ``place7940/A`` at 343.2 ps. Sign-off, which times each tile through its view, finds no pin over the limit. The tile's views carry no slew limit on their inputs, so the top's repair never sized these nets for the tile's inside. If your own flat analysis judges slew, expect these pins, behind tile inputs that the top drives over long nets (in the top's own timing, ``coef_address``, ``coef_data``, ``cal_reference``, ``lane_last`` and ``rst_n`` of several tiles reach 320 to 361.6 ps at SS).
 
 Timing views
 ------------

@@ -315,8 +315,19 @@ Each row is one flow run that decided something. Slack and total negative slack 
      - passes (sign-off)
      - 6,737
      - top_route.rst
+   * - clean-2
+     - 6f24baa, then dfb8450 from the clock stage (the run was stopped in the clock stage and started again); clock changes taken back in d12cfa7
+     - ``rxbf``
+     - ``make signoff`` in the clone of clean-1: top rebuilt from synthesis with the 320 ps limit on every pin; sign-off FAIL (slew on 7 clock pins, hold); own skew 147.2 ps
+     - +6.7 (flow, after the second ECO round)
+     - 0
+     - -11.9 (FF, sign-off)
+     - 0
+     - SIGNOFF_DRC
+     - 6,762
+     - top_route.rst
 
-The pictures rxbf_tile_place.png (tile-place-3), rxbf_tile_route.png (tile-route-2), rxbf_place.png (top-place-6), rxbf_grt.png (top-grt-3) and rxbf_route.png (top-route-4b) show standard-cell density in grey, SRAMs in orange, tiles in blue and signal pins in red.
+The pictures rxbf_tile_place.png (tile-place-3), rxbf_tile_route.png (tile-route-2), rxbf_place.png (top-place-6), rxbf_grt.png (top-grt-3), rxbf_route.png (top-route-4b) and rxbf_route_clean2.png (clean-2) show standard-cell density in grey, SRAMs in orange, tiles in blue and signal pins in red.
 
 Checks seen to fail
 -------------------

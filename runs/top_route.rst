@@ -505,3 +505,16 @@ The top it built equals top-route-4b. With the two build folders' paths replaced
      - 73 s
 
 The run ended ``signoff: 10 passed, 1 failed (layout_top)``. The tile's sign-off in the clone passed 27 checks (28 in the main tree, where the lock check applies).
+clean-2: the design-wide slew limit, split buffers beside their leaf, and leaf levelling
+-------------------------------------------------------------------------------------------
+
+clean-2 is ``make signoff`` in the clone of clean-1, brought to commit 6f24baa. Two changes came from the open items of top-route-4b:
+
+- The top's constraints set the cells' 320 ps transition limit on every pin (``set_max_transition 320 [current_design]``). The tile's timing view has no limit on its inputs, so in top-route-4b neither repair nor sign-off looked at the nets into the tiles: the top's own timing read 140 tile input pins over 320 ps at SS, up to 711.7 ps on ``tile7/cal_reference[3]``, a 280 um net of 49.7 fF on one BUFx3 over four tiles. Behind that pin is a BUFx2 within 2 um, which reads 15 ps in the tile's own timing. The change of constraints reran the top from synthesis (the tile stood). On the new placement, no tile input pin is over 200 ps (worst 174.6 ps, ``tile7/scan_en``), against 177 pins over 320 ps on top-route-4b's placement (worst 685.6 ps, ``tile0/rst_n``), both read with placement estimates in sessions outside make.
+- A clock split buffer of the global-route step is driven from the net that feeds the leaf's own buffer, so that its pins keep the leaf's depth (flow/rxbf/grt_balance.tcl). In top-route-4b they had come one buffer later, and behind a second split two, and made the late tail of the own skew figure. The step split 7 sets of clock pins before the stage's routing and 1 after it.
+
+Measured on the routed extraction before the clock stage, in a session outside make (late arrivals at SS with the derate, tiles counted with their own 213.42 ps, SRAMs with their planned 50 ps), the own skew figure still read 119.5 ps, from 456.8 ps (the engine's accumulator leaves) to 576.3 ps (the readback unit's stage-3 gate). The split pins now lay among their leaves; the spread came from inside the branches. The capture unit's staging registers lie in one row about 440 um long (x 102 to 541 um at y 122 um), and the builder's tree under their gate has two levels of long nets: the leaves on the east half hang on ``clkbuf_1_1_1_capture.staging_clk``'s net, 240 um long, and arrived from 482 ps (x 386 um) to 573 ps (x 541 um). The branch balance levels each branch's mean, not its leaves.
+
+The run was stopped in the clock stage, and a leaf levelling was added to the clock stage (commit dfb8450, flow/rxbf/eco_clock.tcl): every leaf buffer that arrived more than 50 ps before the latest leaf of its branch got pads, and the branch balance counted the branch's mean with them. ``make signoff`` was started again and reran the top from the clock stage, with no step by hand.
+
+The clock stage padded 40 leaves with 48 pads (10 in the staging gate's tree, 28 in the engine's, one in the readback unit's and one north leaf) and 21 branch heads with 23 pads, and routed 100 nets again with the wires of 1,418 neighbouring nets; it stopped twice on DRT-1231 and passed on the recipe's third attempt. A leaf buffer that also drives a buffer (a chain-end pad of the global-route step, or the tree's next level) is not a leaf there, so 7 of the staging gate's 17 early leaves got no pads, among them ``clkbuf_leaf_4_capture.staging_clk``. Measured on the first ECO round's extraction of the clock stage's result, the own skew figure rose to 143.8 ps, from 472.3 ps (``clkbuf_leaf_4``, unpadded) to 616.0 ps (``clkbuf_leaf_13``): the staging gate's east leaves, which got no pad, came 44 ps later than before the stage. Where those 44 ps come from was not traced; a probe session that read the arrivals along the gate's tree crashed in ``get_property``. The second ECO round then found the driver of the 240 um net, ``clkbuf_1_1_1_capture.staging_clk``, within 10 ps of the 320 ps slew limit and took it from BUFx8 to BUFx16f in three passes.

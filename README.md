@@ -4,7 +4,7 @@ Cianjur-RXBF is the receive beamformer of a satcom terminal chip, built as an AS
 
 ![Routed top of floorplan revision 2 (top-route-4b): tiles in blue, SRAMs in orange, standard-cell density in grey](runs/rxbf_route.png)
 
-Both levels give SIGNOFF PASS, each with `signoff run --release`. The tile (tile-eco-3) passes 28 checks at commit a640668, whose tile inputs are those of this commit, and its whole chain from synthesis to views, run in a fresh clone, gave the same netlist, DEF, LEF and Liberty views. The top (top-route-4b, commit 22ab211) passes 30 checks, with setup +4.97 ps at SS and hold +4.91 ps at FF. It is top-route-4, the first top with the beam adder's quad registers (review row R26, latency still 20 cycles), with a second timing ECO round judged on the extracted wires. The design is not yet closed: the project's own clock skew check misses at the top (119.5 ps at SS against its own 100 ps), flat timing finds 146 pins inside the tiles over the slew limit on inputs driven from the top, which sign-off does not see, `make signoff` from a fresh clone ends `signoff: 10 passed, 1 failed (layout_top)` on that skew check, and release 1.0 is not made. Review row R32 records a lock-up window in the RTL, confirmed by a directed bench, which the interface document works around and which is not fixed.
+Both levels give SIGNOFF PASS, each with `signoff run --release`. The tile (tile-eco-3) passes 28 checks at commit a640668, whose tile inputs are those of this commit, and its whole chain from synthesis to views, run in a fresh clone, gave the same netlist, DEF, LEF and Liberty views. The top (top-route-4b, commit 22ab211) passes 30 checks, with setup +4.97 ps at SS and hold +4.91 ps at FF. It is top-route-4, the first top with the beam adder's quad registers (review row R26, latency still 20 cycles), with a second timing ECO round judged on the extracted wires. The design is not yet closed, and the flow at the head of main has not been run to the end. The project's own clock skew check misses at the top (119.5 ps at SS in top-route-4b against its own 100 ps), after three attempts (see Open). Flat timing, which now judges slew, fails on top-route-4b: 146 pins inside the tiles are over the 320 ps limit, behind tile inputs that the tile's view gives no limit. The top's constraints now set 320 ps on every pin, which cleared every tile input in clean-2 (the run that built it, `make signoff` at commit dfb8450), but clean-2 failed: its clock changes, taken back since, left a clock net of the capture unit over the slew limit and hold at FF 11.9 ps short. `make signoff` has not passed, and release 1.0 is not made. Review row R32 records a lock-up window in the RTL, confirmed by a directed bench, which the interface document works around and which is not fixed.
 
 ## Targets and measured results
 
@@ -34,7 +34,7 @@ Tile figures come from tile-eco-3 as rebuilt by `make views-tile` and signed off
 | DRC and LVS | no class beyond a stock block's | | tile passes; top passes both (stock classes only); router 0 violations at both levels | tile-eco-3; top-route-4b |
 | hand-off views | LEF and Liberty match the routed layout | | both levels pass the view check at SS, TT and FF (every sampled arc within 0.000 ps) | tile-eco-3; top-route-4b |
 | coverage, mutants | 90% of lines and branches; 85% of all, 70% of control | | both levels pass | tile-eco-3 sign-off; top-route-4b sign-off |
-| flat timing (own) | setup at SS, hold at FF, both modes | | passes: setup +2.3 ps (func), hold +4.8 ps (both modes) | scripts/flat_timing on top-route-4b |
+| flat timing (own) | setup at SS, hold at FF, both modes, no pin over its slew or capacitance limit | | fails: setup +2.3 ps (func) and hold +4.8 ps (both modes) pass, 146 pins over the slew limit at SS (93 at FF) fail | scripts/flat_timing on top-route-4b |
 | scan shift (own) | every chain flushes | | tile 2 chains (1,442 and 1,443); top 16 chains (1,844 to 1,852) pass | scripts/scan_shift on tile-eco-3 and top-route-4b |
 
 ## Status
@@ -49,15 +49,20 @@ Closed:
 - The clock of the top: top-route-2c's extraction showed the trunk's east half 38.6 ps late where the router had put it on M4, and top-route-3a's showed it 35 to 45 ps early after detailed routing against its global routes (runs/top_clock.rst, runs/top_route.rst). The flow now balances the branches on the global routes and, in the route stage, on the routed wires.
 - The top's views give the clock's earliest and latest insertion with the tile's own insertion (flow/lib/views.tcl); the writer had left it out (316.77 against 529.98 ps latest at SS on top-route-2c, 307.97 against 482.58 ps earliest falling on top-route-3b).
 - flow/rxbf/route.tcl is taken out (it cut no supply shape).
-- The project's own checks, each seen to fail on a bad input: the floorplan check (with the aspect ratio), the layout checks, scan shift simulation, flat timing, the view check and the pass-start window bench.
+- The project's own checks, each seen to fail on a bad input: the floorplan check (with the aspect ratio), the layout checks, scan shift simulation, flat timing (a squeezed clock, and a 20 ps slew limit), the view check and the pass-start window bench.
 
 Open:
-- The own clock skew check at the top misses: 119.5 ps at SS over every register, SRAM and tile clock pin against its own 100 ps (top-route-4b; 109.7 ps in top-route-3b). The branch heads that the balance scripts level lie within 38.5 ps. The late tail (550.8 to 601.1 ps) is the capture unit's staging registers on the clock split buffers that the global-route step adds for clock slew, which put their pins one buffer later than the rest of their leaf, where the branch balance does not look (runs/top_route.rst, top-route-4b). Not fixed.
-- Flat timing of top-route-4b reports 146 standard-cell pins inside the tiles over the 320 ps slew limit at SS (93 at FF), worst 711.8 ps at `tile7/hold14168/A`, behind tile inputs driven from the top's configuration nets. The tile's views carry no slew limit on their inputs, so sign-off, which times the tiles by their views, passes them, and the flow never repaired these nets for the tiles' inside. The script reports slew without judging it.
+- The own clock skew check at the top misses after three attempts, each recorded in runs/top_route.rst. Best figure: 109.7 ps at SS over every register, SRAM and tile clock pin (top-route-3b), against its own 100 ps; 119.5 ps in top-route-4b. Cause: the capture unit's staging registers lie in one row about 440 um long, and the builder's tree under their clock gate reaches them through level-two nets up to 240 um long, so its leaves spread over about 100 ps, while the balance scripts level each branch's mean. The attempts:
+  1. The branch balance on global routes and on the routed wires (top-route-3b, top-route-4b): the branch heads lie within 38.5 ps, the registers spread 109.7 and 119.5 ps.
+  2. Clock split buffers driven beside their leaf buffer instead of behind it (clean-2): the split pins joined their leaves, and the figure read 119.5 ps before the clock stage. The split buffers then hung on the 240 um net and put it over the slew limit.
+  3. Pads on the early leaves of each branch in the clock stage (clean-2): 147.2 ps, worse, with the gate's far leaves 44 ps later after the stage's reroute.
+  The flow is back at the clock steps of top-route-4b. A fix at the cause builds the staging gate's tree as a trunk along its row in the clock tree stage, or keeps the staging registers together by a placement region.
+- Flat timing of top-route-4b reports 146 standard-cell pins inside the tiles over the 320 ps slew limit at SS (93 at FF), worst 711.8 ps at `tile7/hold14168/A`, behind tile inputs driven from the top's configuration nets. The tile's views carry no slew limit on their inputs, so sign-off, which times the tiles by their views, passes them, and the flow never repaired these nets. Flat timing now judges slew and capacitance, and fails on top-route-4b for this reason (its slew self-test, `--selftest-slew`, is seen to fail too). The top's constraints now set the cells' 320 ps on every pin: in clean-2 no tile pin was over the limit (on placement the worst was 174.6 ps, against 685.6 ps on top-route-4b's placement). That top is not signed off, so this fix has not reached a signed-off layout.
+- clean-2 (`make signoff` at commits 6f24baa and dfb8450, runs/top_route.rst) failed: hold -11.9 ps at FF between the staging registers `capture.staged_error[133]` and `[132]`, and 7 pins of the staging gate's clock tree over the slew limit (up to 395.8 ps at SS), both in flat timing; the own skew check read 147.2 ps. SIGNOFF_PLACEHOLDER Its clock changes are taken back (commit d12cfa7); the head of main, the clock steps of top-route-4b with the new transition limit, has not been run.
 - In top-route-4b, the route and clock stamps were written from their inputs, the clock stage's second attempt after DRT-1231 was started by hand (top-route-4), and the second ECO round's inputs were copied by hand. A fresh clone then ran `make signoff` with no step by hand (clean-1, runs/top_route.rst). Its top equals top-route-4b: netlist, DEF, SPEF, LEF, Liberty and GDS records are identical, and only dates and the order of two SDC lines differ. Both sign-offs passed there, and so did every own check except the top's skew check. The clone's tile stages had been built by make at commit a2ffcc5 and were left standing, since no tile input has changed.
 - R32: a stop-calibration or reset-covariance command in a 20-cycle window around the start of a pass locks the block until reset. The interface document states the rule that avoids it; the model flags both commands and the directed bench shows the window on the RTL, but the RTL is not changed.
 - A placement region for the engine and the capture unit (tool limits, runs/top_place.rst); R24 (the tile's port registers as one group in its own tree) is not built.
-- `make signoff` does not pass: in a fresh clone (clean-1) it ends with 10 passed and 1 failed, the top's own skew check. Release 1.0 is not made, although `signoff run --release` passes at both levels.
+- `make signoff` does not pass: in a fresh clone (clean-1, commit 6029c93) it ended with 10 passed and 1 failed, the top's own skew check; clean-2 failed as above. Release 1.0 is not made, although `signoff run --release` passes at both levels on top-route-4b and tile-eco-3.
 - Five of the thirty drawn mutants of the top survive the bench (27 of 30 and 18 of 20 in control logic are caught, within the bars). Each was analysed by reasoning and a probe simulation, not by proof: the divider's round-up (rls_divider.v line 76) needs an exact zero remainder with the guard bit set, which no normalised divisor gives; the carry of the 32-bit passes counter needs 65,536 passes (180 million cycles), and the counter can only be cleared; the snapshot SRAM's read enable stuck on while idle only adds reads that no consumer samples; the readback unit's stage-3 clock-gate enable stuck on shows only on `m_axis_tdata` while `m_axis_tvalid` is low, which the interface document leaves undefined; and the beat-2 test of a tile's packet tracker changes nothing, because every complete snapshot rewrites the same word at its own beat 2.
 - Latency and RLS pass time are measured by the bench and judged by `signoff` (goals `bench_max_latency_cycles`, `bench_max_rls_pass_cycles`), so the project has no script of its own for them.
 
