@@ -319,11 +319,11 @@ Each row is one flow run that decided something. Slack and total negative slack 
      - 6f24baa, then dfb8450 from the clock stage (the run was stopped in the clock stage and started again); clock changes taken back in d12cfa7
      - ``rxbf``
      - ``make signoff`` in the clone of clean-1: top rebuilt from synthesis with the 320 ps limit on every pin; sign-off FAIL (slew on 7 clock pins, hold); own skew 147.2 ps
-     - +6.7 (flow, after the second ECO round)
+     - +6.74 (sign-off)
      - 0
      - -11.9 (FF, sign-off)
      - 0
-     - SIGNOFF_DRC
+     - passes (sign-off DRC and LVS)
      - 6,762
      - top_route.rst
 

@@ -58,11 +58,11 @@ Open:
   3. Pads on the early leaves of each branch in the clock stage (clean-2): 147.2 ps, worse, with the gate's far leaves 44 ps later after the stage's reroute.
   The flow is back at the clock steps of top-route-4b. A fix at the cause builds the staging gate's tree as a trunk along its row in the clock tree stage, or keeps the staging registers together by a placement region.
 - Flat timing of top-route-4b reports 146 standard-cell pins inside the tiles over the 320 ps slew limit at SS (93 at FF), worst 711.8 ps at `tile7/hold14168/A`, behind tile inputs driven from the top's configuration nets. The tile's views carry no slew limit on their inputs, so sign-off, which times the tiles by their views, passes them, and the flow never repaired these nets. Flat timing now judges slew and capacitance, and fails on top-route-4b for this reason (its slew self-test, `--selftest-slew`, is seen to fail too). The top's constraints now set the cells' 320 ps on every pin: in clean-2 no tile pin was over the limit (on placement the worst was 174.6 ps, against 685.6 ps on top-route-4b's placement). That top is not signed off, so this fix has not reached a signed-off layout.
-- clean-2 (`make signoff` at commits 6f24baa and dfb8450, runs/top_route.rst) failed: hold -11.9 ps at FF between the staging registers `capture.staged_error[133]` and `[132]`, and 7 pins of the staging gate's clock tree over the slew limit (up to 395.8 ps at SS), both in flat timing; the own skew check read 147.2 ps. SIGNOFF_PLACEHOLDER Its clock changes are taken back (commit d12cfa7); the head of main, the clock steps of top-route-4b with the new transition limit, has not been run.
+- clean-2 (`make signoff` at commits 6f24baa and dfb8450, runs/top_route.rst) failed: hold -11.9 ps at FF between the staging registers `capture.staged_error[133]` and `[132]`, and 7 pins of the staging gate's clock tree over the slew limit (up to 395.8 ps at SS), both in flat timing; the own skew check read 147.2 ps. Its sign-off gives SIGNOFF FAIL on three groups, all on that gate's tree: slew (7 pins), hold (5 endpoints) and clock slew (349.8 ps at TT on one register clock pin). Its clock changes are taken back (commit d12cfa7); the head of main, the clock steps of top-route-4b with the new transition limit, has not been run.
 - In top-route-4b, the route and clock stamps were written from their inputs, the clock stage's second attempt after DRT-1231 was started by hand (top-route-4), and the second ECO round's inputs were copied by hand. A fresh clone then ran `make signoff` with no step by hand (clean-1, runs/top_route.rst). Its top equals top-route-4b: netlist, DEF, SPEF, LEF, Liberty and GDS records are identical, and only dates and the order of two SDC lines differ. Both sign-offs passed there, and so did every own check except the top's skew check. The clone's tile stages had been built by make at commit a2ffcc5 and were left standing, since no tile input has changed.
 - R32: a stop-calibration or reset-covariance command in a 20-cycle window around the start of a pass locks the block until reset. The interface document states the rule that avoids it; the model flags both commands and the directed bench shows the window on the RTL, but the RTL is not changed.
 - A placement region for the engine and the capture unit (tool limits, runs/top_place.rst); R24 (the tile's port registers as one group in its own tree) is not built.
-- `make signoff` does not pass: in a fresh clone (clean-1, commit 6029c93) it ended with 10 passed and 1 failed, the top's own skew check; clean-2 failed as above. Release 1.0 is not made, although `signoff run --release` passes at both levels on top-route-4b and tile-eco-3.
+- `make signoff` does not pass: in a fresh clone (clean-1, commit 6029c93) it ended with 10 passed and 1 failed, the top's own skew check; clean-2 ended `signoff: 8 passed, 3 failed (signoff_top layout_top flat_timing)`. Release 1.0 is not made, although `signoff run --release` passes at both levels on top-route-4b and tile-eco-3.
 - Five of the thirty drawn mutants of the top survive the bench (27 of 30 and 18 of 20 in control logic are caught, within the bars). Each was analysed by reasoning and a probe simulation, not by proof: the divider's round-up (rls_divider.v line 76) needs an exact zero remainder with the guard bit set, which no normalised divisor gives; the carry of the 32-bit passes counter needs 65,536 passes (180 million cycles), and the counter can only be cleared; the snapshot SRAM's read enable stuck on while idle only adds reads that no consumer samples; the readback unit's stage-3 clock-gate enable stuck on shows only on `m_axis_tdata` while `m_axis_tvalid` is low, which the interface document leaves undefined; and the beat-2 test of a tile's packet tracker changes nothing, because every complete snapshot rewrites the same word at its own beat 2.
 - Latency and RLS pass time are measured by the bench and judged by `signoff` (goals `bench_max_latency_cycles`, `bench_max_rls_pass_cycles`), so the project has no script of its own for them.
 
@@ -80,7 +80,7 @@ The test command is
 
     make ci
 
-which runs the model's tests, the tile and RLS unit benches, the four-state reset simulation, the view check on a LEF with a moved pin, the pass-start window bench (R32), the request meeting bench (tests/unit/top/request_meet.sh), `signoff run --only lock,design,bench,coverage,mutants` on the top, the tile flow through global placement with its constraint and floorplan checks, the top's synthesis, and `signoff run --early` on both levels. It ends with a line `ci: N passed, N failed`, and takes about 16 minutes on 15 cores (1,009 s with 15 checks passed from a clean clone at commit 6029c93). The tile's checks run beside its placement and the top's synthesis, and the top's early sign-off beside the floorplan check of the top (aspect ratio included).
+which runs the model's tests, the tile and RLS unit benches, the four-state reset simulation, the view check on a LEF with a moved pin, the pass-start window bench (R32), the request meeting bench (tests/unit/top/request_meet.sh), `signoff run --only lock,design,bench,coverage,mutants` on the top, the tile flow through global placement with its constraint and floorplan checks, the top's synthesis, and `signoff run --early` on both levels. It ends with a line `ci: N passed, N failed`, and takes about 17 minutes on 15 cores (17 min 39 s with 15 checks passed from a clean clone at commit c6864d7). The tile's checks run beside its placement and the top's synthesis, and the top's early sign-off beside the floorplan check of the top (aspect ratio included).
 
 `make signoff` (clean-1 in runs/top_route.rst: about 5.2 hours on 15 cores with the tile standing, 33 minutes of them held, and 4.2 hours of them building the top) builds both levels to GDS and hand-off views (`make views`, under build/flow/LEVEL/views), runs `signoff run` on the tile and then the top, and runs the scan shift simulation, the layout checks, the view check of both levels, flat timing and the four-state reset simulation. It ends with `signoff: N passed, N failed`; only a SIGNOFF PASS counts as a pass there.
 
