@@ -59,6 +59,7 @@ Open:
   The flow is back at the clock steps of top-route-4b. A fix at the cause builds the staging gate's tree as a trunk along its row in the clock tree stage, or keeps the staging registers together by a placement region.
 - Flat timing of top-route-4b reports 146 standard-cell pins inside the tiles over the 320 ps slew limit at SS (93 at FF), worst 711.8 ps at `tile7/hold14168/A`, behind tile inputs driven from the top's configuration nets. The tile's views carry no slew limit on their inputs, so sign-off, which times the tiles by their views, passes them, and the flow never repaired these nets. Flat timing now judges slew and capacitance, and fails on top-route-4b for this reason (its slew self-test, `--selftest-slew`, is seen to fail too). The top's constraints now set the cells' 320 ps on every pin: in clean-2 no tile pin was over the limit (on placement the worst was 174.6 ps, against 685.6 ps on top-route-4b's placement). That top is not signed off, so this fix has not reached a signed-off layout.
 - clean-2 (`make signoff` at commits 6f24baa and dfb8450, runs/top_route.rst) failed: hold -11.9 ps at FF between the staging registers `capture.staged_error[133]` and `[132]`, and 7 pins of the staging gate's clock tree over the slew limit (up to 395.8 ps at SS), both in flat timing; the own skew check read 147.2 ps. Its sign-off gives SIGNOFF FAIL on three groups, all on that gate's tree: slew (7 pins), hold (5 endpoints) and clock slew (349.8 ps at TT on one register clock pin). Its clock changes are taken back (commit d12cfa7); the head of main, the clock steps of top-route-4b with the new transition limit, has not been run.
+- The second ECO round (flow/rxbf/eco_second.tcl) chooses its hold pads before its slew pass upsizes drivers, so an upsized clock buffer moves arrivals that the hold pads did not see. In clean-2 it took `clkbuf_1_1_1_capture.staging_clk` from BUFx8 to BUFx16f; the hold miss followed on that buffer's leaves. The link between them was not traced, and the round is not changed.
 - In top-route-4b, the route and clock stamps were written from their inputs, the clock stage's second attempt after DRT-1231 was started by hand (top-route-4), and the second ECO round's inputs were copied by hand. A fresh clone then ran `make signoff` with no step by hand (clean-1, runs/top_route.rst). Its top equals top-route-4b: netlist, DEF, SPEF, LEF, Liberty and GDS records are identical, and only dates and the order of two SDC lines differ. Both sign-offs passed there, and so did every own check except the top's skew check. The clone's tile stages had been built by make at commit a2ffcc5 and were left standing, since no tile input has changed.
 - R32: a stop-calibration or reset-covariance command in a 20-cycle window around the start of a pass locks the block until reset. The interface document states the rule that avoids it; the model flags both commands and the directed bench shows the window on the RTL, but the RTL is not changed.
 - A placement region for the engine and the capture unit (tool limits, runs/top_place.rst); R24 (the tile's port registers as one group in its own tree) is not built.
