@@ -248,17 +248,26 @@ $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.hash $(TOP_STAMPS)/grt.done
 	touch $@
 
 # Run a step that routes an edited database, and where the router stops on a pin without access
-# (DRT-1231), record the pin and run the step again with its net routed afresh, up to three times.
+# (DRT-1231), record the pin and run the step again with its net routed afresh, up to seven times.
 # Arguments: the step's command, its log stem, and the step's results folder where it is not the
 # level's own.
 define access_retry
-	for attempt in 1 2 3 4; do \
+	for attempt in 1 2 3 4 5 6 7 8; do \
 		if $(1); then break; fi; \
 		pin=$$(sed -n 's/.*ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(TOP_LOGS)/$(2).log | tail -1); \
-		if [ -z "$$pin" ] || [ $$attempt -eq 4 ]; then exit 1; fi; \
+		if [ -z "$$pin" ] || [ $$attempt -eq 8 ]; then exit 1; fi; \
 		echo "[flow] rxbf: $(2) stopped on $$pin without access, attempt $$((attempt + 1))"; \
 		echo "$$pin" >> $(or $(3),$(TOP_RESULTS))/eco/access_pins.txt; \
 	done
+endef
+
+# Start a routing step's list of pins without access, unless the list was made by a run of the
+# same stage with the same inputs: the step repeats exactly, so a rerun after a stop then goes on
+# from the pins already found. Arguments: the list's folder and the stage's hash file.
+define access_list
+	mkdir -p $(1)
+	cmp -s $(1)/access_pins.hash $(2) || rm -f $(1)/access_pins.txt
+	cp $(2) $(1)/access_pins.hash
 endef
 TOP_LOGS := $(BUILD)/rxbf/logs/asap7/rxbf/base
 
@@ -266,7 +275,7 @@ TOP_LOGS := $(BUILD)/rxbf/logs/asap7/rxbf/base
 $(TOP_STAMPS)/clock.done: $(TOP_STAMPS)/clock.hash $(TOP_STAMPS)/route.done
 	@echo "[flow] rxbf: clock balance on the routed wires"
 	cp $(TOP_RESULTS)/5_3_routed.odb $(TOP_RESULTS)/5_3_fillcell.odb
-	rm -f $(TOP_RESULTS)/eco/access_pins.txt
+	$(call access_list,$(TOP_RESULTS)/eco,$(TOP_STAMPS)/clock.hash)
 	$(BACKEND_TOP) run RUN_SCRIPT=$(TOP_DIR)/eco_clock.tcl RUN_LOG_NAME_STEM=5_3_clock_extract RXBF_ECO_STEP=extract
 	$(call access_retry,$(BACKEND_TOP) run RUN_SCRIPT=$(TOP_DIR)/eco_clock.tcl RUN_LOG_NAME_STEM=5_3_clock RXBF_ECO_STEP=balance,5_3_clock)
 	$(BACKEND_TOP) do-5_route do-5_route.sdc
