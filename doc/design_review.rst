@@ -41,7 +41,7 @@ The plan was reviewed before design work against the requirements alone, by work
      - A clock trunk with taps along the south strip spreads the lane port registers' arrivals by about 77 ps from their mean, over the 5% window.
      - moderate
      - Equal-length binary tree from the centre to the tiles and lane registers.
-     - sign-off clocks check at the top (top-route-3b: 45.9 ps at worst, passed; top-route-4b: 40.6 ps, passed); skew script
+     - sign-off clocks check at the top (top-route-3b: 45.9 ps at worst, passed; top-route-4b: 40.6 ps, passed; clean-3: port registers within 46.7 ps at FF, passed); skew script (clean-3: 132.2 ps, missed)
    * - R7
      - The tone reference rotated once per received snapshot, so a 12-beat weight packet slipped it by 90 degrees and pulled every row to a rotated target.
      - moderate
@@ -121,27 +121,27 @@ The plan was reviewed before design work against the requirements alone, by work
      - The power change only matched VSS to VDD. That leaves VDD at 2.43% at the coefficient SRAM, and grouping all five SRAMs at the centre raises the SRAM load there from 9 to 15 mW. The SRAMs' supply stripes run east to west on M4, so the horizontal M6 straps never cross them, and only the few M7 straps that cross an 8.36 um SRAM can feed it.
      - serious
      - Each rail within 2% at the top; the VSS cause found from the drop map first; vertical M5 straps over each SRAM tied to its M4 stripes and to M6; IR checked on the regrouped floorplan before routing.
-     - sign-off IR at the top on the routed database (top-route-2c: 1.55% VDD, 1.50% VSS, passed; top-route-4b: 1.55% VDD, 1.50% VSS, passed); the IR estimate of the regrouped floorplan before routing (runs/top_ir.rst)
+     - sign-off IR at the top on the routed database (top-route-2c: 1.55% VDD, 1.50% VSS, passed; top-route-4b and clean-3: 1.55% VDD, 1.50% VSS, passed); the IR estimate of the regrouped floorplan before routing (runs/top_ir.rst)
    * - R23
      - Only the leaves under the tiles were matched. The 71 port registers at the centre (the ``s_axis_`` control bits and the ``m_axis_`` outputs) would hang near the root, at least 130 ps earlier than the lane registers, outside the 47 ps window. The north branch had no target either.
      - serious
      - The centre port registers get a leaf of the same depth as the lane leaves, and the north branch is padded level with the tiles' registers. The port budgets are counted from the port registers' mean arrival, so the insertion delay does not eat the ``m_axis_`` output budget.
-     - sign-off ``port_skew`` at the top: 75.5 ps with 71 of 215 over in top-route-2c, 51.2 ps with 1 of 215 over in top-route-3b (the last register of scan chain 5), 25.8 ps with none over at SS in top-route-4b (passed); the own skew and insertion script (top-route-4b: 119.5 ps over every clock pin at SS against its own 100 ps limit, missed; clean-2: 147.2 ps, missed, runs/top_route.rst); hold-buffer count in runs/top_clock.rst
+     - sign-off ``port_skew`` at the top: 75.5 ps with 71 of 215 over in top-route-2c, 51.2 ps with 1 of 215 over in top-route-3b (the last register of scan chain 5), 25.8 ps with none over at SS in top-route-4b (passed), 31.0, 40.8 and 46.7 ps at SS, TT and FF with none over in clean-3 (passed); the own skew and insertion script (top-route-4b: 119.5 ps over every clock pin at SS against its own 100 ps limit, missed; clean-2: 147.2 ps, missed; clean-3: 132.2 ps, missed, runs/top_route.rst); hold-buffer count in runs/top_clock.rst
    * - R24
      - The plan treated the tile as having one insertion delay, while the tile's view and its own tree differ by up to about 60 ps between registers. A tile tap set for the mean leaves some tile port registers tens of ps off the top's leaf, on the ``psum_`` path that already missed setup and on the lane paths that need hold.
      - moderate
      - The top's balancing step takes the tile's largest insertion from its view, so the tile's port registers are never later than the top's leaves; the ``psum_`` ports keep clock to port within 150 ps and drive 20 fF (tile constraints). Holding the tile's port registers as one group in the tile's own tree is not built.
-     - own skew script on both levels (tile-eco-3: 27.4 ps, passed; top-route-4b: 119.5 ps, missed; clean-2: 147.2 ps, missed); flat timing of both levels at SS and FF (top-route-4b: setup +2.3 ps, hold +4.8 ps, and 146 tile pins over the slew limit, failed since the script judges slew; clean-2: hold -11.9 ps inside the capture unit and 7 clock pins over the slew limit, failed)
+     - own skew script on both levels (tile-eco-3: 27.4 ps, passed; top-route-4b: 119.5 ps, missed; clean-2: 147.2 ps, missed; clean-3: 132.2 ps, missed); flat timing of both levels at SS and FF (top-route-4b: setup +2.3 ps, hold +4.8 ps, and 146 tile pins over the slew limit, failed since the script judges slew; clean-2: hold -11.9 ps inside the capture unit and 7 clock pins over the slew limit, failed; clean-3: setup +2.3 ps, hold +4.8 ps and no pin over a limit, passed)
    * - R25
      - Moving the SRAMs next to their drivers shortens the data wires, so hold at the SRAM inputs gets worse: the typical-only views ask 50 ps of hold, and a register a few tens of microns away gives about 30 to 40 ps at FF, on up to 882 inputs.
      - moderate
      - The SRAM clock pins are taken from above the north leaf and clock about 40 ps early at FF; the write setup and read paths keep ample margin.
-     - sign-off hold at FF at the top (top-route-3b: no SRAM input misses; 4 other endpoints miss by up to 5.8 ps; top-route-4b: +4.9 ps, passed); hold-buffer count in runs/top_clock.rst
+     - sign-off hold at FF at the top (top-route-3b: no SRAM input misses; 4 other endpoints miss by up to 5.8 ps; top-route-4b: +4.9 ps, passed; clean-3: +5.25 ps, passed); hold-buffer count in runs/top_clock.rst
    * - R26
      - The plan said no partial sum travels more than a quarter of the die in one cycle, but the carry-save levels are not registered, so the outer partial sums cross about 290 um and the carry-save tree to the root in one cycle, the kind of path that missed by 38.9 ps.
      - moderate
      - The claim is corrected. The tile's ``psum_`` outputs are driven for the long wire, and the root sits at the centre beside the ``m_axis_`` pins by placement (holding its registers in columns there overflowed global routing). The routed top still missed there (top-route-3b), so each quad of tiles is reduced to carry-save form and registered between its four tiles in cycle 17, and the root joins the quads and adds the final sums in cycle 18 with a carry select of two 14-bit halves. The register stage moves from the root to the quads, so the latency stays 20 cycles and the specification, model and bench are unchanged.
-     - sign-off setup at the top on the adder paths: -38.9 ps in top-route-1, -13.5 ps in top-route-2c (where ``tile0`` clocked about 43 ps before the leaves that capture its partial sums) and -59.1 ps on 24 endpoints in top-route-3b, whose tree is balanced; sign-off setup +4.95 ps in top-route-4, the first top with the quad registers, and +4.97 ps in top-route-4b (passed); beam adder unit test and bench ``FIGURE latency_cycles`` (20) on the new RTL
+     - sign-off setup at the top on the adder paths: -38.9 ps in top-route-1, -13.5 ps in top-route-2c (where ``tile0`` clocked about 43 ps before the leaves that capture its partial sums) and -59.1 ps on 24 endpoints in top-route-3b, whose tree is balanced; sign-off setup +4.95 ps in top-route-4, the first top with the quad registers, +4.97 ps in top-route-4b and +2.82 ps in clean-3 (passed); beam adder unit test and bench ``FIGURE latency_cycles`` (20) on the new RTL
    * - R27
      - The plan corrected the top's size to 40,581 cells but did not set the counts beside the locked ceilings; the top's ceiling of 32,000 is below its count.
      - moderate
@@ -166,7 +166,7 @@ The plan was reviewed before design work against the requirements alone, by work
      - The 60 ps clock slew limit is stated at the typical corner, where standard cells are not signed off.
      - none
      - No change: the sign-off command measures clock slew at registers' clock pins at the typical corner, so the limit stands there.
-     - sign-off clocks check at the top (top-route-3b: 45.9 ps at worst, passed; top-route-4b: 40.6 ps, passed)
+     - sign-off clocks check at the top (top-route-3b: 45.9 ps at worst, passed; top-route-4b: 40.6 ps, passed; clean-3: 53.4 ps, passed)
    * - R32
      - A stop-calibration or reset-covariance command whose last beat lands from 4 cycles before to 15 cycles after the first beat of the snapshot that starts a pass locks the block: the top's pass control has committed to the pass, while the engine accepts a pass only 20 cycles later and only while calibration runs and it is idle. The top then waits for a pass end that never comes, answers no readback and starts no pass until a reset. Found by reading the RTL against the interface document.
      - serious

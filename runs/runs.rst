@@ -326,8 +326,30 @@ Each row is one flow run that decided something. Slack and total negative slack 
      - passes (sign-off DRC and LVS)
      - 6,762
      - top_route.rst
+   * - clean-3
+     - 30c28fc in the clone of clean-1 (top from global routing on; its earlier stages stood from 6f24baa, whose inputs to them are the same); releases at 54f67ae
+     - ``rxbf``
+     - ``make signoff``: both sign-offs SIGNOFF PASS, 10 passed, 1 failed (the top's own skew check, 132.2 ps); ``--release`` at both levels: SIGNOFF PASS; release 1.0
+     - +2.82 (sign-off)
+     - 0
+     - +5.25 (FF, sign-off)
+     - 0
+     - passes (sign-off)
+     - 6,715
+     - top_route.rst
+   * - gate-trunk trial
+     - 30c28fc with runs/trials/gate_trunk.patch
+     - ``rxbf``
+     - clock tree and global route of clean-3's placement, outside make; own skew figure on global routes 123.3 ps against clean-3's 152.4 ps
+     - +9.7 (flow)
+     -
+     - +15.0 (flow, margin)
+     - 0
+     - not routed
+     - not kept
+     - top_route.rst
 
-The pictures rxbf_tile_place.png (tile-place-3), rxbf_tile_route.png (tile-route-2), rxbf_place.png (top-place-6), rxbf_grt.png (top-grt-3), rxbf_route.png (top-route-4b) and rxbf_route_clean2.png (clean-2) show standard-cell density in grey, SRAMs in orange, tiles in blue and signal pins in red.
+The pictures rxbf_tile_place.png (tile-place-3), rxbf_tile_route.png (tile-route-2), rxbf_place.png (top-place-6), rxbf_grt.png (top-grt-3), rxbf_route.png (clean-3), rxbf_route_4b.png (top-route-4b) and rxbf_route_clean2.png (clean-2) show standard-cell density in grey, SRAMs in orange, tiles in blue and signal pins in red.
 
 Checks seen to fail
 -------------------
