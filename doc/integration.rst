@@ -3,13 +3,13 @@ Cianjur-RXBF integration
 
 Cianjur-RXBF is delivered as one ASAP7 hard macro, ``rxbf``, with one clock (``clk``, 941 ps), one reset (``rst_n``), a 128-bit ingress stream and a 64-bit beam stream. Inside it are eight copies of the hardened tile ``rxbf_tile``, the top level's own logic and five SRAMs. You place it as a block with pins on its south and north edges, feed it from bumps over its M9 straps and time it with its Liberty views. The ports and their protocol are specified in the Cianjur-RXBF interface document.
 
-The macro is signed off at both levels. ``signoff run --release`` gives SIGNOFF PASS for the tile, tile-eco-3 (28 checks, commit a640668), and for the top, top-route-4b (30 checks, commit 22ab211). The top is top-route-4 with a second round of the timing ECO, built on the views of tile-eco-3, and its sign-off gives +4.97 ps of setup at SS and +4.91 ps of hold at FF.
+Release 1.0 of the macro is built by clean-3, ``make signoff`` in a fresh clone at commit 30c28fc. The tile is tile-eco-3. The top's synthesis, floorplan, placement and clock tree stages were built earlier in the same clone at commit 6f24baa, whose inputs to those stages equal those of 30c28fc, and make rebuilt the top from global routing on. The top is built as top-route-4b was (top-route-4 with a second round of the timing ECO, on the views of tile-eco-3), except that its constraints set the cells' 320 ps transition limit on every pin (``set_max_transition 320 [current_design]``), the tiles' input pins included, so the top's nets into the tiles are repaired.
 
-Some items are still open. The project's own clock check misses its 100 ps skew limit at SS with 119.5 ps, on insertion delays of 481.6 to 601.1 ps (mean 511.3 ps) at SS and 251.9 to 332.5 ps (mean 275.6 ps) at FF (see `Clock`_). Flat timing finds pins over the 320 ps slew limit behind the tiles' inputs, which sign-off does not see (see `Port budgets`_). A stop-calibration or reset-covariance command close to the start of a pass locks the block until reset (the design review, row R32), and the interface document gives the rule that avoids it. ``make signoff`` in a fresh clone rebuilt the same top and fails only on that skew check, and release 1.0 has not been made.
+Both levels give SIGNOFF PASS with ``signoff run --release``. The tile passes 28 checks (commit a640668, and again at commit 54f67ae, whose flow inputs are those of 30c28fc). The top gives SIGNOFF PASS with ``--release`` (30 checks, commit 54f67ae). Sign-off of the top gives +2.82 ps of setup at SS and +5.25 ps of hold at FF, and flat timing finds no pin over any slew or capacitance limit.
 
-The views and figures in this guide are those of top-route-4b. Since then the top's constraints set the cells' 320 ps transition limit on every pin, the tiles' input pins included, so that the top's nets into the tiles are repaired; the run that built a top with it (clean-2, runs/top_route.rst) cleared every tile input but failed sign-off on a clock net of the capture unit and on hold, from clock changes that are taken back. Until a top built with the new limit is signed off, read the tile inputs of top-route-4b as up to 711.7 ps at SS (see `Port budgets`_).
+Two items are open. The project's own clock check misses its 100 ps skew limit at SS with 132.2 ps in clean-3, on insertion delays of 463.3 to 595.5 ps (mean 504.8 ps) at SS and 247.0 to 337.0 ps (mean 272.7 ps) at FF (see `Clock`_). Its best figure, 109.7 ps, came from an older run, top-route-3b. The check is the one step of ``make signoff`` that fails (10 passed, 1 failed), and the four attempts at the limit are recorded in the run record "Top clock tree and routing". A stop-calibration or reset-covariance command close to the start of a pass locks the block until reset (the design review, row R32). The Cianjur-RXBF interface document, section Where requests meet, gives the rule that avoids it.
 
-Every figure below names the run that gave it. Where top-route-4b has no measurement of its own, the figure of an older run is kept under that run's name.
+Every figure below names the run that gave it. Where clean-3 has no measurement of its own, the figure of an older run is kept under that run's name.
 
 Outline and layers
 ------------------
@@ -24,7 +24,7 @@ Outline and layers
    * - ``rxbf``
      - 651.348 x 219.780 (143,153 um2, 2.96:1)
      - 650.268 x 218.700, from (0.54, 0.54)
-     - top-route-4b
+     - clean-3
    * - ``rxbf_tile``
      - 70.956 x 110.160 (7,816.5 um2)
      - 69.876 x 109.080, from (0.54, 0.54)
@@ -41,40 +41,40 @@ Signals may use M1 to M7 at the top and M1 to M5 inside the tile. M8 and M9 carr
      - top, signal wire (um)
      - tile, signal wire (um)
    * - M2
-     - 126,831
+     - 131,791
      - 36,110
    * - M3
-     - 106,056
+     - 107,542
      - 68,950
    * - M4
-     - 126,288
+     - 130,199
      - 29,945
    * - M5
-     - 27,865
+     - 28,393
      - 10,399
    * - M6
-     - 103,379
+     - 97,749
      - 0
    * - M7
-     - 8,841
+     - 9,883
      - 0
    * - M8, M9
      - 0
      - 0
    * - run
-     - top-route-4b (sign-off, 499,262 um in all)
+     - clean-3 (sign-off, 505,557 um in all, 500,041 vias)
      - tile-route-2 (sign-off)
 
 The grid of the top has M1 and M2 rails, M5 straps 0.12 um wide every 5.4 um, M6 straps 0.288 um wide every 5.4 um, M7 straps 0.544 um wide every 10.8 um, and the M8 and M9 mesh described under `Supply mesh and bumps`_. The tile's grid runs from its M1 rails to M5 straps, and the top joins the tiles' M5 supply pins to its M6 straps.
 
-The abstract (``rxbf.lef``) obstructs every layer from M1 to M9 over the whole macro (x 0.097 to 650.808 um, the full height, in top-route-4b), so none of your wires may cross it. Your supply reaches the macro only through the M9 pins.
+The abstract (``rxbf.lef``) obstructs every layer from M1 to M9 over the whole macro (x 0.133 to 650.808 um, the full height, in clean-3), so none of your wires may cross it. Your supply reaches the macro only through the M9 pins.
 
 Pins
 ----
 
-The pin order is kept in flow/rxbf/pin_order.txt. Each line places a group of pins evenly between two fractions of an anchor's span on an edge, where the anchor is a tile's width (``tile0`` to ``tile7``) or the die's width (``die``), and a bus written ``name[first:last]`` runs west to east from its first bit. flow/rxbf/pins.tcl reads the file after the power grid is built and stops the flow if the file does not place every signal port (top-route-4b placed 234 of 234). flow/lib/pins.tcl then puts each pin on the nearest free M5 track, kept one spacing and one width clear of the M5 supply straps, so the spacing within a group is not exactly uniform.
+The pin order is kept in flow/rxbf/pin_order.txt. Each line places a group of pins evenly between two fractions of an anchor's span on an edge, where the anchor is a tile's width (``tile0`` to ``tile7``) or the die's width (``die``), and a bus written ``name[first:last]`` runs west to east from its first bit. flow/rxbf/pins.tcl reads the file after the power grid is built and stops the flow if the file does not place every signal port (clean-3 placed 234 of 234). flow/lib/pins.tcl then puts each pin on the nearest free M5 track, kept one spacing and one width clear of the M5 supply straps, so the spacing within a group is not exactly uniform.
 
-Every signal pin is an M5 rectangle 0.024 um wide and 0.240 um long on the die edge (y 0 to 0.24 um on the south edge, 219.54 to 219.78 um on the north edge). The table gives the x coordinate of the pin centres, read from the abstract of top-route-4b, whose 236 pins the view check finds equal to those of the routed database. Pitch is the mean spacing of the group, with the smallest and largest step in parentheses.
+Every signal pin is an M5 rectangle 0.024 um wide and 0.240 um long on the die edge (y 0 to 0.24 um on the south edge, 219.54 to 219.78 um on the north edge). The table gives the x coordinate of the pin centres, read from the abstract of clean-3, whose 236 pins the view check finds equal to those of the routed database. They are the same as those of top-route-4b. Pitch is the mean spacing of the group, with the smallest and largest step in parentheses.
 
 .. list-table::
    :header-rows: 1
@@ -235,14 +235,14 @@ signoff/rxbf.bumps.toml holds these bumps as the feed points of sign-off, five t
 
    openroad -python -exit scripts/bumps.py build/flow/rxbf/results/asap7/rxbf/base/2_floorplan.odb signoff/rxbf.bumps.toml
 
-On the routed database of top-route-4b every feed point lies on its own supply's M9 strap and every pad centre on its own supply's M8 strap. Your bump map must put each pad on the same crossing as this file, because the drop figures below assume exactly these feed points.
+On the routed database of clean-3 every feed point lies on its own supply's M9 strap and every pad centre on its own supply's M8 strap. Your bump map must put each pad on the same crossing as this file, because the drop figures below assume exactly these feed points.
 
 Clock
 -----
 
-``clk`` enters on the south edge in M5 at x = 325.164 um (the rectangle from 325.152 to 325.176 um), between ``s_axis_tuser[1]`` and ``rst_n`` and 0.51 um west of the centre of the die. The pin drives the root buffer of the macro's own tree (``clktrunk_root``, BUFx24), and the root drives one BUFx24 for each branch. ``clktrunk_split_west`` and ``clktrunk_split_east`` start the two halves of the equal-length trunk along the south strip, to ``tile0`` to ``tile3`` and ``tile4`` to ``tile7``. ``clktrunk_split_north`` starts the branch north to the five SRAMs, seven of the eight clock gates and 5,190 of the top's 6,537 flip-flops. The west half clocks the eighth clock gate and 955 flip-flops, and the east half 392 flip-flops (netlist of top-route-4b). The tree is described in the Cianjur-RXBF plan, section Clocking, scan and clock gating.
+``clk`` enters on the south edge in M5 at x = 325.164 um (the rectangle from 325.152 to 325.176 um), between ``s_axis_tuser[1]`` and ``rst_n`` and 0.51 um west of the centre of the die. The pin drives the root buffer of the macro's own tree (``clktrunk_root``, BUFx24), and the root drives one BUFx24 for each branch. ``clktrunk_split_west`` and ``clktrunk_split_east`` start the two halves of the equal-length trunk along the south strip, to ``tile0`` to ``tile3`` and ``tile4`` to ``tile7``. ``clktrunk_split_north`` starts the branch north to the five SRAMs, seven of the eight clock gates and 5,180 of the top's 6,537 flip-flops. The west half clocks the eighth clock gate and 985 flip-flops, and the east half 372 flip-flops (netlist of clean-3). The tree is described in the Cianjur-RXBF plan, section Clocking, scan and clock gating.
 
-The flow and sign-off drive ``clk`` from a BUFx4_ASAP7_75t_R, and with that driver the pin sees a 21.1 ps slew at SS in the sign-off timing of top-route-4b. The timing views leave that driver out, so in your own timing the clock arrives at the pin from your tree with your slew. The pin's capacitance in the views of top-route-4b is 2.95 fF at SS, 3.13 fF at TT and 3.41 fF at FF.
+The flow and sign-off drive ``clk`` from a BUFx4_ASAP7_75t_R, and with that driver the pin sees a 21.3 ps slew at SS in the sign-off timing of clean-3. The timing views leave that driver out, so in your own timing the clock arrives at the pin from your tree with your slew. The pin's capacitance in the views of clean-3 is 2.96 fF at SS, 3.14 fF at TT and 3.42 fF at FF.
 
 The insertion delay counts from the ``clk`` pin. The layout checks (scripts/layout_checks, ``clock_tree``) run at SS and FF on the routed database with its extracted parasitics. They count each tile with its own insertion from the tile's view (213.4 ps at SS and 131.2 ps at FF in tile-eco-3) and add the planned early offset of 50 ps to the arrival at each SRAM. The view check times the same database as the view writer does and gives the earliest and latest arrival at any clock pin, the tiles' insertion included. The views should give the same two figures as ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk``. Rising edges are given throughout.
 
@@ -256,35 +256,35 @@ The insertion delay counts from the ``clk`` pin. The layout checks (scripts/layo
      - FF (ps)
      - run
    * - top registers, layout check (mean)
-     - 481.6 to 601.1 (511.3)
+     - 463.3 to 595.5 (504.8)
      - not run
-     - 251.9 to 332.5 (275.6)
-     - top-route-4b
+     - 247.0 to 337.0 (272.7)
+     - clean-3
    * - SRAM clock pins, layout check, without the offset
-     - 445.5 to 453.1
+     - 443.4 to 467.7
      - not run
-     - 247.3 to 255.5
-     - top-route-4b
+     - 246.9 to 259.1
+     - clean-3
    * - tile clock pins, layout check, without the tiles' own insertion
-     - 290.0 to 317.9
+     - 286.0 to 314.8
      - not run
-     - 168.1 to 188.4
-     - top-route-4b
+     - 171.8 to 186.1
+     - clean-3
    * - every clock pin with the tiles' own insertion and the SRAMs' offset, layout check
-     - 481.6 to 601.1
+     - 463.3 to 595.5
      - not run
-     - 251.9 to 332.5
-     - top-route-4b
+     - 247.0 to 337.0
+     - clean-3
    * - routed, view check
-     - 401.5 to 560.5
-     - 310.5 to 430.7
-     - 255.6 to 356.8
-     - top-route-4b
+     - 400.5 to 555.2
+     - 308.4 to 432.0
+     - 255.3 to 363.1
+     - clean-3
    * - ``min_clock_tree_path`` and ``max_clock_tree_path`` of the views
-     - 401.5 and 560.5
-     - 310.5 and 430.7
-     - 255.6 and 356.8
-     - top-route-4b
+     - 400.5 and 555.2
+     - 308.4 and 432.0
+     - 255.3 and 363.1
+     - clean-3
 
 The views give the earliest and latest insertion with the tiles' own insertion (see `View checks`_). The limits on the tree are measured as follows:
 
@@ -298,30 +298,30 @@ The views give the earliest and latest insertion with the tiles' own insertion (
      - run
    * - skew at SS over all 6,550 clock pins, tiles and SRAMs counted as above, layout check
      - 100 ps
-     - 119.5 ps (fails)
-     - top-route-4b
+     - 132.2 ps (fails)
+     - clean-3
    * - the same at FF
      - not judged
-     - 80.6 ps
-     - top-route-4b
+     - 90.0 ps
+     - clean-3
    * - the top's 907 registers on tile ports about their mean at SS, layout check
      - not judged
-     - -29.8 to +89.8 ps
-     - top-route-4b
+     - -36.3 to +84.7 ps
+     - clean-3
    * - the same at FF
      - not judged
-     - -27.9 to +46.9 ps
-     - top-route-4b
+     - -36.0 to +50.5 ps
+     - clean-3
    * - port registers about the mean of all registers, sign-off ``port_skew``
      - 47.05 ps
-     - 25.8 ps at SS, 21.3 ps at TT and 23.5 ps at FF, 0 of 215 registers over
-     - top-route-4b
+     - 31.0 ps at SS, 40.8 ps at TT and 46.7 ps at FF, 0 of 215 registers over
+     - clean-3
    * - clock slew at TT, sign-off
      - 60 ps
-     - 40.6 ps, 0 of 6,537 clock pins over, worst ``capture.staged_error[51]``
-     - top-route-4b
+     - 53.4 ps, 0 of 6,537 clock pins over, worst ``capture.staged_error[143]``
+     - clean-3
 
-The balance scripts level the heads of the branches. On the final extraction of top-route-4b these heads lie within 38.5 ps of each other at SS (492.8 ps at ``clkleaf6`` to 531.3 ps at ``tile6``, with the tiles' own insertion and the SRAMs' offset counted). The registers arrive from 481.6 to 601.1 ps, so most of the spread lies below or beside the branch heads, in local trees that the scripts do not level, and the own skew check misses by 19.5 ps. The registers that form the late tail have not been identified. Sign-off's clock checks (the port-register window and the clock slew) pass. The run record "Top clock tree and routing", section "top-route-4b: a second ECO round on the extracted wires", describes the tree.
+The balance scripts level the heads of the branches. On the final extraction of clean-3 these heads lie within 37.5 ps of each other at SS (490.7 ps at ``clkleaf_north`` to 528.3 ps at ``tile7``, with the tiles' own insertion and the SRAMs' offset counted). The registers arrive from 463.3 to 595.5 ps, so most of the spread lies below or beside the branch heads, in local trees that the scripts do not level, and the own skew check misses by 32.2 ps. The earliest registers hang on a leaf of the north branch (``status.held_rows``, 463.3 ps). The latest are staging registers of the capture unit (586.9 to 595.5 ps), driven by split buffers that the global-route step adds for clock pins over 55 ps of slew at SS (``clksplit_1_1`` and ``clksplit_2_2``). Sign-off's clock checks (the port-register window and the clock slew) pass. The run record "Top clock tree and routing" describes the tree in section "top-route-4b: a second ECO round on the extracted wires" and the skew of clean-3 in section "clean-3: make signoff on the clock of top-route-4b with the design-wide slew limit (release 1.0)".
 
 Port budgets
 ------------
@@ -359,7 +359,7 @@ The stream ports are specified by their budgets outside the macro, counted from 
 
 The other terms of the constraints are a period of 941 ps in ``func`` mode and 10,000 ps in ``shift`` mode, 28 ps of setup and 8 ps of hold uncertainty, and a derate of 0.95 and 1.05 on cells and nets (0.90 and 1.10 on the SRAMs). Every input is driven by a BUFx4_ASAP7_75t_R and every output loads 4 fF. ``rst_n`` is asynchronous at the pin and goes only to the two-flop synchroniser at the centre of the south strip. Its bound of one period keeps the wire to the first stage short enough that a release is seen within the synchroniser's latency.
 
-The timing of the top is that of top-route-4b in sign-off, which reads constraints/rxbf.sdc in the ``func`` and ``shift`` modes with extracted parasitics and times 29,406 endpoints. The final report of the flow reads the same constraints in the flow's own mode. Its setup figure equals sign-off's, and its hold figure differs. The flat timing (scripts/flat_timing) times the tiles through their own netlists and parasitics instead of their views.
+The timing of the top is that of clean-3 in sign-off, which reads constraints/rxbf.sdc in the ``func`` and ``shift`` modes with extracted parasitics and times 29,406 endpoints. The final report of the flow reads the same constraints in the flow's own mode. Its setup figure equals sign-off's, and its hold figure differs. The flat timing (scripts/flat_timing) times the tiles through their own netlists and parasitics instead of their views.
 
 .. list-table::
    :header-rows: 1
@@ -369,27 +369,29 @@ The timing of the top is that of top-route-4b in sign-off, which reads constrain
      - value
      - run
    * - setup at SS, sign-off
-     - +4.97 ps, worst ``readback.readback_address[0]`` to ``readback.stage2_local[38]``, no endpoint misses
-     - top-route-4b
+     - +2.82 ps, worst ``rls_engine.error_index[2]`` to ``rls_engine.error_value[1]``, no endpoint misses
+     - clean-3
    * - hold at FF, sign-off
-     - +4.91 ps, worst ``capture.error_banks[2].entries[161]`` to ``rls_engine.error_value[7]``, no endpoint misses
-     - top-route-4b
+     - +5.25 ps, worst ``readback.word_index[0]`` to ``readback.stage1_last``, no endpoint misses
+     - clean-3
    * - hold at FF, flow's final report
-     - +0.7 ps, no endpoint misses
-     - top-route-4b
+     - -2.3 ps, 2 endpoints miss, the worst ``rls_engine.covariance0_we`` to ``covariance_ram0.sram``
+     - clean-3
    * - signal slew, sign-off (limit 320 ps)
-     - no pin over, worst ``place7663/Y`` at 292.8 ps at SS
-     - top-route-4b
+     - no pin over, worst ``_44060_/B`` at 289.4 ps at SS
+     - clean-3
    * - setup at SS and hold at FF, flat timing, ``func`` mode
-     - +2.3 ps, +4.8 ps (``shift`` mode passes both)
-     - top-route-4b
+     - +2.3 ps, +4.8 ps (``shift`` mode passes both), no pin over any slew or capacitance limit
+     - clean-3
    * - tile setup at SS and hold at FF, sign-off
      - +2.3 ps, +3.8 ps
      - tile-eco-3
 
-The worst setup path of top-route-4b lies in the readback unit, from ``readback.readback_address[0]`` to ``readback.stage2_local[38]``. The beam adder's paths from the tiles' partial sums limited every earlier top. The adder now registers each quad of tiles in carry-save form (the design review, row R26), and the latency from sample to beam stays 20 cycles, as given in the interface document. Sign-off's bench measures 20 cycles in every run.
+In clean-3 the flow's final report finds two endpoints short of hold at FF, the worst by 2.3 ps at an input of ``covariance_ram0``, where sign-off finds none. Paths into the SRAMs are estimates at FF (see `SRAM views`_).
 
-The worst flat setup path lies inside ``tile1`` and matches the tile's own +2.3 ps. The flat timing also lists the pins over the 320 ps slew limit, and now fails on any of them, so it fails on top-route-4b: 146 pins at SS and 93 at FF. At SS, 140 of them lie inside the tiles, the worst ``tile7/hold14168/A`` at 711.8 ps, and 6 in the top's own cells, the worst ``place7940/A`` at 343.2 ps. Sign-off, which times each tile through its view, finds no pin over the limit. The tile's views carry no slew limit on their inputs, so the top's repair never sized these nets for the tile's inside. If your own flat analysis judges slew, expect these pins, behind tile inputs that the top drives over long nets (in the top's own timing, ``coef_address``, ``coef_data``, ``cal_reference``, ``lane_last`` and ``rst_n`` of several tiles reach 320 to 361.6 ps at SS).
+The worst setup path of clean-3 lies in the RLS engine, from ``rls_engine.error_index[2]`` to ``rls_engine.error_value[1]``. The beam adder's paths from the tiles' partial sums limited every top before top-route-4. The adder now registers each quad of tiles in carry-save form (the design review, row R26), and the latency from sample to beam stays 20 cycles, as given in the interface document. Sign-off's bench measures 20 cycles in every run.
+
+The worst flat setup path lies inside ``tile3`` and matches the tile's own +2.3 ps. The flat timing also fails on any pin over the 320 ps slew limit or over a capacitance limit, and it finds none in clean-3. The tile's views carry no slew limit on their inputs, so it is the limit on every pin in the top's constraints that lets the top's repair size its nets into the tiles. Your own flat analysis should therefore find no pin of the macro over 320 ps.
 
 Timing views
 ------------
@@ -429,7 +431,7 @@ A view leaves out the following:
 - Power and supply pins. Power is given under `Power and IR drop`_.
 - The shift mode. The views are written with the constraints as the flow reads them, which gives the ``func`` period with ``scan_en`` left free.
 - Separate RC corners. All three views read the same extracted SPEF.
-- The outline. The views give ``rxbf`` an area of 47,218.152 um2, the sum of its instances' areas (the tile's own view gives 4,500.322 um2), not the die's 143,153 um2. Take the outline from the LEF.
+- The outline. The views of clean-3 give ``rxbf`` an area of 47,195.566 um2, the sum of its instances' areas (the tile's own view gives 4,500.322 um2), not the die's 143,153 um2. Take the outline from the LEF.
 
 ``rxbf.sdc`` references an internal register clock pin (``-reference_pin``) for its port delays, so you can read it only with the netlist, not with the Liberty views.
 
@@ -478,26 +480,26 @@ Every flip-flop is a scan flip-flop, on one of 16 chains. Chain k runs from ``sc
      - 1,442
      - 409
      - 1,851
-     - top-route-4b (scan shift simulation)
+     - clean-3 (scan shift simulation)
    * - 1, 3, 5, 7, 9, 11, 13
      - 1,443
      - 409
      - 1,852
-     - top-route-4b
+     - clean-3
    * - 6
      - 1,442
      - 410
      - 1,852
-     - top-route-4b
+     - clean-3
    * - 15
      - 1,443
      - 401
      - 1,844
-     - top-route-4b
+     - clean-3
 
 To shift, hold ``scan_en`` at 1 and ``rst_n`` high as the shift simulation does, and clock at 100 MHz (the period of 10,000 ps in ``shift`` mode). Drive ``scan_in`` and strobe ``scan_out`` within the 4,000 ps of the port budgets. ``scan_en`` is also the test enable of every clock gate, so the gated registers shift with the rest. In functional use hold ``scan_en`` at 0.
 
-The scan shift simulation (scripts/scan_shift) traces each chain in the netlists and shifts a random pattern through all of them at the 10 ns period. It passes on the routed netlists of top-route-4b, with all 6,537 of the top's flip-flops on the 16 chains.
+The scan shift simulation (scripts/scan_shift) traces each chain in the netlists and shifts a random pattern through all of them at the 10 ns period. It passes on the routed netlists of clean-3, with all 6,537 of the top's flip-flops on the 16 chains.
 
 Power and IR drop
 -----------------
@@ -515,8 +517,8 @@ Power is measured by sign-off on the sustained workload, the bench run ``workloa
      - 12.55 mW (7.47 internal, 4.94 switching and 0.14 leakage, with 1.81 in the clock)
      - tile-route-2
    * - ``rxbf``, tiles included
-     - 138.96 mW, of which 8.62 mW in the top's own cells (3.46 in the clock, 3.03 sequential and 2.13 combinational), 29.94 mW in the five SRAMs and 12.55 mW in each tile
-     - top-route-4b
+     - 138.97 mW, of which 8.63 mW in the top's own cells (3.49 in the clock, 3.05 sequential and 2.09 combinational), 29.94 mW in the five SRAMs and 12.55 mW in each tile
+     - clean-3
 
 Sign-off counts each tile at the 12.55 mW of the tile's own run. The activity comes from a simulation without cell delays, so glitch power is left out.
 
@@ -540,9 +542,9 @@ The static IR budget of 3% of the 0.7 V supply is split into 1% inside the tile 
      - 2%
      - 1.55% (10.8 mV)
      - 1.50% (10.5 mV)
-     - top-route-4b, sign-off
+     - clean-3, sign-off
 
-In top-route-4b the worst VDD drop of the top lies at ``tile7`` (613.416, 65.88) um and the worst VSS drop at ``covariance_ram1`` (335.06, 198) um. The drops of the tile and the top add to at most 1.75% for VDD and 1.67% for VSS, within the 3%. The first floorplan failed here on VSS with its old bump map, and the cause and the change to the checkerboard are described in the run record "Top IR drop: VSS bumps beside their straps".
+In clean-3 the worst VDD drop of the top lies at ``tile7`` (613.416, 65.88) um and the worst VSS drop at ``covariance_ram1`` (335.06, 198) um. The drops of the tile and the top add to at most 1.75% for VDD and 1.67% for VSS, within the 3%. The first floorplan failed here on VSS with its old bump map, and the cause and the change to the checkerboard are described in the run record "Top IR drop: VSS bumps beside their straps".
 
 SRAM views
 ----------
@@ -577,13 +579,13 @@ The five SRAMs are the fakeram macros of the platform. Their simulation models i
      - 16.72 x 84.0
      - (371.466, 135.216), R0
 
-The places are those of top-route-4b. ``coefficient_ram`` stands below ``covariance_ram0`` with 2.016 um between them (y 175.200 to 177.216 um). The lowest pin of ``covariance_ram0`` (``rd_out[0]`` on M4) lies 48 nm above its bottom edge. When the two SRAMs abutted, the router left one M4 spacing violation between that pin and the obstruction of ``coefficient_ram``, so the macro script keeps the gap.
+The places are those of clean-3, the same as in top-route-4b. ``coefficient_ram`` stands below ``covariance_ram0`` with 2.016 um between them (y 175.200 to 177.216 um). The lowest pin of ``covariance_ram0`` (``rd_out[0]`` on M4) lies 48 nm above its bottom edge. When the two SRAMs abutted, the router left one M4 spacing violation between that pin and the obstruction of ``coefficient_ram``, so the macro script keeps the gap.
 
 The fakeram views exist at the typical corner only (0.7 V, 25 C). The flow loads the same typical view into its slow and fast corners, and the constraints derate the SRAMs by 10% instead of 5%. These figures are therefore estimates:
 
 - every setup and hold figure on a path into or out of an SRAM at SS and FF
 - the 50 ps of hold at the SRAM inputs, which the SRAMs' clock is held early to meet
-- the SRAMs' part of the power, where sign-off counts about 6.0 mW for each SRAM, of which 2.99 mW comes from its Liberty view at the workload's activity (top-route-4b)
+- the SRAMs' part of the power, where sign-off counts about 6.0 mW for each SRAM, of which 2.99 mW comes from its Liberty view at the workload's activity (clean-3)
 - the 3 mW per active SRAM that the top's sign-off configuration counts for the IR drop, and so the drop over the SRAM group
 
 Every input port of the macro ends at a register and every output starts at one, so no port arc of the views passes through an SRAM.
@@ -606,9 +608,9 @@ ASAP7 has no sign-off decks. Sign-off runs the KLayout DRC deck of the flow and 
    * - tile-route-1
      - 0 markers beyond the stock classes, and 14,245 markers in 11 stock rules
      - pass
-   * - top-route-4b
-     - 0 router violations, and sign-off's routing check passes (6 of 6 items, 0 opens of 50,703 signal nets). The GDS holds every wire, via and cell of the database. The deck ran 258 rules on 304 of the die's 1,518 windows, with 0 markers beyond the stock classes and 153,480 markers in 21 stock rules.
-     - pass, traced (7 of 7 items), with 0 opens of 50,705 nets, 0 shorts, 0 of 236 ports without their label and 0 n-wells without a tap. The SRAMs are taken as their LEF pins, and each tile is traced to its pins but not checked inside.
+   * - clean-3
+     - 0 router violations, and sign-off's routing check passes (6 of 6 items, 0 opens of 50,358 signal nets). The GDS holds every wire, via and cell of the database. The deck ran 258 rules on 304 of the die's 1,518 windows, with 0 markers beyond the stock classes and 155,111 markers in 21 stock rules.
+     - pass, traced (7 of 7 items), with 0 opens of 50,360 nets, 0 shorts, 0 of 236 ports without their label and 0 n-wells without a tap. The SRAMs are taken as their LEF pins, and each tile is traced to its pins but not checked inside.
 
 The deck runs on a sample of windows, so the marker counts cover only the windows it ran on.
 
@@ -658,7 +660,7 @@ The stock classes of the tile, with the markers of tile-route-2:
      - 1
      - M1 spacing of 31 nm between edges of 24 nm or less
 
-The top breaks the twelve stock rules of the tile and nine more, the AUX.2 rules of V3, V5, V6 and V7, M5.S.5, M8.S.8, M9.S.8, LIG.LISD.S.7 and GATE.S.1. The markers of top-route-4b:
+The top breaks the twelve stock rules of the tile and nine more, the AUX.2 rules of V3, V5, V6 and V7, M5.S.5, M8.S.8, M9.S.8, LIG.LISD.S.7 and GATE.S.1. The markers of clean-3:
 
 .. list-table::
    :header-rows: 1
@@ -669,49 +671,49 @@ The top breaks the twelve stock rules of the tile and nine more, the AUX.2 rules
      - rule
      - markers
    * - V4.M5.AUX.2
-     - 46,259
-     - M5.S.5
-     - 200
-   * - V6.M7.AUX.2
-     - 27,734
+     - 46,371
      - M4.S.3
-     - 76
-   * - V7.M8.AUX.2
-     - 26,872
+     - 62
+   * - V6.M7.AUX.2
+     - 27,727
      - V0.S.1
      - 41
-   * - V2.M3.AUX.2
-     - 20,603
+   * - V7.M8.AUX.2
+     - 27,355
      - V3.M4.AUX.2
      - 36
-   * - V5.M6.AUX.2
-     - 10,499
+   * - V2.M3.AUX.2
+     - 20,782
      - GATE.ACTIVE.S.4
-     - 33
-   * - M1.S.2
-     - 8,950
-     - M4.S.4
-     - 32
-   * - LIG.S.4-5
-     - 8,048
+     - 34
+   * - V5.M6.AUX.2
+     - 10,962
      - M9.S.8
      - 25
-   * - M4.S.5
-     - 2,212
+   * - M1.S.2
+     - 8,933
      - LIG.LISD.S.7
      - 24
-   * - V1.S.4
-     - 1,576
+   * - LIG.S.4-5
+     - 8,066
+     - M4.S.4
+     - 22
+   * - M4.S.5
+     - 2,504
      - GATE.S.1
-     - 11
-   * - M1.S.6
-     - 238
+     - 22
+   * - V1.S.4
+     - 1,595
      - M8.S.8
      - 8
-   * -
-     -
+   * - M5.S.5
+     - 298
      - M1.S.4-5
-     - 3
+     - 4
+   * - M1.S.6
+     - 240
+     -
+     -
 
 View checks
 -----------
@@ -758,29 +760,29 @@ For each corner the table gives the largest setup, hold and clock-to-output arc 
      - 0.000
    * - ``rxbf``
      - SS
-     - 320.36 (``scan_en``)
-     - 354.88 (``scan_en``)
-     - 780.02 (``scan_out[15]``)
-     - 401.50 to 560.48
-     - 401.50 to 560.48
+     - 335.11 (``scan_en``)
+     - 327.28 (``scan_en``)
+     - 784.40 (``scan_out[15]``)
+     - 400.47 to 555.22
+     - 400.47 to 555.22
      - 0.000
    * - ``rxbf``
      - TT
-     - 262.58 (``scan_en``)
-     - 270.17 (``scan_en``)
-     - 594.24 (``scan_out[15]``)
-     - 310.46 to 430.66
-     - 310.46 to 430.66
+     - 259.97 (``scan_en``)
+     - 257.88 (``scan_en``)
+     - 599.62 (``scan_out[15]``)
+     - 308.43 to 431.95
+     - 308.43 to 431.95
      - 0.000
    * - ``rxbf``
      - FF
-     - 232.76 (``scan_en``)
-     - 224.36 (``scan_in[15]``)
-     - 486.29 (``scan_out[15]``)
-     - 255.59 to 356.85
-     - 255.59 to 356.85
+     - 233.64 (``scan_en``)
+     - 225.12 (``scan_in[0]``)
+     - 490.71 (``scan_out[15]``)
+     - 255.27 to 363.10
+     - 255.27 to 363.10
      - 0.000
 
-The tile's rows come from the views of tile-eco-3 and the top's rows from the views of top-route-4b, which holds those tiles. Each corner compares 184 arcs of the tile and 68 of the top. Both levels pass at every corner.
+The tile's rows come from the views of tile-eco-3 and the top's rows from the views of clean-3, which holds those tiles. Each corner compares 184 arcs of the tile and 68 of the top. Both levels pass at every corner.
 
 The view writer (``write_timing_model``) leaves a hardened block's own insertion out of ``min_clock_tree_path`` and ``max_clock_tree_path`` where the block's clock pin is the earliest or latest sink. The top's views of top-route-2c gave 316.77 ps as the largest insertion at SS, where the routed design reaches 529.98 ps (exactly the tile's own 213.21 ps less), and those of top-route-3b gave 307.97 ps as the smallest falling insertion at SS against 482.58 ps (the tile's 174.61 ps less). The views step (flow/lib/views.tcl) now measures the earliest and latest arrival with the macros' own insertion, without derates as the writer times, and writes those figures where the writer's differ. Because the check measures the insertion in the same way, its insertion rows confirm that the correction is in the views, not that the writer is right. The other arcs are the writer's own.

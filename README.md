@@ -8,7 +8,7 @@ Release 1.0 is commit 54f67ae. `make signoff` in a fresh clone (clean-3, runs/to
 
 ## Targets and measured results
 
-Tile figures come from tile-eco-3 as rebuilt by `make views-tile` and signed off with `signoff run --record`. Top figures come from clean-3: `make signoff` in a fresh clone at commit 30c28fc (the flow inputs of release 1.0), its sign-off and its own checks, and the release runs at 54f67ae. Other top figures come from older runs and say so. The records are under runs/.
+Tile figures come from tile-eco-3 (commit a640668) as rebuilt by `make views-tile` and signed off with `signoff run --record`. The tile that clean-3 used was built by make in the same clone at commit a2ffcc5, from the same tile inputs, and its sign-off figures equal those of tile-eco-3. Top figures come from clean-3: `make signoff` in a fresh clone at commit 30c28fc (the flow inputs of release 1.0), its sign-off and its own checks, and the release runs at 54f67ae. Other top figures come from older runs and say so. The records are under runs/.
 
 | target | specification | estimate (plan) | measured | run |
 |---|---|---|---|---|
@@ -65,6 +65,7 @@ Open:
 - flow/lib/eco_route.tcl compares a pin's slack in ps with a margin in seconds where it stops swapping cells on a path, so the swaps stop once the slack is positive instead of at the margin. Resizing and buffer insertion use the margins as given. It is not changed, because a change reruns the tile.
 - `make signoff` ends with one own check failed, the top's skew check (clean-3: `signoff: 10 passed, 1 failed (layout_top)`).
 - The port registers' window at FF is 46.7 ps in clean-3, 0.3 ps inside sign-off's limit of 47.05 ps.
+- The flow's own final report of clean-3 reads hold at FF 2.3 ps short on two endpoints into `covariance_ram0` (the SRAM views are typical only), where sign-off reads +5.25 ps; the difference was not traced.
 - Five of the thirty drawn mutants of the top survive the bench (27 of 30 and 18 of 20 in control logic are caught, within the bars). Each was analysed by reasoning and a probe simulation, not by proof: the divider's round-up (rls_divider.v line 76) needs an exact zero remainder with the guard bit set, which no normalised divisor gives; the carry of the 32-bit passes counter needs 65,536 passes (180 million cycles), and the counter can only be cleared; the snapshot SRAM's read enable stuck on while idle only adds reads that no consumer samples; the readback unit's stage-3 clock-gate enable stuck on shows only on `m_axis_tdata` while `m_axis_tvalid` is low, which the interface document leaves undefined; and the beat-2 test of a tile's packet tracker changes nothing, because every complete snapshot rewrites the same word at its own beat 2.
 - Latency and RLS pass time are measured by the bench and judged by `signoff` (goals `bench_max_latency_cycles`, `bench_max_rls_pass_cycles`), so the project has no script of its own for them.
 
