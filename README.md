@@ -71,7 +71,7 @@ Open:
 
 ## Release 1.0
 
-Release 1.0 is commit 54f67ae. Its flow inputs equal those of commit 30c28fc, at which clean-3 built the top; 54f67ae adds only the routing steps' retry limit in the Makefile, which is no stage input, and run records. At 54f67ae, in a tree whose build folder held clean-3's build, `signoff run signoff/rxbf_tile.toml --release -j4` gave `SIGNOFF PASS rxbf_tile: 28 passed` and `signoff run signoff/rxbf.toml --release -j10` gave `SIGNOFF PASS rxbf: 30 passed` (runs/top_route.rst, section clean-3). Both levels are therefore signed off, with the own skew check and R32 open as listed above.
+Release 1.0 is commit 54f67ae. Its flow inputs equal those of commit 30c28fc, at which clean-3 built the top; 54f67ae adds only the routing steps' retry limit in the Makefile and flow/eco.mk, which are no stage inputs, a trial patch and run records. At 54f67ae, in a tree whose build folder held clean-3's build, `signoff run signoff/rxbf_tile.toml --release -j4` gave `SIGNOFF PASS rxbf_tile: 28 passed` and `signoff run signoff/rxbf.toml --release -j10` gave `SIGNOFF PASS rxbf: 30 passed` (runs/top_route.rst, section clean-3). Both levels are therefore signed off, with the own skew check and R32 open as listed above.
 
 The hand-off views are written by `make views` under build/flow/LEVEL/views, for `rxbf` and for `rxbf_tile`: GDS (`LEVEL.gds`), abstract (`LEVEL.lef`), Liberty at SS, TT and FF (`LEVEL_slow.lib`, `LEVEL_typical.lib`, `LEVEL_fast.lib`, each written in an OpenROAD session of its own), netlist (`LEVEL.v`), SPEF and SDC. To rebuild them, check out 54f67ae in a fresh clone, link build/ to an empty folder and run `make views` (or `make signoff`, which also signs off both levels and runs the own checks). scripts/view_check compares each LEF and Liberty view with the routed database; on clean-3 both levels pass at every corner. doc/integration.rst is the guide for the chip team.
 
