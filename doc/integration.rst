@@ -3,11 +3,11 @@ Cianjur-RXBF integration
 
 Cianjur-RXBF is delivered as one ASAP7 hard macro, ``rxbf``, with one clock (``clk``, 941 ps), one reset (``rst_n``), a 128-bit ingress stream and a 64-bit beam stream. Inside it are eight copies of the hardened tile ``rxbf_tile``, the top level's own logic and five SRAMs. You place it as a block with pins on its south and north edges, feed it from bumps over its M9 straps and time it with its Liberty views. The ports and their protocol are specified in the Cianjur-RXBF interface document.
 
-Release 1.0 of the macro is built by clean-3, ``make signoff`` in a fresh clone at commit 30c28fc. The tile is tile-eco-3. The top's synthesis, floorplan, placement and clock tree stages were built earlier in the same clone at commit 6f24baa, whose inputs to those stages equal those of 30c28fc, and make rebuilt the top from global routing on. The top is built as top-route-4b was (top-route-4 with a second round of the timing ECO, on the views of tile-eco-3), except that its constraints set the cells' 320 ps transition limit on every pin (``set_max_transition 320 [current_design]``), the tiles' input pins included, so the top's nets into the tiles are repaired.
+Release 1.0 of the macro is built by clean-3, ``make signoff`` in a fresh clone at commit 30c28fc. The tile is tile-eco-3 (commit a640668). clean-3 built its tile by make in the same clone at commit a2ffcc5, from the same tile inputs, and that tile's sign-off figures equal those of tile-eco-3. The top's synthesis, floorplan, placement and clock tree stages were built earlier in the same clone at commit 6f24baa, whose inputs to those stages equal those of 30c28fc, and make rebuilt the top from global routing on. The top is built as top-route-4b was (top-route-4 with a second round of the timing ECO, on the views of tile-eco-3), except that its constraints set the cells' 320 ps transition limit on every pin (``set_max_transition 320 [current_design]``), the tiles' input pins included, so the top's nets into the tiles are repaired.
 
-Both levels give SIGNOFF PASS with ``signoff run --release``. The tile passes 28 checks (commit a640668, and again at commit 54f67ae, whose flow inputs are those of 30c28fc). The top gives SIGNOFF PASS with ``--release`` (30 checks, commit 54f67ae). Sign-off of the top gives +2.82 ps of setup at SS and +5.25 ps of hold at FF, and flat timing finds no pin over any slew or capacitance limit.
+Both levels give SIGNOFF PASS with ``signoff run --release``. The tile passes 28 checks (commit a640668, and again at commit 54f67ae, whose flow inputs are those of 30c28fc). The top gives SIGNOFF PASS with ``--release`` (30 checks, commit 54f67ae). Sign-off of the top gives +2.82 ps of setup at SS and +5.25 ps of hold at FF, and flat timing finds no pin over any slew or capacitance limit. The macro is still not fully signed off, because the project's own clock skew check at the top (``layout_top`` in ``make signoff``) misses its 100 ps limit with 132.2 ps at SS. The miss stands in signoff/pending as ``layout_top_skew``.
 
-Two items are open. The project's own clock check misses its 100 ps skew limit at SS with 132.2 ps in clean-3, on insertion delays of 463.3 to 595.5 ps (mean 504.8 ps) at SS and 247.0 to 337.0 ps (mean 272.7 ps) at FF (see `Clock`_). Its best figure, 109.7 ps, came from an older run, top-route-3b. The check is the one step of ``make signoff`` that fails (10 passed, 1 failed), and the four attempts at the limit are recorded in the run record "Top clock tree and routing". A stop-calibration or reset-covariance command close to the start of a pass locks the block until reset (the design review, row R32). The Cianjur-RXBF interface document, section Where requests meet, gives the rule that avoids it.
+Two items of the macro as delivered are open, and the run record "Release 1.0" lists the open items of the flow. The project's own clock check misses its 100 ps skew limit at SS with 132.2 ps in clean-3, on insertion delays of 463.3 to 595.5 ps (mean 504.8 ps) at SS and 247.0 to 337.0 ps (mean 272.7 ps) at FF (see `Clock`_). Its best figure, 109.7 ps, came from an older run, top-route-3b. The check is the one step of ``make signoff`` that fails (10 passed, 1 failed), and its cause and the four attempts at the limit are recorded in the run record "Top clock skew against the own limit". A stop-calibration or reset-covariance command close to the start of a pass locks the block until reset (the design review, row R32). The Cianjur-RXBF interface document, section Where requests meet, gives the rule that avoids it.
 
 Every figure below names the run that gave it. Where clean-3 has no measurement of its own, the figure of an older run is kept under that run's name.
 
@@ -786,3 +786,34 @@ For each corner the table gives the largest setup, hold and clock-to-output arc 
 The tile's rows come from the views of tile-eco-3 and the top's rows from the views of clean-3, which holds those tiles. Each corner compares 184 arcs of the tile and 68 of the top. Both levels pass at every corner.
 
 The view writer (``write_timing_model``) leaves a hardened block's own insertion out of ``min_clock_tree_path`` and ``max_clock_tree_path`` where the block's clock pin is the earliest or latest sink. The top's views of top-route-2c gave 316.77 ps as the largest insertion at SS, where the routed design reaches 529.98 ps (exactly the tile's own 213.21 ps less), and those of top-route-3b gave 307.97 ps as the smallest falling insertion at SS against 482.58 ps (the tile's 174.61 ps less). The views step (flow/lib/views.tcl) now measures the earliest and latest arrival with the macros' own insertion, without derates as the writer times, and writes those figures where the writer's differ. Because the check measures the insertion in the same way, its insertion rows confirm that the correction is in the views, not that the writer is right. The other arcs are the writer's own.
+
+Rebuilding the macro
+--------------------
+
+The hand-off views are written by ``make views`` under build/flow/LEVEL/views, for ``rxbf`` and for ``rxbf_tile``: GDS (``LEVEL.gds``), abstract (``LEVEL.lef``), Liberty at SS, TT and FF (``LEVEL_slow.lib``, ``LEVEL_typical.lib`` and ``LEVEL_fast.lib``, each written in an OpenROAD session of its own), netlist (``LEVEL.v``), SPEF and SDC. To rebuild release 1.0, check out commit 54f67ae in a fresh clone, link build/ to an empty folder and run ``make views``, or ``make signoff``, which also signs off both levels and runs the own checks. scripts/view_check compares each LEF and Liberty view with the routed database, and on clean-3 both levels pass at every corner.
+
+``make signoff`` builds both levels to GDS and hand-off views, runs ``signoff run`` on the tile and then on the top, and runs the scan shift simulation, the layout checks, the view check of both levels, flat timing and the four-state reset simulation. It ends with ``signoff: N passed, N failed``, and only a SIGNOFF PASS counts as a pass there. clean-1 took about 5.2 hours on 15 cores with the tile standing, 4.2 hours of them building the top from synthesis. clean-3 took 4.1 hours with the top rebuilt from global routing, 3.2 hours of them in the flow (run record "Top clock tree and routing").
+
+``make ci`` runs the model's tests, the tile and RLS unit benches, the four-state reset simulation, the view check on a LEF with a moved pin, the pass-start window bench (R32), the request meeting bench (tests/unit/top/request_meet.sh), ``signoff run --only lock,design,bench,coverage,mutants`` on the top, the tile flow through global placement with its constraint and floorplan checks, the top's synthesis, and ``signoff run --early`` on both levels. The tile's checks run beside its placement and the top's synthesis, and the top's early sign-off beside the floorplan check of the top (aspect ratio included). It ends with a line ``ci: N passed, N failed`` and takes about 12 to 18 minutes on 15 cores. From a clean clone at commit 2772e70 it took 11 min 48 s with 15 checks passed, and at c6864d7, beside other runs, 17 min 39 s.
+
+The flow targets of each level are ``synth-``, ``floorplan-``, ``place-``, ``cts-``, ``grt-``, ``route-``, ``eco-``, ``final-`` and ``views-`` with the suffix ``tile`` or ``top``, and ``make floorplan-check``. Each stage saves its database under build/flow and runs again only when the content of its inputs changes. At the top, the clock stage balances the tree on the extracted wires after the route stage, and the final stage starts from the second round of the timing ECO (``eco-top`` runs both rounds), all on 12 threads. In top-route-3b the clock tree took 3.5 minutes, global routing 31 and detailed routing 40. ``python3 model/gen_vectors.py`` regenerates the bench vectors.
+
+.. list-table::
+   :header-rows: 1
+
+   * - folder
+     - contents
+   * - doc/
+     - specification, interface, calibration engine, integration notes, design review
+   * - rtl/, sim/
+     - RTL and the SRAM simulation models
+   * - model/
+     - reference model, its tests and the vector generator
+   * - tb/, tests/
+     - top-level testbench, generated vectors, unit benches
+   * - constraints/, flow/, scripts/
+     - constraints, flow library, checks, layout pictures
+   * - signoff/, design.json, designs/
+     - sign-off configuration, locked limits, pending list
+   * - runs/
+     - table of runs, run records, pictures

@@ -194,6 +194,8 @@ One branch goes north from the root through the channel between ``tile3`` and ``
 
 After the builder has made the clusters, a balancing step (flow/rxbf/eco.tcl) measures the mean arrival at SS of every branch: the registers under each leaf and each clock gate, each tile's ``clk`` pin plus the tile's insertion, and each SRAM. It adds pad buffers in front of every branch that arrives early, up to the latest branch, with the SRAMs kept early by their margin. Sign-off holds the port registers within 5% of the period of their mean arrival (47 ps at SS). The port budgets are counted from that mean, so the insertion delay does not eat them.
 
+The project's own clock check (scripts/layout_checks, ``clock_tree``) holds the spread of the clock arrivals over every clock pin of a level to 100 ps at SS, with each tile counted together with its own insertion and each SRAM with its 50 ps early offset. No budget of the design gives that figure. Setup and hold are timed path by path in sign-off on the propagated clock, so the spread between registers that share no path costs nothing there, and the 28 ps of setup and 8 ps of hold uncertainty hold no share for it. At the top, the port-register window bounds only the 215 port registers, to 47.05 ps either side of the mean of all registers, and the tile's port budgets allow 30 ps of spread about their own mean. The 100 ps is a round target for the quality of the tree, close to the full width of the port-register window (94.1 ps, a tenth of the 941 ps period) and about a fifth of the top's mean register insertion at SS (504.8 ps in clean-3). A miss shows a tree that spreads wider than planned, not a path that fails, and it is recorded as an open item until the tree meets the figure.
+
 Every flip-flop is a scan flip-flop. Each tile has two chains, and each of the sixteen top chains is one tile chain followed by a sixteenth of the top's own flip-flops. Clock gates are ICGx1 cells behind the ``clock_gate`` wrapper, with the test enable on ``scan_en``. They gate the coefficient and weight banks, the error buffer and the whole RLS engine while no calibration runs. The synchronous reset is ORed into every gate's enable, so gated logic sees its reset.
 
 Floorplan
