@@ -271,11 +271,25 @@ define access_list
 endef
 TOP_LOGS := $(BUILD)/rxbf/logs/asap7/rxbf/base
 
+# Start a fresh list with pins that a build of the same inputs stopped on, in the order found.
+# Arguments: the list's folder and the pins.
+define access_seed
+	[ -s $(1)/access_pins.txt ] || printf '%s\n' $(foreach pin,$(2),'$(pin)') > $(1)/access_pins.txt
+endef
+
+# The clock stage of release 1.0's inputs stops on DRT-1231 at these scan-enable pins, once each
+# (clean-3 and a rebuild from an empty build folder). Listed from the start, the stage routes as
+# its fourth attempt did, without three reroutes of a quarter of an hour each.
+TOP_CLOCK_ACCESS_PINS := rls_engine.u_even_re\[2\]\[17\]$$_DFFE_PP_/SE \
+	rls_engine.u_odd_re\[0\]\[4\]$$_DFFE_PP_/SE \
+	capture.error_banks\[1\].entries\[94\]$$_DFF_P_/SE
+
 # The balance writes its result over 5_3_fillcell.odb, so it starts from the router's copy
 $(TOP_STAMPS)/clock.done: $(TOP_STAMPS)/clock.hash $(TOP_STAMPS)/route.done
 	@echo "[flow] rxbf: clock balance on the routed wires"
 	cp $(TOP_RESULTS)/5_3_routed.odb $(TOP_RESULTS)/5_3_fillcell.odb
 	$(call access_list,$(TOP_RESULTS)/eco,$(TOP_STAMPS)/clock.hash)
+	$(call access_seed,$(TOP_RESULTS)/eco,$(TOP_CLOCK_ACCESS_PINS))
 	$(BACKEND_TOP) run RUN_SCRIPT=$(TOP_DIR)/eco_clock.tcl RUN_LOG_NAME_STEM=5_3_clock_extract RXBF_ECO_STEP=extract
 	$(call access_retry,$(BACKEND_TOP) run RUN_SCRIPT=$(TOP_DIR)/eco_clock.tcl RUN_LOG_NAME_STEM=5_3_clock RXBF_ECO_STEP=balance,5_3_clock)
 	$(BACKEND_TOP) do-5_route do-5_route.sdc
@@ -348,3 +362,7 @@ ci:
 .PHONY: signoff
 signoff:
 	bash scripts/signoff.sh
+
+# Release 1.1: the functional ECO of the top, on a patched copy of the sources
+-include $(ROOT)/eco/source.mk
+-include $(ROOT)/eco/flow.mk
