@@ -345,7 +345,7 @@ After ``rst_n`` is first sampled high at cycle E, the block initialises its cali
 Where requests meet
 -------------------
 
-The table gives the outcome wherever two requests meet on one resource, and the bench run that shows it. Runs in ``request_meet`` are cases of the directed bench tests/unit/top/request_meet.sh, which judges each outcome from the readback words at the ports; the others are runs of the top-level testbench.
+The table gives the outcome wherever two requests meet on one resource, and the bench run that shows it. Runs in ``request_meet`` are cases of the directed bench tests/unit/top/request_meet.sh, which judges each outcome from the readback words at the ports. The pass-start window bench (tests/unit/top/pass_window.sh) is described below, and the other runs are runs of the top-level testbench.
 
 .. list-table::
    :header-rows: 1
@@ -372,6 +372,9 @@ The table gives the outcome wherever two requests meet on one resource, and the 
    * - reset covariance during a pass
      - The reset starts when the engine has made the last write of the pass and runs for 240 cycles. The next pass and any readback wait for it, so a readback starts 237 cycles later than after a pass without the reset, which already waits 3 cycles for the commit.
      - ``request_meet`` ``covariance``
+   * - stop calibration or reset covariance near the first beat of a pass snapshot
+     - The pass runs, never begins or is abandoned, by the offset of the command (see `Commands near the start of a pass`_). The block goes on serving readback requests and starting passes.
+     - ``readback``, pass-start window bench
    * - set tone during a pass
      - The new amplitude and phase apply at once to later snapshots, so the next pass snapshot takes its phase from the command. The pass in progress keeps the errors it captured.
      - ``request_meet`` ``tone``
@@ -394,6 +397,64 @@ The table gives the outcome wherever two requests meet on one resource, and the 
 Commands near the start of a pass
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A pass is decided at the first beat of its snapshot, but the engine accepts it only 20 cycles later. A stop calibration or reset covariance command that reaches the engine in between makes the engine ignore the pass, while the top waits for that pass to end. The block then never serves another readback request and never starts another pass until it is reset. While calibration runs, no snapshot may therefore have its first beat from 15 cycles before to 4 cycles after the last beat of a stop calibration or reset covariance command. You meet this rule if you leave 9 cycles without snapshot beats before the command and 4 after it. Because a command cannot overlap the four beats of a snapshot, only a command whose last beat is 1 to 4 cycles before the snapshot's first beat, or 7 to 15 cycles after it, can meet a pass in this way. The pass-start window bench (tests/unit/top/pass_window.sh) places each command at every offset from 8 cycles before to 20 after and finds the block locked at exactly those offsets. To end a run of passes without a stop command, you can give the number of passes in the start command instead.
+The top decides a pass at the first beat of its snapshot, at edge t_s, but the engine takes the pass only at edge t_s + 20, and only if calibration is running and the engine is idle at that edge. A stop calibration or reset covariance command reaches the engine 4 cycles after its last beat. If it reaches the engine between those two edges, the engine refuses the pass, and the top abandons the pass at edge t_s + 20 as well. The pass then ends without a commit, and the block goes on serving readback requests and starting passes. You can send either command at any time.
+
+The table gives the outcome by the offset d = t_c - t_s, where t_c is the edge of the command's last beat. A command cannot overlap the four beats of the snapshot, so offsets 0 to 6 cannot occur, and commands outside the range of the table are the cases of stopping or resetting between passes and during a pass. p is the pass counter when the snapshot arrives. It counts the passes begun since reset, abandoned ones included, and selects slot p mod 128. T_b is the readback start of the cycle rules in the Calibration section of the plan, where T_r is the edge of the request's last beat, and word 0 of the response reaches the pins no earlier than T_b + 8. The next pass starts on the first complete snapshot whose first beat is at the given edge or later, once no readback response is pending.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 11 25 18 15 19
+
+   * - command
+     - offset d
+     - the pass
+     - slot and pass counter
+     - readback start T_b
+     - next pass
+   * - stop calibration
+     - -8 to -5
+     - dropped: calibration has stopped when the snapshot is judged, so the pass never begins
+     - slot p unchanged, counter stays p
+     - T_r + 4
+     - from 5 cycles after the last beat of a new start calibration command, in slot p
+   * - stop calibration
+     - -4 to -1, 7 to 15
+     - abandoned at t_s + 20, not counted in ``passes_completed``
+     - slot p and the error buffer hold the snapshot and its errors, counter p + 1
+     - the later of T_r + 4 and t_s + 20
+     - from 5 cycles after the last beat of a new start calibration command, in slot p + 1
+   * - stop calibration
+     - 16 to 20
+     - runs, commits and is counted, and calibration stops when it ends
+     - slot p holds the snapshot, counter p + 1
+     - the later of T_r + 4 and t_s + 2,748
+     - from 5 cycles after the last beat of a new start calibration command, in slot p + 1
+   * - reset covariance
+     - -8 to -5
+     - dropped: the reset is running when the snapshot is judged, so the pass never begins
+     - slot p unchanged, counter stays p
+     - the later of T_r + 4 and t_c + 245
+     - t_c + 245, in slot p
+   * - reset covariance
+     - -4 to -1, 7 to 15
+     - abandoned at t_s + 20, not counted, while the reset runs from t_c + 4
+     - slot p and the error buffer hold the snapshot and its errors, counter p + 1
+     - the later of T_r + 4 and t_c + 245
+     - t_c + 245, in slot p + 1
+   * - reset covariance
+     - 16 to 20
+     - runs, commits and is counted, and the reset starts after its last write
+     - slot p holds the snapshot, counter p + 1
+     - the later of T_r + 4 and t_s + 2,985
+     - t_s + 2,985, in slot p + 1
+
+An abandoned pass leaves P and the coefficients as they were. It has no commit, so no beam transfer is marked for it, and ``last_pass_cycles`` keeps the figure of the last committed pass. Beam transfers are not affected, and every complete snapshot still gives its transfer 20 cycles after its first beat.
+
+The figures were measured on the release 1.1 RTL. The pass-start window bench places each command at every offset from -8 to 20, reads the status and both slots, restarts calibration where it stopped and checks that the next pass starts and is counted. The earliest next pass after a reset was found with trains of back-to-back snapshots. The bench run ``readback`` abandons a pass with a stop calibration command at offset 15 and reads its slot, the errors and the status.
 
 A set parameter command in the same window is not held back. If its last beat is at most 15 cycles after the first beat of a pass snapshot, the new value is already used by that pass.
+
+Behaviour of release 1.0
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+This paragraph applies to release 1.0 only. In release 1.0 the top does not abandon a pass that the engine refuses. It waits for a pass end that never comes, so the block never serves another readback request and never starts another pass until it is reset (design review, row R32). With release 1.0, while calibration runs, no snapshot may therefore have its first beat from 15 cycles before to 4 cycles after the last beat of a stop calibration or reset covariance command. You meet this rule if you leave 9 cycles without snapshot beats before the command and 4 after it. Only the abandoned rows of the table (offsets -4 to -1 and 7 to 15) lock release 1.0, and the other rows hold for it as given. To end a run of passes without a stop command, you can give the number of passes in the start command instead.

@@ -176,6 +176,13 @@ The exact cycle rules of the top's control are:
 
 The snapshot SRAMs hold slot p at addresses 2p and 2p+1: ``snapshot_ram0`` holds beats 0 and 1 and ``snapshot_ram1`` beats 2 and 3, each word exactly as the beat arrived on ``s_axis_tdata``.
 
+Pass refusal
+------------
+
+From release 1.1 the top abandons a pass that the engine refuses. The engine takes ``pass_start`` only while calibration runs and it is idle, so the pass control forms the same condition from the engine's outputs, ``pass_refused = pass_start & ~(calibration_running & engine_idle)``. On ``pass_refused`` it clears ``pass_active``, which ends the pass without a commit. The pass cycle count of an abandoned pass runs on until it saturates, and nothing reads it before the next pass reloads it, because ``last_pass_cycles`` is taken only when a commit rides. The snapshot stays in its slot and the pass counter stays advanced, so p counts the passes begun since reset, abandoned ones included. Only ``pass_active`` changes its next state. The change adds no flip-flop, no port and nothing in the tiles, and it is made as a functional ECO on the released layout. The outcome of each command near the start of a pass is given in the interface document, section Commands near the start of a pass.
+
+The rule is the engine's own acceptance term inverted, on signals that the pass control already receives, so the two blocks agree on every pass by construction. This covers a command in the same cycle as ``pass_start`` too: the engine takes the pass, and a covariance reset waits behind it. The rule is therefore the simplest to prove, and with a few gates in front of one register it is the smallest. Deciding the pass where the engine accepts it, at t_s + 20, would need a second flag for a pass that is captured but not yet taken, because the capture and the hold-off of readback requests run before that edge. Dropping a pending pass on either command would need the decoder's command strobes in the pass control, matched to the engine's command delay, and more state for a command that arrives between the judgement at the first beat and ``pass_begin``. Both would change more registers and more routing on the released layout.
+
 Reset and initialisation
 ------------------------
 
