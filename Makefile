@@ -18,7 +18,9 @@ TOP_RTL  ?= $(sort $(filter-out $(ROOT)/rtl/rxbf_tile.v $(ROOT)/rtl/tile_%.v,$(w
 
 LIB := $(ROOT)/flow/lib
 
-orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+# Each step runs its ORFS targets in order, so that make -j2 can build the top's front end beside
+# the tile's back end without two targets of one step running at once.
+orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) \
 	RXBF_ROOT=$(ROOT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)' \
 	VERILOG_FILES='$(2)'
@@ -30,7 +32,7 @@ ORFS_TOP  = $(call orfs,rxbf,$(TOP_RTL))
 # on BACKEND_CORES threads (the top on TOP_BACKEND_CORES). Results repeat at a fixed thread count,
 # so the count is a stage input.
 BACKEND_CORES := 8
-backend = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+backend = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(ROOT)/flow/$(1)/backend.mk WORK_HOME=$(BUILD)/$(1) \
 	RXBF_ROOT=$(ROOT) NUM_CORES=$(or $(3),$(BACKEND_CORES)) DONT_USE_CELLS='$(DONT_USE_CELLS)' \
 	VERILOG_FILES='$(2)'

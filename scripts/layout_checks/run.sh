@@ -53,7 +53,7 @@ sram_early() {
 # Run every check of one level on one stage database
 run_level() {
     local level=$1 stage=${2:-6_final.odb}
-    local results=$root/build/flow/$level/results/asap7/$level/base
+    local results=${LAYOUT_RESULTS_DIR:-$root/build/flow/$level/results/asap7/$level/base}
     local database
     if [[ $stage == */* ]]; then
         database=$(realpath -m "$stage")

@@ -61,8 +61,9 @@ esac
 
 # Find the inputs of the level
 #
-# VIEW_DB, VIEW_DIR, VIEW_LEF and VIEW_SDC replace the flow's files, for a test case.
-results=$root/build/flow/$level/results/asap7/$level/base
+# VIEW_DB, VIEW_DIR, VIEW_LEF and VIEW_SDC replace the flow's files, for a test case. VIEW_RESULTS
+# and VIEW_STAMP name another build of the level, such as the ECO of the top.
+results=${VIEW_RESULTS:-$root/build/flow/$level/results/asap7/$level/base}
 database=${VIEW_DB:-$results/6_final.odb}
 spef=${VIEW_SPEF:-${database%.odb}.spef}
 views=${VIEW_DIR:-$root/build/flow/$level/views}
@@ -83,8 +84,8 @@ record() {
 }
 
 # Refuse views that the flow has not finished writing
-stamp=$root/build/flow/$level/stamps/views.done
-if [ -z "${VIEW_DB:-}${VIEW_DIR:-}${VIEW_LEF:-}" ] && [ ! -e "$stamp" ]; then
+stamp=${VIEW_STAMP:-$root/build/flow/$level/stamps/views.done}
+if [ -n "${VIEW_STAMP:-}" ] || [ -z "${VIEW_DB:-}${VIEW_DIR:-}${VIEW_LEF:-}" ] && [ ! -e "$stamp" ]; then
     result=FAIL elapsed=0 summary="$stamp not found, the views are not complete"
     echo "view_check: $summary"
     record stamp
