@@ -170,5 +170,5 @@ The plan was reviewed before design work against the requirements alone, by work
    * - R32
      - A stop-calibration or reset-covariance command whose last beat lands from 4 cycles before to 15 cycles after the first beat of the snapshot that starts a pass locks the block: the top's pass control has committed to the pass, while the engine accepts a pass only 20 cycles later and only while calibration runs and it is idle. The top then waits for a pass end that never comes, answers no readback and starts no pass until a reset. Found by reading the RTL against the interface document.
      - serious
-     - Not fixed: the RTL is frozen and the layout is built from it. The interface document states the rule that avoids the window (no snapshot from 15 cycles before to 4 cycles after the last beat of either command while calibration runs). The reference model flags both commands in the window. A fix in the pass control (decide the pass where the engine accepts it, or drop a pending pass on either command) needs an RTL change.
-     - pass-start window bench (tests/unit/top/pass_window.sh, in ``make ci``): both commands lock the RTL at every placeable offset from -4 to 15 and leave it serving at -8 to -5 and 16 to 20 (offsets 0 to 6 cannot be placed); model test ``test_command_near_pass_start_is_flagged``
+     - Release 1.0 is not fixed, and the interface document gives its rule (no snapshot from 15 cycles before to 4 cycles after the last beat of either command while calibration runs). Release 1.1 fixes it as a functional ECO of the released top: the pass control abandons a pass that the engine refuses, with ``pass_refused = pass_start & ~(calibration_running & engine_idle)``, the engine's acceptance term inverted (plan, section Pass refusal). The RTL, model and test changes are patches in eco/.
+     - Release 1.0: pass-start window bench (tests/unit/top/pass_window.sh, in ``make ci``), locked at every placeable offset from -4 to 15. Release 1.1: the patched window bench (in ``make ci``) places both commands at every offset from -8 to 20 and requires a readback and the next pass afterwards (fails on the release 1.0 RTL with 26 locked cases, passes on release 1.1); bench run ``readback`` of release 1.1 abandons a pass at offset 15; model tests of the outcome
