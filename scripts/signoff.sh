@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Sign-off of both levels and the project's own checks
+# Sign-off of both levels, the ECO of the top and the project's own checks
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -37,8 +37,8 @@ verdict() {
 tile=build/flow/rxbf_tile/results/asap7/rxbf_tile/base
 top=build/flow/rxbf/results/asap7/rxbf/base
 
-# Build both levels to GDS and hand-off views
-check flow make views
+# Build both levels to GDS and hand-off views, the top's front end beside the tile's back end
+check flow make -j2 views
 
 # Sign-off runs, the tile first: the top takes the tile's power from it
 check signoff_tile verdict signoff/rxbf_tile.toml
@@ -53,6 +53,23 @@ check views_tile bash scripts/view_check/run.sh rxbf_tile
 check views_top bash scripts/view_check/run.sh rxbf
 check flat_timing bash scripts/flat_timing/run.sh
 check reset_x bash tests/reset_x/run.sh 8
+
+# Release 1.1: the functional ECO of the top on release 1.0's database
+eco=build/flow/rxbf_eco/results/asap7/rxbf/base
+check eco_flow make eco-views
+check signoff_eco verdict signoff/rxbf_eco.toml
+
+# Own checks of the ECO
+check scan_shift_eco bash scripts/scan_shift/run.sh rxbf $eco/6_final.v $tile/6_final.v
+check layout_eco env LAYOUT_RESULTS_DIR="$PWD/$eco" LAYOUT_LOG_DIR="$PWD/build/layout_checks/rxbf_eco" \
+    bash scripts/layout_checks/run.sh rxbf "$eco/6_final.odb"
+check views_eco env VIEW_RESULTS="$PWD/$eco" VIEW_DIR="$PWD/build/flow/rxbf_eco/views" \
+    VIEW_STAMP="$PWD/build/flow/rxbf_eco/stamps/views.done" VIEW_CHECK_DIR="$PWD/build/view_check_eco" \
+    bash scripts/view_check/run.sh rxbf
+check flat_timing_eco env TOP_RESULTS=$eco FLAT_OUT=build/flat_timing_eco bash scripts/flat_timing/run.sh
+check reset_x_eco bash -c 'cd build/eco/src && bash tests/reset_x/run.sh 8'
+check reset_x_eco_netlist bash -c 'cd build/eco/src && RESET_X_NETLIST=../../flow/rxbf_eco/results/asap7/rxbf/base/6_final.v \
+    RESET_X_TILE_NETLIST=../../flow/rxbf_tile/results/asap7/rxbf_tile/base/6_final.v bash tests/reset_x/run.sh 8'
 
 echo "signoff: $passed passed, $failed failed${failures:+ (${failures[*]})}"
 [ "$failed" -eq 0 ]

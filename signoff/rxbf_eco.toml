@@ -93,3 +93,25 @@ driver = "BUFx4_ASAP7_75t_R"
 [[timing.port]]
 name = "rst_n"
 driver = "BUFx4_ASAP7_75t_R"
+
+# The ECO starts from release 1.0's final database and keeps its pins, outline and placement
+[frozen]
+start = "build/flow/rxbf/results/asap7/rxbf/base/6_final.odb"
+keep = ["pins", "pin_order", "outline", "placement"]
+except = ["_68423_", "_68424_"]
+reason = "_68423_ (AO21x1) and _68424_ (AND2x2) formed the old next-state cone of pass_control.pass_active and have no load once the register takes its new cone"
+
+# ECO size, from the cone of the patch: 36 cells copied for pass_control.pass_active, up to one
+# tap buffer for each of its 21 leaves, at most 4 old cells that feed only that register, and the
+# cone's 62 nets with a third over for taps and repair
+[[goal]]
+figure = "cells_added"
+max = 57
+
+[[goal]]
+figure = "cells_removed"
+max = 4
+
+[[goal]]
+figure = "nets_rerouted"
+max = 82

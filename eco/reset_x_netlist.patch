@@ -1,0 +1,355 @@
+--- /dev/null
++++ b/tests/reset_x/prepare_netlist.py
+@@ -0,0 +1,248 @@
++#!/usr/bin/env python3
++# Cell models and engine probes of a netlist
++
++import argparse
++import glob
++import os
++import re
++import sys
++
++THRESHOLDS = ("R", "L", "SL")
++
++# Engine outputs judged by the testbench, in its bit order, each with the places to find it.
++# init_done has no load in rxbf, so synthesis removes its register and it cannot be judged.
++ENGINE_OUTPUTS = [
++    ("coef_valid", [("register", "rls_engine.coef_valid")]),
++    ("commit_request", [("register", "rls_engine.commit_request")]),
++    ("pass_done", [("register", "rls_engine.pass_done")]),
++    ("engine_idle", [("net", "engine_idle"), ("pin", "pass_control.engine_idle_sampled", "D")]),
++    ("calibration_running", [("register", "rls_engine.calibration_running")]),
++    ("init_done", [("register", "rls_engine.init_done")]),
++]
++UNLOADED = {"init_done"}
++
++KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "reg", "assign", "supply0",
++            "supply1", "tri", "wand", "wor", "parameter", "localparam", "defparam", "specify",
++            "endspecify", "always", "initial", "function", "task", "generate", "endgenerate"}
++NAME = r"(?:\\\S+|[A-Za-z_][A-Za-z0-9_$]*)"
++INSTANCE = re.compile(r"^\s*([A-Za-z_][A-Za-z0-9_$]*)\s+(" + NAME + r")\s*\(", re.M)
++MODULE = re.compile(r"^\s*module\s+(" + NAME + r")", re.M)
++PIN = re.compile(r"\.([A-Za-z_][A-Za-z0-9_]*)\s*\(\s*(" + NAME + r"(?:\s*\[\d+\])?)?\s*\)")
++
++
++def fail(message):
++    print(f"reset_x: FAIL, {message}")
++    sys.exit(1)
++
++
++def plain(name):
++    return name[1:] if name.startswith("\\") else name
++
++
++def escaped(name):
++    if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", name):
++        return name
++    return "\\" + name + " "
++
++
++class Netlist:
++    def __init__(self, path):
++        if not os.path.isfile(path) or os.path.getsize(path) == 0:
++            fail(f"netlist {path} missing or empty")
++        self.path = path
++        with open(path) as handle:
++            self.text = handle.read()
++        self.modules = {plain(name) for name in MODULE.findall(self.text)}
++        self.instances = {}
++        self.masters = {}
++        for match in INSTANCE.finditer(self.text):
++            master, name = match.group(1), plain(match.group(2))
++            if master in KEYWORDS:
++                continue
++            self.instances[name] = (master, match.end())
++            self.masters[master] = self.masters.get(master, 0) + 1
++        self.nets = {plain(name) for name in re.findall(
++            r"^\s*(?:wire|input|output)\s+(?:\[\d+:\d+\]\s*)?(" + NAME + r")", self.text, re.M)}
++
++    def pins(self, instance):
++        start = self.instances[instance][1]
++        end = self.text.index(";", start)
++        return {pin: net for pin, net in PIN.findall(self.text[start:end])}
++
++
++# Read the netlists
++parser = argparse.ArgumentParser()
++parser.add_argument("--cells", required=True, help="ASAP7 stdcell model folder")
++parser.add_argument("--work", required=True)
++parser.add_argument("--sram", nargs="*", default=[], help="SRAM model files")
++parser.add_argument("--top", required=True, help="netlist of rxbf")
++parser.add_argument("--tile", help="netlist of rxbf_tile")
++parser.add_argument("--rename-nets", action="store_true", help="rename nets that have the name of an instance")
++arguments = parser.parse_args()
++
++top = Netlist(arguments.top)
++netlists = [top] + ([Netlist(arguments.tile)] if arguments.tile else [])
++if "rxbf" not in top.modules:
++    fail(f"{arguments.top} defines no module rxbf")
++defined = set().union(*(netlist.modules for netlist in netlists))
++for path in arguments.sram:
++    with open(path) as handle:
++        defined |= {plain(name) for name in MODULE.findall(handle.read())}
++
++# Rename the nets that share a name with an instance
++# Verilog gives the nets and the instances of a module one name space, and Icarus refuses a netlist
++# that reuses a name. The top's clock scripts name each buffer's output net after the buffer, and
++# the final stage renames those nets (flow/rxbf/final.tcl), so only a netlist written from an
++# earlier database holds them. Such a netlist is simulated from a copy with the nets renamed
++# when --rename-nets is given, and fails otherwise.
++def rename_nets(netlist, renamed, path):
++    def lookup(match):
++        name = plain(match.group(2))
++        if name not in renamed:
++            return match.group(0)
++        return match.group(1) + escaped(renamed[name]) + match.group(3)
++
++    def assign(match):
++        return match.group(1) + re.sub(r"()(" + NAME + r")()", lookup, match.group(2))
++
++    text = re.sub(r"(\.[A-Za-z_][A-Za-z0-9_]*\s*\(\s*)(" + NAME + r")(\s*(?:\[\d+\])?\s*\))", lookup, netlist.text)
++    text = re.sub(r"^(\s*(?:wire|input|output)\s+(?:\[\d+:\d+\]\s*)?)(" + NAME + r")(\s*;)", lookup, text, flags=re.M)
++    text = re.sub(r"^(\s*assign\s)(.*)$", assign, text, flags=re.M)
++    with open(path, "w") as output:
++        output.write(text)
++
++
++simulated = []
++for index, netlist in enumerate(netlists):
++    netlist.renamed = {}
++    clashes = sorted(netlist.nets & netlist.instances.keys())
++    if not clashes:
++        simulated.append(netlist.path)
++        continue
++    if not arguments.rename_nets:
++        fail(f"{len(clashes)} nets in {netlist.path} have the name of an instance ({clashes[0]} first), "
++             f"set RESET_X_RENAME_NETS=1 to simulate a copy with the nets renamed")
++    taken = netlist.nets | netlist.instances.keys()
++    for name in clashes:
++        new_name = name + "_net"
++        while new_name in taken:
++            new_name += "_"
++        taken.add(new_name)
++        netlist.renamed[name] = new_name
++    path = os.path.join(arguments.work, ("rxbf", "rxbf_tile")[index] + "_renamed.v")
++    rename_nets(netlist, netlist.renamed, path)
++    simulated.append(path)
++    print(f"reset_x: {len(clashes)} nets in {netlist.path} have the name of an instance ({clashes[0]} first), "
++          f"renamed in the copy that is simulated")
++with open(os.path.join(arguments.work, "netlists.txt"), "w") as output:
++    output.write("".join(path + "\n" for path in simulated))
++
++# Find a model for every master
++families = sorted(glob.glob(os.path.join(arguments.cells, "asap7sc7p5t_*_RVT_*.v")))
++families.append(os.path.join(arguments.cells, "empty.v"))
++if not all(os.path.isfile(path) for path in families) or len(families) < 6:
++    fail(f"ASAP7 cell models not found in {arguments.cells}")
++models = {}
++for path in families:
++    with open(path) as handle:
++        for name in MODULE.findall(handle.read()):
++            models[name] = path
++
++tiles = top.masters.get("rxbf_tile", 0)
++if tiles and "rxbf_tile" not in defined:
++    fail(f"{top.path} has {tiles} rxbf_tile instances and no netlist defines rxbf_tile")
++
++thresholds = set()
++masters = set()
++for netlist in netlists:
++    netlist.cells = 0
++    netlist.physical = 0
++    for master, count in netlist.masters.items():
++        if master in defined:
++            continue
++        match = re.fullmatch(r"(\w+_ASAP7_75t_)(R|L|SL)", master)
++        if not match or match.group(1) + "R" not in models:
++            fail(f"no model for {master} in {netlist.path}")
++        thresholds.add(match.group(2))
++        masters.add(master)
++        if models[match.group(1) + "R"].endswith("empty.v"):
++            netlist.physical += count
++        else:
++            netlist.cells += count
++tile = netlists[1] if tiles and len(netlists) > 1 else None
++total = top.cells + (tiles * tile.cells if tile else 0)
++physical = top.physical + (tiles * tile.physical if tile else 0)
++print(f"reset_x: {total} cells ({top.cells} in the top, {tiles} tiles) and {physical} physical-only cells, "
++      f"{len(masters)} masters, thresholds {' '.join(t for t in THRESHOLDS if t in thresholds)}")
++
++# Write the models of each threshold in use
++# The platform has RVT models only. A cell's function is the same at every threshold, so the
++# other thresholds get a copy with the cell names renamed. The primitives are guarded by ifdef
++# in every file and are defined once.
++sources = sorted(set(models.values()))
++model_files = []
++for threshold in THRESHOLDS:
++    if threshold not in thresholds:
++        continue
++    if threshold == "R":
++        model_files += sources
++        continue
++    path = os.path.join(arguments.work, f"cells_{threshold}.v")
++    with open(path, "w") as output:
++        output.write(f"// ASAP7 cell models renamed to threshold {threshold}, written by "
++                     f"tests/reset_x/prepare_netlist.py\n")
++        for source in sources:
++            with open(source) as handle:
++                output.write(re.sub(r"_ASAP7_75t_R\b", "_ASAP7_75t_" + threshold, handle.read()))
++    model_files.append(path)
++with open(os.path.join(arguments.work, "models.txt"), "w") as output:
++    output.write("".join(path + "\n" for path in model_files))
++
++
++# Find each engine output in the top netlist
++def register(name):
++    found = [instance for instance in top.instances
++             if instance == name or instance.startswith(name + "$") or instance == name + "_reg"]
++    if len(found) > 1:
++        fail(f"{name} matches {len(found)} registers in {top.path}")
++    return found[0] if found else None
++
++
++probes = []
++for output, places in ENGINE_OUTPUTS:
++    probe = None
++    for place in places:
++        if place[0] == "register":
++            instance = register(place[1])
++            if instance is None:
++                continue
++            pins = top.pins(instance)
++            if "QN" in pins:
++                probe = (f"~dut.{escaped(instance)}.QN", f"register {instance}, QN inverted")
++            elif "Q" in pins:
++                probe = (f"dut.{escaped(instance)}.Q", f"register {instance}, Q")
++            else:
++                fail(f"register {instance} has no Q or QN pin")
++        elif place[0] == "net" and place[1] in top.nets and re.search(
++                r"\(\s*" + re.escape(escaped(place[1])) + r"\s*\)", top.text):
++            probe = (f"dut.{escaped(top.renamed.get(place[1], place[1]))}", f"net {place[1]}")
++        elif place[0] == "pin":
++            instance = register(place[1])
++            if instance is not None and place[2] in top.pins(instance):
++                probe = (f"dut.{escaped(instance)}.{place[2]}", f"pin {instance}/{place[2]}")
++        if probe:
++            break
++    if probe is None:
++        leftover = [name for name in top.instances.keys() | top.nets if output in name]
++        if output in UNLOADED and not leftover:
++            print(f"reset_x: engine {output} is not in the netlist (no load), not judged")
++            continue
++        fail(f"engine output {output} not found in {top.path}")
++    print(f"reset_x: engine {output} from {probe[1]}")
++    probes.append((output, probe[0]))
++
++with open(os.path.join(arguments.work, "engine_control.vh"), "w") as output:
++    output.write("// Engine outputs in the netlist, written by tests/reset_x/prepare_netlist.py\n")
++    output.write(f"    wire [{len(probes) - 1}:0] engine_control = {{\n")
++    output.write(",\n".join(f"        {expression} /* {name} */" for name, expression in probes))
++    output.write("\n    };\n")
+--- a/tests/reset_x/reset_x_tb.v
++++ b/tests/reset_x/reset_x_tb.v
+@@ -39,8 +39,13 @@
+                                   dut.tile3.psum_valid, dut.tile2.psum_valid, dut.tile1.psum_valid, dut.tile0.psum_valid};
+     wire [7:0] tile_cal_valid  = {dut.tile7.cal_valid, dut.tile6.cal_valid, dut.tile5.cal_valid, dut.tile4.cal_valid,
+                                   dut.tile3.cal_valid, dut.tile2.cal_valid, dut.tile1.cal_valid, dut.tile0.cal_valid};
++`ifdef RESET_X_NETLIST
++    // Engine outputs as found in the netlist
++    `include "engine_control.vh"
++`else
+     wire [5:0] engine_control  = {dut.rls_engine.coef_valid, dut.rls_engine.commit_request, dut.rls_engine.pass_done,
+                                   dut.rls_engine.engine_idle, dut.rls_engine.calibration_running, dut.rls_engine.init_done};
++`endif
+ 
+     initial begin
+         if (!$value$plusargs("reset_cycles=%d", reset_cycles))
+@@ -62,7 +67,15 @@
+ 
+         // Check every control output in every cycle up to the ready time
+         for (cycle = 0; cycle < 320; cycle = cycle + 1) begin
++`ifdef RESET_X_NETLIST
++            // Sample a netlist at the falling edge, where it holds the values that the RTL shows at
++            // the next rising edge. Gate outputs change in the time step of the rising edge, in an
++            // order against this block that the simulator does not define.
++            if (cycle > 0)
++                @(negedge clk);
++`else
+             @(posedge clk);
++`endif
+             if (cycle >= 4 && (^{m_axis_tvalid, m_axis_tuser, tile_psum_valid, tile_cal_valid, engine_control} === 1'bx)) begin
+                 if (unknown < 5)
+                     $display("reset_x: unknown control output %0d cycles after reset: tvalid %b tuser %b psum %b cal %b engine %b",
+--- a/tests/reset_x/run.sh
++++ b/tests/reset_x/run.sh
+@@ -1,16 +1,61 @@
+ #!/bin/bash
+ # Four-state reset simulation in Icarus: no control output is unknown after reset
+ # Usage, from the repository root: tests/reset_x/run.sh [reset cycles, default 8]
++# Set RESET_X_NETLIST (rxbf) and RESET_X_TILE_NETLIST (rxbf_tile) to simulate netlists instead of rtl/.
+ set -euo pipefail
+ 
+-work=build/reset_x
+-mkdir -p "$work"
+-cell_model=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+-
+-echo "reset_x: building"
+-iverilog -g2012 -o "$work/reset_x.vvp" -I rtl tests/reset_x/reset_x_tb.v rtl/*.v sim/*.v "$cell_model" \
+-    > "$work/build.log" 2>&1 || { cat "$work/build.log"; exit 1; }
++cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
++cell_model=$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v
++started=$SECONDS
++
++if [ -z "${RESET_X_NETLIST:-}" ]; then
++    work=build/reset_x
++    mkdir -p "$work"
++
++    echo "reset_x: building"
++    iverilog -g2012 -o "$work/reset_x.vvp" -I rtl tests/reset_x/reset_x_tb.v rtl/*.v sim/*.v "$cell_model" \
++        > "$work/build.log" 2>&1 || { cat "$work/build.log"; exit 1; }
++    run=(vvp -n)
++else
++    work=${RESET_X_WORK:-build/reset_x_netlist}
++    rm -rf "$work"
++    mkdir -p "$work"
++    netlists=("$RESET_X_NETLIST")
++    setup=(--top "$RESET_X_NETLIST")
++    if [ -n "${RESET_X_TILE_NETLIST:-}" ]; then
++        netlists+=("$RESET_X_TILE_NETLIST")
++        setup+=(--tile "$RESET_X_TILE_NETLIST")
++    fi
++    [ "${RESET_X_RENAME_NETS:-0}" = 1 ] && setup+=(--rename-nets)
++    echo "reset_x: netlists ${netlists[*]}"
++
++    # Find the cell models and the engine outputs
++    python3 tests/reset_x/prepare_netlist.py --cells "$cells" --work "$work" --sram sim/*.v "${setup[@]}"
++    mapfile -t netlists < "$work/netlists.txt"
++    mapfile -t models < "$work/models.txt"
++
++    # Elaborate from the testbench only, so that unused cell models are not roots
++    echo "reset_x: building"
++    status=0
++    timeout 1200 iverilog -g2012 -s reset_x_tb -DRESET_X_NETLIST -I "$work" -o "$work/reset_x.vvp" \
++        tests/reset_x/reset_x_tb.v "${netlists[@]}" sim/*.v "${models[@]}" > "$work/build.log" 2>&1 || status=$?
++    # Skip the sorry lines for the ifnone paths of DFFASRHQNx1, whose specify delays are never used
++    if [ $status -ne 0 ]; then
++        grep -v 'sorry: ifnone with an edge-sensitive path' "$work/build.log" | head -n 20
++        echo "reset_x: FAIL, build ended with status $status (see $work/build.log)"
++        exit 1
++    fi
++    grep -v 'sorry: ifnone with an edge-sensitive path' "$work/build.log" | grep -i -m 10 'warning' || true
++    run=(timeout 1200 vvp -n)
++fi
++echo "reset_x: built in $((SECONDS - started)) s"
+ 
+ echo "reset_x: simulating"
+-vvp -n "$work/reset_x.vvp" +reset_cycles="${1:-8}" | tee "$work/sim.log"
++status=0
++"${run[@]}" "$work/reset_x.vvp" +reset_cycles="${1:-8}" | tee "$work/sim.log" || status=$?
++echo "reset_x: done in $((SECONDS - started)) s"
++if [ $status -ne 0 ]; then
++    echo "reset_x: FAIL, simulation ended with status $status"
++    exit 1
++fi
+ grep -q "reset_x: PASS" "$work/sim.log"
