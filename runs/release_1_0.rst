@@ -33,13 +33,13 @@ Open
 ----
 
 - The own clock skew check at the top, 132.2 ps against 100 ps at SS in clean-3 and 109.7 ps at best in top-route-3b. Its cause and the four attempts are in the run record "Top clock skew against the own limit".
-- R32. A stop-calibration or reset-covariance command in a 20-cycle window around the start of a pass locks the block until reset. The interface document, section Commands near the start of a pass, states the rule that avoids it. The model flags both commands and the directed bench shows the window on the RTL, but the RTL is not changed.
+- R32. A stop-calibration or reset-covariance command in a 20-cycle window around the start of a pass locks release 1.0 until reset. The interface document, section Commands near the start of a pass, states the rule that avoids it for release 1.0. Release 1.1 fixes it as a functional ECO (run record "Release 1.1 functional ECO").
 - The second ECO round (flow/rxbf/eco_second.tcl) chooses its hold pads before its slew pass upsizes drivers, so an upsized clock buffer moves arrivals that the hold pads did not see. In clean-2 it took ``clkbuf_1_1_1_capture.staging_clk`` from BUFx8 to BUFx16f and the hold miss followed on that buffer's leaves. The link was not traced. In clean-3 the pass found no driver near the limit.
 - A placement region for the engine and the capture unit is not used because of tool limits (run record "Top placement"). R24, the tile's port registers as one group in its own tree, is not built.
 - flow/lib/eco_route.tcl compares a pin's slack in ps with a margin in seconds where it stops swapping cells on a path, so the swaps stop once the slack is positive instead of at the margin. Resizing and buffer insertion use the margins as given. It is not changed, because a change reruns the tile.
 - The port registers' window at FF is 46.7 ps in clean-3, 0.3 ps inside sign-off's limit of 47.05 ps.
-- The flow's own final report of clean-3 reads hold at FF 2.3 ps short on two endpoints into ``covariance_ram0`` (the SRAM views are typical only), where sign-off reads +5.25 ps. The difference was not traced.
-- Five of the thirty drawn mutants of the top survive the bench. 27 of 30, and 18 of 20 in control logic, are caught, which is within the bars. Each survivor was analysed by reasoning and a probe simulation, not by proof:
+- The flow's own final report of clean-3 reads hold at FF 2.3 ps short on two endpoints into ``covariance_ram0``, where sign-off reads +5.25 ps. The cause was traced in clean-4: the stock final report reads the SPEF once in a session with both corners (run record "Hold into covariance_ram0 in the flow's final report"). The flow scripts are not changed.
+- Sign-off draws 30 mutants of the top from all its logic and 20 from its control logic. The bench catches 27 of the 30 and 18 of the 20, and 2 more of each draw are proved equivalent, which is within the bars (90% against 85% and 70%). Sign-off lists five mutants as survivors across the two draws (clean-4's record run). Each was analysed by reasoning and a probe simulation, not by proof:
 
   - The divider's round-up (rls_divider.v line 76) needs an exact zero remainder with the guard bit set, which no normalised divisor gives.
   - The carry of the 32-bit passes counter needs 65,536 passes (180 million cycles), and the counter can only be cleared.
@@ -48,3 +48,29 @@ Open
   - The beat-2 test of a tile's packet tracker changes nothing, because every complete snapshot rewrites the same word at its own beat 2.
 
 - Latency and RLS pass time are measured by the bench and judged by ``signoff`` (goals ``bench_max_latency_cycles`` and ``bench_max_rls_pass_cycles``), so the project has no script of its own for them.
+
+clean-4, a rebuild from an empty build folder
+---------------------------------------------
+
+On a new machine, both levels were built again by make from an empty build folder at commit a9a0390, the flow inputs of release 1.0. The tile ran in one make (``make views-tile``) and the top's front end in a second one beside it (``make place-top``, which waits for the tile's placed views), and a third make built the top from its clock tree on once the tile's views were written. The third make used the Makefile of commit dc011f7 without the ECO's include lines, and its clock stage started the list of pins without access with the three pins on which the release's inputs stop (``TOP_CLOCK_ACCESS_PINS``), so it routed on its first attempt, as clean-3's fourth attempt had. The timing ECO stopped once on DRT-1231 at ``rls_engine.u_even_re[2][17]$_DFFE_PP_/SE`` and passed on its second attempt. The flow took 4 h 37 min (14:02 to 18:39), of which the tile's timing ECO on its two threads took 67 min and the top from its clock tree on 2 h 33 min.
+
+Both levels came out as in clean-3, figure for figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - clean-4
+   * - ``signoff run signoff/rxbf_tile.toml``
+     - SIGNOFF PASS, 28 passed, setup +2.294 ps, hold +3.819 ps, 12.55 mW
+   * - ``signoff run signoff/rxbf.toml --record``
+     - SIGNOFF PASS, 29 passed, setup +2.818 ps, hold +5.252 ps, 138.97 mW, 39,617 cells in synthesis
+   * - own checks of the tile (scan shift, layout, views)
+     - pass
+   * - own checks of the top (scan shift, views, flat timing, reset simulation)
+     - pass
+   * - own layout checks of the top
+     - 5 passed, 1 failed: skew 132.2 ps at SS (insertion 463.3/504.8/595.5 ps), 90.0 ps at FF
+
+The sign-off runs and own checks were started one by one, not by ``make signoff``, so no single ``make signoff`` has yet run from an empty build folder through release 1.0 and the ECO.
+

@@ -348,6 +348,28 @@ Each row is one flow run that decided something. Slack and total negative slack 
      - not routed
      - not kept
      - top_route.rst
+   * - clean-4
+     - a9a0390 (flow inputs of release 1.0), in an empty build folder on a new machine; the top's clock stage with the pin list of dc011f7
+     - ``rxbf_tile``, ``rxbf``
+     - both levels by make to their views; sign-off SIGNOFF PASS at both levels (28 and 29 checks), own checks as clean-3 (the top's skew check fails with 132.2 ps); figures equal clean-3's
+     - +2.82 (sign-off)
+     - 0
+     - +5.25 (FF, sign-off)
+     - 0
+     - passes (sign-off)
+     - 6,715
+     - release_1_0.rst
+   * - eco-1
+     - f2ffe0e, on clean-4's final top database
+     - ``rxbf`` (release 1.1)
+     - functional ECO by ``make eco-views``: 37 cells added, 2 removed, 62 nets routed again (101 by sign-off's count), router 0 violations in 1,539 s
+     - +2.8 (flow)
+     - 0
+     - +4.0 (FF, flow)
+     - 0
+     - 0 router violations
+     - not kept
+     - eco_function.rst
 
 The pictures rxbf_tile_place.png (tile-place-3), rxbf_tile_route.png (tile-route-2), rxbf_place.png (top-place-6), rxbf_grt.png (top-grt-3), rxbf_route.png (clean-3), rxbf_route_4b.png (top-route-4b) and rxbf_route_clean2.png (clean-2) show standard-cell density in grey, SRAMs in orange, tiles in blue and signal pins in red.
 
