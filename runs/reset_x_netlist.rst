@@ -53,6 +53,13 @@ Runs were made on a copy of the sources with every patch in eco/ applied, one th
      - total
      - peak memory
      - result
+   * - ECO 6_final.v
+     - 6_final.v
+     - 328,865
+     - 18 s
+     - 49 s
+     - 3.9 GB
+     - PASS
    * - 6_final.v
      - 6_final.v
      - 328,830
@@ -112,24 +119,24 @@ Runs were made on a copy of the sources with every patch in eco/ applied, one th
 
 Earlier runs of the same pairs took up to 21 s longer, as the load of the release build changed.
 
-The final and the synthesized netlists behave as the RTL does with other reset lengths: with ``rst_n`` never asserted (``run.sh 0``) the check reads ``reset_x: FAIL, 316 cycles with an unknown control output``, and with 3 cycles it passes. The ECO's synthesized top comes from the ECO's synthesis of the patched sources and has 110 cells more than the release's top.
+The ECO's final netlist, the release's final netlists and the synthesized netlists behave as the RTL does with other reset lengths: with ``rst_n`` never asserted (``run.sh 0``) the check reads ``reset_x: FAIL, 316 cycles with an unknown control output``, and with 3 cycles it passes. The ECO's synthesized top comes from the ECO's synthesis of the patched sources and has 110 cells more than the release's top, and the ECO's final top has 35 more than the release's final top.
 
 Seen to fail
 ------------
 
-tests/cases/reset_x_netlist/run.sh copies a netlist with the D pin of one register connected to the register's own output, so the register never takes its reset, runs the check on the copy and passes only if the check fails with unknown outputs. With the default register ``rls_engine.coef_valid`` in the top's 6_final.v:
+tests/cases/reset_x_netlist/run.sh copies a netlist with the D pin of one register connected to the register's own output, so the register never takes its reset, runs the check on the copy and passes only if the check fails with unknown outputs. With the default register ``rls_engine.coef_valid`` in the ECO's 6_final.v:
 
 .. code-block:: text
 
-   cut_reset: rls_engine.coef_valid$_SDFF_PN0_ in .../rxbf/base/6_final.v: D from _00615_ (its own output) instead of _09122_
+   cut_reset: rls_engine.coef_valid$_SDFF_PN0_ in .../eco_6_final.v: D from _00615_ (its own output) instead of _09122_
    reset_x: unknown control output 4 cycles after reset: tvalid 0 tuser 00 psum 00000000 cal 00000000 engine xx000
    reset_x: unknown control output 5 cycles after reset: tvalid 0 tuser 00 psum 00000000 cal 00000000 engine xx000
    reset_x: FAIL, 316 cycles with an unknown control output
    reset_x_netlist bad case: PASS (the check failed with the reset of rls_engine.coef_valid cut)
 
-The engine bits are ``coef_valid``, ``commit_request``, ``pass_done``, ``engine_idle`` and ``calibration_running``, so the cut register and the ``commit_request`` register that it feeds are unknown. The same cut fails in the same way in the synthesized and the placed top, and the tile's ``cal_valid`` register cut in the tile's 6_final.v makes ``cal`` read ``xxxxxxxx`` in every tile. The case takes 50 s on the final netlists.
+The engine bits are ``coef_valid``, ``commit_request``, ``pass_done``, ``engine_idle`` and ``calibration_running``, so the cut register and the ``commit_request`` register that it feeds are unknown. The same cut fails in the same way in the release's final, synthesized and placed tops, and the tile's ``cal_valid`` register cut in the tile's 6_final.v makes ``cal`` read ``xxxxxxxx`` in every tile. The case takes 50 s on the final netlists.
 
-A cut in either register that the ECO changes (``pass_control.pass_active`` and ``pass_control.pass_timing``) in the ECO's synthesized top is not caught, and the check passes. Neither register reaches a judged output within the 320 cycles while no snapshot arrives. The RTL run judges the same outputs and has the same gap. Judging the pass control's outputs as well would close it, but changes what the testbench judges in both modes.
+A cut in the registers that the ECO changes is not caught. The check passes on the ECO's synthesized top with ``pass_control.pass_active`` or ``pass_control.pass_timing`` cut, and on the ECO's final top with ``pass_active`` cut. Neither register reaches a judged output within the 320 cycles while no snapshot arrives. The RTL run judges the same outputs and has the same gap. Judging the pass control's outputs as well would close it, but changes what the testbench judges in both modes.
 
 Nets named as instances at the top
 ----------------------------------
@@ -155,9 +162,9 @@ No false failure from X-pessimism was met on any of the netlists.
 Capture races at zero delay
 ---------------------------
 
-With zero delay, every buffer of the clock tree is a step within one time step, and a register whose clock passes more buffers than that of its driver can take the driver's new value at the same edge. In a two-register test this happened with three clock buffers of skew and one data buffer, and with two clock buffers and one inverter. In the tile's final netlist the register clocks pass 8 to 11 stages (a clock gate counted as three), and 8 register pairs joined by one buffer or inverter differ by three. To see whether this moves anything, the runs with the tile's 6_final.v under the synthesized top, the top after the clock tree, the routed top and the top's 6_final.v were repeated with 10 ps on the output of every flip-flop primitive, outside the repository. In each, the values of all 9,422 flip-flops of the top and of tile0 were equal in each of the 320 cycles, and so were the judged outputs, the engine's SRAM ports and the tiles' resets, which also match the RTL run cycle for cycle. A race can only move a known value by a cycle, while the check fails on registers that stay unknown, so the verdict does not depend on it.
+With zero delay, every buffer of the clock tree is a step within one time step, and a register whose clock passes more buffers than that of its driver can take the driver's new value at the same edge. In a two-register test this happened with three clock buffers of skew and one data buffer, and with two clock buffers and one inverter. In the tile's final netlist the register clocks pass 8 to 11 stages (a clock gate counted as three), and 8 register pairs joined by one buffer or inverter differ by three. To see whether this moves anything, the runs with the tile's 6_final.v under the synthesized top, the top after the clock tree, the routed top, the top's 6_final.v and the ECO's 6_final.v were repeated with 10 ps on the output of every flip-flop primitive, outside the repository. In each, the values of all 9,422 flip-flops of the top and of tile0 were equal in each of the 320 cycles, and so were the judged outputs, the engine's SRAM ports and the tiles' resets, which also match the RTL run cycle for cycle. A race can only move a known value by a cycle, while the check fails on registers that stay unknown, so the verdict does not depend on it.
 
 Not checked
 -----------
 
-The ECO's final netlist was not built yet and was not simulated. The check was run on the release's final netlists and on the ECO's synthesized top instead.
+The runs used a copy of the sources made and patched as ``make eco-source`` does (every patch in eco/ in name order), not the make target itself. The check does not see the registers of the pass control (see above), does not judge ``init_done`` on a netlist, and has no delays, so it says nothing about timing.
