@@ -7,9 +7,36 @@ Release 1.0 of the macro is built by clean-3, ``make signoff`` in a fresh clone 
 
 Both levels give SIGNOFF PASS with ``signoff run --release``. The tile passes 28 checks (commit a640668, and again at commit 54f67ae, whose flow inputs are those of 30c28fc). The top gives SIGNOFF PASS with ``--release`` (30 checks, commit 54f67ae). Sign-off of the top gives +2.82 ps of setup at SS and +5.25 ps of hold at FF, and flat timing finds no pin over any slew or capacitance limit. The macro is still not fully signed off, because the project's own clock skew check at the top (``layout_top`` in ``make signoff``) misses its 100 ps limit with 132.2 ps at SS. The miss stands in signoff/pending as ``layout_top_skew``.
 
-Two items of the macro as delivered are open, and the run record "Release 1.0" lists the open items of the flow. The project's own clock check misses its 100 ps skew limit at SS with 132.2 ps in clean-3, on insertion delays of 463.3 to 595.5 ps (mean 504.8 ps) at SS and 247.0 to 337.0 ps (mean 272.7 ps) at FF (see `Clock`_). Its best figure, 109.7 ps, came from an older run, top-route-3b. The check is the one step of ``make signoff`` that fails (10 passed, 1 failed), and its cause and the four attempts at the limit are recorded in the run record "Top clock skew against the own limit". A stop-calibration or reset-covariance command close to the start of a pass locks the block until reset (the design review, row R32). The Cianjur-RXBF interface document, section Where requests meet, gives the rule that avoids it.
+Two items of the macro as delivered are open, and the run record "Release 1.0" lists the open items of the flow. The project's own clock check misses its 100 ps skew limit at SS with 132.2 ps in clean-3, on insertion delays of 463.3 to 595.5 ps (mean 504.8 ps) at SS and 247.0 to 337.0 ps (mean 272.7 ps) at FF (see `Clock`_). Its best figure, 109.7 ps, came from an older run, top-route-3b. The check is the one step of ``make signoff`` that fails (10 passed, 1 failed), and its cause and the four attempts at the limit are recorded in the run record "Top clock skew against the own limit". In release 1.0, a stop-calibration or reset-covariance command close to the start of a pass locks the block until reset (the design review, row R32), and the Cianjur-RXBF interface document, section Where requests meet, gives the rule that avoids it. Release 1.1 removes the lock-up (see `Release 1.1`_).
 
 Every figure below names the run that gave it. Where clean-3 has no measurement of its own, the figure of an older run is kept under that run's name.
+
+Release 1.1
+-----------
+
+Release 1.1 is a functional ECO of release 1.0's top. The pass control now abandons a pass that the engine refuses, so a stop-calibration or reset-covariance command may be sent at any time. The interface document, section Commands near the start of a pass, gives the outcome at every offset, and the plan, section Pass refusal, gives the rule. Nothing else changes for the chip team.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.1 against release 1.0
+   * - function
+     - a pass that the engine refuses at t_s + 20 is abandoned there and the block goes on serving readback requests and passes; every other behaviour is unchanged, and the twelve bench runs give the same figures
+   * - ports, pin shapes, pin order, outline
+     - unchanged (sign-off's frozen check, 0 changes)
+   * - tiles, SRAMs, clock tree, power grid
+     - unchanged; no cell of release 1.0 moved
+   * - netlist
+     - the next-state cone of ``pass_control.pass_active`` is new: 37 cells added (the cone's 36 and one buffer on a loaded leaf), 2 removed, no register added, and the scan chains keep their 16 lengths (1,844 to 1,852)
+   * - wiring
+     - the cone's 62 nets routed again, 101 nets with changed wiring by sign-off's count; the router left 0 violations
+   * - timing
+     - flat timing of eco-1 gives +2.3 ps of setup at SS and +4.0 ps of hold at FF (release 1.0: +2.3 and +4.8), with no pin over a slew or capacitance limit; the new cone has +181.7 ps of setup and +69.2 ps of hold on the final extraction
+   * - views
+     - written by ``make eco-views`` under build/flow/rxbf_eco/views, beside release 1.0's under build/flow/rxbf/views, with the same names; the LEF and Liberty views pass the view check at every corner
+
+Sign-off of the ECO (signoff/rxbf_eco.toml, eco-1) gives SIGNOFF OPEN with 29 checks passed: setup +2.79 ps at SS, hold +4.00 ps at FF, 138.98 mW, equivalence with the patched RTL proved, DRC and LVS clean, and the frozen check without a change outside the ECO. The one open item is the ECO's own goal on rerouted nets (101 against 82), so release 1.1 is not signed off and was not run with ``--release``. Its own clock skew check reads 132.2 ps at SS, as release 1.0.
 
 Outline and layers
 ------------------
@@ -795,6 +822,8 @@ The hand-off views are written by ``make views`` under build/flow/LEVEL/views, f
 ``make signoff`` builds both levels to GDS and hand-off views, runs ``signoff run`` on the tile and then on the top, and runs the scan shift simulation, the layout checks, the view check of both levels, flat timing and the four-state reset simulation. It ends with ``signoff: N passed, N failed``, and only a SIGNOFF PASS counts as a pass there. clean-1 took about 5.2 hours on 15 cores with the tile standing, 4.2 hours of them building the top from synthesis. clean-3 took 4.1 hours with the top rebuilt from global routing, 3.2 hours of them in the flow (run record "Top clock tree and routing").
 
 ``make ci`` runs the model's tests, the tile and RLS unit benches, the four-state reset simulation, the view check on a LEF with a moved pin, the pass-start window bench (R32), the request meeting bench (tests/unit/top/request_meet.sh), ``signoff run --only lock,design,bench,coverage,mutants`` on the top, the tile flow through global placement with its constraint and floorplan checks, the top's synthesis, and ``signoff run --early`` on both levels. The tile's checks run beside its placement and the top's synthesis, and the top's early sign-off beside the floorplan check of the top (aspect ratio included). It ends with a line ``ci: N passed, N failed`` and takes about 12 to 18 minutes on 15 cores. From a clean clone at commit 2772e70 it took 11 min 48 s with 15 checks passed, and at c6864d7, beside other runs, 17 min 39 s.
+
+``make eco-views`` builds release 1.1 from release 1.0's final top database: ``make eco-source`` writes the patched copy of the sources under build/eco/src, and the ECO's synthesis, cone, edit and final stages and its views follow under build/flow/rxbf_eco. eco-1 took 33 minutes from its edit stage to its views, 26 of them in the detailed router. ``make signoff`` runs the ECO after release 1.0 and signs it off with signoff/rxbf_eco.toml, followed by the own checks of the ECO (scan shift, layout checks, view check, flat timing, and the four-state reset simulation on the patched RTL and on the ECO's netlist).
 
 The flow targets of each level are ``synth-``, ``floorplan-``, ``place-``, ``cts-``, ``grt-``, ``route-``, ``eco-``, ``final-`` and ``views-`` with the suffix ``tile`` or ``top``, and ``make floorplan-check``. Each stage saves its database under build/flow and runs again only when the content of its inputs changes. At the top, the clock stage balances the tree on the extracted wires after the route stage, and the final stage starts from the second round of the timing ECO (``eco-top`` runs both rounds), all on 12 threads. In top-route-3b the clock tree took 3.5 minutes, global routing 31 and detailed routing 40. ``python3 model/gen_vectors.py`` regenerates the bench vectors.
 

@@ -81,3 +81,8 @@ Pins without access
 -------------------
 
 Three scan-enable pins stop the release's clock stage (DRT-1231), and one of them, ``rls_engine.u_even_re[2][17]$_DFFE_PP_/SE``, also stops the release's timing ECO. Why the router finds no access point there was not found in this run. The ECO routes that net afresh from the start, as the release's steps do after a stop, and it had no stop. The retry of the release's steps stays in the ECO stage for any other pin.
+
+Sign-off
+--------
+
+``signoff run signoff/rxbf_eco.toml --record`` on eco-1 ended ``SIGNOFF OPEN rxbf_eco (not signed off): 29 passed; open: goals``. Setup is +2.791 ps at SS and hold +3.999 ps at FF (release 1.0: +2.818 and +5.252), power 138.98 mW, and equivalence with the patched RTL, the bench and gate-level runs, DRC, LVS and the frozen check pass. The own checks on the ECO's database pass (scan shift through 16 chains, flat timing +2.3 ps setup and +4.0 ps hold, the view check, the four-state reset simulation on the patched RTL and on the ECO's netlist) except the skew check, 132.2 ps at SS as in release 1.0. No ``--release`` run was made, since the goal is open.

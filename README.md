@@ -46,7 +46,9 @@ Closed:
 
 Open:
 - The top's own clock skew check reads 132.2 ps at SS against 100 ps in clean-3, and 109.7 ps at best in top-route-3b. The late tail comes from the capture unit's staging gate, whose slowest registers hang on the split buffers of the global-route step. The cause and four attempts are in the run record "Top clock skew against the own limit", and the miss stands in signoff/pending as `layout_top_skew`. `make signoff` therefore ends with `signoff: 10 passed, 1 failed (layout_top)`.
-- Review row R32. A command close to the start of a calibration pass locks the block until reset. The interface document gives the rule that avoids it, and the RTL is not changed.
+- Review row R32 in release 1.0. A command close to the start of a calibration pass locks the block until reset, and the interface document gives the rule that avoids it. Release 1.1 fixes it.
+- Release 1.1's own goal on rerouted nets: sign-off counts 101 nets with changed wiring against the goal of 82 set from the ECO's 62 nets (`rxbf_eco:goals:nets_rerouted` in signoff/pending). The ECO's skew check reads 132.2 ps, as release 1.0 (`layout_eco_skew`).
+- The four-state reset simulation judges no output of the pass control, so it passes with the reset of `pass_control.pass_active` cut, on the RTL and on the netlists (run record "Reset simulation of the netlists").
 - The smaller flow items, the surviving mutants and the full list of what was closed are in the run record "Release 1.0".
 
 ## Release 1.0
@@ -55,7 +57,11 @@ Release 1.0 is commit 54f67ae, with the flow inputs of commit 30c28fc. At 54f67a
 
 ## Release 1.1
 
-Release 1.1 is in progress.
+Release 1.1 fixes R32 as a functional ECO of release 1.0's routed top (`make eco-views`, run eco-1 on clean-4's database, flow inputs of commit f2ffe0e). The pass control abandons a pass that the engine refuses, so the block goes on serving readback requests and passes whenever a stop or covariance reset meets the start of a pass. The RTL, model and test changes are patches in eco/, and the released sources are not edited. The ECO adds 37 cells and removes 2, moves no cell of release 1.0 and keeps the pins, the outline, the tiles and the clock tree.
+
+Sign-off of the ECO (signoff/rxbf_eco.toml) gives `SIGNOFF OPEN rxbf_eco: 29 passed; open: goals`, with setup +2.79 ps at SS, hold +4.00 ps at FF, 138.98 mW, equivalence with the patched RTL and DRC and LVS clean. The open item is the ECO's goal on rerouted nets, 101 against 82, so release 1.1 is not signed off and has no `--release` run. Scan shift through all 16 chains, flat timing (+2.3 ps setup, +4.0 ps hold), the view check and the four-state reset simulation on the patched RTL and the ECO's netlist pass on the ECO; its skew check misses with 132.2 ps, as release 1.0.
+
+The pass-start window bench fails on release 1.0 with 26 locked cases and passes on release 1.1 at every offset from -8 to +20. The records are in "Release 1.1 functional ECO" and "Pass-start window bench on releases 1.0 and 1.1" under runs/.
 
 ## Tools
 
@@ -67,4 +73,4 @@ The test command is
 
     make ci
 
-It runs the model tests, the unit benches, the early sign-off of both levels and the tile flow through global placement, and ends with `ci: N passed, N failed` after 12 to 18 minutes on 15 cores. `make signoff` builds and signs off both levels and runs the own checks, in about 4 hours. Both targets, the flow targets and the folders are described in the Cianjur-RXBF integration document, section Rebuilding the macro. The run records are under runs/ and the documents under doc/.
+It runs the model tests, the unit benches, the early sign-off of both levels and the tile flow through global placement, and ends with `ci: N passed, N failed` after 12 to 18 minutes on 15 cores. `make signoff` builds and signs off both levels, runs the own checks, and then builds, signs off and checks the release 1.1 ECO. From an empty build folder the flow of release 1.0 took 4 h 37 min in clean-4, and the ECO 33 min in eco-1. Both targets, the flow targets and the folders are described in the Cianjur-RXBF integration document, section Rebuilding the macro. The run records are under runs/ and the documents under doc/.
