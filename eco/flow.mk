@@ -17,16 +17,20 @@ ECO_SOURCE_TARGET ?= eco-source
 ECO_TOP_RTL = $(sort $(filter-out $(ECO_SRC)/rtl/rxbf_tile.v $(ECO_SRC)/rtl/tile_%.v,$(wildcard $(ECO_SRC)/rtl/*.v)))
 
 # The ECO's router covers the whole top, so its sessions run on the top's count of threads, and
-# results repeat at a fixed count.
+# results repeat at a fixed count. The sessions after it check, extract and time, and gain little
+# from more threads (the final report took 6 minutes on three, 5 on twelve), so they run on three.
 ECO_CORES := $(TOP_BACKEND_CORES)
+ECO_CHECK_CORES := 3
 ORFS_ECO = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(TOP_DIR)/config.mk WORK_HOME=$(ECO_WORK) \
 	RXBF_ROOT=$(ROOT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)' \
 	VERILOG_FILES='$(ECO_TOP_RTL)' VERILOG_INCLUDE_DIRS=$(ECO_SRC)/rtl
-BACKEND_ECO = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+backend_eco = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(TOP_DIR)/backend.mk WORK_HOME=$(ECO_WORK) \
-	RXBF_ROOT=$(ROOT) NUM_CORES=$(ECO_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+	RXBF_ROOT=$(ROOT) NUM_CORES=$(1) DONT_USE_CELLS='$(DONT_USE_CELLS)' \
 	VERILOG_FILES='$(ECO_TOP_RTL)'
+BACKEND_ECO = $(call backend_eco,$(ECO_CORES))
+CHECK_ECO   = $(call backend_eco,$(ECO_CHECK_CORES))
 
 # Synthesis of the patched top
 $(eval $(call stage_hash,rxbf_eco,synth,$$(ECO_TOP_RTL) $(ECO_SRC)/rtl/rxbf_params.vh $(TOP_DIR)/synth.mk $(ROOT)/constraints/rxbf.sdc,,$(SETTINGS) $$(ECO_TOP_RTL),$(ECO_SOURCE_TARGET)))
@@ -65,8 +69,9 @@ $(ECO_STAMPS)/cone.done: $(ECO_STAMPS)/cone.hash $(ECO_STAMPS)/synth.done
 # with the release's constraints as 5_route.sdc, which the final stage copies.
 ECO_MARGINS := RXBF_ECO_SETUP_MARGIN=10 RXBF_ECO_HOLD_MARGIN=10
 ECO_START   := $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/6_final.spef
-ECO_RUN      = $(BACKEND_ECO) run RUN_SCRIPT=$(ECO_TOOLS)/function.tcl RXBF_ECO_CONES=$(ECO_CONES) \
+ECO_SCRIPT   = run RUN_SCRIPT=$(ECO_TOOLS)/function.tcl RXBF_ECO_CONES=$(ECO_CONES) \
 	RXBF_ECO_SPEF=$(TOP_RESULTS)/6_final.spef $(ECO_MARGINS)
+ECO_RUN      = $(BACKEND_ECO) $(ECO_SCRIPT)
 
 $(eval $(call stage_hash,rxbf_eco,edit,$(ECO_START) $(BUILD)/rxbf/core.mk $(ECO_TOOLS)/function.tcl $(TOP_DIR)/backend.mk $(TOP_DIR)/final.tcl $(TOP_DIR)/neighbours.tcl,cone,$(ECO_MARGINS) $(ECO_CORES)))
 
@@ -96,16 +101,33 @@ $(ECO_STAMPS)/edit.done: $(ECO_STAMPS)/edit.hash $(ECO_STAMPS)/cone.done
 	$(call access_list,$(ECO_RESULTS)/eco,$(ECO_STAMPS)/edit.hash)
 	$(call access_seed,$(ECO_RESULTS)/eco,$(ECO_ACCESS_PINS))
 	$(call eco_access_retry,$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_function RXBF_ECO_STEP=edit,5_4_function)
+	rm -f $(ECO_RESULTS)/eco/routed.odb
+	touch $@
+
+# Released wires on the nets that the ECO leaves unchanged
+#
+# The router reworks pin connections of nets that no edit touched. The stage gives each such net
+# its released wires back, keeps the router's where those would cross the ECO's routes, and checks
+# the result in a session of its own. It starts from the router's result, kept as eco/routed.odb.
+ECO_WIRES = $(CHECK_ECO) run RUN_SCRIPT=$(ECO_TOOLS)/wires.tcl RXBF_ECO_RELEASE_DB=$(TOP_RESULTS)/6_final.odb
+
+$(eval $(call stage_hash,rxbf_eco,wires,$(ECO_TOOLS)/wires.tcl,edit,))
+
+$(ECO_STAMPS)/wires.done: $(ECO_STAMPS)/wires.hash $(ECO_STAMPS)/edit.done
+	@echo "[flow] rxbf_eco: released wires on the nets that the ECO leaves unchanged"
+	[ -f $(ECO_RESULTS)/eco/routed.odb ] || cp $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/eco/routed.odb
+	$(ECO_WIRES) RUN_LOG_NAME_STEM=5_5_wires RXBF_ECO_STEP=restore
+	$(ECO_WIRES) RUN_LOG_NAME_STEM=5_5_wires_check RXBF_ECO_STEP=check
 	touch $@
 
 # Final database, parasitics, report and GDS of the ECO, and the new paths timed on its extraction
-$(eval $(call stage_hash,rxbf_eco,final,$(TOP_DIR)/backend.mk $(TOP_DIR)/final.tcl $(TILE_VIEW_DIR)/rxbf_tile.gds,edit,))
+$(eval $(call stage_hash,rxbf_eco,final,$(TOP_DIR)/backend.mk $(TOP_DIR)/final.tcl $(TILE_VIEW_DIR)/rxbf_tile.gds,wires,))
 
-$(ECO_STAMPS)/final.done: $(ECO_STAMPS)/final.hash $(ECO_STAMPS)/edit.done
+$(ECO_STAMPS)/final.done: $(ECO_STAMPS)/final.hash $(ECO_STAMPS)/wires.done
 	@echo "[flow] rxbf_eco: final database, parasitics, report and GDS"
-	$(BACKEND_ECO) do-6_1_fill.sdc do-6_final.sdc do-6_report
-	$(BACKEND_ECO) do-gds
-	$(ECO_RUN) RUN_LOG_NAME_STEM=6_function_timing RXBF_ECO_STEP=timing
+	$(CHECK_ECO) do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(CHECK_ECO) do-gds
+	$(CHECK_ECO) $(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_function_timing RXBF_ECO_STEP=timing
 	touch $@
 
 # Hand-off views of the ECO top
@@ -113,7 +135,7 @@ $(eval $(call stage_hash,rxbf_eco,views,$(LIB)/views.tcl $(ROOT)/constraints/rxb
 
 $(ECO_STAMPS)/views.done: $(ECO_STAMPS)/views.hash $(ECO_STAMPS)/final.done
 	@echo "[flow] rxbf_eco: hand-off views"
-	$(call handoff,$(BACKEND_ECO),$(ECO_RESULTS),$(ECO_VIEW_DIR),rxbf,$(TOP_TYPICAL_MACRO_LIBS))
+	$(call handoff,$(CHECK_ECO),$(ECO_RESULTS),$(ECO_VIEW_DIR),rxbf,$(TOP_TYPICAL_MACRO_LIBS))
 	touch $@
 
 # eco-top is the release's timing ECO of the top (flow/eco.mk)

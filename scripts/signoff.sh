@@ -26,9 +26,9 @@ check() {
     fi
 }
 
-# Require the sign-off verdict PASS; OPEN counts as a miss here
+# Require the sign-off verdict PASS under the release bars; OPEN counts as a miss here
 verdict() {
-    signoff run -j "${SIGNOFF_JOBS:-10}" "$@"
+    signoff run -j "${SIGNOFF_JOBS:-10}" --release "$@"
     local status=$?
     [ $status -eq 0 ] || return $status
     grep -q '"verdict": *"PASS"' "build/signoff/$(basename "$1" .toml)/report.json"
