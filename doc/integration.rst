@@ -488,7 +488,7 @@ Hold ``rst_n`` low for at least 8 cycles. The block is ready 300 cycles after ``
      - undefined
      - valid with ``m_axis_tvalid``
 
-A reset during a calibration pass or a readback response abandons it, and the block initialises again. tests/reset_x checks the minimum reset in a four-state simulation of the RTL with the gate models of the sequential cells: after 8 cycles of ``rst_n`` low from an unknown state, no control output of the top, of a tile or of the RLS engine may be unknown from 4 to 320 cycles after the release.
+A reset during a calibration pass or a readback response abandons it, and the block initialises again. tests/reset_x checks the minimum reset in a four-state simulation of the RTL with the gate models of the sequential cells: after 8 cycles of ``rst_n`` low from an unknown state, no control output of the top, of a tile or of the RLS engine, and no register of the pass control that has a reset, may be unknown from 4 to 320 cycles after the release.
 
 Scan
 ----

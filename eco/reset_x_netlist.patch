@@ -1,8 +1,8 @@
 --- /dev/null
 +++ b/tests/reset_x/prepare_netlist.py
-@@ -0,0 +1,248 @@
+@@ -0,0 +1,287 @@
 +#!/usr/bin/env python3
-+# Cell models and engine probes of a netlist
++# Cell models and register probes of a netlist
 +
 +import argparse
 +import glob
@@ -23,6 +23,20 @@
 +    ("init_done", [("register", "rls_engine.init_done")]),
 +]
 +UNLOADED = {"init_done"}
++
++# Reset registers of the pass control, in the bit order of the testbench, with their widths.
++# Every bit must be found, since the registers without a reset are already left out.
++PASS_CONTROL_REGISTERS = [
++    ("pass_active", 1),
++    ("commit_pending", 1),
++    ("lone_commit", 1),
++    ("pass_start", 1),
++    ("pass_candidate", 1),
++    ("pass_timing", 1),
++    ("commit_delay", 4),
++    ("pass_count", 7),
++    ("pass_cycles", 16),
++]
 +
 +KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "reg", "assign", "supply0",
 +            "supply1", "tri", "wand", "wor", "parameter", "localparam", "defparam", "specify",
@@ -211,21 +225,32 @@
 +    return found[0] if found else None
 +
 +
++def register_output(instance):
++    pins = top.pins(instance)
++    if "QN" in pins:
++        return f"~dut.{escaped(instance)}.QN", "QN inverted"
++    if "Q" in pins:
++        return f"dut.{escaped(instance)}.Q", "Q"
++    fail(f"register {instance} has no Q or QN pin")
++
++
++def write_probes(name, wire, title, probes):
++    with open(os.path.join(arguments.work, name), "w") as output:
++        output.write(f"// {title} in the netlist, written by tests/reset_x/prepare_netlist.py\n")
++        output.write(f"    wire [{len(probes) - 1}:0] {wire} = {{\n")
++        output.write(",\n".join(f"        {expression} /* {label} */" for label, expression in probes))
++        output.write("\n    };\n")
++
++
 +probes = []
 +for output, places in ENGINE_OUTPUTS:
 +    probe = None
 +    for place in places:
 +        if place[0] == "register":
 +            instance = register(place[1])
-+            if instance is None:
-+                continue
-+            pins = top.pins(instance)
-+            if "QN" in pins:
-+                probe = (f"~dut.{escaped(instance)}.QN", f"register {instance}, QN inverted")
-+            elif "Q" in pins:
-+                probe = (f"dut.{escaped(instance)}.Q", f"register {instance}, Q")
-+            else:
-+                fail(f"register {instance} has no Q or QN pin")
++            if instance is not None:
++                expression, read = register_output(instance)
++                probe = (expression, f"register {instance}, {read}")
 +        elif place[0] == "net" and place[1] in top.nets and re.search(
 +                r"\(\s*" + re.escape(escaped(place[1])) + r"\s*\)", top.text):
 +            probe = (f"dut.{escaped(top.renamed.get(place[1], place[1]))}", f"net {place[1]}")
@@ -243,29 +268,49 @@
 +        fail(f"engine output {output} not found in {top.path}")
 +    print(f"reset_x: engine {output} from {probe[1]}")
 +    probes.append((output, probe[0]))
++write_probes("engine_control.vh", "engine_control", "Engine outputs", probes)
 +
-+with open(os.path.join(arguments.work, "engine_control.vh"), "w") as output:
-+    output.write("// Engine outputs in the netlist, written by tests/reset_x/prepare_netlist.py\n")
-+    output.write(f"    wire [{len(probes) - 1}:0] engine_control = {{\n")
-+    output.write(",\n".join(f"        {expression} /* {name} */" for name, expression in probes))
-+    output.write("\n    };\n")
++# Find every bit of the pass control registers
++probes = []
++for name, width in PASS_CONTROL_REGISTERS:
++    bits = [name] if width == 1 else [f"{name}[{bit}]" for bit in range(width - 1, -1, -1)]
++    found = []
++    for bit in bits:
++        instance = register("pass_control." + bit)
++        if instance is None:
++            fail(f"pass control register pass_control.{bit} not found in {top.path}")
++        expression, read = register_output(instance)
++        probes.append((bit, expression))
++        found.append((instance, read))
++    reads = ", ".join(sorted({read for _, read in found}))
++    if width == 1:
++        print(f"reset_x: pass control {name} from register {found[0][0]}, {reads}")
++    else:
++        print(f"reset_x: pass control {name} from {width} registers pass_control.{name}[{width - 1}:0], {reads}")
++write_probes("pass_control_state.vh", "pass_control_state", "Pass control registers", probes)
 --- a/tests/reset_x/reset_x_tb.v
 +++ b/tests/reset_x/reset_x_tb.v
-@@ -39,8 +39,13 @@
+@@ -39,6 +39,11 @@
                                    dut.tile3.psum_valid, dut.tile2.psum_valid, dut.tile1.psum_valid, dut.tile0.psum_valid};
      wire [7:0] tile_cal_valid  = {dut.tile7.cal_valid, dut.tile6.cal_valid, dut.tile5.cal_valid, dut.tile4.cal_valid,
                                    dut.tile3.cal_valid, dut.tile2.cal_valid, dut.tile1.cal_valid, dut.tile0.cal_valid};
 +`ifdef RESET_X_NETLIST
-+    // Engine outputs as found in the netlist
++    // Engine outputs and pass control registers as found in the netlist
 +    `include "engine_control.vh"
++    `include "pass_control_state.vh"
 +`else
      wire [5:0] engine_control  = {dut.rls_engine.coef_valid, dut.rls_engine.commit_request, dut.rls_engine.pass_done,
                                    dut.rls_engine.engine_idle, dut.rls_engine.calibration_running, dut.rls_engine.init_done};
+ 
+@@ -50,6 +55,7 @@
+                                       dut.pass_control.pass_candidate, dut.pass_control.pass_timing,
+                                       dut.pass_control.commit_delay, dut.pass_control.pass_count,
+                                       dut.pass_control.pass_cycles};
 +`endif
  
      initial begin
          if (!$value$plusargs("reset_cycles=%d", reset_cycles))
-@@ -62,7 +67,15 @@
+@@ -71,7 +77,15 @@
  
          // Check every control output in every cycle up to the ready time
          for (cycle = 0; cycle < 320; cycle = cycle + 1) begin
@@ -278,9 +323,9 @@
 +`else
              @(posedge clk);
 +`endif
-             if (cycle >= 4 && (^{m_axis_tvalid, m_axis_tuser, tile_psum_valid, tile_cal_valid, engine_control} === 1'bx)) begin
+             if (cycle >= 4 && (^{m_axis_tvalid, m_axis_tuser, tile_psum_valid, tile_cal_valid, engine_control,
+                                  pass_control_state} === 1'bx)) begin
                  if (unknown < 5)
-                     $display("reset_x: unknown control output %0d cycles after reset: tvalid %b tuser %b psum %b cal %b engine %b",
 --- a/tests/reset_x/run.sh
 +++ b/tests/reset_x/run.sh
 @@ -1,16 +1,61 @@
@@ -322,7 +367,7 @@
 +    [ "${RESET_X_RENAME_NETS:-0}" = 1 ] && setup+=(--rename-nets)
 +    echo "reset_x: netlists ${netlists[*]}"
 +
-+    # Find the cell models and the engine outputs
++    # Find the cell models and the judged registers
 +    python3 tests/reset_x/prepare_netlist.py --cells "$cells" --work "$work" --sram sim/*.v "${setup[@]}"
 +    mapfile -t netlists < "$work/netlists.txt"
 +    mapfile -t models < "$work/models.txt"

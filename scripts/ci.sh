@@ -6,7 +6,7 @@ cd "$(dirname "$0")/.."
 logs=build/ci
 mkdir -p "$logs"
 rm -f "$logs"/*.status
-checks=(model_tests tile_unit reset_x aspect_case view_case pass_window request_meet rls_unit signoff_function
+checks=(model_tests tile_unit reset_x reset_x_case aspect_case view_case pass_window request_meet rls_unit signoff_function
         eco_source eco_model eco_window eco_signoff tile_flow tile_checks tile_early top_synth top_early top_floorplan)
 
 # Run one named check and record its outcome
@@ -53,6 +53,7 @@ check rls_unit bash tests/unit/rls/run.sh &
     check model_tests python3 -m pytest -q model
     check tile_unit bash tests/unit/tile/run.sh 1
     check reset_x bash tests/reset_x/run.sh 8
+    check reset_x_case bash tests/cases/reset_x_netlist/run.sh rtl
     check aspect_case bash scripts/flow_checks/aspect_case.sh
     check view_case bash scripts/view_check/bad_case.sh
     check pass_window bash tests/unit/top/pass_window.sh

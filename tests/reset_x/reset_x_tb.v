@@ -42,6 +42,15 @@ module reset_x_tb;
     wire [5:0] engine_control  = {dut.rls_engine.coef_valid, dut.rls_engine.commit_request, dut.rls_engine.pass_done,
                                   dut.rls_engine.engine_idle, dut.rls_engine.calibration_running, dut.rls_engine.init_done};
 
+    // Reset registers of the pass control
+    // running_sampled, engine_idle_sampled and pass_slot have no reset and are left out. The first
+    // two follow judged engine outputs a cycle later, and pass_slot stays unknown until the first pass.
+    wire [32:0] pass_control_state = {dut.pass_control.pass_active, dut.pass_control.commit_pending,
+                                      dut.pass_control.lone_commit, dut.pass_control.pass_start,
+                                      dut.pass_control.pass_candidate, dut.pass_control.pass_timing,
+                                      dut.pass_control.commit_delay, dut.pass_control.pass_count,
+                                      dut.pass_control.pass_cycles};
+
     initial begin
         if (!$value$plusargs("reset_cycles=%d", reset_cycles))
             reset_cycles = 8;
@@ -63,10 +72,12 @@ module reset_x_tb;
         // Check every control output in every cycle up to the ready time
         for (cycle = 0; cycle < 320; cycle = cycle + 1) begin
             @(posedge clk);
-            if (cycle >= 4 && (^{m_axis_tvalid, m_axis_tuser, tile_psum_valid, tile_cal_valid, engine_control} === 1'bx)) begin
+            if (cycle >= 4 && (^{m_axis_tvalid, m_axis_tuser, tile_psum_valid, tile_cal_valid, engine_control,
+                                 pass_control_state} === 1'bx)) begin
                 if (unknown < 5)
-                    $display("reset_x: unknown control output %0d cycles after reset: tvalid %b tuser %b psum %b cal %b engine %b",
-                             cycle, m_axis_tvalid, m_axis_tuser, tile_psum_valid, tile_cal_valid, engine_control);
+                    $display("reset_x: unknown control output %0d cycles after reset: tvalid %b tuser %b psum %b cal %b engine %b pass %b",
+                             cycle, m_axis_tvalid, m_axis_tuser, tile_psum_valid, tile_cal_valid, engine_control,
+                             pass_control_state);
                 unknown = unknown + 1;
             end
         end

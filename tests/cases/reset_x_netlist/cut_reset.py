@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-# Netlist with one register's reset cut
+# Netlist or RTL with one register's reset cut
 
 import argparse
+import glob
 import os
 import re
 import sys
@@ -25,12 +26,51 @@ def find(text, register):
     return found
 
 
+def cut_rtl(register, folder, out):
+    # Find the module of the instance in rxbf
+    if register.count(".") != 1:
+        fail(f"{register} is not INSTANCE.REGISTER of an instance in rxbf")
+    instance, name = register.split(".")
+    with open(os.path.join(folder, "rxbf.v")) as handle:
+        top = handle.read()
+    modules = re.findall(r"^\s*(\w+)\s+(?:#\s*\([^;]*?\)\s*)?" + re.escape(instance) + r"\s*\(", top, re.M)
+    if len(modules) != 1:
+        fail(f"instance {instance} found {len(modules)} times in {folder}/rxbf.v")
+    sources = [path for path in sorted(glob.glob(os.path.join(folder, "*.v")))
+               if re.search(r"^\s*module\s+" + modules[0] + r"\b", open(path).read(), re.M)]
+    if len(sources) != 1:
+        fail(f"module {modules[0]} defined in {len(sources)} files of {folder}")
+    with open(sources[0]) as handle:
+        text = handle.read()
+
+    # Delete the assignment in the reset branch, so that the register holds its start value in reset
+    assignment = re.compile(r"^[ \t]*" + re.escape(name) + r"\s*<=[^;]*;[ \t]*\n", re.M)
+    cuts = []
+    for branch in re.finditer(r"if\s*\(\s*!\s*\w*(?:rst|reset)\w*\s*\)\s*begin(.*?)\bend\b", text, re.S):
+        cuts += [match.span() for match in assignment.finditer(text, branch.start(1), branch.end(1))]
+    if len(cuts) != 1:
+        fail(f"{name} has {len(cuts)} reset assignments in {sources[0]}")
+    start, end = cuts[0]
+    target = os.path.join(out, os.path.basename(sources[0]))
+    with open(target, "w") as handle:
+        handle.write(text[:start] + text[end:])
+    print(f"cut_reset: {register} in {sources[0]}: reset assignment '{text[start:end].strip()}' "
+          f"deleted, written to {target}")
+
+
 parser = argparse.ArgumentParser()
-parser.add_argument("--register", required=True, help="register name in the netlist, without the suffix")
-parser.add_argument("--out", required=True, help="folder for the changed netlist")
-parser.add_argument("--top", required=True)
-parser.add_argument("--tile", required=True)
+parser.add_argument("--register", required=True, help="register name in the netlist without the suffix, or INSTANCE.REGISTER")
+parser.add_argument("--out", required=True, help="folder for the changed netlist or RTL file")
+parser.add_argument("--top")
+parser.add_argument("--tile")
+parser.add_argument("--rtl", help="RTL folder, to cut the reset in a copy of the RTL instead of a netlist")
 arguments = parser.parse_args()
+
+if arguments.rtl:
+    cut_rtl(arguments.register, arguments.rtl, arguments.out)
+    sys.exit(0)
+if not arguments.top or not arguments.tile:
+    fail("give --top and --tile, or --rtl")
 
 # Find the one netlist that holds the register
 hits = []
