@@ -7,7 +7,7 @@ Release 1.0 of the macro is built by clean-3, ``make signoff`` in a fresh clone 
 
 Both levels give SIGNOFF PASS with ``signoff run --release``. The tile passes 28 checks (commit a640668, and again at commit 54f67ae, whose flow inputs are those of 30c28fc). The top gives SIGNOFF PASS with ``--release`` (30 checks, commit 54f67ae). Sign-off of the top gives +2.82 ps of setup at SS and +5.25 ps of hold at FF, and flat timing finds no pin over any slew or capacitance limit. The macro is still not fully signed off, because the project's own clock skew check at the top (``layout_top`` in ``make signoff``) misses its 100 ps limit with 132.2 ps at SS. The miss stands in signoff/pending as ``layout_top_skew``.
 
-Two items of the macro as delivered are open, and the run record "Release 1.0" lists the open items of the flow. The project's own clock check misses its 100 ps skew limit at SS with 132.2 ps in clean-3, on insertion delays of 463.3 to 595.5 ps (mean 504.8 ps) at SS and 247.0 to 337.0 ps (mean 272.7 ps) at FF (see `Clock`_). Its best figure, 109.7 ps, came from an older run, top-route-3b. The check is the one step of ``make signoff`` that fails (10 passed, 1 failed), and its cause and the four attempts at the limit are recorded in the run record "Top clock skew against the own limit". In release 1.0, a stop-calibration or reset-covariance command close to the start of a pass locks the block until reset (the design review, row R32), and the Cianjur-RXBF interface document, section Where requests meet, gives the rule that avoids it. Release 1.1 removes the lock-up (see `Release 1.1`_).
+Two items of the macro as delivered are open, and the run record "Release 1.0" lists the open items of the flow. The project's own clock check misses its 100 ps skew limit at SS with 132.2 ps in clean-3, on insertion delays of 463.3 to 595.5 ps (mean 504.8 ps) at SS and 247.0 to 337.0 ps (mean 272.7 ps) at FF (see `Clock`_). Its best figure, 109.7 ps, came from an older run, top-route-3b. The check is the one step of ``make signoff`` that fails, for release 1.0's top and for the ECO'd top of release 1.1, and its cause and the four attempts at the limit are recorded in the run record "Top clock skew against the own limit". In release 1.0, a stop-calibration or reset-covariance command close to the start of a pass locks the block until reset (the design review, row R32), and the Cianjur-RXBF interface document, section Where requests meet, gives the rule that avoids it. Release 1.1 removes the lock-up (see `Release 1.1`_).
 
 Every figure below names the run that gave it. Where clean-3 has no measurement of its own, the figure of an older run is kept under that run's name.
 
@@ -30,13 +30,13 @@ Release 1.1 is a functional ECO of release 1.0's top. The pass control now aband
    * - netlist
      - the next-state cone of ``pass_control.pass_active`` is new: 37 cells added (the cone's 36 and one buffer on a loaded leaf), 2 removed, no register added, and the scan chains keep their 16 lengths (1,844 to 1,852)
    * - wiring
-     - the cone's 62 nets routed again, 101 nets with changed wiring by sign-off's count; the router left 0 violations
+     - the cone's 62 nets routed again with 0 router violations, and every other net keeps release 1.0's wires but two beside the new cells (66 nets with changed wiring by sign-off's count)
    * - timing
-     - flat timing of eco-1 gives +2.3 ps of setup at SS and +4.0 ps of hold at FF (release 1.0: +2.3 and +4.8), with no pin over a slew or capacitance limit; the new cone has +181.7 ps of setup and +69.2 ps of hold on the final extraction
+     - sign-off gives +2.79 ps of setup at SS and +5.13 ps of hold at FF (release 1.0: +2.82 and +5.25), and flat timing +2.3 ps and +4.8 ps, as release 1.0, with no pin over a slew or capacitance limit; the new cone has +181.7 ps of setup and +69.2 ps of hold on the final extraction
    * - views
      - written by ``make eco-views`` under build/flow/rxbf_eco/views, beside release 1.0's under build/flow/rxbf/views, with the same names; the LEF and Liberty views pass the view check at every corner
 
-Sign-off of the ECO (signoff/rxbf_eco.toml, eco-1) gives SIGNOFF OPEN with 29 checks passed: setup +2.79 ps at SS, hold +4.00 ps at FF, 138.98 mW, equivalence with the patched RTL proved, DRC and LVS clean, and the frozen check without a change outside the ECO. The one open item is the ECO's own goal on rerouted nets (101 against 82), so release 1.1 is not signed off and was not run with ``--release``. Its own clock skew check reads 132.2 ps at SS, as release 1.0.
+Sign-off of the ECO (signoff/rxbf_eco.toml, run eco-2 at commit 4950964) gives SIGNOFF PASS with ``--release`` and 31 checks passed: setup +2.79 ps at SS, hold +5.13 ps at FF, 138.98 mW, equivalence with the patched RTL proved, DRC and LVS clean, the frozen check without a change outside the ECO, and the ECO's goals met (37 cells added, 2 removed, 66 nets rerouted against 57, 4 and 82). The own checks pass on the ECO's database except the clock skew check, which reads 132.2 ps at SS as in release 1.0, since the clock tree is unchanged. Release 1.1 is therefore not fully signed off either.
 
 Outline and layers
 ------------------

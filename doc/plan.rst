@@ -183,6 +183,8 @@ From release 1.1 the top abandons a pass that the engine refuses. The engine tak
 
 The rule is the engine's own acceptance term inverted, on signals that the pass control already receives, so the two blocks agree on every pass by construction. This covers a command in the same cycle as ``pass_start`` too: the engine takes the pass, and a covariance reset waits behind it. The rule is therefore the simplest to prove, and with a few gates in front of one register it is the smallest. Deciding the pass where the engine accepts it, at t_s + 20, would need a second flag for a pass that is captured but not yet taken, because the capture and the hold-off of readback requests run before that edge. Dropping a pending pass on either command would need the decoder's command strobes in the pass control, matched to the engine's command delay, and more state for a command that arrives between the judgement at the first beat and ``pass_begin``. Both would change more registers and more routing on the released layout.
 
+The ECO's size is bounded before it runs by goals on sign-off's frozen figures, taken from the patch's synthesis. The new cone of ``pass_active`` has 36 cells and 21 leaves, and each leaf may need one buffer of its own to shield its released loads, so at most 57 cells are added. At most 4 released cells feed only the old cone and are removed. The cone has 62 nets, and a third more (82 in all) allows for the buffers' nets and for the router's rework of connections beside the new cells. The other nets keep the wires of release 1.0.
+
 Reset and initialisation
 ------------------------
 

@@ -103,7 +103,7 @@ In eco-2, release 1.0's DEF and the ECO's differ in the wiring of 64 nets: the E
      -
    * - nets with other wiring than release 1.0
      - 101 (sign-off)
-     - 64 (DEF comparison)
+     - 66 (sign-off), 64 (DEF comparison)
      - 82 at most
    * - router violations
      - 0
@@ -131,7 +131,27 @@ How the steps were tested
 - Taps: on a copy of release 1.0's 5_3_routed.odb, where the cone's load took the design's setup from +3.9 to -3.8 ps through ``ingress.pin_kind[0]`` and ``ingress.in_packet``; two taps brought it back to +3.9 ps.
 - The whole stage: eco-1 and eco-2 on release 1.0's 6_final.odb. The wires stage and the final report after it were also run on a scratch copy of eco-1's result, with the same figures.
 
+Sign-off
+--------
+
+.. image:: rxbf_eco.png
+   :alt: Routed top of eco-2 with the 37 cells of the ECO marked in green, in the channel between tile3 and tile4 and below the covariance SRAMs
+
+
+``signoff run signoff/rxbf_eco.toml --record`` on eco-1 ended ``SIGNOFF OPEN rxbf_eco (not signed off): 29 passed; open: goals``, with 101 nets rerouted against the goal of 82. On eco-2, ``signoff run signoff/rxbf_eco.toml --release`` at commit 4950964 gave:
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed, 138 s
+   PASS  drc          3 of 3 items passed, 3306 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   figures: ... power_mw=138.98 period_ns=0.941 setup_slack_ns=0.00279 hold_slack_ns=0.005128 ...
+   SIGNOFF PASS rxbf_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+Sign-off counts 66 nets with wiring changed from release 1.0 (cells added 37, removed 2, resized 0, moved 0). Its count is two above the DEF comparison, and the two were not identified. Equivalence with the patched RTL, DRC, LVS and the frozen check pass, setup is +2.79 ps at SS and hold +5.13 ps at FF (release 1.0: +2.82 and +5.25), and power is 138.98 mW. The run took 56 minutes on 5 jobs beside a full build.
+
 Not checked
 -----------
 
-Sign-off of eco-2 was not run, so sign-off's own count of changed nets after the wires stage is not known. The copy of wires between databases relies on every pin outside the ECO keeping its id, which holds here, since the ECO only adds, removes and refills cells, and the check and the DEF comparison agree with it. The repairs of new cells were not needed on the real run, so they were tried only on the placed and clock-tree databases.
+The copy of wires between databases relies on every pin outside the ECO keeping its id, which holds here, since the ECO only adds, removes and refills cells, and the check and the DEF comparison agree with it. The repairs of new cells were not needed on the real run, so they were tried only on the placed and clock-tree databases.

@@ -370,8 +370,19 @@ Each row is one flow run that decided something. Slack and total negative slack 
      - 0 router violations
      - not kept
      - eco_function.rst
+   * - eco-2
+     - 4950964, eco-1's routed result
+     - ``rxbf`` (release 1.1)
+     - wires stage (36 nets given release 1.0's wires back, 2 kept), final stage and views by ``make eco-views``; ``--release``: SIGNOFF PASS, 31 passed, 66 nets rerouted by sign-off's count
+     - +2.79 (sign-off)
+     - 0
+     - +5.13 (FF, sign-off)
+     - 0
+     - passes (sign-off)
+     - 6,718
+     - eco_function.rst
 
-The pictures rxbf_tile_place.png (tile-place-3), rxbf_tile_route.png (tile-route-2), rxbf_place.png (top-place-6), rxbf_grt.png (top-grt-3), rxbf_route.png (clean-3), rxbf_route_4b.png (top-route-4b) and rxbf_route_clean2.png (clean-2) show standard-cell density in grey, SRAMs in orange, tiles in blue and signal pins in red.
+The pictures rxbf_tile_place.png (tile-place-3), rxbf_tile_route.png (tile-route-2), rxbf_place.png (top-place-6), rxbf_grt.png (top-grt-3), rxbf_route.png (clean-3), rxbf_route_4b.png (top-route-4b), rxbf_route_clean2.png (clean-2) and rxbf_eco.png (eco-2) show standard-cell density in grey, SRAMs in orange, tiles in blue and signal pins in red. rxbf_eco.png marks the 37 cells of the functional ECO in green (``scripts/layout_picture.py DB PNG 1400 eco_cell_``).
 
 Checks seen to fail
 -------------------

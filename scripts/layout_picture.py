@@ -1,8 +1,9 @@
 # Layout picture of a placed or routed level
 #
-# Usage: openroad -python -exit scripts/layout_picture.py DB PNG [WIDTH]
+# Usage: openroad -python -exit scripts/layout_picture.py DB PNG [WIDTH [PREFIX]]
 # Standard cells are drawn as a density map, macros and hardened tiles as outlined
-# blocks, and pins as dots on the die edge.
+# blocks, and pins as dots on the die edge. Cells whose names start with PREFIX (eco_cell_
+# for the cells of the functional ECO) are marked in green.
 import struct
 import sys
 import zlib
@@ -12,6 +13,7 @@ import odb
 database_path = sys.argv[1]
 picture_path = sys.argv[2]
 width = int(sys.argv[3]) if len(sys.argv) > 3 else 1400
+mark_prefix = sys.argv[4] if len(sys.argv) > 4 else None
 
 # Read the database
 database = odb.dbDatabase.create()
@@ -31,6 +33,7 @@ def to_pixel(x, y):
 # Accumulate standard-cell area per pixel
 density = [0.0] * (width * height)
 macros = []
+marked = []
 pixel_area = (1.0 / scale) ** 2
 for instance in block.getInsts():
     master = instance.getMaster()
@@ -40,6 +43,8 @@ for instance in block.getInsts():
         continue
     if master.getType() in ("CORE_WELLTAP", "CORE_SPACER", "CORE_ANTENNACELL") or master.isFiller():
         continue
+    if mark_prefix and instance.getName().startswith(mark_prefix):
+        marked.append(((box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2))
     column, row = to_pixel((box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2)
     density[row * width + column] += (box.xMax() - box.xMin()) * (box.yMax() - box.yMin()) / pixel_area
 
@@ -78,6 +83,15 @@ for terminal in block.getBTerms():
                     r = min(max(row + dy, 0), height - 1)
                     pixels[3 * (r * width + c):3 * (r * width + c) + 3] = bytes((200, 30, 30))
 
+# Mark the named cells, each as a dot large enough to see
+for x, y in marked:
+    column, row = to_pixel(x, y)
+    for dy in range(-3, 4):
+        for dx in range(-3, 4):
+            c = min(max(column + dx, 0), width - 1)
+            r = min(max(row + dy, 0), height - 1)
+            pixels[3 * (r * width + c):3 * (r * width + c) + 3] = bytes((20, 170, 60))
+
 # Write the PNG
 raw = b"".join(b"\x00" + bytes(pixels[3 * width * row:3 * width * (row + 1)]) for row in range(height))
 
@@ -92,4 +106,4 @@ with open(picture_path, "wb") as handle:
     handle.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
     handle.write(chunk(b"IDAT", zlib.compress(raw, 9)))
     handle.write(chunk(b"IEND", b""))
-print(f"layout picture written: {picture_path} ({width} x {height}, {len(macros)} macros)")
+print(f"layout picture written: {picture_path} ({width} x {height}, {len(macros)} macros, {len(marked)} cells marked)")

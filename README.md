@@ -4,7 +4,7 @@ Cianjur-RXBF is the receive beamformer of a satcom terminal chip, built as an AS
 
 ![Routed top of release 1.0 (clean-3): tiles in blue, SRAMs in orange, standard-cell density in grey](runs/rxbf_route.png)
 
-Release 1.0 is commit 54f67ae. Both levels give SIGNOFF PASS with `signoff run --release` at that commit, but the design is not fully signed off, because the project's own clock skew check at the top (`layout_top` in `make signoff`) misses its 100 ps limit with 132.2 ps at SS (clean-3).
+Release 1.1 is commit 4950964: release 1.0 with the pass-start lock-up (R32) removed by a functional ECO of the routed top. Release 1.0 is commit 54f67ae. The tile, the top of release 1.0 and the ECO'd top of release 1.1 each give SIGNOFF PASS with `signoff run --release`, but neither release is fully signed off, because the project's own clock skew check at the top misses its 100 ps limit with 132.2 ps at SS (clean-3 and eco-2).
 
 ## Targets and measured results
 
@@ -41,14 +41,15 @@ Tile figures come from tile-eco-3 at commit a640668. Top figures come from clean
 Closed:
 - The specification, the interface, the calibration engine, the integration notes and the design review (rows R1 to R32) are complete.
 - The reference model, the RTL of both levels, the top-level testbench and the unit benches pass.
-- Tile and top give SIGNOFF PASS with `--release` at 54f67ae (28 and 30 checks), with no sign-off row pending.
-- Every own check passes except the top's clock skew check. These are flat timing, scan shift, the view checks, the reset simulation and the other layout checks.
+- Tile and top give SIGNOFF PASS with `--release` at 54f67ae (28 and 30 checks), and the ECO'd top of release 1.1 at 4950964 (31 checks, eco-2), with no sign-off row pending.
+- Every own check passes on both releases except the top's clock skew check. These are flat timing, scan shift, the view checks, the reset simulation and the other layout checks.
+- R32, the lock-up of release 1.0 when a command meets the start of a pass, is removed in release 1.1.
 
 Open:
-- The top's own clock skew check reads 132.2 ps at SS against 100 ps in clean-3, and 109.7 ps at best in top-route-3b. The late tail comes from the capture unit's staging gate, whose slowest registers hang on the split buffers of the global-route step. The cause and four attempts are in the run record "Top clock skew against the own limit", and the miss stands in signoff/pending as `layout_top_skew`. `make signoff` therefore ends with `signoff: 10 passed, 1 failed (layout_top)`.
-- Review row R32 in release 1.0. A command close to the start of a calibration pass locks the block until reset, and the interface document gives the rule that avoids it. Release 1.1 fixes it.
-- Release 1.1's own goal on rerouted nets: sign-off counts 101 nets with changed wiring against the goal of 82 set from the ECO's 62 nets (`rxbf_eco:goals:nets_rerouted` in signoff/pending). The ECO's skew check reads 132.2 ps, as release 1.0 (`layout_eco_skew`).
-- The four-state reset simulation judges no output of the pass control, so it passes with the reset of `pass_control.pass_active` cut, on the RTL and on the netlists (run record "Reset simulation of the netlists").
+- The top's own clock skew check reads 132.2 ps at SS against 100 ps in clean-3, and 109.7 ps at best in top-route-3b. The late tail comes from the capture unit's staging gate, whose slowest registers hang on the split buffers of the global-route step. The cause and four attempts are in the run record "Top clock skew against the own limit", and the miss stands in signoff/pending as `layout_top_skew`. `make signoff` therefore reports the layout checks of both tops (`layout_top`, `layout_eco`) as failed.
+- The ECO'd top keeps the clock tree of release 1.0, so its skew check reads the same 132.2 ps (`layout_eco_skew` in signoff/pending).
+- `make signoff` has not yet run from a clean checkout through release 1.0 and the ECO in one go. clean-4 built release 1.0 from an empty build folder in three make runs, and eco-1 and eco-2 built the ECO on clean-4's database.
+- The routers of the top stop with DRT-1231 on a few scan-enable pins (`rls_engine.u_even_re[2][17]` first), and the flow routes such a pin's net afresh and runs again. The cause is not known (run record "Release 1.1 functional ECO", section Pins without access).
 - The smaller flow items, the surviving mutants and the full list of what was closed are in the run record "Release 1.0".
 
 ## Release 1.0
@@ -57,11 +58,20 @@ Release 1.0 is commit 54f67ae, with the flow inputs of commit 30c28fc. At 54f67a
 
 ## Release 1.1
 
-Release 1.1 fixes R32 as a functional ECO of release 1.0's routed top (`make eco-views`, run eco-1 on clean-4's database, flow inputs of commit f2ffe0e). The pass control abandons a pass that the engine refuses, so the block goes on serving readback requests and passes whenever a stop or covariance reset meets the start of a pass. The RTL, model and test changes are patches in eco/, and the released sources are not edited. The ECO adds 37 cells and removes 2, moves no cell of release 1.0 and keeps the pins, the outline, the tiles and the clock tree.
+Release 1.1 fixes R32 as a functional ECO of release 1.0's routed top (`make eco-views`). The pass control abandons a pass that the engine refuses, so the block goes on serving readback requests and passes whenever a stop or covariance reset meets the start of a pass. The interface document, section Commands near the start of a pass, gives the outcome at every offset, and the plan, section Pass refusal, the rule. The RTL, model and test changes are patches in eco/, and the released sources are not edited.
 
-Sign-off of the ECO (signoff/rxbf_eco.toml) gives `SIGNOFF OPEN rxbf_eco: 29 passed; open: goals`, with setup +2.79 ps at SS, hold +4.00 ps at FF, 138.98 mW, equivalence with the patched RTL and DRC and LVS clean. The open item is the ECO's goal on rerouted nets, 101 against 82, so release 1.1 is not signed off and has no `--release` run. Scan shift through all 16 chains, flat timing (+2.3 ps setup, +4.0 ps hold), the view check and the four-state reset simulation on the patched RTL and the ECO's netlist pass on the ECO; its skew check misses with 132.2 ps, as release 1.0.
+The ECO adds 37 cells and removes 2, moves no cell of release 1.0, and keeps the pins, the outline, the tiles and the clock tree. Its router routes the 62 changed nets (0 violations), and the wires stage then gives the 36 other nets that the router reworked their released wires back. Sign-off counts 66 nets with changed wiring against the ECO's goal of 82.
 
-The pass-start window bench fails on release 1.0 with 26 locked cases and passes on release 1.1 at every offset from -8 to +20. The records are in "Release 1.1 functional ECO" and "Pass-start window bench on releases 1.0 and 1.1" under runs/.
+| figure | release 1.0 (clean-3) | release 1.1 (eco-2, 4950964) |
+|---|---|---|
+| `signoff run --release` | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 31 passed |
+| setup at SS, hold at FF (sign-off) | +2.82 ps, +5.25 ps | +2.79 ps, +5.13 ps |
+| power on the workload | 138.97 mW | 138.98 mW |
+| flat timing (own check) | +2.3 ps, +4.8 ps | +2.3 ps, +4.8 ps |
+| scan shift, views, reset simulation (own checks) | pass | pass (reset simulation on the patched RTL and the ECO's netlist) |
+| clock skew at SS (own check) | 132.2 ps, missed | 132.2 ps, missed |
+
+The pass-start window bench fails on release 1.0 with 26 locked cases and passes on release 1.1 at every offset from -8 to +20. The records are in "Release 1.1 functional ECO" and "Pass-start window bench on releases 1.0 and 1.1" under runs/, and the Cianjur-RXBF integration document, section Release 1.1, says what changes for the chip team.
 
 ## Tools
 
