@@ -119,7 +119,7 @@ Three scan-enable pins stop the release's clock stage with DRT-1231: ``rls_engin
 - No neighbour changes. Within 2 um and one row of the three flip-flops no cell differs between the routed database and the clock stage's result, the three nets are not among the 324 whose wires the clock stage takes off beside its 21 pads, and no pad lies under their guides.
 - The guides do not change. An incremental global route without an edit leaves the guides of all 50,224 nets as they were.
 
-What the three pins share is their place. SE is an M1 pin, and at these three sites its stub touches or straddles an x edge of the global router's GCells that is also a multiple of seven GCells (355.110, 359.100 and 371.070 um, the GCells being 570 nm from x = 0), with the access point 3 to 9 nm from it. That is the edge of the router's first-pass regions, so the stop may come from the same rework of routed pin connections that moves the clock nets above, failing where a pin lies on a region edge. 34 other SE pins of the top sit the same way and never stopped a router, so this is not shown. Showing it needs the router's worker output on a stopping run, a full route of the top.
+What the three pins share is their place. SE is an M1 pin, and at these three sites its stub touches or straddles an x edge of the global router's GCells that is also a multiple of seven GCells (355.110, 359.100 and 371.070 um, the GCells being 570 nm from x = 0), with the access point 3 to 9 nm from it. That is the edge of the router's first-pass regions, so the stop may come from the same rework of routed pin connections that moves the clock nets above, failing where a pin lies on a region edge. In the router's binary the message stands among those of the worker's net set-up (beside ``initNet_term invoked with non-term object``), which suggests that it is raised when a worker takes a pin of a net that it routes but finds none of the pin's access points inside its own box, as would happen to a pin whose stub reaches across the worker's edge while its access point lies 3 to 9 nm beyond it. 34 other SE pins of the top sit the same way and never stopped a router, so this is not shown. Showing it needs the router's worker output on a stopping run, a full route of the top.
 
 The ECO therefore routes the first pin's net afresh from the start, as the release's steps do after a stop, and keeps their retry for any other pin. Neither run stopped. A trial that ran ``pin_access`` ahead of the edits crashed in ``global_route -end_incremental`` (SIGSEGV in the router's incremental pin access, ``FlexPA::updateDirtyInsts``), so the stage runs none of its own.
 

@@ -5,44 +5,55 @@ cd "$(dirname "$0")/.."
 
 logs=build/signoff_logs
 mkdir -p "$logs"
-passed=0
-failed=0
-failures=()
+rm -f "$logs"/*.status
 
 # Run one named check and record its outcome
+#
+# Checks may run in the background, so each outcome goes to a status file that the summary reads.
 check() {
     local name=$1
     shift
     echo "[signoff] start $name"
     local started=$SECONDS
     if "$@" > "$logs/$name.log" 2>&1; then
-        passed=$((passed + 1))
+        echo pass > "$logs/$name.status"
         echo "[signoff] pass  $name ($((SECONDS - started)) s)"
     else
-        failed=$((failed + 1))
-        failures+=("$name")
+        echo fail > "$logs/$name.status"
         echo "[signoff] FAIL  $name ($((SECONDS - started)) s), last lines of $logs/$name.log:"
         tail -n 25 "$logs/$name.log" | sed 's/^/    /'
     fi
 }
 
 # Require the sign-off verdict PASS under the release bars; OPEN counts as a miss here
+#
+# A sign-off beside a flow step, which takes 12 threads, runs on 3 jobs.
 verdict() {
-    signoff run -j "${SIGNOFF_JOBS:-10}" --release "$@"
+    local jobs=$1
+    shift
+    signoff run -j "$jobs" --release "$@"
     local status=$?
     [ $status -eq 0 ] || return $status
     grep -q '"verdict": *"PASS"' "build/signoff/$(basename "$1" .toml)/report.json"
 }
+alone=${SIGNOFF_JOBS:-10}
+beside=3
 
 tile=build/flow/rxbf_tile/results/asap7/rxbf_tile/base
 top=build/flow/rxbf/results/asap7/rxbf/base
 
-# Build both levels to GDS and hand-off views, the top's front end beside the tile's back end
+# Build both front ends beside the tile's back end, then sign off the tile while the top is built
+check flow_front make -j2 views-tile place-top
+check signoff_tile verdict $beside signoff/rxbf_tile.toml &
 check flow make -j2 views
+wait
 
-# Sign-off runs, the tile first: the top takes the tile's power from it
-check signoff_tile verdict signoff/rxbf_tile.toml
-check signoff_top verdict signoff/rxbf.toml
+# Sign off release 1.0's top while the ECO is built on it, and the ECO once it is built
+eco=build/flow/rxbf_eco/results/asap7/rxbf/base
+check signoff_top verdict $beside signoff/rxbf.toml &
+check eco_flow make eco-views
+check signoff_eco verdict $alone signoff/rxbf_eco.toml
+wait
 
 # Own checks
 check scan_shift_tile bash scripts/scan_shift/run.sh rxbf_tile $tile/6_final.v
@@ -53,11 +64,6 @@ check views_tile bash scripts/view_check/run.sh rxbf_tile
 check views_top bash scripts/view_check/run.sh rxbf
 check flat_timing bash scripts/flat_timing/run.sh
 check reset_x bash tests/reset_x/run.sh 8
-
-# Release 1.1: the functional ECO of the top on release 1.0's database
-eco=build/flow/rxbf_eco/results/asap7/rxbf/base
-check eco_flow make eco-views
-check signoff_eco verdict signoff/rxbf_eco.toml
 
 # Own checks of the ECO
 check scan_shift_eco bash scripts/scan_shift/run.sh rxbf $eco/6_final.v $tile/6_final.v
@@ -71,5 +77,18 @@ check reset_x_eco bash -c 'cd build/eco/src && bash tests/reset_x/run.sh 8'
 check reset_x_eco_netlist bash -c 'cd build/eco/src && RESET_X_NETLIST=../../flow/rxbf_eco/results/asap7/rxbf/base/6_final.v \
     RESET_X_TILE_NETLIST=../../flow/rxbf_tile/results/asap7/rxbf_tile/base/6_final.v bash tests/reset_x/run.sh 8'
 
+# Sum up every check in the order it ended
+passed=0
+failed=0
+failures=()
+for status in $(ls -tr "$logs"/*.status); do
+    name=$(basename "$status" .status)
+    if [ "$(cat "$status")" = pass ]; then
+        passed=$((passed + 1))
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+    fi
+done
 echo "signoff: $passed passed, $failed failed${failures:+ (${failures[*]})}"
 [ "$failed" -eq 0 ]
