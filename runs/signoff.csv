@@ -25,14 +25,14 @@ rxbf_eco,core_area_um2,142214
 rxbf_eco,die_area_um2,143153
 rxbf_eco,excepted_endpoints,4
 rxbf_eco,exceptions,4
-rxbf_eco,hold_slack_ns,0.003999
+rxbf_eco,hold_slack_ns,0.005128
 rxbf_eco,max_delays_ns,10.941
 rxbf_eco,period_ns,0.941
 rxbf_eco,power_mw,138.975
-rxbf_eco,setup_slack_ns,0.002791
+rxbf_eco,setup_slack_ns,0.00279
 rxbf_eco,synth_cells,39727
 rxbf_eco,timed_endpoints,29406
-rxbf_eco,wire_length_um,505979
+rxbf_eco,wire_length_um,505978
 rxbf_tile,bench_cycles,3436
 rxbf_tile,bench_element_samples_per_cycle,8
 rxbf_tile,bench_latency_cycles,20
