@@ -19,7 +19,7 @@ ECO_TOP_RTL = $(sort $(filter-out $(ECO_SRC)/rtl/rxbf_tile.v $(ECO_SRC)/rtl/tile
 # The ECO's router covers the whole top, so its sessions run on the top's count of threads, and
 # results repeat at a fixed count. The sessions after it check, extract and time, and gain little
 # from more threads (the final report took 6 minutes on three, 5 on twelve), so they run on three.
-ECO_CORES := $(TOP_BACKEND_CORES)
+FUNCTION_ECO_CORES := $(TOP_BACKEND_CORES)
 ECO_CHECK_CORES := 3
 ORFS_ECO = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(TOP_DIR)/config.mk WORK_HOME=$(ECO_WORK) \
@@ -29,7 +29,7 @@ backend_eco = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/M
 	DESIGN_CONFIG=$(TOP_DIR)/backend.mk WORK_HOME=$(ECO_WORK) \
 	RXBF_ROOT=$(ROOT) NUM_CORES=$(1) DONT_USE_CELLS='$(DONT_USE_CELLS)' \
 	VERILOG_FILES='$(ECO_TOP_RTL)'
-BACKEND_ECO = $(call backend_eco,$(ECO_CORES))
+BACKEND_ECO = $(call backend_eco,$(FUNCTION_ECO_CORES))
 CHECK_ECO   = $(call backend_eco,$(ECO_CHECK_CORES))
 
 # Synthesis of the patched top
@@ -73,7 +73,7 @@ ECO_SCRIPT   = run RUN_SCRIPT=$(ECO_TOOLS)/function.tcl RXBF_ECO_CONES=$(ECO_CON
 	RXBF_ECO_SPEF=$(TOP_RESULTS)/6_final.spef $(ECO_MARGINS)
 ECO_RUN      = $(BACKEND_ECO) $(ECO_SCRIPT)
 
-$(eval $(call stage_hash,rxbf_eco,edit,$(ECO_START) $(BUILD)/rxbf/core.mk $(ECO_TOOLS)/function.tcl $(TOP_DIR)/backend.mk $(TOP_DIR)/final.tcl $(TOP_DIR)/neighbours.tcl,cone,$(ECO_MARGINS) $(ECO_CORES)))
+$(eval $(call stage_hash,rxbf_eco,edit,$(ECO_START) $(BUILD)/rxbf/core.mk $(ECO_TOOLS)/function.tcl $(TOP_DIR)/backend.mk $(TOP_DIR)/final.tcl $(TOP_DIR)/neighbours.tcl,cone,$(ECO_MARGINS) $(FUNCTION_ECO_CORES)))
 
 # Run the routing session again where the router stops on a pin without access (DRT-1231), with
 # that pin's net routed afresh, as the release's routing steps do (access_retry). Arguments: the
