@@ -359,6 +359,17 @@ Each row is one flow run that decided something. Slack and total negative slack 
      - passes (sign-off)
      - 6,715
      - release_1_0.rst
+   * - clean-5
+     - 4950964, then b5a0d24 (same flow inputs), in an empty build folder
+     - ``rxbf_tile``, ``rxbf``, release 1.1
+     - ``make signoff``: first attempt killed for memory in the tile's timing ECO; the second rebuilt both levels equal to clean-4, tile SIGNOFF PASS with ``--release``; stopped in the ECO's build when the session's work landed
+     - +2.29 (tile, sign-off)
+     - 0
+     - +3.82 (tile, FF, sign-off)
+     - 0
+     - not judged at the top
+     - as clean-4
+     - clean_5.rst
    * - eco-1
      - f2ffe0e, on clean-4's final top database
      - ``rxbf`` (release 1.1)

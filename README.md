@@ -48,7 +48,7 @@ Closed:
 Open:
 - The top's own clock skew check reads 132.2 ps at SS against 100 ps in clean-3, and 109.7 ps at best in top-route-3b. The late tail comes from the capture unit's staging gate, whose slowest registers hang on the split buffers of the global-route step. The cause and four attempts are in the run record "Top clock skew against the own limit", and the miss stands in signoff/pending as `layout_top_skew`. `make signoff` therefore reports the layout checks of both tops (`layout_top`, `layout_eco`) as failed.
 - The ECO'd top keeps the clock tree of release 1.0, so its skew check reads the same 132.2 ps (`layout_eco_skew` in signoff/pending).
-- `make signoff` has not yet run from a clean checkout through release 1.0 and the ECO in one go. clean-4 built release 1.0 from an empty build folder in three make runs, and eco-1 and eco-2 built the ECO on clean-4's database.
+- `make signoff` has not yet run from a clean checkout through release 1.0 and the ECO in one go. In clean-5 it rebuilt both levels of release 1.0 from an empty build folder equal to clean-4, and the tile again gave SIGNOFF PASS, but it had to be started twice and was stopped in the ECO's build (run record "Rebuild of both releases by make signoff"). eco-1 and eco-2 built the ECO by make on clean-4's top. The whole target takes about 6 hours here.
 - The routers of the top stop with DRT-1231 on a few scan-enable pins (`rls_engine.u_even_re[2][17]` first), and the flow routes such a pin's net afresh and runs again. The cause is not known (run record "Release 1.1 functional ECO", section Pins without access).
 - The smaller flow items, the surviving mutants and the full list of what was closed are in the run record "Release 1.0".
 
@@ -83,4 +83,4 @@ The test command is
 
     make ci
 
-It runs the model tests, the unit benches, the early sign-off of both levels and the tile flow through global placement, and ends with `ci: N passed, N failed` after 12 to 18 minutes on 15 cores. `make signoff` builds and signs off both levels, runs the own checks, and then builds, signs off and checks the release 1.1 ECO. From an empty build folder the flow of release 1.0 took 4 h 37 min in clean-4, and the ECO 33 min in eco-1. Both targets, the flow targets and the folders are described in the Cianjur-RXBF integration document, section Rebuilding the macro. The run records are under runs/ and the documents under doc/.
+It runs the model tests, the unit benches, the early sign-off of both levels and the tile flow through global placement, and ends with `ci: N passed, N failed` after 12 to 18 minutes on 15 cores. `make signoff` builds both levels and the release 1.1 ECO, signs off all three with `--release` and runs the own checks. From an empty build folder the flow of release 1.0 took 4 h 37 min in clean-4, and the ECO 33 min in eco-1. Both targets, the flow targets and the folders are described in the Cianjur-RXBF integration document, section Rebuilding the macro. The run records are under runs/ and the documents under doc/.
