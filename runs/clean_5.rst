@@ -44,7 +44,7 @@ The tile's timing ECO ran on 12 threads, not the 2 that flow/eco.mk sets: the EC
      - pass; the top's DEF, netlist, LEF and Liberty views equal clean-4's byte for byte (its GDS and SPEF were not compared)
    * - ECO: ``make eco-views``, beside ``signoff run --release signoff/rxbf.toml`` on 3 jobs
      - from 02:38
-     - still running when the session's work had to land, and stopped with it
+     - synthesis and cone file passed; the router had ended its first two passes with 172 and 42 violations, as in eco-1, without a DRT-1231 stop, when the session's work had to land at 03:00, and it was stopped with the top's sign-off
    * - ``signoff run --release signoff/rxbf_eco.toml`` and the own checks of all three
      -
      - not reached
