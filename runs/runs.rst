@@ -370,6 +370,17 @@ Each row is one flow run that decided something. Slack and total negative slack 
      - not judged at the top
      - as clean-4
      - clean_5.rst
+   * - clean-6
+     - d108a18 (flow inputs of release 1.0, ECO inputs of release 1.1), in an empty build folder
+     - ``rxbf_tile``, ``rxbf``, release 1.1
+     - one ``make signoff``: all three levels rebuilt equal to clean-4 and eco-2 in 5 h 21 min; tile SIGNOFF PASS with ``--release``; the tops' sign-offs and own checks are in the record
+     - +2.29 (tile, sign-off)
+     - 0
+     - +3.82 (tile, FF, sign-off)
+     - 0
+     - see the record
+     - as clean-4
+     - clean_6.rst
    * - eco-1
      - f2ffe0e, on clean-4's final top database
      - ``rxbf`` (release 1.1)

@@ -48,7 +48,7 @@ Closed:
 Open:
 - The top's own clock skew check reads 132.2 ps at SS against 100 ps in clean-3, and 109.7 ps at best in top-route-3b. The late tail comes from the capture unit's staging gate, whose slowest registers hang on the split buffers of the global-route step. The cause and four attempts are in the run record "Top clock skew against the own limit", and the miss stands in signoff/pending as `layout_top_skew`. `make signoff` therefore reports the layout checks of both tops (`layout_top`, `layout_eco`) as failed.
 - The ECO'd top keeps the clock tree of release 1.0, so its skew check reads the same 132.2 ps (`layout_eco_skew` in signoff/pending).
-- `make signoff` has not yet run from a clean checkout through release 1.0 and the ECO in one go. In clean-5 it rebuilt both levels of release 1.0 from an empty build folder equal to clean-4, and the tile again gave SIGNOFF PASS, but it had to be started twice and was stopped in the ECO's build (run record "Rebuild of both releases by make signoff"). eco-1 and eco-2 built the ECO by make on clean-4's top. The whole target takes about 6 hours here.
+- One `make signoff` from a clean checkout through release 1.0 and the ECO is not yet complete at this commit. clean-6, started once at d108a18 in an empty build folder, rebuilt the tile, the top and the ECO'd top equal to clean-4 and eco-2 in 5 h 21 min, and its tile sign-off gave SIGNOFF PASS with `--release`; the sign-offs of the two tops and the own checks were still running (run record "Rebuild of both releases by one make signoff"). clean-5 is in "Rebuild of both releases by make signoff".
 - The routers of the top stop with DRT-1231 on a few scan-enable pins (`rls_engine.u_even_re[2][17]` first), and the flow routes such a pin's net afresh and runs again. The cause is not known (run record "Release 1.1 functional ECO", section Pins without access).
 - The smaller flow items, the surviving mutants and the full list of what was closed are in the run record "Release 1.0".
 
