@@ -819,7 +819,7 @@ Rebuilding the macro
 
 The hand-off views are written by ``make views`` under build/flow/LEVEL/views, for ``rxbf`` and for ``rxbf_tile``: GDS (``LEVEL.gds``), abstract (``LEVEL.lef``), Liberty at SS, TT and FF (``LEVEL_slow.lib``, ``LEVEL_typical.lib`` and ``LEVEL_fast.lib``, each written in an OpenROAD session of its own), netlist (``LEVEL.v``), SPEF and SDC. To rebuild release 1.0, check out commit 54f67ae in a fresh clone, link build/ to an empty folder and run ``make views``, or ``make signoff``, which also signs off both levels and runs the own checks. scripts/view_check compares each LEF and Liberty view with the routed database, and on clean-3 both levels pass at every corner.
 
-``make signoff`` builds both levels to GDS and hand-off views, runs ``signoff run --release`` on the tile while the top is built and on the top while the ECO is built on it, and runs the scan shift simulation, the layout checks, the view check of both levels, flat timing and the four-state reset simulation. A sign-off beside a flow step runs on 3 jobs, and alone on 10 (``SIGNOFF_JOBS``). It ends with ``signoff: N passed, N failed``, and only a SIGNOFF PASS counts as a pass there. clean-1 took about 5.2 hours on 15 cores with the tile standing, 4.2 hours of them building the top from synthesis. clean-3 took 4.1 hours with the top rebuilt from global routing, 3.2 hours of them in the flow (run record "Top clock tree and routing").
+``make signoff`` builds both levels to GDS and hand-off views, runs ``signoff run --release`` on the tile while the top is built and on the top while the ECO is built on it, and runs the scan shift simulation, the layout checks, the view check of both levels, flat timing and the four-state reset simulation. A sign-off beside a flow step runs on 3 jobs, and alone on 10 (``SIGNOFF_JOBS``). It ends with ``signoff: N passed, N failed``, and only a SIGNOFF PASS counts as a pass there. clean-1 took about 5.2 hours on 15 cores with the tile standing, 4.2 hours of them building the top from synthesis. clean-3 took 4.1 hours with the top rebuilt from global routing, 3.2 hours of them in the flow (run record "Top clock tree and routing"). clean-6, from an empty build folder at commit d108a18, built the tile, the top and the ECO'd top in 5 h 21 min and took 6 h 44 min in all, with SIGNOFF PASS at all three and the top's skew check as the only failures (run record "Rebuild of both releases by one make signoff").
 
 ``make ci`` runs the model's tests, the tile and RLS unit benches, the four-state reset simulation, the view check on a LEF with a moved pin, the pass-start window bench (R32), the request meeting bench (tests/unit/top/request_meet.sh), ``signoff run --only lock,design,bench,coverage,mutants`` on the top, the tile flow through global placement with its constraint and floorplan checks, the top's synthesis, and ``signoff run --early`` on both levels. The tile's checks run beside its placement and the top's synthesis, and the top's early sign-off beside the floorplan check of the top (aspect ratio included). It ends with a line ``ci: N passed, N failed`` and takes about 12 to 18 minutes on 15 cores. From a clean clone at commit 2772e70 it took 11 min 48 s with 15 checks passed, and at c6864d7, beside other runs, 17 min 39 s.
 

@@ -25,14 +25,14 @@ Steps
      - 07:47 to 08:34 (2,810 s)
      - pass; the detailed router took 25 min 3 s on 12 threads (peak 26.8 GB) and ended with 0 violations, without a DRT-1231 stop
    * - ``signoff_top``: ``signoff run -j 3 --release signoff/rxbf.toml``, beside the ECO's build
-     - from 07:45
-     - running at this record's commit: 25 of its checks passed by 08:52, DRC and mutants running
+     - 07:45 to 09:35 (6,578 s)
+     - SIGNOFF PASS rxbf, 30 passed, setup +2.818 ps, hold +5.252 ps, 138.97 mW, 39,617 cells in synthesis, the figures of clean-3 and clean-4; the same five mutants survive as in clean-4 (23, 25, 28, 90, 107)
    * - ``signoff_eco``: ``signoff run -j 10 --release signoff/rxbf_eco.toml``
-     - from 08:34
-     - running at this record's commit: 24 checks passed by 08:52, DRC running
+     - 08:34 to 09:14 (2,424 s)
+     - SIGNOFF PASS rxbf_eco, 31 passed, setup +2.79 ps, hold +5.128 ps, 138.98 mW; goals met with 37 cells added, 2 removed and 66 nets rerouted (goals 57, 4 and 82), the figures of eco-2; the same five mutants survive
    * - own checks of the three levels
-     - 
-     - not yet reached at this record's commit
+     - 09:35 to 09:55
+     - scan shift (16 chains at the top, 2 in the tile), the view checks, flat timing (setup +2.3 ps at SS, hold +4.8 ps at FF, no pin over a limit) and the four-state reset simulation pass on release 1.0 and on the ECO'd top (the latter on the patched RTL and on the ECO's netlist); the layout checks pass on the tile and fail on both tops on the clock skew check alone, 132.2 ps at SS against 100 ps, as listed in signoff/pending
 
 Equal to the earlier builds
 ---------------------------
@@ -53,4 +53,6 @@ The ECO's detailed router (26 GB) and the top's sign-off on 3 jobs (up to 17 GB)
 Result
 ------
 
-From an empty build folder, one ``make signoff`` rebuilt release 1.0's tile and top and the release 1.1 ECO, each equal to the build it repeats, in 5 h 21 min (03:11 to 08:32), and the tile gave SIGNOFF PASS with ``--release``. The sign-offs of the two tops and the own checks were still running when this record was written.
+From an empty build folder, one ``make signoff`` rebuilt release 1.0's tile and top and the release 1.1 ECO, each equal to the build it repeats, and signed off all three with ``--release``: SIGNOFF PASS rxbf_tile (28 passed), rxbf (30 passed) and rxbf_eco (31 passed). It took 6 h 44 min (03:11 to 09:55) and ended ``signoff: 18 passed, 2 failed (layout_top layout_eco)``, where the two failures are the own clock skew check of the two tops, the miss listed as ``layout_top_skew`` and ``layout_eco_skew``. The excerpt is runs/excerpts/clean6_make_signoff.txt.
+
+Of the 6 h 44 min, 5 h 21 min built the three levels. The top's sign-off on 3 jobs beside the ECO's build (1 h 50 min) ended after the ECO's sign-off and held back the own checks by 21 minutes, and the tile's timing ECO on its 2 threads (56 minutes) left most cores idle; both are fixed by the script and the flow, and neither was changed.

@@ -72,5 +72,5 @@ Both levels came out as in clean-3, figure for figure.
    * - own layout checks of the top
      - 5 passed, 1 failed: skew 132.2 ps at SS (insertion 463.3/504.8/595.5 ps), 90.0 ps at FF
 
-The sign-off runs and own checks were started one by one, not by ``make signoff``, so no single ``make signoff`` has yet run from an empty build folder through release 1.0 and the ECO.
+The sign-off runs and own checks were started one by one, not by ``make signoff``, and no single ``make signoff`` had then run from an empty build folder through release 1.0 and the ECO. clean-6 did so (run record "Rebuild of both releases by one make signoff").
 

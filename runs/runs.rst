@@ -373,12 +373,12 @@ Each row is one flow run that decided something. Slack and total negative slack 
    * - clean-6
      - d108a18 (flow inputs of release 1.0, ECO inputs of release 1.1), in an empty build folder
      - ``rxbf_tile``, ``rxbf``, release 1.1
-     - one ``make signoff``: all three levels rebuilt equal to clean-4 and eco-2 in 5 h 21 min; tile SIGNOFF PASS with ``--release``; the tops' sign-offs and own checks are in the record
+     - one ``make signoff`` in 6 h 44 min: all three levels rebuilt equal to clean-4 and eco-2, SIGNOFF PASS with ``--release`` for tile (28), top (30) and ECO (31), ``signoff: 18 passed, 2 failed (layout_top layout_eco)``, the own skew check at 132.2 ps
      - +2.29 (tile, sign-off)
      - 0
      - +3.82 (tile, FF, sign-off)
      - 0
-     - see the record
+     - passes (sign-off)
      - as clean-4
      - clean_6.rst
    * - eco-1

@@ -44,11 +44,11 @@ Closed:
 - Tile and top give SIGNOFF PASS with `--release` at 54f67ae (28 and 30 checks), and the ECO'd top of release 1.1 at 4950964 (31 checks, eco-2), with no sign-off row pending.
 - Every own check passes on both releases except the top's clock skew check. These are flat timing, scan shift, the view checks, the reset simulation and the other layout checks.
 - R32, the lock-up of release 1.0 when a command meets the start of a pass, is removed in release 1.1.
+- One `make signoff` from a clean checkout rebuilds and signs off both releases: clean-6, at d108a18 in an empty build folder, rebuilt the tile, the top and the ECO'd top equal to the released ones and gave SIGNOFF PASS with `--release` at all three, in 6 h 44 min. It ends `signoff: 18 passed, 2 failed (layout_top layout_eco)` on the skew miss below (run record "Rebuild of both releases by one make signoff").
 
 Open:
 - The top's own clock skew check reads 132.2 ps at SS against 100 ps in clean-3, and 109.7 ps at best in top-route-3b. The late tail comes from the capture unit's staging gate, whose slowest registers hang on the split buffers of the global-route step. The cause and four attempts are in the run record "Top clock skew against the own limit", and the miss stands in signoff/pending as `layout_top_skew`. `make signoff` therefore reports the layout checks of both tops (`layout_top`, `layout_eco`) as failed.
 - The ECO'd top keeps the clock tree of release 1.0, so its skew check reads the same 132.2 ps (`layout_eco_skew` in signoff/pending).
-- One `make signoff` from a clean checkout through release 1.0 and the ECO is not yet complete at this commit. clean-6, started once at d108a18 in an empty build folder, rebuilt the tile, the top and the ECO'd top equal to clean-4 and eco-2 in 5 h 21 min, and its tile sign-off gave SIGNOFF PASS with `--release`; the sign-offs of the two tops and the own checks were still running (run record "Rebuild of both releases by one make signoff"). clean-5 is in "Rebuild of both releases by make signoff".
 - The routers of the top stop with DRT-1231 on a few scan-enable pins (`rls_engine.u_even_re[2][17]` first), and the flow routes such a pin's net afresh and runs again. The cause is not known (run record "Release 1.1 functional ECO", section Pins without access).
 - The smaller flow items, the surviving mutants and the full list of what was closed are in the run record "Release 1.0".
 
@@ -83,4 +83,4 @@ The test command is
 
     make ci
 
-It runs the model tests, the unit benches, the early sign-off of both levels and the tile flow through global placement, and ends with `ci: N passed, N failed` after 12 to 18 minutes on 15 cores. `make signoff` builds both levels and the release 1.1 ECO, signs off all three with `--release` and runs the own checks. From an empty build folder the flow of release 1.0 took 4 h 37 min in clean-4, and the ECO 33 min in eco-1. Both targets, the flow targets and the folders are described in the Cianjur-RXBF integration document, section Rebuilding the macro. The run records are under runs/ and the documents under doc/.
+It runs the model tests, the unit benches, the early sign-off of both levels and the tile flow through global placement, and ends with `ci: N passed, N failed` after 12 to 18 minutes on 15 cores. `make signoff` builds both levels and the release 1.1 ECO, signs off all three with `--release` and runs the own checks. From an empty build folder it took 6 h 44 min in clean-6, 5 h 21 min of them in the flow of both releases. Both targets, the flow targets and the folders are described in the Cianjur-RXBF integration document, section Rebuilding the macro. The run records are under runs/ and the documents under doc/.
