@@ -50,6 +50,7 @@ Open:
 - The top's own clock skew check reads 132.2 ps at SS against 100 ps in clean-3, and 109.7 ps at best in top-route-3b. The late tail comes from the capture unit's staging gate, whose slowest registers hang on the split buffers of the global-route step. The cause and four attempts are in the run record "Top clock skew against the own limit", and the miss stands in signoff/pending as `layout_top_skew`. `make signoff` therefore reports the layout checks of both tops (`layout_top`, `layout_eco`) as failed.
 - The ECO'd top keeps the clock tree of release 1.0, so its skew check reads the same 132.2 ps (`layout_eco_skew` in signoff/pending).
 - The routers of the top stop with DRT-1231 on a few scan-enable pins (`rls_engine.u_even_re[2][17]` first), and the flow routes such a pin's net afresh and runs again. The cause is not known (run record "Release 1.1 functional ECO", section Pins without access).
+- In `make signoff` the ECO's detailed router (26 GB) runs beside the top's sign-off (up to 17 GB), and in clean-6 only 1.4 GB of the machine's 47 GB stayed free at one point; on a machine with less memory the two steps would have to run one after the other (run record "Rebuild of both releases by one make signoff", section Memory).
 - The smaller flow items, the surviving mutants and the full list of what was closed are in the run record "Release 1.0".
 
 ## Release 1.0
