@@ -364,7 +364,3 @@ ci:
 .PHONY: signoff
 signoff:
 	bash scripts/signoff.sh
-
-# Release 1.1: the functional ECO of the top, on a patched copy of the sources
-include $(ROOT)/eco/source.mk
-include $(ROOT)/eco/flow.mk

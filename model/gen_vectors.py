@@ -235,6 +235,27 @@ def run_readback():
     run.read_status()
     for _ in range(4):
         run.tone_snapshot(array)
+
+    # a stop between the pass snapshot and its pass start abandons the pass
+    run.command(start_calibration(0))
+    run.idle(4)
+    run.tone_snapshot(array)
+    run.request(read_slot(2))
+    run.idle(4)
+    run.command(STOP_CALIBRATION)
+    run.idle_while(lambda: not run.response_done())
+    run.read(READ_ERRORS, padding=2)
+    run.read_status()
+
+    # the next pass takes the next slot
+    run.command(start_calibration(1))
+    run.idle(4)
+    run.stream_pass(4, array)
+    run.stream_pass_done(array)
+    for _ in range(4):
+        run.tone_snapshot(array)
+    run.read(read_slot(3), padding=2)
+    run.read_status()
     run.idle(24)
     return run
 

@@ -67,6 +67,7 @@ class Pass:
         self.end = start + PASS_CYCLES_MIN
         self.state = None
         self.outcomes = None
+        self.abandoned = False
 
 
 class Readback:
@@ -131,7 +132,6 @@ class Top:
         self.engine_pass = None
         self.covariance_window = None
         self.covariance_queued = False
-        self.window_commands = []
         self.readback = None
         self.readback_free = edge
         self.output_cutoff = None
@@ -376,7 +376,6 @@ class Top:
 
     def stop(self, edge):
         self.running = False
-        self.window_commands.append((edge, "stop calibration"))
 
     def clear_status(self, edge):
         self.counter_reads.append(edge)
@@ -384,7 +383,6 @@ class Top:
             self.counters[name] = 0
 
     def covariance_reset(self, edge):
-        self.window_commands.append((edge, "covariance reset"))
         if self.engine_pass is not None:
             self.covariance_queued = True
             return
@@ -397,15 +395,15 @@ class Top:
     # engine pass
 
     def pass_start(self, edge, current):
-        # Flag stop and covariance reset commands since the pass snapshot
-        # A command that reaches the engine at this edge runs after this event and is
-        # not flagged, because the engine also takes the pass before the command.
-        for arrival, name in self.window_commands:
-            if current.start <= arrival:
-                self.hazard(arrival, f"{name} between pass snapshot and pass start")
-        self.window_commands = []
-
+        # Refuse the pass after a stop or inside a covariance reset
+        # A command that reaches the engine at this edge is handled after this event,
+        # because the engine takes the pass first.
         window = self.covariance_window
+        resetting = window is not None and current.start <= window[0] <= edge
+        if not self.running or resetting:
+            self.pass_abandon(edge, current, resetting)
+            return
+
         if window is not None and window[0] - LATENCY <= edge < window[0] + COVARIANCE_RESET_MARGIN:
             self.hazard(edge, "pass start beside a covariance reset")
         if self.remaining is not None:
@@ -419,6 +417,25 @@ class Top:
         current.outcomes = outcomes
         self.engine_pass = current
         self.schedule(edge + PASS_ENGINE_CYCLES, (self.commit_request, current))
+
+    def pass_abandon(self, edge, current, resetting):
+        # The top drops the pass at the refused pass_start. The slot and the error
+        # buffer keep the snapshot, and the pass counter stays advanced.
+        current.abandoned = True
+        current.end = edge
+        self.commit_ready = edge
+
+        # Serve a waiting request from here, or after the covariance reset
+        readback = self.readback
+        if readback is None or readback.words is not None or readback.serve <= edge:
+            return
+        serve = max(readback.request + READBACK_START_DELAY, edge)
+        if resetting:
+            self.hazard(edge, "readback beside a covariance reset")
+            serve = max(serve, self.covariance_window[1])
+        readback.serve = serve
+        if serve == edge:
+            self.capture_readback(edge)
 
     def commit_request(self, edge, current):
         self.engine = current.state

@@ -7,7 +7,7 @@ logs=build/ci
 mkdir -p "$logs"
 rm -f "$logs"/*.status
 checks=(model_tests tile_unit reset_x reset_x_case aspect_case view_case pass_window request_meet rls_unit signoff_function
-        eco_source eco_model eco_window eco_signoff tile_flow tile_checks tile_early top_synth top_early top_floorplan)
+        tile_flow tile_checks tile_early top_synth top_early top_floorplan)
 
 # Run one named check and record its outcome
 check() {
@@ -42,8 +42,7 @@ signoff_verdict() {
 }
 
 # Run the lanes side by side within 14 threads. The function checks run up to five simulations at
-# once, and each flow step of the front end takes four threads. The release 1.1 checks follow the
-# unit benches in their lane, so they add time to that lane and no thread.
+# once, and each flow step of the front end takes four threads.
 
 # Start the function checks and the unit benches
 check signoff_function signoff_verdict "$logs/signoff_function.out" run signoff/rxbf.toml \
@@ -58,18 +57,6 @@ check rls_unit bash tests/unit/rls/run.sh &
     check view_case bash scripts/view_check/bad_case.sh
     check pass_window bash tests/unit/top/pass_window.sh
     check request_meet bash tests/unit/top/request_meet.sh
-
-    # Check release 1.1 on its patched copy of the sources
-    if check eco_source make eco-source; then
-        check eco_model python3 -m pytest -q build/eco/src/model
-        check eco_window bash -c 'cd build/eco/src && bash tests/unit/top/pass_window.sh'
-        check eco_signoff signoff_verdict "$logs/eco_signoff.out" run signoff/rxbf_eco.toml \
-            --only lock,design,bench -j 3 --out build/signoff/ci_eco
-    else
-        for name in eco_model eco_window eco_signoff; do
-            not_run "$name" eco_source
-        done
-    fi
 } &
 
 # Build the tile through global placement
@@ -99,7 +86,7 @@ fi
 
 echo "[ci] waiting for the other lanes"
 wait
-cat "$logs/signoff_function.out" "$logs/eco_signoff.out" 2>/dev/null
+cat "$logs/signoff_function.out" 2>/dev/null
 
 # Count the outcomes; a check without one has failed
 passed=0

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Sign-off of both levels, the ECO of the top and the project's own checks
+# Sign-off of both levels and the project's own checks
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -27,7 +27,7 @@ check() {
 
 # Require the sign-off verdict PASS under the release bars; OPEN counts as a miss here
 #
-# A sign-off beside a flow step, which takes 12 threads, runs on 3 jobs.
+# A sign-off beside a flow step, which takes 12 threads, runs on 3 jobs, and one alone on 10.
 verdict() {
     local jobs=$1
     shift
@@ -48,12 +48,8 @@ check signoff_tile verdict $beside signoff/rxbf_tile.toml &
 check flow make -j2 views
 wait
 
-# Sign off release 1.0's top while the ECO is built on it, and the ECO once it is built
-eco=build/flow/rxbf_eco/results/asap7/rxbf/base
-check signoff_top verdict $beside signoff/rxbf.toml &
-check eco_flow make eco-views
-check signoff_eco verdict $alone signoff/rxbf_eco.toml
-wait
+# Sign off the top once it is built
+check signoff_top verdict $alone signoff/rxbf.toml
 
 # Own checks
 check scan_shift_tile bash scripts/scan_shift/run.sh rxbf_tile $tile/6_final.v
@@ -64,18 +60,7 @@ check views_tile bash scripts/view_check/run.sh rxbf_tile
 check views_top bash scripts/view_check/run.sh rxbf
 check flat_timing bash scripts/flat_timing/run.sh
 check reset_x bash tests/reset_x/run.sh 8
-
-# Own checks of the ECO
-check scan_shift_eco bash scripts/scan_shift/run.sh rxbf $eco/6_final.v $tile/6_final.v
-check layout_eco env LAYOUT_RESULTS_DIR="$PWD/$eco" LAYOUT_LOG_DIR="$PWD/build/layout_checks/rxbf_eco" \
-    bash scripts/layout_checks/run.sh rxbf "$eco/6_final.odb"
-check views_eco env VIEW_RESULTS="$PWD/$eco" VIEW_DIR="$PWD/build/flow/rxbf_eco/views" \
-    VIEW_STAMP="$PWD/build/flow/rxbf_eco/stamps/views.done" VIEW_CHECK_DIR="$PWD/build/view_check_eco" \
-    bash scripts/view_check/run.sh rxbf
-check flat_timing_eco env TOP_RESULTS=$eco FLAT_OUT=build/flat_timing_eco bash scripts/flat_timing/run.sh
-check reset_x_eco bash -c 'cd build/eco/src && bash tests/reset_x/run.sh 8'
-check reset_x_eco_netlist bash -c 'cd build/eco/src && RESET_X_NETLIST=../../flow/rxbf_eco/results/asap7/rxbf/base/6_final.v \
-    RESET_X_TILE_NETLIST=../../flow/rxbf_tile/results/asap7/rxbf_tile/base/6_final.v bash tests/reset_x/run.sh 8'
+check reset_x_netlist env RESET_X_NETLIST=$top/6_final.v RESET_X_TILE_NETLIST=$tile/6_final.v bash tests/reset_x/run.sh 8
 
 # Sum up every check in the order it ended
 passed=0

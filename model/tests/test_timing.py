@@ -158,12 +158,52 @@ def place_near_pass(word, offset):
     return stimulus.model, first, last
 
 
-@pytest.mark.parametrize("word, name", [(driver.STOP_CALIBRATION, "stop calibration"),
-                                        (driver.RESET_COVARIANCE, "covariance reset")], ids=["stop", "covariance"])
-@pytest.mark.parametrize("offset, flagged", [(-5, False), (-4, True), (-1, True), (7, True), (15, True), (16, False)])
-def test_command_near_pass_start_is_flagged(word, name, offset, flagged):
-    model, first, last = place_near_pass(word, offset)
-    window = [text for text in model.hazards if "between pass snapshot and pass start" in text]
-    expected = [f"edge {last + top.COMMAND_DELAY}: {name} between pass snapshot and pass start"]
-    assert window == (expected if flagged else [])
-    assert [current.start for current in model.passes] == ([first] if offset >= -4 else [])
+@pytest.mark.parametrize("word", [driver.STOP_CALIBRATION, driver.RESET_COVARIANCE], ids=["stop", "covariance"])
+@pytest.mark.parametrize("offset, outcome", [(-5, "dropped"), (-4, "abandoned"), (-1, "abandoned"), (7, "abandoned"),
+                                             (15, "abandoned"), (16, "runs")])
+def test_command_near_pass_start_decides_the_pass(word, offset, outcome):
+    model, first, _ = place_near_pass(word, offset)
+    if outcome == "dropped":
+        assert model.passes == []
+        assert model.pass_index == 0
+        assert model.slots.get(0) is None
+        return
+    current = model.passes[0]
+    assert current.start == first
+    assert current.abandoned == (outcome == "abandoned")
+    assert model.pass_index == 1
+    assert model.slots[0] == driver.tile.snapshot_beats(samples(1))
+    if outcome == "abandoned":
+        assert current.end == first + top.LATENCY
+        assert model.engine_pass is None
+    else:
+        assert current.end == first + top.PASS_CYCLES_MIN
+        assert model.engine_pass is current
+
+
+def test_abandoned_pass_serves_readback_and_next_pass():
+    stimulus = fresh()
+    start_passes(stimulus)
+    stimulus.idle(20)
+    first = stimulus.snapshot(samples(1))
+    stimulus.request(driver.READ_STATUS)
+    stimulus.idle(4)
+    last = stimulus.command(driver.STOP_CALIBRATION)
+    stimulus.idle(40)
+    model = stimulus.model
+    assert last - first == 15
+    assert [word[0] for word in model.words] == [first + 28 + index for index in range(4)]
+    assert model.words[0][2] & 0xFFFFFFFF == 0
+    assert model.words[2][2] >> 16 & 1 == 0
+
+    # restart calibration and run the next pass in the next slot
+    restart = stimulus.command(driver.start_calibration(0))
+    stimulus.idle(4)
+    second = stimulus.snapshot(samples(2))
+    assert second == restart + 5
+    stimulus.idle(top.PASS_CYCLES_MIN)
+    assert [(current.start, current.slot, current.abandoned) for current in model.passes] == [
+        (first, 0, True), (second, 1, False)]
+    assert model.counters["passes_completed"] == 1
+    assert model.slots[1] == driver.tile.snapshot_beats(samples(2))
+    assert not model.hazards

@@ -39,6 +39,11 @@ module reset_x_tb;
                                   dut.tile3.psum_valid, dut.tile2.psum_valid, dut.tile1.psum_valid, dut.tile0.psum_valid};
     wire [7:0] tile_cal_valid  = {dut.tile7.cal_valid, dut.tile6.cal_valid, dut.tile5.cal_valid, dut.tile4.cal_valid,
                                   dut.tile3.cal_valid, dut.tile2.cal_valid, dut.tile1.cal_valid, dut.tile0.cal_valid};
+`ifdef RESET_X_NETLIST
+    // Engine outputs and pass control registers as found in the netlist
+    `include "engine_control.vh"
+    `include "pass_control_state.vh"
+`else
     wire [5:0] engine_control  = {dut.rls_engine.coef_valid, dut.rls_engine.commit_request, dut.rls_engine.pass_done,
                                   dut.rls_engine.engine_idle, dut.rls_engine.calibration_running, dut.rls_engine.init_done};
 
@@ -50,6 +55,7 @@ module reset_x_tb;
                                       dut.pass_control.pass_candidate, dut.pass_control.pass_timing,
                                       dut.pass_control.commit_delay, dut.pass_control.pass_count,
                                       dut.pass_control.pass_cycles};
+`endif
 
     initial begin
         if (!$value$plusargs("reset_cycles=%d", reset_cycles))
@@ -71,7 +77,15 @@ module reset_x_tb;
 
         // Check every control output in every cycle up to the ready time
         for (cycle = 0; cycle < 320; cycle = cycle + 1) begin
+`ifdef RESET_X_NETLIST
+            // Sample a netlist at the falling edge, where it holds the values that the RTL shows at
+            // the next rising edge. Gate outputs change in the time step of the rising edge, in an
+            // order against this block that the simulator does not define.
+            if (cycle > 0)
+                @(negedge clk);
+`else
             @(posedge clk);
+`endif
             if (cycle >= 4 && (^{m_axis_tvalid, m_axis_tuser, tile_psum_valid, tile_cal_valid, engine_control,
                                  pass_control_state} === 1'bx)) begin
                 if (unknown < 5)
