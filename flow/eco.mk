@@ -7,9 +7,9 @@
 # its own that only the first round writes. The tile's final stage chains its stamp on eco, the
 # top's on eco2.
 
-# The tile's ECO router runs on two threads, the count of the run that closed the tile
-# (tile-eco-3). The top's runs on the top's count, since each of its passes covers the whole top.
-ECO_CORES := 2
+# The tile's ECO runs on eight threads beside the top's placement on four. The top's runs on the
+# top's count, since each of its passes covers the whole top.
+ECO_CORES := 8
 ECO_TOP_CORES := $(TOP_BACKEND_CORES)
 ECO_TILE = $(call backend,rxbf_tile,$(TILE_RTL),$(ECO_CORES))
 ECO_TOP  = $(call backend,rxbf,$(TOP_RTL),$(ECO_TOP_CORES))

@@ -1,5 +1,7 @@
 """RLS calibration engine arithmetic, bit exact."""
 
+from tile import STORED_TAPS
+
 ROWS = 32
 TAPS = 5
 ENTRIES = 15
@@ -106,7 +108,8 @@ def effective_lambda(params):
 
 
 def tap_inside(row, tap):
-    return 0 <= row + tap - 2 < ROWS
+    """Tap t of a row lies inside the array and inside the band that the tiles apply."""
+    return tap in STORED_TAPS and 0 <= row + tap - 2 < ROWS
 
 
 def regressor(snapshot, row):

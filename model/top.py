@@ -371,8 +371,13 @@ class Top:
             self.hazard(edge, "parameter write between pass snapshot and pass start")
 
     def start(self, edge, passes):
+        # A pass in progress, up to the edge of its last write, counts as the first of the new passes
         self.running = True
         self.remaining = passes if passes else None
+        if self.engine_pass is not None and passes:
+            self.remaining -= 1
+            if self.remaining == 0:
+                self.running = False
 
     def stop(self, edge):
         self.running = False

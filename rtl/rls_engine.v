@@ -98,7 +98,12 @@ module rls_engine (
     localparam [7:0] INIT_COEFFICIENT_FIRST = 8'd80;
     localparam [7:0] COVARIANCE_LAST = 8'd239;
 
-    // Tap t of a row lies inside the array
+    // Band size
+    `include "rxbf_params.vh"
+    localparam integer TAP_LOW  = (DIAGONALS == 3) ? 1 : 0;
+    localparam integer TAP_HIGH = TAP_LOW + DIAGONALS - 1;
+
+    // Tap t of a row lies inside the array and inside the band that the tiles apply
     function tap_inside;
         input [4:0] row;
         input [2:0] tap;
@@ -110,6 +115,8 @@ module rls_engine (
                 3'd3: tap_inside = (row <= 5'd30);
                 default: tap_inside = (row <= 5'd29);
             endcase
+            if ((tap < TAP_LOW) || (tap > TAP_HIGH))
+                tap_inside = 1'b0;
         end
     endfunction
 
@@ -314,11 +321,17 @@ module rls_engine (
             run_forever <= 1'b0;
             stop_pending <= 1'b0;
         end else if (start_valid) begin
-            calibration_running <= 1'b1;
-            passes_remaining <= start_passes;
+            // A pass that ends in this cycle counts as the first of the new passes
             run_forever <= (start_passes == 16'd0);
             stop_pending <= 1'b0;
-        end else if (stop_valid & (state != STATE_PASS)) begin
+            if (pass_end & (start_passes != 16'd0)) begin
+                calibration_running <= (start_passes != 16'd1);
+                passes_remaining <= start_passes - 16'd1;
+            end else begin
+                calibration_running <= 1'b1;
+                passes_remaining <= start_passes;
+            end
+        end else if (stop_valid & ((state != STATE_PASS) | pass_end)) begin
             calibration_running <= 1'b0;
             stop_pending <= 1'b0;
         end else if (stop_valid) begin
@@ -583,10 +596,14 @@ module rls_engine (
     wire signed [27:0] covariance_im = covariance_data[55:28];
     wire signed [27:0] u_issue_re = issue_row[0] ? u_odd_re[issue_i] : u_even_re[issue_i];
     wire signed [27:0] u_issue_im = issue_row[0] ? u_odd_im[issue_i] : u_even_im[issue_i];
-    wire signed [7:0]  sample_i_re = sample_re[issue_i];
-    wire signed [7:0]  sample_i_im = sample_im[issue_i];
-    wire signed [7:0]  sample_j_re = sample_re[issue_j];
-    wire signed [7:0]  sample_j_im = sample_im[issue_j];
+
+    // A band of fewer than five diagonals takes a zero regressor entry for the taps it lacks
+    wire band_i = (DIAGONALS == 5) | ((issue_i >= TAP_LOW) & (issue_i <= TAP_HIGH));
+    wire band_j = (DIAGONALS == 5) | ((issue_j >= TAP_LOW) & (issue_j <= TAP_HIGH));
+    wire signed [7:0]  sample_i_re = band_i ? sample_re[issue_i] : 8'sd0;
+    wire signed [7:0]  sample_i_im = band_i ? sample_im[issue_i] : 8'sd0;
+    wire signed [7:0]  sample_j_re = band_j ? sample_re[issue_j] : 8'sd0;
+    wire signed [7:0]  sample_j_im = band_j ? sample_im[issue_j] : 8'sd0;
     wire signed [10:0] error_re = error_value[10:0];
 
     reg signed [27:0] operand_a_re;
@@ -1093,8 +1110,9 @@ module rls_engine (
         end
     end
 
-    // Readback reaches the SRAM directly while the engine is idle
-    wire readback_access = readback_read & engine_idle;
+    // Readback reaches the SRAM directly while the engine is idle or resets the covariance,
+    // which never uses coefficient_ram
+    wire readback_access = readback_read & (engine_idle | (state == STATE_COVARIANCE));
 
     assign coefficient_ce = coefficient_command_ce | readback_access;
     assign coefficient_we = coefficient_command_we & ~readback_access;

@@ -33,8 +33,10 @@ module tile_band (
                              (next_phase == 3'b010) ? 4'b0001 :
                              (next_phase == 3'b100) ? 4'b0010 : 4'b0100;
 
-    (* keep *) reg [19:0] band_select;
+    // The keep attribute on the process keeps the five copies through synthesis.
+    reg [19:0] band_select;
 
+    (* keep *)
     always @(posedge clk)
         band_select <= {5{next_select}};
 

@@ -33,7 +33,7 @@ module tile_coefficients (
 
     clock_gate active_gate (
         .clk         (clk),
-        .enable      (commit_delay | reset),
+        .enable      (commit_delay),
         .test_enable (scan_en),
         .gated_clk   (copy_clk)
     );
@@ -52,7 +52,7 @@ module tile_coefficients (
 
                     clock_gate shadow_gate (
                         .clk         (clk),
-                        .enable      ((coef_here & (coef_address[4:0] == element * 8 + tap)) | reset),
+                        .enable      (coef_here & (coef_address[4:0] == element * 8 + tap)),
                         .test_enable (scan_en),
                         .gated_clk   (write_clk)
                     );

@@ -57,11 +57,11 @@ module tile_steer (
         steer_beam1_qi <= y_q * beam1_w_i;
     end
 
-    // Stage 2, complex products
-    reg signed [21:0] steer_product0_i;
-    reg signed [21:0] steer_product0_q;
-    reg signed [21:0] steer_product1_i;
-    reg signed [21:0] steer_product1_q;
+    // Stage 2, complex products: two products of 2^20 need 23 bits
+    reg signed [22:0] steer_product0_i;
+    reg signed [22:0] steer_product0_q;
+    reg signed [22:0] steer_product1_i;
+    reg signed [22:0] steer_product1_q;
 
     always @(posedge clk) begin
         steer_product0_i <= steer_beam0_ii - steer_beam0_qq;

@@ -37,7 +37,7 @@ module tile_weights (
 
             clock_gate shadow_gate (
                 .clk         (clk),
-                .enable      (weight_write[half_word] | reset),
+                .enable      (weight_write[half_word]),
                 .test_enable (scan_en),
                 .gated_clk   (write_clk)
             );
@@ -55,7 +55,7 @@ module tile_weights (
 
     clock_gate active_gate (
         .clk         (clk),
-        .enable      (copy | reset),
+        .enable      (copy),
         .test_enable (scan_en),
         .gated_clk   (copy_clk)
     );

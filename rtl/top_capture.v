@@ -24,7 +24,7 @@ module top_capture (
 
     clock_gate staging_gate (
         .clk         (clk),
-        .enable      (capture_enable | ~reset_n),
+        .enable      (capture_enable),
         .test_enable (scan_en),
         .gated_clk   (staging_clk)
     );
@@ -69,7 +69,7 @@ module top_capture (
 
             clock_gate bank_gate (
                 .clk         (clk),
-                .enable      ((staged_valid & (staged_beat == bank)) | ~reset_n),
+                .enable      (staged_valid & (staged_beat == bank)),
                 .test_enable (scan_en),
                 .gated_clk   (bank_clk)
             );

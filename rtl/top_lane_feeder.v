@@ -26,8 +26,9 @@ module top_lane_feeder (
     end
 
     // Feed the tile
-    // Synthesis must keep this module's hierarchy, or the eight copies of
-    // the broadcast and the tile reset merge into one register.
+    // Each lane keeps its own copy of the broadcast and the tile reset: the keep
+    // attribute stops synthesis from merging the eight copies into one register.
+    (* keep *)
     always @(posedge clk) begin
         lane_data     <= pin_data;
         lane_kind     <= beat_kind;
@@ -36,6 +37,7 @@ module top_lane_feeder (
         tile_reset_n  <= synchronised_reset_n;
     end
 
+    (* keep *)
     always @(posedge clk) begin
         if (!reset_n) begin
             lane_valid  <= 1'b0;

@@ -180,7 +180,7 @@ module top_readback (
 
     clock_gate stage3_gate (
         .clk         (clk),
-        .enable      (stage2_valid | ~reset_n),
+        .enable      (stage2_valid),
         .test_enable (scan_en),
         .gated_clk   (stage3_clk)
     );

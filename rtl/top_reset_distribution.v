@@ -13,6 +13,8 @@ module top_reset_distribution (
         .reset_n_out (synchronised_reset_n)
     );
 
+    // Kept apart from the tiles' copies of the same reset
+    (* keep *)
     always @(posedge clk) begin
         logic_reset_n <= synchronised_reset_n;
     end

@@ -113,7 +113,7 @@ module top_status (
 
     clock_gate shadow_gate (
         .clk         (clk),
-        .enable      (status_load | ~reset_n),
+        .enable      (status_load),
         .test_enable (scan_en),
         .gated_clk   (shadow_clk)
     );

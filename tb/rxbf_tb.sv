@@ -573,8 +573,7 @@ module rxbf_tb;
     period_ps = int'(period_ns * 1000.0);
     low_ns  = (period_ps / 2) / 1000.0;
     high_ns = (period_ps - period_ps / 2) / 1000.0;
-    // the patched vectors, named from the repository root where sign-off runs the bench
-    case_folder = {"build/eco/src/tests/cases/", test_name};
+    case_folder = {"tests/cases/", test_name};
 
     load_vectors();
     check_vectors();

@@ -18,7 +18,7 @@ if ! diff -rq "$work/vectors" tests/unit/rls/vectors; then
 fi
 
 echo "building"
-iverilog -g2005 -o "$work/rls_tb.vvp" -s rls_tb tests/unit/rls/rls_tb.v \
+iverilog -g2005 -o "$work/rls_tb.vvp" -I rtl -s rls_tb tests/unit/rls/rls_tb.v \
     rtl/rls_engine.v rtl/rls_schedule.v rtl/rls_multiplier.v rtl/rls_accumulator.v \
     rtl/rls_divider.v rtl/rls_carry_save.v rtl/clock_gate.v "$cell_model" 2> "$work/build.log" || { cat "$work/build.log"; exit 1; }
 
