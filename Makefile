@@ -355,6 +355,17 @@ floorplan-check-top: $(TOP_STAMPS)/floorplan.done
 	$(ORFS_TOP) run RUN_SCRIPT=$(ROOT)/scripts/flow_checks/floorplan_check.tcl RUN_LOG_NAME_STEM=floorplan_check_2_1 \
 		RXBF_STAGE_DB=2_1_floorplan.odb
 
+# Count the copies of the lane broadcast, the resets and the band select that synthesis kept.
+# These targets name no stage, so CI can run them beside a make that builds.
+.PHONY: copies-tile copies-top
+copies-tile:
+	@test -f $(TILE_STAMPS)/synth.done || { echo "no synthesis of rxbf_tile: run make synth-tile"; exit 1; }
+	python3 $(ROOT)/scripts/synth_copies/count.py rxbf_tile
+
+copies-top:
+	@test -f $(TOP_STAMPS)/synth.done || { echo "no synthesis of rxbf: run make synth-top"; exit 1; }
+	python3 $(ROOT)/scripts/synth_copies/count.py rxbf
+
 # Continuous integration: the README's test command
 .PHONY: ci
 ci:

@@ -3,7 +3,7 @@ RLS calibration engine
 
 The arithmetic in this section and in ``model/rls.py`` is stable. The full reference model can import ``row_update``, ``initial_state`` and ``coef_bus_value``, and their results change only together with this section.
 
-The engine (``rls_engine``) refines the band coefficients of the 32 array elements by recursive least squares. Each element has its own row: five complex coefficients c(e, k), k = -2 to 2, held at tap t = k + 2, and a 5 x 5 Hermitian inverse covariance P. A pass takes one captured snapshot s and the 32 a-priori errors err(e) that the tiles formed with the coefficients in force, updates every row once, sends every coefficient to the tiles over the ``coef_`` bus and asks for a commit. The regressor of row e is x_t = s(e + t - 2), and x_t = 0 where e + t - 2 lies outside 0 to 31.
+The engine (``rls_engine``) refines the band coefficients of the 32 array elements by recursive least squares. Each element has its own row: five complex coefficients c(e, k), k = -2 to 2, held at tap t = k + 2, and a 5 x 5 Hermitian inverse covariance P. A pass takes one captured snapshot s and the 32 a-priori errors err(e) that the tiles formed with the coefficients in force, updates every row once, sends every coefficient to the tiles over the ``coef_`` bus and asks for a commit. The regressor of row e is x_t = s(e + t - 2), and x_t = 0 where e + t - 2 lies outside 0 to 31. A band of fewer than five diagonals (``DIAGONALS`` of 3 or 4) lacks some taps in the tiles, and the engine treats each of them exactly as a tap outside the array. Its regressor entry is 0, in the energy q too, its P row and column are 0, also after a covariance reset or the initialisation, and its coefficient is written as 0. Wherever this section speaks of a tap outside the array, such a tap is meant as well.
 
 All arithmetic is integer and is defined exactly here. The RTL and ``model/rls.py`` agree bit for bit.
 
@@ -115,7 +115,7 @@ The outcomes are checked in the order of the table, and only the first that appl
 
 A row without input would see P grow by 1/lambda each pass, so the quiet guard leaves it alone. A P that has lost its positive definiteness through rounding or saturation shows itself as den < lambda, and the row starts again from delta I. The bound guard is needed because the calibration tone is a single steady tone. It excites one direction of each row only, and without the guard the other directions of P grow by 1/lambda every pass (a millionfold in about 1,400 passes at 0.99), after which one LSB of noise moves the coefficients far. With the default bound of 4.0, P stays below 4.05 on such a run and no row is reset, as the model tests show.
 
-Rows 0, 1, 30 and 31 have taps outside the array. Their P rows and columns and their coefficients are always written as zero, so their regressor entries, which are zero, never matter.
+Rows 0, 1, 30 and 31 have taps outside the array, and with fewer than five diagonals every row has some. Their P rows and columns and their coefficients are always written as zero, so their regressor entries, which are zero, never matter.
 
 Parameters
 ----------
@@ -190,7 +190,7 @@ Control
    * - ``engine_idle``
      - 0 from the initialisation, an accepted pass or a covariance reset until its last SRAM write.
    * - ``pass_done``
-     - One pulse as the pass ends, 2,725 cycles after ``pass_start``.
+     - One pulse as the pass ends. The first edge that samples it high is 2,724 cycles after the edge that samples ``pass_start``.
    * - ``commit_request``
      - One pulse in the cycle after the last ``coef_`` word of a pass or of the initialisation.
    * - ``readback_read``
@@ -263,13 +263,13 @@ The guards act as predicates on the SRAM write enables and do not change the sch
    * - ``PASS_ENGINE_CYCLES``, ``pass_start`` to ``commit_request``
      - 2,684
    * - ``pass_start`` to ``pass_done`` and ``engine_idle``
-     - 2,725
+     - 2,724
    * - initialisation, ``rst_n`` high to ``commit_request``
      - 242
    * - covariance reset
      - 240
 
-The pass length depends on no data, guard or parameter. ``model/rls.py`` gives these figures as ``PASS_ENGINE_CYCLES``, ``PASS_IDLE_CYCLES`` and ``INIT_COMMIT_CYCLES``, and the unit bench measures them in every pass and checks them against the model.
+The two pass figures count from the edge that samples ``pass_start`` to the first edge that samples the other signal high. The pass length depends on no data, guard or parameter. ``model/rls.py`` gives these figures as ``PASS_ENGINE_CYCLES``, ``PASS_DONE_CYCLES`` and ``INIT_COMMIT_CYCLES``. The unit bench measures the pass figure in every pass and checks it and the initialisation figure against the model.
 
 Implementation
 --------------
@@ -298,9 +298,9 @@ Everything except the parameter registers runs on a clock gated by ``clock_gate`
 Verification
 ------------
 
-``python3 -m pytest model/test_rls.py`` tests rounding, the reciprocal, the initial state, each guard, saturation of P and c, the zero taps of edge rows and the direction of the update on a single tap. It also runs a coupled array (neighbour coupling 0.15 - 0.1j, element gains within 10% and 0.15 rad, a quarter-rate tone of amplitude 60, noise of 0.5 LSB) for 300 passes, in which the mean squared error falls from about 1,970 to below 6 (half LSB squared). A 1,500-pass steady-tone run checks that the bound keeps P finite and that no row is reset.
+``python3 -m pytest model/test_rls.py`` tests rounding, the reciprocal, the initial state, each guard, saturation of P and c, the zero taps of edge rows and the direction of the update on a single tap. It also runs a coupled array (neighbour coupling 0.15 - 0.1j, element gains within 10% and 0.15 rad, a quarter-rate tone of amplitude 60, noise of 0.5 LSB) for 300 passes, in which the mean squared error falls from about 1,970 to below 6 (half LSB squared). A 1,500-pass steady-tone run checks that the bound keeps P finite and that no row is reset. ``model/tests/test_narrow_band.py`` runs bands of 3 and 4 diagonals on an array with neighbour coupling 0.05 for 300 passes, with lambda 0.5 and a 10% gain drop of one element at pass 150, and checks that the error falls below 3.5 rms, stays there, and that the drift is corrected.
 
-``tests/unit/rls/run.sh`` regenerates the unit vectors from the model with ``tests/unit/rls/make_vectors.py``, checks that they equal the committed ones, and runs ``tests/unit/rls/rls_tb.v`` in Icarus with plain-write SRAM models. The bench checks the initialisation and then runs 16 passes and a covariance reset. After each step it compares all three SRAMs word for word with the model and every ``coef_`` word, and it counts the row events, the commits and the cycles. The passes include quiet, reset and held rows, full-scale samples and errors, saturated coefficients and saturated P, lambda clamped at both ends, a tight bound and a new delta. The bench ends with a readback of ``coefficient_ram`` and a stop.
+``tests/unit/rls/run.sh`` regenerates the unit vectors from the model with ``tests/unit/rls/make_vectors.py``, checks that they equal the committed ones, and runs ``tests/unit/rls/rls_tb.v`` in Icarus with plain-write SRAM models. The bench checks the initialisation and then runs 16 passes and a covariance reset. After each step it compares all three SRAMs word for word with the model and every ``coef_`` word, and it counts the row events, the commits and the cycles. The passes include quiet, reset and held rows, full-scale samples and errors, saturated coefficients and saturated P, lambda clamped at both ends, a tight bound and a new delta. The bench ends with a readback of ``coefficient_ram`` and a stop. A second run builds the engine with 3 diagonals and plays 10 passes of its own vectors, which include a row that is quiet on the band's taps only, a diagonal outside the band above the bound and a P entry outside the band.
 
 Open items
 ----------

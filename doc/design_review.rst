@@ -25,7 +25,7 @@ The plan was reviewed before design work against the requirements alone, by work
    * - R3
      - The engine's clock gate was closed through reset, so its synchronous reset never reached it and it could wake in a random state and commit random coefficients.
      - serious
-     - Reset ORed into every clock gate's enable.
+     - Reset ORed into the enable of the engine's clock gate. The other clock gates clock data registers alone, which a reset does not load.
      - four-state reset simulation; bench ``random_start``; gate-level simulation from random starts
    * - R4
      - The tile core was sized at 58% of the pre-layout area, but 58% is judged on the routed tile, which grows 8 to 24% after the scan netlist.
@@ -65,7 +65,7 @@ The plan was reviewed before design work against the requirements alone, by work
    * - R11
      - ``rst_n`` is asynchronous at the pin but the locked limits hold no crossing for it.
      - moderate
-     - The top's configuration lists ``rst_n`` as a synchroniser crossing in ``func`` mode, with an entry for ``shift``. At the tile ``rst_n`` is a synchronous input, driven by a top register and given a port budget, so it is no crossing there.
+     - The top's sign-off configuration lists ``rst_n`` as a synchroniser crossing in ``func`` mode only. In every mode, ``shift`` included, the top's constraints bound the path from ``rst_n`` by a maximum delay of one clock period and exclude it from hold. At the tile ``rst_n`` is a synchronous input, driven by a top register and given a port budget, so it is no crossing there.
      - sign-off crossings check at the top
    * - R12
      - The lane input registers are overwritten by the next snapshot before band stage 1 reads elements 4j and 4j+1.

@@ -111,7 +111,7 @@ Packet kinds
      - 4
      - one request word
 
-A packet ends with ``tlast`` on its last beat. A packet that has the wrong number of beats, or whose ``tuser`` changes before its ``tlast``, is malformed. A malformed snapshot is discarded and counted in ``discarded_snapshots``. Any other malformed packet has no effect and is counted in ``malformed_packets``. Control packets may have idle cycles (``tvalid`` low) between their beats. A snapshot must not, and a snapshot whose four beats are not on consecutive cycles is discarded as a whole.
+A packet ends with ``tlast`` on its last beat, and its kind is the ``tuser`` of its first beat. A packet that has the wrong number of beats, or whose ``tuser`` changes before its ``tlast``, is malformed. A malformed packet that starts as a snapshot is discarded and counted in ``discarded_snapshots``. Any other malformed packet is counted in ``malformed_packets`` and has no effect, except that a malformed weight packet cancels waiting weights (see `Steering weights`_). Control packets may have idle cycles (``tvalid`` low) between their beats. A snapshot must not, and a snapshot whose four beats are not on consecutive cycles is discarded as a whole.
 
 The link carries eight element samples a cycle, so every control packet takes the place of one or more snapshots. The beamformer needs no gap of its own, and a snapshot may start on any cycle after the previous packet.
 
@@ -142,12 +142,12 @@ Lane j carries the weights of elements 4j to 4j+3. Each element has a 48-bit wei
    * - 47:36
      - beam 1 weight, Q
 
-Each weight is 12-bit two's complement with 11 fractional bits (range -1 to 2047/2048). New weights apply to every complete snapshot whose first beat comes after the last beat of the weight packet, and to no earlier one. A malformed weight packet cancels a weight packet that is waiting to apply. The weights are not reset, so you must send a weight packet after every reset before you use the beams.
+Each weight is 12-bit two's complement with 11 fractional bits (range -1 to 2047/2048). New weights wait until a complete snapshot takes them. They apply to the first complete snapshot whose first beat comes after the last beat of the weight packet, to every later one and to no earlier one. An incomplete snapshot does not take them, so a malformed weight packet that follows it still cancels the waiting weights. The weights are not reset, so you must send a weight packet after every reset before you use the beams.
 
 Command and request words
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A calibration command or readback request is a 64-bit word W sent 16 bits a beat, low half-word first, in lane 3. The other lanes are ignored, and sending the same word in every lane is customary. W[63:48] is ignored.
+A calibration command or readback request is a 64-bit word W sent 16 bits a beat, low half-word first, in lane 3. The other lanes are ignored, and sending the same word in every lane is customary. W[63:48] and every operand bit that the tables below do not name are ignored. These include W[15:8] of set tone, start, stop, clear status and reset covariance, W[47:32] of start, W[15:13] of a coefficient row request, W[15] of a snapshot slot request and W[63:8] of the errors and status requests.
 
 .. list-table::
    :header-rows: 1
@@ -164,18 +164,22 @@ A calibration command or readback request is a 64-bit word W sent 16 bits a beat
      - W[15:8] parameter index and W[47:16] value (see `Calibration parameters`_). The value is used from the next pass or covariance reset that starts.
    * - 0x03
      - start calibration
-     - W[31:16] number of passes, or 0 for passes until a stop command. A start during a pass replaces the count, and the pass in progress counts as the first of the new passes.
+     - W[31:16] number of passes, or 0 for passes until a stop command. A start during a pass replaces the count, and the pass in progress counts as the first of the new passes. A start also cancels a stop that waits for the pass in progress. An abandoned pass does not use up the count.
    * - 0x04
      - stop calibration
      - none. A pass in progress finishes and commits, and no further pass starts.
    * - 0x05
      - clear status
-     - none. Every status counter goes to 0.
+     - none. Every status counter and ``last_pass_cycles`` go to 0.
    * - 0x06
      - reset covariance
-     - none. Every row's P is set to delta times the identity once the engine is idle, which takes 240 cycles. The coefficients are kept.
+     - none. Every row's P is set to delta times the identity once the engine is idle, which takes 240 cycles. The coefficients are kept. Reset covariance commands that wait together, behind a pass or a running reset, run as one reset. A readback response in progress is not interrupted and goes on word for word.
 
 An unknown opcode (0x00 or 0x07 and above) is counted as a malformed packet.
+
+A start or stop calibration command acts on the pass in progress if its last beat is at t_s + 2,739 or earlier, where t_s is the edge of the first beat of the pass snapshot. It then reaches the engine by t_s + 2,743, the edge at which the engine ends the pass. A later command acts after that pass, so a start whose last beat is at t_s + 2,740 loads its count for the passes that follow.
+
+A reset covariance command that reaches the engine while another reset runs starts one cycle after that reset ends, 241 cycles after it started. The engine is idle in that one cycle. A waiting readback request is therefore served, and a snapshot whose first beat is at the edge at which the second reset starts can be judged a pass snapshot. The engine then refuses that pass and the top abandons it, as in the table of `Commands near the start of a pass`_.
 
 Calibration parameters
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -256,7 +260,7 @@ Output transfers
    * - 0
      - beam transfer
    * - 2
-     - beam transfer, the first computed with newly committed band coefficients
+     - beam transfer, the first computed with newly committed band coefficients. The commit of the initialisation marks no beam transfer.
    * - 1
      - readback word
    * - 3
@@ -323,12 +327,12 @@ Status words
      - zero
    * - 3
      - 15:0
-     - ``last_pass_cycles``, cycles from the first beat of the last pass's snapshot to the first beat that carried its commit, saturates
+     - ``last_pass_cycles``, cycles from the first beat of the last pass's snapshot to the first beat that carried its commit, saturates. It is written one cycle after the beat that carries the commit is at the pins.
    * - 3
      - 63:16
      - zero
 
-Counters are copied in the cycle in which the response starts. Reset and the clear status command set every counter to 0.
+Every field of the status words, the running bit and ``last_pass_cycles`` included, is copied in the cycle in which the response starts. Reset and the clear status command set every counter and ``last_pass_cycles`` to 0. A snapshot is counted in ``accepted_snapshots`` or ``discarded_snapshots`` 2 cycles after the last beat of its packet, as a malformed packet is counted in ``malformed_packets``. Quiet, reset and held rows are counted while the pass runs, between ``pass_start`` and ``pass_done``, and the cycle in which each row is counted is not specified.
 
 Tone reference
 --------------
@@ -362,16 +366,19 @@ The table gives the outcome wherever two requests meet on one resource, and the 
      - ``full_scale``
    * - stop calibration during a pass
      - The pass finishes, commits and is counted, and no further pass starts.
-     - ``calibration_long``
+     - ``calibration_long``, ``request_meet`` ``stop_end``
    * - start calibration during a pass
      - The count is replaced, and the pass in progress counts as the first of the new passes.
-     - ``request_meet`` ``start``
+     - ``request_meet`` ``start``, ``start_end``
    * - set parameter during a pass
      - The value is used from the next pass, except in the window given below.
      - ``request_meet`` ``parameter``
    * - reset covariance during a pass
      - The reset starts when the engine has made the last write of the pass and runs for 240 cycles. The next pass and any readback wait for it, so a readback starts 237 cycles later than after a pass without the reset, which already waits 3 cycles for the commit.
      - ``request_meet`` ``covariance``
+   * - reset covariance during a coefficient row response
+     - The response goes on word for word and returns the row's master coefficients, which the reset keeps.
+     - ``request_meet`` ``row_covariance``
    * - stop calibration or reset covariance near the first beat of a pass snapshot
      - The pass runs, never begins or is abandoned, by the offset of the command (see `Commands near the start of a pass`_). The block goes on serving readback requests and starting passes.
      - ``readback``, pass-start window bench
@@ -392,14 +399,14 @@ The table gives the outcome wherever two requests meet on one resource, and the 
      - ``request_meet`` ``clear_event``
    * - reset during a pass or a response
      - The pass and the response are abandoned, and the block initialises again.
-     - ``reset``
+     - ``reset``, ``request_meet`` ``reset_errors``
 
 Commands near the start of a pass
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The top decides a pass at the first beat of its snapshot, at edge t_s, but the engine takes the pass only at edge t_s + 20, and only if calibration is running and the engine is idle at that edge. A stop calibration or reset covariance command reaches the engine 4 cycles after its last beat. If it reaches the engine between those two edges, the engine refuses the pass, and the top abandons the pass at edge t_s + 20 as well. The pass then ends without a commit, and the block goes on serving readback requests and starting passes. You can send either command at any time.
 
-The table gives the outcome by the offset d = t_c - t_s, where t_c is the edge of the command's last beat. A command cannot overlap the four beats of the snapshot, so offsets 0 to 6 cannot occur, and commands outside the range of the table are the cases of stopping or resetting between passes and during a pass. p is the pass counter when the snapshot arrives. It counts the passes begun since reset, abandoned ones included, and selects slot p mod 128. T_b is the readback start of the cycle rules in the Calibration section of the plan, where T_r is the edge of the request's last beat, and word 0 of the response reaches the pins no earlier than T_b + 8. The next pass starts on the first complete snapshot whose first beat is at the given edge or later, once no readback response is pending.
+The table gives the outcome by the offset d = t_c - t_s, where t_c is the edge of the command's last beat. A command cannot overlap the four beats of the snapshot, so offsets 0 to 6 cannot occur, and commands outside the range of the table are the cases of stopping or resetting between passes and during a pass. p is the pass counter when the snapshot arrives. It counts the passes begun since reset, abandoned ones included, and selects slot p mod 128. T_b is the readback start of the cycle rules in the Calibration section of the plan, where T_r is the edge of the request's last beat, and word 0 of the response is at the pins at the first edge at or after T_b + 8 that carries no beam transfer. The next pass starts on the first complete snapshot whose first beat is at the given edge or later, once no readback response is pending.
 
 .. list-table::
    :header-rows: 1
@@ -450,7 +457,7 @@ The table gives the outcome by the offset d = t_c - t_s, where t_c is the edge o
 
 An abandoned pass leaves P and the coefficients as they were. It has no commit, so no beam transfer is marked for it, and ``last_pass_cycles`` keeps the figure of the last committed pass. Beam transfers are not affected, and every complete snapshot still gives its transfer 20 cycles after its first beat.
 
-The figures were measured on the release 1.1 RTL. The pass-start window bench places each command at every offset from -8 to 20, reads the status and both slots, restarts calibration where it stopped and checks that the next pass starts and is counted. The earliest next pass after a reset was found with trains of back-to-back snapshots. The bench run ``readback`` abandons a pass with a stop calibration command at offset 15 and reads its slot, the errors and the status.
+The pass-start window bench measures these figures on the RTL. It places each command at every offset from -8 to 20, reads the status and both slots, restarts calibration where it stopped and checks that the next pass starts and is counted. The earliest next pass after a reset was found with trains of back-to-back snapshots. The bench run ``readback`` abandons a pass with a stop calibration command at offset 15 and reads its slot, the errors and the status.
 
 A set parameter command in the same window is not held back. If its last beat is at most 15 cycles after the first beat of a pass snapshot, the new value is already used by that pass.
 

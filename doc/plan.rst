@@ -49,7 +49,7 @@ All values are two's complement. "Q" gives the fractional bits. Rounding is alwa
      - 12, 12
      - Q11
    * - steering product
-     - 22, 22
+     - 23, 23
      - exact: re = yI wI - yQ wQ, im = yI wQ + yQ wI
    * - partial beam sum (``psum_``)
      - 25, 25
@@ -70,9 +70,9 @@ All values are two's complement. "Q" gives the fractional bits. Rounding is alwa
      - 11, 11
      - d - y, saturated to 11 bits
 
-The band output keeps one fractional bit and one bit of headroom over a full-scale sample. The beam output covers twice the coherent sum of 32 full-scale elements at unit weight.
+The band output keeps one fractional bit and one bit of headroom over a full-scale sample. A steering product reaches 2^21 (the imaginary part for y = -512-512j and w = -2048-2048j), which needs 23 bits, and the partial sum of four products needs 25. The beam output covers twice the coherent sum of 32 full-scale elements at unit weight.
 
-The band has ``DIAGONALS`` diagonals (5; 3 to 5 allowed), defined once in the include file that both levels read. Coefficients of taps beyond the array multiply zero samples.
+The band has ``DIAGONALS`` diagonals (5; 3 to 5 allowed), defined once in the include file that both levels read. A band of 3 keeps the taps k = -1 to 1, and a band of 4 the taps k = -2 to 1. Coefficients of taps beyond the array multiply zero samples.
 
 Pipeline and latency
 --------------------
@@ -141,7 +141,7 @@ The top's pin stage follows the packet structure from the end of reset: a valid 
 
 A snapshot is complete when its four beats came on consecutive cycles, all of kind 0, with ``tlast`` on the fourth and on no earlier beat. Only complete snapshots produce partial sums, calibration outputs and beam transfers.
 
-Weight packets are written into shadow weight registers in each tile as they arrive. At the last beat of a well-formed weight packet, the shadow registers are marked for use, and they are copied into the active weights for the next snapshot that starts after that beat.
+Weight packets are written into shadow weight registers in each tile as they arrive. At the last beat of a well-formed weight packet, the shadow registers are marked for use, and they are copied into the active weights for the next complete snapshot, which uses them. An incomplete snapshot leaves them waiting, and a malformed weight packet that follows it still cancels them.
 
 Coefficient loading and commit
 ------------------------------
@@ -153,7 +153,7 @@ Calibration
 
 Calibration runs one pass at a time. A pass starts at the first complete snapshot whose first beat carries the latest commit or comes later, provided that calibration is running, no pass is in progress and no readback response is pending when that first beat is at the pin stage. The capture unit writes that snapshot's raw samples into the snapshot SRAMs at slot p mod 128, where p counts passes since reset, and its 32 calibration errors into the error buffer. These are the a-priori errors of the pass. The engine then updates the 32 rows, loads each finished row into its tile, and asks for a commit, which starts the next pass.
 
-The pass length is fixed by the engine's schedule and does not depend on the data. The engine takes 2,724 cycles from ``pass_start``, which the top raises 20 cycles after the first beat of the pass snapshot, to ``pass_done``, when its last write is made. The commit rides on the first snapshot whose first beat comes 4 or more cycles later, so with back-to-back snapshots a pass takes 2,748 cycles from the first beat of its snapshot to the first beat that carries its commit, within the limit of 3,000.
+The pass length is fixed by the engine's schedule and does not depend on the data. The engine takes 2,724 cycles from the edge at which it samples ``pass_start`` (t_s + 20, where t_s is the edge of the first beat of the pass snapshot) to the edge at which the top samples ``pass_done`` (t_s + 2,744), which the engine raises as it ends the pass. The commit rides on the first snapshot whose first beat comes 4 or more cycles later, so with back-to-back snapshots a pass takes 2,748 cycles from the first beat of its snapshot to the first beat that carries its commit, within the limit of 3,000.
 
 The exact cycle rules of the top's control are:
 
@@ -166,24 +166,22 @@ The exact cycle rules of the top's control are:
    * - command reaches the engine and counters
      - edge T+4, for a command whose last beat is at edge T
    * - pass snapshot
-     - the first complete snapshot whose first beat, at edge t_s, comes at or after the edge from which the latest commit may ride, while calibration is running, no pass is in progress, no readback request is pending or answered, and the engine is idle
+     - the first complete snapshot whose first beat, at edge t_s, comes at or after the edge from which the latest commit may ride, while calibration is running, no pass is in progress and the engine is idle. No snapshot whose first beat is from T_r + 1 (T_r is the edge of an accepted request's last beat) to the edge at which the last word of its response is at the pins is a pass snapshot, and one whose first beat is at the next edge may be.
    * - ``pass_start`` at the engine
      - edge t_s + 20
    * - commit
      - on the first snapshot first beat at edge t_s + 2,748 or later
    * - readback start T_b
-     - the later of T_r + 4 (T_r is the request's last beat) and the end of a pass in progress; word 0 at the pins no earlier than T_b + 8, then one word in each following cycle without a beam transfer
+     - the later of T_r + 4, the end of a pass in progress (t_s + 2,748, or t_s + 20 for an abandoned pass) and the cycle after a running covariance reset ends. Word 0 is at the pins at the first edge at or after T_b + 8 that carries no beam transfer, and each later word at the next edge without a beam transfer.
 
 The snapshot SRAMs hold slot p at addresses 2p and 2p+1: ``snapshot_ram0`` holds beats 0 and 1 and ``snapshot_ram1`` beats 2 and 3, each word exactly as the beat arrived on ``s_axis_tdata``.
 
 Pass refusal
 ------------
 
-From release 1.1 the top abandons a pass that the engine refuses. The engine takes ``pass_start`` only while calibration runs and it is idle, so the pass control forms the same condition from the engine's outputs, ``pass_refused = pass_start & ~(calibration_running & engine_idle)``. On ``pass_refused`` it clears ``pass_active``, which ends the pass without a commit. The pass cycle count of an abandoned pass runs on until it saturates, and nothing reads it before the next pass reloads it, because ``last_pass_cycles`` is taken only when a commit rides. The snapshot stays in its slot and the pass counter stays advanced, so p counts the passes begun since reset, abandoned ones included. Only ``pass_active`` changes its next state. The change adds no flip-flop, no port and nothing in the tiles, and it is made as a functional ECO on the released layout. The outcome of each command near the start of a pass is given in the interface document, section Commands near the start of a pass.
+The top abandons a pass that the engine refuses. The engine takes ``pass_start`` only while calibration runs and it is idle, so the pass control forms the same condition from the engine's outputs, ``pass_refused = pass_start & ~(calibration_running & engine_idle)``. On ``pass_refused`` it clears ``pass_active``, which ends the pass without a commit. The pass cycle count of an abandoned pass runs on until it saturates, and nothing reads it before the next pass reloads it, because ``last_pass_cycles`` is taken only when a commit rides. The snapshot stays in its slot and the pass counter stays advanced, so p counts the passes begun since reset, abandoned ones included. Only ``pass_active`` changes its next state, and the rule adds no flip-flop, no port and nothing in the tiles. The outcome of each command near the start of a pass is given in the interface document, section Commands near the start of a pass.
 
-The rule is the engine's own acceptance term inverted, on signals that the pass control already receives, so the two blocks agree on every pass by construction. This covers a command in the same cycle as ``pass_start`` too: the engine takes the pass, and a covariance reset waits behind it. The rule is therefore the simplest to prove, and with a few gates in front of one register it is the smallest. Deciding the pass where the engine accepts it, at t_s + 20, would need a second flag for a pass that is captured but not yet taken, because the capture and the hold-off of readback requests run before that edge. Dropping a pending pass on either command would need the decoder's command strobes in the pass control, matched to the engine's command delay, and more state for a command that arrives between the judgement at the first beat and ``pass_begin``. Both would change more registers and more routing on the released layout.
-
-The ECO's size is bounded before it runs by goals on sign-off's frozen figures, taken from the patch's synthesis. The new cone of ``pass_active`` has 36 cells and 21 leaves, and each leaf may need one buffer of its own to shield its released loads, so at most 57 cells are added. At most 4 released cells feed only the old cone and are removed. The cone has 62 nets, and a third more (82 in all) allows for the buffers' nets and for the router's rework of connections beside the new cells. The other nets keep the wires of release 1.0.
+The rule is the engine's own acceptance term inverted, on signals that the pass control already receives, so the two blocks agree on every pass by construction. This covers a command in the same cycle as ``pass_start`` too: the engine takes the pass, and a covariance reset waits behind it. The rule is therefore the simplest to prove, and with a few gates in front of one register it is the smallest. Deciding the pass where the engine accepts it, at t_s + 20, would need a second flag for a pass that is captured but not yet taken, because the capture and the hold-off of readback requests run before that edge. Dropping a pending pass on either command would need the decoder's command strobes in the pass control, matched to the engine's command delay, and more state for a command that arrives between the judgement at the first beat and ``pass_begin``. Both would need more registers.
 
 Reset and initialisation
 ------------------------
@@ -197,7 +195,7 @@ Clocking, scan and clock gating
 
 ``clk`` enters at the centre of the south edge. The top's tree is built by a script (flow/rxbf/clock.tcl) before the stock tree builder runs, and the builder only adds clusters under the script's leaves and under each clock gate.
 
-The trunk runs along the south strip as an equal-length binary tree: a root at the centre, buffers at the half and quarter points, and a point under the middle of each tile, with a repeater at least every 60 um so that every path from the root to a tile has the same wire and the same number of stages. Each tile's ``clk`` pin is taken from the point under it. The tile's own tree then adds its insertion delay, which the script reads from the tile's slow timing view (``max_clock_tree_path``). The lane pin registers and lane feeder under each tile hang on a leaf buffer behind a chain of pad buffers that stands for that insertion, so that the top's registers under a tile and the tile's own registers are clocked together. The port registers at the centre (the ``s_axis_`` control bits, the ``m_axis_`` output registers and the beam adder's root) get a leaf of the same depth from the quarter point west of the centre.
+The trunk runs along the south strip as an equal-length binary tree: a root at the centre, buffers at the half and quarter points, and a point under the middle of each tile, with no wire longer than 100 um between repeaters, so that every path from the root to a tile has the same wire and the same number of stages. Each tile's ``clk`` pin is taken from the point under it. The tile's own tree then adds its insertion delay, which the script reads from the tile's slow timing view (``max_clock_tree_path``). The lane pin registers and lane feeder under each tile hang on a leaf buffer behind a chain of pad buffers that stands for that insertion, so that the top's registers under a tile and the tile's own registers are clocked together. The port registers at the centre (the ``s_axis_`` control bits, the ``m_axis_`` output registers and the beam adder's root) get a leaf of the same depth from the quarter point west of the centre.
 
 One branch goes north from the root through the channel between ``tile3`` and ``tile4`` to the middle of the north region. There it feeds the clock gates of the capture unit and the RLS engine, the five SRAM clock pins, and a padded leaf for the other north registers. The SRAMs hang above that leaf, so they clock one buffer and one cluster (about 50 ps at SS, 40 ps at FF) before the registers that drive them. This meets the 50 ps of hold that the SRAMs' typical-only views ask, which a short data wire does not give, and their write setup and read paths keep ample margin with the early clock.
 
@@ -205,7 +203,7 @@ After the builder has made the clusters, a balancing step (flow/rxbf/eco.tcl) me
 
 The project's own clock check (scripts/layout_checks, ``clock_tree``) holds the spread of the clock arrivals over every clock pin of a level to 100 ps at SS, with each tile counted together with its own insertion and each SRAM with its 50 ps early offset. No budget of the design gives that figure. Setup and hold are timed path by path in sign-off on the propagated clock, so the spread between registers that share no path costs nothing there, and the 28 ps of setup and 8 ps of hold uncertainty hold no share for it. At the top, the port-register window bounds only the 215 port registers, to 47.05 ps either side of the mean of all registers, and the tile's port budgets allow 30 ps of spread about their own mean. The 100 ps is a round target for the quality of the tree, close to the full width of the port-register window (94.1 ps, a tenth of the 941 ps period) and about a fifth of the top's mean register insertion at SS (504.8 ps in clean-3). A miss shows a tree that spreads wider than planned, not a path that fails, and it is recorded as an open item until the tree meets the figure.
 
-Every flip-flop is a scan flip-flop. Each tile has two chains, and each of the sixteen top chains is one tile chain followed by a sixteenth of the top's own flip-flops. Clock gates are ICGx1 cells behind the ``clock_gate`` wrapper, with the test enable on ``scan_en``. They gate the coefficient and weight banks, the error buffer and the whole RLS engine while no calibration runs. The synchronous reset is ORed into every gate's enable, so gated logic sees its reset.
+Every flip-flop is a scan flip-flop. Each tile has two chains, and each of the sixteen top chains is one tile chain followed by a sixteenth of the top's own flip-flops. Clock gates are ICGx1 cells behind the ``clock_gate`` wrapper, with the test enable on ``scan_en``. They gate the coefficient and weight banks, the error buffer and the whole RLS engine while no calibration runs. The synchronous reset is ORed into the enable of the engine's gate, so the engine sees its reset. The other gates clock data registers alone, which a reset does not load.
 
 Floorplan
 ---------
@@ -252,27 +250,9 @@ The top's core holds the tiles (8 x 7,816 um2), the SRAMs (4,565 um2) and the to
 Final outlines
 --------------
 
-The RTL is frozen at the commit that adds this section. The outlines below are those of the routed databases, and later RTL changes need a reason from a report, a review or a failing test.
+The RTL is frozen at the commit that adds this section, and later RTL changes need a reason from a report, a review or a failing test. The routed databases have the outlines derived in `Sizes`_.
 
 One change has been made since. The beam adder's paths from the partial sums of ``tile0`` and ``tile1`` missed setup by up to 59.1 ps on 24 endpoints in the sign-off of top-route-3b, whose clock tree is balanced, after placement by level and a balanced tree had both missed (review row R26). The adder now registers each quad of tiles in carry-save form between its four tiles in cycle 17, and the root joins the two quads and adds the final sums in cycle 18. The root's final adder is a carry select of two 14-bit halves, since one 28-bit adder left the root's path at -6.0 ps after placement (runs/top_place.rst). The register stage moves from the root's carry-save output to the quads, so the latency from sample to beam stays 20 cycles, and the specification, the model and the bench stand unchanged; the beam adder's unit test and the top's bench run on the new RTL.
-
-.. list-table::
-   :header-rows: 1
-
-   * - level
-     - die (um)
-     - core (um)
-     - utilization
-   * - ``rxbf_tile``
-     - 61.074 x 132.840
-     - 59.994 x 131.760
-     - 55.8% of standard cells over the core (target 58%)
-   * - ``rxbf``
-     - 572.292 x 258.660
-     - 571.212 x 257.580
-     - 51.9% of standard cells, SRAMs and tile outlines over the core (target 52%)
-
-The tile's cells grew by 16% from the scan netlist to routing (3,805.6 to 4,411 um2), not the 20% that sized its core, so the routed tile stays 2.2 points under its target. The routed top holds 6,838 um2 of its own cells, 4,565 um2 of SRAMs and 64,905 um2 of tiles (top-route-1).
 
 Power
 -----

@@ -3,6 +3,11 @@ Release 1.1 functional ECO
 
 Run eco-1 applies the pass refusal of release 1.1 (plan, section Pass refusal) to release 1.0's final top database as built by clean-4. ``make eco-views`` ran every step (eco/flow.mk): the patched copy of the sources, synthesis of the patched top, the cone file, the edit, placement and routing session (eco/function.tcl), the final stage and the hand-off views. Nothing was done by hand. The router's session ran on 12 threads, the top's count. Run eco-2 is eco-1's routed result taken on by the wires stage (eco/wires.tcl, see Wires of unchanged nets), the final stage and the views, again by ``make eco-views``, on 3 threads.
 
+Goals
+-----
+
+The ECO's size was bounded before it ran by goals on sign-off's frozen figures (eco/rxbf_eco.toml), taken from the patch's synthesis. The new cone of ``pass_active`` has 36 cells and 21 leaves, and each leaf may need one buffer of its own to shield its released loads, so at most 57 cells are added. At most 4 released cells feed only the old cone and are removed. The cone has 62 nets, and a third more (82 in all) allows for the buffers' nets and for the router's rework of connections beside the new cells. The other nets keep the wires of release 1.0.
+
 Cone
 ----
 

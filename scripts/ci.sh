@@ -6,8 +6,8 @@ cd "$(dirname "$0")/.."
 logs=build/ci
 mkdir -p "$logs"
 rm -f "$logs"/*.status
-checks=(model_tests tile_unit reset_x reset_x_case aspect_case view_case pass_window request_meet rls_unit signoff_function
-        tile_flow tile_checks tile_early top_synth top_early top_floorplan)
+checks=(model_tests tile_unit reset_x reset_x_case aspect_case view_case copies_case pass_window request_meet rls_unit
+        signoff_function tile_flow tile_checks tile_copies tile_early top_synth top_copies top_early top_floorplan)
 
 # Run one named check and record its outcome
 check() {
@@ -55,6 +55,7 @@ check rls_unit bash tests/unit/rls/run.sh &
     check reset_x_case bash tests/cases/reset_x_netlist/run.sh rtl
     check aspect_case bash scripts/flow_checks/aspect_case.sh
     check view_case bash scripts/view_check/bad_case.sh
+    check copies_case bash scripts/synth_copies/bad_case.sh
     check pass_window bash tests/unit/top/pass_window.sh
     check request_meet bash tests/unit/top/request_meet.sh
 } &
@@ -65,21 +66,24 @@ if check tile_flow make ci-tile-stages; then
     # Check the tile at global placement while it is placed and the top is synthesized
     {
         check tile_checks make ci-tile-checks
+        check tile_copies make copies-tile
         check tile_early signoff_verdict "$logs/tile_early.out" run signoff/rxbf_tile.toml \
             --early build/flow/rxbf_tile/results/asap7/rxbf_tile/base/3_3_place_gp.odb --out build/signoff/ci_tile_early
     } &
 
     # Synthesize the top, then check its constraints and its floorplan
     if check top_synth make synth-top; then
+        check top_copies make copies-top &
         check top_early signoff_verdict "$logs/top_early.out" run signoff/rxbf.toml \
             --early build/flow/rxbf/results/asap7/rxbf/base/1_2_yosys.v --out build/signoff/ci_top_early &
         check top_floorplan make floorplan-check-top
     else
+        not_run top_copies top_synth
         not_run top_early top_synth
         not_run top_floorplan top_synth
     fi
 else
-    for name in tile_checks tile_early top_synth top_early top_floorplan; do
+    for name in tile_checks tile_copies tile_early top_synth top_copies top_early top_floorplan; do
         not_run "$name" tile_flow
     done
 fi

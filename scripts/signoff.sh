@@ -52,6 +52,8 @@ wait
 check signoff_top verdict $alone signoff/rxbf.toml
 
 # Own checks
+check copies_tile make --no-print-directory copies-tile
+check copies_top make --no-print-directory copies-top
 check scan_shift_tile bash scripts/scan_shift/run.sh rxbf_tile $tile/6_final.v
 check scan_shift_top bash scripts/scan_shift/run.sh rxbf $top/6_final.v $tile/6_final.v
 check layout_tile bash scripts/layout_checks/run.sh rxbf_tile 6_final.odb

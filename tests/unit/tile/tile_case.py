@@ -4,6 +4,10 @@
 import argparse
 import pathlib
 import random
+import sys
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[3] / "model"))
+import tile as reference  # noqa: E402
 
 # Stimulus fields, LSB first
 STIMULUS = [("rst_n", 1), ("lane_data", 16), ("lane_valid", 1), ("lane_kind", 2), ("lane_last", 1),
@@ -14,9 +18,16 @@ STIMULUS = [("rst_n", 1), ("lane_data", 16), ("lane_valid", 1), ("lane_kind", 2)
 RESPONSE = [("halo_west_out", 32), ("halo_east_out", 32), ("cal_valid", 1), ("cal_sample", 16),
             ("cal_error", 22), ("psum_valid", 1), ("psum_beam0_i", 25), ("psum_beam0_q", 25),
             ("psum_beam1_i", 25), ("psum_beam1_q", 25)]
+SIGNED = {"psum_beam0_i", "psum_beam0_q", "psum_beam1_i", "psum_beam1_q"}
 
 RESET_CYCLES = 10
 SETTLE_CYCLES = 3
+
+# Steering corner stimulus
+CORNER_TILE = 3
+CORNER_SAMPLE = (-128, -128)
+CORNER_COEFFICIENT = (2047, 0)
+CORNER_WEIGHT = (-2048, -2048)
 
 
 def to_signed(value, bits):
@@ -44,7 +55,13 @@ def saturate(value, bits):
 def pack(layout, values):
     word, offset = 0, 0
     for name, bits in layout:
-        word |= to_unsigned(values.get(name, 0), bits) << offset
+        value = values.get(name, 0)
+        # Refuse a value that does not fit its field, so an expected value is never wrapped
+        # into agreement with a wrapped output.
+        high = 1 << (bits - 1 if name in SIGNED else bits)
+        if not -(1 << (bits - 1)) <= value < high:
+            raise ValueError(f"{name} = {value} does not fit {bits} bits")
+        word |= to_unsigned(value, bits) << offset
         offset += bits
     return word
 
@@ -123,6 +140,17 @@ class Stream:
     def weight_packet(self):
         self.packet(1, 12)
 
+    def fixed_weight_packet(self, words):
+        for index, data in enumerate(words):
+            self.beat(data, 1, int(index == len(words) - 1))
+
+    def fixed_snapshot(self, data, halo):
+        first = len(self.cycles)
+        for index, value in enumerate(data):
+            self.beat(value, 0, int(index == 3))
+        self.halo_east[first] = halo
+        self.halo_west[first] = halo
+
     def bad_weight_packet(self):
         rng = self.rng
         if rng.random() < 0.5:
@@ -171,7 +199,7 @@ def coefficient_word(rng):
     return (to_unsigned(rng.randint(-300, 300), 12) << 12) | to_unsigned(rng.randint(-300, 300), 12)
 
 
-def place_coefficients(rng, stream, first_band, end):
+def place_coefficients(rng, stream, first_band, end, band_word=None):
     """Coefficient bus writes. Every word lands at least two cycles away from a commit."""
     cycles = stream.cycles
     commits = [index for index, cycle in enumerate(cycles) if cycle.get("lane_commit")]
@@ -190,7 +218,8 @@ def place_coefficients(rng, stream, first_band, end):
             for tap in range(5):
                 while index in blocked:
                     index += 1
-                cycles[index].update({"coef_valid": 1, "coef_data": coefficient_word(rng),
+                word = coefficient_word(rng) if band_word is None else band_word(element, tap)
+                cycles[index].update({"coef_valid": 1, "coef_data": word,
                                       "coef_address": (stream.tile_id << 5) | (element << 3) | tap})
                 index += 1
     for index in range(len(cycles)):
@@ -250,7 +279,7 @@ def model(stream, diagonals):
     expected = [dict() for _ in cycles]
     mask = [dict() for _ in cycles]
     snapshots = 0
-    last_psum = None
+    psums = []
 
     def expect(cycle, name, value):
         if cycle < len(cycles):
@@ -307,7 +336,8 @@ def model(stream, diagonals):
         expect(f + 5, "halo_east_out", samples[6] | samples[7] << 16)
 
         reference_i, reference_q = split_complex(first["cal_reference"], 10)
-        sums = [0, 0, 0, 0]
+        outputs = [None] * reference.ELEMENTS
+        weights = [None] * reference.ELEMENTS
         for slot, m in enumerate([2, 3, 0, 1]):
             y_i, y_q = tile.band(samples, m)
             error = to_unsigned(reference_i - y_i, 11) | to_unsigned(reference_q - y_q, 11) << 11
@@ -315,15 +345,15 @@ def model(stream, diagonals):
             expect(f + 8 + slot, "cal_error", error)
             expect(f + 8 + slot, "cal_valid", 1)
             words = [tile.active_weights[3 * m + part] for part in range(3)]
-            weight = words[0] | words[1] << 16 | words[2] << 32
-            w0_i, w0_q = split_complex(weight, 12)
-            w1_i, w1_q = split_complex(weight >> 24, 12)
-            sums[0] += y_i * w0_i - y_q * w0_q
-            sums[1] += y_i * w0_q + y_q * w0_i
-            sums[2] += y_i * w1_i - y_q * w1_q
-            sums[3] += y_i * w1_q + y_q * w1_i
+            element = 4 * tile.tile_id + m
+            outputs[element] = (y_i, y_q)
+            weights[element] = reference.decode_weight_word(words[0] | words[1] << 16 | words[2] << 32)
+
+        # Take the partial sums from the arithmetic model
+        beam0, beam1 = reference.partial_sums(outputs, weights, tile.tile_id)
+        sums = beam0 + beam1
         expect(f + 14, "psum_valid", 1)
-        last_psum = (f + 14, sums)
+        psums.append((f, sums))
         for later in range(f + 14, len(cycles)):
             for name, value in zip(["psum_beam0_i", "psum_beam0_q", "psum_beam1_i", "psum_beam1_q"], sums):
                 expected[later][name] = value
@@ -334,18 +364,88 @@ def model(stream, diagonals):
         for name in ["cal_valid", "psum_valid"]:
             mask[index][name] = -1
             expected[index].setdefault(name, 0)
-    return expected, mask, snapshots
+    return expected, mask, snapshots, psums
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--diagonals", type=int, default=5)
-    parser.add_argument("--packets", type=int, default=400)
-    parser.add_argument("--out", required=True)
-    options = parser.parse_args()
+# Steering corner
 
-    rng = random.Random(options.seed)
+CORNER_SNAPSHOTS = [
+    ("element 1, beam 0", {1: (CORNER_WEIGHT, (0, 0))}),
+    ("element 0, beam 0", {0: (CORNER_WEIGHT, (0, 0))}),
+    ("element 2, beam 0", {2: (CORNER_WEIGHT, (0, 0))}),
+    ("element 3, beam 0", {3: (CORNER_WEIGHT, (0, 0))}),
+    ("element 1, beam 1", {1: ((0, 0), CORNER_WEIGHT)}),
+    ("every element, both beams", {m: (CORNER_WEIGHT, CORNER_WEIGHT) for m in range(4)}),
+]
+
+
+def corner_band_word(element, tap):
+    # Load the three middle taps only, so the band sums saturate to the same -512-512j in every
+    # band size.
+    if tap in (1, 2, 3):
+        return reference.pack_pair(CORNER_COEFFICIENT, 12)
+    return 0
+
+
+def corner_case(rng):
+    stream = Stream(rng, CORNER_TILE)
+
+    # Reset and commit the corner band
+    stream.reset(RESET_CYCLES)
+    first_band = [len(stream.cycles) + 2]
+    stream.idle(24)
+    stream.lone_commit()
+
+    # Send each weight set ahead of a full-scale snapshot
+    sample = reference.sample_half_word(CORNER_SAMPLE)
+    starts = []
+    for _, chosen in CORNER_SNAPSHOTS:
+        words = [0] * 12
+        for m in range(4):
+            word = reference.weight_word(chosen.get(m, ((0, 0), (0, 0))))
+            for part in range(3):
+                words[3 * m + part] = (word >> (16 * part)) & 0xFFFF
+        stream.fixed_weight_packet(words)
+        stream.idle(2)
+        starts.append(len(stream.cycles))
+        stream.fixed_snapshot([sample] * 4, sample | sample << 16)
+        stream.idle(20)
+    stream.idle(24)
+
+    place_coefficients(rng, stream, first_band, first_band[0] + 20, corner_band_word)
+    place_halo(rng, stream)
+    return stream, starts
+
+
+def check_corner(starts, psums, diagonals):
+    taps = {3: range(1, 4), 4: range(0, 4), 5: range(0, 5)}[diagonals]
+    base = 4 * CORNER_TILE
+
+    # Build the array around the tile
+    samples = [(0, 0)] * reference.ELEMENTS
+    for element in range(base - 2, base + 6):
+        samples[element] = CORNER_SAMPLE
+    band = [[(0, 0)] * reference.TAPS for _ in range(reference.ELEMENTS)]
+    for m in range(4):
+        for tap in taps:
+            band[base + m][tap] = split_complex(corner_band_word(m, tap), 12)
+    outputs = reference.band_outputs(samples, band)
+
+    # Compare each snapshot with the arithmetic model
+    found = dict(psums)
+    for (label, chosen), start in zip(CORNER_SNAPSHOTS, starts):
+        weights = [((0, 0), (0, 0))] * reference.ELEMENTS
+        for m, weight in chosen.items():
+            weights[base + m] = weight
+            if outputs[base + m] != (-512, -512):
+                sys.exit(f"corner {label}: band output {outputs[base + m]} is not -512-512j")
+        beam0, beam1 = reference.partial_sums(outputs, weights, CORNER_TILE)
+        if found.get(start) != beam0 + beam1:
+            sys.exit(f"corner {label}: bench model {found.get(start)} differs from {beam0 + beam1}")
+        print(f"corner {label}: psum {beam0 + beam1}")
+
+
+def random_case(rng, packets):
     stream = Stream(rng, rng.randrange(8))
 
     # Reset, initial band and weights
@@ -354,7 +454,7 @@ def main():
     stream.idle(24)
     stream.lone_commit()
     stream.weight_packet()
-    build_traffic(rng, stream, options.packets)
+    build_traffic(rng, stream, packets)
 
     # Abandoned packet, reset and a second start
     stream.idle(24)
@@ -365,13 +465,32 @@ def main():
     stream.idle(24)
     stream.lone_commit()
     stream.weight_packet()
-    build_traffic(rng, stream, options.packets)
+    build_traffic(rng, stream, packets)
     end = len(stream.cycles)
     stream.idle(24)
 
     place_coefficients(rng, stream, first_band, end)
     place_halo(rng, stream)
-    expected, mask, snapshots = model(stream, options.diagonals)
+    return stream
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--diagonals", type=int, default=5)
+    parser.add_argument("--packets", type=int, default=400)
+    parser.add_argument("--corner", action="store_true", help="steering corner case in place of random traffic")
+    parser.add_argument("--out", required=True)
+    options = parser.parse_args()
+
+    rng = random.Random(options.seed)
+    if options.corner:
+        stream, starts = corner_case(rng)
+    else:
+        stream = random_case(rng, options.packets)
+    expected, mask, snapshots, psums = model(stream, options.diagonals)
+    if options.corner:
+        check_corner(starts, psums, options.diagonals)
 
     out = pathlib.Path(options.out)
     out.mkdir(parents=True, exist_ok=True)
@@ -386,7 +505,8 @@ def main():
     with open(out / "mask.hex", "w") as handle:
         for values in mask:
             handle.write(f"{pack(RESPONSE, values):0{response_digits}x}\n")
-    print(f"seed {options.seed}: tile {stream.tile_id}, {len(stream.cycles)} cycles, "
+    name = "corner" if options.corner else f"seed {options.seed}"
+    print(f"{name}: tile {stream.tile_id}, {len(stream.cycles)} cycles, "
           f"{snapshots} complete snapshots")
     print(f"+cycles={len(stream.cycles)} +tile_id={stream.tile_id}")
 

@@ -111,6 +111,12 @@ module tile_tb;
                             $display("cycle %0d: %0s differs at bit %0d", cycle, field_name(bit_index), bit_index);
                             bit_index = RESPONSE_BITS;
                         end
+                    if (difference[RESPONSE_BITS-1:104] !== 100'd0)
+                        $display("cycle %0d: psum got %0d %0d %0d %0d, expected %0d %0d %0d %0d", cycle,
+                                 $signed(psum_beam0_i), $signed(psum_beam0_q),
+                                 $signed(psum_beam1_i), $signed(psum_beam1_q),
+                                 $signed(expected[cycle][128:104]), $signed(expected[cycle][153:129]),
+                                 $signed(expected[cycle][178:154]), $signed(expected[cycle][203:179]));
                 end
             end
             if (cycle % 1000 == 0)

@@ -1,16 +1,17 @@
 #!/bin/bash
 # Request meeting bench
-# Usage: tests/unit/top/request_meet.sh, from the repository root.
+# Usage: tests/unit/top/request_meet.sh [RTL folder, default rtl], from the repository root.
 
 set -uo pipefail
 
 FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
+rtl=${1:-rtl}
 work=${REQUEST_MEET_WORK:-build/top/request_meet}
 cell_model=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 mkdir -p "$work"
 
 # Cases in the order of the table in Cianjur-RXBF interface, Where requests meet
-cases=(start parameter covariance tone clear clear_event)
+cases=(stop_end start start_end parameter covariance tone clear row_covariance clear_event reset_errors)
 parallel=3
 run_limit=120
 
@@ -19,12 +20,15 @@ fail() {
     exit 1
 }
 
+[ -f "$rtl/rxbf.v" ] || fail "no RTL in $rtl"
+
 # Build once for every case
-echo "request_meet: building"
-iverilog -g2005 -o "$work/request_meet.vvp" -I rtl -s request_meet_tb tests/unit/top/request_meet_tb.v \
-    rtl/rxbf.v rtl/top_*.v rtl/sram_*.v rtl/rxbf_tile.v rtl/tile_*.v rtl/clock_gate.v rtl/reset_synchroniser.v \
-    rtl/rls_engine.v rtl/rls_accumulator.v rtl/rls_divider.v rtl/rls_multiplier.v rtl/rls_schedule.v \
-    rtl/rls_carry_save.v sim/fakeram_256x128.v sim/fakeram_256x64.v sim/fakeram7_256x32.v \
+echo "request_meet: building from $rtl"
+iverilog -g2005 -o "$work/request_meet.vvp" -I "$rtl" -s request_meet_tb tests/unit/top/request_meet_tb.v \
+    "$rtl"/rxbf.v "$rtl"/top_*.v "$rtl"/sram_*.v "$rtl"/rxbf_tile.v "$rtl"/tile_*.v "$rtl"/clock_gate.v \
+    "$rtl"/reset_synchroniser.v "$rtl"/rls_engine.v "$rtl"/rls_accumulator.v "$rtl"/rls_divider.v \
+    "$rtl"/rls_multiplier.v "$rtl"/rls_schedule.v "$rtl"/rls_carry_save.v \
+    sim/fakeram_256x128.v sim/fakeram_256x64.v sim/fakeram7_256x32.v \
     "$cell_model" 2> "$work/build.log" || { cat "$work/build.log"; fail "build failed"; }
 
 # Run the cases, three at a time

@@ -7,10 +7,12 @@ module request_meet_tb;
     localparam [7:0] OP_SET_TONE         = 8'h01;
     localparam [7:0] OP_SET_PARAMETER    = 8'h02;
     localparam [7:0] OP_START            = 8'h03;
+    localparam [7:0] OP_STOP             = 8'h04;
     localparam [7:0] OP_CLEAR_STATUS     = 8'h05;
     localparam [7:0] OP_RESET_COVARIANCE = 8'h06;
     localparam [7:0] OP_UNKNOWN          = 8'h07;
 
+    localparam [7:0] TARGET_COEFFICIENTS = 8'h00;
     localparam [7:0] TARGET_ERRORS = 8'h02;
     localparam [7:0] TARGET_STATUS = 8'h03;
 
@@ -18,6 +20,7 @@ module request_meet_tb;
     localparam integer DEFAULT_QUIET_THRESHOLD = 256;
 
     localparam [1:0] KIND_SNAPSHOT = 2'd0;
+    localparam [1:0] KIND_WEIGHTS  = 2'd1;
     localparam [1:0] KIND_COMMAND  = 2'd2;
     localparam [1:0] KIND_REQUEST  = 2'd3;
 
@@ -44,7 +47,7 @@ module request_meet_tb;
     // A pass takes 2,748 cycles and a covariance reset 240, so a response
     // still missing after 4,000 cycles marks a lock-up.
     localparam integer SERVE_LIMIT = 4000;
-    localparam integer CASE_LIMIT  = 16000;
+    localparam integer CASE_LIMIT  = 24000;
 
     reg          clk = 1'b0;
     reg          rst_n = 1'b0;
@@ -84,6 +87,7 @@ module request_meet_tb;
     // Collect readback words
     integer    response_words = 0;
     integer    response_first = 0;
+    integer    response_last = 0;
     reg        response_done = 1'b0;
     reg [63:0] response [0:15];
 
@@ -98,7 +102,21 @@ module request_meet_tb;
             response_words = response_words + 1;
             if (m_axis_tuser[1]) begin
                 response_done = 1'b1;
+                response_last = edge_count + 1;
             end
+        end
+    end
+
+    // Count marked beam transfers
+    integer marked_count = 0;
+    integer marked_edge = -1;
+
+    always @(posedge clk) begin
+        if (m_axis_tvalid && m_axis_tuser == 2'd2) begin
+            if (marked_count == 0) begin
+                marked_edge = edge_count + 1;
+            end
+            marked_count = marked_count + 1;
         end
     end
 
@@ -150,6 +168,25 @@ module request_meet_tb;
         input [7:0] opcode;
         begin
             simple_word = {56'd0, opcode};
+        end
+    endfunction
+
+    function [63:0] row_request;
+        input [4:0] row;
+        begin
+            row_request = {51'd0, row, TARGET_COEFFICIENTS};
+        end
+    endfunction
+
+    // Sample of one element in the ramp snapshot, {Q, I}
+    function [15:0] ramp_sample;
+        input integer element;
+        reg [7:0] sample_i;
+        reg [7:0] sample_q;
+        begin
+            sample_i = 7 * element - 100;
+            sample_q = 60 - 5 * element;
+            ramp_sample = {sample_q, sample_i};
         end
     endfunction
 
@@ -254,6 +291,57 @@ module request_meet_tb;
         end
     endtask
 
+    // Send a snapshot with its own sample on every element
+    task send_ramp_snapshot;
+        integer index;
+        integer lane;
+        reg [127:0] data;
+        begin
+            for (index = 0; index < 4; index = index + 1) begin
+                for (lane = 0; lane < 8; lane = lane + 1) begin
+                    data[16 * lane +: 16] = ramp_sample(4 * lane + index);
+                end
+                beat(1'b1, index == 3, KIND_SNAPSHOT, data);
+            end
+            snapshot_edge = driven_edge - 3;
+        end
+    endtask
+
+    // Send snapshots back to back while a whole one fits before the target edge
+    // The first snapshot at or after rider_target is kept in rider_edge, since
+    // that snapshot carries the commit of a pass.
+    integer rider_target = 0;
+    integer rider_edge = -1;
+
+    task send_train_until;
+        input integer target;
+        input         ramp;
+        begin
+            while (edge_count + 5 <= target) begin
+                if (ramp) begin
+                    send_ramp_snapshot;
+                end else begin
+                    send_snapshot(8'h00);
+                end
+                if (rider_edge < 0 && snapshot_edge >= rider_target) begin
+                    rider_edge = snapshot_edge;
+                end
+            end
+            idle_until(target);
+        end
+    endtask
+
+    // Send one weight word to every element
+    task send_weights;
+        input [47:0] word;
+        integer index;
+        begin
+            for (index = 0; index < 12; index = index + 1) begin
+                beat(1'b1, index == 11, KIND_WEIGHTS, {8{word[16 * (index % 3) +: 16]}});
+            end
+        end
+    endtask
+
     // Send a packet that ends after too few beats
     task send_fragment;
         input [1:0]   kind;
@@ -267,15 +355,25 @@ module request_meet_tb;
     endtask
 
     // Reset and wait for the ready time
-    task reset_block;
+    integer ready_edge;
+
+    task pulse_reset;
+        input integer cycles;
         integer count;
         begin
             rst_n = 1'b0;
-            for (count = 0; count < RESET_CYCLES; count = count + 1) begin
+            for (count = 0; count < cycles; count = count + 1) begin
                 beat(1'b0, 1'b0, KIND_SNAPSHOT, 128'd0);
             end
             rst_n = 1'b1;
-            idle_until(driven_edge + 1 + READY_CYCLES + 10);
+            ready_edge = driven_edge + 1 + READY_CYCLES;
+        end
+    endtask
+
+    task reset_block;
+        begin
+            pulse_reset(RESET_CYCLES);
+            idle_until(ready_edge + 10);
         end
     endtask
 
@@ -283,17 +381,30 @@ module request_meet_tb;
     integer request_edge;
     integer response_delay;
 
-    task read_back;
-        input [7:0] target;
+    task send_request;
+        input [63:0] word;
         begin
             response_words = 0;
             response_done  = 1'b0;
-            send_control(KIND_REQUEST, {56'd0, target});
+            send_control(KIND_REQUEST, word);
             request_edge = driven_edge;
+        end
+    endtask
+
+    task await_response;
+        begin
             while (!response_done && edge_count < request_edge + SERVE_LIMIT) begin
                 beat(1'b0, 1'b0, KIND_SNAPSHOT, 128'd0);
             end
             response_delay = response_first - request_edge;
+        end
+    endtask
+
+    task read_back;
+        input [7:0] target;
+        begin
+            send_request({56'd0, target});
+            await_response;
         end
     endtask
 
@@ -407,6 +518,123 @@ module request_meet_tb;
         end
     endtask
 
+    // Stop or start calibration at the last write of a pass
+    // A command whose last beat is END_OFFSET cycles after the pass snapshot
+    // reaches the engine on the edge of the pass's last write. Each case places
+    // its command there and one cycle to either side, and judges the passes
+    // from the marked beam transfer and the status words.
+    localparam integer END_OFFSET    = 2739;
+    localparam integer COMMIT_OFFSET = 2748;
+    localparam integer BEAM_LATENCY  = 20;
+
+    // A snapshot can be a pass snapshot from 5 cycles after a start command
+    localparam integer START_LEAD = 5;
+
+    // Snapshots sent after the commit rider, so that a further pass would have begun
+    localparam integer RIDER_TRAIN = 32;
+
+    integer         pass_edge;
+    integer         command_offset;
+    integer         passes_before;
+    reg             case_stopped;
+    reg [8*64-1:0]  moment;
+
+    // Check that the commit of the pass rode on the expected snapshot
+    task expect_commit;
+        input [8*64-1:0] label;
+        begin
+            if (marked_edge != rider_edge + BEAM_LATENCY) begin
+                $sformat(reason, "%0s, first marked beam transfer at offset %0d from the pass snapshot, not %0d",
+                         label, marked_edge - pass_edge, rider_edge + BEAM_LATENCY - pass_edge);
+                record_failure;
+            end
+        end
+    endtask
+
+    // Run one pass with a command near its last write
+    // extra_passes is the number of passes that must follow the one in progress.
+    task end_command;
+        input [63:0]     run_word;
+        input [63:0]     command_word;
+        input [8*32-1:0] command_name;
+        input integer    offset;
+        input integer    extra_passes;
+        begin
+            // Let a commit still waiting from an earlier run ride before counting marks
+            idle(PACKET_GAP);
+            send_snapshot(8'h00);
+            idle(BEAM_LATENCY);
+            marked_count = 0;
+            marked_edge  = -1;
+            send_control(KIND_COMMAND, run_word);
+            pass_edge    = driven_edge + START_LEAD;
+            rider_target = pass_edge + COMMIT_OFFSET;
+            rider_edge   = -1;
+
+            // Place the command, then keep the snapshots coming
+            send_train_until(pass_edge + offset - 3, 1'b0);
+            send_control(KIND_COMMAND, command_word);
+            $sformat(moment, "%0s at offset %0d", command_name, driven_edge - pass_edge);
+            expect_placement(moment, driven_edge - pass_edge, offset);
+            send_train_until(rider_target + RIDER_TRAIN, 1'b0);
+            expect_commit(moment);
+
+            // Count the passes
+            read_back(TARGET_STATUS);
+            if (!status_served(0)) begin
+                missing_response(moment);
+                case_stopped = 1'b1;
+                disable end_command;
+            end
+            show_status(moment);
+            $display("request_meet: %0s %0s, marked transfers %0d, the first %0d cycles after the pass snapshot",
+                     case_name, moment, marked_count, marked_edge - pass_edge);
+            expect_value("passes after the pass", passes_completed(0) - passes_before, 1 + extra_passes);
+            expect_value("running after the pass", running(0), 0);
+            if (extra_passes == 0) begin
+                expect_value("marked transfers", marked_count, 1);
+                if (response_delay > PROMPT_LIMIT) begin
+                    $sformat(reason, "%0s, status served after %0d cycles, so a pass ran after the one in progress",
+                             moment, response_delay);
+                    record_failure;
+                end
+            end else begin
+                // Check that a further snapshot starts no pass
+                idle(PACKET_GAP);
+                send_snapshot(8'h00);
+                idle(REQUEST_GAP);
+                read_back(TARGET_STATUS);
+                if (!status_served(0)) begin
+                    missing_response("status after a further snapshot");
+                    case_stopped = 1'b1;
+                    disable end_command;
+                end
+                show_status("after a further snapshot");
+                expect_value("passes after a further snapshot", passes_completed(0) - passes_before,
+                             1 + extra_passes);
+                if (response_delay > PROMPT_LIMIT) begin
+                    $sformat(reason, "%0s, status after a further snapshot served after %0d cycles, so one pass too many ran",
+                             moment, response_delay);
+                    record_failure;
+                end
+            end
+            passes_before = passes_completed(0);
+        end
+    endtask
+
+    // A stop ends the run after the pass in progress at every offset.
+    task run_stop_end;
+        begin
+            reset_block;
+            passes_before = 0;
+            case_stopped  = 1'b0;
+            for (command_offset = END_OFFSET - 1; command_offset <= END_OFFSET + 1 && !case_stopped;
+                    command_offset = command_offset + 1) begin
+                end_command(start_word(16'd0), simple_word(OP_STOP), "stop", command_offset, 0);
+            end
+        end
+    endtask
+
     // Start calibration during a pass
     // A run without a count is replaced mid-pass by a count of 2. The pass in
     // progress is the first of the two, so calibration stops after one more.
@@ -460,6 +688,22 @@ module request_meet_tb;
             end
             expect_value("passes after a third snapshot", passes_completed(0), 2);
             expect_value("running after a third snapshot", running(0), 0);
+        end
+    endtask
+
+    // A start of count 1 replaces a count of 5. Up to the last write it makes
+    // the pass in progress the last one. One cycle later the pass has ended,
+    // so exactly one more pass runs.
+    task run_start_end;
+        begin
+            reset_block;
+            passes_before = 0;
+            case_stopped  = 1'b0;
+            for (command_offset = END_OFFSET - 1; command_offset <= END_OFFSET + 1 && !case_stopped;
+                    command_offset = command_offset + 1) begin
+                end_command(start_word(16'd5), start_word(16'd1), "start of count 1", command_offset,
+                            (command_offset > END_OFFSET) ? 1 : 0);
+            end
         end
     endtask
 
@@ -753,6 +997,177 @@ module request_meet_tb;
         end
     endtask
 
+    // Coefficient row readback during a covariance reset
+    // The reset changes no coefficient, so a row read while it runs must equal
+    // the same row read after it. The first part sends the reset right behind
+    // the request. In the second part the request waits behind a reset and is
+    // served in the one idle cycle before a second reset that was queued
+    // behind the first. Each part asks for a row other than the one read just
+    // before it, so a stale macro output cannot pass for the right word.
+    localparam integer CAL_TONE_I = 200;
+    localparam integer CAL_TONE_Q = -100;
+    localparam [4:0]   FIRST_ROW = 5'd4;
+    localparam [4:0]   SECOND_ROW = 5'd9;
+    localparam integer QUEUE_DELAY = 40;
+
+    reg [319:0] row_words;
+    reg [319:0] first_row_before;
+    reg [319:0] second_row_before;
+    reg [319:0] row_during;
+    integer     reset_edge;
+    integer     second_reset_edge;
+    integer     tap;
+    integer     wrong_taps;
+
+    function [319:0] identity_row;
+        input dummy;
+        begin
+            identity_row = 320'd0;
+            identity_row[64 * 2 +: 64] = 64'd16384;
+        end
+    endfunction
+
+    // Collect the words of a row response
+    function row_served;
+        input dummy;
+        begin
+            row_served = response_done && response_words == 5;
+        end
+    endfunction
+
+    function [319:0] response_row;
+        input dummy;
+        integer index;
+        begin
+            for (index = 0; index < 5; index = index + 1) begin
+                response_row[64 * index +: 64] = response[index];
+            end
+        end
+    endfunction
+
+    task read_row;
+        input [4:0] row;
+        begin
+            send_request(row_request(row));
+            await_response;
+            row_words = response_row(0);
+        end
+    endtask
+
+    task expect_row;
+        input [8*64-1:0] label;
+        input [319:0]    got;
+        input [319:0]    expected;
+        begin
+            wrong_taps = 0;
+            for (tap = 0; tap < 5; tap = tap + 1) begin
+                if (got[64 * tap +: 64] !== expected[64 * tap +: 64]) begin
+                    wrong_taps = wrong_taps + 1;
+                end
+            end
+            $display("request_meet: %0s %0s, word 0 %h, expected %h, %0d of 5 words differ", case_name, label,
+                     got[63:0], expected[63:0], wrong_taps);
+            if (wrong_taps != 0) begin
+                $sformat(reason, "%0s differs in %0d of 5 words, word 0 %h where %h was expected", label,
+                         wrong_taps, got[63:0], expected[63:0]);
+                record_failure;
+            end
+        end
+    endtask
+
+    // Check that the words left the pins while a reset ran
+    task expect_inside_reset;
+        input [8*64-1:0] label;
+        input integer    start_edge;
+        begin
+            $display("request_meet: %0s %0s, words at %0d to %0d cycles after the reset started", case_name, label,
+                     response_first - start_edge, response_last - start_edge);
+            if (response_first < start_edge || response_last >= start_edge + COVARIANCE_CYCLES) begin
+                $sformat(reason, "%0s left the pins %0d to %0d cycles after the reset started, not during it",
+                         label, response_first - start_edge, response_last - start_edge);
+                record_failure;
+            end
+        end
+    endtask
+
+    task run_row_covariance;
+        begin
+            reset_block;
+
+            // Run one pass on the ramp snapshot
+            send_control(KIND_COMMAND, tone_word(CAL_TONE_I, CAL_TONE_Q));
+            idle(PACKET_GAP);
+            send_control(KIND_COMMAND, start_word(16'd1));
+            idle(REQUEST_GAP);
+            send_ramp_snapshot;
+            idle_until(snapshot_edge + MID_PASS - 3);
+            read_row(FIRST_ROW);
+            if (!row_served(0)) begin
+                missing_response("first row after the pass");
+                disable run_row_covariance;
+            end
+            first_row_before = row_words;
+            idle(PACKET_GAP);
+            read_row(SECOND_ROW);
+            if (!row_served(0)) begin
+                missing_response("second row after the pass");
+                disable run_row_covariance;
+            end
+            second_row_before = row_words;
+            if (first_row_before == identity_row(0) || second_row_before == identity_row(0)) begin
+                reason = "the pass left a row at the identity, so the case shows nothing";
+                record_failure;
+            end
+
+            // Reset the covariance right behind a row request
+            idle(PACKET_GAP);
+            send_request(row_request(FIRST_ROW));
+            send_control(KIND_COMMAND, simple_word(OP_RESET_COVARIANCE));
+            expect_placement("reset covariance behind the row request", driven_edge - request_edge, 4);
+            reset_edge = driven_edge + 4;
+            await_response;
+            if (!row_served(0)) begin
+                missing_response("row during the reset");
+                disable run_row_covariance;
+            end
+            row_during = response_row(0);
+            expect_inside_reset("row during the reset", reset_edge);
+            idle_until(reset_edge + COVARIANCE_CYCLES + PACKET_GAP);
+            read_row(FIRST_ROW);
+            if (!row_served(0)) begin
+                missing_response("row after the reset");
+                disable run_row_covariance;
+            end
+            expect_row("row during the reset", row_during, row_words);
+            expect_row("row after the reset", row_words, first_row_before);
+
+            // Serve a row request between two covariance resets
+            idle(PACKET_GAP);
+            send_control(KIND_COMMAND, simple_word(OP_RESET_COVARIANCE));
+            reset_edge        = driven_edge + 4;
+            second_reset_edge = reset_edge + COVARIANCE_CYCLES + 1;
+            idle_until(reset_edge + QUEUE_DELAY - 3);
+            send_request(row_request(SECOND_ROW));
+            idle(PACKET_GAP);
+            send_control(KIND_COMMAND, simple_word(OP_RESET_COVARIANCE));
+            await_response;
+            if (!row_served(0)) begin
+                missing_response("row between two resets");
+                disable run_row_covariance;
+            end
+            row_during = response_row(0);
+            expect_inside_reset("row between two resets", second_reset_edge);
+            idle_until(second_reset_edge + COVARIANCE_CYCLES + PACKET_GAP);
+            read_row(SECOND_ROW);
+            if (!row_served(0)) begin
+                missing_response("row after two resets");
+                disable run_row_covariance;
+            end
+            expect_row("row between two resets", row_during, row_words);
+            expect_row("row after two resets", row_words, second_row_before);
+        end
+    endtask
+
     // Clear status and a counted event in one cycle
     // One-beat command packets are malformed. Sent 1 to 5 cycles after a
     // clear, one of them reaches malformed_packets on the clear's edge. A pass
@@ -858,6 +1273,135 @@ module request_meet_tb;
         end
     endtask
 
+    // Error buffer across a reset
+    // Reset clears control state only, so the errors of the last pass are
+    // read back unchanged at the ready time. The ramp snapshot gives every
+    // element an error of its own, so a buffer that reset overwrites shows.
+    localparam integer MINIMUM_RESET = 8;
+
+    reg [1023:0] errors_before;
+    reg [1023:0] errors_expected;
+    integer      error_phase;
+    integer      pair;
+
+    // Error of one element of the ramp snapshot under the identity band, where y = 2s
+    function [21:0] ramp_error;
+        input integer element;
+        input integer phase;
+        reg [15:0] sample;
+        integer    reference_i;
+        integer    reference_q;
+        integer    error_i;
+        integer    error_q;
+        integer    sample_i;
+        integer    sample_q;
+        begin
+            case (phase)
+                0: begin
+                    reference_i = CAL_TONE_I;
+                    reference_q = CAL_TONE_Q;
+                end
+                1: begin
+                    reference_i = -CAL_TONE_Q;
+                    reference_q = CAL_TONE_I;
+                end
+                2: begin
+                    reference_i = -CAL_TONE_I;
+                    reference_q = -CAL_TONE_Q;
+                end
+                default: begin
+                    reference_i = CAL_TONE_Q;
+                    reference_q = -CAL_TONE_I;
+                end
+            endcase
+            sample   = ramp_sample(element);
+            sample_i = $signed(sample[7:0]);
+            sample_q = $signed(sample[15:8]);
+            error_i  = reference_i - 2 * sample_i;
+            error_q  = reference_q - 2 * sample_q;
+            error_i  = (error_i > 1023) ? 1023 : (error_i < -1024) ? -1024 : error_i;
+            error_q  = (error_q > 1023) ? 1023 : (error_q < -1024) ? -1024 : error_q;
+            ramp_error = {error_q[10:0], error_i[10:0]};
+        end
+    endfunction
+
+    function [1023:0] response_errors;
+        input dummy;
+        integer index;
+        begin
+            for (index = 0; index < 16; index = index + 1) begin
+                response_errors[64 * index +: 64] = response[index];
+            end
+        end
+    endfunction
+
+    task expect_error_words;
+        input [8*64-1:0] label;
+        input [1023:0]   got;
+        input [1023:0]   expected;
+        begin
+            wrong_words = 0;
+            for (pair = 0; pair < 16; pair = pair + 1) begin
+                if (got[64 * pair +: 64] !== expected[64 * pair +: 64]) begin
+                    wrong_words = wrong_words + 1;
+                end
+            end
+            $display("request_meet: %0s %0s, words 0 and 1 %h %h, expected %h %h, %0d of 16 words differ",
+                     case_name, label, got[63:0], got[127:64], expected[63:0], expected[127:64], wrong_words);
+            if (wrong_words != 0) begin
+                $sformat(reason, "%0s differ in %0d of 16 words, word 0 %h where %h was expected", label,
+                         wrong_words, got[63:0], expected[63:0]);
+                record_failure;
+            end
+        end
+    endtask
+
+    task run_reset_errors;
+        begin
+            reset_block;
+
+            // Run one pass on a train of ramp snapshots
+            send_weights({12'd0, 12'd0, 12'd0, 12'd1024});
+            idle(PACKET_GAP);
+            send_control(KIND_COMMAND, tone_word(CAL_TONE_I, CAL_TONE_Q));
+            tone_edge = driven_edge;
+            idle(PACKET_GAP);
+            marked_count = 0;
+            marked_edge  = -1;
+            send_control(KIND_COMMAND, start_word(16'd1));
+            pass_edge    = driven_edge + START_LEAD;
+            rider_target = pass_edge + COMMIT_OFFSET;
+            rider_edge   = -1;
+            send_train_until(rider_target + RIDER_TRAIN, 1'b1);
+            expect_commit("pass on the ramp train");
+
+            // Read the errors of the pass
+            error_phase = tone_phase(pass_edge, tone_edge);
+            for (pair = 0; pair < 16; pair = pair + 1) begin
+                errors_expected[64 * pair +: 64] = {10'd0, ramp_error(2 * pair + 1, error_phase),
+                                                    10'd0, ramp_error(2 * pair, error_phase)};
+            end
+            read_back(TARGET_ERRORS);
+            if (!response_done || response_words != 16) begin
+                missing_response("errors after the pass");
+                disable run_reset_errors;
+            end
+            errors_before = response_errors(0);
+            expect_error_words("errors after the pass", errors_before, errors_expected);
+
+            // Reset for the minimum time and read again at the ready time
+            pulse_reset(MINIMUM_RESET);
+            idle_until(ready_edge);
+            read_back(TARGET_ERRORS);
+            expect_placement("errors request after the reset", request_edge - 3 - ready_edge, 0);
+            if (!response_done || response_words != 16) begin
+                missing_response("errors after the reset");
+                disable run_reset_errors;
+            end
+            expect_error_words("errors after the reset", response_errors(0), errors_before);
+        end
+    endtask
+
     // Stop a case that stalls
     initial begin
         #(CASE_LIMIT + 2 * READY_CYCLES);
@@ -875,8 +1419,12 @@ module request_meet_tb;
         case_start = edge_count;
         $display("request_meet: %0s running", case_name);
         $fflush;
-        if (case_name == "start") begin
+        if (case_name == "stop_end") begin
+            run_stop_end;
+        end else if (case_name == "start") begin
             run_start;
+        end else if (case_name == "start_end") begin
+            run_start_end;
         end else if (case_name == "parameter") begin
             run_parameter;
         end else if (case_name == "covariance") begin
@@ -885,8 +1433,12 @@ module request_meet_tb;
             run_tone;
         end else if (case_name == "clear") begin
             run_clear;
+        end else if (case_name == "row_covariance") begin
+            run_row_covariance;
         end else if (case_name == "clear_event") begin
             run_clear_event;
+        end else if (case_name == "reset_errors") begin
+            run_reset_errors;
         end else begin
             reason = "unknown case";
             record_failure;
