@@ -3,40 +3,77 @@ Cianjur-RXBF integration
 
 Cianjur-RXBF is delivered as one ASAP7 hard macro, ``rxbf``, with one clock (``clk``, 941 ps), one reset (``rst_n``), a 128-bit ingress stream and a 64-bit beam stream. Inside it are eight copies of the hardened tile ``rxbf_tile``, the top level's own logic and five SRAMs. You place it as a block with pins on its south and north edges, feed it from bumps over its M9 straps and time it with its Liberty views. The ports and their protocol are specified in the Cianjur-RXBF interface document.
 
+Release 1.0 is commit 54f67ae. Release 1.1 (commit 4950964) is release 1.0's routed top with a functional ECO that adds the pass refusal described in the Cianjur-RXBF plan, section Pass refusal. Release 1.2 is in progress. It is a new layout of both levels from the RTL at commit 6838718, whose sources hold the pass refusal and six further changes (see `Release 1.2`_).
+
 Release 1.0 of the macro is built by clean-3, ``make signoff`` in a fresh clone at commit 30c28fc. The tile is tile-eco-3 (commit a640668). clean-3 built its tile by make in the same clone at commit a2ffcc5, from the same tile inputs, and that tile's sign-off figures equal those of tile-eco-3. The top's synthesis, floorplan, placement and clock tree stages were built earlier in the same clone at commit 6f24baa, whose inputs to those stages equal those of 30c28fc, and make rebuilt the top from global routing on. The top is built as top-route-4b was (top-route-4 with a second round of the timing ECO, on the views of tile-eco-3), except that its constraints set the cells' 320 ps transition limit on every pin (``set_max_transition 320 [current_design]``), the tiles' input pins included, so the top's nets into the tiles are repaired.
 
-Both levels give SIGNOFF PASS with ``signoff run --release``. The tile passes 28 checks (commit a640668, and again at commit 54f67ae, whose flow inputs are those of 30c28fc). The top gives SIGNOFF PASS with ``--release`` (30 checks, commit 54f67ae). Sign-off of the top gives +2.82 ps of setup at SS and +5.25 ps of hold at FF, and flat timing finds no pin over any slew or capacitance limit. The macro is still not fully signed off, because the project's own clock skew check at the top (``layout_top`` in ``make signoff``) misses its 100 ps limit with 132.2 ps at SS. The miss stands in signoff/pending as ``layout_top_skew``.
+Both levels of release 1.0 give SIGNOFF PASS with ``signoff run --release``. The tile passes 28 checks (commit a640668, and again at commit 54f67ae, whose flow inputs are those of 30c28fc). The top gives SIGNOFF PASS with ``--release`` (30 checks, commit 54f67ae). Sign-off of the top gives +2.82 ps of setup at SS and +5.25 ps of hold at FF, and flat timing finds no pin over any slew or capacitance limit. Release 1.0 is still not fully signed off, because the project's own clock skew check at the top (``layout_top`` in ``make signoff``) misses its 100 ps limit with 132.2 ps at SS. The miss stands in signoff/pending as ``layout_top_skew``.
 
-Two items of the macro as delivered are open, and the run record "Release 1.0" lists the open items of the flow. The project's own clock check misses its 100 ps skew limit at SS with 132.2 ps in clean-3, on insertion delays of 463.3 to 595.5 ps (mean 504.8 ps) at SS and 247.0 to 337.0 ps (mean 272.7 ps) at FF (see `Clock`_). Its best figure, 109.7 ps, came from an older run, top-route-3b. The check is the one step of ``make signoff`` that fails, for release 1.0's top and for the ECO'd top of release 1.1, and its cause and the four attempts at the limit are recorded in the run record "Top clock skew against the own limit". In release 1.0, a stop-calibration or reset-covariance command close to the start of a pass locks the block until reset (the design review, row R32), and the Cianjur-RXBF interface document, section Where requests meet, gives the rule that avoids it. Release 1.1 removes the lock-up (see `Release 1.1`_).
+Release 1.0 has two open items, and the run record "Release 1.0" lists the open items of the flow. The project's own clock check misses its 100 ps skew limit at SS with 132.2 ps in clean-3, on insertion delays of 463.3 to 595.5 ps (mean 504.8 ps) at SS and 247.0 to 337.0 ps (mean 272.7 ps) at FF (see `Clock`_). Its best figure, 109.7 ps, came from an older run, top-route-3b. The check is the one step of ``make signoff`` that fails for release 1.0's top. Release 1.1 keeps release 1.0's clock tree and misses the limit with the same 132.2 ps (eco-2). The cause and the four attempts at the limit are recorded in the run record "Top clock skew against the own limit". In release 1.0, a stop-calibration or reset-covariance command close to the start of a pass also locks the block until reset (the design review, row R32), and the Cianjur-RXBF interface document, section Where requests meet, gives the rule that avoids it. Releases 1.1 and 1.2 do not lock up.
 
-Every figure below names the run that gave it. Where clean-3 has no measurement of its own, the figure of an older run is kept under that run's name.
+Every figure below names the run that gave it. Where clean-3 has no measurement of its own, the figure of an older run is kept under that run's name. The layout figures are those of release 1.0 unless a release is named.
 
-Release 1.1
+Release 1.2
 -----------
 
-Release 1.1 is a functional ECO of release 1.0's top. The pass control now abandons a pass that the engine refuses, so a stop-calibration or reset-covariance command may be sent at any time. The interface document, section Commands near the start of a pass, gives the outcome at every offset, and the plan, section Pass refusal, gives the rule. Nothing else changes for the chip team.
+Release 1.2 places and routes both levels again from the RTL at commit 6838718, with the floorplan recipe and the constraints of release 1.0. The pins, the outline, the clock pin and the supply mesh stay where they are, so your floorplan, your bump map and your connections to the macro do not change. The netlist, the layout and every view are new at both levels, and you must replace the views of both ``rxbf`` and ``rxbf_tile``.
+
+The function differs from the earlier releases in the cases below, where t_s is the edge of the first beat of a pass snapshot:
 
 .. list-table::
    :header-rows: 1
+   :widths: 24 40 36
+
+   * - case
+     - release 1.2
+     - releases 1.0 and 1.1
+   * - stop calibration or reset covariance near the first beat of a pass snapshot
+     - A pass that the engine refuses at t_s + 20 is abandoned, and the block goes on serving readback requests and starting passes. The interface document, section Commands near the start of a pass, gives the outcome at every offset.
+     - Release 1.1 behaves as release 1.2. Release 1.0 locks until reset (row R32).
+   * - start or stop calibration near the end of a pass
+     - A command whose last beat is at t_s + 2,739 or earlier acts on the pass in progress, and a later one acts after it (interface document, section Command and request words).
+     - A command whose last beat is at exactly t_s + 2,739 acts after the pass. A stop then lets one more pass run, and a start runs one pass more than its count.
+   * - coefficient row response while a covariance reset runs
+     - The response goes on word for word and returns the row's master coefficients.
+     - The reads of ``coefficient_ram`` do not reach the SRAM while the reset runs, so the words are not the row's coefficients.
+   * - reset
+     - Only control state is reset. The calibration error buffer, the snapshot staging register, the readback output stage, the status copy and the tiles' weight and coefficient banks keep their contents.
+     - A reset opens the clock gates of these registers, and they take whatever their inputs hold while it acts.
+   * - steering product of a band output y = -512-512j and a weight w = -2048-2048j
+     - The tile's complex products are 23 bits wide, and the imaginary part of this product is +2^21.
+     - The products are 22 bits wide, and this one wraps to -2^21.
+   * - builds with a band of 3 or 4 diagonals (``DIAGONALS``)
+     - The engine treats the taps outside the band as taps outside the array, and these builds converge.
+     - These builds do not converge. The delivered macro has 5 diagonals and is not affected.
+
+The other items compare as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
 
    * - item
-     - release 1.1 against release 1.0
-   * - function
-     - a pass that the engine refuses at t_s + 20 is abandoned there and the block goes on serving readback requests and passes; every other behaviour is unchanged, and the twelve bench runs give the same figures
+     - release 1.2 against releases 1.0 and 1.1
    * - ports, pin shapes, pin order, outline
-     - unchanged (sign-off's frozen check, 0 changes)
-   * - tiles, SRAMs, clock tree, power grid
-     - unchanged; no cell of release 1.0 moved
+     - unchanged (top 651.348 x 219.780 um, tile 70.956 x 110.160 um)
+   * - clock, constraints, port budgets
+     - unchanged, one clock at 941 ps
+   * - power grid, supply pins, bumps
+     - unchanged, and signoff/rxbf.bumps.toml still holds the feed points
+   * - floorplan
+     - the same recipe, with the tiles in one row along the south edge and the SRAMs in the north region
    * - netlist
-     - the next-state cone of ``pass_control.pass_active`` is new: 37 cells added (the cone's 36 and one buffer on a loaded leaf), 2 removed, no register added, and the scan chains keep their 16 lengths (1,844 to 1,852)
-   * - wiring
-     - the cone's 62 nets routed again with 0 router violations, and every other net keeps release 1.0's wires but two beside the new cells (66 nets with changed wiring by sign-off's count)
-   * - timing
-     - sign-off gives +2.79 ps of setup at SS and +5.13 ps of hold at FF (release 1.0: +2.82 and +5.25), and flat timing +2.3 ps and +4.8 ps, as release 1.0, with no pin over a slew or capacitance limit; the new cone has +181.7 ps of setup and +69.2 ps of hold on the final extraction
+     - A new synthesis of both levels gives 27,598 cells in the tile and 40,635 in the top (commit 6838718), against 27,745 (tile-eco-3) and 39,617 (clean-3) in release 1.0. Release 1.1 added 37 cells to release 1.0's top and removed 2 (eco-2). Synthesis keeps each lane feeder's copies of the control broadcast and the reset, the top's own reset register and the tile's five band-select copies, which makes 209 copies at the top and 20 in the tile (``make copies-top`` and ``make copies-tile``).
+   * - layout
+     - New placement, clock tree and routing at both levels, so no cell place, wire or scan order of the earlier releases carries over. Release 1.1 moved no cell of release 1.0 and changed only the wiring about the new next-state cone of ``pass_control.pass_active`` (66 nets, eco-2).
+   * - scan
+     - 16 chains on the same pins, each a tile chain followed by a share of the top's flip-flops, with lengths set by the new netlist
+   * - sign-off
+     - Both levels are signed off with ``signoff run --release`` by ``make signoff``, which also runs the own checks (see `Rebuilding the macro`_).
    * - views
-     - written by ``make eco-views`` under build/flow/rxbf_eco/views, beside release 1.0's under build/flow/rxbf/views, with the same names; the LEF and Liberty views pass the view check at every corner
+     - The same files under the same names, written by ``make views`` under build/flow/rxbf/views and build/flow/rxbf_tile/views.
 
-Sign-off of the ECO (signoff/rxbf_eco.toml, run eco-2 at commit 4950964) gives SIGNOFF PASS with ``--release`` and 31 checks passed: setup +2.79 ps at SS, hold +5.13 ps at FF, 138.98 mW, equivalence with the patched RTL proved, DRC and LVS clean, the frozen check without a change outside the ECO, and the ECO's goals met (37 cells added, 2 removed, 66 nets rerouted against 57, 4 and 82). The own checks pass on the ECO's database except the clock skew check, which reads 132.2 ps at SS as in release 1.0, since the clock tree is unchanged. Release 1.1 is therefore not fully signed off either.
+Release 1.1 was signed off as eco-2 at commit 4950964, with SIGNOFF PASS under ``--release`` and 31 checks passed. It gave +2.79 ps of setup at SS and +5.13 ps of hold at FF (flat timing +2.3 ps and +4.8 ps, as release 1.0) and 138.98 mW, and its ECO routed the cone's 62 nets with 0 router violations. The run record "Release 1.1 functional ECO" holds the rest of its figures. Its scripts, patches and sign-off configuration (eco/rxbf_eco.toml) stay in eco/, outside the build and CI, and run at commit 501faa2.
 
 Outline and layers
 ------------------
@@ -465,7 +502,7 @@ A view leaves out the following:
 Reset
 -----
 
-Hold ``rst_n`` low for at least 8 cycles. The block is ready 300 cycles after ``rst_n`` is first sampled high (cycle E), and a packet is accepted only if its first beat is at the pins at cycle E+300 or later. A reset clears only control state (valid bits, counters, state machines and the packet tracker). Data registers, the steering weights and the SRAMs keep their contents, and the weights are undefined until the first weight packet, so you must send one after every reset before you use the beams. The rules are given in the interface document, section Reset and ready time.
+Hold ``rst_n`` low for at least 8 cycles. The block is ready 300 cycles after ``rst_n`` is first sampled high (cycle E), and a packet is accepted only if its first beat is at the pins at cycle E+300 or later. A reset clears only control state (valid bits, counters, state machines and the packet tracker). Data registers, the steering weights and the SRAMs keep their contents, and the weights are undefined until the first weight packet, so you must send one after every reset before you use the beams. In releases 1.0 and 1.1 a reset also loads some data registers (see `Release 1.2`_). The rules are given in the interface document, section Reset and ready time.
 
 .. list-table::
    :header-rows: 1
@@ -488,7 +525,7 @@ Hold ``rst_n`` low for at least 8 cycles. The block is ready 300 cycles after ``
      - undefined
      - valid with ``m_axis_tvalid``
 
-A reset during a calibration pass or a readback response abandons it, and the block initialises again. tests/reset_x checks the minimum reset in a four-state simulation of the RTL with the gate models of the sequential cells: after 8 cycles of ``rst_n`` low from an unknown state, no control output of the top, of a tile or of the RLS engine, and no register of the pass control that has a reset, may be unknown from 4 to 320 cycles after the release.
+A reset during a calibration pass or a readback response abandons it, and the block initialises again. tests/reset_x checks the minimum reset in a four-state simulation of the RTL with the gate models of the sequential cells: after 8 cycles of ``rst_n`` low from an unknown state, no control output of the top, of a tile or of the RLS engine, and no register of the pass control that has a reset, may be unknown from 4 to 320 cycles after the release. ``make signoff`` runs the simulation on the RTL and on the final netlists of the top and the tile.
 
 Scan
 ----
@@ -817,15 +854,13 @@ The view writer (``write_timing_model``) leaves a hardened block's own insertion
 Rebuilding the macro
 --------------------
 
-The hand-off views are written by ``make views`` under build/flow/LEVEL/views, for ``rxbf`` and for ``rxbf_tile``: GDS (``LEVEL.gds``), abstract (``LEVEL.lef``), Liberty at SS, TT and FF (``LEVEL_slow.lib``, ``LEVEL_typical.lib`` and ``LEVEL_fast.lib``, each written in an OpenROAD session of its own), netlist (``LEVEL.v``), SPEF and SDC. To rebuild release 1.0, check out commit 54f67ae in a fresh clone, link build/ to an empty folder and run ``make views``, or ``make signoff``, which also signs off both levels and runs the own checks. scripts/view_check compares each LEF and Liberty view with the routed database, and on clean-3 both levels pass at every corner.
+The hand-off views are written by ``make views`` under build/flow/LEVEL/views, for ``rxbf`` and for ``rxbf_tile``: GDS (``LEVEL.gds``), abstract (``LEVEL.lef``), Liberty at SS, TT and FF (``LEVEL_slow.lib``, ``LEVEL_typical.lib`` and ``LEVEL_fast.lib``, each written in an OpenROAD session of its own), netlist (``LEVEL.v``), SPEF and SDC. To rebuild release 1.0, check out commit 54f67ae in a fresh clone, link build/ to an empty folder and run ``make views``, or ``make signoff``, which also signs off both levels and runs the own checks. Release 1.2 is built in the same way at commit 6838718. scripts/view_check compares each LEF and Liberty view with the routed database, and on clean-3 both levels pass at every corner.
 
-``make signoff`` builds both levels to GDS and hand-off views, runs ``signoff run --release`` on the tile while the top is built and on the top while the ECO is built on it, and runs the scan shift simulation, the layout checks, the view check of both levels, flat timing and the four-state reset simulation. A sign-off beside a flow step runs on 3 jobs, and alone on 10 (``SIGNOFF_JOBS``). It ends with ``signoff: N passed, N failed``, and only a SIGNOFF PASS counts as a pass there. clean-1 took about 5.2 hours on 15 cores with the tile standing, 4.2 hours of them building the top from synthesis. clean-3 took 4.1 hours with the top rebuilt from global routing, 3.2 hours of them in the flow (run record "Top clock tree and routing"). clean-6, from an empty build folder at commit d108a18, built the tile, the top and the ECO'd top in 5 h 21 min and took 6 h 44 min in all, with SIGNOFF PASS at all three and the top's skew check as the only failures (run record "Rebuild of both releases by one make signoff").
+``make signoff`` builds both levels to GDS and hand-off views and signs off each with ``signoff run --release``. The tile is built beside the top's synthesis and placement, and its sign-off runs on 3 jobs while the rest of the top is built. The top's sign-off then runs alone on 10 jobs (``SIGNOFF_JOBS``). The own checks follow: the synthesis copy counts of both levels, the scan shift simulation, the layout checks, the view check of both levels, flat timing, and the four-state reset simulation on the RTL and on the final netlists of the top and the tile. The target ends with ``signoff: N passed, N failed``, and only a SIGNOFF PASS counts as a pass there. clean-1 took about 5.2 hours on 15 cores with the tile standing, 4.2 hours of them building the top from synthesis. clean-3 took 4.1 hours with the top rebuilt from global routing, 3.2 hours of them in the flow (run record "Top clock tree and routing"). clean-6, from an empty build folder at commit d108a18, where the target also built and signed off release 1.1's ECO, built the tile, the top and the ECO'd top in 5 h 21 min and took 6 h 44 min in all, with SIGNOFF PASS at all three and the skew checks of both tops as the only failures (run record "Rebuild of both releases by one make signoff").
 
-``make ci`` runs the model's tests, the tile and RLS unit benches, the four-state reset simulation, the view check on a LEF with a moved pin, the pass-start window bench (R32), the request meeting bench (tests/unit/top/request_meet.sh), ``signoff run --only lock,design,bench,coverage,mutants`` on the top, the tile flow through global placement with its constraint and floorplan checks, the top's synthesis, and ``signoff run --early`` on both levels. The tile's checks run beside its placement and the top's synthesis, and the top's early sign-off beside the floorplan check of the top (aspect ratio included). It ends with a line ``ci: N passed, N failed`` and takes about 12 to 18 minutes on 15 cores. From a clean clone at commit 2772e70 it took 11 min 48 s with 15 checks passed, and at c6864d7, beside other runs, 17 min 39 s.
+``make ci`` runs the model's tests, the tile and RLS unit benches, the four-state reset simulation and its bad case with one register's reset cut, the view check on a LEF with a moved pin, the synthesis copy count on merged netlists that it must refuse, the pass-start window bench (R32), the request meeting bench (tests/unit/top/request_meet.sh), ``signoff run --only lock,design,bench,coverage,mutants`` on the top, the tile flow through global placement with its constraint and floorplan checks, the top's synthesis, the synthesis copy counts of both levels, and ``signoff run --early`` on both levels. The tile's checks run beside its placement and the top's synthesis, and the top's early sign-off beside the floorplan check of the top (aspect ratio included). It ends with a line ``ci: N passed, N failed`` and takes about 12 to 18 minutes on 15 cores. From a clean clone at commit 2772e70 it took 11 min 48 s with 15 checks passed, and at c6864d7, beside other runs, 17 min 39 s.
 
-``make eco-views`` builds release 1.1 from release 1.0's final top database: ``make eco-source`` writes the patched copy of the sources under build/eco/src, and the ECO's synthesis, cone, edit and final stages and its views follow under build/flow/rxbf_eco. eco-1 took 33 minutes from its edit stage to its views, 26 of them in the detailed router. eco-2 took 13 minutes for its wires stage, final stage and views. ``make signoff`` runs the ECO after release 1.0 and signs it off with signoff/rxbf_eco.toml, followed by the own checks of the ECO (scan shift, layout checks, view check, flat timing, and the four-state reset simulation on the patched RTL and on the ECO's netlist).
-
-The flow targets of each level are ``synth-``, ``floorplan-``, ``place-``, ``cts-``, ``grt-``, ``route-``, ``eco-``, ``final-`` and ``views-`` with the suffix ``tile`` or ``top``, and ``make floorplan-check``. Each stage saves its database under build/flow and runs again only when the content of its inputs changes. At the top, the clock stage balances the tree on the extracted wires after the route stage, and the final stage starts from the second round of the timing ECO (``eco-top`` runs both rounds), all on 12 threads. In top-route-3b the clock tree took 3.5 minutes, global routing 31 and detailed routing 40. ``python3 model/gen_vectors.py`` regenerates the bench vectors.
+The flow targets of each level are ``synth-``, ``floorplan-``, ``place-``, ``cts-``, ``grt-``, ``route-``, ``eco-``, ``final-`` and ``views-`` with the suffix ``tile`` or ``top``, and ``make floorplan-check``. Each stage saves its database under build/flow and runs again only when the content of its inputs changes. At the top, the clock stage balances the tree on the extracted wires after the route stage, and the final stage starts from the second round of the timing ECO (``eco-top`` runs both rounds), all on 12 threads. The tile's stages from the clock tree on, its timing ECO included, run on 8 threads. In top-route-3b the clock tree took 3.5 minutes, global routing 31 and detailed routing 40. ``python3 model/gen_vectors.py`` regenerates the bench vectors.
 
 .. list-table::
    :header-rows: 1
@@ -844,5 +879,7 @@ The flow targets of each level are ``synth-``, ``floorplan-``, ``place-``, ``cts
      - constraints, flow library, checks, layout pictures
    * - signoff/, design.json, designs/
      - sign-off configuration, locked limits, pending list
+   * - eco/
+     - scripts, patches and sign-off configuration of release 1.1's ECO, outside the build
    * - runs/
      - table of runs, run records, pictures

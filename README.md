@@ -4,7 +4,7 @@ Cianjur-RXBF is the receive beamformer of a satcom terminal chip, built as an AS
 
 ![Routed top of release 1.0 (clean-3): tiles in blue, SRAMs in orange, standard-cell density in grey](runs/rxbf_route.png)
 
-Release 1.1 is commit 4950964: release 1.0 with the pass-start lock-up (R32) removed by a functional ECO of the routed top. Release 1.0 is commit 54f67ae. The tile, the top of release 1.0 and the ECO'd top of release 1.1 each give SIGNOFF PASS with `signoff run --release`, but neither release is fully signed off, because the project's own clock skew check at the top misses its 100 ps limit with 132.2 ps at SS (clean-3 and eco-2).
+Release 1.2 is in progress: a new layout of both levels from the RTL at commit 6838718, which holds release 1.1's pass refusal and six further mends (see Release 1.2 below). Its build, clean-7, runs `make signoff` from an empty build folder and has not ended, so none of its figures is given here. Release 1.1 is commit 4950964: release 1.0 with the pass-start lock-up (R32) removed by a functional ECO of the routed top. Release 1.0 is commit 54f67ae. The tile, the top of release 1.0 and the ECO'd top of release 1.1 each give SIGNOFF PASS with `signoff run --release`, but neither release is fully signed off, because the project's own clock skew check at the top misses its 100 ps limit with 132.2 ps at SS (clean-3 and eco-2).
 
 ## Targets and measured results
 
@@ -43,23 +43,39 @@ Closed:
 - The reference model, the RTL of both levels, the top-level testbench and the unit benches pass.
 - Tile and top give SIGNOFF PASS with `--release` at 54f67ae (28 and 30 checks), and the ECO'd top of release 1.1 at 4950964 (31 checks, eco-2), with no sign-off row pending.
 - Every own check passes on both releases except the top's clock skew check. These are flat timing, scan shift, the view checks, the reset simulation and the other layout checks.
-- R32, the lock-up of release 1.0 when a command meets the start of a pass, is removed in release 1.1.
+- R32, the lock-up of release 1.0 when a command meets the start of a pass, is removed in release 1.1, and its change is part of rtl/ from commit ddacfa0.
+- The six mends of release 1.2 are in rtl/ and model/ at commit 6838718, each with a test that fails on release 1.1's RTL and passes on the mended RTL (table under Release 1.2). At 57e3f50 the sign-off bench, coverage and mutants pass on the mended RTL (`signoff run signoff/rxbf.toml --only lock,design,bench,coverage,mutants`).
+- The interface document, the plan and the calibration section state the behaviour that they left open at ports, and the statements that were false of the built macro are corrected (pass length 2,724 cycles from `pass_start` to `pass_done`, final outlines, clock repeater spacing, design review row R11).
 - One `make signoff` from a clean checkout rebuilds and signs off both releases: clean-6, at d108a18 in an empty build folder, rebuilt the tile, the top and the ECO'd top equal to the released ones and gave SIGNOFF PASS with `--release` at all three, in 6 h 44 min. It ends `signoff: 18 passed, 2 failed (layout_top layout_eco)` on the skew miss below (run record "Rebuild of both releases by one make signoff").
 
 Open:
-- The top's own clock skew check reads 132.2 ps at SS against 100 ps in clean-3, and 109.7 ps at best in top-route-3b. The late tail comes from the capture unit's staging gate, whose slowest registers hang on the split buffers of the global-route step. The cause and four attempts are in the run record "Top clock skew against the own limit", and the miss stands in signoff/pending as `layout_top_skew`. `make signoff` therefore reports the layout checks of both tops (`layout_top`, `layout_eco`) as failed.
-- The ECO'd top keeps the clock tree of release 1.0, so its skew check reads the same 132.2 ps (`layout_eco_skew` in signoff/pending).
+- The top's own clock skew check reads 132.2 ps at SS against 100 ps in clean-3, and 109.7 ps at best in top-route-3b. The late tail comes from the capture unit's staging gate, whose slowest registers hang on the split buffers of the global-route step. The cause and four attempts are in the run record "Top clock skew against the own limit", and the miss stands in signoff/pending as `layout_top_skew`. `make signoff` therefore reported the layout checks of both tops (`layout_top`, `layout_eco`) as failed in clean-6. The ECO'd top keeps the clock tree of release 1.0, so its skew check reads the same 132.2 ps.
+- Release 1.2's layout, clean-7, is being built, so release 1.2 has no sign-off yet.
 - The routers of the top stop with DRT-1231 on a few scan-enable pins (`rls_engine.u_even_re[2][17]` first), and the flow routes such a pin's net afresh and runs again. The cause is not known (run record "Release 1.1 functional ECO", section Pins without access).
-- In `make signoff` the ECO's detailed router (26 GB) runs beside the top's sign-off (up to 17 GB), and in clean-6 only 1.4 GB of the machine's 47 GB stayed free at one point; on a machine with less memory the two steps would have to run one after the other (run record "Rebuild of both releases by one make signoff", section Memory).
 - The smaller flow items, the surviving mutants and the full list of what was closed are in the run record "Release 1.0".
 
 ## Release 1.0
 
 Release 1.0 is commit 54f67ae, with the flow inputs of commit 30c28fc. At 54f67ae both levels give SIGNOFF PASS with `signoff run --release` (`rxbf_tile: 28 passed`, `rxbf: 30 passed`), and the release is not fully signed off while the top's own skew check misses. The run record "Release 1.0" holds the release runs. The Cianjur-RXBF integration document is the guide for the chip team and describes how the views are rebuilt.
 
+## Release 1.2
+
+Release 1.2 builds both levels afresh from rtl/ at commit 6838718. The pass refusal of release 1.1 is part of the RTL, the model and the benches, and the RTL differs from release 1.1 in six more places:
+
+| item | behaviour of release 1.2 | test that fails on release 1.1's RTL |
+|---|---|---|
+| coefficient row response during a covariance reset | the words are the row's master coefficients, since the engine lets readback reads through while it resets the covariance | `request_meet` case `row_covariance` |
+| reset | only control state is reset; the error buffer, the staging and readback registers, the status copy and the tiles' weight and coefficient banks keep their contents | `request_meet` case `reset_errors` |
+| steering product | 23 bits, exact at y = -512-512j and w = -2048-2048j | tile unit bench, steering corner |
+| stop or start calibration reaching the engine as a pass ends | acts on that pass (last beat at t_s + 2,739 or earlier) | `request_meet` cases `stop_end`, `start_end` |
+| bands of 3 and 4 diagonals | the engine treats taps outside the band as taps outside the array, so calibration converges and holds | model test `test_narrow_band`, 3-diagonal run of the RLS unit bench |
+| copies of the lane broadcast, the resets and the band select | kept through synthesis (209 at the top, 20 in the tile) and counted in the synthesis reports | `make copies-top`, `make copies-tile`, bad case in tests/cases/synth_copies |
+
+The ECO of release 1.1 is no longer part of the build or CI. Its scripts, patches and sign-off configuration stay in eco/ (eco/rxbf_eco.toml) and run at commit 501faa2. Release 1.1's record follows.
+
 ## Release 1.1
 
-Release 1.1 fixes R32 as a functional ECO of release 1.0's routed top (`make eco-views`). The pass control abandons a pass that the engine refuses, so the block goes on serving readback requests and passes whenever a stop or covariance reset meets the start of a pass. The interface document, section Commands near the start of a pass, gives the outcome at every offset, and the plan, section Pass refusal, the rule. The RTL, model and test changes are patches in eco/, and the released sources are not edited.
+Release 1.1 fixes R32 as a functional ECO of release 1.0's routed top (`make eco-views` at commit 501faa2). The pass control abandons a pass that the engine refuses, so the block goes on serving readback requests and passes whenever a stop or covariance reset meets the start of a pass. The interface document, section Commands near the start of a pass, gives the outcome at every offset, and the plan, section Pass refusal, the rule. The RTL, model and test changes are patches in eco/, and the released sources are not edited.
 
 The ECO adds 37 cells and removes 2, moves no cell of release 1.0, and keeps the pins, the outline, the tiles and the clock tree. Its router routes the 62 changed nets (0 violations), and the wires stage then gives the 36 other nets that the router reworked their released wires back. Sign-off counts 66 nets with changed wiring against the ECO's goal of 82.
 
@@ -84,4 +100,4 @@ The test command is
 
     make ci
 
-It runs the model tests, the unit benches, the early sign-off of both levels and the tile flow through global placement, and ends with `ci: N passed, N failed` after 12 to 18 minutes on 15 cores. `make signoff` builds both levels and the release 1.1 ECO, signs off all three with `--release` and runs the own checks. From an empty build folder it took 6 h 44 min in clean-6, 5 h 21 min of them in the flow of both releases. Both targets, the flow targets and the folders are described in the Cianjur-RXBF integration document, section Rebuilding the macro. The run records are under runs/ and the documents under doc/.
+It runs the model tests, the unit benches, the early sign-off of both levels and the tile flow through global placement, and ends with `ci: N passed, N failed` after 12 to 18 minutes on 15 cores. `make signoff` builds both levels, signs off both with `--release` and runs the own checks. At commit 501faa2 it also built and signed off the release 1.1 ECO, and from an empty build folder it took 6 h 44 min in clean-6, 5 h 21 min of them in the flow of both releases. Both targets, the flow targets and the folders are described in the Cianjur-RXBF integration document, section Rebuilding the macro. The run records are under runs/ and the documents under doc/.
