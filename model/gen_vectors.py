@@ -285,6 +285,11 @@ def run_gaps():
     run.snapshot()
     run.snapshot()
 
+    # a snapshot right behind a one-beat snapshot packet
+    run.stim.packet(0, beats[:1])
+    run.snapshot()
+    run.snapshot()
+
     # weight packets: a malformed one cancels the waiting one
     run.weights()
     run.idle(2)

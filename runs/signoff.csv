@@ -37,14 +37,14 @@ rxbf_tile,bench_cycles,3436
 rxbf_tile,bench_element_samples_per_cycle,8
 rxbf_tile,bench_latency_cycles,20
 rxbf_tile,bench_rls_pass_cycles,2748
-rxbf_tile,cell_area_um2,4500.58
+rxbf_tile,cell_area_um2,4262.43
 rxbf_tile,core_area_um2,7622.07
 rxbf_tile,die_area_um2,7816.51
 rxbf_tile,excepted_endpoints,0
 rxbf_tile,exceptions,2
 rxbf_tile,hold_slack_ns,0.003819
 rxbf_tile,period_ns,0.941
-rxbf_tile,power_mw,12.5503
+rxbf_tile,power_mw,11.912
 rxbf_tile,setup_slack_ns,0.002294
 rxbf_tile,synth_cells,27745
 rxbf_tile,timed_endpoints,12054

@@ -58,6 +58,9 @@ for diagonals in 5 4 3; do
 
     # Saturated band output against the most negative weight
     run_case "steering corner" "$work/d${diagonals}_corner" --corner --diagonals "$diagonals"
+
+    # Resets that cut the outputs of the snapshots just ahead of them
+    run_case "reset sweep" "$work/d${diagonals}_reset" --reset-sweep --diagonals "$diagonals"
 done
 
 if [ "$failures" -ne 0 ]; then

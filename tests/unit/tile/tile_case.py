@@ -23,6 +23,12 @@ SIGNED = {"psum_beam0_i", "psum_beam0_q", "psum_beam1_i", "psum_beam1_q"}
 RESET_CYCLES = 10
 SETTLE_CYCLES = 3
 
+# Stimulus index of rst_n low to the first output index that shows the reset
+RESET_LATENCY = 2
+
+# Idle cycles between a snapshot pair and the reset in the reset sweep
+RESET_DISTANCES = range(0, 15)
+
 # Steering corner stimulus
 CORNER_TILE = 3
 CORNER_SAMPLE = (-128, -128)
@@ -286,6 +292,10 @@ def model(stream, diagonals):
             expected[cycle][name] = value
             mask[cycle][name] = -1
 
+    # Output indexes at which a reset takes effect
+    reset_edges = [index + RESET_LATENCY for index, cycle in enumerate(cycles)
+                   if not cycle["rst_n"] and (index == 0 or cycles[index - 1]["rst_n"])]
+
     for index, cycle in enumerate(cycles):
         if not cycle["rst_n"]:
             tile.clear()
@@ -328,6 +338,10 @@ def model(stream, diagonals):
             tile.active_weights = tile.pending_weights
             tile.pending_weights = None
         f = first_index
+
+        # A reset that follows cancels the outputs still due at its edge. The partial sums are
+        # loaded without a reset term, so on that very edge they still change, with psum_valid low.
+        cut = min([edge for edge in reset_edges if edge > f + 3], default=len(cycles))
         east = cycles[f + 3]["halo_east_in"]
         west = cycles[f + 5]["halo_west_in"]
         samples = {4 + m: beat["lane_data"] for m, (_, beat) in enumerate(beats)}
@@ -341,9 +355,10 @@ def model(stream, diagonals):
         for slot, m in enumerate([2, 3, 0, 1]):
             y_i, y_q = tile.band(samples, m)
             error = to_unsigned(reference_i - y_i, 11) | to_unsigned(reference_q - y_q, 11) << 11
-            expect(f + 8 + slot, "cal_sample", samples[4 + m])
-            expect(f + 8 + slot, "cal_error", error)
-            expect(f + 8 + slot, "cal_valid", 1)
+            if f + 8 + slot < cut:
+                expect(f + 8 + slot, "cal_sample", samples[4 + m])
+                expect(f + 8 + slot, "cal_error", error)
+                expect(f + 8 + slot, "cal_valid", 1)
             words = [tile.active_weights[3 * m + part] for part in range(3)]
             element = 4 * tile.tile_id + m
             outputs[element] = (y_i, y_q)
@@ -352,7 +367,10 @@ def model(stream, diagonals):
         # Take the partial sums from the arithmetic model
         beam0, beam1 = reference.partial_sums(outputs, weights, tile.tile_id)
         sums = beam0 + beam1
-        expect(f + 14, "psum_valid", 1)
+        if f + 14 > cut:
+            continue
+        if f + 14 < cut:
+            expect(f + 14, "psum_valid", 1)
         psums.append((f, sums))
         for later in range(f + 14, len(cycles)):
             for name, value in zip(["psum_beam0_i", "psum_beam0_q", "psum_beam1_i", "psum_beam1_q"], sums):
@@ -474,18 +492,46 @@ def random_case(rng, packets):
     return stream
 
 
+def reset_case(rng):
+    """Reset at each distance behind a pair of back-to-back snapshots."""
+    stream = Stream(rng, rng.randrange(8))
+    first_band = []
+
+    # Start each distance from a fresh band and weights
+    for distance in list(RESET_DISTANCES) + [None]:
+        stream.reset(RESET_CYCLES)
+        first_band.append(len(stream.cycles) + 2)
+        stream.idle(24)
+        stream.lone_commit()
+        stream.weight_packet()
+        stream.idle(2)
+        stream.snapshot()
+        stream.snapshot()
+        if distance is not None:
+            stream.idle(distance)
+    end = len(stream.cycles)
+    stream.idle(24)
+
+    place_coefficients(rng, stream, first_band, end)
+    place_halo(rng, stream)
+    return stream
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--diagonals", type=int, default=5)
     parser.add_argument("--packets", type=int, default=400)
     parser.add_argument("--corner", action="store_true", help="steering corner case in place of random traffic")
+    parser.add_argument("--reset-sweep", action="store_true", help="resets right behind snapshots")
     parser.add_argument("--out", required=True)
     options = parser.parse_args()
 
     rng = random.Random(options.seed)
     if options.corner:
         stream, starts = corner_case(rng)
+    elif options.reset_sweep:
+        stream = reset_case(rng)
     else:
         stream = random_case(rng, options.packets)
     expected, mask, snapshots, psums = model(stream, options.diagonals)
@@ -505,7 +551,7 @@ def main():
     with open(out / "mask.hex", "w") as handle:
         for values in mask:
             handle.write(f"{pack(RESPONSE, values):0{response_digits}x}\n")
-    name = "corner" if options.corner else f"seed {options.seed}"
+    name = "corner" if options.corner else "reset sweep" if options.reset_sweep else f"seed {options.seed}"
     print(f"{name}: tile {stream.tile_id}, {len(stream.cycles)} cycles, "
           f"{snapshots} complete snapshots")
     print(f"+cycles={len(stream.cycles)} +tile_id={stream.tile_id}")

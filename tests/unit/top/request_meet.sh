@@ -10,9 +10,11 @@ work=${REQUEST_MEET_WORK:-build/top/request_meet}
 cell_model=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 mkdir -p "$work"
 
-# Cases in the order of the table in Cianjur-RXBF interface, Where requests meet
-cases=(stop_end start start_end parameter covariance tone clear row_covariance clear_event reset_errors)
-parallel=3
+# Cases in the order of the table in Cianjur-RXBF interface, Where requests meet, then the
+# short snapshot and pass counter carry cases
+cases=(stop_end start start_end parameter covariance tone clear row_covariance clear_event reset_errors
+       short_snapshot passes_carry)
+parallel=${REQUEST_MEET_PARALLEL:-3}
 run_limit=120
 
 fail() {

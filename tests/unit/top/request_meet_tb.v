@@ -1402,6 +1402,160 @@ module request_meet_tb;
         end
     endtask
 
+    // Snapshot right behind a short snapshot
+    // A snapshot packet of 1, 2, 3 or 5 beats is discarded, and a snapshot may
+    // start in the very next cycle. That snapshot must give the same beam
+    // transfer as when it follows an idle stream. Ramp A goes ahead of each
+    // probe, so a tile that keeps the partial sums of A shows in the beams.
+    localparam integer BEAM_LOG = CASE_LIMIT + 2 * READY_CYCLES;
+    localparam [47:0]  PROBE_WEIGHT = {12'h12c, 12'hd44, 12'h200, 12'h400};
+
+    reg [63:0] beam_log [0:BEAM_LOG-1];
+    reg        beam_seen [0:BEAM_LOG-1];
+    reg [63:0] beam_a;
+    reg [63:0] beam_b;
+    reg [63:0] beam_probe;
+    integer    fragment_beats;
+
+    // Log every beam transfer by its edge
+    always @(posedge clk) begin
+        if (edge_count + 1 < BEAM_LOG) begin
+            beam_seen[edge_count + 1] = m_axis_tvalid && !m_axis_tuser[0];
+            beam_log[edge_count + 1] = m_axis_tdata;
+        end
+    end
+
+    // Send the ramp snapshot, or its negative, with no idle cycle after the last beat
+    task send_ramp;
+        input negative;
+        integer index;
+        integer lane;
+        reg [15:0]  sample;
+        reg [127:0] data;
+        begin
+            for (index = 0; index < 4; index = index + 1) begin
+                for (lane = 0; lane < 8; lane = lane + 1) begin
+                    sample = ramp_sample(4 * lane + index);
+                    if (negative) begin
+                        sample = {-sample[15:8], -sample[7:0]};
+                    end
+                    data[16 * lane +: 16] = sample;
+                end
+                beat(1'b1, index == 3, KIND_SNAPSHOT, data);
+            end
+            snapshot_edge = driven_edge - 3;
+        end
+    endtask
+
+    // Return the beam transfer of the snapshot whose first beat was at the given edge
+    task take_beam;
+        input  integer    first_edge;
+        input  [8*64-1:0] label;
+        output [63:0]     word;
+        begin
+            idle_until(first_edge + BEAM_LATENCY + 2);
+            word = beam_log[first_edge + BEAM_LATENCY];
+            if (!beam_seen[first_edge + BEAM_LATENCY]) begin
+                $sformat(reason, "%0s, no beam transfer %0d cycles after the first beat", label, BEAM_LATENCY);
+                record_failure;
+            end
+        end
+    endtask
+
+    task run_short_snapshot;
+        begin
+            reset_block;
+            send_weights(PROBE_WEIGHT);
+            idle(PACKET_GAP);
+
+            // Take the beams of ramp A and of its negative B on an idle stream
+            send_ramp(1'b0);
+            take_beam(snapshot_edge, "ramp A", beam_a);
+            idle(PACKET_GAP);
+            send_ramp(1'b1);
+            take_beam(snapshot_edge, "ramp B", beam_b);
+            $display("request_meet: %0s beam of A %h, beam of B %h", case_name, beam_a, beam_b);
+            if (beam_a == beam_b) begin
+                reason = "ramps A and B give one beam, so the case shows nothing";
+                record_failure;
+            end
+
+            // Send B right behind each short or long packet
+            for (fragment_beats = 1; fragment_beats <= 5; fragment_beats = fragment_beats + 1) begin
+                if (fragment_beats != 4) begin
+                    idle(PACKET_GAP);
+                    send_ramp(1'b0);
+                    idle(PACKET_GAP);
+                    send_fragment(KIND_SNAPSHOT, fragment_beats);
+                    send_ramp(1'b1);
+                    $sformat(moment, "ramp B right behind a snapshot packet of %0d beats", fragment_beats);
+                    take_beam(snapshot_edge, moment, beam_probe);
+                    $display("request_meet: %0s %0s, beam %h", case_name, moment, beam_probe);
+                    if (beam_probe != beam_b) begin
+                        $sformat(reason, "%0s, beam %h where %h was expected", moment, beam_probe, beam_b);
+                        record_failure;
+                    end
+                end
+            end
+
+            // Count the discarded packets
+            idle(REQUEST_GAP);
+            read_back(TARGET_STATUS);
+            if (!status_served(0)) begin
+                missing_response("status after the probes");
+                disable run_short_snapshot;
+            end
+            show_status("after the probes");
+            expect_value("accepted snapshots", accepted_snapshots(0), 10);
+            expect_value("discarded snapshots", discarded_snapshots(0), 4);
+        end
+    endtask
+
+    // Carry of passes_completed into its high half
+    // The carry needs 65,536 passes, about 180 million cycles, so the case
+    // loads 65,534 into the low half through the hierarchy and runs the last
+    // two passes before the carry. Everything else is judged at the ports.
+    localparam [15:0] CARRY_PRELOAD = 16'hfffe;
+
+    task run_passes_carry;
+        begin
+            reset_block;
+            dut.status.passes_counter.low_half = CARRY_PRELOAD;
+            idle(PACKET_GAP);
+            read_back(TARGET_STATUS);
+            if (!status_served(0)) begin
+                missing_response("status after the preload");
+                disable run_passes_carry;
+            end
+            show_status("after the preload");
+            expect_value("passes after the preload", passes_completed(0), CARRY_PRELOAD);
+
+            // Run two passes and read the count after each
+            send_control(KIND_COMMAND, start_word(16'd2));
+            idle(REQUEST_GAP);
+            send_snapshot(8'h00);
+            idle_until(snapshot_edge + MID_PASS - 3);
+            read_back(TARGET_STATUS);
+            if (!status_served(0)) begin
+                missing_response("status after pass 1");
+                disable run_passes_carry;
+            end
+            show_status("after pass 1");
+            expect_value("passes after pass 1", passes_completed(0), 32'h0000_ffff);
+
+            idle(PACKET_GAP);
+            send_snapshot(8'h00);
+            idle(REQUEST_GAP);
+            read_back(TARGET_STATUS);
+            if (!status_served(0)) begin
+                missing_response("status after pass 2");
+                disable run_passes_carry;
+            end
+            show_status("after pass 2");
+            expect_value("passes after pass 2", passes_completed(0), 32'h0001_0000);
+        end
+    endtask
+
     // Stop a case that stalls
     initial begin
         #(CASE_LIMIT + 2 * READY_CYCLES);
@@ -1439,6 +1593,10 @@ module request_meet_tb;
             run_clear_event;
         end else if (case_name == "reset_errors") begin
             run_reset_errors;
+        end else if (case_name == "short_snapshot") begin
+            run_short_snapshot;
+        end else if (case_name == "passes_carry") begin
+            run_passes_carry;
         end else begin
             reason = "unknown case";
             record_failure;
