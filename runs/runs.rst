@@ -403,8 +403,41 @@ Each row is one flow run that decided something. Slack and total negative slack 
      - passes (sign-off)
      - 6,718
      - eco_function.rst
+   * - clean-7 (tile)
+     - 6838718 (release 1.2 RTL), in an empty build folder
+     - ``rxbf_tile`` (release 1.2)
+     - ``make signoff`` to views, timing ECO on 8 threads; record renewed (``--record --only placement,power``); ``--release`` at 5958faf: SIGNOFF PASS, 28 passed
+     - +3.53 (sign-off)
+     - 0
+     - +5.20 (FF, sign-off)
+     - 0
+     - passes (sign-off)
+     - 4,262
+     - clean_7.rst
+   * - clean-7 (top)
+     - 6838718, in the same build
+     - ``rxbf`` (release 1.2)
+     - stopped in the first timing ECO round: the north leaf at 643.1 ps after the clock balance on routed wires
+     - -199.3 (flow, routed)
+     - -12,586
+     - -5.8 (FF, flow, routed)
+     - 0
+     - 0 router violations
+     - not kept
+     - clean_7.rst
+   * - side-1
+     - 5958faf with runs/trials/over_tile_leaf.patch, on clean-7's placement, by hand
+     - ``rxbf``
+     - clock tree and global routing with over-tile registers on their tile's leaf
+     - -23.1 (flow, global routes)
+     - -286.7
+     - +7.7 (flow, global routes)
+     - 0
+     - not routed
+     - not kept
+     - clean_7.rst
 
-The pictures rxbf_tile_place.png (tile-place-3), rxbf_tile_route.png (tile-route-2), rxbf_place.png (top-place-6), rxbf_grt.png (top-grt-3), rxbf_route.png (clean-3), rxbf_route_4b.png (top-route-4b), rxbf_route_clean2.png (clean-2) and rxbf_eco.png (eco-2) show standard-cell density in grey, SRAMs in orange, tiles in blue and signal pins in red. rxbf_eco.png marks the 37 cells of the functional ECO in green (``scripts/layout_picture.py DB PNG 1400 eco_cell_``).
+The pictures rxbf_tile_place.png (tile-place-3), rxbf_tile_route.png (tile-route-2), rxbf_place.png (top-place-6), rxbf_grt.png (top-grt-3), rxbf_route.png (clean-3), rxbf_route_4b.png (top-route-4b), rxbf_route_clean2.png (clean-2) rxbf_eco.png (eco-2), rxbf_tile_route_clean7.png (clean-7's tile) and rxbf_clock_clean7.png (clean-7's top after its clock stage) show standard-cell density in grey, SRAMs in orange, tiles in blue and signal pins in red. rxbf_eco.png marks the 37 cells of the functional ECO in green (``scripts/layout_picture.py DB PNG 1400 eco_cell_``). rxbf_clock_clean7.png marks the lane feeders' cells in green (prefix ``lanes\[``).
 
 Checks seen to fail
 -------------------

@@ -1,0 +1,158 @@
+Release 1.2: a new layout of both levels
+========================================
+
+clean-7 is ``make signoff`` in a fresh clone of the repository at commit 6838718, with build/ linked to an empty folder and the locked limits beside the clone, on this machine's 15 cores, started once at 17:30 on 2026-12-26, with no step of the build or its checks done by hand. Commit 6838718 holds release 1.1's pass refusal in rtl/ and the six mends of release 1.2, so both levels are built afresh from synthesis. The tile's timing ECO runs on 8 threads from this commit on (2 before), and ``make signoff`` no longer builds the release 1.1 ECO.
+
+What the RTL changes
+--------------------
+
+Release 1.1 was tested at its ports against the interface document, the plan and the calibration section, with 5 and with 3 diagonals, and six defects were found with legal inputs. Each mend is in rtl/ (and in model/ where the model shared the fault), and each has a test in the project's benches that fails on commit ddacfa0 (release 1.1's RTL in the tree) and passes on 6838718:
+
+.. list-table::
+   :header-rows: 1
+
+   * - defect
+     - cause
+     - mend
+     - test, result on ddacfa0
+   * - a coefficient row response during a covariance reset returns stale words
+     - ``readback_access = readback_read & engine_idle`` dropped the readback's reads of ``coefficient_ram`` while the engine was in its covariance state, and the words were formed from the SRAM's old output
+     - the reads pass while the engine is idle or resets the covariance, which never uses ``coefficient_ram``
+     - ``request_meet`` ``row_covariance``: all five words wrong in both parts (unknown in the SRAM model)
+   * - a reset overwrites the calibration error buffer
+     - the clock-gate enables of the four error banks and of the staging register had ``~reset_n`` ORed in, so every bank loaded the tiles' ``cal_error`` outputs while reset acted
+     - no data register's gate opens on reset: the error banks, the staging register, the readback's output stage, the status copy, and the tiles' weight and coefficient banks
+     - ``request_meet`` ``reset_errors``: 16 of 16 words differ after the reset, each one value per tile
+   * - the steering product wraps at y = -512-512j and w = -2048-2048j
+     - the complex product registers of tile_steer.v were 22 bits, and the sum of two products of 2^20 needs 23
+     - 23-bit registers; the plan's table says 23
+     - tile unit bench, steering corner: psum -2^21 where +2^21 is due, in the 5-, 4- and 3-diagonal builds
+   * - a stop or start that reaches the engine at the edge of a pass's end acts one pass late
+     - the run control's start and stop branches took priority over ``pass_end``
+     - both branches handle ``pass_end``: a stop ends the run, a start counts the ending pass as the first of its new passes
+     - ``request_meet`` ``stop_end``, ``start_end``: one pass more at offset 2,739; 2,738 and 2,740 pass
+   * - with fewer than five diagonals, calibration drifts away
+     - ``tap_inside`` tested only the array's edges, so the engine kept P and coefficients for taps that the tiles never apply
+     - a tap outside the band is treated as a tap outside the array (regressor entry 0, P row and column 0, coefficient 0), in the RTL and the model
+     - model test ``test_narrow_band``: mean error 15.9 (3 diagonals) and 8.0 (4) against 3.5; RLS unit bench with 3 diagonals: 26 checks fail
+   * - synthesis merges the lane feeders' copies of the broadcast and the reset, and the band select copies
+     - flat synthesis merges flip-flops with the same input and clock, and a keep attribute on a ``reg`` does not reach the inferred cells
+     - a keep attribute on each of those processes
+     - ``make copies-top``, ``make copies-tile``: a netlist with merged copies is refused (tests/cases/synth_copies); the flow's synthesis of 6838718 keeps 209 of 209 copies at the top and 20 of 20 in the tile
+
+The model also gave a start calibration during a pass one pass too many against the interface document (the pass in progress counts as the first of the new passes); the model now counts it, and no committed vector changed.
+
+Survivors of the mutant draws
+-----------------------------
+
+The new tests and one new case in the bench vectors answer the survivors of the draws on the mended RTL. Sign-off's mutant check runs the top's bench only, for both levels, so a mutant that shows only at a tile port that the top never reads stays a survivor there, with the test that catches it named below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant (draw)
+     - seen at the ports of ``rxbf``
+     - test or reason
+   * - 22, passes counter carry (top)
+     - after 65,536 passes (180 million cycles)
+     - ``request_meet`` ``passes_carry`` presets the counter through the hierarchy and fails on the mutant
+   * - 25, divider round-up (top)
+     - no
+     - the mutant differs only for a zero remainder with the guard bit set, which no normalised divisor gives; a probe of 200,130 divisions found no difference
+   * - 28, snapshot SRAM read enable stuck on (top)
+     - no
+     - the extra reads are never sampled; the pass-start window bench and ``request_meet`` pass on the mutant
+   * - 105, beat-2 test of a tile's tracker (top)
+     - no
+     - every complete snapshot rewrites the same word at its own beat 2 before it is read
+   * - 111, ``pass_control.commit_delay`` without its reset (top)
+     - no
+     - the delay line shifts in ``pass_done`` or ``commit_request``, which the engine holds low from the first reset edge, so a reset of the minimum 8 cycles clears it; probes with resets at every position of a commit in the line found no difference
+   * - 97, ``~lane_last`` stuck at 1 in a tile's snapshot start (tile)
+     - yes
+     - the ``gaps`` run now has a snapshot right behind a one-beat snapshot packet, and the bench fails on the mutant (``gaps``, edge 416); ``request_meet`` ``short_snapshot`` also fails on it
+   * - 27, 94, 100, 107, a tile's ``cal_valid`` (tile)
+     - no, the top leaves ``cal_valid`` unread
+     - the tile unit bench fails on each; 100 only on its new reset sweep
+   * - 104, a tile's ``coef_valid_q`` stuck at 1 (tile)
+     - no
+     - the engine changes the ``coef_`` bus only with ``coef_valid``, so the extra writes repeat the last word; the tile unit bench fails on it
+
+Tile
+----
+
+``flow_front`` built the tile from synthesis to its views and the top to placement in 4,448 s (17:30 to 18:44), against 6,406 s in clean-6, because the tile's timing ECO now runs on 8 threads (17 min, against 56 min on 2). The routed tile read -20.0 ps of setup at SS in the flow's own report before its ECO and -2.1 ps after it, on the clock-gate check from ``scan_en`` to ``weight_banks.shadow_word[2].shadow_gate.icg/SE``. The flow times ``scan_en`` as a live input at the functional period, and sign-off's ``func`` mode holds it at 0 and its ``shift`` mode has a 10,000 ps period, so the path is not a sign-off path. The worst register-to-register setup is +3.53 ps.
+
+The sign-off beside the top's flow ended ``SIGNOFF FAIL rxbf_tile: 27 passed; failed: record``, because the tile's cell area (4,262.4 um2) and workload power (11.912 mW) lie outside 2% of the record of release 1.0 (4,500.6 um2, 12.55 mW). ``signoff run signoff/rxbf_tile.toml --record --only placement,power`` renewed those two figures in runs/signoff.csv; the others stay within 2%. ``signoff run signoff/rxbf_tile.toml --release`` then gave SIGNOFF PASS at 610eb8c with the renewed record, and again at 5958faf with the new ``gaps`` case (excerpt runs/excerpts/release_1.2_tile_signoff.txt):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (tile-eco-3)
+     - release 1.2 (clean-7)
+   * - ``signoff run --release``
+     - SIGNOFF PASS, 28 passed
+     - SIGNOFF PASS, 28 passed
+   * - setup at SS, hold at FF
+     - +2.294 ps, +3.819 ps
+     - +3.533 ps, +5.197 ps
+   * - cells in synthesis
+     - 27,745
+     - 27,598
+   * - cell area, routed
+     - 4,500.6 um2
+     - 4,262.4 um2
+   * - wire length
+     - 145,410 um
+     - 142,900 um
+   * - power on the workload
+     - 12.55 mW
+     - 11.912 mW
+   * - timed endpoints
+     - 12,054
+     - 12,134
+
+The 20 band-select copies survive synthesis (``make copies-tile`` on clean-7's netlist: 20 of 20).
+
+Top clock tree: the kept copies over the tiles
+----------------------------------------------
+
+The lane feeders' 160 ``cal_reference`` copies drive the tiles' north inputs, so placement puts each lane's copies in the first rows over its tile, 1 to 3 um above the tiles' top edge, along the whole width of the die. The clock script hangs every register above the tiles on the north leaf, whose clusters then stretch along that row (``clknet_leaf_49_clkleaf_north`` spans x = 41.5 to 121.9 um, ``clknet_leaf_8_clkleaf_north`` 526.4 to 602.9 um). The north leaf's tree grew to a depth of 5 to 6 with 271 um of average sink wire (772 sinks), and its registers arrived at 627.4 ps on placement estimates, so the balance after the tree took its target from the north leaf and padded every other branch up to it with 171 pads (clean-3's target: 490.8 ps). On global routes the north leaf read 652.7 ps against a goal of 504.4 ps, and the readback's registers on it (``readback.stage2_local``) missed hold by up to 134.7 ps from the earlier error banks. The repair at global routing left -71.8 ps of hold and -18.5 ps of setup (``beam_adder.beam_components[2].beam_sum[26]``).
+
+The steps of clean-7's top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time
+     - result
+   * - synthesis, floorplan and placement, beside the tile
+     - 17:30 to 18:44
+     - 40,635 cells, 209 of 209 copies kept; -9.4 ps of setup on placement estimates with ideal clocks, in the beam adder's root
+   * - clock tree and repair
+     - 18:44 to 18:50
+     - balance target 627.4 ps from ``clkleaf_north``, 171 pads, 6,921 hold buffers; -10.7 ps of setup, +14.9 ps of hold
+   * - global routing and repair
+     - 18:50 to 20:18
+     - -18.5 ps of setup and -71.8 ps of hold; the north leaf at 652.7 ps against a goal of 504.4 ps
+   * - detailed routing
+     - 20:18 to 21:02
+     - 0 violations
+   * - clock balance on the routed wires
+     - 21:03 to 21:40
+     - target 643.1 ps from ``clkleaf_north``, 162 pads, 192 nets routed again with 0 violations, on the first attempt
+   * - timing ECO, first round
+     - from 21:40, stopped at 21:43
+     - the routed database read -199.3 ps of setup at SS (TNS -12,586.1 ps) and -5.8 ps of hold at FF; two passes of swaps left -123.0 ps
+
+The run was stopped in the timing ECO, since no repair on the routed database makes up 199 ps. The top's sign-off and the own checks of the top were not run. runs/rxbf_clock_clean7.png shows the top after the clock stage with the lane feeders' cells in green, in the south strip and over the north edge of each tile.
+
+Trial side-1 took clean-7's placement through the clock tree and global routing with the clock script changed so that a register within 3 um over a tile, outside the centre channel, takes the strip leaf of its tile (runs/trials/over_tile_leaf.patch, run by hand on 3 threads). The north leaf kept 642 sinks at 70.9 um of average sink wire and a depth of 2 to 3, the balance target fell to 526.2 ps, and the north leaf came within 6.8 ps of its goal on global routes. Global routing then ended at +7.7 ps of hold and -23.1 ps of setup, the setup miss again in the beam adder's root (``beam_components[2].beam_sum[27]``). The change is not in the flow, because the layout with it has not been built and signed off.
+
+What was not run
+----------------
+
+- The top of release 1.2 has no routed result that meets timing, so neither its sign-off nor its own checks (scan shift, layout checks, view check, flat timing, reset simulation on its netlist) were run.
+- Trial side-1 was run by hand on 3 threads for its clock tree and global routing, not by make at the top's 12 threads, so it would not repeat bit for bit in the flow. Its detailed routing and clock balance were started after clean-7 was stopped.

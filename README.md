@@ -4,7 +4,7 @@ Cianjur-RXBF is the receive beamformer of a satcom terminal chip, built as an AS
 
 ![Routed top of release 1.0 (clean-3): tiles in blue, SRAMs in orange, standard-cell density in grey](runs/rxbf_route.png)
 
-Release 1.2 is in progress: a new layout of both levels from the RTL at commit 6838718, which holds release 1.1's pass refusal and six further mends (see Release 1.2 below). Its build, clean-7, runs `make signoff` from an empty build folder and has not ended, so none of its figures is given here. Release 1.1 is commit 4950964: release 1.0 with the pass-start lock-up (R32) removed by a functional ECO of the routed top. Release 1.0 is commit 54f67ae. The tile, the top of release 1.0 and the ECO'd top of release 1.1 each give SIGNOFF PASS with `signoff run --release`, but neither release is fully signed off, because the project's own clock skew check at the top misses its 100 ps limit with 132.2 ps at SS (clean-3 and eco-2).
+Release 1.2, the RTL at commit 6838718 with release 1.1's pass refusal and six further mends, is not made. Its layout run clean-7 built and signed off the tile (SIGNOFF PASS with `--release`, 28 checks), but its top missed setup by 199.3 ps after the clock tree was balanced on the routed wires, and the run was stopped (see Release 1.2 below). The signed-off macro is therefore still release 1.1. Release 1.1 is commit 4950964: release 1.0 with the pass-start lock-up (R32) removed by a functional ECO of the routed top. Release 1.0 is commit 54f67ae. The tile, the top of release 1.0 and the ECO'd top of release 1.1 each give SIGNOFF PASS with `signoff run --release`, but neither release is fully signed off, because the project's own clock skew check at the top misses its 100 ps limit with 132.2 ps at SS (clean-3 and eco-2).
 
 ## Targets and measured results
 
@@ -50,7 +50,8 @@ Closed:
 
 Open:
 - The top's own clock skew check reads 132.2 ps at SS against 100 ps in clean-3, and 109.7 ps at best in top-route-3b. The late tail comes from the capture unit's staging gate, whose slowest registers hang on the split buffers of the global-route step. The cause and four attempts are in the run record "Top clock skew against the own limit", and the miss stands in signoff/pending as `layout_top_skew`. `make signoff` therefore reported the layout checks of both tops (`layout_top`, `layout_eco`) as failed in clean-6. The ECO'd top keeps the clock tree of release 1.0, so its skew check reads the same 132.2 ps.
-- Release 1.2's layout, clean-7, is being built, so release 1.2 has no sign-off yet.
+- Release 1.2's top does not close. In clean-7 the lane feeders' 160 kept `cal_reference` copies sit in the rows over their tiles, along the whole die, and the clock script hangs them on the north leaf. That leaf's tree grew to 643.1 ps on the routed wires, the balance padded every other branch up to it, and the timing ECO read -199.3 ps of setup at SS and -5.8 ps of hold at FF, so the run was stopped. Trial side-1 hangs those registers on their tile's strip leaf (runs/trials/over_tile_leaf.patch): on global routes the north leaf came within 6.8 ps of its goal and hold closed (+7.7 ps), with setup at -23.1 ps in the beam adder's root. The run record "Release 1.2: a new layout of both levels" holds the figures. Next step: the clock change in the flow and a new top from its clock tree on.
+- `make signoff` at this commit builds the tile and signs it off, but its top is the one of clean-7 and fails. The release 1.1 ECO is no longer part of it (its steps run at commit 501faa2).
 - The routers of the top stop with DRT-1231 on a few scan-enable pins (`rls_engine.u_even_re[2][17]` first), and the flow routes such a pin's net afresh and runs again. The cause is not known (run record "Release 1.1 functional ECO", section Pins without access).
 - The smaller flow items, the surviving mutants and the full list of what was closed are in the run record "Release 1.0".
 
@@ -71,7 +72,23 @@ Release 1.2 builds both levels afresh from rtl/ at commit 6838718. The pass refu
 | bands of 3 and 4 diagonals | the engine treats taps outside the band as taps outside the array, so calibration converges and holds | model test `test_narrow_band`, 3-diagonal run of the RLS unit bench |
 | copies of the lane broadcast, the resets and the band select | kept through synthesis (209 at the top, 20 in the tile) and counted in the synthesis reports | `make copies-top`, `make copies-tile`, bad case in tests/cases/synth_copies |
 
-The ECO of release 1.1 is no longer part of the build or CI. Its scripts, patches and sign-off configuration stay in eco/ (eco/rxbf_eco.toml) and run at commit 501faa2. Release 1.1's record follows.
+The ECO of release 1.1 is no longer part of the build or CI. Its scripts, patches and sign-off configuration stay in eco/ (eco/rxbf_eco.toml) and run at commit 501faa2.
+
+clean-7 is `make signoff` in a fresh clone at 6838718 from an empty build folder (run record "Release 1.2: a new layout of both levels"). Its tile gives SIGNOFF PASS with `signoff run signoff/rxbf_tile.toml --release` at 5958faf, after its record was renewed for the new layout (`--record --only placement,power`). Its top was stopped in the timing ECO, as listed under Open.
+
+| tile figure | release 1.0 (tile-eco-3) | release 1.2 (clean-7) |
+|---|---|---|
+| `signoff run --release` | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 28 passed |
+| setup at SS, hold at FF | +2.294 ps, +3.819 ps | +3.533 ps, +5.197 ps |
+| cells in synthesis | 27,745 | 27,598 |
+| cell area, routed | 4,500.6 um2 | 4,262.4 um2 |
+| power on the workload | 12.55 mW | 11.912 mW |
+
+Own checks of the tile (scan shift, layout checks, view check) were not run on clean-7, since `make signoff` runs them after the top's sign-off.
+
+Sign-off's mutant draws on the mended RTL leave survivors that the project's benches answer: the tile's `~lane_last` mutant is now caught by the `gaps` run, the passes counter's carry and a reset-free `cal_valid` by new cases of `request_meet` and the tile unit bench, and the rest are shown invisible at the ports of `rxbf` (run record "Release 1.2: a new layout of both levels", section Survivors of the mutant draws).
+
+Release 1.1's record follows.
 
 ## Release 1.1
 
