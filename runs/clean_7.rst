@@ -115,6 +115,22 @@ The sign-off beside the top's flow ended ``SIGNOFF FAIL rxbf_tile: 27 passed; fa
 
 The 20 band-select copies survive synthesis (``make copies-tile`` on clean-7's netlist: 20 of 20).
 
+The own checks of the tile were run by hand on clean-7's database after the run was stopped, since ``make signoff`` runs them after the top's sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan shift
+     - pass, 2 chains of 1,452 and 1,453 flip-flops
+   * - view check
+     - pass, 354 pins, 184 arcs at SS, TT and FF within 0.000 ps
+   * - layout checks
+     - 5 passed, 1 failed: utilization 55.9% of the core against 58% within 2 points (4,262.4 um2 of cells); SLVT 23.5%, slots 1,072 registers at 0.000 um, skew 32.5 ps at SS
+
+The utilization miss follows from the smaller routed cell area: the core is sized from the synthesised netlist, and the routed tile holds 5.3% less cell area than release 1.0's. The tile's core is not changed here, because a new outline means a new top floorplan.
+
 Top clock tree: the kept copies over the tiles
 ----------------------------------------------
 

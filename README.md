@@ -8,7 +8,7 @@ Release 1.2, the RTL at commit 6838718 with release 1.1's pass refusal and six f
 
 ## Targets and measured results
 
-Tile figures come from tile-eco-3 at commit a640668. Top figures come from clean-3, `make signoff` in a fresh clone at commit 30c28fc, whose flow inputs are those of release 1.0. Timing, slew, port registers, IR drop, power, DRC, LVS, coverage and mutants are sign-off figures. Aspect, utilization, SLVT share, channels, slots and skew come from the layout checks, and the last two rows from scripts/flat_timing and scripts/scan_shift.
+The table gives the figures of release 1.0. Release 1.1's differ only where its own table below says so, and release 1.2's tile figures are under Release 1.2. Tile figures come from tile-eco-3 at commit a640668. Top figures come from clean-3, `make signoff` in a fresh clone at commit 30c28fc, whose flow inputs are those of release 1.0. Timing, slew, port registers, IR drop, power, DRC, LVS, coverage and mutants are sign-off figures. Aspect, utilization, SLVT share, channels, slots and skew come from the layout checks, and the last two rows from scripts/flat_timing and scripts/scan_shift.
 
 | target | specification | measured | run (commit) |
 |---|---|---|---|
@@ -46,11 +46,12 @@ Closed:
 - R32, the lock-up of release 1.0 when a command meets the start of a pass, is removed in release 1.1, and its change is part of rtl/ from commit ddacfa0.
 - The six mends of release 1.2 are in rtl/ and model/ at commit 6838718, each with a test that fails on release 1.1's RTL and passes on the mended RTL (table under Release 1.2). At 57e3f50 the sign-off bench, coverage and mutants pass on the mended RTL (`signoff run signoff/rxbf.toml --only lock,design,bench,coverage,mutants`).
 - The interface document, the plan and the calibration section state the behaviour that they left open at ports, and the statements that were false of the built macro are corrected (pass length 2,724 cycles from `pass_start` to `pass_done`, final outlines, clock repeater spacing, design review row R11).
-- One `make signoff` from a clean checkout rebuilds and signs off both releases: clean-6, at d108a18 in an empty build folder, rebuilt the tile, the top and the ECO'd top equal to the released ones and gave SIGNOFF PASS with `--release` at all three, in 6 h 44 min. It ends `signoff: 18 passed, 2 failed (layout_top layout_eco)` on the skew miss below (run record "Rebuild of both releases by one make signoff").
+- At commit d108a18, one `make signoff` from a clean checkout rebuilt and signed off both releases: clean-6, in an empty build folder, rebuilt the tile, the top and the ECO'd top equal to the released ones and gave SIGNOFF PASS with `--release` at all three, in 6 h 44 min. It ends `signoff: 18 passed, 2 failed (layout_top layout_eco)` on the skew miss below (run record "Rebuild of both releases by one make signoff").
 
 Open:
 - The top's own clock skew check reads 132.2 ps at SS against 100 ps in clean-3, and 109.7 ps at best in top-route-3b. The late tail comes from the capture unit's staging gate, whose slowest registers hang on the split buffers of the global-route step. The cause and four attempts are in the run record "Top clock skew against the own limit", and the miss stands in signoff/pending as `layout_top_skew`. `make signoff` therefore reported the layout checks of both tops (`layout_top`, `layout_eco`) as failed in clean-6. The ECO'd top keeps the clock tree of release 1.0, so its skew check reads the same 132.2 ps.
 - Release 1.2's top does not close. In clean-7 the lane feeders' 160 kept `cal_reference` copies sit in the rows over their tiles, along the whole die, and the clock script hangs them on the north leaf. That leaf's tree grew to 643.1 ps on the routed wires, the balance padded every other branch up to it, and the timing ECO read -199.3 ps of setup at SS and -5.8 ps of hold at FF, so the run was stopped. Trial side-1 hangs those registers on their tile's strip leaf (runs/trials/over_tile_leaf.patch): on global routes the north leaf came within 6.8 ps of its goal and hold closed (+7.7 ps), with setup at -23.1 ps in the beam adder's root. The run record "Release 1.2: a new layout of both levels" holds the figures. Next step: the clock change in the flow and a new top from its clock tree on.
+- Release 1.2's tile misses the routed utilization target with 55.9% against 58% within 2 points (clean-7), because its routed cell area (4,262.4 um2) is 5.3% below release 1.0's on the same core. Shrinking the core changes the outline and the top's floorplan, and is not done.
 - `make signoff` at this commit builds the tile and signs it off, but its top is the one of clean-7 and fails. The release 1.1 ECO is no longer part of it (its steps run at commit 501faa2).
 - The routers of the top stop with DRT-1231 on a few scan-enable pins (`rls_engine.u_even_re[2][17]` first), and the flow routes such a pin's net afresh and runs again. The cause is not known (run record "Release 1.1 functional ECO", section Pins without access).
 - The smaller flow items, the surviving mutants and the full list of what was closed are in the run record "Release 1.0".
@@ -84,7 +85,7 @@ clean-7 is `make signoff` in a fresh clone at 6838718 from an empty build folder
 | cell area, routed | 4,500.6 um2 | 4,262.4 um2 |
 | power on the workload | 12.55 mW | 11.912 mW |
 
-Own checks of the tile (scan shift, layout checks, view check) were not run on clean-7, since `make signoff` runs them after the top's sign-off.
+Own checks of the tile, run by hand on clean-7's database since `make signoff` runs them after the top's sign-off: scan shift and the view check pass, and the layout checks pass but utilization, 55.9% of the core against 58% within 2 points, because the routed tile holds 5.3% less cell area than release 1.0's on the same core.
 
 Sign-off's mutant draws on the mended RTL leave survivors that the project's benches answer: the tile's `~lane_last` mutant is now caught by the `gaps` run, the passes counter's carry and a reset-free `cal_valid` by new cases of `request_meet` and the tile unit bench, and the rest are shown invisible at the ports of `rxbf` (run record "Release 1.2: a new layout of both levels", section Survivors of the mutant draws).
 
