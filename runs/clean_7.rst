@@ -165,7 +165,9 @@ The steps of clean-7's top:
 
 The run was stopped in the timing ECO, since no repair on the routed database makes up 199 ps. The top's sign-off and the own checks of the top were not run. runs/rxbf_clock_clean7.png shows the top after the clock stage with the lane feeders' cells in green, in the south strip and over the north edge of each tile.
 
-Trial side-1 took clean-7's placement through the clock tree and global routing with the clock script changed so that a register within 3 um over a tile, outside the centre channel, takes the strip leaf of its tile (runs/trials/over_tile_leaf.patch, run by hand on 3 threads). The north leaf kept 642 sinks at 70.9 um of average sink wire and a depth of 2 to 3, the balance target fell to 526.2 ps, and the north leaf came within 6.8 ps of its goal on global routes. Global routing then ended at +7.7 ps of hold and -23.1 ps of setup, the setup miss again in the beam adder's root (``beam_components[2].beam_sum[27]``). The change is not in the flow, because the layout with it has not been built and signed off.
+Trial side-1 took clean-7's placement through the clock tree and global routing with the clock script changed so that a register within 3 um over a tile, outside the centre channel, takes the strip leaf of its tile (runs/trials/over_tile_leaf.patch, run by hand on 3 threads). The north leaf kept 642 sinks at 70.9 um of average sink wire and a depth of 2 to 3, the balance target fell to 526.2 ps, and the north leaf came within 6.8 ps of its goal on global routes. Global routing then ended at +7.7 ps of hold and -23.1 ps of setup, the setup miss again in the beam adder's root (``beam_components[2].beam_sum[27]``). The setup miss comes from the same registers: on the strip leaf the over-tile clusters stretch the leaf's tree 115 um north over its tile, and the tree of ``clkleaf3`` bends with it (``clkbuf_1_0__f_clkleaf3`` drives 48.5 fF, and the leaf buffer ``clkbuf_leaf_4_clkleaf3`` reads 171.4 ps on placement estimates). The beam adder's quad registers on ``clkleaf3`` then arrive at 700.1 ps, 173 ps after the root's register on the centre leaf. A second trial that picked the feeders by name instead of by place moved the same 160 registers and was stopped after its clock tree.
+
+Neither trial is in the flow. A copy that sits over its tile needs a clock of its own there, or the copies must stay in the south strip with the rest of their lane feeder, as the plan's floorplan places them (a placement region for the feeders, or the tile's ``cal_reference`` pins on its south edge, which changes the tile). Each of these needs a new top from placement or from the tile on, which did not fit in this run.
 
 What was not run
 ----------------
