@@ -167,10 +167,32 @@ The run was stopped in the timing ECO, since no repair on the routed database ma
 
 Trial side-1 took clean-7's placement through the clock tree and global routing with the clock script changed so that a register within 3 um over a tile, outside the centre channel, takes the strip leaf of its tile (runs/trials/over_tile_leaf.patch, run by hand on 3 threads). The north leaf kept 642 sinks at 70.9 um of average sink wire and a depth of 2 to 3, the balance target fell to 526.2 ps, and the north leaf came within 6.8 ps of its goal on global routes. Global routing then ended at +7.7 ps of hold and -23.1 ps of setup, the setup miss again in the beam adder's root (``beam_components[2].beam_sum[27]``). The setup miss comes from the same registers: on the strip leaf the over-tile clusters stretch the leaf's tree 115 um north over its tile, and the tree of ``clkleaf3`` bends with it (``clkbuf_1_0__f_clkleaf3`` drives 48.5 fF, and the leaf buffer ``clkbuf_leaf_4_clkleaf3`` reads 171.4 ps on placement estimates). The beam adder's quad registers on ``clkleaf3`` then arrive at 700.1 ps, 173 ps after the root's register on the centre leaf. A second trial that picked the feeders by name instead of by place moved the same 160 registers and was stopped after its clock tree.
 
-Neither trial is in the flow. A copy that sits over its tile needs a clock of its own there, or the copies must stay in the south strip with the rest of their lane feeder, as the plan's floorplan places them (a placement region for the feeders, or the tile's ``cal_reference`` pins on its south edge, which changes the tile). Each of these needs a new top from placement or from the tile on, which did not fit in this run.
+Trial side-3 took clean-7's placement, moved the 160 copies over the tiles to the centre of their lane feeder's other registers in the south strip and legalised them (runs/trials/move_feeders.tcl, run by hand; total displacement 312.7 um after the move, HPWL +0.05%), and ran the unchanged clock tree and global routing on 4 threads. The clock balance took its target back to 490.2 ps with 60 pads (clean-3: 490.8 ps), the north leaf came within 6.1 ps of its goal on global routes, and global routing ended at +14.3 ps of hold and -9.3 ps of setup on 7 endpoints, all in the beam adder's root (``beam_components[2].beam_sum[27]``), where clean-3 read +0.1 ps at the same stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure after global routing
+     - clean-7
+     - side-1 (over-tile registers on the strip leaf)
+     - side-3 (copies moved into the strip)
+   * - balance target at the tree
+     - 627.4 ps
+     - 526.2 ps
+     - 490.2 ps
+   * - hold buffers at the tree
+     - 6,921
+     - 5,889
+     - 4,807
+   * - setup, hold
+     - -18.5 ps, -71.8 ps
+     - -23.1 ps, +7.7 ps
+     - -9.3 ps, +14.3 ps
+
+No trial is in the flow. side-3 shows that the copies belong in the south strip with the rest of their lane feeder, as the plan's floorplan places them. The next change is a placement region that keeps the lane feeders there (or the tile's ``cal_reference`` pins on its south edge, which changes the tile), then a new top from placement on, where the beam adder's root still needs its last 9.3 ps from the timing ECO. That did not fit in this run.
 
 What was not run
 ----------------
 
 - The top of release 1.2 has no routed result that meets timing, so neither its sign-off nor its own checks (scan shift, layout checks, view check, flat timing, reset simulation on its netlist) were run.
-- Trial side-1 was run by hand on 3 threads for its clock tree and global routing, not by make at the top's 12 threads, so it would not repeat bit for bit in the flow. Its detailed routing and clock balance were started after clean-7 was stopped.
+- Trials side-1 and side-3 were run by hand on 3 and 4 threads for their clock tree and global routing, not by make at the top's 12 threads, so they would not repeat bit for bit in the flow. side-1's detailed routing was started after clean-7 was stopped and was stopped in turn when the bent strip leaves were found. Neither trial was routed in detail.

@@ -436,6 +436,17 @@ Each row is one flow run that decided something. Slack and total negative slack 
      - not routed
      - not kept
      - clean_7.rst
+   * - side-3
+     - 2921386 with runs/trials/move_feeders.tcl, on clean-7's placement, by hand
+     - ``rxbf``
+     - the 160 copies over the tiles moved into the south strip, clock tree and global routing
+     - -9.3 (flow, global routes)
+     - -74.6
+     - +14.3 (flow, global routes)
+     - 0
+     - not routed
+     - not kept
+     - clean_7.rst
 
 The pictures rxbf_tile_place.png (tile-place-3), rxbf_tile_route.png (tile-route-2), rxbf_place.png (top-place-6), rxbf_grt.png (top-grt-3), rxbf_route.png (clean-3), rxbf_route_4b.png (top-route-4b), rxbf_route_clean2.png (clean-2) rxbf_eco.png (eco-2), rxbf_tile_route_clean7.png (clean-7's tile) and rxbf_clock_clean7.png (clean-7's top after its clock stage) show standard-cell density in grey, SRAMs in orange, tiles in blue and signal pins in red. rxbf_eco.png marks the 37 cells of the functional ECO in green (``scripts/layout_picture.py DB PNG 1400 eco_cell_``). rxbf_clock_clean7.png marks the lane feeders' cells in green (prefix ``lanes\[``).
 

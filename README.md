@@ -50,7 +50,7 @@ Closed:
 
 Open:
 - The top's own clock skew check reads 132.2 ps at SS against 100 ps in clean-3, and 109.7 ps at best in top-route-3b. The late tail comes from the capture unit's staging gate, whose slowest registers hang on the split buffers of the global-route step. The cause and four attempts are in the run record "Top clock skew against the own limit", and the miss stands in signoff/pending as `layout_top_skew`. `make signoff` therefore reported the layout checks of both tops (`layout_top`, `layout_eco`) as failed in clean-6. The ECO'd top keeps the clock tree of release 1.0, so its skew check reads the same 132.2 ps.
-- Release 1.2's top does not close. In clean-7 the lane feeders' 160 kept `cal_reference` copies sit in the rows over their tiles, along the whole die, and the clock script hangs them on the north leaf. That leaf's tree grew to 643.1 ps on the routed wires, the balance padded every other branch up to it, and the timing ECO read -199.3 ps of setup at SS and -5.8 ps of hold at FF, so the run was stopped. Trial side-1 hangs those registers on their tile's strip leaf (runs/trials/over_tile_leaf.patch): on global routes the north leaf came within 6.8 ps of its goal and hold closed (+7.7 ps), but the strip leaves' trees then stretch over the tiles and setup reads -23.1 ps in the beam adder's root. The run record "Release 1.2: a new layout of both levels" holds the figures. Next step: keep the copies in the south strip with the rest of their lane feeder, as the plan's floorplan places them (a placement region, or the tile's `cal_reference` pins on its south edge), and build the top again.
+- Release 1.2's top does not close. In clean-7 the lane feeders' 160 kept `cal_reference` copies sit in the rows over their tiles, along the whole die, and the clock script hangs them on the north leaf. That leaf's tree grew to 643.1 ps on the routed wires, the balance padded every other branch up to it, and the timing ECO read -199.3 ps of setup at SS and -5.8 ps of hold at FF, so the run was stopped. Trial side-1 hangs those registers on their tile's strip leaf (runs/trials/over_tile_leaf.patch): on global routes the north leaf came within 6.8 ps of its goal and hold closed (+7.7 ps), but the strip leaves' trees then stretch over the tiles and setup reads -23.1 ps in the beam adder's root. The run record "Release 1.2: a new layout of both levels" holds the figures. Trial side-3 moved the copies into the south strip with the rest of their lane feeder, as the plan's floorplan places them (runs/trials/move_feeders.tcl on clean-7's placement): the balance target went back to 490.2 ps and global routing ended at +14.3 ps of hold and -9.3 ps of setup, all in the beam adder's root. Next step: a placement region that keeps the lane feeders in the strip, and a new top from placement on.
 - Release 1.2's tile misses the routed utilization target with 55.9% against 58% within 2 points (clean-7), because its routed cell area (4,262.4 um2) is 5.3% below release 1.0's on the same core. Shrinking the core changes the outline and the top's floorplan, and is not done.
 - `make signoff` at this commit builds the tile and signs it off, but its top is the one of clean-7 and fails. The release 1.1 ECO is no longer part of it (its steps run at commit 501faa2).
 - The routers of the top stop with DRT-1231 on a few scan-enable pins (`rls_engine.u_even_re[2][17]` first), and the flow routes such a pin's net afresh and runs again. The cause is not known (run record "Release 1.1 functional ECO", section Pins without access).
