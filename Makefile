@@ -185,7 +185,7 @@ TILE_VIEWS := $(TILE_RESULTS)/rxbf_tile.lef $(TILE_RESULTS)/rxbf_tile_slow.lib $
 $(eval $(call stage_hash,rxbf,synth,$(TOP_RTL) $(ROOT)/rtl/rxbf_params.vh $(TOP_DIR)/synth.mk $(ROOT)/constraints/rxbf.sdc,,$(SETTINGS) $(TOP_RTL)))
 $(eval $(call stage_hash,rxbf,floorplan,$(TOP_DIR)/synth.mk $(TOP_DIR)/config.mk $(TOP_DIR)/floorplan.tcl $(TOP_DIR)/size.tcl $(TILE_VIEWS) $(LIB)/core_size.tcl $(LIB)/scan.tcl,synth,,$(TILE_STAMPS)/abstract.done))
 $(eval $(call stage_hash,rxbf,grid,$(TOP_DIR)/config.mk $(TOP_DIR)/macros.tcl $(TOP_DIR)/pdn.tcl $(TOP_DIR)/pins.tcl $(TOP_DIR)/pin_order.txt $(LIB)/pins.tcl,floorplan,))
-$(eval $(call stage_hash,rxbf,global_place,$(TOP_DIR)/config.mk $(TOP_DIR)/scan.tcl $(LIB)/scan.tcl,grid,))
+$(eval $(call stage_hash,rxbf,global_place,$(TOP_DIR)/config.mk $(TOP_DIR)/scan.tcl $(TOP_DIR)/feeders.tcl $(LIB)/scan.tcl,grid,))
 $(eval $(call stage_hash,rxbf,place,$(TOP_DIR)/config.mk $(LIB)/place_repair.tcl $(LIB)/timing_report.tcl,global_place,))
 
 $(TOP_STAMPS)/synth.done: $(TOP_STAMPS)/synth.hash | $(TILE_STAMPS)/abstract.done

@@ -2,6 +2,9 @@
 
 source $::env(RXBF_ROOT)/flow/lib/scan.tcl
 
+# The lane feeders go into the south strip first, so that the chains are stitched where they lie
+source $::env(RXBF_LEVEL_DIR)/feeders.tcl
+
 set block [ord::get_db_block]
 
 # Find the reset synchroniser stages, which must stay in order on one chain
