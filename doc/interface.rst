@@ -179,7 +179,7 @@ An unknown opcode (0x00 or 0x07 and above) is counted as a malformed packet.
 
 A start or stop calibration command acts on the pass in progress if its last beat is at t_s + 2,739 or earlier, where t_s is the edge of the first beat of the pass snapshot. It then reaches the engine by t_s + 2,743, the edge at which the engine ends the pass. A later command acts after that pass, so a start whose last beat is at t_s + 2,740 loads its count for the passes that follow.
 
-A reset covariance command that reaches the engine while another reset runs starts one cycle after that reset ends, 241 cycles after it started. The engine is idle in that one cycle. A waiting readback request is therefore served, and a snapshot whose first beat is at the edge at which the second reset starts can be judged a pass snapshot. The engine then refuses that pass and the top abandons it, as in the table of `Commands near the start of a pass`_.
+A reset covariance command that reaches the engine while another reset runs starts one cycle after that reset ends, 241 cycles after it started. The engine is idle in that one cycle. A waiting readback request is therefore served, and a snapshot whose first beat is at the edge at which the second reset starts can be judged a pass snapshot. The engine then refuses that pass and the top abandons it, as in the table of `Commands near the start of a pass`_. A reset covariance command that reaches the engine at the edge at which a waiting reset starts joins it: t_s + 2,744 for a reset that waited behind a pass, and 241 cycles after the start of a running reset for one that waited behind that reset. One reset then runs, and the next pass and any readback wait for that one only; a command one edge later waits and runs as a reset of its own.
 
 Calibration parameters
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -252,7 +252,9 @@ Final outlines
 
 The RTL is frozen at the commit that adds this section, and later RTL changes need a reason from a report, a review or a failing test. The routed databases have the outlines derived in `Sizes`_.
 
-One change has been made since. The beam adder's paths from the partial sums of ``tile0`` and ``tile1`` missed setup by up to 59.1 ps on 24 endpoints in the sign-off of top-route-3b, whose clock tree is balanced, after placement by level and a balanced tree had both missed (review row R26). The adder now registers each quad of tiles in carry-save form between its four tiles in cycle 17, and the root joins the two quads and adds the final sums in cycle 18. The root's final adder is a carry select of two 14-bit halves, since one 28-bit adder left the root's path at -6.0 ps after placement (runs/top_place.rst). The register stage moves from the root's carry-save output to the quads, so the latency from sample to beam stays 20 cycles, and the specification, the model and the bench stand unchanged; the beam adder's unit test and the top's bench run on the new RTL.
+The RTL has changed since in three steps. The first is the beam adder below. The second is release 1.1's pass refusal: the pass control abandons a pass that the engine refuses (review row R32). The third is release 1.2's six changes: coefficient reads pass during a covariance reset; no data register's clock gate has a reset term; the steering complex products are 23 bits wide; a stop or start that reaches the engine with a pass's last write acts on that pass; with fewer than five diagonals the engine treats a tap outside the band as outside the array; and keep attributes hold the lane feeders' broadcast and reset copies, the top's reset register and the tile's band-select copies through synthesis.
+
+The beam adder's paths from the partial sums of ``tile0`` and ``tile1`` missed setup by up to 59.1 ps on 24 endpoints in the sign-off of top-route-3b, whose clock tree is balanced, after placement by level and a balanced tree had both missed (review row R26). The adder now registers each quad of tiles in carry-save form between its four tiles in cycle 17, and the root joins the two quads and adds the final sums in cycle 18. The root's final adder is a carry select of two 14-bit halves, since one 28-bit adder left the root's path at -6.0 ps after placement (runs/top_place.rst). The register stage moves from the root's carry-save output to the quads, so the latency from sample to beam stays 20 cycles, and the specification, the model and the bench stand unchanged; the beam adder's unit test and the top's bench run on the new RTL.
 
 Power
 -----
