@@ -66,7 +66,7 @@ run_level() {
     local checks
     case $level in
         rxbf_tile) checks=(utilization aspect slvt slots "clock_tree slow" "clock_tree fast") ;;
-        rxbf) checks=(utilization aspect channels slvt "clock_tree slow" "clock_tree fast") ;;
+        rxbf) checks=(utilization aspect channels feeders slvt "clock_tree slow" "clock_tree fast") ;;
         *) usage ;;
     esac
     echo "layout_checks: $level, $database"
@@ -138,7 +138,7 @@ selftest() {
     for defect in register_moved register_missing all_slvt; do
         make_case $defect "$tile" || selftest_failed=$((selftest_failed + 1))
     done
-    for defect in tiles_spread tiles_removed die_squeezed; do
+    for defect in tiles_spread tiles_removed die_squeezed feeder_lifted feeder_aside; do
         make_case $defect "$top" || selftest_failed=$((selftest_failed + 1))
     done
 
@@ -151,6 +151,9 @@ selftest() {
     expect_failure aspect_squeezed rxbf "$cases/die_squeezed.odb" aspect "failure: width over height 2\.20 is outside"
     expect_failure channels_wide_gap rxbf "$cases/tiles_spread.odb" channels "failure: tile3 to tile4 is 1[34]\.[0-9]+ um wide"
     expect_failure channels_no_tiles rxbf "$cases/tiles_removed.odb" channels "tile0 \(master rxbf_tile\) not found"
+    expect_failure feeders_lifted rxbf "$cases/feeder_lifted.odb" feeders "failure: 1 of [0-9]+ feeder cells lie above the south strip"
+    expect_failure feeders_aside rxbf "$cases/feeder_aside.odb" feeders "failure: 1 of [0-9]+ feeder cells lie beside"
+    expect_failure feeders_no_tiles rxbf "$cases/tiles_removed.odb" feeders "tile0 \(master rxbf_tile\) not found"
     expect_failure slvt_all_swapped rxbf_tile "$cases/all_slvt.odb" slvt "failure: SLVT share"
     expect_failure slots_register_moved rxbf_tile "$cases/register_moved.odb" slots "moved 2.000 um from its slot"
     expect_failure slots_register_missing rxbf_tile "$cases/register_missing.odb" slots "is missing"

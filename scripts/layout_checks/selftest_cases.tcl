@@ -71,6 +71,23 @@ switch $defect {
         $block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [expr {[$die xMin] + $width}] [$die yMax]]
         puts "selftest_cases: die narrowed to [expr {double($width) / $dbu}] um"
     }
+    feeder_lifted - feeder_aside {
+        # Move the first cell of lanes[3].feeder to the middle of its tile, or 30 um east of the tile
+        set names {}
+        foreach inst [$block getInsts] {
+            if {[string match {lanes\[3\].feeder.*} [$inst getName]]} { lappend names [$inst getName] }
+        }
+        if {![llength $names]} { error "no cell of lanes\[3\].feeder in the database" }
+        set inst [$block findInst [lindex [lsort $names] 0]]
+        set tile [[$block findInst tile3] getBBox]
+        lassign [$inst getLocation] x y
+        if {$defect eq "feeder_lifted"} {
+            $inst setLocation $x [expr {([$tile yMin] + [$tile yMax]) / 2}]
+        } else {
+            $inst setLocation [expr {[$tile xMax] + 30 * $dbu}] $y
+        }
+        puts "selftest_cases: moved [$inst getName] ($defect)"
+    }
     default { error "unknown case $defect" }
 }
 write_db $target

@@ -1,6 +1,6 @@
 # Layout checks
 
-These checks measure the layout figures that `signoff` does not: routed utilization, the die's aspect ratio, the channels beside the tiles, the SLVT share, the slots of the scripted tile registers and the clock skew. Each check runs in its own OpenROAD session on four threads and ends with one line `CHECK: PASS` or `CHECK: FAIL`, followed by its figures. A missing database, file or figure is a failure.
+These checks measure the layout figures that `signoff` does not: routed utilization, the die's aspect ratio, the channels beside the tiles, the lane feeders' place in the south strip, the SLVT share, the slots of the scripted tile registers and the clock skew. Each check runs in its own OpenROAD session on four threads and ends with one line `CHECK: PASS` or `CHECK: FAIL`, followed by its figures. A missing database, file or figure is a failure.
 
 ## Use
 
@@ -24,6 +24,7 @@ It writes damaged copies of the `3_place.odb` databases to build/layout_checks/s
 | utilization | both | tile: standard cells over core; top: standard cells, SRAMs and tile footprints over core | within 2 points of the target (tile 58%, top 52%) |
 | aspect | both | die width over height | top: from 2.8 to 3.2; tile: reported only |
 | channels | top | gap from each tile side to the tile or SRAM that faces it, else to the core edge | every gap at most 12 um |
+| feeders | top | cells of each `lanes[i].feeder` above the tiles' south edge, and beside the span of tile i widened by one channel on each side | none above the strip and none beside (the plan's floorplan: the lane feeder in the south strip under its tile) |
 | slvt | both | SLVT cells (`_SL`) as a share of the standard cells, with LVT and RVT counts | at most 25% |
 | slots | tile | distance of each register placed by flow/rxbf_tile/columns.tcl from its place in 2_3_floorplan_tapcell.odb | every register present and within 1 um |
 | clock_tree slow | both | min, mean and max clock arrival at SS, skew, and the spread of the top registers on tile ports | skew at most 100 ps |
