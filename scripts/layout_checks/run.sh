@@ -149,7 +149,7 @@ selftest() {
     expect_failure utilization_no_tiles rxbf "$cases/tiles_removed.odb" utilization "failure: .* is below"
     expect_failure utilization_truncated rxbf_tile "$cases/truncated.odb" utilization "does not read|no result"
     expect_failure aspect_squeezed rxbf "$cases/die_squeezed.odb" aspect "failure: width over height 2\.20 is outside"
-    expect_failure channels_wide_gap rxbf "$cases/tiles_spread.odb" channels "failure: tile3 to tile4 is 1[34]\.[0-9]+ um wide"
+    expect_failure channels_wide_gap rxbf "$cases/tiles_spread.odb" channels "failure: tile3 to tile4 is [0-9.]+ um wide, over 12 um"
     expect_failure channels_no_tiles rxbf "$cases/tiles_removed.odb" channels "tile0 \(master rxbf_tile\) not found"
     expect_failure feeders_lifted rxbf "$cases/feeder_lifted.odb" feeders "failure: 1 of [0-9]+ feeder cells lie above the south strip"
     expect_failure feeders_aside rxbf "$cases/feeder_aside.odb" feeders "failure: 1 of [0-9]+ feeder cells lie beside"

@@ -51,7 +51,7 @@ switch $defect {
         puts "selftest_cases: $swapped cells swapped to SLVT"
     }
     tiles_spread {
-        # Shift tile4 to tile7 east by 8 um, so the channel between tile3 and tile4 grows to 14 um
+        # Shift tile4 to tile7 east by 8 um, so the channel between tile3 and tile4 grows by 8 um
         for {set index 4} {$index < 8} {incr index} {
             shift_east [$block findInst tile$index] [expr {8 * $dbu}]
         }
@@ -75,7 +75,7 @@ switch $defect {
         # Move the first cell of lanes[3].feeder to the middle of its tile, or 30 um east of the tile
         set names {}
         foreach inst [$block getInsts] {
-            if {[string match {lanes\[3\].feeder.*} [$inst getName]]} { lappend names [$inst getName] }
+            if {[regexp {^lanes\\\[3\\\]\.feeder\.} [$inst getName]]} { lappend names [$inst getName] }
         }
         if {![llength $names]} { error "no cell of lanes\[3\].feeder in the database" }
         set inst [$block findInst [lindex [lsort $names] 0]]
