@@ -227,7 +227,7 @@ TOP_TYPICAL_MACRO_LIBS := $(foreach sram,fakeram_256x128 fakeram_256x64 fakeram7
 TILE_FINAL    := $(TILE_VIEW_DIR)/rxbf_tile_slow.lib $(TILE_VIEW_DIR)/rxbf_tile_fast.lib
 
 $(eval $(call stage_hash,rxbf,cts,$(TOP_DIR)/backend.mk $(TOP_DIR)/clock.tcl $(TOP_DIR)/eco.tcl $(TOP_DIR)/balance.tcl $(TILE_FINAL),place,$(TOP_BACKEND_CORES),$(TILE_STAMPS)/views.done))
-$(eval $(call stage_hash,rxbf,grt,$(TOP_DIR)/backend.mk $(TOP_DIR)/grt_balance.tcl $(TOP_DIR)/balance.tcl,cts,))
+$(eval $(call stage_hash,rxbf,grt,$(TOP_DIR)/backend.mk $(TOP_DIR)/grt_balance.tcl $(TOP_DIR)/balance.tcl $(TOP_DIR)/legalise.tcl,cts,))
 $(eval $(call stage_hash,rxbf,route,$(TOP_DIR)/backend.mk,grt,))
 $(eval $(call stage_hash,rxbf,clock,$(TOP_DIR)/backend.mk $(TOP_DIR)/eco_clock.tcl $(TOP_DIR)/balance.tcl $(TOP_DIR)/neighbours.tcl,route,))
 $(eval $(call stage_hash,rxbf,final,$(TOP_DIR)/backend.mk $(TOP_DIR)/final.tcl $(TILE_VIEW_DIR)/rxbf_tile.gds,eco2,))

@@ -6,6 +6,7 @@
 # before the edits. The clock balance on routed wires met the same stop. The tile's ECO has not
 # met it, so the shared script stands unchanged and the top wraps its detailed route.
 source [file join [file dirname [info script]] neighbours.tcl]
+source [file join [file dirname [info script]] legalise.tcl]
 rename detailed_placement rxbf_stock_detailed_placement
 proc detailed_placement {args} {
     set placed [lmap inst [[ord::get_db_block] getInsts] {expr {[$inst getPlacementStatus] eq "PLACED" ? $inst : [continue]}}]

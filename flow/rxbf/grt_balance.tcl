@@ -13,6 +13,7 @@
 # and repaired where a branch has moved by more than a pad.
 
 source [file join [file dirname [info script]] balance.tcl]
+source [file join [file dirname [info script]] legalise.tcl]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
