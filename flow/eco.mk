@@ -35,6 +35,7 @@ $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.hash $(TOP_STAMPS)/clock.done
 	$(ECO_TOP) run RUN_SCRIPT=$(LIB)/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_extract RXBF_ECO_STEP=extract
 	rm -f $(TOP_RESULTS)/eco/eco.spef
 	$(call access_list,$(TOP_RESULTS)/eco,$(TOP_STAMPS)/eco.hash)
+	$(call access_seed,$(TOP_RESULTS)/eco,$(TOP_ECO_ACCESS_PINS))
 	$(call access_retry,$(ECO_TOP) run RUN_SCRIPT=$(TOP_DIR)/eco_top.tcl RUN_LOG_NAME_STEM=5_4_eco RXBF_ECO_STEP=repair $(ECO_TOP_MARGINS),5_4_eco)
 	$(call eco_second_inputs)
 	touch $@
@@ -58,6 +59,7 @@ $(TOP_STAMPS)/eco2.done: $(TOP_STAMPS)/eco2.hash $(TOP_STAMPS)/eco.done
 	@echo "[flow] rxbf: timing ECO, second round, on the first round's extraction"
 	rm -f $(TOP_RESULTS)/eco2/5_route.odb
 	$(call access_list,$(TOP_RESULTS)/eco2/eco,$(TOP_STAMPS)/eco2.hash)
+	$(call access_seed,$(TOP_RESULTS)/eco2/eco,$(TOP_ECO_ACCESS_PINS))
 	$(call access_retry,$(ECO_TOP) run RUN_SCRIPT=$(TOP_DIR)/eco_second.tcl RUN_LOG_NAME_STEM=5_4_eco2 RXBF_ECO_STEP=repair $(ECO_TOP_MARGINS) RESULTS_DIR=$(TOP_RESULTS)/eco2,5_4_eco2,$(TOP_RESULTS)/eco2)
 	cp $(TOP_RESULTS)/eco2/5_route.odb $(TOP_RESULTS)/5_route.odb
 	touch $@
