@@ -3,7 +3,7 @@ Cianjur-RXBF integration
 
 Cianjur-RXBF is delivered as one ASAP7 hard macro, ``rxbf``, with one clock (``clk``, 941 ps), one reset (``rst_n``), a 128-bit ingress stream and a 64-bit beam stream. Inside it are eight copies of the hardened tile ``rxbf_tile``, the top level's own logic and five SRAMs. You place it as a block with pins on its south and north edges, feed it from bumps over its M9 straps and time it with its Liberty views. The ports and their protocol are specified in the Cianjur-RXBF interface document.
 
-Release 1.0 is commit 54f67ae. Release 1.1 (commit 4950964) is release 1.0's routed top with a functional ECO that adds the pass refusal described in the Cianjur-RXBF plan, section Pass refusal. Release 1.2, a new layout of both levels from the RTL at commit 6838718, whose sources hold the pass refusal and six further changes, is not made: its tile is built and signed off, and its top does not yet meet timing (see `Release 1.2`_). The macro to integrate is release 1.1.
+Release 1.0 is commit 54f67ae. Release 1.1 (commit 4950964) is release 1.0's routed top with a functional ECO that adds the pass refusal described in the Cianjur-RXBF plan, section Pass refusal. Release 1.2 is a new layout of both levels from the RTL at commit 6838718, whose sources hold the pass refusal and six further changes. Its tile and its top give SIGNOFF PASS (28 and 30 checks) with ``signoff run --release``, and three own checks miss (see `Release 1.2`_). Release 1.2 corrects six defects of release 1.1 that the table below lists, and it is the release to integrate once its open own checks are accepted or closed; until then release 1.1, with the same pins, outline and budgets, remains the alternative.
 
 Release 1.0 of the macro is built by clean-3, ``make signoff`` in a fresh clone at commit 30c28fc. The tile is tile-eco-3 (commit a640668). clean-3 built its tile by make in the same clone at commit a2ffcc5, from the same tile inputs, and that tile's sign-off figures equal those of tile-eco-3. The top's synthesis, floorplan, placement and clock tree stages were built earlier in the same clone at commit 6f24baa, whose inputs to those stages equal those of 30c28fc, and make rebuilt the top from global routing on. The top is built as top-route-4b was (top-route-4 with a second round of the timing ECO, on the views of tile-eco-3), except that its constraints set the cells' 320 ps transition limit on every pin (``set_max_transition 320 [current_design]``), the tiles' input pins included, so the top's nets into the tiles are repaired.
 
@@ -16,7 +16,7 @@ Every figure below names the run that gave it. Where clean-3 has no measurement 
 Release 1.2
 -----------
 
-Release 1.2 places and routes both levels again from the RTL at commit 6838718, with the floorplan recipe and the constraints of release 1.0. Its tile (clean-7) gives SIGNOFF PASS with ``--release`` (28 checks, +3.53 ps of setup at SS, +5.20 ps of hold at FF, 11.91 mW on the workload). Its top does not meet timing yet: the lane feeders' kept copies of ``cal_reference`` sit over the tiles and their clock leaf comes out late, and the run record "Release 1.2: a new layout of both levels" gives the figures and the change under trial. Until a top of release 1.2 is signed off, its views are not delivered. What follows describes release 1.2 as it is designed. The pins, the outline, the clock pin and the supply mesh stay where they are, so your floorplan, your bump map and your connections to the macro do not change. The netlist, the layout and every view are new at both levels, and you must replace the views of both ``rxbf`` and ``rxbf_tile``.
+Release 1.2 places and routes both levels again from the RTL at commit 6838718, with the floorplan recipe and the constraints of release 1.0. Its tile (clean-7) gives SIGNOFF PASS with ``--release`` (28 checks, +3.53 ps of setup at SS, +5.20 ps of hold at FF, 11.91 mW on the workload). Its top, top-8, built by ``make views-top`` with the lane feeders kept in the south strip, gives SIGNOFF PASS with ``--release`` (30 checks, +1.670 ps of setup at SS, +1.957 ps of hold at FF, 134.43 mW on the workload). Three own checks miss on release 1.2: the top's clock skew at SS reads 108.9 ps against 100 ps (insertion 464.1 to 573.0 ps), flat timing of both netlists finds hold misses at FF on three endpoints, the worst -4.7 ps from ``tile5/cal_error[3]`` into ``capture.staged_error[113]``, where timing with the tile's views reads no hold miss, and the tile's routed utilization is 55.9% against 58% within 2 points. The run record "Release 1.2: a new layout of both levels" gives the figures. The pins, the outline, the clock pin and the supply mesh stay where they are, so your floorplan, your bump map and your connections to the macro do not change. The netlist, the layout and every view are new at both levels, and you must replace the views of both ``rxbf`` and ``rxbf_tile``.
 
 The function differs from the earlier releases in the cases below, where t_s is the edge of the first beat of a pass snapshot:
 
@@ -61,7 +61,7 @@ The other items compare as follows:
    * - power grid, supply pins, bumps
      - unchanged, and signoff/rxbf.bumps.toml still holds the feed points
    * - floorplan
-     - the same recipe, with the tiles in one row along the south edge and the SRAMs in the north region
+     - the same recipe, with the tiles in one row along the south edge and the SRAMs in the north region; every cell of a lane feeder now lies in the south strip under its tile, as the plan places it (the layout checks' ``feeders`` check)
    * - netlist
      - A new synthesis of both levels gives 27,598 cells in the tile and 40,635 in the top (commit 6838718), against 27,745 (tile-eco-3) and 39,617 (clean-3) in release 1.0. Release 1.1 added 37 cells to release 1.0's top and removed 2 (eco-2). Synthesis keeps each lane feeder's copies of the control broadcast and the reset, the top's own reset register and the tile's five band-select copies, which makes 209 copies at the top and 20 in the tile (``make copies-top`` and ``make copies-tile``).
    * - layout
@@ -854,7 +854,7 @@ The view writer (``write_timing_model``) leaves a hardened block's own insertion
 Rebuilding the macro
 --------------------
 
-The hand-off views are written by ``make views`` under build/flow/LEVEL/views, for ``rxbf`` and for ``rxbf_tile``: GDS (``LEVEL.gds``), abstract (``LEVEL.lef``), Liberty at SS, TT and FF (``LEVEL_slow.lib``, ``LEVEL_typical.lib`` and ``LEVEL_fast.lib``, each written in an OpenROAD session of its own), netlist (``LEVEL.v``), SPEF and SDC. To rebuild release 1.0, check out commit 54f67ae in a fresh clone, link build/ to an empty folder and run ``make views``, or ``make signoff``, which also signs off both levels and runs the own checks. At commit 6838718 and later, ``make signoff`` builds release 1.2's tile, which passes, and a top that does not yet meet timing (clean-7). scripts/view_check compares each LEF and Liberty view with the routed database, and on clean-3 both levels pass at every corner.
+The hand-off views are written by ``make views`` under build/flow/LEVEL/views, for ``rxbf`` and for ``rxbf_tile``: GDS (``LEVEL.gds``), abstract (``LEVEL.lef``), Liberty at SS, TT and FF (``LEVEL_slow.lib``, ``LEVEL_typical.lib`` and ``LEVEL_fast.lib``, each written in an OpenROAD session of its own), netlist (``LEVEL.v``), SPEF and SDC. To rebuild release 1.0, check out commit 54f67ae in a fresh clone, link build/ to an empty folder and run ``make views``, or ``make signoff``, which also signs off both levels and runs the own checks. At the commit of release 1.2, ``make signoff`` builds release 1.2's tile and top; its top was built as top-8 by ``make views-top`` on clean-7's synthesis and tile, and no ``make signoff`` from an empty build folder has run at that commit. scripts/view_check compares each LEF and Liberty view with the routed database, and on clean-3 both levels pass at every corner.
 
 ``make signoff`` builds both levels to GDS and hand-off views and signs off each with ``signoff run --release``. The tile is built beside the top's synthesis and placement, and its sign-off runs on 3 jobs while the rest of the top is built. The top's sign-off then runs alone on 10 jobs (``SIGNOFF_JOBS``). The own checks follow: the synthesis copy counts of both levels, the scan shift simulation, the layout checks, the view check of both levels, flat timing, and the four-state reset simulation on the RTL and on the final netlists of the top and the tile. The target ends with ``signoff: N passed, N failed``, and only a SIGNOFF PASS counts as a pass there. clean-1 took about 5.2 hours on 15 cores with the tile standing, 4.2 hours of them building the top from synthesis. clean-3 took 4.1 hours with the top rebuilt from global routing, 3.2 hours of them in the flow (run record "Top clock tree and routing"). clean-6, from an empty build folder at commit d108a18, where the target also built and signed off release 1.1's ECO, built the tile, the top and the ECO'd top in 5 h 21 min and took 6 h 44 min in all, with SIGNOFF PASS at all three and the skew checks of both tops as the only failures (run record "Rebuild of both releases by one make signoff").
 

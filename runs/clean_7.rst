@@ -189,10 +189,49 @@ Trial side-3 took clean-7's placement, moved the 160 copies over the tiles to th
      - -23.1 ps, +7.7 ps
      - -9.3 ps, +14.3 ps
 
-No trial is in the flow. side-3 shows that the copies belong in the south strip with the rest of their lane feeder, as the plan's floorplan places them. The next change is a placement region that keeps the lane feeders there (or the tile's ``cal_reference`` pins on its south edge, which changes the tile), then a new top from placement on, where the beam adder's root still needs its last 9.3 ps from the timing ECO. That did not fit in this run.
+No trial is in the flow as it was run. side-3 shows that the copies belong in the south strip with the rest of their lane feeder, as the plan's floorplan places them, and the flow now moves them there (top-8 below). The next change is a placement region that keeps the lane feeders there (or the tile's ``cal_reference`` pins on its south edge, which changes the tile), then a new top from placement on, where the beam adder's root still needs its last 9.3 ps from the timing ECO. That did not fit in this run.
 
+Top-8: the lane feeders in the south strip
+------------------------------------------
+
+The flow now places the lane feeders as the plan's floorplan does: after global placement, flow/rxbf/feeders.tcl moves every cell of ``lanes[i].feeder`` that lies above the south strip into the strip under tile i, at its own x held within the tile's span, before the design repair, the legaliser and the scan stitching (commit f6e0483). The layout checks have a ``feeders`` check that fails where a feeder cell lies above the strip or beside its tile; on clean-7's placement it reads ``160 of 464 feeder cells lie above the south strip``.
+
+top-8 is the top rebuilt by ``make views-top`` in clean-7's clone and build folder, from global placement on: synthesis, floorplan, grid and the tile are clean-7's, whose stage inputs did not change. Placement and the design repair ran on 4 threads, the rest of the top on 12.
+
+At commit f6e0483 the first global-routing stage stopped with DPL-0036 after its design repair (549 buffers on 323 nets for slew): the legaliser could not place ``wire13845``. The feeders' ``cal_reference`` copies in the strip drive inverters at the tiles' north pins, so their nets cross the tiles on M6 and M7, and a repair buffer on such a net lands over a tile, up to 35 um from the rows beside it and 55 um from the rows above and below, where the legaliser's default reach is 27 um (500 sites across, 100 rows up or down). From commit a86d69f every detailed placement of the global-routing and ECO stages reaches 80 um (flow/rxbf/legalise.tcl); the stage then legalised all 48,025 cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - global placement and the feeder move
+     - 160 cells moved into the strip, 304 already there; ``feeders`` passes on 3_place.odb (464 cells, 0 above the strip, 0 beside)
+   * - design repair and detailed placement
+     - -40.7 ps of setup on placement estimates with ideal clocks (clean-7: -9.4 ps), in the beam adder's root: ``beam_components[2].quad_east_sum[1]`` to ``beam_sum[27]``, which arrives at 925.7 ps through 27 cells
+   * - clock tree and repair
+     - balance target 490.2 ps with 91 pads (clean-7: 627.4 ps with 171), 4,945 hold buffers; -15.2 ps of setup, +14.5 ps of hold
+   * - global routing and repair, second start
+     - 0 overflow, 613,689 um of wire; balance target 487.4 ps; -10.1 ps of setup on 10 endpoints, all ``beam_components[2].beam_sum``, and +14.5 ps of hold
+   * - detailed routing
+     - 49 minutes on 12 threads, 0 violations
+   * - clock balance on the routed wires
+     - target 509.3 ps, 9 pads, 15 nets routed again; the first attempt stopped on DRT-1231 at ``rls_engine.control[6][17]/SE``, the second routed with 0 violations (60 minutes for both)
+   * - timing ECO, first round
+     - the routed database read +2.9 ps of setup at SS and -3.4 ps of hold at FF; 6 footprint swaps and 23 new or changed cells, 46 nets routed again; +1.7 ps of setup and +2.8 ps of hold on the round's extraction. The first attempt stopped on DRT-1231 at the same pin, the second routed with 0 violations (61 minutes for both)
+   * - timing ECO, second round
+     - read +1.7 ps of setup and +2.8 ps of hold; 3 new or changed cells, 6 nets routed again with 0 violations on the first attempt, the pin above listed by hand at the round's start as the flow now lists it (41 minutes); +1.7 ps of setup at SS and +5.1 ps of hold at FF on the round's extraction
+   * - final stage and views
+     - 05:15 to 05:29; views written one corner a session
+   * - sign-off
+     - ``signoff run signoff/rxbf.toml --record --only placement,power,size,constrained,routing`` renewed the top's record (cell area 6,855.0 um2, power 134.428 mW, 40,622 cells, 535,293 um of wire); ``signoff run signoff/rxbf.toml --release -j 9``, started beside it, gives SIGNOFF PASS, 30 passed (setup +1.670 ps at SS, hold +1.957 ps at FF, record 19 of 19), in 57 minutes, 54 of them in drc. The tile gives SIGNOFF PASS, 28 passed, again at a86d69f
+   * - own checks, by hand with the commands of ``make signoff``
+     - copy counts (209 of 209 at the top, 20 of 20 in the tile), the reset simulation on the RTL and on the top's netlist, scan shift of the top (16 chains), the view check of the top and the layout checks pass but one: the clock skew at SS reads 108.9 ps against 100 ps (registers 464.1 to 573.0 ps; SRAMs and tiles inside it), utilization 52.0%, aspect 2.96, widest channel 11.56 um, SLVT 6.3%, ``feeders`` 464 cells in the strip. Flat timing fails: setup +0.7 ps at SS (``beam_components[2].quad_east_sum[6]`` to ``beam_sum[26]``), and hold at FF -4.7 ps on 3 endpoints, the worst from ``tile5/cal_error[3]`` (tile clock pin at 291.1 ps) into ``capture.staged_error[113]`` (clock at 353.3 ps behind ``capture.staging_gate``)
+
+The flow began at 23:45 and ended with the views at 05:29, 5 h 44 min, of which the stopped first global-routing stage took 17 minutes and the two reroutes after DRT-1231 about 30. The flat-timing hold miss is not seen by the top's timing with the tile's views, which reads at least +5.1 ps on every hold path at FF in the flow; its cause was not analysed, and a hold buffer on the three endpoints by another ECO round was not run. The cause of the skew's late tail was not analysed either.
 What was not run
 ----------------
 
-- The top of release 1.2 has no routed result that meets timing, so neither its sign-off nor its own checks (scan shift, layout checks, view check, flat timing, reset simulation on its netlist) were run.
+- clean-7's top was stopped in the timing ECO, so neither its sign-off nor its own checks were run; top-8 replaces it.
+- top-8 is no ``make signoff`` from an empty build folder: it reused clean-7's synthesis, floorplan, grid and tile, whose stage inputs are unchanged, was started by ``make views-top`` twice (the second time after the DPL-0036 stop), and its second ECO round had the pin without access listed by hand, as the flow lists it from commit df99363. Its sign-off and own checks were run by hand with the commands of ``make signoff``. The tile's own checks ran again beside them on clean-7's tile: the view check and scan shift pass, and the layout checks miss utilization only (55.9%). No ``make signoff`` ran at the landing commit.
 - Trials side-1 and side-3 were run by hand on 3 and 4 threads for their clock tree and global routing, not by make at the top's 12 threads, so they would not repeat bit for bit in the flow. side-1's detailed routing was started after clean-7 was stopped and was stopped in turn when the bent strip leaves were found. Neither trial was routed in detail.

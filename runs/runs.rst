@@ -447,8 +447,19 @@ Each row is one flow run that decided something. Slack and total negative slack 
      - not routed
      - not kept
      - clean_7.rst
+   * - top-8
+     - f6e0483 (placement) and a86d69f (from global routing), in clean-7's build folder, by ``make views-top``
+     - ``rxbf`` (release 1.2)
+     - lane feeders in the south strip; clock tree, routing, clock balance, two ECO rounds, final and views; ``--release`` SIGNOFF PASS, 30 passed, after ``--record --only placement,power,size,constrained,routing``
+     - +1.67 (sign-off)
+     - 0
+     - +1.96 (FF, sign-off)
+     - 0
+     - passes (sign-off)
+     - 6,855
+     - clean_7.rst
 
-The pictures rxbf_tile_place.png (tile-place-3), rxbf_tile_route.png (tile-route-2), rxbf_place.png (top-place-6), rxbf_grt.png (top-grt-3), rxbf_route.png (clean-3), rxbf_route_4b.png (top-route-4b), rxbf_route_clean2.png (clean-2) rxbf_eco.png (eco-2), rxbf_tile_route_clean7.png (clean-7's tile) and rxbf_clock_clean7.png (clean-7's top after its clock stage) show standard-cell density in grey, SRAMs in orange, tiles in blue and signal pins in red. rxbf_eco.png marks the 37 cells of the functional ECO in green (``scripts/layout_picture.py DB PNG 1400 eco_cell_``). rxbf_clock_clean7.png marks the lane feeders' cells in green (prefix ``lanes\[``).
+The pictures rxbf_tile_place.png (tile-place-3), rxbf_tile_route.png (tile-route-2), rxbf_place.png (top-place-6), rxbf_grt.png (top-grt-3), rxbf_route.png (clean-3), rxbf_route_4b.png (top-route-4b), rxbf_route_clean2.png (clean-2) rxbf_eco.png (eco-2), rxbf_tile_route_clean7.png (clean-7's tile) and rxbf_clock_clean7.png (clean-7's top after its clock stage), rxbf_route_top8.png (top-8) show standard-cell density in grey, SRAMs in orange, tiles in blue and signal pins in red. rxbf_eco.png marks the 37 cells of the functional ECO in green (``scripts/layout_picture.py DB PNG 1400 eco_cell_``). rxbf_clock_clean7.png and rxbf_route_top8.png mark the lane feeders' cells in green (prefix ``lanes\[``).
 
 Checks seen to fail
 -------------------

@@ -2,9 +2,9 @@
 
 Cianjur-RXBF is the receive beamformer of a satcom terminal chip, built as an ASAP7 hard macro. It takes the 32 antenna elements of a subarray from a 128-bit AXI4-Stream, removes the mutual coupling between neighbouring elements with a five-diagonal band of complex coefficients, and forms two beams on a 64-bit AXI4-Stream, 20 cycles after the samples arrive. A recursive-least-squares engine refines the band from an injected calibration tone while the beams run. The macro runs on one clock at 941 ps (1.0625 GHz) and holds eight copies of one hardened tile, a top level and five SRAMs.
 
-![Routed top of release 1.0 (clean-3): tiles in blue, SRAMs in orange, standard-cell density in grey](runs/rxbf_route.png)
+![Routed top of release 1.2 (top-8): tiles in blue, SRAMs in orange, standard-cell density in grey, the lane feeders' cells in green](runs/rxbf_route_top8.png)
 
-Release 1.2, the RTL at commit 6838718 with release 1.1's pass refusal and six further mends, is not made. Its layout run clean-7 built and signed off the tile (SIGNOFF PASS with `--release`, 28 checks), but its top missed setup by 199.3 ps after the clock tree was balanced on the routed wires, and the run was stopped (see Release 1.2 below). The signed-off macro is therefore still release 1.1. Release 1.1 is commit 4950964: release 1.0 with the pass-start lock-up (R32) removed by a functional ECO of the routed top. Release 1.0 is commit 54f67ae. The tile, the top of release 1.0 and the ECO'd top of release 1.1 each give SIGNOFF PASS with `signoff run --release`, but neither release is fully signed off, because the project's own clock skew check at the top misses its 100 ps limit with 132.2 ps at SS (clean-3 and eco-2).
+Release 1.2 is the RTL at commit 6838718, with release 1.1's pass refusal and six further mends, laid out afresh at both levels. Its tile (clean-7) gives SIGNOFF PASS with `signoff run --release` (28 checks, at commit a86d69f), and its top, top-8, gives SIGNOFF PASS with `signoff run --release` (30 checks passed, setup +1.670 ps at SS, hold +1.957 ps at FF, 134.43 mW on the workload, at commit a86d69f in clean-7's clone with the record renewed). top-8 is the top rebuilt by `make views-top` from global placement on, with the lane feeders kept in the south strip (placement at commit f6e0483, the stages from global routing on at a86d69f), on clean-7's synthesis, floorplan and tile. Release 1.2 is not fully signed off, since three own checks miss: the clock skew at the top reads 108.9 ps at SS against its 100 ps limit, flat timing of both netlists finds hold misses at FF on three endpoints (the worst -4.7 ps, from `tile5/cal_error[3]` into `capture.staged_error[113]`), and the tile misses the routed utilization target (55.9% against 58% within 2 points). The other own checks pass on it (see Release 1.2 below). Release 1.1 is commit 4950964: release 1.0 with the pass-start lock-up (R32) removed by a functional ECO of the routed top. Release 1.0 is commit 54f67ae. The tile, the top of release 1.0 and the ECO'd top of release 1.1 each give SIGNOFF PASS with `signoff run --release`, and neither release is fully signed off, because the own clock skew check at the top misses its 100 ps limit with 132.2 ps at SS (clean-3 and eco-2).
 
 ## Targets and measured results
 
@@ -46,14 +46,16 @@ Closed:
 - R32, the lock-up of release 1.0 when a command meets the start of a pass, is removed in release 1.1, and its change is part of rtl/ from commit ddacfa0.
 - The six mends of release 1.2 are in rtl/ and model/ at commit 6838718, each with a test that fails on release 1.1's RTL and passes on the mended RTL (table under Release 1.2). At 57e3f50 the sign-off bench, coverage and mutants pass on the mended RTL (`signoff run signoff/rxbf.toml --only lock,design,bench,coverage,mutants`).
 - The interface document, the plan and the calibration section state the behaviour that they left open at ports, and the statements that were false of the built macro are corrected (pass length 2,724 cycles from `pass_start` to `pass_done`, final outlines, clock repeater spacing, design review row R11).
+- Release 1.2 is laid out at both levels: its tile (clean-7) and its top (top-8, with the lane feeders in the south strip as the plan places them) give SIGNOFF PASS (28 and 30 checks) with `--release`, and its own copy counts, scan shift, view checks, reset simulations and the layout checks but skew (top) and utilization (tile) pass.
 - At commit d108a18, one `make signoff` from a clean checkout rebuilt and signed off both releases: clean-6, in an empty build folder, rebuilt the tile, the top and the ECO'd top equal to the released ones and gave SIGNOFF PASS with `--release` at all three, in 6 h 44 min. It ends `signoff: 18 passed, 2 failed (layout_top layout_eco)` on the skew miss below (run record "Rebuild of both releases by one make signoff").
 
 Open:
-- The top's own clock skew check reads 132.2 ps at SS against 100 ps in clean-3, and 109.7 ps at best in top-route-3b. The late tail comes from the capture unit's staging gate, whose slowest registers hang on the split buffers of the global-route step. The cause and four attempts are in the run record "Top clock skew against the own limit", and the miss stands in signoff/pending as `layout_top_skew`. `make signoff` therefore reported the layout checks of both tops (`layout_top`, `layout_eco`) as failed in clean-6. The ECO'd top keeps the clock tree of release 1.0, so its skew check reads the same 132.2 ps.
-- Release 1.2's top does not close. In clean-7 the lane feeders' 160 kept `cal_reference` copies sit in the rows over their tiles, along the whole die, and the clock script hangs them on the north leaf. That leaf's tree grew to 643.1 ps on the routed wires, the balance padded every other branch up to it, and the timing ECO read -199.3 ps of setup at SS and -5.8 ps of hold at FF, so the run was stopped. Trial side-1 hangs those registers on their tile's strip leaf (runs/trials/over_tile_leaf.patch): on global routes the north leaf came within 6.8 ps of its goal and hold closed (+7.7 ps), but the strip leaves' trees then stretch over the tiles and setup reads -23.1 ps in the beam adder's root. The run record "Release 1.2: a new layout of both levels" holds the figures. Trial side-3 moved the copies into the south strip with the rest of their lane feeder, as the plan's floorplan places them (runs/trials/move_feeders.tcl on clean-7's placement): the balance target went back to 490.2 ps and global routing ended at +14.3 ps of hold and -9.3 ps of setup, all in the beam adder's root. Next step: a placement region that keeps the lane feeders in the strip, and a new top from placement on.
+- The own clock skew check of release 1.0's and 1.1's top reads 132.2 ps at SS against 100 ps in clean-3, and 109.7 ps at best in top-route-3b. The late tail comes from the capture unit's staging gate, whose slowest registers hang on the split buffers of the global-route step. The cause and four attempts are in the run record "Top clock skew against the own limit", and the miss stands in signoff/pending as `layout_top_skew`. `make signoff` therefore reported the layout checks of both tops (`layout_top`, `layout_eco`) as failed in clean-6. The ECO'd top keeps the clock tree of release 1.0, so its skew check reads the same 132.2 ps.
+- Release 1.2's own checks miss in three places: the top's clock skew (108.9 ps at SS against 100 ps, top-8), flat timing's hold at FF (-4.7 ps on three endpoints from `tile5`'s `cal_error` into `capture.staged_error`, which timing with the tile's views does not show), and the tile's utilization below. Neither of the first two causes was analysed, and a hold buffer on the three endpoints by another ECO round was not run.
+- Release 1.2's top (top-8) was built by `make views-top` in clean-7's build folder from global placement on, not by one `make signoff` from an empty folder, and its second ECO round had the pin without access listed by hand at its start, as the flow lists it from commit df99363. No `make signoff` has run at this commit.
 - Release 1.2's tile misses the routed utilization target with 55.9% against 58% within 2 points (clean-7), because its routed cell area (4,262.4 um2) is 5.3% below release 1.0's on the same core. Shrinking the core changes the outline and the top's floorplan, and is not done.
-- `make signoff` at this commit builds the tile and signs it off, but its top is the one of clean-7 and fails. The release 1.1 ECO is no longer part of it (its steps run at commit 501faa2).
-- The routers of the top stop with DRT-1231 on a few scan-enable pins (`rls_engine.u_even_re[2][17]` first), and the flow routes such a pin's net afresh and runs again. The cause is not known (run record "Release 1.1 functional ECO", section Pins without access).
+- The release 1.1 ECO is no longer part of `make signoff` (its steps run at commit 501faa2).
+- The routers of the top stop with DRT-1231 on a few scan-enable pins (`rls_engine.u_even_re[2][17]` first, `rls_engine.control[6][17]` in top-8), and the flow routes such a pin's net afresh and runs again. The cause is not known (run record "Release 1.1 functional ECO", section Pins without access).
 - The smaller flow items, the surviving mutants and the full list of what was closed are in the run record "Release 1.0".
 
 ## Release 1.0
@@ -75,17 +77,24 @@ Release 1.2 builds both levels afresh from rtl/ at commit 6838718. The pass refu
 
 The ECO of release 1.1 is no longer part of the build or CI. Its scripts, patches and sign-off configuration stay in eco/ (eco/rxbf_eco.toml) and run at commit 501faa2.
 
-clean-7 is `make signoff` in a fresh clone at 6838718 from an empty build folder (run record "Release 1.2: a new layout of both levels"). Its tile gives SIGNOFF PASS with `signoff run signoff/rxbf_tile.toml --release` at 5958faf, after its record was renewed for the new layout (`--record --only placement,power`). Its top was stopped in the timing ECO, as listed under Open.
+clean-7 is `make signoff` in a fresh clone at 6838718 from an empty build folder (run record "Release 1.2: a new layout of both levels"). Its tile gives SIGNOFF PASS with `signoff run signoff/rxbf_tile.toml --release`, at 5958faf after its record was renewed for the new layout (`--record --only placement,power`) and again at a86d69f. Its top was stopped in the timing ECO: the lane feeders' kept `cal_reference` copies sat over the tiles and the north clock leaf came out late. From commit f6e0483 the flow moves every cell of a lane feeder into the south strip under its tile after global placement, as the plan's floorplan places it (flow/rxbf/feeders.tcl), and the layout checks' `feeders` check holds that. top-8 rebuilt the top from global placement in clean-7's clone and build: the flow ran from global placement to the views in 5 h 44 min, and `signoff run signoff/rxbf.toml --release` gives SIGNOFF PASS, 30 passed, after `--record --only placement,power,size,constrained,routing` renewed the top's record (cell area, power, cells and wire length had moved by more than 2%).
 
-| tile figure | release 1.0 (tile-eco-3) | release 1.2 (clean-7) |
+| figure | release 1.0 (tile-eco-3, clean-3) | release 1.2 (clean-7 tile, top-8) |
 |---|---|---|
-| `signoff run --release` | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 28 passed |
-| setup at SS, hold at FF | +2.294 ps, +3.819 ps | +3.533 ps, +5.197 ps |
-| cells in synthesis | 27,745 | 27,598 |
-| cell area, routed | 4,500.6 um2 | 4,262.4 um2 |
-| power on the workload | 12.55 mW | 11.912 mW |
+| tile `signoff run --release` | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 28 passed |
+| tile setup at SS, hold at FF | +2.294 ps, +3.819 ps | +3.533 ps, +5.197 ps |
+| tile cells in synthesis, cell area routed | 27,745, 4,500.6 um2 | 27,598, 4,262.4 um2 |
+| tile power on the workload | 12.55 mW | 11.912 mW |
+| top `signoff run --release` | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 30 passed |
+| top setup at SS, hold at FF (sign-off) | +2.82 ps, +5.25 ps | +1.670 ps, +1.957 ps |
+| top cells in synthesis | 39,617 | 40,635 |
+| top power on the workload | 138.97 mW | 134.43 mW |
+| top routed utilization, SLVT share, channels | 51.9%, 5.3%, 11.56 um | 52.0%, 6.3%, 11.56 um |
+| top clock skew at SS (own check) | 132.2 ps, missed | 108.9 ps (insertion 464.1 to 573.0 ps), missed |
+| flat timing (own check) | +2.3 ps, +4.8 ps | +0.7 ps setup; hold -4.7 ps at FF on 3 endpoints, missed |
+| scan shift, reset simulation on the netlist, view check (own checks) | pass | pass (scan shift 16 chains; view check of both levels) |
 
-Own checks of the tile, run by hand on clean-7's database since `make signoff` runs them after the top's sign-off: scan shift and the view check pass, and the layout checks pass but utilization, 55.9% of the core against 58% within 2 points, because the routed tile holds 5.3% less cell area than release 1.0's on the same core.
+Own checks of the tile were run by hand on clean-7's database: scan shift and the view check pass, and the layout checks pass but utilization, 55.9% of the core against 58% within 2 points, because the routed tile holds 5.3% less cell area than release 1.0's on the same core. Own checks of top-8 were run by hand with the commands of `make signoff`: the copy counts, the reset simulation on the RTL and on the top's netlist, scan shift and the layout checks but the skew check pass, and two miss: the clock skew at SS reads 108.9 ps against 100 ps, and flat timing of both netlists finds hold misses at FF on three endpoints, the worst -4.7 ps from `tile5/cal_error[3]` into `capture.staged_error[113]`, where timing with the tile's views reads none. Neither cause was analysed, and a hold buffer on the three endpoints by another ECO round was not run. The tile's view check, scan shift and layout checks ran again beside them with the same results as above.
 
 Sign-off's mutant draws on the mended RTL leave survivors that the project's benches answer: the tile's `~lane_last` mutant is now caught by the `gaps` run, the passes counter's carry and a reset-free `cal_valid` by new cases of `request_meet` and the tile unit bench, and the rest are shown invisible at the ports of `rxbf` (run record "Release 1.2: a new layout of both levels", section Survivors of the mutant draws).
 
