@@ -5,7 +5,7 @@ include $(dir $(DESIGN_CONFIG))synth.mk
 # Floorplan
 export RXBF_CORE_WIDTH   = 69.876
 export RXBF_CORE_UTIL    = 0.58
-export RXBF_ROUTED_AREA  = 4411
+export RXBF_ROUTED_AREA  = 4262
 export POST_FLOORPLAN_TCL = $(RXBF_LEVEL_DIR)/floorplan.tcl
 export PDN_TCL            = $(RXBF_LEVEL_DIR)/pdn.tcl
 export POST_TAPCELL_TCL   = $(RXBF_LEVEL_DIR)/columns.tcl
