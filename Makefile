@@ -140,7 +140,7 @@ $(TILE_STAMPS)/final.done: $(TILE_STAMPS)/final.hash $(TILE_STAMPS)/eco.done
 
 # Hand-off views of the routed tile, one corner per session
 TILE_VIEW_DIR := $(BUILD)/rxbf_tile/views
-$(eval $(call stage_hash,rxbf_tile,views,$(LIB)/views.tcl $(ROOT)/constraints/rxbf_tile.sdc,final,))
+$(eval $(call stage_hash,rxbf_tile,views,$(LIB)/views.tcl $(LIB)/early_arcs.tcl $(ROOT)/constraints/rxbf_tile.sdc,final,))
 
 $(TILE_STAMPS)/views.done: $(TILE_STAMPS)/views.hash $(TILE_STAMPS)/final.done
 	@echo "[flow] rxbf_tile: hand-off views"
@@ -161,7 +161,7 @@ views-tile: $(TILE_STAMPS)/views.done
 TILE_RESULTS := $(BUILD)/rxbf_tile/results/asap7/rxbf_tile/base
 TILE_VIEW_DB ?= 3_place.odb
 
-$(eval $(call stage_hash,rxbf_tile,abstract,$(LIB)/abstract.tcl $(ROOT)/constraints/rxbf_tile.sdc,place,$(TILE_VIEW_DB)))
+$(eval $(call stage_hash,rxbf_tile,abstract,$(LIB)/abstract.tcl $(LIB)/early_arcs.tcl $(ROOT)/constraints/rxbf_tile.sdc,place,$(TILE_VIEW_DB)))
 
 $(TILE_STAMPS)/abstract.done: $(TILE_STAMPS)/abstract.hash $(TILE_STAMPS)/place.done
 	@echo "[flow] rxbf_tile: LEF and Liberty views from $(TILE_VIEW_DB)"
@@ -231,7 +231,7 @@ $(eval $(call stage_hash,rxbf,grt,$(TOP_DIR)/backend.mk $(TOP_DIR)/grt_balance.t
 $(eval $(call stage_hash,rxbf,route,$(TOP_DIR)/backend.mk,grt,))
 $(eval $(call stage_hash,rxbf,clock,$(TOP_DIR)/backend.mk $(TOP_DIR)/eco_clock.tcl $(TOP_DIR)/balance.tcl $(TOP_DIR)/neighbours.tcl,route,))
 $(eval $(call stage_hash,rxbf,final,$(TOP_DIR)/backend.mk $(TOP_DIR)/final.tcl $(TILE_VIEW_DIR)/rxbf_tile.gds,eco2,))
-$(eval $(call stage_hash,rxbf,views,$(LIB)/views.tcl $(ROOT)/constraints/rxbf.sdc,final,))
+$(eval $(call stage_hash,rxbf,views,$(LIB)/views.tcl $(LIB)/early_arcs.tcl $(ROOT)/constraints/rxbf.sdc,final,))
 
 $(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/cts.hash $(TOP_STAMPS)/place.done $(TILE_STAMPS)/views.done
 	@echo "[flow] rxbf: clock tree and repair"

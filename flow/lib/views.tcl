@@ -12,6 +12,12 @@ read_db $::env(RESULTS_DIR)/6_final.odb
 set ::env(RXBF_VIEW_SDC) 1
 read_sdc $::env(RXBF_SDC)
 
+# The writer counts each output's set_load into its tables, so the view is written with none
+# (flow/lib/early_arcs.tcl). Loads are set before the parasitics are read, since the timer times
+# a later load wrongly until they are read again.
+source $::env(RXBF_ROOT)/flow/lib/early_arcs.tcl
+set sdc_loads [views_output_loads]
+set_load 0 [all_outputs]
 read_spef $::env(RESULTS_DIR)/6_final.spef
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
@@ -60,6 +66,19 @@ foreach side {min max} {
 set channel [open $view_file w]
 puts -nonewline $channel $library
 close $channel
+
+# Set the clock-to-output tables onto the routed arrivals, with no load and at one, two, three and
+# six times the SDC's loads (the top's nets on the tile's outputs reached 5.7 and 2.5 times them in
+# top-8): the earliest in the fast view, which times hold at the level above, and the latest
+# otherwise
+set side [expr {$view_corner eq "fast" ? "min" : "max"}]
+set measurements [list [list 0 [views_output_arrivals $side]]]
+foreach scale {1 2 3 6} {
+    dict for {port load} $sdc_loads { set_load [expr {$scale * $load}] [get_ports $port] }
+    read_spef $::env(RESULTS_DIR)/6_final.spef
+    lappend measurements [list $scale [views_output_arrivals $side]]
+}
+views_set_arcs $view_file $sdc_loads $measurements $side
 if {$view_corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $view_dir/$::env(DESIGN_NAME).lef
 }

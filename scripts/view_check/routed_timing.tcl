@@ -162,25 +162,42 @@ foreach edge {rise fall} {
 # Measure clock to output
 #
 # The input delays are removed first, as the writer does, so that only paths launched by the
-# clock reach the outputs. Each figure is recorded with the output net's capacitance less the
-# SDC's set_load, which is the load at which the view's table gives the routed delay.
+# clock reach the outputs. The session keeps the SDC's set_load on each output, and each figure is
+# recorded with that load: the view's table, indexed by the load beyond the pin, must give the
+# routed delay there. The fast view is the hold view and carries the earliest arrival; the slow
+# and typical views carry the latest.
 set data_inputs [get_ports $inputs]
 unset_input_delay $data_inputs
-set scene [sta::cmd_scene]
-set count 0
+set output_side [expr {$corner eq "fast" ? "min" : "max"}]
+say "clock to output at the [expr {$output_side eq "min" ? "earliest" : "latest"}] arrival, at the SDC's load"
+proc clock_to_output {names side} {
+    set count 0
+    foreach name $names {
+        set port [get_ports $name]
+        set load [expr {[sta::port_ext_pin_cap $port max] * 1e15}]
+        foreach edge {rise fall} {
+            set ends [find_timing_paths -rise_from [get_clocks clk] -${edge}_to $port -path_delay $side \
+                -group_path_count 1 -endpoint_path_count 1]
+            set value none
+            if {[llength $ends]} { set value [picoseconds [[lindex $ends 0] data_arrival_time]] }
+            puts $::output "arc\t$name\tclock_to_output\t$edge\t$value\t[format %.4f $load]"
+        }
+        if {[incr count] % 20 == 0} { say "clock to output, $count of [llength $names] outputs" }
+    }
+}
+clock_to_output $chosen_outputs $output_side
+
+# Measure again at 2.5 times the SDC's load, between the loads at which the flow set the view's
+# tables (none and 1, 2, 3 and 6 times the SDC's) and within the loads that the top gives the
+# tile's outputs. Loads are set before the parasitics are read again, since the timer times a
+# later load wrongly until then.
 foreach name $chosen_outputs {
     set port [get_ports $name]
-    set net [[[sta::find_pin $name] term] net]
-    set load [expr {([$net capacitance $scene max] - [sta::port_ext_pin_cap $port max]) * 1e15}]
-    foreach edge {rise fall} {
-        set ends [find_timing_paths -rise_from [get_clocks clk] -${edge}_to $port -path_delay max \
-            -group_path_count 1 -endpoint_path_count 1]
-        set value none
-        if {[llength $ends]} { set value [picoseconds [[lindex $ends 0] data_arrival_time]] }
-        puts $output "arc\t$name\tclock_to_output\t$edge\t$value\t[format %.4f $load]"
-    }
-    if {[incr count] % 20 == 0} { say "clock to output, $count of [llength $chosen_outputs] outputs" }
+    set_load [expr {2.5 * [sta::port_ext_pin_cap $port max] * 1e15}] $port
 }
+if {[catch {read_spef $spef} message]} { give_up "parasitics $spef do not read again: $message" }
+say "clock to output at 2.5 times the SDC's load"
+clock_to_output $chosen_outputs $output_side
 say "clock to output measured on [llength $chosen_outputs] outputs"
 
 # Measure setup and hold at the inputs

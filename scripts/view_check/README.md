@@ -47,12 +47,16 @@ The SRAM views are typical only and serve every corner. The tile's views are rea
 |---|---|---|
 | setup rise, fall | `setup_rising` of the input, `rise_constraint` and `fall_constraint` | the input is launched at 0 ps, and the largest over every endpoint of data arrival less capture clock arrival plus the setup time is taken |
 | hold rise, fall | `hold_rising` of the input | the largest over every endpoint of capture clock arrival less data arrival plus the hold time, at the early arrivals |
-| clk to out rise, fall | `rising_edge` of the output, `cell_rise` and `cell_fall` | the latest arrival at the output from the rising clock edge, with the input delays removed and the SDC's load on the port |
+| clk to out rise, fall | `rising_edge` of the output, `cell_rise` and `cell_fall` | the arrival at the output from the rising clock edge, with the input delays removed, at the SDC's load on the port and at 2.5 times it: the earliest for the `fast` view, the latest for `slow` and `typical` |
 | insertion min, max | `min_clock_tree_path` and `max_clock_tree_path` of clk | the earliest and latest clock arrival at any clock pin, macros counted with their own insertion delay (`report_clock_latency -include_internal_latency`) |
 
 Note that the clock insertion is already inside the other arcs. Setup, hold and clock to output are measured from the clk pin through the level's own clock tree, so the level above must not add the `clock_tree_path` values to them. Those two arcs state the tree on its own, for balancing the clock and for skew.
 
-The clock-to-output tables are indexed by the capacitance on the level's output driver. The check reads the table at the output net's own capacitance, which is its wire and any internal pins (the pin's `capacitance` in the view). There the table gives the routed delay with the SDC's load on the port.
+The clock-to-output tables are indexed by the load beyond the pin, which is what the level above gives them: its own net's capacitance. The check therefore reads the table at the SDC's load on the port (4 fF, 20 fF on the tile's `psum` outputs) and at 2.5 times that load, and compares it with the routed arrival under the same load. The second load lies between the loads at which the flow sets the tables and within the loads that the top's nets give the tile's outputs (up to 22.7 fF on a 4 fF port and 50.7 fF on a `psum` port in top-8).
+
+The writer, write_timing_model, counts a port's set_load into every value of the table, builds each table from the latest arrival, and leaves the wire between the output driver and the pin out of the load's effect. flow/lib/views.tcl therefore writes with no load on the outputs, measures the routed arrivals with none and at 1, 2, 3 and 6 times the SDC's loads, and moves each table onto them (flow/lib/early_arcs.tcl): the earliest arrivals in the fast view, which the level above times hold with, and the latest in the slow and typical views.
+
+Views written with the SDC's loads in place, or a fast view with the latest arrivals, fail this comparison by several ps. Release 1.2's tile views of clean-7 were written so, and fail it (see the run record in runs/clean_8.rst).
 
 ## Tolerance
 
