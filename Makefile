@@ -186,7 +186,7 @@ $(eval $(call stage_hash,rxbf,synth,$(TOP_RTL) $(ROOT)/rtl/rxbf_params.vh $(TOP_
 $(eval $(call stage_hash,rxbf,floorplan,$(TOP_DIR)/synth.mk $(TOP_DIR)/config.mk $(TOP_DIR)/floorplan.tcl $(TOP_DIR)/size.tcl $(TILE_VIEWS) $(LIB)/core_size.tcl $(LIB)/scan.tcl,synth,,$(TILE_STAMPS)/abstract.done))
 $(eval $(call stage_hash,rxbf,grid,$(TOP_DIR)/config.mk $(TOP_DIR)/macros.tcl $(TOP_DIR)/pdn.tcl $(TOP_DIR)/pins.tcl $(TOP_DIR)/pin_order.txt $(LIB)/pins.tcl,floorplan,))
 $(eval $(call stage_hash,rxbf,global_place,$(TOP_DIR)/config.mk $(TOP_DIR)/scan.tcl $(TOP_DIR)/feeders.tcl $(LIB)/scan.tcl,grid,))
-$(eval $(call stage_hash,rxbf,place,$(TOP_DIR)/config.mk $(LIB)/place_repair.tcl $(LIB)/timing_report.tcl,global_place,))
+$(eval $(call stage_hash,rxbf,place,$(TOP_DIR)/config.mk $(LIB)/place_repair.tcl $(LIB)/timing_report.tcl $(TOP_DIR)/legalise.tcl,global_place,))
 
 $(TOP_STAMPS)/synth.done: $(TOP_STAMPS)/synth.hash | $(TILE_STAMPS)/abstract.done
 	@echo "[flow] rxbf: synthesis"
@@ -213,7 +213,8 @@ $(TOP_STAMPS)/global_place.done: $(TOP_STAMPS)/global_place.hash $(TOP_STAMPS)/g
 
 $(TOP_STAMPS)/place.done: $(TOP_STAMPS)/place.hash $(TOP_STAMPS)/global_place.done
 	@echo "[flow] rxbf: resizing and detailed placement"
-	$(ORFS_TOP) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(ORFS_TOP) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc \
+		PRE_DETAIL_PLACE_TCL=$(TOP_DIR)/legalise.tcl
 	$(ORFS_TOP) run RUN_SCRIPT=$(LIB)/timing_report.tcl RUN_LOG_NAME_STEM=3_6_timing \
 		RXBF_STAGE_DB=3_place.odb
 	touch $@

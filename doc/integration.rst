@@ -484,7 +484,9 @@ Timing views
    * - ``rxbf.sdc``
      - constraints as the flow wrote them for the routed top
 
-Each Liberty view is written in an OpenROAD session of its own (flow/lib/views.tcl), which loads only that corner's libraries, because with several corners loaded every view gets the slow clock-to-output delays. The session reads the routed database and its SPEF, reads constraints/rxbf.sdc without the driving cell on ``clk``, propagates the clock with a source latency of 0 and writes the model. The typical session is given the typical cell libraries together with the SRAMs' and the tile's typical views. The abstract is written in the slow session only.
+Each Liberty view is written in an OpenROAD session of its own (flow/lib/views.tcl), which loads only that corner's libraries, because with several corners loaded every view gets the slow clock-to-output delays. The session reads the routed database, reads constraints/rxbf.sdc without the driving cell on ``clk``, takes the loads off the outputs, reads the SPEF, propagates the clock with a source latency of 0 and writes the model. It then sets each clocked output's clock-to-output tables onto the routed arrivals, measured with no load and at 1, 2, 3 and 6 times the SDC's load: the earliest arrivals in the fast view, which times hold at the level above, and the latest in the slow and typical views (flow/lib/early_arcs.tcl). The typical session is given the typical cell libraries together with the SRAMs' and the tile's typical views. The abstract is written in the slow session only.
+
+Each output has one table for each edge, so the level above times setup at FF, and hold at SS and TT, on paths from the outputs with the other side's arrivals. Requirement 10 asks for setup at SS and hold at FF, which the views serve exactly.
 
 A view leaves out the following:
 
@@ -849,7 +851,9 @@ For each corner the table gives the largest setup, hold and clock-to-output arc 
 
 The tile's rows come from the views of tile-eco-3 and the top's rows from the views of clean-3, which holds those tiles. Each corner compares 184 arcs of the tile and 68 of the top. Both levels pass at every corner.
 
-The view writer (``write_timing_model``) leaves a hardened block's own insertion out of ``min_clock_tree_path`` and ``max_clock_tree_path`` where the block's clock pin is the earliest or latest sink. The top's views of top-route-2c gave 316.77 ps as the largest insertion at SS, where the routed design reaches 529.98 ps (exactly the tile's own 213.21 ps less), and those of top-route-3b gave 307.97 ps as the smallest falling insertion at SS against 482.58 ps (the tile's 174.61 ps less). The views step (flow/lib/views.tcl) now measures the earliest and latest arrival with the macros' own insertion, without derates as the writer times, and writes those figures where the writer's differ. Because the check measures the insertion in the same way, its insertion rows confirm that the correction is in the views, not that the writer is right. The other arcs are the writer's own.
+The view writer (``write_timing_model``) leaves a hardened block's own insertion out of ``min_clock_tree_path`` and ``max_clock_tree_path`` where the block's clock pin is the earliest or latest sink. The top's views of top-route-2c gave 316.77 ps as the largest insertion at SS, where the routed design reaches 529.98 ps (exactly the tile's own 213.21 ps less), and those of top-route-3b gave 307.97 ps as the smallest falling insertion at SS against 482.58 ps (the tile's 174.61 ps less). The views step (flow/lib/views.tcl) now measures the earliest and latest arrival with the macros' own insertion, without derates as the writer times, and writes those figures where the writer's differ. Because the check measures the insertion in the same way, its insertion rows confirm that the correction is in the views, not that the writer is right.
+
+The writer's clock-to-output tables were wrong for the level above in three ways, each seen on clean-7's tile at FF: they count the SDC's set_load on the port into every value (4 fF made ``cal_error[3]`` 5.5 ps late at every load), they are built from the latest arrival (the earliest lies 7.8 ps before it), and they leave the wire between the output driver and the pin out of the load's effect (``psum_beam1_i[0]`` came out 7.3 ps early at 20 fF). The top therefore timed hold from tile5's ``cal_error[3]`` into ``capture.staged_error[113]`` at +5.9 ps, where flat timing reads -4.7 ps. The views step now sets the tables onto measured arrivals (above); with the new fast view of the same tile the top reads it at -6.0 ps, 1.3 ps below flat timing. The setup and hold arcs of inputs are the writer's own and agree with the routed figures.
 
 Rebuilding the macro
 --------------------

@@ -56,17 +56,17 @@ The clock-to-output tables are indexed by the load beyond the pin, which is what
 
 The writer, write_timing_model, counts a port's set_load into every value of the table, builds each table from the latest arrival, and leaves the wire between the output driver and the pin out of the load's effect. flow/lib/views.tcl therefore writes with no load on the outputs, measures the routed arrivals with none and at 1, 2, 3 and 6 times the SDC's loads, and moves each table onto them (flow/lib/early_arcs.tcl): the earliest arrivals in the fast view, which the level above times hold with, and the latest in the slow and typical views.
 
-Views written with the SDC's loads in place, or a fast view with the latest arrivals, fail this comparison by several ps. Release 1.2's tile views of clean-7 were written so, and fail it (see the run record in runs/clean_8.rst).
+Views written with the SDC's loads in place, or a fast view with the latest arrivals, fail this comparison by several ps. Release 1.2's tile views of clean-7 were written so, and fail it (run record "Release 1.2: the second layout").
 
 ## Tolerance
 
-The limit is 1 ps on every arc (`VIEW_TOLERANCE`). The check repeats the writer's own computation on the same database with the same engine, so the only expected differences are the rounding of the view's values (five decimals in ps) and of the table look-up, both below 0.001 ps. Every cause worth finding moves the figures by far more. Leaving the derates in moves them by 8 ps or more, and the tile's placement-stage view in its results folder differs from the routed timing at SS by 35 to 1214 ps.
+The limit is 1 ps on every arc (`VIEW_TOLERANCE`). For setup, hold, insertion and clock to output at the SDC's load, the check repeats the flow's own computation on the same database with the same engine, so the only expected differences are the rounding of the view's values (five decimals in ps) and of the table look-up, both below 0.001 ps. At 2.5 times the SDC's load it measures what the flow did not, and the difference is the error of the table between the flow's loads. Every cause worth finding moves the figures by far more. Leaving the derates in moves them by 8 ps or more, and the tile's placement-stage view in its results folder differs from the routed timing at SS by 35 to 1214 ps.
 
 ## Caveats
 
 The views carry no on-chip variation derate. The check confirms that they agree with the routed timing without derates, and does not judge how the level above derates them.
 
-The clock-to-output tables already contain the SDC's load on each output (4 fF, and 20 fF on the partial sums of the tile). At the level above, OpenSTA reads the table at the capacitance of the net outside plus the pin's own, so the SDC's load is counted twice. For the rising `cal_valid` of the tile at SS, the view gives 318.9 ps with 4 fF outside against 307.8 ps routed with the same 4 fF, and `psum_valid` gives 319.5 ps with 20 fF outside against 313.7 ps. The top's output `tile0/cal_valid` drives no load, and OpenSTA times it at 307.8 ps.
+Each output has one clock-to-output table for each edge. The fast view's are the earliest arrivals and the slow and typical views' the latest, so the level above times setup at FF, and hold at SS and TT, on paths from the level's outputs with the arrivals of the other side: on clean-7's tile at FF the earliest and latest arrival at `cal_error[3]` lie 7.8 ps apart.
 
 Each view is compared with constraints/LEVEL.sdc, which the writer reads, and not with the copy of `6_final.sdc` in the views folder.
 
