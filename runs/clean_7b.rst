@@ -1,0 +1,53 @@
+Release 1.2: the second layout
+==============================
+
+clean-7b is the second layout of release 1.2's RTL (commit 6838718). It mends two misses of the first layout (clean-7's tile and top-8): hold at FF on the paths from the tiles' ``cal_error`` into the capture stage's staging register, which flat timing found and timing with the tile's views did not, and the tile's routed utilization, 55.9% against its 58% target. It was built in clean-7's clone and build folder by ``make views-tile`` and ``make views-top``, so both levels' synthesis stood from clean-7 (their inputs are unchanged), the tile was rebuilt from its floorplan at commit 3be0e4c, and the top from its floorplan at commits 0f37f7f and 3bb7741. It is not one ``make signoff`` from an empty build folder.
+
+Hold across the tile boundary
+-----------------------------
+
+Flat timing of top-8 with clean-7's tile read hold at FF -4.7 ps from ``tile5/cal_error[3]`` into ``capture.staged_error[113]``. The top timed with the tile's fast view, as the flow's repair and sign-off do, read the same path at +5.9 ps (OpenSTA on top-8's routed database and SPEF, constraints/rxbf.sdc in ``func`` mode, FF libraries, the tile's fast view). The 10.6 ps lay in the view's clock-to-output arc of ``cal_error[3]``: the flat path reaches the tile's pin 166.7 ps after the tile's clock pin with the early derate, where the view, read at the net's load and derated alike, gave 183 ps. The capture side is the same in both.
+
+Tile sessions of the view writer on clean-7's routed tile at FF, without derates, found three faults in write_timing_model's clock-to-output tables:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - evidence on clean-7's tile at FF
+   * - the SDC's ``set_load`` on the port is counted into every value
+     - the table of ``cal_error[3]`` at 1.44 fF reads 176.83 ps when the view is written with no load on the port, 182.34 ps with the SDC's 4 fF and 189.70 ps with 10 fF
+   * - every table is built from the latest arrival
+     - with no load, ``cal_error[3]`` rises at the pin 167.2 ps after ``clk`` at the earliest and 175.0 ps at the latest (the same cells; the Liberty's pin capacitances differ between early and late); the table gives the latest
+   * - the wire between the output driver and the pin is left out of the load's effect
+     - at 2.5 times the SDC's load, with the other two faults mended, the tables still read up to 1.7 ps early on ``halo_west_out[31]`` and ``psum`` ports; the writer's error reached 45 ps on ``psum_beam1_i[5]`` at 120 fF
+
+The inputs' setup and hold arcs agree with the routed figures (``cal_reference[3]`` hold 73.648 ps routed, 73.648 ps in the view), and the driving cell on the data inputs does not change them.
+
+Since commit 0f37f7f the views step writes each view with no load on the outputs, measures the routed arrivals of every clocked output with no load and at 1, 2, 3 and 6 times the SDC's load, and moves each cell_rise and cell_fall table onto them by a correction that is exact at each of these loads (flow/lib/early_arcs.tcl): the earliest arrivals in the fast view and the latest in the slow and typical views. The placement-stage views that the top's floorplan and placement read are written the same way. The top's nets on the tile's outputs in top-8 reach 22.7 fF on a 4 fF port and 50.7 fF on a 20 fF ``psum`` port, within the measured loads.
+
+With the new fast view of clean-7's tile, the same top-8 session reads the path at -6.0 ps, 1.3 ps below flat timing; the rest of the difference is the clock's slew at the tile's pin, which the view takes as 0. The view check now compares clock to output at the SDC's load and at 2.5 times it, against the earliest arrival for the fast view. On clean-7's tile views it fails at all three corners (``liberty fast``: 112 failures, ``cal_error[0]`` rising 183.41 ps in the view against 170.27 ps routed; ``slow``: 109; ``typical``: 97). On new views of the same tile it passes at FF (worst 0.954 ps) and misses by 0.018 ps at SS, on ``psum_beam0_i[0]`` at 50 fF, where the correction runs straight between 40 and 60 fF.
+
+Tile
+----
+
+The tile's core is sized from clean-7's routed cell area (``RXBF_ROUTED_AREA`` 4,262 um2, was release 1.0's 4,411 um2) at the 58% target: 1,294 sites by 390 rows (69.876 x 105.300 um), and the die is 70.956 x 106.380 um (7,548.3 um2), 3.78 um shorter than before. The flow ran from the floorplan to the views in 66 minutes on 4 threads to placement and 8 after.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (layout checks)
+     - clean-7
+     - clean-7b
+   * - routed standard-cell area, utilization
+     - 4,262.4 um2, 55.9%, missed
+     - 4,265.4 um2, 58.0%, passes
+   * - SLVT share
+     - 23.5% of 32,037 cells
+     - 24.1% of 32,051 cells
+   * - clock skew at SS (insertion)
+     - 32.5 ps (217.4 to 249.9 ps)
+     - 29.5 ps (218.5 to 248.1 ps)
+   * - requirement 9, scripted registers
+     - 1,072 at 0.000 um
+     - 1,072 at 0.000 um
