@@ -54,12 +54,14 @@ The other items compare as follows:
 
    * - item
      - release 1.2 against releases 1.0 and 1.1
-   * - ports, pin shapes, pin order, outline
-     - unchanged (top 651.348 x 219.780 um, tile 70.956 x 110.160 um)
+   * - ports, pin shapes, pin order
+     - unchanged; the ``scan_*`` pins on the north edge move south with the edge
+   * - outline
+     - 4.32 um shorter: top 651.348 x 215.460 um (was 651.348 x 219.780 um), tile 70.956 x 106.380 um (was 70.956 x 110.160 um), since the tile's core is sized from release 1.2's smaller routed cell area at its 58% target
    * - clock, constraints, port budgets
      - unchanged, one clock at 941 ps
    * - power grid, supply pins, bumps
-     - unchanged, and signoff/rxbf.bumps.toml still holds the feed points
+     - the same grid on the shorter die; the M8 and M9 mesh is centred on it again, so the 104 bumps of each supply shift with it, and signoff/rxbf.bumps.toml is written again from the new floorplan
    * - floorplan
      - the same recipe, with the tiles in one row along the south edge and the SRAMs in the north region; every cell of a lane feeder now lies in the south strip under its tile, as the plan places it (the layout checks' ``feeders`` check)
    * - netlist
@@ -71,7 +73,7 @@ The other items compare as follows:
    * - sign-off
      - Both levels are signed off with ``signoff run --release`` by ``make signoff``, which also runs the own checks (see `Rebuilding the macro`_).
    * - views
-     - The same files under the same names, written by ``make views`` under build/flow/rxbf/views and build/flow/rxbf_tile/views.
+     - The same files under the same names, written by ``make views`` under build/flow/rxbf/views and build/flow/rxbf_tile/views. Each clocked output's clock-to-output tables are now the routed arrivals, the earliest in the fast view and the latest in the slow and typical views, with no load counted in (`Timing views`_).
 
 Release 1.1 was signed off as eco-2 at commit 4950964, with SIGNOFF PASS under ``--release`` and 31 checks passed. It gave +2.79 ps of setup at SS and +5.13 ps of hold at FF (flat timing +2.3 ps and +4.8 ps, as release 1.0) and 138.98 mW, and its ECO routed the cone's 62 nets with 0 router violations. The run record "Release 1.1 functional ECO" holds the rest of its figures. Its scripts, patches and sign-off configuration (eco/rxbf_eco.toml) stay in eco/, outside the build and CI, and run at commit 501faa2.
 
@@ -86,13 +88,13 @@ Outline and layers
      - core (um)
      - run
    * - ``rxbf``
-     - 651.348 x 219.780 (143,153 um2, 2.96:1)
-     - 650.268 x 218.700, from (0.54, 0.54)
-     - clean-3
+     - 651.348 x 215.460 (140,339 um2, 3.02:1)
+     - 650.268 x 214.380, from (0.54, 0.54)
+     - clean-7b
    * - ``rxbf_tile``
-     - 70.956 x 110.160 (7,816.5 um2)
-     - 69.876 x 109.080, from (0.54, 0.54)
-     - tile-route-2
+     - 70.956 x 106.380 (7,548.3 um2)
+     - 69.876 x 105.300, from (0.54, 0.54)
+     - clean-7b
 
 The origin is the south-west corner of the die. Fins and gates run one way across an ASAP7 die, so the macro must never be turned by 90 degrees. The eight tiles stand in one row 10.8 um above the south edge of the die, 82.512 um apart, and the SRAMs stand in the north region about the centre (see `SRAM views`_).
 
@@ -270,7 +272,7 @@ Each lane runs I bits then Q bits of its 16-bit field, LSB first, so the westmos
 Supply mesh and bumps
 ---------------------
 
-The macro is fed from bumps placed directly over it. Each supply has 26 vertical M9 straps and 8 horizontal M8 straps, 1.6 um wide and 25 um apart. The straps come in pairs (VSS, then VDD 2 um further on), and the mesh is centred on the die by flow/rxbf/pdn.tcl so that a 16 um pad on an outer pair ends at least 4 um inside the die. The M9 straps are the macro's supply pins (``VDD`` and ``VSS`` in the abstract, each 26 rectangles from y 0.531 to 219.249 um).
+The macro is fed from bumps placed directly over it. Each supply has 26 vertical M9 straps and 8 horizontal M8 straps, 1.6 um wide and 25 um apart. The straps come in pairs (VSS, then VDD 2 um further on), and the mesh is centred on the die by flow/rxbf/pdn.tcl so that a 16 um pad on an outer pair ends at least 4 um inside the die. The M9 straps are the macro's supply pins (``VDD`` and ``VSS`` in the abstract, each 26 rectangles from y 0.531 to 214.929 um).
 
 .. list-table::
    :header-rows: 1
@@ -282,16 +284,16 @@ The macro is fed from bumps placed directly over it. Each supply has 26 vertical
      - feed points
    * - VDD
      - 14.174 + 25i, i = 0 to 25
-     - 23.390 + 25j, j = 0 to 7
+     - 21.230 + 25j, j = 0 to 7
      - 104
      - 520
    * - VSS
      - 12.174 + 25i, i = 0 to 25
-     - 21.390 + 25j, j = 0 to 7
+     - 19.230 + 25j, j = 0 to 7
      - 104
      - 520
 
-The bumps form a checkerboard on the crossings of pair column i and pair row j. The pad at (i, j) is VDD where i + j is even, centred on the crossing of that pair's VDD straps, and VSS where i + j is odd, centred on the crossing of its VSS straps. The south-west pad (i = j = 0) is therefore VDD at (14.174, 23.390) um. Pads of one supply stand 50 um apart along a row or a column and at least 35.4 um apart on the diagonal, and pads of the two supplies at least 23.1 um apart, centre to centre. The outer pads end 4.17 um inside the west and east edges and 13.39 um inside the south and north edges.
+The bumps form a checkerboard on the crossings of pair column i and pair row j. The pad at (i, j) is VDD where i + j is even, centred on the crossing of that pair's VDD straps, and VSS where i + j is odd, centred on the crossing of its VSS straps. The south-west pad (i = j = 0) is therefore VDD at (14.174, 21.230) um. Pads of one supply stand 50 um apart along a row or a column and at least 35.4 um apart on the diagonal, and pads of the two supplies at least 23.1 um apart, centre to centre. The outer pads end 4.17 um inside the west and east edges and 11.23 um inside the south and north edges. On release 1.0's taller die (219.780 um) the M8 straps stood 2.16 um further north.
 
 signoff/rxbf.bumps.toml holds these bumps as the feed points of sign-off, five to a pad, 3.2 um apart along the pad's M9 strap. It is written by scripts/bumps.py from the floorplan database of the top, and it must be written again whenever the die changes:
 
@@ -299,7 +301,7 @@ signoff/rxbf.bumps.toml holds these bumps as the feed points of sign-off, five t
 
    openroad -python -exit scripts/bumps.py build/flow/rxbf/results/asap7/rxbf/base/2_floorplan.odb signoff/rxbf.bumps.toml
 
-On the routed database of clean-3 every feed point lies on its own supply's M9 strap and every pad centre on its own supply's M8 strap. Your bump map must put each pad on the same crossing as this file, because the drop figures below assume exactly these feed points.
+scripts/bumps.py puts every feed point on its own supply's M9 strap and every pad centre on its own supply's M8 strap of the database that it reads, and the file in the repository was written from clean-7b's floorplan database. Your bump map must put each pad on the same crossing as this file, because the drop figures below assume exactly these feed points.
 
 Clock
 -----
