@@ -51,3 +51,7 @@ The tile's core is sized from clean-7's routed cell area (``RXBF_ROUTED_AREA`` 4
    * - requirement 9, scripted registers
      - 1,072 at 0.000 um
      - 1,072 at 0.000 um
+
+The first ``signoff run signoff/rxbf_tile.toml --release`` failed only the record check, on the core and die areas that the new core changes on purpose (7,357.9 against 7,622.1 um2 and 7,548.3 against 7,816.5 um2, within 2%). ``signoff run signoff/rxbf_tile.toml --record --only placement`` wrote the new areas and cell area into runs/signoff.csv, and the second release run, at commit bb7f8df, gives SIGNOFF PASS, 28 passed: setup +7.164 ps at SS, hold +6.339 ps at FF, 11.928 mW on the workload, 143,190 um of wire.
+
+Own checks of the tile, run by hand with the commands of ``make signoff``: the layout checks (all six pass, figures above), scan shift (2 chains of 1,452 and 1,453 flip-flops), the copy count (20 of 20) and the view check (LEF and Liberty at SS, TT and FF pass; worst difference 0.980 ps at SS, 0.900 ps at FF and 0.960 ps at TT, each at 2.5 times the SDC's load on a ``psum`` port) pass.

@@ -458,8 +458,19 @@ Each row is one flow run that decided something. Slack and total negative slack 
      - passes (sign-off)
      - 6,855
      - clean_7.rst
+   * - clean-7b (tile)
+     - 3be0e4c (core from release 1.2's routed area) and 0f37f7f (views), in clean-7's clone and build, by ``make views-tile``
+     - ``rxbf_tile`` (release 1.2, second layout)
+     - rebuilt from the floorplan on a core of 390 rows (58.0% routed); record renewed (``--record --only placement``); ``--release`` at bb7f8df: SIGNOFF PASS, 28 passed
+     - +7.16 (sign-off)
+     - 0
+     - +6.34 (FF, sign-off)
+     - 0
+     - passes (sign-off)
+     - 4,265
+     - clean_7b.rst
 
-The pictures rxbf_tile_place.png (tile-place-3), rxbf_tile_route.png (tile-route-2), rxbf_place.png (top-place-6), rxbf_grt.png (top-grt-3), rxbf_route.png (clean-3), rxbf_route_4b.png (top-route-4b), rxbf_route_clean2.png (clean-2) rxbf_eco.png (eco-2), rxbf_tile_route_clean7.png (clean-7's tile) and rxbf_clock_clean7.png (clean-7's top after its clock stage), rxbf_route_top8.png (top-8) show standard-cell density in grey, SRAMs in orange, tiles in blue and signal pins in red. rxbf_eco.png marks the 37 cells of the functional ECO in green (``scripts/layout_picture.py DB PNG 1400 eco_cell_``). rxbf_clock_clean7.png and rxbf_route_top8.png mark the lane feeders' cells in green (prefix ``lanes\[``).
+The pictures rxbf_tile_place.png (tile-place-3), rxbf_tile_route.png (tile-route-2), rxbf_place.png (top-place-6), rxbf_grt.png (top-grt-3), rxbf_route.png (clean-3), rxbf_route_4b.png (top-route-4b), rxbf_route_clean2.png (clean-2) rxbf_eco.png (eco-2), rxbf_tile_route_clean7.png (clean-7's tile) and rxbf_clock_clean7.png (clean-7's top after its clock stage), rxbf_route_top8.png (top-8) and rxbf_tile_route_clean7b.png (clean-7b's tile) show standard-cell density in grey, SRAMs in orange, tiles in blue and signal pins in red. rxbf_eco.png marks the 37 cells of the functional ECO in green (``scripts/layout_picture.py DB PNG 1400 eco_cell_``). rxbf_clock_clean7.png and rxbf_route_top8.png mark the lane feeders' cells in green (prefix ``lanes\[``).
 
 Checks seen to fail
 -------------------

@@ -4,7 +4,7 @@ Cianjur-RXBF is the receive beamformer of a satcom terminal chip, built as an AS
 
 ![Routed top of release 1.2 (top-8): tiles in blue, SRAMs in orange, standard-cell density in grey, the lane feeders' cells in green](runs/rxbf_route_top8.png)
 
-Release 1.2 is the RTL at commit 6838718, with release 1.1's pass refusal and six further mends, laid out afresh at both levels. Its tile (clean-7) gives SIGNOFF PASS with `signoff run --release` (28 checks, at commit a86d69f), and its top, top-8, gives SIGNOFF PASS with `signoff run --release` (30 checks passed, setup +1.670 ps at SS, hold +1.957 ps at FF, 134.43 mW on the workload, at commit a86d69f in clean-7's clone with the record renewed). top-8 is the top rebuilt by `make views-top` from global placement on, with the lane feeders kept in the south strip (placement at commit f6e0483, the stages from global routing on at a86d69f), on clean-7's synthesis, floorplan and tile. Release 1.2 is not fully signed off, since three own checks miss: the clock skew at the top reads 108.9 ps at SS against its 100 ps limit, flat timing of both netlists finds hold misses at FF on three endpoints (the worst -4.7 ps, from `tile5/cal_error[3]` into `capture.staged_error[113]`), and the tile misses the routed utilization target (55.9% against 58% within 2 points). The other own checks pass on it (see Release 1.2 below). Release 1.1 is commit 4950964: release 1.0 with the pass-start lock-up (R32) removed by a functional ECO of the routed top. Release 1.0 is commit 54f67ae. The tile, the top of release 1.0 and the ECO'd top of release 1.1 each give SIGNOFF PASS with `signoff run --release`, and neither release is fully signed off, because the own clock skew check at the top misses its 100 ps limit with 132.2 ps at SS (clean-3 and eco-2).
+Release 1.2 is the RTL at commit 6838718, with release 1.1's pass refusal and six further mends. Its first layout, clean-7's tile with the top top-8, gives SIGNOFF PASS with `signoff run --release` at both levels (tile 28 checks; top 30 checks, setup +1.670 ps at SS, hold +1.957 ps at FF, 134.43 mW), and is built by the flow at commit 50a6572. It misses three own checks: the top's clock skew (108.9 ps at SS against 100 ps), flat timing's hold at FF on three endpoints (-4.7 ps from `tile5/cal_error[3]` into `capture.staged_error[113]`) and the tile's routed utilization (55.9% against 58% within 2 points). The second layout of release 1.2, clean-7b, mends the last two at their causes: the tile's core is sized from release 1.2's routed cell area (commit 3be0e4c), and the tiles' timing views now carry the routed clock-to-output arrivals, the earliest in the fast view, so that the top's repair and sign-off see the hold paths that flat timing found (commit 0f37f7f; section Release 1.2 below). Its tile gives SIGNOFF PASS with `--release` (28 checks, at commit bb7f8df) and passes its own checks, utilization 58.0%. Its top had not been built to the end at this commit, so release 1.2's layout to integrate is still the first. Release 1.1 is commit 4950964: release 1.0 with the pass-start lock-up (R32) removed by a functional ECO of the routed top. Release 1.0 is commit 54f67ae. The tile, the top of release 1.0 and the ECO'd top of release 1.1 each give SIGNOFF PASS with `signoff run --release`, and neither release is fully signed off, because the own clock skew check at the top misses its 100 ps limit with 132.2 ps at SS (clean-3 and eco-2).
 
 ## Targets and measured results
 
@@ -47,13 +47,14 @@ Closed:
 - The six mends of release 1.2 are in rtl/ and model/ at commit 6838718, each with a test that fails on release 1.1's RTL and passes on the mended RTL (table under Release 1.2). At 57e3f50 the sign-off bench, coverage and mutants pass on the mended RTL (`signoff run signoff/rxbf.toml --only lock,design,bench,coverage,mutants`).
 - The interface document, the plan and the calibration section state the behaviour that they left open at ports, and the statements that were false of the built macro are corrected (pass length 2,724 cycles from `pass_start` to `pass_done`, final outlines, clock repeater spacing, design review row R11).
 - Release 1.2 is laid out at both levels: its tile (clean-7) and its top (top-8, with the lane feeders in the south strip as the plan places them) give SIGNOFF PASS (28 and 30 checks) with `--release`, and its own copy counts, scan shift, view checks, reset simulations and the layout checks but skew (top) and utilization (tile) pass.
+- The timing views of both levels carry each clocked output's routed clock-to-output arrivals, the earliest in the fast view and the latest in the slow and typical views, with no output load counted in (commit 0f37f7f). The writer's tables had counted the SDC's load, taken the latest arrival and left out the output wire, so that the top timed hold from `tile5/cal_error[3]` into `capture.staged_error[113]` 10.6 ps better than flat timing. The view check compares clock to output at the SDC's load and at 2.5 times it, and fails on clean-7's tile views.
+- Release 1.2's second tile (clean-7b) holds 4,265.4 um2 of cells on a core of 390 rows, 58.0%, and gives SIGNOFF PASS with `--release` (28 checks, setup +7.164 ps at SS, hold +6.339 ps at FF, at commit bb7f8df). Its layout checks, scan shift, copy count and view check pass.
 - At commit d108a18, one `make signoff` from a clean checkout rebuilt and signed off both releases: clean-6, in an empty build folder, rebuilt the tile, the top and the ECO'd top equal to the released ones and gave SIGNOFF PASS with `--release` at all three, in 6 h 44 min. It ends `signoff: 18 passed, 2 failed (layout_top layout_eco)` on the skew miss below (run record "Rebuild of both releases by one make signoff").
 
 Open:
 - The own clock skew check of release 1.0's and 1.1's top reads 132.2 ps at SS against 100 ps in clean-3, and 109.7 ps at best in top-route-3b. The late tail comes from the capture unit's staging gate, whose slowest registers hang on the split buffers of the global-route step. The cause and four attempts are in the run record "Top clock skew against the own limit", and the miss stands in signoff/pending as `layout_top_skew`. `make signoff` therefore reported the layout checks of both tops (`layout_top`, `layout_eco`) as failed in clean-6. The ECO'd top keeps the clock tree of release 1.0, so its skew check reads the same 132.2 ps.
-- Release 1.2's own checks miss in three places: the top's clock skew (108.9 ps at SS against 100 ps, top-8), flat timing's hold at FF (-4.7 ps on three endpoints from `tile5`'s `cal_error` into `capture.staged_error`, which timing with the tile's views does not show), and the tile's utilization below. Neither of the first two causes was analysed, and a hold buffer on the three endpoints by another ECO round was not run.
+- Release 1.2's first layout (clean-7's tile, top-8) misses three own checks: the top's clock skew (108.9 ps at SS against 100 ps), flat timing's hold at FF (-4.7 ps on three endpoints from `tile5`'s `cal_error` into `capture.staged_error`, which the tile's views of that layout hid) and the tile's utilization (55.9%). The second layout mends the views and the tile's core, and its top is not yet built to the end and signed off, so flat timing and the top's layout checks have not been run on it.
 - Release 1.2's top (top-8) was built by `make views-top` in clean-7's build folder from global placement on, not by one `make signoff` from an empty folder, and its second ECO round had the pin without access listed by hand at its start, as the flow lists it from commit df99363. No `make signoff` has run at this commit.
-- Release 1.2's tile misses the routed utilization target with 55.9% against 58% within 2 points (clean-7), because its routed cell area (4,262.4 um2) is 5.3% below release 1.0's on the same core. Shrinking the core changes the outline and the top's floorplan, and is not done.
 - The release 1.1 ECO is no longer part of `make signoff` (its steps run at commit 501faa2).
 - The routers of the top stop with DRT-1231 on a few scan-enable pins (`rls_engine.u_even_re[2][17]` first, `rls_engine.control[6][17]` in top-8), and the flow routes such a pin's net afresh and runs again. The cause is not known (run record "Release 1.1 functional ECO", section Pins without access).
 - The smaller flow items, the surviving mutants and the full list of what was closed are in the run record "Release 1.0".
@@ -97,6 +98,21 @@ clean-7 is `make signoff` in a fresh clone at 6838718 from an empty build folder
 Own checks of the tile were run by hand on clean-7's database: scan shift and the view check pass, and the layout checks pass but utilization, 55.9% of the core against 58% within 2 points, because the routed tile holds 5.3% less cell area than release 1.0's on the same core. Own checks of top-8 were run by hand with the commands of `make signoff`: the copy counts, the reset simulation on the RTL and on the top's netlist, scan shift and the layout checks but the skew check pass, and two miss: the clock skew at SS reads 108.9 ps against 100 ps, and flat timing of both netlists finds hold misses at FF on three endpoints, the worst -4.7 ps from `tile5/cal_error[3]` into `capture.staged_error[113]`, where timing with the tile's views reads none. Neither cause was analysed, and a hold buffer on the three endpoints by another ECO round was not run. The tile's view check, scan shift and layout checks ran again beside them with the same results as above.
 
 Sign-off's mutant draws on the mended RTL leave survivors that the project's benches answer: the tile's `~lane_last` mutant is now caught by the `gaps` run, the passes counter's carry and a reset-free `cal_valid` by new cases of `request_meet` and the tile unit bench, and the rest are shown invisible at the ports of `rxbf` (run record "Release 1.2: a new layout of both levels", section Survivors of the mutant draws).
+
+### Second layout (clean-7b)
+
+clean-7b is built in clean-7's clone and build folder by `make views-tile` and `make views-top`, on clean-7's synthesis of both levels, whose inputs did not change (run record "Release 1.2: the second layout"). It mends two of the first layout's misses at their causes:
+
+- Hold across the tile boundary. write_timing_model counts the SDC's `set_load` on an output into every value of its clock-to-output table, builds the table from the latest arrival, and leaves the wire between the output driver and the pin out of the load's effect. The top therefore timed the paths from a tile's outputs into its registers too late at FF, by 10.6 ps on `tile5/cal_error[3]` into `capture.staged_error[113]`. From commit 0f37f7f the views step (flow/lib/views.tcl with flow/lib/early_arcs.tcl) writes with no output load and sets each table onto the routed arrivals measured with no load and at 1, 2, 3 and 6 times the SDC's load, the earliest in the fast view. With the new fast view of clean-7's tile, top-8's own timing reads that path at -6.0 ps, 1.3 ps below flat timing, and the top's repair and sign-off time it with that view. A view can carry one table for each edge, so setup at FF and hold at SS and TT are timed on these paths with the other side's arrivals; requirement 10 asks for setup at SS and hold at FF.
+- The tile's utilization. The tile's core is sized from release 1.2's routed cell area (4,262 um2 at 58%, commit 3be0e4c): 390 rows instead of 404, die 70.956 x 106.380 um. The top's die follows at 651.348 x 215.460 um (3.02:1), its bumps are written again for the re-centred mesh, and the top's placement legalises over 80 um (commit 3bb7741), since a repair buffer landed 33 um inside tile7.
+
+| figure | clean-7 tile | clean-7b tile |
+|---|---|---|
+| `signoff run --release` | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 28 passed (bb7f8df, after `--record --only placement` renewed the two areas) |
+| setup at SS, hold at FF | +3.533 ps, +5.197 ps | +7.164 ps, +6.339 ps |
+| die, routed cell area, utilization | 70.956 x 110.160 um, 4,262.4 um2, 55.9% (missed) | 70.956 x 106.380 um, 4,265.4 um2, 58.0% |
+| power on the workload | 11.912 mW | 11.928 mW |
+| own checks | layout checks but utilization, scan shift, views | layout checks, scan shift, copies, views (all pass) |
 
 Release 1.1's record follows.
 
