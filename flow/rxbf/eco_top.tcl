@@ -28,4 +28,17 @@ proc detailed_route {args} {
     pin_access
     rxbf_stock_detailed_route {*}$args
 }
+
+# Useful skew before the setup repair: pads in front of the clock pins of registers that miss
+# setup beyond what the repair's Vt swaps and sizing can take back (flow/rxbf/skew.tcl)
+source [file join [file dirname [info script]] balance.tcl]
+source [file join [file dirname [info script]] skew.tcl]
+rename repair_timing rxbf_unskewed_repair_timing
+proc repair_timing {args} {
+    if {"-setup" in $args} {
+        skew_rounds [expr {$::setup_margin * 1e12}] [expr {$::hold_margin * 1e12}] \
+            {read_corner_parasitics $::eco_dir/routed.spef}
+    }
+    return [rxbf_unskewed_repair_timing {*}$args]
+}
 source $::env(RXBF_ROOT)/flow/lib/eco_route.tcl
