@@ -28,7 +28,7 @@ $(TILE_STAMPS)/eco.done: $(TILE_STAMPS)/eco.hash $(TILE_STAMPS)/route.done
 	touch $@
 
 # Top
-$(eval $(call stage_hash,rxbf,eco,$(TOP_DIR)/backend.mk $(TOP_DIR)/final.tcl $(TOP_DIR)/eco_top.tcl $(TOP_DIR)/balance.tcl $(TOP_DIR)/skew.tcl $(TOP_DIR)/neighbours.tcl $(TOP_DIR)/legalise.tcl $(LIB)/eco_route.tcl,clock,$(ECO_TOP_MARGINS) $(ECO_TOP_CORES)))
+$(eval $(call stage_hash,rxbf,eco,$(TOP_DIR)/backend.mk $(TOP_DIR)/final.tcl $(TOP_DIR)/eco_top.tcl $(TOP_DIR)/balance.tcl $(TOP_DIR)/skew.tcl $(TOP_DIR)/strays.tcl $(TOP_DIR)/neighbours.tcl $(TOP_DIR)/legalise.tcl $(LIB)/eco_route.tcl,clock,$(ECO_TOP_MARGINS) $(ECO_TOP_CORES)))
 
 $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.hash $(TOP_STAMPS)/clock.done
 	@echo "[flow] rxbf: timing ECO on the routed database"
@@ -53,7 +53,7 @@ endef
 
 # Second round at the top: hold and slew judged on the first round's extraction (eco_second.tcl).
 # It runs in the folder eco2 and hands its result to the final stage as 5_route.odb.
-$(eval $(call stage_hash,rxbf,eco2,$(TOP_DIR)/backend.mk $(TOP_DIR)/final.tcl $(TOP_DIR)/eco_second.tcl $(TOP_DIR)/eco_top.tcl $(TOP_DIR)/balance.tcl $(TOP_DIR)/skew.tcl $(TOP_DIR)/neighbours.tcl $(TOP_DIR)/legalise.tcl $(LIB)/eco_route.tcl,eco,$(ECO_TOP_MARGINS) $(ECO_TOP_CORES)))
+$(eval $(call stage_hash,rxbf,eco2,$(TOP_DIR)/backend.mk $(TOP_DIR)/final.tcl $(TOP_DIR)/eco_second.tcl $(TOP_DIR)/eco_top.tcl $(TOP_DIR)/balance.tcl $(TOP_DIR)/skew.tcl $(TOP_DIR)/strays.tcl $(TOP_DIR)/neighbours.tcl $(TOP_DIR)/legalise.tcl $(LIB)/eco_route.tcl,eco,$(ECO_TOP_MARGINS) $(ECO_TOP_CORES)))
 
 $(TOP_STAMPS)/eco2.done: $(TOP_STAMPS)/eco2.hash $(TOP_STAMPS)/eco.done
 	@echo "[flow] rxbf: timing ECO, second round, on the first round's extraction"

@@ -29,13 +29,25 @@ proc detailed_route {args} {
     rxbf_stock_detailed_route {*}$args
 }
 
-# Useful skew before the setup repair: pads in front of the clock pins of registers that miss
-# setup beyond what the repair's Vt swaps and sizing can take back (flow/rxbf/skew.tcl)
+# Before the setup repair: lane-feeder cells beside their tile moved back under it
+# (flow/rxbf/strays.tcl), then pads in front of the clock pins of registers that miss setup beyond
+# what the repair's Vt swaps and sizing can take back (flow/rxbf/skew.tcl). The move runs in the
+# round's first repair call and the pads in its first setup repair, once each, after the round has
+# recorded every cell and net, so that it legalises them and routes their nets.
 source [file join [file dirname [info script]] balance.tcl]
 source [file join [file dirname [info script]] skew.tcl]
+source [file join [file dirname [info script]] strays.tcl]
 rename repair_timing rxbf_unskewed_repair_timing
 proc repair_timing {args} {
-    if {"-setup" in $args} {
+    if {![info exists ::rxbf_strays_moved]} {
+        set ::rxbf_strays_moved 1
+        if {[feeder_strays]} {
+            estimate_parasitics -placement
+            read_corner_parasitics $::eco_dir/routed.spef
+        }
+    }
+    if {"-setup" in $args && ![info exists ::rxbf_skewed]} {
+        set ::rxbf_skewed 1
         skew_rounds [expr {$::setup_margin * 1e12}] [expr {$::hold_margin * 1e12}] \
             {read_corner_parasitics $::eco_dir/routed.spef}
     }
