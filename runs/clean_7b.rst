@@ -55,3 +55,19 @@ The tile's core is sized from clean-7's routed cell area (``RXBF_ROUTED_AREA`` 4
 The first ``signoff run signoff/rxbf_tile.toml --release`` failed only the record check, on the core and die areas that the new core changes on purpose (7,357.9 against 7,622.1 um2 and 7,548.3 against 7,816.5 um2, within 2%). ``signoff run signoff/rxbf_tile.toml --record --only placement`` wrote the new areas and cell area into runs/signoff.csv, and the second release run, at commit bb7f8df, gives SIGNOFF PASS, 28 passed: setup +7.164 ps at SS, hold +6.339 ps at FF, 11.928 mW on the workload, 143,190 um of wire.
 
 Own checks of the tile, run by hand with the commands of ``make signoff``: the layout checks (all six pass, figures above), scan shift (2 chains of 1,452 and 1,453 flip-flops), the copy count (20 of 20) and the view check (LEF and Liberty at SS, TT and FF pass; worst difference 0.980 ps at SS, 0.900 ps at FF and 0.960 ps at TT, each at 2.5 times the SDC's load on a ``psum`` port) pass.
+
+Top
+---
+
+The top was rebuilt from its floorplan by ``make views-top`` at commit 3bb7741 and, from the timing ECO on, at commit d4b79d5.
+
+- Floorplan: the south strip, the shorter tiles, the coefficient channel and the north region need 794 rows, more than the 788 that the area at 52% asks, so the core is 650.268 x 214.380 um and the die 651.348 x 215.460 um (3.02:1). The floorplan check passes (utilization 50.8% before routing). The bumps were written again from this floorplan: 104 pads of each supply on the re-centred mesh.
+- Placement stopped once with DPL-0036 on ``wire9005``, a BUFx6f of the placement's own repair that landed 33 um inside tile7, beyond the legaliser's default reach of 27 um. From commit 3bb7741 the placement stage's detailed placement reaches 80 um, as global routing's and the ECO rounds' do. The placement then read -49.4 ps of setup with ideal clocks, on the beam adder's root.
+- Clock tree: 5,458 hold buffers; the flow read -30.8 ps of setup and +14.8 ps of hold after it.
+- Global routing: no overflow; setup -28.4 ps on ``beam_components[0].beam_sum[24]``, hold +15.0 ps. Its hold repair buffered paths from the tiles' ``cal_sample`` into ``capture.staged_sample`` (-11.7 ps before the repair), which the tiles' new fast views show.
+- Detailed routing: 0 violations after about an hour on 12 threads.
+- Clock balance on the routed wires: target 510.9 ps, 13 pads. Its router stopped once with DRT-1231 on ``status.shadow_word3[15]/D`` and routed at the second attempt.
+
+Timed in ``func`` mode on the routed database before the balance (OpenSTA, its own extraction read at SS and FF), the top missed setup by 51.2 ps from ``beam_components[0].quad_east_sum[2]`` into ``beam_components[0].beam_sum[24]``. Its cells are SLVT already, and the capture register's leaf of the centre branch clocks about 50 ps before the launching leaf of the tile-3 branch, while the paths out of ``beam_sum`` keep more than 500 ps. The first ECO round's Vt swaps and sizing cannot take back that much, so from commit ea75013 the round first pads the clock pins of the registers that miss setup (flow/rxbf/skew.tcl), within the setup slack of their paths out and the hold slack into their D and SE pins at FF. On the same routed database two rounds of pads (16 registers) took the worst setup to -0.7 ps, on ``readback.stage2_local[20]``, whose hold at FF left no room for a pad.
+
+The layout checks on the routed database failed ``feeders``: global placement had put four control registers of ``lanes[0].feeder`` under tile1, up to 24 um beyond tile0's span and the channel, and five of ``lanes[7].feeder`` under tile6. flow/rxbf/feeders.tcl moves only the cells above the strip. From commit d4b79d5 the ECO round's first repair call moves every lane-feeder cell beside its tile back into the strip under it (flow/rxbf/strays.tcl), and the round legalises it and routes its nets again; feeders.tcl itself is unchanged, so the global placement of this layout stands.

@@ -469,8 +469,19 @@ Each row is one flow run that decided something. Slack and total negative slack 
      - passes (sign-off)
      - 4,265
      - clean_7b.rst
+   * - clean-7b (top)
+     - 3bb7741 (floorplan to clock balance), in the same build, by ``make views-top``
+     - ``rxbf`` (release 1.2, second layout)
+     - floorplan on the shorter tiles, placement, clock tree, global and detailed routing, clock balance; the timing ECO rounds, the final stage and sign-off not run to the end
+     - -51.2 (func, routed, before the balance, OpenSTA session of its own)
+     - -207.0
+     - -43.7 (FF, routed, scan inputs)
+     - 0
+     - 0 router violations
+     - 6,938
+     - clean_7b.rst
 
-The pictures rxbf_tile_place.png (tile-place-3), rxbf_tile_route.png (tile-route-2), rxbf_place.png (top-place-6), rxbf_grt.png (top-grt-3), rxbf_route.png (clean-3), rxbf_route_4b.png (top-route-4b), rxbf_route_clean2.png (clean-2) rxbf_eco.png (eco-2), rxbf_tile_route_clean7.png (clean-7's tile) and rxbf_clock_clean7.png (clean-7's top after its clock stage), rxbf_route_top8.png (top-8) and rxbf_tile_route_clean7b.png (clean-7b's tile) show standard-cell density in grey, SRAMs in orange, tiles in blue and signal pins in red. rxbf_eco.png marks the 37 cells of the functional ECO in green (``scripts/layout_picture.py DB PNG 1400 eco_cell_``). rxbf_clock_clean7.png and rxbf_route_top8.png mark the lane feeders' cells in green (prefix ``lanes\[``).
+The pictures rxbf_tile_place.png (tile-place-3), rxbf_tile_route.png (tile-route-2), rxbf_place.png (top-place-6), rxbf_grt.png (top-grt-3), rxbf_route.png (clean-3), rxbf_route_4b.png (top-route-4b), rxbf_route_clean2.png (clean-2) rxbf_eco.png (eco-2), rxbf_tile_route_clean7.png (clean-7's tile) and rxbf_clock_clean7.png (clean-7's top after its clock stage), rxbf_route_top8.png (top-8) rxbf_tile_route_clean7b.png (clean-7b's tile) and rxbf_route_clean7b.png (clean-7b's top after detailed routing, before the clock balance) show standard-cell density in grey, SRAMs in orange, tiles in blue and signal pins in red. rxbf_eco.png marks the 37 cells of the functional ECO in green (``scripts/layout_picture.py DB PNG 1400 eco_cell_``). rxbf_clock_clean7.png, rxbf_route_top8.png and rxbf_route_clean7b.png mark the lane feeders' cells in green (prefix ``lanes\[``).
 
 Checks seen to fail
 -------------------
