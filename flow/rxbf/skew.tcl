@@ -63,6 +63,10 @@ proc skew_pad_delay {corner min_max} {
 # One round of pads; margins in ps, tag names the round's pads
 proc skew_pads {setup_margin hold_margin tag} {
     set block [ord::get_db_block]
+    # balance.tcl looks the pad up when it is sourced, which the ECO round does before it loads
+    # the design; the first ECO run crashed in dbInst::create on the empty master
+    set ::pad_master [[ord::get_db] findMaster $::env(RXBF_CLOCK_PAD)]
+    if {$::pad_master eq "NULL"} { error "skew: no master $::env(RXBF_CLOCK_PAD)" }
     sta::find_timing 1
     set slow_pad [skew_pad_delay slow max]
     set fast_pad [skew_pad_delay fast min]
