@@ -71,3 +71,7 @@ The top was rebuilt from its floorplan by ``make views-top`` at commit 3bb7741 a
 Timed in ``func`` mode on the routed database before the balance (OpenSTA, its own extraction read at SS and FF), the top missed setup by 51.2 ps from ``beam_components[0].quad_east_sum[2]`` into ``beam_components[0].beam_sum[24]``. Its cells are SLVT already, and the capture register's leaf of the centre branch clocks about 50 ps before the launching leaf of the tile-3 branch, while the paths out of ``beam_sum`` keep more than 500 ps. The first ECO round's Vt swaps and sizing cannot take back that much, so from commit ea75013 the round first pads the clock pins of the registers that miss setup (flow/rxbf/skew.tcl), within the setup slack of their paths out and the hold slack into their D and SE pins at FF. On the same routed database two rounds of pads (16 registers) took the worst setup to -0.7 ps, on ``readback.stage2_local[20]``, whose hold at FF left no room for a pad.
 
 The layout checks on the routed database failed ``feeders``: global placement had put four control registers of ``lanes[0].feeder`` under tile1, up to 24 um beyond tile0's span and the channel, and five of ``lanes[7].feeder`` under tile6. flow/rxbf/feeders.tcl moves only the cells above the strip. From commit d4b79d5 the ECO round's first repair call moves every lane-feeder cell beside its tile back into the strip under it (flow/rxbf/strays.tcl), and the round legalises it and routes its nets again; feeders.tcl itself is unchanged, so the global placement of this layout stands.
+
+The first run of the timing ECO round with these steps, at commit d4b79d5, moved the nine lane-feeder cells and then crashed in dbInst::create on its first pad: eco_top.tcl sources balance.tcl before the round loads the design, so the pad master that balance.tcl looks up was empty. From commit a7d4cfc the skew step looks the master up itself, and the round was started again from the clock balance's database.
+
+CI (``.ci/run`` with an empty HOME, in a fresh clone) passed at commit 1e9b8f2 (19 passed, 1,420 s beside the top's detailed routing) and at commit 1e2cc7e (19 passed, 1,145 s beside the clock balance).

@@ -53,10 +53,10 @@ Closed:
 
 Open:
 - The own clock skew check of release 1.0's and 1.1's top reads 132.2 ps at SS against 100 ps in clean-3, and 109.7 ps at best in top-route-3b. The late tail comes from the capture unit's staging gate, whose slowest registers hang on the split buffers of the global-route step. The cause and four attempts are in the run record "Top clock skew against the own limit", and the miss stands in signoff/pending as `layout_top_skew`. `make signoff` therefore reported the layout checks of both tops (`layout_top`, `layout_eco`) as failed in clean-6. The ECO'd top keeps the clock tree of release 1.0, so its skew check reads the same 132.2 ps.
-- Release 1.2's first layout (clean-7's tile, top-8) misses three own checks: the top's clock skew (108.9 ps at SS against 100 ps), flat timing's hold at FF (-4.7 ps on three endpoints from `tile5`'s `cal_error` into `capture.staged_error`, which the tile's views of that layout hid) and the tile's utilization (55.9%). The second layout mends the views and the tile's core. Its top is not yet built to the end and signed off, so sign-off, flat timing and the top's own checks have not been run on it, and release 1.2's issue of hold across the tile boundary and the tile's utilization is closed only when they pass on it. On its way the top met two new misses, both mended in the first timing ECO round and not yet seen through to its end: setup at SS of -51.2 ps on the routed root of `beam_components[0]` of the beam adder (useful-skew pads, flow/rxbf/skew.tcl) and nine lane-feeder cells beside their tile's span (flow/rxbf/strays.tcl). The flow at the head of main builds the second layout, and `make signoff` has not run at it.
+- Release 1.2's first layout (clean-7's tile, top-8) misses three own checks: the top's clock skew (108.9 ps at SS against 100 ps), flat timing's hold at FF (-4.7 ps on three endpoints from `tile5`'s `cal_error` into `capture.staged_error`, which the tile's views of that layout hid) and the tile's utilization (55.9%). The second layout mends the views and the tile's core. Its top is not yet built to the end and signed off, so sign-off, flat timing and the top's own checks have not been run on it, and the two mends count as done only when they pass there. On its way the top met two new misses, both mended in the first timing ECO round, which was running again when this commit was made: setup at SS on the routed root of the beam adder's `beam_components[0]` (useful-skew pads on 11 registers, flow/rxbf/skew.tcl) and nine lane-feeder cells beside their tile's span (flow/rxbf/strays.tcl; flow/rxbf/feeders.tcl at global placement still leaves such cells, and the ECO round moves them). The pads lengthen those registers' clocks by up to 58 ps at SS, which the own skew check counts. The flow at the head of main builds the second layout, and `make signoff` has not run at it.
 - Release 1.2's top (top-8) was built by `make views-top` in clean-7's build folder from global placement on, not by one `make signoff` from an empty folder, and its second ECO round had the pin without access listed by hand at its start, as the flow lists it from commit df99363. No `make signoff` has run at this commit.
 - The release 1.1 ECO is no longer part of `make signoff` (its steps run at commit 501faa2).
-- The routers of the top stop with DRT-1231 on a few scan-enable pins (`rls_engine.u_even_re[2][17]` first, `rls_engine.control[6][17]` in top-8), and the flow routes such a pin's net afresh and runs again. The cause is not known (run record "Release 1.1 functional ECO", section Pins without access).
+- The routers of the top stop with DRT-1231 on a few scan-enable pins (`rls_engine.u_even_re[2][17]` first, `rls_engine.control[6][17]` in top-8, `status.shadow_word3[15]/D` in clean-7b's clock balance), and the flow routes such a pin's net afresh and runs again. The cause is not known (run record "Release 1.1 functional ECO", section Pins without access).
 - The smaller flow items, the surviving mutants and the full list of what was closed are in the run record "Release 1.0".
 
 ## Release 1.0
@@ -114,9 +114,9 @@ clean-7b is built in clean-7's clone and build folder by `make views-tile` and `
 | power on the workload | 11.912 mW | 11.928 mW |
 | own checks | layout checks but utilization, scan shift, views | layout checks, scan shift, copies, views (all pass) |
 
-clean-7b's top was built from its floorplan to the clock balance on the routed wires (die 651.348 x 215.460 um, 0 router violations; picture runs/rxbf_route_clean7b.png). Its timing ECO rounds, final stage, views, sign-off and own checks have not run, so it is not a release. Two misses came up on the routed top and are mended in the flow's first timing ECO round from commits ea75013 and d4b79d5, which have not yet run on it:
+clean-7b's top was built from its floorplan to the clock balance on the routed wires (die 651.348 x 215.460 um, 0 router violations; picture runs/rxbf_route_clean7b.png). Its timing ECO rounds, final stage, views, sign-off and own checks have not run to the end, so it is not a release. Two misses came up on the routed top and are mended in the flow's first timing ECO round from commits ea75013, d4b79d5 and a7d4cfc. That round was running on the balanced top when this commit was made: it had moved the nine cells and padded 11 registers, and its repair, routing and result were not yet in.
 
-- Setup at SS on the beam adder's root. Timed in `func` mode on the routed wires, `beam_components[0].quad_east_sum[2]` into `beam_components[0].beam_sum[24]` missed by 51.2 ps: the path's cells are SLVT already, and the capture register's leaf clocks about 50 ps before the launching leaf, while the paths out of `beam_sum` keep over 500 ps. The round now pads the clock pins of registers that miss setup, within the slack of their paths out at SS and into their D and SE pins at FF (flow/rxbf/skew.tcl); on the routed database two rounds of pads on 16 registers took the worst setup to -0.7 ps before any sizing.
+- Setup at SS on the beam adder's root. Timed in `func` mode on the routed wires, `beam_components[0].quad_east_sum[2]` into `beam_components[0].beam_sum[24]` missed by 51.2 ps: the path's cells are SLVT already, and the capture register's leaf clocks about 50 ps before the launching leaf, while the paths out of `beam_sum` keep over 500 ps. The round now pads the clock pins of registers that miss setup, within the slack of their paths out at SS and into their D and SE pins at FF (flow/rxbf/skew.tcl); on the routed database before the clock balance, two rounds of pads on 16 registers took the worst setup to -0.7 ps before any sizing. In the ECO round, which reads -29.0 ps after the balance, two rounds padded 11 registers.
 - Lane feeders. Global placement put nine control registers of `lanes[0].feeder` and `lanes[7].feeder` in the strip under the neighbouring tile, which flow/rxbf/feeders.tcl (cells above the strip only) leaves, and the layout checks' `feeders` check fails on the routed top. The round now moves every lane-feeder cell beside its tile back under it, then legalises it and routes its nets (flow/rxbf/strays.tcl).
 
 Release 1.1's record follows.
