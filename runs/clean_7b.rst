@@ -75,3 +75,5 @@ The layout checks on the routed database failed ``feeders``: global placement ha
 The first run of the timing ECO round with these steps, at commit d4b79d5, moved the nine lane-feeder cells and then crashed in dbInst::create on its first pad: eco_top.tcl sources balance.tcl before the round loads the design, so the pad master that balance.tcl looks up was empty. From commit a7d4cfc the skew step looks the master up itself, and the round was started again from the clock balance's database.
 
 CI (``.ci/run`` with an empty HOME, in a fresh clone) passed at commit 1e9b8f2 (19 passed, 1,420 s beside the top's detailed routing) and at commit 1e2cc7e (19 passed, 1,145 s beside the clock balance).
+
+The restarted round read -29.0 ps of setup and -16.9 ps of hold at FF on the balanced top's extraction, made 41 footprint swaps, moved the nine lane-feeder cells, padded 11 registers in two rounds, inserted 188 hold buffers, and read +5.2 ps of setup and +5.0 ps of hold with the changed nets estimated from placement. It was in its detailed route (5,058 violations after the first pass, 424 nets and 2,846 neighbours) when the session's work landed, so its routed result, the second round, the final stage, the views, sign-off and the own checks of this top are not recorded here.
