@@ -285,12 +285,14 @@ endef
 TOP_ECO_ACCESS_PINS := rls_engine.control\[6\]\[17\]$$_DFF_P_/SE
 
 # The clock stage of release 1.0's inputs stops on DRT-1231 at these scan-enable pins, once each
-# (clean-3 and a rebuild from an empty build folder). Listed from the start, the stage routes as
-# its fourth attempt did, without three reroutes of a quarter of an hour each.
+# (clean-3 and a rebuild from an empty build folder), and that of release 1.2's second layout at
+# the last pin, a data pin (clean-7b). Listed from the start, the stage routes as its last attempt
+# did, without reroutes of a quarter of an hour each.
 TOP_CLOCK_ACCESS_PINS := rls_engine.u_even_re\[2\]\[17\]$$_DFFE_PP_/SE \
 	rls_engine.u_odd_re\[0\]\[4\]$$_DFFE_PP_/SE \
 	capture.error_banks\[1\].entries\[94\]$$_DFF_P_/SE \
-	$(TOP_ECO_ACCESS_PINS)
+	$(TOP_ECO_ACCESS_PINS) \
+	status.shadow_word3\[15\]$$_DFF_P_/D
 
 # The balance writes its result over 5_3_fillcell.odb, so it starts from the router's copy
 $(TOP_STAMPS)/clock.done: $(TOP_STAMPS)/clock.hash $(TOP_STAMPS)/route.done
