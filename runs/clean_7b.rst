@@ -77,3 +77,79 @@ The first run of the timing ECO round with these steps, at commit d4b79d5, moved
 CI (``.ci/run`` with an empty HOME, in a fresh clone) passed at commit 1e9b8f2 (19 passed, 1,420 s beside the top's detailed routing) and at commit 1e2cc7e (19 passed, 1,145 s beside the clock balance).
 
 The restarted round read -29.0 ps of setup and -16.9 ps of hold at FF on the balanced top's extraction, made 41 footprint swaps, moved the nine lane-feeder cells, padded 11 registers in two rounds, inserted 188 hold buffers, and read +5.2 ps of setup and +5.0 ps of hold with the changed nets estimated from placement. It was in its detailed route (5,058 violations after the first pass, 424 nets and 2,846 neighbours) when the session's work landed, so its routed result, the second round, the final stage, the views, sign-off and the own checks of this top are not recorded here.
+
+clean-8: the second layout from an empty build folder
+-----------------------------------------------------
+
+clean-8 is ``make -j2 views`` in a fresh clone at commit 3aa81c4, with build/ linked to an empty folder on a new machine of the same kind (15 cores), started at 22:28 on 2026-12-27. Commit 3aa81c4 is a0ba040 with ``status.shadow_word3[15]$_DFF_P_/D`` listed from the start among the clock stage's pins without access, where clean-7b's balance had stopped once with DRT-1231. Every stage repeated clean-7b's figures where clean-7b has them, so the second layout is the same layout built from committed files alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - end
+     - result
+   * - tile, synthesis to views (4 threads to placement, 8 after)
+     - 23:30
+     - equal to clean-7b's tile: 58.0% utilization (4,265.4 um2), skew 29.5 ps at SS, scan chains of 1,452 and 1,453 flip-flops, view check worst 0.980 ps
+   * - top synthesis to placement (4 threads), beside the tile
+     - 23:03
+     - -15.5 ps of setup with ideal clocks on the placement estimates (``beam_components[3].beam_sum[23]``)
+   * - clock tree and repair (12 threads from here on)
+     - 23:33
+     - balance target 489.3 ps, 85 pads in three rounds, 5,458 hold buffers; -30.8 ps of setup, +14.8 ps of hold
+   * - global routing and repair
+     - 00:12
+     - 0 overflow; 1,232 and 156 hold buffers in two repairs; -28.4 ps of setup, +15.0 ps of hold
+   * - detailed routing
+     - 00:54
+     - 0 violations (13,838 after the first pass)
+   * - clock balance on the routed wires
+     - 01:38
+     - target 510.9 ps, 13 pads; the five listed pins' nets routed afresh, 0 violations at the first attempt
+   * - timing ECO, first round
+     - 02:28
+     - read -29.0 ps of setup at SS and -16.9 ps of hold at FF; 41 footprint swaps, 9 lane-feeder cells moved under their tile, 11 registers padded (the worst, ``beam_components[0].beam_sum[24]``, by two pads of 29.3 ps each at SS), 188 hold buffers; 424 nets routed again, 0 violations; +5.1 ps of setup and -5.7 ps of hold at FF on the round's extraction
+   * - timing ECO, second round
+     - 03:05
+     - 19 hold buffers on the first round's extraction; 36 nets routed again, 0 violations; +5.0 ps of setup at SS and +4.7 ps of hold at FF on the round's extraction
+   * - final stage and views
+     - 03:22 (final stage from 03:06)
+     - views written one corner a session
+
+The flow took 4 h 54 min from the tile's synthesis to the top's views. The flow's final report reads +4.99 ps of setup at SS.
+
+Sign-off and own checks of the top ran in the clone with the commands of ``make signoff``, one at a time, from 03:16: ``signoff run signoff/rxbf.toml --release -j 13``, ``signoff run signoff/rxbf.toml --record --only placement,power,size,constrained,routing`` beside it (in the clone only; the record in the repository stays that of the first layout), and then the copy counts, the layout checks, flat timing, scan shift, the reset simulation on both final netlists and the view check. The tile's ``--release`` run and its own checks ran beside the top's flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - clean-8
+   * - tile, ``signoff run --release``
+     - SIGNOFF PASS, 28 passed (setup +7.164 ps at SS, hold +6.339 ps at FF, 11.928 mW)
+   * - tile, own checks
+     - copy count 20 of 20, scan shift (1,452 and 1,453), layout checks 6 of 6 (58.0%, skew 29.5 ps), view check 4 of 4 (worst 0.980 ps)
+   * - top, ``signoff run --release``
+     - SIGNOFF FAIL, 29 passed, failed: ``clocks`` (below); setup +4.994 ps at SS, hold +4.807 ps at FF, 134.59 mW on the workload, 30,138 endpoints, DRC and LVS pass, record 19 of 19 against the clone's record, which the ``--record`` run beside it had renewed at 03:50
+   * - top, copy counts
+     - 209 of 209
+   * - top, layout checks
+     - 6 passed, 1 failed: utilization 51.6%, aspect 3.02, channels 11.56 um, feeders 464 cells in the strip (0 above, 0 beside), SLVT 6.6%; clock skew at SS 154.6 ps (insertion 414.8/503.6/569.4 ps), missed
+   * - top, flat timing
+     - pass: setup +4.8 ps at SS (``func``), hold +4.8 ps at FF (``func`` and ``shift``, ``capture.staged_sample[38]`` into ``snapshot_ram0``), no pin over a slew or capacitance limit
+   * - top, scan shift
+     - pass, 16 chains of 1,872 to 1,874 flip-flops
+   * - reset simulation on both final netlists
+     - pass
+   * - top, view check
+     - pass: LEF, and Liberty at SS, TT and FF (86 arcs each, worst 0.241 ps at SS)
+
+The hold paths from the tiles' ``cal_error`` into ``capture.staged_error`` that flat timing failed on top-8 pass here: the top's repair and sign-off time them with the corrected fast views, and flat timing's worst hold at FF is +4.8 ps, on another path.
+
+Two new misses are left on clean-8's top, both in the staging clock behind ``capture.staging_gate``:
+
+- Sign-off's ``clocks`` check fails on one pin: ``capture.staged_error[128]$_DFF_P_/CLK`` sees 137.4 ps of slew at TT against 60 ps, in both modes. The register (SDFHx3) hangs on ``net9072``, a 129 um branch net of the staging tree driven by ``wire9073`` (BUFx16f, a buffer of the global-route step's design repair) that also feeds seven leaf buffers, and it sits 92 um from the driver. The nearest leaf buffer, ``clkbuf_leaf_2_capture.staging_clk``, stands 9.4 um from it. Moving the clock pin onto that leaf is a small ECO that was not run.
+- The own skew check reads 154.6 ps at SS. Both tails are staging registers. The leaves under ``clkbuf_1_0_1_capture.staging_clk`` clock them at 414.8 ps (``capture.staged_sample[40]``: trunk 149.4 ps, the gate's balance pads, the gate at 260.2 ps, three tree buffers, leaf 15), and the leaves under ``clkbuf_1_1_1_capture.staging_clk`` at up to 569.4 ps, through ``max_length9074`` and ``wire9073`` (24.8 ps and 56.8 ps) and a leaf buffer of 88.4 ps on a 17.5 fF load. The balance steps level the branch heads and the gate, not the leaves under it. Top-8 read 108.9 ps with the same tree recipe.
+
+Neither miss was mended in this run, so the second layout is not a release, and release 1.2's layout to integrate stays the first.

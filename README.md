@@ -4,11 +4,11 @@ Cianjur-RXBF is the receive beamformer of a satcom terminal chip, built as an AS
 
 ![Routed top of release 1.2 (top-8): tiles in blue, SRAMs in orange, standard-cell density in grey, the lane feeders' cells in green](runs/rxbf_route_top8.png)
 
-Release 1.2 is the RTL at commit 6838718, with release 1.1's pass refusal and six further mends. Its first layout, clean-7's tile with the top top-8, gives SIGNOFF PASS with `signoff run --release` at both levels (tile 28 checks; top 30 checks, setup +1.670 ps at SS, hold +1.957 ps at FF, 134.43 mW), and is built by the flow at commit 50a6572. It misses three own checks: the top's clock skew (108.9 ps at SS against 100 ps), flat timing's hold at FF on three endpoints (-4.7 ps from `tile5/cal_error[3]` into `capture.staged_error[113]`) and the tile's routed utilization (55.9% against 58% within 2 points). The second layout of release 1.2, clean-7b, mends the last two at their causes: the tile's core is sized from release 1.2's routed cell area (commit 3be0e4c), and the tiles' timing views now carry the routed clock-to-output arrivals, the earliest in the fast view, so that the top's repair and sign-off see the hold paths that flat timing found (commit 0f37f7f; section Release 1.2 below). Its tile gives SIGNOFF PASS with `--release` (28 checks, at commit bb7f8df) and passes its own checks, utilization 58.0%. Its top had not been built to the end at this commit, so release 1.2's layout to integrate is still the first. Release 1.1 is commit 4950964: release 1.0 with the pass-start lock-up (R32) removed by a functional ECO of the routed top. Release 1.0 is commit 54f67ae. The tile, the top of release 1.0 and the ECO'd top of release 1.1 each give SIGNOFF PASS with `signoff run --release`, and neither release is fully signed off, because the own clock skew check at the top misses its 100 ps limit with 132.2 ps at SS (clean-3 and eco-2).
+Release 1.2 is the RTL at commit 6838718, with release 1.1's pass refusal and six further mends. Its layout to integrate is still the first one, clean-7's tile with the top top-8, built by the flow at commit 50a6572. It gives SIGNOFF PASS with `signoff run --release` at both levels (tile 28 checks; top 30 checks, setup +1.670 ps at SS, hold +1.957 ps at FF, 134.43 mW) and misses three own checks: the top's clock skew (108.9 ps at SS against 100 ps), flat timing's hold at FF on three endpoints (-4.7 ps from `tile5/cal_error[3]` into `capture.staged_error[113]`) and the tile's routed utilization (55.9% against 58% within 2 points). The flow at the head of main builds release 1.2's second layout, which mends the last two at their causes (section Release 1.2). Its build from an empty folder, clean-8 at commit 3aa81c4, passes flat timing, the view checks and the tile's utilization, but its top fails sign-off on the clock slew of one register and misses the own skew check with 154.6 ps, so it is not a release. Release 1.1 is commit 4950964: release 1.0 with the pass-start lock-up (R32) removed by a functional ECO of the routed top. Release 1.0 is commit 54f67ae. The tile, the top of release 1.0 and the ECO'd top of release 1.1 each give SIGNOFF PASS with `signoff run --release`, and neither release is fully signed off, because the own clock skew check at the top misses its 100 ps limit with 132.2 ps at SS (clean-3 and eco-2).
 
 ## Targets and measured results
 
-The table gives the figures of release 1.0. Release 1.1's differ only where its own table below says so, and release 1.2's tile figures are under Release 1.2. Tile figures come from tile-eco-3 at commit a640668. Top figures come from clean-3, `make signoff` in a fresh clone at commit 30c28fc, whose flow inputs are those of release 1.0. Timing, slew, port registers, IR drop, power, DRC, LVS, coverage and mutants are sign-off figures. Aspect, utilization, SLVT share, channels, slots and skew come from the layout checks, and the last two rows from scripts/flat_timing and scripts/scan_shift.
+The table gives the figures of release 1.0. Release 1.1's differ only where its own table below says so, and release 1.2's are under Release 1.2. Tile figures come from tile-eco-3 at commit a640668. Top figures come from clean-3, `make signoff` in a fresh clone at commit 30c28fc, whose flow inputs are those of release 1.0. Timing, slew, port registers, IR drop, power, DRC, LVS, coverage and mutants are sign-off figures. Aspect, utilization, SLVT share, channels, slots and skew come from the layout checks, and the last two rows from scripts/flat_timing and scripts/scan_shift.
 
 | target | specification | measured | run (commit) |
 |---|---|---|---|
@@ -47,16 +47,19 @@ Closed:
 - The six mends of release 1.2 are in rtl/ and model/ at commit 6838718, each with a test that fails on release 1.1's RTL and passes on the mended RTL (table under Release 1.2). At 57e3f50 the sign-off bench, coverage and mutants pass on the mended RTL (`signoff run signoff/rxbf.toml --only lock,design,bench,coverage,mutants`).
 - The interface document, the plan and the calibration section state the behaviour that they left open at ports, and the statements that were false of the built macro are corrected (pass length 2,724 cycles from `pass_start` to `pass_done`, final outlines, clock repeater spacing, design review row R11).
 - Release 1.2 is laid out at both levels: its tile (clean-7) and its top (top-8, with the lane feeders in the south strip as the plan places them) give SIGNOFF PASS (28 and 30 checks) with `--release`, and its own copy counts, scan shift, view checks, reset simulations and the layout checks but skew (top) and utilization (tile) pass.
-- The timing views of both levels carry each clocked output's routed clock-to-output arrivals, the earliest in the fast view and the latest in the slow and typical views, with no output load counted in (commit 0f37f7f). The writer's tables had counted the SDC's load, taken the latest arrival and left out the output wire, so that the top timed hold from `tile5/cal_error[3]` into `capture.staged_error[113]` 10.6 ps better than flat timing. The view check compares clock to output at the SDC's load and at 2.5 times it, and fails on clean-7's tile views.
-- Release 1.2's second tile (clean-7b) holds 4,265.4 um2 of cells on a core of 390 rows, 58.0%, and gives SIGNOFF PASS with `--release` (28 checks, setup +7.164 ps at SS, hold +6.339 ps at FF, at commit bb7f8df). Its layout checks, scan shift, copy count and view check pass.
+- From commit 0f37f7f the timing views of both levels carry each clocked output's routed clock-to-output arrivals, the earliest in the fast view and the latest in the slow and typical views, with no output load counted in, and the view check compares clock to output at the SDC's load and at 2.5 times it (it fails on clean-7's tile views). On clean-8 the top's repair and sign-off time the tiles' `cal_error` paths with these views, and flat timing reads +4.8 ps of hold at FF and +4.8 ps of setup at SS.
+- Release 1.2's second tile holds 4,265.4 um2 of cells on a core of 390 rows, 58.0%, and gives SIGNOFF PASS with `--release` (28 checks, setup +7.164 ps at SS, hold +6.339 ps at FF), as clean-7b at commit bb7f8df and again as clean-8 at commit 3aa81c4. Its layout checks, scan shift, copy count and view check pass.
 - At commit d108a18, one `make signoff` from a clean checkout rebuilt and signed off both releases: clean-6, in an empty build folder, rebuilt the tile, the top and the ECO'd top equal to the released ones and gave SIGNOFF PASS with `--release` at all three, in 6 h 44 min. It ends `signoff: 18 passed, 2 failed (layout_top layout_eco)` on the skew miss below (run record "Rebuild of both releases by one make signoff").
 
 Open:
 - The own clock skew check of release 1.0's and 1.1's top reads 132.2 ps at SS against 100 ps in clean-3, and 109.7 ps at best in top-route-3b. The late tail comes from the capture unit's staging gate, whose slowest registers hang on the split buffers of the global-route step. The cause and four attempts are in the run record "Top clock skew against the own limit", and the miss stands in signoff/pending as `layout_top_skew`. `make signoff` therefore reported the layout checks of both tops (`layout_top`, `layout_eco`) as failed in clean-6. The ECO'd top keeps the clock tree of release 1.0, so its skew check reads the same 132.2 ps.
-- Release 1.2's first layout (clean-7's tile, top-8) misses three own checks: the top's clock skew (108.9 ps at SS against 100 ps), flat timing's hold at FF (-4.7 ps on three endpoints from `tile5`'s `cal_error` into `capture.staged_error`, which the tile's views of that layout hid) and the tile's utilization (55.9%). The second layout mends the views and the tile's core. Its top is not yet built to the end and signed off, so sign-off, flat timing and the top's own checks have not been run on it, and the two mends count as done only when they pass there. On its way the top met two new misses, both mended in the first timing ECO round, which was running again when this commit was made: setup at SS on the routed root of the beam adder's `beam_components[0]` (useful-skew pads on 11 registers, flow/rxbf/skew.tcl) and nine lane-feeder cells beside their tile's span (flow/rxbf/strays.tcl; flow/rxbf/feeders.tcl at global placement still leaves such cells, and the ECO round moves them). The pads lengthen those registers' clocks by up to 58 ps at SS, which the own skew check counts. The flow at the head of main builds the second layout, and `make signoff` has not run at it.
+- Release 1.2's first layout (clean-7's tile, top-8), the one to integrate, misses three own checks: the top's clock skew (108.9 ps at SS against 100 ps), flat timing's hold at FF (-4.7 ps on three endpoints from `tile5`'s `cal_error` into `capture.staged_error`, which the tile's views of that layout hid) and the tile's utilization (55.9%). The second layout mends the last two, and it is not signed off.
+- The second layout's top, clean-8 at commit 3aa81c4, fails sign-off in `clocks`: `capture.staged_error[128]`'s clock pin sees 137.4 ps of slew at TT against 60 ps. That register hangs on a branch net of the staging clock tree behind `capture.staging_gate` (129 um, driven by `wire9073`, a buffer that the global-route step's design repair put on the branch) beside seven leaf buffers, instead of on a leaf. No step of the flow moved it onto a leaf, and no ECO for it was run. The run's other checks pass (29 passed: setup +4.994 ps at SS, hold +4.807 ps at FF, 134.59 mW, DRC and LVS; run record "Release 1.2: the second layout", section clean-8).
+- clean-8's own skew check reads 154.6 ps at SS, over the 108.9 ps of top-8 and the 132.2 ps of releases 1.0 and 1.1. Both tails are registers of the same staging tree: its leaves under `clkbuf_1_0_1_capture.staging_clk` clock at 414.8 ps, and those under `clkbuf_1_1_1_capture.staging_clk` at up to 569.4 ps, behind the two design-repair buffers `max_length9074` and `wire9073`. The flow's balance steps level branch heads, not the leaves under one clock gate.
+- Weaknesses of the flow for the second layout: flow/rxbf/feeders.tcl leaves lane-feeder cells beside their tile at global placement, which the first timing ECO round moves (flow/rxbf/strays.tcl, 9 cells in clean-8); the useful-skew pads of that round lengthen the clocks of 11 registers by up to 58 ps at SS; a timing view carries one clock-to-output table for each edge, so the level above times setup at FF and hold at SS and TT on paths from a tile's outputs with the other corner's arrivals (requirement 10 asks for setup at SS and hold at FF).
 - Release 1.2's top (top-8) was built by `make views-top` in clean-7's build folder from global placement on, not by one `make signoff` from an empty folder, and its second ECO round had the pin without access listed by hand at its start, as the flow lists it from commit df99363. No `make signoff` has run at this commit.
 - The release 1.1 ECO is no longer part of `make signoff` (its steps run at commit 501faa2).
-- The routers of the top stop with DRT-1231 on a few scan-enable pins (`rls_engine.u_even_re[2][17]` first, `rls_engine.control[6][17]` in top-8, `status.shadow_word3[15]/D` in clean-7b's clock balance), and the flow routes such a pin's net afresh and runs again. The cause is not known (run record "Release 1.1 functional ECO", section Pins without access).
+- The routers of the top stop with DRT-1231 on a few pins (`rls_engine.u_even_re[2][17]` first, `rls_engine.control[6][17]` in top-8, `status.shadow_word3[15]/D` in clean-7b's clock balance), and the flow routes such a pin's net afresh and runs again. The pins found so far are listed from the start, so clean-8 routed each stage at its first attempt. The cause is not known (run record "Release 1.1 functional ECO", section Pins without access).
 - The smaller flow items, the surviving mutants and the full list of what was closed are in the run record "Release 1.0".
 
 ## Release 1.0
@@ -99,25 +102,30 @@ Own checks of the tile were run by hand on clean-7's database: scan shift and th
 
 Sign-off's mutant draws on the mended RTL leave survivors that the project's benches answer: the tile's `~lane_last` mutant is now caught by the `gaps` run, the passes counter's carry and a reset-free `cal_valid` by new cases of `request_meet` and the tile unit bench, and the rest are shown invisible at the ports of `rxbf` (run record "Release 1.2: a new layout of both levels", section Survivors of the mutant draws).
 
-### Second layout (clean-7b)
+### Second layout
 
-clean-7b is built in clean-7's clone and build folder by `make views-tile` and `make views-top`, on clean-7's synthesis of both levels, whose inputs did not change (run record "Release 1.2: the second layout"). It mends two of the first layout's misses at their causes:
+The flow at the head of main (from commits 3be0e4c and 0f37f7f) builds release 1.2's second layout, which mends two of the first layout's misses at their causes:
 
-- Hold across the tile boundary. write_timing_model counts the SDC's `set_load` on an output into every value of its clock-to-output table, builds the table from the latest arrival, and leaves the wire between the output driver and the pin out of the load's effect. The top therefore timed the paths from a tile's outputs into its registers too late at FF, by 10.6 ps on `tile5/cal_error[3]` into `capture.staged_error[113]`. From commit 0f37f7f the views step (flow/lib/views.tcl with flow/lib/early_arcs.tcl) writes with no output load and sets each table onto the routed arrivals measured with no load and at 1, 2, 3 and 6 times the SDC's load, the earliest in the fast view. With the new fast view of clean-7's tile, top-8's own timing reads that path at -6.0 ps, 1.3 ps below flat timing, and the top's repair and sign-off time it with that view. A view can carry one table for each edge, so setup at FF and hold at SS and TT are timed on these paths with the other side's arrivals; requirement 10 asks for setup at SS and hold at FF.
-- The tile's utilization. The tile's core is sized from release 1.2's routed cell area (4,262 um2 at 58%, commit 3be0e4c): 390 rows instead of 404, die 70.956 x 106.380 um. The top's die follows at 651.348 x 215.460 um (3.02:1), its bumps are written again for the re-centred mesh, and the top's placement legalises over 80 um (commit 3bb7741), since a repair buffer landed 33 um inside tile7.
+- Timing views. write_timing_model counts the SDC's `set_load` on an output into every value of its clock-to-output table, builds the table from the latest arrival and leaves the output wire out of the load's effect, so the tile's fast view gave `cal_error[3]` 10.6 ps late and hid the hold paths that flat timing found. The views step now writes with no output load and sets each table onto the routed arrivals measured with no load and at 1, 2, 3 and 6 times the SDC's load, the earliest in the fast view (flow/lib/views.tcl, flow/lib/early_arcs.tcl).
+- Tile core. The core is sized from release 1.2's routed cell area: 390 rows instead of 404, die 70.956 x 106.380 um. The top's die follows at 651.348 x 215.460 um (3.02:1).
 
-| figure | clean-7 tile | clean-7b tile |
+On the shorter die the top's flow also legalises its placement over 80 um (flow/rxbf/legalise.tcl), and its first timing ECO round moves lane-feeder cells that lie beside their tile back under it (flow/rxbf/strays.tcl) and pads the clock pins of registers that miss setup, within the slack of their paths out at SS and in at FF (flow/rxbf/skew.tcl). clean-8 built this layout with `make -j2 views` in an empty build folder at commit 3aa81c4, in 4 h 54 min from synthesis to the top's views, and its figures equal those of clean-7b where clean-7b has them:
+
+| figure | first layout (clean-7 tile, top-8) | second layout (clean-8) |
 |---|---|---|
-| `signoff run --release` | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 28 passed (bb7f8df, after `--record --only placement` renewed the two areas) |
-| setup at SS, hold at FF | +3.533 ps, +5.197 ps | +7.164 ps, +6.339 ps |
-| die, routed cell area, utilization | 70.956 x 110.160 um, 4,262.4 um2, 55.9% (missed) | 70.956 x 106.380 um, 4,265.4 um2, 58.0% |
-| power on the workload | 11.912 mW | 11.928 mW |
-| own checks | layout checks but utilization, scan shift, views | layout checks, scan shift, copies, views (all pass) |
+| tile `signoff run --release` | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 28 passed |
+| tile setup at SS, hold at FF | +3.533 ps, +5.197 ps | +7.164 ps, +6.339 ps |
+| tile die, routed cell area, utilization | 70.956 x 110.160 um, 4,262.4 um2, 55.9% (missed) | 70.956 x 106.380 um, 4,265.4 um2, 58.0% |
+| top `signoff run --release` | SIGNOFF PASS, 30 passed | SIGNOFF FAIL, 29 passed, failed: clocks (one clock pin over the slew limit at TT) |
+| top setup at SS, hold at FF | +1.670 ps, +1.957 ps (sign-off) | +4.994 ps, +4.807 ps (sign-off) |
+| top die, routed utilization, SLVT share, channels | 651.348 x 219.780 um, 52.0%, 6.3%, 11.56 um | 651.348 x 215.460 um, 51.6%, 6.6%, 11.56 um |
+| top clock skew at SS (own check) | 108.9 ps, missed | 154.6 ps (insertion 414.8 to 569.4 ps), missed |
+| flat timing (own check) | +0.7 ps setup; hold -4.7 ps at FF on 3 endpoints, missed | +4.8 ps setup at SS, +4.8 ps hold at FF |
+| lane feeders (layout check) | 464 cells in their strip | 464 cells in their strip |
+| view check (own check) | passes with the check before 0f37f7f, fails from it | pass at both levels (worst 0.980 ps in the tile, 0.241 ps at the top) |
+| copy counts, scan shift, reset simulation on the netlists (own checks) | pass | pass |
 
-clean-7b's top was built from its floorplan to the clock balance on the routed wires (die 651.348 x 215.460 um, 0 router violations; picture runs/rxbf_route_clean7b.png). Its timing ECO rounds, final stage, views, sign-off and own checks have not run to the end, so it is not a release. Two misses came up on the routed top and are mended in the flow's first timing ECO round from commits ea75013, d4b79d5 and a7d4cfc. That round was running on the balanced top when this commit was made: it had moved the nine cells and padded 11 registers, and its repair, routing and result were not yet in.
-
-- Setup at SS on the beam adder's root. Timed in `func` mode on the routed wires, `beam_components[0].quad_east_sum[2]` into `beam_components[0].beam_sum[24]` missed by 51.2 ps: the path's cells are SLVT already, and the capture register's leaf clocks about 50 ps before the launching leaf, while the paths out of `beam_sum` keep over 500 ps. The round now pads the clock pins of registers that miss setup, within the slack of their paths out at SS and into their D and SE pins at FF (flow/rxbf/skew.tcl); on the routed database before the clock balance, two rounds of pads on 16 registers took the worst setup to -0.7 ps before any sizing. In the ECO round, which reads -29.0 ps after the balance, two rounds padded 11 registers.
-- Lane feeders. Global placement put nine control registers of `lanes[0].feeder` and `lanes[7].feeder` in the strip under the neighbouring tile, which flow/rxbf/feeders.tcl (cells above the strip only) leaves, and the layout checks' `feeders` check fails on the routed top. The round now moves every lane-feeder cell beside its tile back under it, then legalises it and routes its nets (flow/rxbf/strays.tcl).
+Before the second layout can replace the first, its top must pass sign-off's clock slew and its skew must be brought back within the earlier figure (Status, Open). signoff/rxbf.bumps.toml and the sign-off record (runs/signoff.csv) describe the first layout; the second layout's bumps are written by scripts/bumps.py from its floorplan database, as the Cianjur-RXBF integration document, section Supply mesh and bumps, describes, and its record must be renewed with `signoff run --record` for the new outlines. The run record "Release 1.2: the second layout" holds clean-7b's and clean-8's runs, and runs/rxbf_route_clean8.png shows clean-8's routed top.
 
 Release 1.1's record follows.
 
