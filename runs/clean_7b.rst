@@ -153,3 +153,5 @@ Two new misses are left on clean-8's top, both in the staging clock behind ``cap
 - The own skew check reads 154.6 ps at SS. Both tails are staging registers. The leaves under ``clkbuf_1_0_1_capture.staging_clk`` clock them at 414.8 ps (``capture.staged_sample[40]``: trunk 149.4 ps, the gate's balance pads, the gate at 260.2 ps, three tree buffers, leaf 15), and the leaves under ``clkbuf_1_1_1_capture.staging_clk`` at up to 569.4 ps, through ``max_length9074`` and ``wire9073`` (24.8 ps and 56.8 ps) and a leaf buffer of 88.4 ps on a 17.5 fF load. The balance steps level the branch heads and the gate, not the leaves under it. Top-8 read 108.9 ps with the same tree recipe.
 
 Neither miss was mended in this run, so the second layout is not a release, and release 1.2's layout to integrate stays the first.
+
+CI (``.ci/run`` with an empty HOME, in a fresh clone on the same machine) passed at commit 3aa81c4 (19 passed, 16 min 25 s, beside the top's global routing) and at commit 32ff37e (19 passed, 16 min 30 s).
