@@ -119,6 +119,56 @@ proc split_slow_pins {} {
     return $::split_count
 }
 
+# Chain-end registers and the nets that clock them, by register name
+proc chain_end_nets {} {
+    set nets [dict create]
+    foreach iterm [chain_end_registers] {
+        dict set nets [[$iterm getInst] getName] [[$iterm getNet] getName]
+    }
+    return $nets
+}
+
+# Give a buffer of its own to each chain end that the chain-end balance moved onto a branch
+#
+# balance_chain_ends moves a late chain end ahead of the buffer that clocks it, onto that buffer's
+# input net. Where that net is a branch of the tree, the register sits among the leaf buffers at
+# the end of a branch wire, and its clock pin takes the branch's slew, which is well above the
+# 60 ps that sign-off allows a clock pin at TT once the branch is long. Each register that the
+# balance moved (its net differs from the one in before, a dict from chain_end_nets) onto a branch,
+# a net that drives buffers and no other register, gets a buffer at its clock pin, driven from that
+# net: the pin then has a slew of its own, and the move's earlier clock stands, with one lightly
+# loaded buffer in place of the leaf buffer. The test is made on the netlist, not on the estimated
+# slew, since the branch's wire is known only once it is routed. Returns the number of registers
+# given a buffer.
+proc own_buffer_chain_ends {before} {
+    set iterms {}
+    foreach iterm [chain_end_registers] {
+        set net [$iterm getNet]
+        set name [[$iterm getInst] getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [$net getName]} continue
+        set buffers 0
+        set registers 0
+        foreach other [$net getITerms] {
+            if {![$other isInputSignal]} continue
+            if {[string match BUF* [[[$other getInst] getMaster] getName]]} { incr buffers }
+            if {[sequential_clock $other]} { incr registers }
+        }
+        if {$buffers && $registers == 1} { lappend iterms $iterm }
+    }
+    if {![llength $iterms]} { return 0 }
+    global_route -start_incremental
+    foreach iterm $iterms {
+        set net [$iterm getNet]
+        move_pins $net [list $iterm]
+        puts [format "grt_balance: chain end %s moved onto %s among buffers, given a buffer of its own" \
+            [[$iterm getInst] getName] [$net getName]]
+    }
+    detailed_placement
+    global_route -end_incremental
+    retime
+    return [llength $iterms]
+}
+
 # Pad or unpad each branch to a common arrival, in rounds that route the changes incrementally
 #
 # The target is the latest arrival that the strip, the centre and the tiles can all reach, each
@@ -220,9 +270,12 @@ if {![info exists ::grt_balance_step]} {
     global_route -end_incremental
     retime
     set moves [balance_branches 0.7]
+    set chain_nets [chain_end_nets]
     set ends [balance_chain_ends 15.0 $::env(RXBF_NORTH_LATE) g2]
-    puts "grt_balance: after routing, $split split buffers, $moves pads added or taken off, $ends chain ends moved"
-    if {$split || $moves || $ends} {
+    set owned [own_buffer_chain_ends $chain_nets]
+    puts "grt_balance: after routing, $split split buffers, $moves pads added or taken off, $ends chain ends moved,\
+        $owned chain ends given a buffer of their own"
+    if {$split || $moves || $ends || $owned} {
         # As the stage does it: repair on the global routes, then legalise and route what moved
         repair_timing_helper
         global_route -start_incremental
