@@ -128,19 +128,23 @@ proc chain_end_nets {} {
     return $nets
 }
 
-# Give a buffer of its own to each chain end that the chain-end balance moved onto a branch
+# Give each chain end that the chain-end balance moved onto a branch a clock path of its own
 #
 # balance_chain_ends moves a late chain end ahead of the buffer that clocks it, onto that buffer's
-# input net. Where that net is a branch of the tree, the register sits among the leaf buffers at
-# the end of a branch wire, and its clock pin takes the branch's slew, which is well above the
-# 60 ps that sign-off allows a clock pin at TT once the branch is long. Each register that the
-# balance moved (its net differs from the one in before, a dict from chain_end_nets) onto a branch,
-# a net that drives buffers and no other register, gets a buffer at its clock pin, driven from that
-# net: the pin then has a slew of its own, and the move's earlier clock stands, with one lightly
-# loaded buffer in place of the leaf buffer. The test is made on the netlist, not on the estimated
-# slew, since the branch's wire is known only once it is routed. Returns the number of registers
-# given a buffer.
-proc own_buffer_chain_ends {before} {
+# input net. Where that net is a branch of the tree, a net that drives buffers and no other
+# register, the register sits among the leaf buffers at the end of a branch wire. Its clock pin
+# then takes the branch's slew, which exceeds the 60 ps that sign-off allows a clock pin at TT once
+# the branch is long, and a buffer at the register alone clocks it nearly as late as the leaf
+# buffer that the move took it from, which can leave it beyond the port registers' bound of
+# 47.05 ps from the mean. Each such register (its net differs from the one in before, a dict from
+# chain_end_nets) is clocked instead through a path of its own from the branch driver's input net:
+# a buffer beside the branch driver and a second one halfway from there to the register. The two
+# lightly loaded buffers take the place of the branch driver and its loaded wire, so the register
+# keeps about the move's arrival with a slew of its own. Where the branch is not driven by a
+# buffer, the register gets one buffer at its pin. The test is made on the netlist, not on the
+# estimated slew, since the branch's wire is known only once it is routed.
+# Returns the number of registers given a path.
+proc own_path_chain_ends {before} {
     set iterms {}
     foreach iterm [chain_end_registers] {
         set net [$iterm getNet]
@@ -159,9 +163,24 @@ proc own_buffer_chain_ends {before} {
     global_route -start_incremental
     foreach iterm $iterms {
         set net [$iterm getNet]
-        move_pins $net [list $iterm]
-        puts [format "grt_balance: chain end %s moved onto %s among buffers, given a buffer of its own" \
-            [[$iterm getInst] getName] [$net getName]]
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} { set driver [$other getInst] }
+        }
+        if {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+            lassign [pin_centre [$driver findITerm Y]] dx dy
+            lassign [pin_centre $iterm] rx ry
+            set copy [new_split_buffer [[$driver findITerm A] getNet] $dx $dy]
+            set half [new_split_buffer $copy [expr {($dx + $rx) / 2.0}] [expr {($dy + $ry) / 2.0}]]
+            $iterm disconnect
+            $iterm connect $half
+            set how "clocked from the input of [$driver getName] through a buffer beside it and one halfway"
+        } else {
+            move_pins $net [list $iterm]
+            set how "given a buffer at its pin"
+        }
+        puts [format "grt_balance: chain end %s moved onto the branch %s, %s" [[$iterm getInst] getName] \
+            [$net getName] $how]
     }
     detailed_placement
     global_route -end_incremental
@@ -272,9 +291,9 @@ if {![info exists ::grt_balance_step]} {
     set moves [balance_branches 0.7]
     set chain_nets [chain_end_nets]
     set ends [balance_chain_ends 15.0 $::env(RXBF_NORTH_LATE) g2]
-    set owned [own_buffer_chain_ends $chain_nets]
+    set owned [own_path_chain_ends $chain_nets]
     puts "grt_balance: after routing, $split split buffers, $moves pads added or taken off, $ends chain ends moved,\
-        $owned chain ends given a buffer of their own"
+        $owned chain ends given a clock path of their own"
     if {$split || $moves || $ends || $owned} {
         # As the stage does it: repair on the global routes, then legalise and route what moved
         repair_timing_helper
