@@ -37,9 +37,9 @@ rxbf_tile,bench_cycles,3436
 rxbf_tile,bench_element_samples_per_cycle,8
 rxbf_tile,bench_latency_cycles,20
 rxbf_tile,bench_rls_pass_cycles,2748
-rxbf_tile,cell_area_um2,4262.43
-rxbf_tile,core_area_um2,7622.07
-rxbf_tile,die_area_um2,7816.51
+rxbf_tile,cell_area_um2,4265.44
+rxbf_tile,core_area_um2,7357.94
+rxbf_tile,die_area_um2,7548.3
 rxbf_tile,excepted_endpoints,0
 rxbf_tile,exceptions,2
 rxbf_tile,hold_slack_ns,0.003819
