@@ -16,7 +16,7 @@ Every figure below names the run that gave it. Where clean-3 has no measurement 
 Release 1.2
 -----------
 
-Release 1.2 places and routes both levels again from the RTL at commit 6838718, with the floorplan recipe and the constraints of release 1.0. Its tile (clean-7) gives SIGNOFF PASS with ``--release`` (28 checks, +3.53 ps of setup at SS, +5.20 ps of hold at FF, 11.91 mW on the workload). Its top, top-8, built by ``make views-top`` with the lane feeders kept in the south strip, gives SIGNOFF PASS with ``--release`` (30 checks, +1.670 ps of setup at SS, +1.957 ps of hold at FF, 134.43 mW on the workload). Three own checks miss on release 1.2: the top's clock skew at SS reads 108.9 ps against 100 ps (insertion 464.1 to 573.0 ps), flat timing of both netlists finds hold misses at FF on three endpoints, the worst -4.7 ps from ``tile5/cal_error[3]`` into ``capture.staged_error[113]``, where timing with the tile's views reads no hold miss, and the tile's routed utilization is 55.9% against 58% within 2 points. The run record "Release 1.2: a new layout of both levels" gives the figures. The pins, the outline, the clock pin and the supply mesh stay where they are, so your floorplan, your bump map and your connections to the macro do not change. The netlist, the layout and every view are new at both levels, and you must replace the views of both ``rxbf`` and ``rxbf_tile``.
+Release 1.2 places and routes both levels again from the RTL at commit 6838718, with the floorplan recipe and the constraints of release 1.0, on a tile core sized from release 1.2's own routed cell area. Its layout is the one that the flow at commit ff0f455 builds, signed off as clean-9: the tile gives SIGNOFF PASS with ``--release`` (28 checks, +7.16 ps of setup at SS, +6.34 ps of hold at FF, 11.93 mW on the workload), and so does the top (30 checks, +3.71 ps of setup at SS, +0.69 ps of hold at FF, 134.59 mW on the workload). Flat timing of both netlists passes (+3.7 ps of setup at SS, +3.9 ps of hold at FF). One own check misses: the top's clock skew at SS reads 169.3 ps against 100 ps (insertion 414.5 to 583.8 ps). The run record "Release 1.2: the second layout" gives the figures. An earlier layout of the same RTL (clean-7's tile and the top top-8, built by the flow at commit 50a6572) also gave SIGNOFF PASS at both levels, but flat timing finds hold misses at FF on it of up to -4.7 ps from ``tile5/cal_error[3]`` into ``capture.staged_error[113]``, which its tile's views hid, so it is not for integration (run record "Release 1.2: a new layout of both levels"). The pins and the clock pin keep their edges and order; the outline is 4.32 um shorter, and the mesh and the bumps move with it (table below). The netlist, the layout and every view are new at both levels, and you must replace the views of both ``rxbf`` and ``rxbf_tile``.
 
 The function differs from the earlier releases in the cases below, where t_s is the edge of the first beat of a pass snapshot:
 
@@ -54,12 +54,14 @@ The other items compare as follows:
 
    * - item
      - release 1.2 against releases 1.0 and 1.1
-   * - ports, pin shapes, pin order, outline
-     - unchanged (top 651.348 x 219.780 um, tile 70.956 x 110.160 um)
+   * - ports, pin shapes, pin order
+     - unchanged; the ``scan_*`` pins on the north edge move south with the edge
+   * - outline
+     - 4.32 um shorter: top 651.348 x 215.460 um (was 651.348 x 219.780 um), tile 70.956 x 106.380 um (was 70.956 x 110.160 um), since the tile's core is sized from release 1.2's smaller routed cell area at its 58% target
    * - clock, constraints, port budgets
      - unchanged, one clock at 941 ps
    * - power grid, supply pins, bumps
-     - unchanged, and signoff/rxbf.bumps.toml still holds the feed points
+     - the same grid on the shorter die; the M8 and M9 mesh is centred on it again, so the 104 bumps of each supply shift with it, and signoff/rxbf.bumps.toml is written again from the new floorplan
    * - floorplan
      - the same recipe, with the tiles in one row along the south edge and the SRAMs in the north region; every cell of a lane feeder now lies in the south strip under its tile, as the plan places it (the layout checks' ``feeders`` check)
    * - netlist
@@ -71,7 +73,7 @@ The other items compare as follows:
    * - sign-off
      - Both levels are signed off with ``signoff run --release`` by ``make signoff``, which also runs the own checks (see `Rebuilding the macro`_).
    * - views
-     - The same files under the same names, written by ``make views`` under build/flow/rxbf/views and build/flow/rxbf_tile/views. The tile's fast view of this layout gives some clock-to-output arcs up to 10.6 ps late, which hides hold misses at the top (`Timing views`_).
+     - The same files under the same names, written by ``make views`` under build/flow/rxbf/views and build/flow/rxbf_tile/views. Each clocked output's clock-to-output tables are now the routed arrivals, the earliest in the fast view and the latest in the slow and typical views, with no load counted in (`Timing views`_).
 
 Release 1.1 was signed off as eco-2 at commit 4950964, with SIGNOFF PASS under ``--release`` and 31 checks passed. It gave +2.79 ps of setup at SS and +5.13 ps of hold at FF (flat timing +2.3 ps and +4.8 ps, as release 1.0) and 138.98 mW, and its ECO routed the cone's 62 nets with 0 router violations. The run record "Release 1.1 functional ECO" holds the rest of its figures. Its scripts, patches and sign-off configuration (eco/rxbf_eco.toml) stay in eco/, outside the build and CI, and run at commit 501faa2.
 
@@ -86,13 +88,13 @@ Outline and layers
      - core (um)
      - run
    * - ``rxbf``
-     - 651.348 x 219.780 (143,153 um2, 2.96:1)
-     - 650.268 x 218.700, from (0.54, 0.54)
-     - clean-3, top-8
+     - 651.348 x 215.460 (140,339 um2, 3.02:1)
+     - 650.268 x 214.380, from (0.54, 0.54)
+     - clean-7b, clean-8, clean-9
    * - ``rxbf_tile``
-     - 70.956 x 110.160 (7,816.5 um2)
-     - 69.876 x 109.080, from (0.54, 0.54)
-     - tile-route-2, clean-7
+     - 70.956 x 106.380 (7,548.3 um2)
+     - 69.876 x 105.300, from (0.54, 0.54)
+     - clean-7b, clean-8, clean-9
 
 The origin is the south-west corner of the die. Fins and gates run one way across an ASAP7 die, so the macro must never be turned by 90 degrees. The eight tiles stand in one row 10.8 um above the south edge of the die, 82.512 um apart, and the SRAMs stand in the north region about the centre (see `SRAM views`_).
 
@@ -270,7 +272,7 @@ Each lane runs I bits then Q bits of its 16-bit field, LSB first, so the westmos
 Supply mesh and bumps
 ---------------------
 
-The macro is fed from bumps placed directly over it. Each supply has 26 vertical M9 straps and 8 horizontal M8 straps, 1.6 um wide and 25 um apart. The straps come in pairs (VSS, then VDD 2 um further on), and the mesh is centred on the die by flow/rxbf/pdn.tcl so that a 16 um pad on an outer pair ends at least 4 um inside the die. The M9 straps are the macro's supply pins (``VDD`` and ``VSS`` in the abstract, each 26 rectangles from y 0.531 to 219.249 um).
+The macro is fed from bumps placed directly over it. Each supply has 26 vertical M9 straps and 8 horizontal M8 straps, 1.6 um wide and 25 um apart. The straps come in pairs (VSS, then VDD 2 um further on), and the mesh is centred on the die by flow/rxbf/pdn.tcl so that a 16 um pad on an outer pair ends at least 4 um inside the die. The M9 straps are the macro's supply pins (``VDD`` and ``VSS`` in the abstract, each 26 rectangles from y 0.531 to 214.929 um).
 
 .. list-table::
    :header-rows: 1
@@ -282,16 +284,16 @@ The macro is fed from bumps placed directly over it. Each supply has 26 vertical
      - feed points
    * - VDD
      - 14.174 + 25i, i = 0 to 25
-     - 23.390 + 25j, j = 0 to 7
+     - 21.230 + 25j, j = 0 to 7
      - 104
      - 520
    * - VSS
      - 12.174 + 25i, i = 0 to 25
-     - 21.390 + 25j, j = 0 to 7
+     - 19.230 + 25j, j = 0 to 7
      - 104
      - 520
 
-The bumps form a checkerboard on the crossings of pair column i and pair row j. The pad at (i, j) is VDD where i + j is even, centred on the crossing of that pair's VDD straps, and VSS where i + j is odd, centred on the crossing of its VSS straps. The south-west pad (i = j = 0) is therefore VDD at (14.174, 23.390) um. Pads of one supply stand 50 um apart along a row or a column and at least 35.4 um apart on the diagonal, and pads of the two supplies at least 23.1 um apart, centre to centre. The outer pads end 4.17 um inside the west and east edges and 13.39 um inside the south and north edges.
+The bumps form a checkerboard on the crossings of pair column i and pair row j. The pad at (i, j) is VDD where i + j is even, centred on the crossing of that pair's VDD straps, and VSS where i + j is odd, centred on the crossing of its VSS straps. The south-west pad (i = j = 0) is therefore VDD at (14.174, 21.230) um. Pads of one supply stand 50 um apart along a row or a column and at least 35.4 um apart on the diagonal, and pads of the two supplies at least 23.1 um apart, centre to centre. The outer pads end 4.17 um inside the west and east edges and 11.23 um inside the south and north edges. On release 1.0's taller die (219.780 um) the M8 straps stood 2.16 um further north.
 
 signoff/rxbf.bumps.toml holds these bumps as the feed points of sign-off, five to a pad, 3.2 um apart along the pad's M9 strap. It is written by scripts/bumps.py from the floorplan database of the top, and it must be written again whenever the die changes:
 
@@ -299,7 +301,7 @@ signoff/rxbf.bumps.toml holds these bumps as the feed points of sign-off, five t
 
    openroad -python -exit scripts/bumps.py build/flow/rxbf/results/asap7/rxbf/base/2_floorplan.odb signoff/rxbf.bumps.toml
 
-scripts/bumps.py puts every feed point on its own supply's M9 strap and every pad centre on its own supply's M8 strap of the database that it reads. The file in the repository holds the bumps of the 219.780 um die of releases 1.0 to 1.2, and on the routed database of clean-3 every feed point lies on its own supply's M9 strap and every pad centre on its own supply's M8 strap. Your bump map must put each pad on the same crossing as this file, because the drop figures below assume exactly these feed points.
+scripts/bumps.py puts every feed point on its own supply's M9 strap and every pad centre on its own supply's M8 strap of the database that it reads, and the file in the repository was written from clean-7b's floorplan database; the same script gives the same file from clean-9's. Your bump map must put each pad on the same crossing as this file, because the drop figures below assume exactly these feed points.
 
 Clock
 -----
@@ -484,9 +486,9 @@ Timing views
    * - ``rxbf.sdc``
      - constraints as the flow wrote them for the routed top
 
-Each Liberty view is written in an OpenROAD session of its own (flow/lib/views.tcl), which loads only that corner's libraries, because with several corners loaded every view gets the slow clock-to-output delays. For release 1.2's layout (clean-7's tile, top-8) the session read the routed database and its SPEF, read constraints/rxbf.sdc without the driving cell on ``clk``, propagated the clock with a source latency of 0 and wrote the model. The typical session is given the typical cell libraries together with the SRAMs' and the tile's typical views. The abstract is written in the slow session only.
+Each Liberty view is written in an OpenROAD session of its own (flow/lib/views.tcl), which loads only that corner's libraries, because with several corners loaded every view gets the slow clock-to-output delays. The session reads the routed database, reads constraints/rxbf.sdc without the driving cell on ``clk``, takes the loads off the outputs, reads the SPEF, propagates the clock with a source latency of 0 and writes the model. It then sets each clocked output's clock-to-output tables onto the routed arrivals, measured with no load and at 1, 2, 3 and 6 times the SDC's load: the earliest arrivals in the fast view, which times hold at the level above, and the latest in the slow and typical views (flow/lib/early_arcs.tcl). The typical session is given the typical cell libraries together with the SRAMs' and the tile's typical views. The abstract is written in the slow session only.
 
-The clock-to-output tables of these views are the writer's own, and they are late for hold at the level above: the tile's fast view gives ``cal_error[3]`` 10.6 ps later than the routed tile drives it, so timing with the views does not see the hold misses of up to -4.7 ps at FF from the tiles' ``cal_error`` into ``capture.staged_error`` that flat timing finds (`View checks`_). From commit 0f37f7f the views step takes the loads off the outputs before it writes the model, and then sets each clocked output's clock-to-output tables onto the routed arrivals, measured with no load and at 1, 2, 3 and 6 times the SDC's load: the earliest arrivals in the fast view, which times hold at the level above, and the latest in the slow and typical views (flow/lib/early_arcs.tcl). Each output has one table for each edge, so with these views the level above times setup at FF, and hold at SS and TT, on paths from the outputs with the other side's arrivals. No layout with these views is signed off yet.
+Each output has one table for each edge, so the level above times setup at FF, and hold at SS and TT, on paths from the outputs with the other side's arrivals. Requirement 10 asks for setup at SS and hold at FF, which the views serve exactly.
 
 A view leaves out the following:
 
@@ -853,12 +855,12 @@ The tile's rows come from the views of tile-eco-3 and the top's rows from the vi
 
 The view writer (``write_timing_model``) leaves a hardened block's own insertion out of ``min_clock_tree_path`` and ``max_clock_tree_path`` where the block's clock pin is the earliest or latest sink. The top's views of top-route-2c gave 316.77 ps as the largest insertion at SS, where the routed design reaches 529.98 ps (exactly the tile's own 213.21 ps less), and those of top-route-3b gave 307.97 ps as the smallest falling insertion at SS against 482.58 ps (the tile's 174.61 ps less). The views step (flow/lib/views.tcl) now measures the earliest and latest arrival with the macros' own insertion, without derates as the writer times, and writes those figures where the writer's differ. Because the check measures the insertion in the same way, its insertion rows confirm that the correction is in the views, not that the writer is right.
 
-The writer's clock-to-output tables were wrong for the level above in three ways, each seen on clean-7's tile at FF: they count the SDC's set_load on the port into every value (4 fF made ``cal_error[3]`` 5.5 ps late at every load), they are built from the latest arrival (the earliest lies 7.8 ps before it), and they leave the wire between the output driver and the pin out of the load's effect (``psum_beam1_i[0]`` came out 7.3 ps early at 20 fF). The top therefore timed hold from tile5's ``cal_error[3]`` into ``capture.staged_error[113]`` at +5.9 ps, where flat timing reads -4.7 ps. From commit 0f37f7f the views step sets the tables onto measured arrivals (`Timing views`_); with such a fast view of the same tile the top reads the path at -6.0 ps, 1.3 ps below flat timing. The setup and hold arcs of inputs are the writer's own and agree with the routed figures. From the same commit the view check compares clock to output at the SDC's load and at 2.5 times it, against the earliest arrival for the fast view, and it fails on the views of clean-7's tile at all three corners (112 failures at FF); the table above was measured with the check as it stood before that commit.
+The writer's clock-to-output tables were wrong for the level above in three ways, each seen on clean-7's tile at FF: they count the SDC's set_load on the port into every value (4 fF made ``cal_error[3]`` 5.5 ps late at every load), they are built from the latest arrival (the earliest lies 7.8 ps before it), and they leave the wire between the output driver and the pin out of the load's effect (``psum_beam1_i[0]`` came out 7.3 ps early at 20 fF). The top therefore timed hold from tile5's ``cal_error[3]`` into ``capture.staged_error[113]`` at +5.9 ps, where flat timing reads -4.7 ps. The views step now sets the tables onto measured arrivals (above); with the new fast view of the same tile the top reads it at -6.0 ps, 1.3 ps below flat timing. The setup and hold arcs of inputs are the writer's own and agree with the routed figures.
 
 Rebuilding the macro
 --------------------
 
-The hand-off views are written by ``make views`` under build/flow/LEVEL/views, for ``rxbf`` and for ``rxbf_tile``: GDS (``LEVEL.gds``), abstract (``LEVEL.lef``), Liberty at SS, TT and FF (``LEVEL_slow.lib``, ``LEVEL_typical.lib`` and ``LEVEL_fast.lib``, each written in an OpenROAD session of its own), netlist (``LEVEL.v``), SPEF and SDC. To rebuild release 1.0, check out commit 54f67ae in a fresh clone, link build/ to an empty folder and run ``make views``, or ``make signoff``, which also signs off both levels and runs the own checks. Release 1.2's layout (clean-7's tile, top-8) is built by the flow at commit 50a6572; its top was built as top-8 by ``make views-top`` on clean-7's synthesis and tile, and no ``make signoff`` from an empty build folder has run at that commit. From commit 3be0e4c the flow builds release 1.2's second layout (a shorter tile and die, corrected timing views), which is not yet signed off; before its top is signed off, signoff/rxbf.bumps.toml must be written again from its floorplan database (`Supply mesh and bumps`_) and the sign-off record of both levels renewed for the new outlines. scripts/view_check compares each LEF and Liberty view with the routed database, and on clean-3 both levels pass at every corner.
+The hand-off views are written by ``make views`` under build/flow/LEVEL/views, for ``rxbf`` and for ``rxbf_tile``: GDS (``LEVEL.gds``), abstract (``LEVEL.lef``), Liberty at SS, TT and FF (``LEVEL_slow.lib``, ``LEVEL_typical.lib`` and ``LEVEL_fast.lib``, each written in an OpenROAD session of its own), netlist (``LEVEL.v``), SPEF and SDC. To rebuild release 1.0, check out commit 54f67ae in a fresh clone, link build/ to an empty folder and run ``make views``, or ``make signoff``, which also signs off both levels and runs the own checks. From commit ff0f455, ``make signoff`` builds release 1.2's layout. clean-9 built it from an empty build folder with ``make -j2 views-tile clock-top`` and ``make -j2 views`` and ran the sign-offs and own checks with the commands of ``make signoff``; no single ``make signoff`` has run at that commit. Release 1.2's earlier layout (top-8) is built by the flow at commit 50a6572, with the bump file and record of commit 0be8dc5. scripts/view_check compares each LEF and Liberty view with the routed database, and on clean-3 both levels pass at every corner.
 
 ``make signoff`` builds both levels to GDS and hand-off views and signs off each with ``signoff run --release``. The tile is built beside the top's synthesis and placement, and its sign-off runs on 3 jobs while the rest of the top is built. The top's sign-off then runs alone on 10 jobs (``SIGNOFF_JOBS``). The own checks follow: the synthesis copy counts of both levels, the scan shift simulation, the layout checks, the view check of both levels, flat timing, and the four-state reset simulation on the RTL and on the final netlists of the top and the tile. The target ends with ``signoff: N passed, N failed``, and only a SIGNOFF PASS counts as a pass there. clean-1 took about 5.2 hours on 15 cores with the tile standing, 4.2 hours of them building the top from synthesis. clean-3 took 4.1 hours with the top rebuilt from global routing, 3.2 hours of them in the flow (run record "Top clock tree and routing"). clean-6, from an empty build folder at commit d108a18, where the target also built and signed off release 1.1's ECO, built the tile, the top and the ECO'd top in 5 h 21 min and took 6 h 44 min in all, with SIGNOFF PASS at all three and the skew checks of both tops as the only failures (run record "Rebuild of both releases by one make signoff").
 

@@ -221,7 +221,7 @@ Sizes
 
 The first estimate before synthesis was a tile of 26,000 cells and a top of 16,000 own cells, about 224,000 cells in all. The locked cell ceilings were set at twice those estimates. The first full pass (tile-route-1 and top-route-1) gave the sizes that revision 2 of the floorplan is built from.
 
-The tile synthesises to 27,745 cells and routes to 4,411 um2 of standard cells, so its core at 58% is 7,605 um2. At 1,294 sites (69.876 um) by 404 rows (109.080 um) plus the margins, the die is 70.956 x 110.160 um (7,816 um2), within the goal of 7,850 um2. The flow derives the core from the routed area of the earlier run (``RXBF_ROUTED_AREA``), not from a growth factor over synthesis. Release 1.2's tile (clean-7) routes to 4,262 um2 on this core, 55.9%. From commit 3be0e4c the flow sizes the core from that area (390 rows, 105.300 um; die 70.956 x 106.380 um), for release 1.2's second layout, which is not yet signed off.
+The tile of release 1.2 synthesises to 27,598 cells and routes to 4,262 um2 of standard cells (clean-7), so its core at 58% is 7,348 um2. At 1,294 sites (69.876 um) by 390 rows (105.300 um) plus the margins, the die is 70.956 x 106.380 um (7,548 um2), within the goal of 7,850 um2. The flow derives the core from the routed area of the earlier run (``RXBF_ROUTED_AREA``), not from a growth factor over synthesis. Release 1.0's tile routed to 4,411 um2 and had 404 rows (109.080 um); release 1.2's first layout kept that core and reached only 55.9%.
 
 The top's own logic synthesises to 40,581 cells, not the 16,000 first estimated. The RLS engine takes about 28,700 of them. Its master coefficients are kept at 16 bits for I and Q, because a 12-bit master rounds the small late updates to zero. The P entries need a 28 x 16-bit complex multiplier, and two rows are in flight, without which a pass would not fit in 3,000 cycles (a single row in flight takes about 110 cycles a row). That is the corrected planned size, and the engine is neither padded nor cut.
 
@@ -245,7 +245,7 @@ The top's own logic synthesises to 40,581 cells, not the 16,000 first estimated.
      - 448,000 (8 x 52,000 + 32,000)
      - 224,000 first estimated
 
-The top's core holds the tiles (8 x 7,816 um2), the SRAMs (4,565 um2) and the top's own cells (6,838 um2 routed in top-route-1), 73,935 um2 in all, which at 52% is a core of 142,182 um2. The core is as wide as the tile row (650.268 um) and 810 rows (218.700 um) tall, so the die is 651.348 x 219.780 um (143,153 um2, 2.96:1), within the goal of 144,000 um2. The north region is then about 90 um tall, which holds the 84 um snapshot SRAMs upright. On the second layout's shorter tile, the south strip (10 um), the tiles, the coefficient channel (8 um) and the north region (90 um) need 794 rows (214.380 um), so that die is 651.348 x 215.460 um (140,339 um2, 3.02:1).
+The top's core holds the tiles (8 x 7,548 um2), the SRAMs (4,565 um2) and the top's own cells (6,838 um2 routed in top-route-1), 71,789 um2 in all, which at 52% is a core of 138,056 um2 (788 rows). The core is as wide as the tile row (650.268 um), and the south strip (10 um), the tiles, the coefficient channel (8 um) and the north region (90 um) need 794 rows (214.380 um), so the die is 651.348 x 215.460 um (140,339 um2, 3.02:1), within the goal of 144,000 um2. The north region holds the 84 um snapshot SRAMs upright. With release 1.0's taller tile the core was 810 rows (218.700 um) and the die 651.348 x 219.780 um (2.96:1).
 
 Final outlines
 --------------

@@ -149,9 +149,122 @@ The hold paths from the tiles' ``cal_error`` into ``capture.staged_error`` that 
 
 Two new misses are left on clean-8's top, both in the staging clock behind ``capture.staging_gate``:
 
-- Sign-off's ``clocks`` check fails on one pin: ``capture.staged_error[128]$_DFF_P_/CLK`` sees 137.4 ps of slew at TT against 60 ps, in both modes. The register (SDFHx3) hangs on ``net9072``, a 129 um branch net of the staging tree driven by ``wire9073`` (BUFx16f, a buffer of the global-route step's design repair) that also feeds seven leaf buffers, and it sits 92 um from the driver. The nearest leaf buffer, ``clkbuf_leaf_2_capture.staging_clk``, stands 9.4 um from it. Moving the clock pin onto that leaf is a small ECO that was not run.
+- Sign-off's ``clocks`` check fails on one pin: ``capture.staged_error[128]$_DFF_P_/CLK`` sees 137.4 ps of slew at TT against 60 ps, in both modes. The register (SDFHx3) hangs on ``net9072``, a 129 um branch net of the staging tree driven by ``wire9073`` (BUFx16f, a buffer of the global-route step's design repair) that also feeds seven leaf buffers, and it sits 92 um from the driver. The nearest leaf buffer, ``clkbuf_leaf_2_capture.staging_clk``, stands 9.4 um from it. The register is a scan chain's end, which the global-route step's chain-end balance had moved off that leaf, and moving it back would leave it beyond the port registers' bound (section clean-9).
 - The own skew check reads 154.6 ps at SS. Both tails are staging registers. The leaves under ``clkbuf_1_0_1_capture.staging_clk`` clock them at 414.8 ps (``capture.staged_sample[40]``: trunk 149.4 ps, the gate's balance pads, the gate at 260.2 ps, three tree buffers, leaf 15), and the leaves under ``clkbuf_1_1_1_capture.staging_clk`` at up to 569.4 ps, through ``max_length9074`` and ``wire9073`` (24.8 ps and 56.8 ps) and a leaf buffer of 88.4 ps on a 17.5 fF load. The balance steps level the branch heads and the gate, not the leaves under it. Top-8 read 108.9 ps with the same tree recipe.
 
 Neither miss was mended in this run, so the second layout is not a release, and release 1.2's layout to integrate stays the first.
 
 CI (``.ci/run`` with an empty HOME, in a fresh clone on the same machine) passed at commit 3aa81c4 (19 passed, 16 min 25 s, beside the top's global routing) and at commit 32ff37e (19 passed, 16 min 30 s).
+
+clean-9: the chain end's clock path
+-----------------------------------
+
+clean-9 builds the second layout again in a fresh clone on a new machine of the same kind (15 cores), with build/ linked to an empty folder, from 18:29 on 2026-12-28. ``make -j2 views-tile clock-top`` built the tile to its views and the top to its clock tree with the inputs of commit 0be8dc5 (commit 94a4ead had changed only flow/rxbf/grt_balance.tcl, before the stages after the clock tree took their digests). Its global route at 94a4ead was judged on its own database and stopped in the detailed route (below), and ``make -j2 views`` at commit ff0f455 built the top again from global routing on. The tile and the top up to the clock tree equal clean-8's.
+
+Cause of clean-8's slew miss
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``capture.staged_error[128]`` is the last register of a scan chain, so in the ``func`` mode it lies on a path to a ``scan_out`` port, and sign-off holds it within 47.05 ps of the mean clock arrival of all registers. After the branch balance on global routes, the chain-end balance found it at 575.4 ps against a goal of 527.8 ps (mean 512.8 ps, north region 15 ps later) and moved it ahead of its leaf buffer ``clkbuf_leaf_2_capture.staging_clk``, onto that buffer's input net ``net9072``. That net is a branch of the staging tree: 129 um long, driven by ``wire9073`` and feeding seven leaf buffers. The split of slow clock pins runs before the chain-end balance, so no step looked at the pin again. Moving the pin back onto the leaf would put the register 62 ps after the mean.
+
+Measured on the global routes of the build at 94a4ead (5_1_grt.odb, OpenSTA with the global routes' parasitics at SS), the register's arrival against the mean and its clock slew:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock of ``capture.staged_error[128]``
+     - arrival against the mean
+     - slew at SS
+   * - on the branch ``net9072`` (clean-8)
+     - +55.3 ps
+     - 265.4 ps
+   * - one BUFx12f at the register, fed from the branch (commit 94a4ead)
+     - +51.2 ps
+     - 12.5 ps
+   * - one BUFx2 or BUFx6f there instead
+     - +52.5 ps, +49.3 ps
+     - 15.1 ps, 12.8 ps
+   * - one BUFx12f beside ``wire9073``, fed from the branch
+     - +36.4 ps
+     - 91.3 ps
+   * - one BUFx12f at x 428 um fed from ``wire9073``'s input net
+     - +4.2 ps, with ``wire9073`` and every leaf under it 9.8 ps later
+     - 35.7 ps
+   * - a BUFx12f beside ``wire9073`` fed from its input net, and a second halfway to the register (commit ff0f455)
+     - +17.5 ps, with ``wire9073`` 3.4 ps later and leaf 2 unchanged
+     - 31.2 ps
+
+The far end of the branch arrives at 530.7 ps with a slow edge, and any buffer there adds about 30 ps, so a buffer at the register cures the slew but leaves the register over the port registers' bound. The build at 94a4ead was therefore stopped in its detailed route. From commit ff0f455 the global-route step clocks such a chain end through a path of its own from the branch driver's input net: a buffer beside the driver and one halfway to the register. Where the branch is not driven by a buffer, the register gets one buffer at its pin. On clean-9's own global routes the register reads +25.1 ps and 18.8 ps of slew at SS, and after the clock balance on the routed wires +20.0 ps and 21.1 ps (the other fifteen chain ends -9.7 to +14.6 ps).
+
+Flow
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - end
+     - result
+   * - tile, synthesis to views
+     - 19:15
+     - equal to clean-8's tile
+   * - top synthesis to clock tree, at 94a4ead
+     - 19:19
+     - equal to clean-8's: 5,458 hold buffers at the tree
+   * - global routing at 94a4ead, one buffer at the chain end's pin
+     - 19:54
+     - judged on its database (table above) and stopped in the detailed route at 20:07
+   * - global routing and repair at ff0f455
+     - 20:39
+     - 0 overflow; the chain end clocked through ``clksplit_2_6`` and ``clksplit_2_7`` from ``net9073``; 1,232 and 154 hold buffers in two repairs; -28.4 ps of setup, +15.0 ps of hold
+   * - detailed routing
+     - 21:15
+     - 0 violations (13,653 after the first pass)
+   * - clock balance on the routed wires
+     - 21:40
+     - target 512.1 ps, 16 pads; routed at the first attempt
+   * - timing ECO, first round
+     - 22:11
+     - read -28.9 ps of setup at SS and -17.4 ps of hold at FF; 24 footprint swaps, 9 lane-feeder cells moved under their tile, 9 registers padded, 126 hold buffers; 299 nets routed again, 0 violations; +2.0 ps of setup and -4.4 ps of hold at FF on the round's extraction
+   * - timing ECO, second round
+     - 22:41
+     - 23 hold buffers; 38 nets routed again, 0 violations; +3.7 ps of setup at SS and +3.9 ps of hold at FF on the round's extraction, short of the round's 5 ps margin
+   * - final stage and views
+     - 22:52 (final stage at 22:48)
+     - views written one corner a session
+
+The flow took 4 h 23 min from the tile's synthesis to the top's views, with the first global route and its 13 minutes of detailed routing at 94a4ead among them.
+
+Sign-off and own checks
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The checks ran in the clone with the commands of ``make signoff``: the tile's ``--release`` run (3 jobs) and own checks beside the top's flow, the top's ``--release`` run (13 jobs) and own checks once its final stage was done, and ``signoff run signoff/rxbf.toml --record --only placement,power,size,constrained,routing`` in a worktree of its own beside them. The record and bumps were those of commit 7f09496. The tile's first ``--release`` run, with the first layout's record, had failed only ``record`` on the core and die areas (7,357.9 against 7,622.1 um2, 7,548.3 against 7,816.5 um2), as `make signoff` at 0be8dc5 does.
+
+The top's first ``--release`` run ended SIGNOFF FAIL with ``routing`` in ERROR: "openroad exited with -9" in one window of its rules check, and the kernel log shows the process killed for memory while the views, flat timing and the ``--record`` run shared the machine. Its other 29 checks passed, ``clocks`` among them. ``make signoff`` runs the top's sign-off alone, and the run was repeated alone on 10 jobs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - clean-9
+   * - tile, ``signoff run --release``
+     - SIGNOFF PASS, 28 passed (setup +7.164 ps at SS, hold +6.339 ps at FF, 11.928 mW)
+   * - tile, own checks
+     - copy count 20 of 20, scan shift (1,452 and 1,453), layout checks 6 of 6 (58.0%, skew 29.5 ps), view check 4 of 4 (worst 0.980 ps), reset simulation on the RTL
+   * - top, ``signoff run --release``
+     - SIGNOFF PASS, 30 passed, on the run alone (setup +3.708 ps at SS, hold +0.689 ps at FF, 134.59 mW on the workload, 30,138 endpoints, DRC, LVS and IR drop pass, record 19 of 19 against the record of commit 7f09496, which holds the first layout's top rows); the first run beside the checks: SIGNOFF FAIL, 29 passed, ``routing`` in ERROR (process killed for memory)
+   * - top, ``--record`` run
+     - SIGNOFF PARTIAL, 5 passed; cell area 6,951.6 um2, core 139,404 um2, die 140,339 um2, 134.592 mW, 539,889 um of wire, written to the record
+   * - top, copy counts
+     - 209 of 209
+   * - top, layout checks
+     - 6 passed, 1 failed: utilization 51.6%, aspect 3.02, channels 11.56 um, feeders 464 cells in the strip (0 above, 0 beside), SLVT 6.6%; clock skew at SS 169.3 ps (insertion 414.5/504.9/583.8 ps), missed
+   * - top, flat timing
+     - pass: setup +3.7 ps at SS (``func``), hold +3.9 ps at FF (``func`` and ``shift``, ``capture.error_banks[0].entries[174]`` into ``readback.stage2_local[20]``), no pin over a slew or capacitance limit
+   * - top, scan shift
+     - pass, 16 chains of 1,872 to 1,874 flip-flops
+   * - reset simulation on both final netlists
+     - pass
+   * - top, view check
+     - pass: LEF, and Liberty at SS, TT and FF (86 arcs each, worst 0.232 ps at SS)
+
+Sign-off's ``clocks`` check passes in both modes: no register's clock pin is over 60 ps of slew at TT, and the registers on port paths lie within the bound. Hold at FF is +0.689 ps at sign-off, where clean-8 had +4.807 ps: the second ECO round read +3.9 ps on its own extraction, short of its 5 ps margin, and left it. The own skew check reads 169.3 ps, 14.7 ps more than clean-8's, with the latest register at 583.8 ps against 569.4 ps; which registers form the tail was not read.
