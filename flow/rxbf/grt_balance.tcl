@@ -7,8 +7,9 @@
 # (top-route-2c). Port registers then spread 75.5 ps from the mean of all registers, against 47 ps.
 # The global routes showed the same shift (tile4 +44.9 ps over the estimate, tile0 0.0 ps). Before
 # the stage's own routing, this step routes the design globally, times the clock on those routes,
-# splits off clock pins of high slew and pads or unpads each branch to a common arrival, so that the
-# stage's repair sees the balanced tree. The stage then routes from the start, so after its repair
+# splits off clock pins of high slew, levels the leaves of any clock gate's tree that spreads too
+# far and pads or unpads each branch to a common arrival, so that the stage's repair sees the
+# balanced tree. The stage then routes from the start, so after its repair
 # the balance is checked again on the routes that the detailed router will follow, and corrected
 # and repaired where a branch has moved by more than a pad.
 
@@ -188,6 +189,157 @@ proc own_path_chain_ends {before} {
     return [llength $iterms]
 }
 
+# Leaves of a clock gate's tree: {net driver iterms} for each net under the gate that clocks
+# registers, through buffers, with the registers' clock pins as iterms
+proc gate_leaves {gate} {
+    set leaves {}
+    set queue [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {$net eq "NULL"} continue
+        set registers {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[string match BUF* [[$inst getMaster] getName]]} {
+                lappend queue [[$inst findITerm Y] getNet]
+            } elseif {[sequential_clock $iterm]} {
+                lappend registers $iterm
+            }
+        }
+        if {[llength $registers]} {
+            lappend leaves [list $net [[$net getFirstOutput] getInst] $registers]
+        }
+    }
+    return $leaves
+}
+
+# Timer pin names of register clock iterms
+proc register_pins {iterms} {
+    return [lmap iterm $iterms {string cat [[$iterm getInst] getName] /CLK}]
+}
+
+# Delay the registers of one leaf by a number of pads
+#
+# Where the leaf's buffer drives only these registers, the pads go in front of it. Where it also
+# drives buffers further down the tree, a copy of it beside it, fed through the pads from its input
+# net, takes the registers, so that the leaves below keep their arrival.
+proc pad_leaf {driver iterms count tag} {
+    set block [ord::get_db_block]
+    set output [[$driver findITerm Y] getNet]
+    set others 0
+    foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal] && [lsearch -exact $iterms $iterm] < 0} { incr others }
+    }
+    if {!$others} {
+        pad_pin [$driver findITerm A] $count $tag
+        return "in front of [$driver getName]"
+    }
+    set input [[$driver findITerm A] getNet]
+    lassign [pin_centre [$driver findITerm Y]] x y
+    set copy [odb::dbInst_create $block [$driver getMaster] "clkcopy_$tag"]
+    $copy setLocation [expr {int($x)}] [expr {int($y)}]
+    $copy setPlacementStatus PLACED
+    [$copy findITerm A] connect $input
+    set net [odb::dbNet_create $block "clkcopy_$tag"]
+    $net setSigType CLOCK
+    [$copy findITerm Y] connect $net
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    pad_pin [$copy findITerm A] $count $tag
+    return "on a copy of [$driver getName]"
+}
+
+# Level the leaves under each clock gate to within a band below the gate's latest leaf
+#
+# The tree builder balances a gate's tree from the gate's own placement, and the branch balance
+# moves the whole tree by the mean of its registers, so a gate's leaves keep whatever spread the
+# tree was built with. The capture unit's staging gate clocks about 300 registers that lie along
+# the tiles' north edges across the die. Its tree spread from 414.5 to 583.8 ps after extraction
+# (clean-9): the leaves nearest the gate clocked first, and those at the far east end of one long
+# branch last, behind the two buffers that the tree's wire repair put on that branch. Those two
+# ends were the top's earliest and latest registers. A tree whose leaves spread over more than
+# leaf_spread ps, the top's skew limit, cannot fit the limit wherever the branch balance puts it. In
+# such a tree each leaf more than leaf_band ps earlier than the latest leaf gets pads, which bring
+# its registers to the middle of the band; the branch balance that follows then moves the gate's
+# tree as a whole. Trees within the limit are left as built. The trees to level and their goals are
+# fixed in the first round; later rounds only top up the leaves still short of the band, with the
+# pad delay measured in the round before. Returns the number of pads added.
+set ::leaf_spread 100.0
+set ::leaf_band 50.0
+proc balance_gate_leaves {} {
+    set block [ord::get_db_block]
+    set pad_delay $::env(RXBF_CLOCK_PAD_DELAY)
+    set total 0
+    set padded {}
+    set goals {}
+    for {set round 1} {$round <= 3} {incr round} {
+        sta::find_timing 1
+
+        # Measure what one pad added in the round before
+        set gains {}
+        dict for {name item} $padded {
+            lassign $item pins before count
+            set after [mean_arrival $pins]
+            if {$after ne ""} { lappend gains [expr {($after - $before) / $count}] }
+        }
+        if {[llength $gains]} {
+            set pad_delay [expr {max(5.0, [tcl::mathop::+ {*}$gains] / [llength $gains])}]
+            puts [format "grt_balance: leaves round %d, one pad adds %.1f ps" $round $pad_delay]
+        }
+
+        set padded {}
+        set moves 0
+        global_route -start_incremental
+        foreach gate [$block getInsts] {
+            if {![string match ICG* [[$gate getMaster] getName]]} continue
+            set name [$gate getName]
+            if {$round > 1 && ![dict exists $goals $name]} continue
+            set leaves {}
+            foreach leaf [gate_leaves $gate] {
+                lassign $leaf net driver iterms
+                set mean [mean_arrival [register_pins $iterms]]
+                if {$mean eq ""} { error "grt_balance: no clock arrival under [$net getName]" }
+                lappend leaves [list $net $driver $iterms $mean]
+            }
+            if {[llength $leaves] < 2} continue
+            set means [lmap leaf $leaves {lindex $leaf 3}]
+            set earliest [tcl::mathfunc::min {*}$means]
+            set latest [tcl::mathfunc::max {*}$means]
+            if {$round == 1} {
+                if {$latest - $earliest <= $::leaf_spread} continue
+                dict set goals $name $latest
+            }
+            set top [dict get $goals $name]
+            set goal [expr {$top - $::leaf_band / 2.0}]
+            set count_gate 0
+            foreach leaf $leaves {
+                lassign $leaf net driver iterms mean
+                if {$mean >= $top - $::leaf_band || $driver eq $gate} continue
+                set count [expr {max(1, int(round(($goal - $mean) / $pad_delay)))}]
+                set tag "l${::grt_balance_step}${round}_[string map {. _ [ _ ] _ \\ {}} [$driver getName]]"
+                set how [pad_leaf $driver $iterms $count $tag]
+                dict set padded [$net getName] [list [register_pins $iterms] $mean $count]
+                incr moves $count
+                incr count_gate $count
+                puts [format "grt_balance: leaves round %d %-36s %-44s at %6.1f ps, goal %6.1f ps, +%d pads %s" \
+                    $round $name [$net getName] $mean $goal $count $how]
+            }
+            puts [format "grt_balance: leaves round %d %-36s %d leaves from %6.1f to %6.1f ps, %d pads" \
+                $round $name [llength $leaves] $earliest $latest $count_gate]
+        }
+        detailed_placement
+        global_route -end_incremental
+        retime
+        incr total $moves
+        if {!$moves} break
+    }
+    return $total
+}
+
 # Pad or unpad each branch to a common arrival, in rounds that route the changes incrementally
 #
 # The target is the latest arrival that the strip, the centre and the tiles can all reach, each
@@ -277,7 +429,8 @@ if {![info exists ::grt_balance_step]} {
     detailed_placement
     global_route -end_incremental
     retime
-    puts "grt_balance: before routing, $split split buffers"
+    set leaves [balance_gate_leaves]
+    puts "grt_balance: before routing, $split split buffers, $leaves leaf pads"
     balance_branches 0.5
 } else {
     # After the stage's routing and repair: check the balance on the routes that the detailed router
@@ -288,13 +441,14 @@ if {![info exists ::grt_balance_step]} {
     detailed_placement
     global_route -end_incremental
     retime
+    set leaves [balance_gate_leaves]
     set moves [balance_branches 0.7]
     set chain_nets [chain_end_nets]
     set ends [balance_chain_ends 15.0 $::env(RXBF_NORTH_LATE) g2]
     set owned [own_path_chain_ends $chain_nets]
-    puts "grt_balance: after routing, $split split buffers, $moves pads added or taken off, $ends chain ends moved,\
-        $owned chain ends given a clock path of their own"
-    if {$split || $moves || $ends || $owned} {
+    puts "grt_balance: after routing, $split split buffers, $leaves leaf pads, $moves pads added or taken off,\
+        $ends chain ends moved, $owned chain ends given a clock path of their own"
+    if {$split || $leaves || $moves || $ends || $owned} {
         # As the stage does it: repair on the global routes, then legalise and route what moved
         repair_timing_helper
         global_route -start_incremental
