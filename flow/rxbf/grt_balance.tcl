@@ -222,15 +222,19 @@ proc register_pins {iterms} {
 
 # Delay the registers of one leaf by a number of pads
 #
-# Where the leaf's buffer drives only these registers, the pads go in front of it. Where it also
-# drives buffers further down the tree, a copy of it beside it, fed through the pads from its input
-# net, takes the registers, so that the leaves below keep their arrival.
+# Where the leaf's buffer drives only these registers (and the tree builder's dummy loads, buffers
+# with an open output), the pads go in front of it. Where it also drives buffers further down the
+# tree, a copy of it beside it, fed through the pads from its input net, takes the registers, so
+# that the leaves below keep their arrival.
 proc pad_leaf {driver iterms count tag} {
     set block [ord::get_db_block]
     set output [[$driver findITerm Y] getNet]
     set others 0
     foreach iterm [$output getITerms] {
-        if {[$iterm isInputSignal] && [lsearch -exact $iterms $iterm] < 0} { incr others }
+        if {![$iterm isInputSignal] || [lsearch -exact $iterms $iterm] >= 0} continue
+        set load [$iterm getInst]
+        if {[string match BUF* [[$load getMaster] getName]] && [[$load findITerm Y] getNet] eq "NULL"} continue
+        incr others
     }
     if {!$others} {
         pad_pin [$driver findITerm A] $count $tag
