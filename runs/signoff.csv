@@ -3,7 +3,7 @@ rxbf,bench_cycles,3436
 rxbf,bench_element_samples_per_cycle,8
 rxbf,bench_latency_cycles,20
 rxbf,bench_rls_pass_cycles,2748
-rxbf,cell_area_um2,6949.15
+rxbf,cell_area_um2,6951.6
 rxbf,core_area_um2,139404
 rxbf,die_area_um2,140339
 rxbf,excepted_endpoints,4
@@ -11,11 +11,11 @@ rxbf,exceptions,4
 rxbf,hold_slack_ns,0.005252
 rxbf,max_delays_ns,10.941
 rxbf,period_ns,0.941
-rxbf,power_mw,134.494
+rxbf,power_mw,134.592
 rxbf,setup_slack_ns,0.002818
 rxbf,synth_cells,40622
 rxbf,timed_endpoints,30138
-rxbf,wire_length_um,541585
+rxbf,wire_length_um,539889
 rxbf_eco,bench_cycles,3436
 rxbf_eco,bench_element_samples_per_cycle,8
 rxbf_eco,bench_latency_cycles,20
