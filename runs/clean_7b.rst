@@ -268,3 +268,109 @@ The top's first ``--release`` run ended SIGNOFF FAIL with ``routing`` in ERROR: 
      - pass: LEF, and Liberty at SS, TT and FF (86 arcs each, worst 0.232 ps at SS)
 
 Sign-off's ``clocks`` check passes in both modes: no register's clock pin is over 60 ps of slew at TT, and the registers on port paths lie within the bound. Hold at FF is +0.689 ps at sign-off, where clean-8 had +4.807 ps: the second ECO round read +3.9 ps on its own extraction, short of its 5 ps margin, and left it. The own skew check reads 169.3 ps, 14.7 ps more than clean-8's, with the latest register at 583.8 ps against 569.4 ps; which registers form the tail was not read.
+
+clean-10: the staging tree's leaves
+-----------------------------------
+
+clean-10 builds the second layout again in a fresh clone on the machine of clean-9, with build/ linked to an empty folder, from 01:07 on 2026-12-29. ``make -j2 views-tile place-top`` built the tile to its views and the top to its placement at commit eceb564; commits df0d9d6 and 8d2424b, which change only flow/rxbf/grt_balance.tcl, were in the clone before ``make -j2 views`` started at 01:50 and built the top from its clock tree on. The top's stages up to the clock tree take the same inputs as clean-9's.
+
+Cause of the skew
+~~~~~~~~~~~~~~~~~
+
+Read on clean-9's final database with its SPEF at SS (the layout check's sessions, with the registers' arrivals grouped by clock gate and by leaf net), both tails of the 169.3 ps are registers of the capture unit's staging gate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers of clean-9 (final, SS)
+     - arrival
+   * - staging tree: ``clknet_leaf_15``, ``_14``, ``_13`` under ``clkbuf_1_0_1_capture.staging_clk``, next to the gate
+     - 414.5 to 428.5 ps (the earliest of the top)
+   * - staging tree: ``clknet_leaf_2`` to ``_6`` at the east end of the branch under ``clkbuf_1_1_1_capture.staging_clk``, behind ``max_length9074`` and ``wire9073``
+     - 550.7 to 583.8 ps (the latest of the top)
+   * - staging tree, all 304 registers on 24 leaves
+     - 414.5 to 583.8 ps
+   * - the other gates' trees (error banks, readback, RLS engine, status)
+     - 471.1 to 535.2 ps; the widest, the RLS engine's, spreads 64.1 ps
+   * - registers under no gate
+     - 498.6 to 558.7 ps (the late end: registers that the first timing ECO round padded for setup)
+   * - tiles and SRAMs, counted as the check counts them
+     - 497.5 to 523.9 ps
+
+The staging registers lie along the tiles' north edges across the die (x 47 to 525 um at y 118 to 120 um, and one leaf at y 192 um), and the gate stands at x 287 um. ``max_length9074`` and ``wire9073`` are the tree builder's own wire repair on the 1_1_1 branch (they are in 4_cts.odb). The balance steps moved the staging gate's tree only as a whole, by its registers' mean. clean-9's own path for the chain end ``capture.staged_error[128]`` hangs on that branch too, but the tails are whole leaves.
+
+Mend
+~~~~
+
+From commit df0d9d6 both global-route balance steps level the leaves of a clock gate's tree before the branch balance. A tree whose leaves spread over 100 ps on the global routes gets pads on every leaf more than 50 ps earlier than its latest leaf, to the middle of that band, over up to three rounds with the goal fixed in the first. Where a leaf's buffer also drives buffers further down the tree, a copy of the buffer beside it, fed through the pads, takes the leaf's registers. Commit 8d2424b counts the tree builder's dummy loads (``clkload`` buffers, open outputs) as no further tree, so their leaves are padded in front of the buffer. The first form padded in front of shared buffers, and in a probe on clean-9's 5_1_grt.odb the chain end's leaf under ``clkbuf_leaf_1`` became the new latest leaf each round (goal 595 to 739 ps over three rounds); goals are therefore fixed in the first round. The final form, probed on the same database, padded 52 times and copied 4 buffers, and put all registers within 487.9 to 565.0 ps (77.2 ps) on the global routes, from 434.2 to 596.7 ps.
+
+Flow
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - end
+     - result
+   * - tile, synthesis to views; top, synthesis to placement (eceb564)
+     - 01:50
+     - tile equal to clean-9's
+   * - top clock tree (8d2424b from here on)
+     - 01:55
+     - equal in its inputs to clean-9's
+   * - global routing and repair
+     - 02:24
+     - before routing: the staging tree spread 466.6 to 598.2 ps, 21 and then 6 pads levelled it to 548.7 to 589.0 ps, and the branch balance took one pad off the gate; after the repair (16 and 91 hold buffers): no tree over 100 ps, 21 branch pads added or taken off, 10 chain ends moved, none onto a branch; -36.5 ps of setup, +15.0 ps of hold; all registers 468.5 to 543.7 ps on the global routes
+   * - detailed routing
+     - 02:58
+     - 0 violations
+   * - clock balance on the routed wires
+     - 03:24
+     - target 496.0 ps, 5 pads (one on the staging gate, which came 20 ps early after extraction); skew check on its extraction 85.7 ps
+   * - timing ECO, first round
+     - 03:58
+     - read -29.0 ps of setup at SS and -13.1 ps of hold at FF; 7 footprint swaps, 9 lane-feeder cells moved under their tile, 9 registers padded with 10 pads (``beam_adder.beam_components[0].beam_sum[24]`` twice); 76 nets routed again; +3.6 ps of setup, +4.3 ps of hold at FF on the round's extraction
+   * - timing ECO, second round
+     - 04:33
+     - 2 hold buffers, 4 nets routed again; +3.6 ps of setup at SS, +5.0 ps of hold at FF on the round's extraction
+   * - final stage and views
+     - 04:47 (final stage at 04:42)
+     - views written one corner a session
+
+The flow took 3 h 40 min from the tile's synthesis to the top's views.
+
+Sign-off and own checks
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The checks ran in the clone with the commands of ``make signoff``: the tile's ``--release`` run (3 jobs) and own checks beside the top's flow; the top's own checks and ``signoff run signoff/rxbf.toml --record --only placement,power,size,constrained,routing`` (2 jobs, in a worktree of its own) once its final stage was done; then the top's ``--release`` run alone on 10 jobs, against the record of commit eceb564 (clean-9's top rows; clean-10's are within 2% of them). The rows of the ``--record`` run went into the record at commit f7e10c8 and out again at 9fdb589, once the top had failed sign-off. scripts/bumps.py writes signoff/rxbf.bumps.toml byte for byte from clean-10's floorplan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - clean-10
+   * - tile, ``signoff run --release``
+     - SIGNOFF PASS, 28 passed (setup +7.164 ps at SS, hold +6.339 ps at FF, 11.928 mW)
+   * - tile, own checks
+     - copy count, scan shift, layout checks 6 of 6 (58.0%, skew 29.5 ps), view check, reset simulation on the RTL: pass
+   * - top, ``signoff run --release``
+     - SIGNOFF FAIL, 29 passed, failed: slack: hold at FF -2.56 ps on 10 of 14,977 endpoints in ``func`` (and 10 of 14,993 in ``shift``), 9.7 ps in all, all from ``s_axis_tdata`` into ``lanes[0].feeder.pin_data``; setup +3.569 ps at SS; 134.49 mW; DRC, LVS, IR drop, ``clocks`` and record pass
+   * - top, ``--record`` run
+     - SIGNOFF PARTIAL, 5 passed; cell area 6,949.1 um2, core 139,404 um2, die 140,339 um2, 134.494 mW, 541,585 um of wire
+   * - top, copy counts
+     - 209 of 209
+   * - top, layout checks
+     - 6 passed, 1 failed: utilization 51.6%, aspect 3.02, channels 11.56 um, feeders 464 cells in the strip (0 above, 0 beside), SLVT 6.7%; clock skew at SS 109.6 ps (insertion 436.4/475.4/546.0 ps, port registers -30.1/+26.2 ps), missed; at FF 79.8 ps
+   * - top, flat timing
+     - pass: setup +3.3 ps at SS (``func``), hold +5.6 ps at FF (``func`` and ``shift``, ``readback.stage3_local[29]`` into ``readback.stage3_last``), no pin over a slew or capacitance limit
+   * - top, scan shift
+     - pass, 16 chains
+   * - reset simulation on both final netlists
+     - pass
+   * - top, view check
+     - pass: Liberty at SS, TT and FF (86 arcs each, worst 0.195 ps at SS)
+
+Read on clean-10's final database as clean-9's was: the staging tree's 304 registers lie within 468.3 to 521.5 ps, and the 169 ps spread is gone. The skew of 109.6 ps now runs from the RLS engine's leaves ``clknet_leaf_8`` and ``clknet_leaf_11`` (436.4 ps; that tree spreads 69.3 ps and is left as built) to the nine ``beam_adder`` registers that the first timing ECO round padded for setup (519.2 to 546.0 ps); every other register ends by 521.5 ps. The figure is within the 132.2 ps at which the miss is listed and over the 100 ps limit.
+
+The top fails sign-off on hold at FF at ten input ports. The worst path, ``s_axis_tdata[0]`` into ``lanes[0].feeder.pin_data[0]`` (timing/func/FF/hold.rpt of the run), has six hold buffers already; its input delay is the clock arrival of ``rls_engine.multiplier.imaginary_pair[24]`` (256.7 ps at FF), the register that the constraints' ``at_mean_arrival`` finds nearest the mean, and the capture register clocks at 324.7 ps. The second ECO round read +5.0 ps of hold at FF and flat timing +5.6 ps, so neither saw these paths as sign-off does. ``at_mean_arrival`` picks the register with one corner loaded in sign-off and with both in the flow's sessions, so the reference, and with it the input delay at FF, can differ between the two; that this is the cause is likely and was not shown. A hold repair of these paths timed with the fast corner alone, and sign-off again, did not fit this round. clean-9's top had passed with +0.689 ps of hold. clean-10 is therefore not for integration, and the layout to integrate stays clean-9's.

@@ -524,8 +524,30 @@ Each row is one flow run that decided something. Slack and total negative slack 
      - passes (sign-off)
      - 6,952
      - clean_7b.rst
+   * - clean-10 (tile)
+     - eceb564, fresh clone, empty build folder, ``make -j2 views-tile place-top``
+     - ``rxbf_tile`` (release 1.2, second layout)
+     - synthesis to views, equal to clean-9's tile; ``--release``: SIGNOFF PASS, 28 passed
+     - +7.16 (sign-off)
+     - 0
+     - +6.34 (FF, sign-off)
+     - 0
+     - passes (sign-off)
+     - 4,265
+     - clean_7b.rst
+   * - clean-10 (top)
+     - synthesis to placement at eceb564; clock tree on at 8d2424b by ``make -j2 views``, in the same build
+     - ``rxbf`` (release 1.2, second layout)
+     - synthesis to views, staging tree levelled on global routes; ``--release``: SIGNOFF FAIL, 29 passed, failed: slack (hold at FF on 10 input-port endpoints)
+     - +3.57 (sign-off)
+     - 0
+     - -2.56 (FF, sign-off; 10 endpoints)
+     - 0
+     - passes (sign-off)
+     - 6,949
+     - clean_7b.rst
 
-The pictures rxbf_tile_place.png (tile-place-3), rxbf_tile_route.png (tile-route-2), rxbf_place.png (top-place-6), rxbf_grt.png (top-grt-3), rxbf_route.png (clean-3), rxbf_route_4b.png (top-route-4b), rxbf_route_clean2.png (clean-2) rxbf_eco.png (eco-2), rxbf_tile_route_clean7.png (clean-7's tile) and rxbf_clock_clean7.png (clean-7's top after its clock stage), rxbf_route_top8.png (top-8) rxbf_tile_route_clean7b.png (clean-7b's tile) rxbf_route_clean7b.png (clean-7b's top after detailed routing, before the clock balance) rxbf_route_clean8.png (clean-8's final top) and rxbf_route_clean9.png (clean-9's final top) show standard-cell density in grey, SRAMs in orange, tiles in blue and signal pins in red. rxbf_eco.png marks the 37 cells of the functional ECO in green (``scripts/layout_picture.py DB PNG 1400 eco_cell_``). rxbf_clock_clean7.png, rxbf_route_top8.png, rxbf_route_clean7b.png, rxbf_route_clean8.png and rxbf_route_clean9.png mark the lane feeders' cells in green (prefix ``lanes\[``).
+The pictures rxbf_tile_place.png (tile-place-3), rxbf_tile_route.png (tile-route-2), rxbf_place.png (top-place-6), rxbf_grt.png (top-grt-3), rxbf_route.png (clean-3), rxbf_route_4b.png (top-route-4b), rxbf_route_clean2.png (clean-2) rxbf_eco.png (eco-2), rxbf_tile_route_clean7.png (clean-7's tile) and rxbf_clock_clean7.png (clean-7's top after its clock stage), rxbf_route_top8.png (top-8) rxbf_tile_route_clean7b.png (clean-7b's tile) rxbf_route_clean7b.png (clean-7b's top after detailed routing, before the clock balance) rxbf_route_clean8.png (clean-8's final top), rxbf_route_clean9.png (clean-9's final top) and rxbf_route_clean10.png (clean-10's final top) show standard-cell density in grey, SRAMs in orange, tiles in blue and signal pins in red. rxbf_eco.png marks the 37 cells of the functional ECO in green (``scripts/layout_picture.py DB PNG 1400 eco_cell_``). rxbf_clock_clean7.png, rxbf_route_top8.png, rxbf_route_clean7b.png, rxbf_route_clean8.png, rxbf_route_clean9.png and rxbf_route_clean10.png mark the lane feeders' cells in green (prefix ``lanes\[``).
 
 Checks seen to fail
 -------------------

@@ -2,9 +2,9 @@
 
 Cianjur-RXBF is the receive beamformer of a satcom terminal chip, built as an ASAP7 hard macro. It takes the 32 antenna elements of a subarray from a 128-bit AXI4-Stream, removes the mutual coupling between neighbouring elements with a five-diagonal band of complex coefficients, and forms two beams on a 64-bit AXI4-Stream, 20 cycles after the samples arrive. A recursive-least-squares engine refines the band from an injected calibration tone while the beams run. The macro runs on one clock at 941 ps (1.0625 GHz) and holds eight copies of one hardened tile, a top level and five SRAMs.
 
-![Routed top of release 1.2's second layout (clean-9): tiles in blue, SRAMs in orange, standard-cell density in grey, the lane feeders' cells in green](runs/rxbf_route_clean9.png)
+![Routed top of release 1.2's second layout as the flow at the head builds it (clean-10): tiles in blue, SRAMs in orange, standard-cell density in grey, the lane feeders' cells in green](runs/rxbf_route_clean10.png)
 
-Release 1.2 is the RTL at commit 6838718, with release 1.1's pass refusal and six further mends. Its layout to integrate is the second one, which the flow at the head of main builds: clean-9 (flow at commit ff0f455, sign-off record and bumps of commit 7f09496, built from an empty build folder) gives SIGNOFF PASS with `signoff run --release` at both levels (tile 28 checks; top 30 checks, setup +3.708 ps at SS, hold +0.689 ps at FF, 134.59 mW). Flat timing passes (+3.7 ps setup at SS, +3.9 ps hold at FF), and so does every own check but one: the top's clock skew reads 169.3 ps at SS against 100 ps. The first layout of release 1.2 (clean-7's tile with the top top-8, flow at commit 50a6572) also gave SIGNOFF PASS, with a smaller skew miss (108.9 ps), but flat timing finds hold misses at FF of up to -4.7 ps on it and its tile fills 55.9% of its core, so it is not for integration (section Release 1.2). Release 1.1 is commit 4950964: release 1.0 with the pass-start lock-up (R32) removed by a functional ECO of the routed top. Release 1.0 is commit 54f67ae. The tile, the top of release 1.0 and the ECO'd top of release 1.1 each give SIGNOFF PASS with `signoff run --release`, and neither release is fully signed off, because the own clock skew check at the top misses its 100 ps limit with 132.2 ps at SS (clean-3 and eco-2).
+Release 1.2 is the RTL at commit 6838718, with release 1.1's pass refusal and six further mends. Its layout to integrate is the second one as clean-9 built it from an empty build folder (flow at commit ff0f455, sign-off record and bumps of commit 7f09496, the top's record rows of commit eceb564) gives SIGNOFF PASS with `signoff run --release` at both levels (tile 28 checks; top 30 checks, setup +3.708 ps at SS, hold +0.689 ps at FF, 134.59 mW). Flat timing passes (+3.7 ps setup at SS, +3.9 ps hold at FF), and so does every own check but one: the top's clock skew reads 169.3 ps at SS against 100 ps, beyond the 132.2 ps at which that miss was listed. The flow at the head of main (commit 8d2424b) builds the same layout with the capture unit's staging clock tree levelled: its build, clean-10, brings the skew to 109.6 ps, but its top gives SIGNOFF FAIL on hold at FF (-2.56 ps on ten input-port endpoints), so it is not for integration. The first layout of release 1.2 (clean-7's tile with the top top-8, flow at commit 50a6572) also gave SIGNOFF PASS, with a smaller skew miss (108.9 ps), but flat timing finds hold misses at FF of up to -4.7 ps on it and its tile fills 55.9% of its core, so it is not for integration (section Release 1.2). Release 1.1 is commit 4950964: release 1.0 with the pass-start lock-up (R32) removed by a functional ECO of the routed top. Release 1.0 is commit 54f67ae. The tile, the top of release 1.0 and the ECO'd top of release 1.1 each give SIGNOFF PASS with `signoff run --release`, and neither release is fully signed off, because the own clock skew check at the top misses its 100 ps limit with 132.2 ps at SS (clean-3 and eco-2).
 
 ## Targets and measured results
 
@@ -48,18 +48,20 @@ Closed:
 - The interface document, the plan and the calibration section state the behaviour that they left open at ports, and the statements that were false of the built macro are corrected (pass length 2,724 cycles from `pass_start` to `pass_done`, final outlines, clock repeater spacing, design review row R11).
 - Release 1.2's second layout, the one to integrate, is built from an empty build folder and signed off: clean-9 gives SIGNOFF PASS with `--release` at the tile (28 checks, setup +7.164 ps at SS, hold +6.339 ps at FF, 58.0% of its 390-row core) and at the top (30 checks, setup +3.708 ps at SS, hold +0.689 ps at FF), and its flat timing, copy counts, scan shift, view checks, reset simulations and layout checks pass, all but the top's skew (run record "Release 1.2: the second layout", section clean-9).
 - From commit 0f37f7f the timing views of both levels carry each clocked output's routed clock-to-output arrivals, the earliest in the fast view and the latest in the slow and typical views, with no output load counted in, and the view check compares clock to output at the SDC's load and at 2.5 times it (it fails on clean-7's tile views). On the second layout the top's repair and sign-off time the tiles' `cal_error` paths with these views, and the hold misses that flat timing found on the first layout are gone.
-- The clock slew miss of clean-8's top is mended at its cause (commit ff0f455): the global-route step's chain-end balance had moved the scan chain end `capture.staged_error[128]` onto a 129 um branch net of the staging tree (137.4 ps of slew at TT against 60 ps). Such a chain end is now clocked through a path of its own from the branch driver's input net, which keeps it within the port registers' bound (+20.0 ps from the mean at SS after the clock balance, 21.1 ps of slew), and clean-9's `clocks` check passes.
+- The clock slew miss of clean-8's top is mended at its cause (commit ff0f455): the global-route step's chain-end balance had moved the scan chain end `capture.staged_error[128]` onto a 129 um branch net of the staging tree (137.4 ps of slew at TT against 60 ps). Such a chain end is now clocked through a path of its own from the branch driver's input net. Its `clocks` check passes in clean-9 and in clean-10, where the chain-end balance moved no chain end onto a branch.
+- The spread of the capture unit's staging tree is mended at its cause (commits df0d9d6 and 8d2424b): its gate clocks about 300 registers along the tiles' north edges across the die, and its leaves spread 169 ps (414.5 to 583.8 ps in clean-9), which formed both tails of the top's skew. The global-route balance now levels the leaves of any clock gate's tree that spreads over 100 ps to within 50 ps of its latest leaf, before the branch balance moves the tree as a whole (flow/rxbf/grt_balance.tcl). In clean-10 the staging tree's registers lie within 468.3 to 521.5 ps after extraction, and the top's skew check reads 109.6 ps at SS, down from 169.3 ps; clean-10 fails sign-off on hold (below), so the layout to integrate still has the spread.
 - At commit d108a18, one `make signoff` from a clean checkout rebuilt and signed off both releases: clean-6, in an empty build folder, rebuilt the tile, the top and the ECO'd top equal to the released ones and gave SIGNOFF PASS with `--release` at all three, in 6 h 44 min. It ends `signoff: 18 passed, 2 failed (layout_top layout_eco)` on the skew miss below (run record "Rebuild of both releases by one make signoff").
 
 Open:
 - The own clock skew check of release 1.0's and 1.1's top reads 132.2 ps at SS against 100 ps in clean-3, and 109.7 ps at best in top-route-3b. The late tail comes from the capture unit's staging gate, whose slowest registers hang on the split buffers of the global-route step. The cause and four attempts are in the run record "Top clock skew against the own limit", and the miss stands in signoff/pending as `layout_top_skew`. `make signoff` therefore reported the layout checks of both tops (`layout_top`, `layout_eco`) as failed in clean-6. The ECO'd top keeps the clock tree of release 1.0, so its skew check reads the same 132.2 ps.
-- The second layout's own skew check reads 169.3 ps at SS in clean-9 (insertion 414.5 to 583.8 ps), against 154.6 ps in clean-8, 108.9 ps on the first layout and 132.2 ps on releases 1.0 and 1.1. In clean-8 both tails were registers of the staging tree behind `capture.staging_gate`: the leaves under `clkbuf_1_0_1_capture.staging_clk` at 414.8 ps, and those under `clkbuf_1_1_1_capture.staging_clk` at up to 569.4 ps, behind the design-repair buffers `max_length9074` and `wire9073`. The flow's balance steps level branch heads, not the leaves under one clock gate. Which registers form clean-9's late tail was not read. The miss stands in signoff/pending as `layout_top_skew`.
+- The own skew check of the layout to integrate reads 169.3 ps at SS in clean-9 (insertion 414.5 to 583.8 ps), against 108.9 ps on the first layout and 132.2 ps on releases 1.0 and 1.1; both tails are leaves of the staging tree behind `capture.staging_gate` (run record "Release 1.2: the second layout", section clean-10). The flow at the head reads 109.6 ps in clean-10 (insertion 436.4 to 546.0 ps), within the 132.2 ps at which the miss is listed and over the 100 ps limit: the late tail is the nine registers of `beam_adder` whose clocks the first timing ECO round padded for setup (519.2 to 546.0 ps, `beam_components[0].beam_sum[24]` with two pads the latest; without them the registers end at 521.5 ps), and the early tail is leaves of the RLS engine's gate (`clknet_leaf_8` and `clknet_leaf_11` of `rls_engine.accumulator.clk`, 436.4 ps), whose tree spreads 69.3 ps and is left as built. The miss stands in signoff/pending as `layout_top_skew`.
 - clean-9's hold at FF is +0.689 ps at sign-off, against +4.807 ps in clean-8; the second ECO round read +3.9 ps on its own extraction, short of its 5 ps margin, and flat timing reads +3.9 ps.
+- clean-10's top, the flow at the head, gives SIGNOFF FAIL with `--release`: 29 passed, failed: slack. Hold at FF misses by -2.56 ps on ten endpoints from `s_axis_tdata` into `lanes[0].feeder.pin_data` (9.7 ps in all), in both modes; setup is +3.569 ps at SS, and every other check passes. The flow's second ECO round read +5.0 ps of hold at FF and flat timing +5.6 ps, so the flow does not see these paths as sign-off does. The input delays of those ports are set against the register nearest the mean clock arrival (`at_mean_arrival`), which sign-off picks with one corner loaded and the flow's sessions with both; that this makes the difference is likely and not shown. Not mended: a hold repair of the port paths timed with the fast corner alone, then sign-off again, did not fit this round.
 - Release 1.2's first layout (clean-7's tile, top-8, flow at commit 50a6572) misses flat timing's hold at FF (-4.7 ps on three endpoints from `tile5`'s `cal_error` into `capture.staged_error`, which the tile's views of that layout hid) and the tile's utilization (55.9%), and it is no longer the layout to integrate.
-- Weaknesses of the flow for the second layout: flow/rxbf/feeders.tcl leaves lane-feeder cells beside their tile at global placement, which the first timing ECO round moves (flow/rxbf/strays.tcl, 9 cells in clean-8 and clean-9); the useful-skew pads of that round lengthen the clocks of 9 to 11 registers by up to 58 ps at SS; a timing view carries one clock-to-output table for each edge, so the level above times setup at FF and hold at SS and TT on paths from a tile's outputs with the other corner's arrivals (requirement 10 asks for setup at SS and hold at FF); a chain end that the chain-end balance moves onto a branch gets a clock path of two buffers of its own, which loads the branch driver's input net (3.4 ps later on the global routes).
-- clean-9 is not one `make signoff`: `make -j2 views-tile clock-top` built both levels to the top's clock tree at commit 94a4ead, `make -j2 views` at ff0f455 built the top from global routing on, and the sign-offs and own checks ran with the commands of `make signoff` in batches beside the flow. The top's first `--release` run there ended in ERROR on `routing`, whose router was killed for memory while the views, the own checks and a `--record` run shared the machine; it was run again alone on 10 jobs. No `make signoff` has run at the head.
+- Weaknesses of the flow for the second layout: flow/rxbf/feeders.tcl leaves lane-feeder cells beside their tile at global placement, which the first timing ECO round moves (flow/rxbf/strays.tcl, 9 cells in clean-8 to clean-10); the useful-skew pads of that round lengthen the clocks of 9 to 11 registers by up to 62 ps at SS and form the late tail of the skew; a timing view carries one clock-to-output table for each edge, so the level above times setup at FF and hold at SS and TT on paths from a tile's outputs with the other corner's arrivals (requirement 10 asks for setup at SS and hold at FF); a chain end that the chain-end balance moves onto a branch gets a clock path of two buffers of its own, which loads the branch driver's input net; the leaf levelling delays a spread tree's early leaves by pads (27 in clean-10) rather than rebuilding the tree, and it judges a tree by its spread on global routes.
+- clean-10 is not one `make signoff`: `make -j2 views-tile place-top` built the tile to its views and the top to its placement at commit eceb564 (the two commits after it change only flow/rxbf/grt_balance.tcl, which no stage before the top's global routing reads), `make -j2 views` at 8d2424b built the top from its clock tree on in the same build, and the sign-offs and own checks ran with the commands of `make signoff` in batches, the top's `--release` run alone on 10 jobs. No `make signoff` has run at the head.
 - The release 1.1 ECO is no longer part of `make signoff` (its steps run at commit 501faa2).
-- The routers of the top stop with DRT-1231 on a few pins (`rls_engine.u_even_re[2][17]` first, `rls_engine.control[6][17]` in top-8, `status.shadow_word3[15]/D` in clean-7b's clock balance), and the flow routes such a pin's net afresh and runs again. The pins found so far are listed from the start, so clean-8 and clean-9 routed each stage at its first attempt. The cause is not known (run record "Release 1.1 functional ECO", section Pins without access).
+- The routers of the top stop with DRT-1231 on a few pins (`rls_engine.u_even_re[2][17]` first, `rls_engine.control[6][17]` in top-8, `status.shadow_word3[15]/D` in clean-7b's clock balance), and the flow routes such a pin's net afresh and runs again. The pins found so far are listed from the start, so clean-8 to clean-10 routed each stage at its first attempt. The cause is not known (run record "Release 1.1 functional ECO", section Pins without access).
 - The smaller flow items, the surviving mutants and the full list of what was closed are in the run record "Release 1.0".
 
 ## Release 1.0
@@ -109,26 +111,26 @@ The flow at the head of main (from commits 3be0e4c and 0f37f7f) builds release 1
 - Timing views. write_timing_model counts the SDC's `set_load` on an output into every value of its clock-to-output table, builds the table from the latest arrival and leaves the output wire out of the load's effect, so the tile's fast view gave `cal_error[3]` 10.6 ps late and hid the hold paths that flat timing found. The views step now writes with no output load and sets each table onto the routed arrivals measured with no load and at 1, 2, 3 and 6 times the SDC's load, the earliest in the fast view (flow/lib/views.tcl, flow/lib/early_arcs.tcl).
 - Tile core. The core is sized from release 1.2's routed cell area: 390 rows instead of 404, die 70.956 x 106.380 um. The top's die follows at 651.348 x 215.460 um (3.02:1).
 
-On the shorter die the top's flow also legalises its placement over 80 um (flow/rxbf/legalise.tcl), and its first timing ECO round moves lane-feeder cells that lie beside their tile back under it (flow/rxbf/strays.tcl) and pads the clock pins of registers that miss setup, within the slack of their paths out at SS and in at FF (flow/rxbf/skew.tcl). After the branch balance on global routes, a scan chain end that the chain-end balance moves onto a branch net of the tree is clocked through a path of its own from the branch driver's input net (flow/rxbf/grt_balance.tcl, commit ff0f455).
+On the shorter die the top's flow also legalises its placement over 80 um (flow/rxbf/legalise.tcl), and its first timing ECO round moves lane-feeder cells that lie beside their tile back under it (flow/rxbf/strays.tcl) and pads the clock pins of registers that miss setup, within the slack of their paths out at SS and in at FF (flow/rxbf/skew.tcl). On global routes, the clock balance levels the leaves of any clock gate's tree that spreads over 100 ps (commits df0d9d6 and 8d2424b), and a scan chain end that the chain-end balance moves onto a branch net of the tree is clocked through a path of its own from the branch driver's input net (commit ff0f455), both in flow/rxbf/grt_balance.tcl.
 
-clean-8 built this layout with `make -j2 views` in an empty build folder at commit 3aa81c4, in 4 h 54 min, and its top failed sign-off on one clock pin: the chain-end balance had put `capture.staged_error[128]` on a 129 um branch of the staging tree. clean-9 built it again in an empty build folder with that mend: `make -j2 views-tile clock-top` at commit 94a4ead, then `make -j2 views` from global routing on at commit ff0f455. Its tile and its top up to the clock tree equal clean-8's. Sign-off ran with the record and bumps of commit 7f09496, which describe this layout (the tile's areas as clean-7b recorded them, the bumps as scripts/bumps.py writes them from its floorplan); the top's record rows were then renewed from clean-9 by `signoff run signoff/rxbf.toml --record --only placement,power,size,constrained,routing`.
+clean-9 built this layout from an empty build folder with the flow at commit ff0f455 (`make -j2 views-tile clock-top` at 94a4ead, then `make -j2 views` from global routing on) and signed off with the record and bumps of commit 7f09496; its top's record rows were renewed at eceb564. It is the layout to integrate. clean-10 built it again in a fresh clone with an empty build folder with the flow at the head: `make -j2 views-tile place-top` at commit eceb564, then `make -j2 views` at commit 8d2424b from the top's clock tree on, 3 h 40 min in all. Its tile equals clean-9's. scripts/bumps.py writes the bump file of 7f09496 again byte for byte from clean-10's floorplan.
 
-| figure | first layout (clean-7 tile, top-8) | second layout, clean-8 | second layout, clean-9 |
+| figure | first layout (clean-7 tile, top-8) | second layout, clean-9 (to integrate) | second layout, clean-10 (flow at the head) |
 |---|---|---|---|
 | tile `signoff run --release` | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 28 passed |
 | tile setup at SS, hold at FF | +3.533 ps, +5.197 ps | +7.164 ps, +6.339 ps | +7.164 ps, +6.339 ps |
-| tile die, routed cell area, utilization | 70.956 x 110.160 um, 4,262.4 um2, 55.9% (missed) | 70.956 x 106.380 um, 4,265.4 um2, 58.0% | the same as clean-8 |
-| top `signoff run --release` | SIGNOFF PASS, 30 passed | SIGNOFF FAIL, 29 passed, failed: clocks (one clock pin at 137.4 ps of slew at TT) | SIGNOFF PASS, 30 passed |
-| top setup at SS, hold at FF (sign-off) | +1.670 ps, +1.957 ps | +4.994 ps, +4.807 ps | +3.708 ps, +0.689 ps |
-| top power on the workload, cell area | 134.43 mW, 6,855.0 um2 | 134.59 mW, 6,955.4 um2 | 134.59 mW, 6,951.6 um2 |
-| top die, routed utilization, SLVT share, channels | 651.348 x 219.780 um, 52.0%, 6.3%, 11.56 um | 651.348 x 215.460 um, 51.6%, 6.6%, 11.56 um | the same as clean-8 |
-| top clock skew at SS (own check) | 108.9 ps, missed | 154.6 ps (insertion 414.8 to 569.4 ps), missed | 169.3 ps (insertion 414.5 to 583.8 ps), missed |
-| flat timing (own check) | +0.7 ps setup; hold -4.7 ps at FF on 3 endpoints, missed | +4.8 ps setup at SS, +4.8 ps hold at FF | +3.7 ps setup at SS, +3.9 ps hold at FF |
+| tile die, routed cell area, utilization | 70.956 x 110.160 um, 4,262.4 um2, 55.9% (missed) | 70.956 x 106.380 um, 4,265.4 um2, 58.0% | the same as clean-9 |
+| top `signoff run --release` | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 30 passed | SIGNOFF FAIL, 29 passed, failed: slack (hold) |
+| top setup at SS, hold at FF (sign-off) | +1.670 ps, +1.957 ps | +3.708 ps, +0.689 ps | +3.569 ps, -2.560 ps (10 endpoints) |
+| top power on the workload, cell area | 134.43 mW, 6,855.0 um2 | 134.59 mW, 6,951.6 um2 | 134.49 mW, 6,949.1 um2 |
+| top die, routed utilization, SLVT share, channels | 651.348 x 219.780 um, 52.0%, 6.3%, 11.56 um | 651.348 x 215.460 um, 51.6%, 6.6%, 11.56 um | 651.348 x 215.460 um, 51.6%, 6.7%, 11.56 um |
+| top clock skew at SS (own check) | 108.9 ps, missed | 169.3 ps (insertion 414.5 to 583.8 ps), missed | 109.6 ps (insertion 436.4 to 546.0 ps), missed |
+| flat timing (own check) | +0.7 ps setup; hold -4.7 ps at FF on 3 endpoints, missed | +3.7 ps setup at SS, +3.9 ps hold at FF | +3.3 ps setup at SS, +5.6 ps hold at FF |
 | lane feeders (layout check) | 464 cells in their strip | 464 cells in their strip | 464 cells in their strip |
-| view check (own check) | passes with the check before 0f37f7f, fails from it | pass at both levels (worst 0.980 ps in the tile, 0.241 ps at the top) | pass at both levels (worst 0.980 ps in the tile, 0.232 ps at the top) |
+| view check (own check) | passes with the check before 0f37f7f, fails from it | pass at both levels (worst 0.980 ps in the tile, 0.232 ps at the top) | pass at both levels (worst 0.980 ps in the tile, 0.195 ps at the top) |
 | copy counts, scan shift, reset simulation on the netlists (own checks) | pass | pass | pass |
 
-The run record "Release 1.2: the second layout" holds clean-7b's, clean-8's and clean-9's runs, with the cause of clean-8's slew miss and the clock paths that were measured for the chain end. runs/rxbf_route_clean9.png shows clean-9's routed top, and runs/rxbf_route_clean8.png clean-8's. The first layout's bump file and record are those of commit 0be8dc5.
+The run record "Release 1.2: the second layout" holds clean-7b's to clean-10's runs: clean-8 failed sign-off on one clock pin, clean-9 mended that pin, and clean-10 levelled the staging tree and failed sign-off on hold at ten input ports. runs/rxbf_route_clean10.png shows clean-10's routed top and runs/rxbf_route_clean9.png clean-9's. The first layout's bump file and record are those of commit 0be8dc5.
 
 Release 1.1's record follows.
 
