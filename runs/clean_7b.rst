@@ -373,4 +373,4 @@ The checks ran in the clone with the commands of ``make signoff``: the tile's ``
 
 Read on clean-10's final database as clean-9's was: the staging tree's 304 registers lie within 468.3 to 521.5 ps, and the 169 ps spread is gone. The skew of 109.6 ps now runs from the RLS engine's leaves ``clknet_leaf_8`` and ``clknet_leaf_11`` (436.4 ps; that tree spreads 69.3 ps and is left as built) to the nine ``beam_adder`` registers that the first timing ECO round padded for setup (519.2 to 546.0 ps); every other register ends by 521.5 ps. The figure is within the 132.2 ps at which the miss is listed and over the 100 ps limit.
 
-The top fails sign-off on hold at FF at ten input ports. The worst path, ``s_axis_tdata[0]`` into ``lanes[0].feeder.pin_data[0]`` (timing/func/FF/hold.rpt of the run), has six hold buffers already; its input delay is the clock arrival of ``rls_engine.multiplier.imaginary_pair[24]`` (256.7 ps at FF), the register that the constraints' ``at_mean_arrival`` finds nearest the mean, and the capture register clocks at 324.7 ps. The second ECO round read +5.0 ps of hold at FF and flat timing +5.6 ps, so neither saw these paths as sign-off does. ``at_mean_arrival`` picks the register with one corner loaded in sign-off and with both in the flow's sessions, so the reference, and with it the input delay at FF, can differ between the two; that this is the cause is likely and was not shown. A hold repair of these paths timed with the fast corner alone, and sign-off again, did not fit this round. clean-9's top had passed with +0.689 ps of hold. clean-10 is therefore not for integration, and the layout to integrate stays clean-9's.
+The top fails sign-off on hold at FF at ten input ports. The worst path, ``s_axis_tdata[0]`` into ``lanes[0].feeder.pin_data[0]`` (timing/func/FF/hold.rpt of the run), has six hold buffers already; its input delay is the clock arrival of ``rls_engine.multiplier.imaginary_pair[24]`` (256.7 ps at FF), the register that the constraints' ``at_mean_arrival`` finds nearest the mean, and the capture register clocks at 324.7 ps. The second ECO round read +5.0 ps of hold at FF and flat timing +5.6 ps. The flow reads the constraints after the clock tree (flow/rxbf/eco.tcl) and writes the register that ``at_mean_arrival`` chose then into its SDC: 5_1_grt.sdc and 6_final.sdc set the input delays of ``s_axis_tdata`` against ``capture.staged_error[106]``, a register of the staging tree, and every later stage, the ECO rounds included, reads that file. On the final database and SPEF with only the FF corner loaded, that register clocks at 264.2 ps, 7.5 ps after ``imaginary_pair[24]`` at 256.7 ps, which is the ECO round's +5.0 ps against sign-off's -2.56 ps. The leaf levelling padded the staging tree after that choice was made. With both corners loaded, ``at_mean_arrival`` picks ``rls_engine.pass_delta[1]`` (255.9 ps at FF) and the path reads -3.38 ps, so the corner count is not what hid it. Flat timing counts the tiles' registers in the mean, so its reference differs again. Choosing the reference again after the global-route balance needs a new build from global routing on, and sign-off, which did not fit this round. clean-9's top had passed with +0.689 ps of hold. clean-10 is therefore not for integration, and the layout to integrate stays clean-9's.

@@ -56,7 +56,7 @@ Open:
 - The own clock skew check of release 1.0's and 1.1's top reads 132.2 ps at SS against 100 ps in clean-3, and 109.7 ps at best in top-route-3b. The late tail comes from the capture unit's staging gate, whose slowest registers hang on the split buffers of the global-route step. The cause and four attempts are in the run record "Top clock skew against the own limit", and the miss stands in signoff/pending as `layout_top_skew`. `make signoff` therefore reported the layout checks of both tops (`layout_top`, `layout_eco`) as failed in clean-6. The ECO'd top keeps the clock tree of release 1.0, so its skew check reads the same 132.2 ps.
 - The own skew check of the layout to integrate reads 169.3 ps at SS in clean-9 (insertion 414.5 to 583.8 ps), against 108.9 ps on the first layout and 132.2 ps on releases 1.0 and 1.1; both tails are leaves of the staging tree behind `capture.staging_gate` (run record "Release 1.2: the second layout", section clean-10). The flow at the head reads 109.6 ps in clean-10 (insertion 436.4 to 546.0 ps), within the 132.2 ps at which the miss is listed and over the 100 ps limit: the late tail is the nine registers of `beam_adder` whose clocks the first timing ECO round padded for setup (519.2 to 546.0 ps, `beam_components[0].beam_sum[24]` with two pads the latest; without them the registers end at 521.5 ps), and the early tail is leaves of the RLS engine's gate (`clknet_leaf_8` and `clknet_leaf_11` of `rls_engine.accumulator.clk`, 436.4 ps), whose tree spreads 69.3 ps and is left as built. The miss stands in signoff/pending as `layout_top_skew`.
 - clean-9's hold at FF is +0.689 ps at sign-off, against +4.807 ps in clean-8; the second ECO round read +3.9 ps on its own extraction, short of its 5 ps margin, and flat timing reads +3.9 ps.
-- clean-10's top, the flow at the head, gives SIGNOFF FAIL with `--release`: 29 passed, failed: slack. Hold at FF misses by -2.56 ps on ten endpoints from `s_axis_tdata` into `lanes[0].feeder.pin_data` (9.7 ps in all), in both modes; setup is +3.569 ps at SS, and every other check passes. The flow's second ECO round read +5.0 ps of hold at FF and flat timing +5.6 ps, so the flow does not see these paths as sign-off does. The input delays of those ports are set against the register nearest the mean clock arrival (`at_mean_arrival`), which sign-off picks with one corner loaded and the flow's sessions with both; that this makes the difference is likely and not shown. Not mended: a hold repair of the port paths timed with the fast corner alone, then sign-off again, did not fit this round.
+- clean-10's top, the flow at the head, gives SIGNOFF FAIL with `--release`: 29 passed, failed: slack. Hold at FF misses by -2.56 ps on ten endpoints from `s_axis_tdata` into `lanes[0].feeder.pin_data` (9.7 ps in all), in both modes; setup is +3.569 ps at SS, and every other check passes. The cause is in the flow's constraints: the input delays are set against the register nearest the mean clock arrival (`at_mean_arrival`), and the flow writes that choice into its SDC when it reads the constraints after the clock tree, here `capture.staged_error[106]`, a register of the staging tree. Every later stage times the ports against that register. The leaf levelling then made it 7.5 ps later at FF than the register that sign-off picks on the final tree (264.2 against 256.7 ps for `rls_engine.multiplier.imaginary_pair[24]`), so the flow's second ECO round read +5.0 ps where sign-off reads -2.56 ps. Flat timing, whose mean counts the tiles' registers, reads +5.6 ps. Not mended: choosing the reference again after the global-route balance means a new build from global routing on, which did not fit this round.
 - Release 1.2's first layout (clean-7's tile, top-8, flow at commit 50a6572) misses flat timing's hold at FF (-4.7 ps on three endpoints from `tile5`'s `cal_error` into `capture.staged_error`, which the tile's views of that layout hid) and the tile's utilization (55.9%), and it is no longer the layout to integrate.
 - Weaknesses of the flow for the second layout: flow/rxbf/feeders.tcl leaves lane-feeder cells beside their tile at global placement, which the first timing ECO round moves (flow/rxbf/strays.tcl, 9 cells in clean-8 to clean-10); the useful-skew pads of that round lengthen the clocks of 9 to 11 registers by up to 62 ps at SS and form the late tail of the skew; a timing view carries one clock-to-output table for each edge, so the level above times setup at FF and hold at SS and TT on paths from a tile's outputs with the other corner's arrivals (requirement 10 asks for setup at SS and hold at FF); a chain end that the chain-end balance moves onto a branch gets a clock path of two buffers of its own, which loads the branch driver's input net; the leaf levelling delays a spread tree's early leaves by pads (27 in clean-10) rather than rebuilding the tree, and it judges a tree by its spread on global routes.
 - clean-10 is not one `make signoff`: `make -j2 views-tile place-top` built the tile to its views and the top to its placement at commit eceb564 (the two commits after it change only flow/rxbf/grt_balance.tcl, which no stage before the top's global routing reads), `make -j2 views` at 8d2424b built the top from its clock tree on in the same build, and the sign-offs and own checks ran with the commands of `make signoff` in batches, the top's `--release` run alone on 10 jobs. No `make signoff` has run at the head.
