@@ -4,7 +4,7 @@ Cianjur-RXBF is the receive beamformer of a satcom terminal chip, built as an AS
 
 ![Routed top of release 1.2's second layout as the flow at the head builds it (clean-10): tiles in blue, SRAMs in orange, standard-cell density in grey, the lane feeders' cells in green](runs/rxbf_route_clean10.png)
 
-Release 1.2 is the RTL at commit 6838718, with release 1.1's pass refusal and six further mends. Its layout to integrate is the second one as clean-9 built it from an empty build folder (flow at commit ff0f455, sign-off record and bumps of commit 7f09496, the top's record rows of commit eceb564) gives SIGNOFF PASS with `signoff run --release` at both levels (tile 28 checks; top 30 checks, setup +3.708 ps at SS, hold +0.689 ps at FF, 134.59 mW). Flat timing passes (+3.7 ps setup at SS, +3.9 ps hold at FF), and so does every own check but one: the top's clock skew reads 169.3 ps at SS against 100 ps, beyond the 132.2 ps at which that miss was listed. The flow at the head of main (commit 8d2424b) builds the same layout with the capture unit's staging clock tree levelled: its build, clean-10, brings the skew to 109.6 ps, but its top gives SIGNOFF FAIL on hold at FF (-2.56 ps on ten input-port endpoints), so it is not for integration. The first layout of release 1.2 (clean-7's tile with the top top-8, flow at commit 50a6572) also gave SIGNOFF PASS, with a smaller skew miss (108.9 ps), but flat timing finds hold misses at FF of up to -4.7 ps on it and its tile fills 55.9% of its core, so it is not for integration (section Release 1.2). Release 1.1 is commit 4950964: release 1.0 with the pass-start lock-up (R32) removed by a functional ECO of the routed top. Release 1.0 is commit 54f67ae. The tile, the top of release 1.0 and the ECO'd top of release 1.1 each give SIGNOFF PASS with `signoff run --release`, and neither release is fully signed off, because the own clock skew check at the top misses its 100 ps limit with 132.2 ps at SS (clean-3 and eco-2).
+Release 1.2 is the RTL at commit 6838718, with release 1.1's pass refusal and six further mends. Its layout to integrate is the second one as clean-9 built it from an empty build folder (flow at commit ff0f455, sign-off record and bumps of commit 7f09496, the top's record rows of commit eceb564), which gives SIGNOFF PASS with `signoff run --release` at both levels (tile 28 checks; top 30 checks, setup +3.708 ps at SS, hold +0.689 ps at FF, 134.59 mW). Flat timing passes (+3.7 ps setup at SS, +3.9 ps hold at FF), and so does every own check but one: the top's clock skew reads 169.3 ps at SS against 100 ps, beyond the 132.2 ps at which that miss was listed. The flow at the head of main (commit 8d2424b) builds the same layout with the capture unit's staging clock tree levelled: its build, clean-10, brings the skew to 109.6 ps, but its top gives SIGNOFF FAIL on hold at FF (-2.56 ps on ten input-port endpoints), so it is not for integration. The first layout of release 1.2 (clean-7's tile with the top top-8, flow at commit 50a6572) also gave SIGNOFF PASS, with a smaller skew miss (108.9 ps), but flat timing finds hold misses at FF of up to -4.7 ps on it and its tile fills 55.9% of its core, so it is not for integration (section Release 1.2). Release 1.1 is commit 4950964: release 1.0 with the pass-start lock-up (R32) removed by a functional ECO of the routed top. Release 1.0 is commit 54f67ae. The tile, the top of release 1.0 and the ECO'd top of release 1.1 each give SIGNOFF PASS with `signoff run --release`, and neither release is fully signed off, because the own clock skew check at the top misses its 100 ps limit with 132.2 ps at SS (clean-3 and eco-2).
 
 ## Targets and measured results
 
@@ -49,12 +49,12 @@ Closed:
 - Release 1.2's second layout, the one to integrate, is built from an empty build folder and signed off: clean-9 gives SIGNOFF PASS with `--release` at the tile (28 checks, setup +7.164 ps at SS, hold +6.339 ps at FF, 58.0% of its 390-row core) and at the top (30 checks, setup +3.708 ps at SS, hold +0.689 ps at FF), and its flat timing, copy counts, scan shift, view checks, reset simulations and layout checks pass, all but the top's skew (run record "Release 1.2: the second layout", section clean-9).
 - From commit 0f37f7f the timing views of both levels carry each clocked output's routed clock-to-output arrivals, the earliest in the fast view and the latest in the slow and typical views, with no output load counted in, and the view check compares clock to output at the SDC's load and at 2.5 times it (it fails on clean-7's tile views). On the second layout the top's repair and sign-off time the tiles' `cal_error` paths with these views, and the hold misses that flat timing found on the first layout are gone.
 - The clock slew miss of clean-8's top is mended at its cause (commit ff0f455): the global-route step's chain-end balance had moved the scan chain end `capture.staged_error[128]` onto a 129 um branch net of the staging tree (137.4 ps of slew at TT against 60 ps). Such a chain end is now clocked through a path of its own from the branch driver's input net. Its `clocks` check passes in clean-9 and in clean-10, where the chain-end balance moved no chain end onto a branch.
-- The spread of the capture unit's staging tree is mended at its cause (commits df0d9d6 and 8d2424b): its gate clocks about 300 registers along the tiles' north edges across the die, and its leaves spread 169 ps (414.5 to 583.8 ps in clean-9), which formed both tails of the top's skew. The global-route balance now levels the leaves of any clock gate's tree that spreads over 100 ps to within 50 ps of its latest leaf, before the branch balance moves the tree as a whole (flow/rxbf/grt_balance.tcl). In clean-10 the staging tree's registers lie within 468.3 to 521.5 ps after extraction, and the top's skew check reads 109.6 ps at SS, down from 169.3 ps; clean-10 fails sign-off on hold (below), so the layout to integrate still has the spread.
 - At commit d108a18, one `make signoff` from a clean checkout rebuilt and signed off both releases: clean-6, in an empty build folder, rebuilt the tile, the top and the ECO'd top equal to the released ones and gave SIGNOFF PASS with `--release` at all three, in 6 h 44 min. It ends `signoff: 18 passed, 2 failed (layout_top layout_eco)` on the skew miss below (run record "Rebuild of both releases by one make signoff").
 
 Open:
 - The own clock skew check of release 1.0's and 1.1's top reads 132.2 ps at SS against 100 ps in clean-3, and 109.7 ps at best in top-route-3b. The late tail comes from the capture unit's staging gate, whose slowest registers hang on the split buffers of the global-route step. The cause and four attempts are in the run record "Top clock skew against the own limit", and the miss stands in signoff/pending as `layout_top_skew`. `make signoff` therefore reported the layout checks of both tops (`layout_top`, `layout_eco`) as failed in clean-6. The ECO'd top keeps the clock tree of release 1.0, so its skew check reads the same 132.2 ps.
 - The own skew check of the layout to integrate reads 169.3 ps at SS in clean-9 (insertion 414.5 to 583.8 ps), against 108.9 ps on the first layout and 132.2 ps on releases 1.0 and 1.1; both tails are leaves of the staging tree behind `capture.staging_gate` (run record "Release 1.2: the second layout", section clean-10). The flow at the head reads 109.6 ps in clean-10 (insertion 436.4 to 546.0 ps), within the 132.2 ps at which the miss is listed and over the 100 ps limit: the late tail is the nine registers of `beam_adder` whose clocks the first timing ECO round padded for setup (519.2 to 546.0 ps, `beam_components[0].beam_sum[24]` with two pads the latest; without them the registers end at 521.5 ps), and the early tail is leaves of the RLS engine's gate (`clknet_leaf_8` and `clknet_leaf_11` of `rls_engine.accumulator.clk`, 436.4 ps), whose tree spreads 69.3 ps and is left as built. The miss stands in signoff/pending as `layout_top_skew`.
+- The flow at the head levels the capture unit's staging tree at the cause of its spread (commits df0d9d6 and 8d2424b): its gate clocks about 300 registers along the tiles' north edges across the die, and its leaves spread 169 ps (414.5 to 583.8 ps in clean-9), which formed both tails of the top's skew. The global-route balance now levels the leaves of any clock gate's tree that spreads over 100 ps to within 50 ps of its latest leaf, before the branch balance moves the tree as a whole (flow/rxbf/grt_balance.tcl). In clean-10 the staging tree's registers lie within 468.3 to 521.5 ps after extraction, and the top's skew check reads 109.6 ps at SS, down from 169.3 ps; clean-10 fails sign-off on hold (below), so the mend is in no layout to integrate yet, and clean-9 keeps the spread.
 - clean-9's hold at FF is +0.689 ps at sign-off, against +4.807 ps in clean-8; the second ECO round read +3.9 ps on its own extraction, short of its 5 ps margin, and flat timing reads +3.9 ps.
 - clean-10's top, the flow at the head, gives SIGNOFF FAIL with `--release`: 29 passed, failed: slack. Hold at FF misses by -2.56 ps on ten endpoints from `s_axis_tdata` into `lanes[0].feeder.pin_data` (9.7 ps in all), in both modes; setup is +3.569 ps at SS, and every other check passes. The cause is in the flow's constraints: the input delays are set against the register nearest the mean clock arrival (`at_mean_arrival`), and the flow writes that choice into its SDC when it reads the constraints after the clock tree, here `capture.staged_error[106]`, a register of the staging tree. Every later stage times the ports against that register. The leaf levelling then made it 7.5 ps later at FF than the register that sign-off picks on the final tree (264.2 against 256.7 ps for `rls_engine.multiplier.imaginary_pair[24]`), so the flow's second ECO round read +5.0 ps where sign-off reads -2.56 ps. Flat timing, whose mean counts the tiles' registers, reads +5.6 ps. Not mended: choosing the reference again after the global-route balance means a new build from global routing on, which did not fit this round.
 - Release 1.2's first layout (clean-7's tile, top-8, flow at commit 50a6572) misses flat timing's hold at FF (-4.7 ps on three endpoints from `tile5`'s `cal_error` into `capture.staged_error`, which the tile's views of that layout hid) and the tile's utilization (55.9%), and it is no longer the layout to integrate.
